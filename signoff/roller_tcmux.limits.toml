@@ -100,3 +100,8 @@ load_ff = 25.0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 2500
+
+# Outline fixed at RTL freeze: die 2,083.68 x 1,496.88 um, 54% utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 3120000
