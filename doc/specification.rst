@@ -675,6 +675,101 @@ as the trunk, the chain reaches the macro ahead of the registers.
 Floorplan
 ---------
 
+The block is planned at 57,344 cells, the count after synthesis of the RTL of feb7ecf (run route-4),
+which is the frozen RTL with its local clock gates. This count replaces the first estimate of about
+31,000 cells. Two rate-matching engines are the fewest that meet the drain limit of 2,500 cycles,
+because one engine takes 4,807 cycles for the worst-case frame. Logic cells are counted in the unit
+whose registers they feed. The fanout buffers that ABC inserts are left out, as the flow removes them
+before the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Logic
+     - Clock gates
+     - Macros
+     - Cells
+   * - Rate-matching core (``u_rm``)
+     - 4,300
+     - 37,492
+     - 0
+     - 0
+     - 41,792
+   * - Input unit (``u_input``)
+     - 972
+     - 6,503
+     - 5
+     - 0
+     - 7,480
+   * - First-interleaver writer (``u_writer``)
+     - 207
+     - 1,470
+     - 2
+     - 0
+     - 1,679
+   * - Output unit (``u_output``)
+     - 233
+     - 1,242
+     - 2
+     - 0
+     - 1,477
+   * - Configuration (``u_config``)
+     - 295
+     - 1,064
+     - 0
+     - 0
+     - 1,359
+   * - BIST interface (``u_bist``)
+     - 226
+     - 701
+     - 0
+     - 0
+     - 927
+   * - First interleaver (``u_il1``)
+     - 452
+     - 256
+     - 4
+     - 4
+     - 716
+   * - Ring node (``u_ring``)
+     - 147
+     - 531
+     - 1
+     - 0
+     - 679
+   * - Second interleaver (``u_il2``)
+     - 414
+     - 82
+     - 2
+     - 2
+     - 500
+   * - Frame sequencer (``u_frame_seq``)
+     - 85
+     - 336
+     - 1
+     - 0
+     - 422
+   * - TFC table (``u_tfc``)
+     - 206
+     - 89
+     - 0
+     - 1
+     - 296
+   * - Unit clock gates and port logic
+     - 0
+     - 9
+     - 8
+     - 0
+     - 17
+   * - Total
+     - 7,537
+     - 49,775
+     - 25
+     - 7
+     - 57,344
+
 The core holds the standard cells and the macros at 54% utilization. At RTL freeze, placement of the
 frozen RTL (run place-7) gave 972,616 um2 of standard cells, repair buffers included, beside 669,574 um2
 of macros, so the core needs 1.642 mm2 / 0.54 = 3.041 mm2. At 1.4:1 in whole sites (0.48 um) and rows

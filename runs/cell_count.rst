@@ -119,3 +119,11 @@ keeps each channel's thresholds, entry states and segment starts in about 2,400 
 engine (about 9,800 cells) selects among all four channels' parameter sets in its loop. A parameter
 unit built around one shared adder, which the design note of the rate-matching core estimates at 4,000
 to 5,000 cells fewer, was not attempted in this pass.
+
+The specification now states 57,344 cells as the block's planned size, counted in the same way from
+the synthesis of run route-4 (RTL of feb7ecf). The 57,433 cells of place-7 were counted before feb7ecf
+put local clock gates on the port data registers. The count stays below the 62,000 cells of the limits.
+The sign-off's size check takes that figure as planned, allows 1.5 times it, and counts without the 269
+tie cells and the 7 macros as well. It passed on route-4::
+
+    cells: 57068 cells (at most 93000), buffers and ties aside; 62000 planned
