@@ -659,18 +659,120 @@ the clock at the slow corner, and the TFC table 5.2 ns. With 5% OCV on 6.5 ns (0
 uncertainty at 8.333 ns, the capture register keeps about 1.2 ns for its wire and setup, so each macro
 output drives exactly one register bank placed at its pins, with no logic before it.
 
-The macros' clock pins are clocked 0.75 ns ahead of the register leaves of their own gate, within the
-0.5 to 1 ns that the plan allows. The read path gains that time, and so does the macros' input hold of
-about 0.9 ns, while the address and data inputs give it up from their negative setup time.
-
 The unit clock gates and their enable registers stand in a block at the ``clk`` pin, on the south edge,
 and stay fixed there while the tree is built, because the tree builder otherwise moves a gate toward its
 sinks. Each gate drives a trunk of ``sg13g2_buf_8`` buffers, one every 250 um toward the centre of its
 sinks, and the tree builder balances the trees below the trunks. It would also balance the macros
 against the registers, so the flow takes the macro clock pins off before the tree is built. Afterwards
 each macro hangs on the point of its own trunk or tree whose arrival, plus a chain of ``sg13g2_buf_8``
-buffers of one every 500 um, comes closest to the lead. With half as many stages over the same distance
-as the trunk, the chain reaches the macro ahead of the registers.
+buffers of one every 500 um, comes closest to the macro's lead target. With half as many stages over the
+same distance as the trunk, the chain reaches the macro ahead of the registers.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each macro is clocked ahead of the register leaves of its own gate, which are its wrapper's registers
+(the read-data bank and the BIST registers). The lead is the mean clock arrival at those leaves minus
+the arrival at ``A_CLK``, at the slow corner with propagated clocks. The read path gains the lead, and
+so does the macros' input hold of about 0.9 ns, while the address and data inputs give it up from their
+negative setup time. The inputs here are all input pins other than ``A_CLK``, ``A_BIST_CLK`` and the
+tied ``A_DLY``, so the BIST pins are included.
+
+A lead longer by dL at the slow corner gives the read setup (``A_DOUT`` to the read-data bank) and the
+input hold dL more slack, and takes dL from the input setup and the read hold. At the fast corner the
+same chain moves ``A_CLK`` by only r·dL, where r is the macro's lead at the fast corner over its lead at
+the slow corner. On route-4 r is about 0.41, so a hold slack at the fast corner is worth about 2.4
+times as much lead. Setup at the fast corner keeps more than 5.5 ns and is left out. With L the lead of
+the run, S and H the worst setup and hold slacks at 8.333 ns, 0.10 ns kept on setup and 0.05 ns on hold,
+each macro's window is::
+
+    Lmin = L + max(0.10 - S_read,  0.05 - H_input,slow,  (0.05 - H_input,fast) / r)
+    Lmax = L + min(S_input - 0.10,  H_read,slow - 0.05,  (H_read,fast - 0.05) / r)
+
+The figures below come from run route-4 (RTL of feb7ecf), timed on the sign-off's extraction of each
+corner. Lmin is rounded up and Lmax down to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - L (ns)
+     - r
+     - Lmin (ns)
+     - Bound at Lmin
+     - Lmax (ns)
+     - Bound at Lmax
+   * - ``u_il1.u_ram0.u_macro``
+     - 0.872
+     - 0.416
+     - 0.78
+     - fast hold, ``A_BIST_ADDR[4]``
+     - 4.36
+     - setup, ``A_MEN``
+   * - ``u_il1.u_ram1.u_macro``
+     - 0.705
+     - 0.411
+     - 0.59
+     - fast hold, ``A_ADDR[3]``
+     - 3.61
+     - setup, ``A_MEN``
+   * - ``u_il1.u_ram2.u_macro``
+     - 0.679
+     - 0.414
+     - 0.38
+     - fast hold, ``A_ADDR[6]``
+     - 3.44
+     - setup, ``A_WEN``
+   * - ``u_il1.u_ram3.u_macro``
+     - 0.755
+     - 0.419
+     - 0.66
+     - fast hold, ``A_BIST_BM[31]``
+     - 4.05
+     - setup, ``A_MEN``
+   * - ``u_il2.u_ram0.u_macro``
+     - 0.830
+     - 0.415
+     - 0.76
+     - fast hold, ``A_BIST_DIN[12]``
+     - 2.44
+     - setup, ``A_MEN``
+   * - ``u_il2.u_ram1.u_macro``
+     - 0.843
+     - 0.411
+     - 0.74
+     - fast hold, ``A_BIST_ADDR[4]``
+     - 2.91
+     - setup, ``A_MEN``
+   * - ``u_tfc.u_ram.u_macro``
+     - 0.895
+     - 0.405
+     - 0.81
+     - fast hold, ``A_BIST_BM[21]``
+     - 2.45
+     - setup, ``A_MEN``
+
+Every window is bounded below by an input's hold at the fast corner and above by an input's setup at the
+slow corner. The read path binds neither end, because its setup slack at 8.333 ns is at least 1.05 ns
+and its hold slack at least 1.41 ns. The window common to all seven macros is 0.81 to 2.44 ns. The
+plan's 0.5 to 1 ns does not fit it, because below 0.81 ns the TFC table's ``A_BIST_BM[21]`` keeps less
+than 0.05 ns of hold at the fast corner.
+
+The flow sets a lead target of 1.0 ns for every macro (``CTS_MACRO_LEADS`` in the flow settings), which
+lies in every window. The tree gives at most about 0.9 ns. The tree builder delays each gate to balance
+it against the ungated registers, so a gate's output arrives 2.30 to 2.73 ns after the clock at the
+slow corner, and a chain stage takes 0.23 to 0.28 ns rather than the 0.18 ns that the flow assumes
+(``CTS_MACRO_STAGE_DELAY``). With the target out of reach, each chain starts on its gate's output net
+and the macro gets the longest lead that the tree allows. Every chain of route-4 starts there, and its
+leads of 0.68 to 0.90 ns lie in each macro's own window, but below the common window for
+``u_il1.u_ram1``, ``u_il1.u_ram2`` and ``u_il1.u_ram3``. The common window only serves to choose one
+target.
+
+A routed database must give each macro a lead within its own window in the table above. You can check
+this with ``make clock-report CHECK_DB=...``, which measures each lead at the slow corner, prints pass
+or fail for each macro and fails if any lead is outside. The windows rest on route-4's slacks, so they
+must be derived again after a change that moves those slacks. The lead is frozen with the tree at
+netlist freeze, because the ECO revision cannot change the tree.
 
 Floorplan
 ---------

@@ -17,6 +17,7 @@ set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
 set ::clock_tree_built 1
 source constraints/func.sdc
+source flow/macro_clocks.tcl
 
 # Refuse a database without a tree
 # Before the tree, each clock port drives its registers itself, and the estimated arrivals mean nothing.
@@ -74,23 +75,18 @@ proc is_macro {cell} {
     return [string match RM_IHPSG13_* [get_property $cell ref_name]]
 }
 
-# Collect register leaves and macro clock pins of each clock
-set clocked_macros {}
+# Collect register leaves of each clock
 foreach clock $clocks {
     dict set leaves $clock {}
-    dict set macro_pins $clock {}
     foreach cell [all_registers -clock $clock -edge_triggered] {
+        if {[is_macro $cell]} {
+            continue
+        }
         foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
-            if {[is_macro $cell]} {
-                dict lappend macro_pins $clock [list [get_full_name $pin] [arrival $pin]]
-                dict set clocked_macros [get_full_name $cell] 1
-            } else {
-                dict lappend leaves $clock [arrival $pin]
-            }
+            dict lappend leaves $clock [arrival $pin]
         }
     }
-    puts "clock_report: $clock has [llength [dict get $leaves $clock]] register leaves and\
-          [llength [dict get $macro_pins $clock]] macro clock pins"
+    puts "clock_report: $clock has [llength [dict get $leaves $clock]] register leaves"
 }
 
 # Collect the registers that start or end a port path
@@ -169,30 +165,112 @@ if {!$found} {
 }
 puts $out ""
 
-# Compare each SRAM clock pin with the mean register leaf
-# A positive lead means the macro is clocked ahead of the registers. The clock plan asks for 0.5 to 1 ns.
-set macro_count 0
-puts $out [format "%-10s %-34s %10s %10s  %s" "clock" "SRAM clock pin" "arrival ns" "lead ns" "plan"]
-foreach clock $clocks {
-    foreach entry [lsort -index 0 [dict get $macro_pins $clock]] {
-        lassign $entry name value
-        set lead [expr {[dict get $leaf_mean $clock] - $value}]
-        set plan [expr {$lead >= 0.5 && $lead <= 1.0 ? "within 0.5 to 1 ns" : "outside 0.5 to 1 ns"}]
-        puts $out [format "%-10s %-34s %10.3f %10.3f  %s" $clock $name $value $lead $plan]
-        incr macro_count
+# Lead windows in ns against the register leaves of each macro's own gate at the slow corner
+# The figures are those of the specification, section Timing budgets, SRAM clock lead. They rest on the
+# macros' input and read slacks of one run, so they must be derived again when those slacks move.
+set lead_windows {
+    u_il1.u_ram0.u_macro {0.78 4.36}
+    u_il1.u_ram1.u_macro {0.59 3.61}
+    u_il1.u_ram2.u_macro {0.38 3.44}
+    u_il1.u_ram3.u_macro {0.66 4.05}
+    u_il2.u_ram0.u_macro {0.76 2.44}
+    u_il2.u_ram1.u_macro {0.74 2.91}
+    u_tfc.u_ram.u_macro  {0.81 2.45}
+}
+
+# Follow a macro's clock back through buffers to the net of the gate that drives it
+proc gate_net {iterm} {
+    set net [$iterm getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock_report: clock net [$net getName] has no driver"
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
     }
+    return $net
 }
-set placed [lmap cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {get_full_name $cell}]
-if {!$macro_count || ![llength $placed]} {
-    error "clock_report: no SRAM macro clock pin found"
+
+# Measure each macro's lead against the register leaves of its own gate
+set macros [lsort [lmap cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {get_full_name $cell}]]
+if {[lsort [dict keys $lead_windows]] ne $macros} {
+    error "clock_report: the SRAM macros ([join $macros {, }]) are not those of the lead windows"
 }
-foreach name $placed {
-    if {![dict exists $clocked_macros $name]} {
-        error "clock_report: SRAM macro $name has no clock arrival"
+puts "clock_report: measuring the lead of [llength $macros] SRAM macros"
+set block [ord::get_db_block]
+set leads {}
+foreach macro $macros {
+    set net [gate_net [[$block findInst $macro] findITerm A_CLK]]
+    lassign [clock_tree_below $net] buffers gate_leaves
+    if {![llength $gate_leaves]} {
+        error "clock_report: clock net [$net getName] of $macro has no register leaf"
     }
+    set leaf_mean [mean [lmap leaf $gate_leaves {
+        arrival [get_pins "[[$leaf getInst] getName]/[[$leaf getMTerm] getName]"]
+    }]]
+    set clock_pin [arrival [get_pins $macro/A_CLK]]
+    dict set leads $macro [list [string map {\\ {}} [$net getName]] [llength $gate_leaves] $leaf_mean $clock_pin \
+        [expr {$leaf_mean - $clock_pin}]]
 }
+
+# Move one window above its lead for the self-test
+# The first macro's window is raised until its lower end is 0.05 ns above the measured lead, so the
+# check must fail on that macro.
+set self_test [expr {[info exists ::env(SELF_TEST)] && $::env(SELF_TEST) eq "1"}]
+if {$self_test} {
+    set victim [lindex $macros 0]
+    lassign [dict get $lead_windows $victim] low high
+    set shift [expr {[lindex [dict get $leads $victim] 4] - $low + 0.05}]
+    dict set lead_windows $victim [list [expr {$low + $shift}] [expr {$high + $shift}]]
+    puts [format "clock_report: self-test moves the lead window of %s up by %.3f ns" $victim $shift]
+    puts $out [format "Self-test: the lead window of %s is moved up by %.3f ns." $victim $shift]
+    puts $out ""
+}
+
+# Judge each lead against its window
+set failed {}
+puts $out "SRAM clock lead against the register leaves of the macro's own gate"
+puts $out [format "%-22s %-20s %6s %10s %10s %8s %14s  %s" "macro" "gate net" "leaves" "mean ns" "A_CLK ns" \
+    "lead ns" "window ns" "result"]
+foreach macro $macros {
+    lassign [dict get $leads $macro] net_name leaf_count leaf_mean clock_pin lead
+    lassign [dict get $lead_windows $macro] low high
+    set result [expr {$lead >= $low && $lead <= $high ? "pass" : "fail"}]
+    if {$result eq "fail"} {
+        lappend failed $macro
+    }
+    set line [format "%-22s %-20s %6d %10.3f %10.3f %8.3f %14s  %s" $macro $net_name $leaf_count $leaf_mean \
+        $clock_pin $lead [format "%.2f to %.2f" $low $high] $result]
+    puts $out $line
+}
+puts $out ""
+puts $out "[expr {[llength $macros] - [llength $failed]}] of [llength $macros] SRAM clock leads are within their windows."
 close $out
 
 puts ""
 puts [read [open $report]]
 puts "clock_report: written to $report"
+
+# Fail on a lead outside its window, or in the self-test on none
+if {$self_test} {
+    if {$victim in $failed} {
+        puts "clock_report: self-test caught the moved window of $victim"
+        exit 0
+    }
+    puts "clock_report: self-test did NOT catch the moved window"
+    exit 1
+}
+if {[llength $failed]} {
+    puts "clock_report: FAIL, SRAM clock lead outside its window for [join $failed {, }]"
+    exit 1
+}
+puts "clock_report: PASS, every SRAM clock lead is within its window"

@@ -1,0 +1,112 @@
+SRAM clock lead on route-4
+==========================
+
+The clock report compared each SRAM clock pin with the mean arrival of every ``clk`` register leaf
+and held it to the plan's 0.5 to 1 ns. On route-4 (RTL of feb7ecf) five of the seven macros fell
+outside that range, with leads of 0.17 to 0.46 ns. Neither the reference nor the range fit the macros'
+paths. The leaves of a macro's own gate are its wrapper's registers, and they arrive up to 0.57 ns
+later than the ``clk`` mean. The plan's range had not been derived from any path.
+
+Each macro's window was therefore derived from route-4's slacks at 8.333 ns, on the sign-off's
+extraction of the slow and fast corners. It is given with its derivation in the specification (Timing
+budgets, SRAM clock lead). Every lower bound is an input's hold at the fast corner, mostly on a BIST pin,
+and every upper bound is the setup of ``A_MEN`` (``A_WEN`` on ``u_il1.u_ram2``). The window common to
+all seven is 0.81 to 2.44 ns, and the plan's range does not fit it.
+
+Fix
+---
+
+The flow now sets a lead target of 1.0 ns for each macro. The clock report measures each lead against
+the register leaves of the macro's own gate at the slow corner, holds it to that macro's window, prints
+pass or fail for each macro and exits with an error if any lead is outside. With ``SELF_TEST=1`` it
+moves the window of ``u_il1.u_ram0.u_macro`` 0.05 ns above the measured lead and passes only if that
+macro fails. Insertion delay and port register spread are reported as before.
+
+Results
+-------
+
+The report ran on route-4's final database with 3 threads, with the nominal extraction that it makes
+itself::
+
+    make clock-report CHECK_DB=.../flow/final.odb CHECK_DIR=...
+
+    macro                  gate net             leaves    mean ns   A_CLK ns  lead ns      window ns  result
+    u_il1.u_ram0.u_macro   u_il1.ram_clk[0]        109      3.826      2.961    0.865   0.78 to 4.36  pass
+    u_il2.u_ram0.u_macro   u_il2.ram_clk[0]        205      3.547      2.726    0.821   0.76 to 2.44  pass
+    u_tfc.u_ram.u_macro    tfc_clk                 206      3.937      3.058    0.879   0.81 to 2.45  pass
+
+    7 of 7 SRAM clock leads are within their windows.
+    clock_report: PASS, every SRAM clock lead is within its window
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Before, lead on ``clk`` mean (ns)
+     - Before, against 0.5 to 1 ns
+     - After, lead on own gate (ns)
+     - Window (ns)
+     - After, result
+   * - ``u_il1.u_ram0.u_macro``
+     - 0.554
+     - within
+     - 0.865
+     - 0.78 to 4.36
+     - pass
+   * - ``u_il1.u_ram1.u_macro``
+     - 0.174
+     - outside
+     - 0.698
+     - 0.59 to 3.61
+     - pass
+   * - ``u_il1.u_ram2.u_macro``
+     - 0.455
+     - outside
+     - 0.675
+     - 0.38 to 3.44
+     - pass
+   * - ``u_il1.u_ram3.u_macro``
+     - 0.408
+     - outside
+     - 0.750
+     - 0.66 to 4.05
+     - pass
+   * - ``u_il2.u_ram0.u_macro``
+     - 0.789
+     - within
+     - 0.821
+     - 0.76 to 2.44
+     - pass
+   * - ``u_il2.u_ram1.u_macro``
+     - 0.410
+     - outside
+     - 0.833
+     - 0.74 to 2.91
+     - pass
+   * - ``u_tfc.u_ram.u_macro``
+     - 0.457
+     - outside
+     - 0.879
+     - 0.81 to 2.45
+     - pass
+
+``u_il2.u_ram0.u_macro`` has the least room, 0.06 ns above its lower bound. The self-test failed on the
+moved window, as it should::
+
+    clock_report: self-test moves the lead window of u_il1.u_ram0.u_macro up by 0.135 ns
+    u_il1.u_ram0.u_macro   u_il1.ram_clk[0]        109      3.826      2.961    0.865   0.91 to 4.49  fail
+    6 of 7 SRAM clock leads are within their windows.
+    clock_report: self-test caught the moved window of u_il1.u_ram0.u_macro
+
+What was not checked
+--------------------
+
+Route-4 was built with a single target of 0.75 ns, not with the 1.0 ns of each macro. Every chain of
+route-4 already starts on its gate's output, which is where a target beyond the tree's reach puts it,
+so the leads are expected to stay the same, but no run has been made with the new setting. Three
+first-interleaver macros (``u_il1.u_ram1``, ``u_il1.u_ram2``, ``u_il1.u_ram3``) lie below the common
+window of 0.81 ns, but within their own windows.
+
+The report's nominal extraction gives leads 4 to 16 ps below those of the derivation. With the sign-off's
+slow extraction (``SPEF`` set) the report gives 0.687 to 0.902 ns, within 8 ps of them. The windows rest
+on route-4's slacks, and the typical corner, whose worst input hold is 0.137 ns, was not part of them.
