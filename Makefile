@@ -29,6 +29,9 @@ export FLOW_DIR DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES DESIGN_DEFINES PERIOD EC
 export $(filter SYNTH_% FLOOR_% CHIP_% PINS_% PDN_% ROUTE_% PLACE_% CTS_% GRT_% DRT_% ECO_% FILL_% GDS_% VIEW_%,$(.VARIABLES))
 export TMPDIR := /tmp
 
+# The sign-off's clock-pin slew limit at the typical corner, for the flow's own report
+export CLOCK_SLEW_LIMIT := 0.150
+
 stage_settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 
 # Rewrite a stage's hash only when the content of its inputs or settings changes
@@ -120,7 +123,7 @@ $(FLOW_DIR)/reports/place.done: $(FLOW_DIR)/report.hash | $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/reports/cts.done
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.hash FORCE
-	$(call update_hash,$(FLOW_DIR)/place.hash flow/load.tcl flow/clock_gates.py flow/cts.tcl flow/macro_clocks.tcl constraints/func.sdc,$(PERIOD) $(call stage_settings,CTS_%))
+	$(call update_hash,$(FLOW_DIR)/place.hash flow/load.tcl flow/clock_gates.py flow/cts.tcl flow/macro_clocks.tcl flow/clock_leaves.tcl constraints/func.sdc,$(PERIOD) $(call stage_settings,CTS_%))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash | $(FLOW_DIR)/place.odb
 	@echo "flow: clock gates at the clock entry"
@@ -129,11 +132,12 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash | $(FLOW_DIR)/place.odb
 	$(OR_TCL) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl
 
 $(FLOW_DIR)/cts_report.hash: $(FLOW_DIR)/cts.hash FORCE
-	$(call update_hash,$(FLOW_DIR)/cts.hash flow/parasitics.tcl flow/report_timing.tcl flow/report_clock.tcl,$(ECO_PERIOD))
+	$(call update_hash,$(FLOW_DIR)/cts.hash flow/parasitics.tcl flow/report_timing.tcl flow/report_clock.tcl flow/report_clock_slew.tcl,$(ECO_PERIOD))
 
 $(FLOW_DIR)/reports/cts.done: $(FLOW_DIR)/cts_report.hash | $(FLOW_DIR)/cts.odb
 	@echo "flow: reports after the clock tree"
 	STAGE=cts $(OR_TCL) -log $(FLOW_DIR)/logs/report_clock_cts.log flow/report_clock.tcl
+	STAGE=cts $(OR_TCL) -log $(FLOW_DIR)/logs/report_clock_slew_cts.log flow/report_clock_slew.tcl
 	STAGE=cts PERIOD=$(PERIOD) $(OR_TCL) -log $(FLOW_DIR)/logs/report_timing_cts_$(PERIOD).log flow/report_timing.tcl
 	STAGE=cts PERIOD=$(ECO_PERIOD) $(OR_TCL) -log $(FLOW_DIR)/logs/report_timing_cts_$(ECO_PERIOD).log flow/report_timing.tcl
 	@touch $@
@@ -153,11 +157,12 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.hash | $(FLOW_DIR)/cts.odb
 	@if grep -q GRT-0115 $(FLOW_DIR)/logs/grt.log; then echo "flow: global routing overflows, see $(FLOW_DIR)/reports/grt_congestion*.rpt"; exit 1; fi
 
 $(FLOW_DIR)/grt_report.hash: $(FLOW_DIR)/grt.hash FORCE
-	$(call update_hash,$(FLOW_DIR)/grt.hash flow/parasitics.tcl flow/report_timing.tcl,$(ECO_PERIOD))
+	$(call update_hash,$(FLOW_DIR)/grt.hash flow/parasitics.tcl flow/report_timing.tcl flow/report_clock_slew.tcl,$(ECO_PERIOD))
 
 $(FLOW_DIR)/reports/grt.done: $(FLOW_DIR)/grt_report.hash | $(FLOW_DIR)/grt.odb
 	@echo "flow: reports after global routing"
 	STAGE=grt PERIOD=$(PERIOD) $(OR_TCL) -log $(FLOW_DIR)/logs/report_timing_grt_$(PERIOD).log flow/report_timing.tcl
+	STAGE=grt $(OR_TCL) -log $(FLOW_DIR)/logs/report_clock_slew_grt.log flow/report_clock_slew.tcl
 	STAGE=grt PERIOD=$(ECO_PERIOD) $(OR_TCL) -log $(FLOW_DIR)/logs/report_timing_grt_$(ECO_PERIOD).log flow/report_timing.tcl
 	@touch $@
 
@@ -321,8 +326,10 @@ check-strobe: $(CHECK_DB)
 	$(OR_PY) scripts/strobe_to_spreader.py --self-test $(CHECK_DB) --work $(CHECK_DIR)/workload --bench-root $(CHECK_BENCH)
 	$(OR_PY) scripts/strobe_to_spreader.py $(CHECK_DB) --work $(CHECK_DIR)/workload --bench-root $(CHECK_BENCH)
 
-# Clock insertion delay, port register spread and SRAM clock lead at the slow corner
+# Clock insertion delay and port register spread at the slow corner, and each SRAM's clock lead against its window
 clock-report: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
-	CHECK_DB=$(CHECK_DB) REPORT=$(CHECK_DIR)/clock_report.txt \
+	SELF_TEST=1 CHECK_DB=$(CHECK_DB) REPORT=$(CHECK_DIR)/clock_report_self_test.txt \
+	    $(OPENROAD) -no_init -no_splash -threads 3 -exit -log $(CHECK_DIR)/clock_report_self_test.log scripts/clock_report.tcl
+	SELF_TEST=0 CHECK_DB=$(CHECK_DB) REPORT=$(CHECK_DIR)/clock_report.txt \
 	    $(OPENROAD) -no_init -no_splash -threads 3 -exit -log $(CHECK_DIR)/clock_report.log scripts/clock_report.tcl

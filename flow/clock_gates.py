@@ -49,11 +49,26 @@ def main(in_path, out_path, report_path):
             sys.exit(f"clock_gates: unit gate {name} not found")
         gates.append(gate)
     gates.sort(key=lambda inst: inst.getName())
-    local = [inst.getName() for inst in block.getInsts()
+    local = [inst for inst in block.getInsts()
              if inst.getMaster().getName().startswith("sg13g2_slgcp") and inst not in gates]
-    print(f"clock_gates: {len(gates)} unit gates, {len(local)} local gates left in place")
-    for name in sorted(local):
-        print(f"clock_gates: local gate {name}")
+    print(f"clock_gates: {len(gates)} unit gates, {len(local)} local gates")
+
+    # Move each local gate to the centroid of its registers
+    # Global placement pulls a gate toward its enable logic as much as toward its clock pins, and one gate
+    # of route-4 drove its leaf from up to 770 um away.
+    for gate in sorted(local, key=lambda inst: inst.getName()):
+        sinks = [iterm for iterm in gate.findITerm("GCLK").getNet().getITerms() if not iterm.isOutputSignal()]
+        if not sinks:
+            sys.exit(f"clock_gates: local gate {gate.getName()} drives nothing")
+        points = [iterm.getAvgXY()[1:] for iterm in sinks]
+        x = sum(point[0] for point in points) // len(points) - gate.getMaster().getWidth() // 2
+        y = sum(point[1] for point in points) // len(points)
+        y = core.yMin() + round((y - core.yMin()) / row_height) * row_height
+        old_x, old_y = gate.getLocation()
+        gate.setLocation(x, y)
+        gate.setPlacementStatus("PLACED")
+        print(f"clock_gates: local gate {gate.getName():<36} {len(sinks):3d} registers, "
+              f"moved {(abs(x - old_x) + abs(y - old_y)) / dbu:7.1f} um to their centroid")
 
     # Place each gate with its enable register in a block of pairs above the clock pin
     columns = int(os.environ["CTS_GATE_COLUMNS"])

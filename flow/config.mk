@@ -84,6 +84,13 @@ ROUTE_CLOCK_LAYERS  := Metal2-Metal5
 PLACE_DENSITY       := 0.62
 PLACE_LAYER_ADJUST  := 0.30
 PLACE_SETUP_MARGIN  := 0.0
+PLACE_PORT_BUFFER   := sg13g2_buf_2
+# Longest wire before repair buffers it: an X1 output's 0.3 pF at the slow corner, less the 20% margin
+# and eight 5 fF pins, over Metal3's 2.18e-4 pF/um (the highest fitted figure) is 917 um.
+PLACE_MAX_WIRE_LENGTH := 900
+# The routed slews of route-4 ran up to 25% over the global-route estimate on the SRAMs' BIST inputs
+PLACE_SLEW_MARGIN   := 20
+PLACE_CAP_MARGIN    := 20
 PLACE_DONT_USE      := $(SYNTH_DONT_USE)
 
 # Clock tree
@@ -97,14 +104,25 @@ CTS_BUFFERS          := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER      := sg13g2_buf_8
 CTS_CLUSTER_SIZE     := 8
 CTS_CLUSTER_DIAMETER := 50
+# Leaves: 150 ps at the typical corner, less 20%, is 0.12 ns. A buf_4 (1.0 ns/pF) then drives 0.10 pF,
+# which leaves 0.08 pF of wire (475 um at 1.7e-4 pF/um) beside eight clock pins. A leaf's wire is taken
+# as 1.2 times its half-perimeter, so no leaf spans more than 400 um. The slow corner's slews are 1.55
+# times the typical ones, so a leaf driver is upsized where its clock pins see more than 0.185 ns there.
+CTS_LEAF_SPAN        := 400
+CTS_LEAF_BUFFER      := sg13g2_buf_4
+CTS_LEAF_SLEW        := 0.185
 CTS_BUFFER_DISTANCE  := 100
 # Each unit gate reaches its sinks through a trunk of one buffer per segment
 CTS_TRUNK_SEGMENT     := 250
 CTS_TRUNK_BUFFER      := sg13g2_buf_8
-# Macro clock pins hang on a point of their own clock that arrives this much ahead of the register leaves,
-# through a chain of buffers with one per segment. The chain's segments are twice the trunk's, so it
-# gains on the trunk over the same distance.
-CTS_MACRO_LEAD        := 0.75
+# Macro clock pins hang on a point of their own clock that arrives this much ahead of the register leaves
+# of their gate, through a chain of buffers with one per segment. The chain's segments are twice the
+# trunk's, so it gains on the trunk over the same distance. Each macro's window is 0.81 to 2.44 ns or
+# wider (the specification's SRAM clock lead), set by its inputs' hold at the fast corner and its enable's
+# setup at 8.333 ns. The tree gives at most about 0.9 ns, so 1.0 ns makes each chain start at its gate.
+CTS_MACRO_LEADS       := u_il1.u_ram0.u_macro 1.0 u_il1.u_ram1.u_macro 1.0 u_il1.u_ram2.u_macro 1.0 \
+                         u_il1.u_ram3.u_macro 1.0 u_il2.u_ram0.u_macro 1.0 u_il2.u_ram1.u_macro 1.0 \
+                         u_tfc.u_ram.u_macro 1.0
 CTS_MACRO_SEGMENT     := 500
 CTS_MACRO_BUFFER      := sg13g2_buf_8
 CTS_MACRO_STAGE_DELAY := 0.18
@@ -121,11 +139,14 @@ GRT_ADJUST_METAL3         := 0.20
 GRT_ADJUST_METAL4         := 0.15
 GRT_ADJUST_METAL5         := 0.10
 GRT_CONGESTION_ITERATIONS := 50
-GRT_SETUP_MARGIN          := 0.05
-GRT_HOLD_MARGIN           := 0.05
+# Route-4's global-route slack ran up to 0.18 ns above the sign-off's for setup and 0.16 ns for hold
+GRT_SETUP_MARGIN          := 0.20
+GRT_HOLD_MARGIN           := 0.15
+GRT_SLEW_MARGIN           := 25
+GRT_CAP_MARGIN            := 25
 GRT_ANTENNA_DIODE         := sg13g2_antennanp
 GRT_ANTENNA_ITERATIONS    := 5
-GRT_ANTENNA_MARGIN        := 10
+GRT_ANTENNA_MARGIN        := 30
 
 # Detailed routing
 DRT_BOTTOM_LAYER   := Metal1

@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 source flow/load.tcl
 source flow/macro_clocks.tcl
+source flow/clock_leaves.tcl
 open_stage cts_gates
 read_mode func
 set_dont_use $::env(CTS_DONT_USE)
@@ -32,22 +33,40 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
 report_cts
 
+# Split the leaves that the tree builder spread wider than a buffer can drive
+# Sparse registers, such as the ungated ones, come out in leaves of up to 0.8 mm, and two trunk buffers
+# of route-4 drove 16 loads.
+split_clock_leaves $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_BUFFER) clock_leaf
+
 # Legalize the tree buffers and connect their supplies
 global_connect
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_mode func
 estimate_parasitics -placement
 
-# Clock the macros ahead of their register leaves
+# Upsize the leaf drivers whose clock pins are slow
+for {set round 0} {$round < 3} {incr round} {
+    if {![size_clock_leaves $::env(CTS_LEAF_SLEW) $::env(CTS_BUFFERS) clock_leaf]} {
+        break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Clock each macro ahead of its register leaves by its own lead
 # Their clock-to-output time of 6.4 to 6.5 ns binds the read path, and their input hold of about 0.9 ns
-# binds the write path, so both gain from an early macro clock.
-set macro_clocks [attach_macro_clocks $detached $::env(CTS_MACRO_LEAD) $::env(CTS_MACRO_SEGMENT) \
+# binds the write path, so both gain from an early macro clock, up to what the input setup allows.
+set macro_clocks [attach_macro_clocks $detached $::env(CTS_MACRO_LEADS) $::env(CTS_MACRO_SEGMENT) \
     $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_STAGE_DELAY)]
 global_connect
 detailed_placement
+estimate_parasitics -placement
+read_mode func
 estimate_parasitics -placement
 report_macro_clocks $macro_clocks
 
@@ -58,7 +77,8 @@ report_tns
 
 # Repair slew, capacitance and fanout of the nets that the moved gates stretched
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) \
+    -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup, both corners loaded

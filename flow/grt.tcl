@@ -18,6 +18,8 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_con
     -congestion_report_file $flow_dir/reports/grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_mode func
+estimate_parasitics -global_routing
 puts "flow: after global routing, before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -25,7 +27,8 @@ report_tns
 
 # Repair slew, capacitance and fanout on the routed lengths
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) \
+    -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 global_route -start_incremental
@@ -33,6 +36,8 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/grt_congestion_design.rpt
 
 # Repair setup, then hold with the scan controls free
+estimate_parasitics -global_routing
+read_mode func
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]

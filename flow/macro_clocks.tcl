@@ -120,11 +120,11 @@ proc iterm_arrival {iterm} {
     return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# Hang each macro on the point of its own clock that arrives the lead earlier than the register leaves
+# Hang each macro on the point of its own clock that arrives its lead earlier than the register leaves
 # A chain of buffers, one every segment length, runs from a sink pin of a tree net (a tree buffer's input
 # or a register's clock pin) to the macro. The chain starts on that net at that pin, so the long wire of the
 # tree up to it is shared, and its delay is estimated per stage when the point is chosen.
-proc attach_macro_clocks {detached lead segment buffer stage_delay} {
+proc attach_macro_clocks {detached leads segment buffer stage_delay} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $buffer]
@@ -147,7 +147,10 @@ proc attach_macro_clocks {detached lead segment buffer stage_delay} {
             set sum [expr {$sum + [iterm_arrival $leaf]}]
         }
         set leaf_mean [expr {$sum / [llength $leaves]}]
-        set target [expr {$leaf_mean - $lead}]
+        if {![dict exists $leads $macro_name]} {
+            error "macro_clocks: no lead set for $macro_name"
+        }
+        set target [expr {$leaf_mean - [dict get $leads $macro_name]}]
 
         # Choose the sink pin whose arrival plus the chain comes closest to the target
         lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
@@ -175,10 +178,12 @@ proc attach_macro_clocks {detached lead segment buffer stage_delay} {
         puts [format "macro_clocks: %-24s leaves at %.3f ns, tap %s at %.3f ns, %d buffers to the macro" \
             $macro_name $leaf_mean "[[$tap getInst] getName]/[[$tap getMTerm] getName]" [iterm_arrival $tap] $stages]
 
-        # Build the chain from the tap to the macro
+        # Build the chain from the tap to the macro, its last buffer at the clock pins
+        # A last segment of 200 um, on routes that turn around the macro, gave 250 ps of slew at the
+        # typical corner.
         set net [$tap getNet]
         for {set stage 1} {$stage <= $stages} {incr stage} {
-            set fraction [expr {($stage - 0.5) / $stages}]
+            set fraction [expr {double($stage) / $stages}]
             set name "macro_clock_[string map {. _ \\ {} [ _ ] _} $macro_name]_$stage"
             set inst [odb::dbInst_create $block $master $name]
             $inst setLocation [expr {int($tap_x + ($pin_x - $tap_x) * $fraction)}] \

@@ -1,11 +1,16 @@
 # Parasitics by stage
 
 # Estimate before routing, extract after it
+# The port budgets count from the mean clock arrival, which the SDC reads when it is sourced, so a
+# stage's parasitics are loaded before its constraints. They are loaded once more afterwards, because
+# the SDC's set_load is timed wrongly until then. A second call only reads the extraction back.
 proc load_parasitics {stage} {
-    if {$stage in {route final}} {
+    set spef $::flow_dir/reports/${stage}_nominal.spef
+    if {$stage in {route final} && [info exists ::parasitics_source]} {
+        read_spef $spef
+    } elseif {$stage in {route final}} {
         define_process_corner -ext_model_index 0 nominal
         extract_parasitics -ext_model_file $::env(RCX_RULES)
-        set spef $::flow_dir/reports/${stage}_nominal.spef
         write_spef $spef
         read_spef $spef
         set ::parasitics_source "extracted with the nominal rules at both corners"

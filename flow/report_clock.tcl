@@ -4,6 +4,7 @@ source flow/parasitics.tcl
 set stage $::env(STAGE)
 open_stage $stage
 set ::clock_tree_built 1
+load_parasitics $stage
 read_mode func
 load_parasitics $stage
 

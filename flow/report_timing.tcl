@@ -6,6 +6,7 @@ open_stage $stage
 if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
+load_parasitics $stage
 read_mode func
 load_parasitics $stage
 
