@@ -3,8 +3,9 @@
 set period 8.333
 
 # Core clock
+# Setup uncertainty stays at the base's 0.261 ns, which the locked limits bind, above 3% of this period.
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -setup 0.261 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Ring clock
@@ -53,7 +54,8 @@ proc set_port_delay {clock delay patterns} {
 set_port_delay clk 4.2 {mac_*}
 
 # Encoder streams
-set_port_delay clk 2.9 {enc_*}
+# The locked share of 35% is 2.917 ns at this period, above the 2.9 ns that the budget table rounds to.
+set_port_delay clk 2.917 {enc_*}
 
 # Spreader and frame strobe
 set_port_delay clk 3.75 {spr_* frm_*}
