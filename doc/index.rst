@@ -6,6 +6,7 @@ Roller-TCMUX
 
    specification
    interface
+   integration
    units/front_end
    units/rate_matching
    units/control

@@ -1,0 +1,434 @@
+Roller-TCMUX integration notes
+==============================
+
+Roller-TCMUX (``roller_tcmux``) is delivered as one flat hard block in IHP SG13G2, in two revisions
+on the same floorplan, pins, macros, power grid and clock tree. The base revision runs ``clk`` at
+115 MHz (8.695 ns). The ECO revision runs it at 120 MHz (8.333 ns) and differs from the base only in
+resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
+it and time it, and what each view leaves out.
+
+Unless a figure is marked otherwise, it comes from run route-4, the base revision built from the RTL
+of feb7ecf, as recorded in the runs document Second full pass and the first timing ECO. Neither
+revision is signed off yet. The table under Figures of the closing run lists the figures that change
+when the closing runs of both revisions are in.
+
+Views
+-----
+
+``make route gds views`` builds the base revision's views in ``build/flow/views/``, and
+``make eco-sdc-views`` writes the ECO revision's constraints in ``build/eco/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Routed database
+     - ``build/flow/final.odb``
+     - the flow's fill stage
+   * - GDS
+     - ``roller_tcmux.gds``
+     - KLayout, from the final DEF with the kit's cell and SRAM GDS
+   * - Abstract
+     - ``roller_tcmux.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - Timing models
+     - ``roller_tcmux_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner
+   * - Netlist
+     - ``roller_tcmux.v``
+     - ``write_verilog`` without filler cells
+   * - Parasitics
+     - ``roller_tcmux.spef``
+     - OpenROAD's extraction with the flow's IHP rules
+   * - Constraints
+     - ``roller_tcmux_func.sdc``, ``roller_tcmux_shift.sdc``
+     - ``flow/write_sdc.tcl``, see Constraints
+   * - Pin order
+     - ``flow/pin_order.txt``
+     - ``flow/pins.py``, copied by ``make pin-order``
+   * - Floorplan
+     - the specification, section Floorplan
+     -
+
+Floorplan and pins
+------------------
+
+The die is 2,083.68 by 1,496.88 um and the core 2,063.52 by 1,474.20 um. Its seven SRAM macros are
+placed as the specification gives them, in R0 or MX. Signal pins sit on Metal2 on the north and south
+edges and on Metal3 on the east and west edges, at a pitch of at least 0.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Interfaces
+   * - West
+     - 39
+     - MAC stream
+   * - North
+     - 94
+     - Encoder streams, in the corridor west of the first-interleaver strip
+   * - East
+     - 39
+     - Spreader
+   * - South
+     - 258
+     - Ring, frame strobe, BIST, scan, clocks and resets
+
+``flow/pin_order.txt`` lists every pin with its edge, order, layer and centre. Signals route on Metal1
+to Metal5 only. TopMetal1 carries the block's supply straps, and TopMetal2 is left to the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Base revision
+     - ECO revision
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 8.695 ns
+     - 8.333 ns
+     - 40 ns
+     - 0.261 ns (1.2 ns in shift)
+     - 0.05 ns
+   * - ``ring_clk``
+     - 50 ns
+     - 50 ns
+     - 40 ns
+     - 1.5 ns (1.2 ns in shift)
+     - 0.05 ns
+
+``ring_clk`` is asynchronous to ``clk``, and no path is timed between them. Each ring crossing passes a
+toggle through a two-flop synchronizer with its data held stable in the sending domain, and it is
+bounded by ``set_max_delay`` of one core period with no hold check. Both clock ports expect a driver
+as strong as ``sg13g2_buf_8``.
+
+The tree starts at the ``clk`` pin on the south edge, where the unit clock gates stand. The table
+gives the mean arrival of each clock at the block's registers, from route-4's sign-off run, which
+extracts the slow corner with maximum RC and the fast corner with minimum RC. Balance the chip's
+registers that talk to the block against these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 3.445 ns
+     - 2.140 ns
+     - 1.418 ns
+   * - ``ring_clk``
+     - 0.454 ns
+     - 0.283 ns
+     - 0.188 ns
+
+At the slow corner the ``clk`` leaves spread from 3.119 to 4.104 ns (the flow's clock report, with
+nominal extraction), and the registers on port paths lie within 0.397 ns of each other, against the
+sign-off's window of 0.5 ns.
+
+The SRAM macros are clocked ahead of the register leaves, so that their read paths gain time. The
+lead is set with the tree and cannot change in the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock arrival, slow
+     - Lead on the mean leaf
+   * - ``u_il1.u_ram0``
+     - 2.961 ns
+     - 0.554 ns
+   * - ``u_il1.u_ram1``
+     - 3.341 ns
+     - 0.174 ns
+   * - ``u_il1.u_ram2``
+     - 3.059 ns
+     - 0.455 ns
+   * - ``u_il1.u_ram3``
+     - 3.106 ns
+     - 0.408 ns
+   * - ``u_il2.u_ram0``
+     - 2.726 ns
+     - 0.789 ns
+   * - ``u_il2.u_ram1``
+     - 3.104 ns
+     - 0.410 ns
+   * - ``u_tfc.u_ram``
+     - 3.058 ns
+     - 0.457 ns
+
+These leads come from ``make clock-report`` on route-4's final database. The plan asked for 0.5 to
+1 ns, and five of the seven macros lie below it. The chip sees them only through the block's port
+timing.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low, asserted
+asynchronously and released through a synchronizer in each domain, two rising edges of the domain's
+clock after the port goes high. Each reset is also synchronized into the other domain. The ports are
+bounded by one core period and carry no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the block does
+   * - ``rst_n`` alone
+     - Clears the datapath, the configuration registers and the status. Drops ``mac_tready``,
+       ``enc_rx_ready``, ``enc_tx_valid`` and ``spr_valid``, so the encoder and the spreader see a
+       block or frame end without its last word. The ring node answers requests to this block with
+       status 1 until the core is out of reset. The TFC table and the memories keep their contents.
+       After the release the block sends one marker block to the encoder and stores nothing from
+       ``enc_rx`` until the marker comes back.
+   * - ``ring_rst_n`` alone
+     - Clears the ring node. A request in flight is dropped and never answered, and the datapath goes
+       on with its last configuration.
+   * - Either, on release
+     - The ring node starts a new request only once it sees the core out of reset with its request and
+       acknowledge toggles equal.
+
+The document Roller-TCMUX interface, sections Resets and Encoder streams, gives the marker and what
+the encoder must do with a cut block.
+
+Port timing
+-----------
+
+Every port is registered inside the block. Each budget below is the delay outside the block, counted
+from the mean clock arrival at the block's registers. Minimum delays are 0 ns, inputs are driven by
+``sg13g2_buf_4`` and outputs see 25 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Share
+     - Base, 8.695 ns
+     - ECO, 8.333 ns
+   * - MAC stream
+     - ``mac_*``
+     - 50%
+     - 4.348 ns
+     - 4.2 ns
+   * - Encoder streams
+     - ``enc_tx_*``, ``enc_rx_*``
+     - 35%
+     - 3.043 ns
+     - 2.917 ns
+   * - Spreader and frame strobe
+     - ``spr_*``, ``frm_*``
+     - 45%
+     - 3.913 ns
+     - 3.75 ns
+   * - BIST port
+     - ``bist_*``
+     - 50%
+     - 4.348 ns
+     - 4.2 ns
+   * - Register ring, on ``ring_clk``
+     - ``ring_*``
+     - 40%
+     - 20 ns
+     - 20 ns
+   * - Scan ports (``scan_in[8]`` and ``scan_out[8]`` on ``ring_clk``)
+     - ``scan_*``
+     - 40%
+     - 3.478 ns (20 ns)
+     - 3.333 ns (20 ns)
+
+In scan shift every port has 40% of the 40 ns period (16 ns). The specification's budget table gives
+2.9 ns for the encoder streams at 8.333 ns. The ECO revision's constraints use 2.917 ns, the 35% that
+the block's locked limits require, so the chip may use either figure.
+
+Constraints
+-----------
+
+The committed constraints (``constraints/func.sdc``, ``shift.sdc`` and the ECO revision's
+``eco_func.sdc``) compute the port budgets with a helper of the sign-off tool, which the chip team does
+not have. The hand-off SDC is therefore written by ``flow/write_sdc.tcl``, which opens the final
+database with the extracted parasitics of the SPEF view, reads the committed SDC as the sign-off does
+after the tree, and writes it back with ``write_sdc``. Every figure in it is a plain number. Each port
+delay keeps a ``-reference_pin`` on the clock pin of the register that lies nearest the mean clock
+arrival, so the delays are the budgets above. The file's first lines give the mean arrivals with the
+nominal extraction, which lie within 0.15 ns of the sign-off's figures above. ``flow/check_sdc.tcl``
+then reads the written file in a fresh session without the helper, stops on any warning, and writes
+it back to prove that nothing was lost.
+
+If you time the block from its Liberty models, the reference pins do not exist. Add the mean arrival
+of the corner to each budget instead.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, with each SRAM's ``VDDARRAY!`` joined to
+``VDD``. Its grid has Metal1 rails, horizontal Metal5 straps of 2 um at a pitch of 37.8 um, and
+vertical TopMetal1 straps of 4 um. Each net has a TopMetal1 strap every 60.48 um over the full core
+height, ``VSS`` from x = 25.20 um to 2,021.04 um and ``VDD`` from x = 55.44 um to 2,051.28 um, 34 of
+each. The block's supply pins in the LEF are these straps.
+
+The chip feeds the block from its own TopMetal2 straps, which must run east to west across the block
+and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
+with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
+die's south edge and every 180 um above that, which feeds each net at 272 crossings
+(``signoff/roller_tcmux.power.toml``). On that feed the drop was 0.04% (0.475 mV) against the limit of
+3% per rail, at 11.5 mW on the testbench's workload. Fewer or farther straps raise the drop, so keep
+the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
+
+Scan and test mode
+------------------
+
+The block has full scan with ``sg13g2_sdfrbp`` flip-flops in nine chains, stitched by location after
+placement. Chains 0 to 7 are in the ``clk`` domain with 928 or 929 flip-flops each, and chain 8 is in
+the ``ring_clk`` domain with 110. The RTL leaves ``scan_in`` unread and drives ``scan_out`` low, so
+only the netlist view has the chains. The flow writes each chain's order to
+``build/flow/reports/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - In functional use
+     - In test
+   * - ``scan_en``
+     - low
+     - high to shift. It also opens every clock gate.
+   * - ``scan_mode``
+     - low
+     - high for the whole test. It bypasses the reset synchronizers and holds every macro's enables
+       low.
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - unused
+     - chain inputs and outputs
+
+Shift runs at 25 MHz on both clocks. The macros are not in the chains and are tested through the BIST
+port.
+
+BIST port
+---------
+
+The chip's BIST controller reaches all seven macros through a registered port on the ``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Use
+   * - ``bist_en``
+     - in
+     - 1
+     - BIST mode
+   * - ``bist_sel``
+     - in
+     - 3
+     - Macro: 0 to 3 the first-interleaver macros, 4 and 5 the second-interleaver macros, 6 the TFC
+       table
+   * - ``bist_addr``
+     - in
+     - 9
+     - Word address, bits 5:0 for the TFC table
+   * - ``bist_din``, ``bist_bm``
+     - in
+     - 64 each
+     - Write data and bit write mask, bits 31:0 for the 32-bit macros
+   * - ``bist_wen``, ``bist_ren``
+     - in
+     - 1 each
+     - Write and read
+   * - ``bist_dout``
+     - out
+     - 64
+     - Read data, high bits zero for the 32-bit macros
+
+``bist_en`` reaches the macros through three registers, and ``bist_wen`` and ``bist_ren`` are ignored
+for four cycles after each change of ``bist_en``. A read sampled on rising edge k is on ``bist_dout``
+from edge k + 4. The memories' contents are undefined after BIST, so reset the core before frames are
+sent again. The document Roller-TCMUX interface, section BIST port, gives what happens to frames in
+flight.
+
+Register ring
+-------------
+
+The block is node 1 of a daisy-chained byte ring on ``ring_clk`` (``ring_in_data[7:0]``,
+``ring_in_valid``, ``ring_out_data[7:0]``, ``ring_out_valid``). Every packet that is not a request to
+node 1 passes from ``ring_in_*`` to ``ring_out_*`` one ``ring_clk`` cycle later. The ring master must
+keep at most one request in flight on the whole ring. The document Roller-TCMUX interface, sections
+Register ring and Registers, gives the packet format and the register map.
+
+Density and fill
+----------------
+
+The block contains filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap cells) but no
+metal or active fill. Density was not checked at the block level. The chip must add fill over the
+block and check density with the block in place.
+
+What the views leave out
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Left out or estimated
+   * - GDS
+     - No metal or active fill. The SRAM layouts are the kit's.
+   * - LEF
+     - Every layer from Metal1 to TopMetal1 is a full obstruction, apart from the pins. It carries no
+       antenna figures, so check antennas on nets that cross the block's edge in the chip.
+   * - Liberty
+     - Each corner comes from the one nominal extraction, not the sign-off's maximum and minimum RC,
+       and the fast corner takes the SRAMs' -55 C view. The models are written from the functional
+       constraints without input drivers. There is no power or noise data.
+   * - Netlist
+     - No filler cells and no supply pins. Antenna diodes are included.
+   * - SPEF
+     - One nominal extraction with the flow's rules. The sign-off extracts each corner afresh.
+   * - SDC
+     - Port delays refer to an inner register's clock pin. The mean arrivals in its comments come from
+       the nominal extraction.
+
+Figures of the closing run
+--------------------------
+
+The closing runs of both revisions will replace the route-4 figures above. Until they are in, the
+places below stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - ECO revision
+   * - Run and RTL commit
+     - pending the closing run
+     - pending the closing run
+   * - Mean ``clk`` arrival at slow, typical and fast
+     - pending the closing run
+     - pending the closing run
+   * - SRAM clock leads
+     - pending the closing run
+     - unchanged from the base by construction
+   * - Port register spread, slow
+     - pending the closing run
+     - pending the closing run
+   * - Worst setup and hold slack
+     - pending the closing run
+     - pending the closing run
+   * - Static IR drop and workload power
+     - pending the closing run
+     - pending the closing run
+   * - Instances added, resized or moved, against 5% of the base's cells
+     - not applicable
+     - pending the closing run
