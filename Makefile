@@ -326,3 +326,6 @@ clock-report: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(CHECK_DB) REPORT=$(CHECK_DIR)/clock_report.txt \
 	    $(OPENROAD) -no_init -no_splash -threads 3 -exit -log $(CHECK_DIR)/clock_report.log scripts/clock_report.tcl
+
+# ECO revision and hand-off constraints
+include eco/eco.mk
