@@ -3,7 +3,7 @@ design = "design_eco.json"
 patience = 4
 
 # The base's signed-off database is the start of every round. A single round is judged on its own by
-# naming the round before it as the start (signoff run ... -D start=build/eco/round1.odb).
+# naming the round before it as the start (-D start=build/eco/round1.odb -D eco=build/eco/round2).
 [vars]
 start = "build/flow/final.odb"
 eco = "build/eco/final"
