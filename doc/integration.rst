@@ -249,7 +249,7 @@ from the mean clock arrival at the block's registers. Minimum delays are 0 ns, i
 
 In scan shift every port has 40% of the 40 ns period (16 ns). The specification's budget table gives
 2.9 ns for the encoder streams at 8.333 ns. The ECO revision's constraints use 2.917 ns, the 35% that
-the block's locked limits require, so the chip may use either figure.
+the block's timing limits require, so the chip's side of those paths may take up to 2.917 ns.
 
 Constraints
 -----------
@@ -281,8 +281,8 @@ The chip feeds the block from its own TopMetal2 straps, which must run east to w
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
 die's south edge and every 180 um above that, which feeds each net at 272 crossings
-(``signoff/roller_tcmux.power.toml``). On that feed the drop was 0.04% (0.475 mV) against the limit of
-3% per rail, at 11.5 mW on the testbench's workload. Fewer or farther straps raise the drop, so keep
+(``signoff/roller_tcmux.power.toml``). On that feed route-4's sign-off run found a drop of 0.04%
+(0.475 mV) against the limit of 3% per rail, at 11.5 mW on the testbench's workload. Fewer or farther straps raise the drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
 
 Scan and test mode
