@@ -333,3 +333,6 @@ clock-report: $(CHECK_DB)
 	    $(OPENROAD) -no_init -no_splash -threads 3 -exit -log $(CHECK_DIR)/clock_report_self_test.log scripts/clock_report.tcl
 	SELF_TEST=0 CHECK_DB=$(CHECK_DB) REPORT=$(CHECK_DIR)/clock_report.txt \
 	    $(OPENROAD) -no_init -no_splash -threads 3 -exit -log $(CHECK_DIR)/clock_report.log scripts/clock_report.tcl
+
+# ECO revision and hand-off constraints
+include eco/eco.mk
