@@ -140,7 +140,7 @@ $(FLOW_DIR)/reports/cts.done: $(FLOW_DIR)/cts_report.hash | $(FLOW_DIR)/cts.odb
 
 .PHONY: grt eco route gds views signoff
 grt: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/reports/grt.done
-eco: $(FLOW_DIR)/eco.odb
+eco: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/reports/eco.done
 route: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/final.done
 gds: $(FLOW_DIR)/final.gds
 
@@ -169,12 +169,24 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash | $(FLOW_DIR)/grt.odb
 	$(OR_TCL) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
 
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.hash FORCE
-	$(call update_hash,$(FLOW_DIR)/route.hash flow/eco.tcl flow/parasitics.tcl,$(call stage_settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_WIRE_LENGTH ECO_CLOCK_REACH ECO_PORT_BUFFER GRT_% DRT_%))
+	$(call update_hash,$(FLOW_DIR)/route.hash flow/load.tcl flow/eco.tcl flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc,$(call stage_settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_WIRE_LENGTH ECO_CLOCK_REACH ECO_PORT_BUFFER GRT_% DRT_%))
 
+# The ECO reads the route report's SPEF, so that no extraction runs in its own session
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash | $(FLOW_DIR)/route.odb
+	@echo "flow: extraction and timing of the detailed route"
+	STAGE=route PERIOD=$(ECO_PERIOD) $(OR_TCL) -log $(FLOW_DIR)/logs/report_timing_route_$(ECO_PERIOD).log flow/report_timing.tcl
 	@echo "flow: timing ECO on the routed database"
 	$(OR_TCL) -log $(FLOW_DIR)/logs/eco.log flow/eco.tcl
 	@if grep -q GRT-0115 $(FLOW_DIR)/logs/eco.log; then echo "flow: the ECO's global routes overflow"; exit 1; fi
+
+$(FLOW_DIR)/eco_report.hash: $(FLOW_DIR)/eco.hash FORCE
+	$(call update_hash,$(FLOW_DIR)/eco.hash flow/parasitics.tcl flow/report_timing.tcl,$(ECO_PERIOD))
+
+$(FLOW_DIR)/reports/eco.done: $(FLOW_DIR)/eco_report.hash | $(FLOW_DIR)/eco.odb
+	@echo "flow: reports after the ECO"
+	STAGE=eco PERIOD=$(PERIOD) $(OR_TCL) -log $(FLOW_DIR)/logs/report_timing_eco_$(PERIOD).log flow/report_timing.tcl
+	STAGE=eco PERIOD=$(ECO_PERIOD) $(OR_TCL) -log $(FLOW_DIR)/logs/report_timing_eco_$(ECO_PERIOD).log flow/report_timing.tcl
+	@touch $@
 
 $(FLOW_DIR)/fill.hash: $(FLOW_DIR)/$(FILL_FROM).hash FORCE
 	$(call update_hash,$(FLOW_DIR)/$(FILL_FROM).hash flow/fill.tcl,$(call stage_settings,FILL_%))

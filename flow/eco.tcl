@@ -8,10 +8,15 @@ set_dont_use $::env(CTS_DONT_USE)
 set block [ord::get_db_block]
 
 # Time the routed wires as extracted
-# The estimate is set first so that the nets the repairs change get a placement estimate, and the
-# extracted SPEF then replaces it on every net that stays as routed.
+# The SPEF comes from the route report's own session. Extraction here would rewrite every wire in long
+# paths, which the detailed router later misreads (DRT-1010). The estimate is set first so that the
+# nets the repairs change get a placement estimate, and the SPEF replaces it on every routed net.
+set spef $flow_dir/reports/route_nominal.spef
+if {![file exists $spef]} {
+    error "eco: $spef is missing, run the route report at the ECO period first"
+}
 estimate_parasitics -placement
-load_parasitics route
+read_spef $spef
 puts "flow: routed database before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -39,6 +44,12 @@ foreach net [$block getNets] {
         dict set nets_before [$net getName] [net_pins $net]
     }
 }
+
+# Keep the global routes and follow every edit from here on
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_[string toupper $layer])
+}
+global_route -start_incremental
 
 # Buffer every port that switches
 # The sign-off wants a buffer between each port and its logic, and the stages before never placed one.
@@ -158,7 +169,7 @@ puts "flow: split $split_nets clock nets with $copies buffer copies"
 
 # Estimate the split nets and take the extraction again for the rest
 estimate_parasitics -placement
-read_spef $flow_dir/reports/route_nominal.spef
+read_spef $spef
 
 # Repair slew, capacitance and wire length, then setup, then hold with the scan controls free
 # The BIST broadcast nets to the SRAM wrappers run 1 to 1.5 mm with a few sinks, and their Metal3 alone
@@ -218,28 +229,87 @@ foreach net [$block getNets] {
 }
 puts "flow: ECO changed $changed_cells cells and [dict size $touched] nets"
 
-# Drop every signal wire and route the whole block again
-# The detailed router misreads some wires of a routed database that it reads back (a turn followed by a
-# wire extension comes out diagonal, DRT-1010), on nets that the ECO never touched, and then stops. With
-# those nets dropped as well it ran, but left 736,060 markers after two passes. A route from fresh guides
-# reads no old wire.
+# Drop the wires of the changed nets
 set dropped 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr dropped
     }
 }
-puts "flow: $dropped signal wires dropped"
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_[string toupper $layer])
+puts "flow: $dropped wires dropped for the changed nets"
+
+# Drop the wires that the detailed router would misread
+# The router takes a turn followed by a point with a wire extension as one diagonal segment and stops
+# with DRT-1010, even on a net that the ECO never touched. Wires read from route.odb have no such turn,
+# but an extraction in this session would write them. This walk follows the router's reading, and each
+# net it finds loses its wire before the global route ends, so that it keeps its guides and is routed again.
+proc misread_by_router {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set opcode [$decoder next]
+    set turn 0
+    set end_x -1
+    set end_y -1
+    set next_x -1
+    set next_y -1
+    while {$opcode != $odb::dbWireDecoder_END_DECODE} {
+        # A segment that ends at a turn starts the next one
+        set has_begin $turn
+        if {$turn} {
+            set begin_x $end_x
+            set begin_y $end_y
+        }
+        set has_end 0
+        set turn 0
+        set done 0
+        while {!$done} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {$has_begin} {
+                    set end_x $x
+                    set end_y $y
+                    set has_end 1
+                } else {
+                    set begin_x $x
+                    set begin_y $y
+                    set has_begin 1
+                }
+            } elseif {($opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA) && !$has_begin} {
+                set begin_x $next_x
+                set begin_y $next_y
+                set has_begin 1
+            }
+            set opcode [$decoder next]
+
+            # The router looks for a turn only at a point without an extension
+            if {$opcode == $odb::dbWireDecoder_POINT && $has_end} {
+                lassign [$decoder getPoint] x y
+                set turn [expr {($begin_x == $end_x) != ($end_x == $x)}]
+            }
+            if {$turn || $opcode <= $odb::dbWireDecoder_VWIRE || $opcode == $odb::dbWireDecoder_VIA
+                    || $opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_END_DECODE} {
+                set next_x [expr {$has_end ? $end_x : $begin_x}]
+                set next_y [expr {$has_end ? $end_y : $begin_y}]
+                set done 1
+            }
+        }
+        if {$has_end && $begin_x != $end_x && $begin_y != $end_y} {
+            return 1
+        }
+    }
+    return 0
 }
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
-    -congestion_report_file $flow_dir/reports/eco_congestion.rpt
-repair_antennas $::env(GRT_ANTENNA_DIODE) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-global_connect
-check_placement -verbose
+set misread 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [misread_by_router [$net getWire]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr misread
+    }
+}
+puts "flow: $misread more wires dropped that the router would misread (DRT-1010)"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/eco_congestion.rpt
 
 # Route, then repair the antennas that the routes left
 set layers $::env(DRT_BOTTOM_LAYER)-$::env(DRT_TOP_LAYER)

@@ -2,7 +2,7 @@
 
 # Estimate before routing, extract after it
 proc load_parasitics {stage} {
-    if {$stage in {route final}} {
+    if {$stage in {route eco final}} {
         define_process_corner -ext_model_index 0 nominal
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         set spef $::flow_dir/reports/${stage}_nominal.spef
