@@ -97,7 +97,8 @@ Three ways of routing the changes were tried on route-4's database:
 
 The router misreads a turn followed by a wire extension in a routed database that it reads back, and
 re-reading route-4 in eco-2 still gave it a layout it could not repair, so only the full route
-completes. Eco-1 split 32 clock nets with 36 copies at a reach of 150 um, added 506 buffers in 400
+completed here. The cause was later found in the extraction that the stage ran in its own session, and
+the stage now routes only the changed nets (the run record "Incremental routing in the ECO stage"). Eco-1 split 32 clock nets with 36 copies at a reach of 150 um, added 506 buffers in 400
 nets and 107 hold buffers, and changed 679 cells. Eco-3 added 191 port buffers, split 17 clock nets
 with 24 copies and changed 847 cells. Their sign-off runs (``--only timing,antenna``) gave:
 

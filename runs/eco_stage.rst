@@ -1,0 +1,162 @@
+Incremental routing in the ECO stage
+====================================
+
+The ECO stage (``flow/eco.tcl``) repairs route-4's routed database on its own extraction, so its
+routes must keep the wires that the repairs were timed on. Runs eco-4 to eco-6 took route-4's database
+(the build folder of the second full pass) through an incremental route instead of the full reroute of
+eco-1 and eco-3. Each ran with 4 threads on a machine shared with other jobs, so elapsed times are
+long against CPU times.
+
+How the stage routes
+--------------------
+
+The stage reads route.odb and the SPEF that the route report wrote, both from disk. It then starts the
+incremental global route, makes its edits (port buffers, clock splits, repairs and hold buffers), and
+legalizes the new and resized cells with every other cell locked. The wire of each net whose pins
+changed or moved is dropped, the global route ends, and the detailed router routes the nets without a
+wire while it keeps every other wire. Two antenna rounds follow. ``make eco`` runs the route report at
+8.333 ns first, which extracts route.odb in its own session, and reports timing at 8.695 and 8.333 ns
+after the stage.
+
+Why the incremental route had failed
+------------------------------------
+
+The detailed router reads each net from its wire. Where a turn is followed by a point with a wire
+extension, it takes both segments as one diagonal segment and stops with DRT-1010. Route-4's database
+as read back has no such wire: a walk over all 70,277 wires that follows the router's reading finds
+none. They appear when ``extract_parasitics`` runs in the same session, because the extractor rewrites
+every wire as long ordered paths. After extraction the same walk finds 970 nets, among them
+``enc_tx_data[2]`` and ``bist_dout[1]``, on which the first incremental try had stopped. Part of that
+net's Metal2 wire after extraction reads::
+
+    ( 108480 1375200 ) ( 108480 1390200 ) ( 108000 1390200 ) ( 108000 1496040 ext )
+
+and the router takes (108.48, 1390.2) to (108.0, 1496.04) as one segment.
+
+The rewritten wires are misread in other ways too. Eco-5 extracted in its session and dropped the 970
+nets before routing, and the router's first pass left 807,155 markers, as eco-2 left 380,975 with its
+2,068 nets dropped. Guides were not the cause: every net kept its guides through
+``global_route -end_incremental``, whether or not they had been loaded before
+``-start_incremental``.
+
+So the stage never extracts. It reads ``reports/route_nominal.spef`` from the route report, and the
+walk now only guards against a rewritten wire: it drops any wire that the router would misread before
+the global route ends, so that the net keeps its guides and is routed again, and it prints the count.
+
+Runs
+----
+
+Eco-4 resized 10 cells and buffered 9 nets spread over the block. Eco-5 did the same after an
+extraction in its session. Eco-6 ran the whole stage of b128468.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-4
+     - eco-5
+     - eco-6
+   * - Cells changed
+     - 19
+     - 19
+     - 847 (1.2% of 70,665)
+   * - Wires dropped for changed nets
+     - 36 of 45 nets
+     - 36 of 45 nets
+     - 703 of 1,535 nets
+   * - Wires dropped as misread (DRT-1010)
+     - 0
+     - 970
+     - 0
+   * - Router markers, pass by pass
+     - 889, 780, 789, 1, 0
+     - 807,155 after the first pass, stopped
+     - 11,005, 2,439, 2,270, 7, 1, 1, 0
+   * - Detailed route, elapsed (CPU)
+     - 14 min (53 min), pin access included
+     - not finished
+     - 21 min (76 min), pin access included
+   * - Antenna rounds
+     - not run (11 nets, as in route-4)
+     -
+     - 100 nets, then 5 with 218 diodes, then 0 with 6 more
+   * - Whole session, elapsed
+     - 16 min 45 s
+     -
+     - 54 min 45 s
+
+The full reroute of eco-3 took 42 minutes and 5 hours 11 minutes of CPU for its first detailed route
+with pin access at 8 threads, against 21 minutes and 76 minutes in eco-6. Its markers fell from 31,415
+to 0 in nine passes.
+
+The wires were compared net by net between route.odb and the stage's output, as sorted lists of
+segments, vias and patches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets of route-4 whose pins did not change
+     - eco-4
+     - eco-6
+   * - Compared
+     - 70,241
+     - 69,568
+   * - Wires exactly as before
+     - 70,066
+     - 68,549
+   * - Wires changed
+     - 175
+     - 1,019
+   * - Without a wire
+     - 0
+     - 0
+   * - Segments, vias and patches, before and after
+     - 1,185,439 and 1,185,455
+     - 1,157,701 and 1,158,776
+
+The changed wires are neighbours that the router moved in its repair passes, from the fourth pass on,
+when it may rip up nets that already had wires, and nets rerouted in the antenna rounds.
+
+Timing
+------
+
+The flow's own reports, extracted with the nominal rules, give (route-4 at 8.695 ns from its final
+report, which has the same wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - eco-6
+   * - Setup WNS at 8.695 ns, slow
+     - +0.490 ns
+     - -0.080 ns, 2 endpoints, TNS -0.122 ns
+   * - Setup WNS at 8.333 ns, slow
+     - +0.139 ns
+     - -0.431 ns, 3 endpoints, TNS -0.999 ns
+   * - Hold WNS, slow and fast
+     - -0.016 and -0.043 ns
+     - +0.052 and +0.030 ns
+   * - Engine loop, gate enables, SRAM read at 8.333 ns
+     - +0.139, +0.288, +1.063 ns
+     - +0.121, +0.326, +1.060 ns
+
+The setup misses are the top bits of the frame counter ``u_config.frames_q[31:29]``. The stage's hold
+repair put a new delay cell (``hold26429``, 0.6 ns) behind ``u_frame_seq.event_sent_q``, ahead of the
+existing ``hold25405``, and the counter's carry chain had no room for it::
+
+    u_config.frames_q[31]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   11.64   11.72   -0.08 (VIOLATED)
+    u_config.frames_q[30]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   11.65   11.69   -0.04 (VIOLATED)
+
+The route kept the other paths as the repairs left them: the watched groups moved by 0.04 ns at most.
+At the slow corner the report lists 14 slew pins (route-4's: 24), the worst ``_208391_/B1`` at 2.69 ns
+against 2.51, and 2 capacitance pins. Its ten fanout pins are long-wire buffers whose nets got diodes
+in the antenna rounds (``wire26027`` drives 3 inputs and 9 diodes), which the sign-off does not count.
+
+What was not checked
+--------------------
+
+No sign-off ran on eco-6, so it has no DRC, LVS, equivalence, sign-off timing, power or IR figure, and
+fill still takes route.odb. The misses above are the stage's repairs, not its route: hold repair must
+leave the frame counter's setup alone.

@@ -22,13 +22,13 @@ slew limit, 60 slew, 14 capacitance and 2 fanout misses, 184 ports without a buf
 nets. See `runs/second_full_pass.rst`.
 
 A timing ECO stage on the routed database (`make eco`) now exists, but it is not yet in the default
-path. It buffers the ports, splits far-reaching clock leaves, repairs on the extracted database and
-routes the block again. Routing only the changed nets failed, because the detailed router misreads some
-wires of a routed database that it reads back (eco-2). Its last run, eco-3 (commit e27abd0), meets hold,
-port skew, fanout and port buffering and leaves 1 clock pin, 39 slew and 3 capacitance pins and 1
-antenna net, but misses setup by 0.053 ns on the `spr_ready` input, and it has had only the sign-off's
-timing and antenna checks. `make route` and `make signoff` therefore still fill route-4's detailed
-route (`FILL_FROM = eco` takes the ECO's database). The ECO revision at 120 MHz has not started.
+path. It buffers the ports, splits far-reaching clock leaves, repairs on route-4's extraction and routes
+only the nets that it changed, so that every other net keeps its wires. Its last run, eco-6 (commit
+b128468), routed with no marker and no antenna net, kept the wires of 68,549 of the 69,568 nets whose
+pins did not change, and meets hold, but its hold repair costs the frame counter 0.080 ns of setup at
+8.695 ns in the flow's own report, and it has had no sign-off run. `make route` and `make signoff`
+therefore still fill route-4's detailed route (`FILL_FROM = eco` takes the ECO's database). The ECO
+revision at 120 MHz has not started. See `runs/eco_stage.rst`.
 
 **RTL freeze.** The RTL is frozen at 4b36bfb, the commit that adds the marker block after a core
 reset. One change followed, for a reason from a report: local clock gates on the port data registers
