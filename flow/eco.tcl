@@ -1,6 +1,5 @@
 # Timing ECO on the routed database
 source flow/load.tcl
-source flow/parasitics.tcl
 open_stage route
 set ::clock_tree_built 1
 read_mode func

@@ -26,8 +26,8 @@ extension, it takes both segments as one diagonal segment and stops with DRT-101
 as read back has no such wire: a walk over all 70,277 wires that follows the router's reading finds
 none. They appear when ``extract_parasitics`` runs in the same session, because the extractor rewrites
 every wire as long ordered paths. After extraction the same walk finds 970 nets, among them
-``enc_tx_data[2]`` and ``bist_dout[1]``, on which the first incremental try had stopped. Part of that
-net's Metal2 wire after extraction reads::
+``enc_tx_data[2]`` and ``bist_dout[1]``, on which the first incremental try had stopped. Part of the
+Metal2 wire of ``enc_tx_data[2]`` after extraction reads::
 
     ( 108480 1375200 ) ( 108480 1390200 ) ( 108000 1390200 ) ( 108000 1496040 ext )
 
@@ -142,7 +142,7 @@ report, which has the same wires):
      - +0.139, +0.288, +1.063 ns
      - +0.121, +0.326, +1.060 ns
 
-The setup misses are the top bits of the frame counter ``u_config.frames_q[31:29]``. The stage's hold
+In this report the setup misses are the top bits of the frame counter ``u_config.frames_q[31:29]``. The stage's hold
 repair put a new delay cell (``hold26429``, 0.6 ns) behind ``u_frame_seq.event_sent_q``, ahead of the
 existing ``hold25405``, and the counter's carry chain had no room for it::
 
@@ -154,9 +154,57 @@ At the slow corner the report lists 14 slew pins (route-4's: 24), the worst ``_2
 against 2.51, and 2 capacitance pins. Its ten fanout pins are long-wire buffers whose nets got diodes
 in the antenna rounds (``wire26027`` drives 3 inputs and 9 diodes), which the sign-off does not count.
 
+Sign-off
+--------
+
+Eco-6 was filled (``FILL_FROM = eco``) and given the sign-off's timing and antenna checks
+(``signoff run --only timing,antenna``). Setup, hold, clocks and antennas pass, and their rows in
+``signoff/pending`` now report that nothing fails under them::
+
+    FAIL  slack        39 of 40 items passed, 159 s
+            fail pending/*: nothing fails under the pending row roller_tcmux:slack: remove the row
+    figures: period_ns=8.695 setup_slack_ns=0.061358 hold_slack_ns=0.05192
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - eco-3 (full reroute)
+     - eco-6
+   * - Setup WNS at 8.695 ns, slow
+     - +0.234 ns
+     - -0.053 ns, 2 endpoints
+     - +0.061 ns
+   * - Hold WNS
+     - -0.012 ns, slow
+     - +0.017 ns
+     - +0.052 ns, fast
+   * - Clock slew at typical, worst
+     - 254 ps, 6 pins over 150 ps
+     - 191 ps, 1 pin over
+     - 125 ps, none over
+   * - Port register spread, slow
+     - 0.397 ns
+     - 0.478 ns
+     - 0.370 ns
+   * - Slew and capacitance misses, slow
+     - 60 and 14 pins
+     - 39 and 3 pins
+     - 50 and 6 pins
+   * - Antenna nets
+     - 11
+     - 1
+     - 0
+
+The sign-off's extraction puts the frame counter above its limit, where the flow's own report has it
+0.080 ns short. The electrical misses left are 50 slew pins at the slow corner (worst ``_208391_/B1``,
+3.00 ns against 2.51), 6 capacitance pins (worst ``fanout25922/X``, 343 fF against 300), and at the
+typical corner ``u_tfc.u_ram.u_macro/A_BIST_REN`` at 0.477 ns against 0.476.
+
 What was not checked
 --------------------
 
-No sign-off ran on eco-6, so it has no DRC, LVS, equivalence, sign-off timing, power or IR figure, and
-fill still takes route.odb. The misses above are the stage's repairs, not its route: hold repair must
-leave the frame counter's setup alone.
+Eco-6 has had only the sign-off's timing and antenna checks, so it has no DRC, LVS, equivalence,
+gate-level, power or IR figure, and the project's own checks did not run on it. Fill still takes
+route.odb by default, and the pending rows stay until a full sign-off run on the ECO's database.

@@ -53,5 +53,5 @@ eco-2,12df4ec on route-4,2063.52x1474.20,timing ECO with an incremental route,8.
 eco-3,e27abd0 on route-4,2063.52x1474.20,timing ECO with a full reroute and port buffers,8.695,-0.053,-0.070,0.017,0,0,,,,sign-off timing and antenna only; 1 clock slew pin; port spread 0.478 ns; 39 slew 3 capacitance misses; 1 antenna net
 eco-4,trial on route-4,2063.52x1474.20,incremental route of 19 changed cells,,,,,,0,,,,markers 889 to 0 in five passes; 70066 of 70241 unchanged nets keep their wires exactly
 eco-5,trial on route-4,2063.52x1474.20,incremental route after an extraction in the session,,,,,,807155,,,,970 wires that the router misreads dropped; stopped after the first pass
-eco-6,b128468 on route-4,2063.52x1474.20,timing ECO with an incremental route,8.695,-0.080,-0.122,0.030,0,0,,,57,flow's own extraction; frames_q behind a new hold cell; 0 antenna nets; 68549 of 69568 unchanged nets keep their wires
+eco-6,b128468 on route-4,2063.52x1474.20,timing ECO with an incremental route,8.695,0.061,0.0,0.052,0,0,,,57,sign-off timing and antenna only; clock slew and port spread met; 50 slew 6 capacitance misses; 0 antenna nets; flow's own extraction -0.080 on frames_q
 eco-6,b128468 on route-4,2063.52x1474.20,timing ECO with an incremental route,8.333,-0.431,-0.999,0.030,0,0,,,57,3 failing endpoints (frames_q[31:29])

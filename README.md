@@ -24,11 +24,11 @@ nets. See `runs/second_full_pass.rst`.
 A timing ECO stage on the routed database (`make eco`) now exists, but it is not yet in the default
 path. It buffers the ports, splits far-reaching clock leaves, repairs on route-4's extraction and routes
 only the nets that it changed, so that every other net keeps its wires. Its last run, eco-6 (commit
-b128468), routed with no marker and no antenna net, kept the wires of 68,549 of the 69,568 nets whose
-pins did not change, and meets hold, but its hold repair costs the frame counter 0.080 ns of setup at
-8.695 ns in the flow's own report, and it has had no sign-off run. `make route` and `make signoff`
-therefore still fill route-4's detailed route (`FILL_FROM = eco` takes the ECO's database). The ECO
-revision at 120 MHz has not started. See `runs/eco_stage.rst`.
+b128468), routed with no marker, kept the wires of 68,549 of the 69,568 nets whose pins did not change,
+and passes the sign-off's setup (+0.061 ns), hold (+0.052 ns), clock and antenna checks, with 50 slew
+and 6 capacitance pins left. It has had only those checks, so `make route` and `make signoff` still
+fill route-4's detailed route (`FILL_FROM = eco` takes the ECO's database). The ECO revision at
+120 MHz has not started. See `runs/eco_stage.rst`.
 
 **RTL freeze.** The RTL is frozen at 4b36bfb, the commit that adds the marker block after a core
 reset. One change followed, for a reason from a report: local clock gates on the port data registers
