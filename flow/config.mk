@@ -156,9 +156,8 @@ DRT_ANTENNA_ROUNDS := 2
 # Timing ECO on the routed and extracted database
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
-ECO_MAX_WIRE_LENGTH := 800
-ECO_CLOCK_REACH     := 250
-ECO_PORT_BUFFER     := sg13g2_buf_2
+ECO_SLEW_MARGIN  := 15
+ECO_CAP_MARGIN   := 15
 
 # Fill, without decap cells
 # Fill takes the detailed route until the ECO stage improves on it (runs/second_full_pass.rst). With

@@ -1,17 +1,23 @@
 # Timing ECO on the routed database
 source flow/load.tcl
-source flow/parasitics.tcl
+source flow/clock_leaves.tcl
 open_stage route
 set ::clock_tree_built 1
-read_mode func
 set_dont_use $::env(CTS_DONT_USE)
 set block [ord::get_db_block]
 
 # Time the routed wires as extracted
-# The estimate is set first so that the nets the repairs change get a placement estimate, and the
-# extracted SPEF then replaces it on every net that stays as routed.
+# The SPEF comes from the route report's own session. Extraction here would rewrite every wire in long
+# paths, which the detailed router later misreads (DRT-1010). The estimate is set first so that the
+# nets the repairs change get a placement estimate, and the SPEF replaces it on every routed net.
+set spef $flow_dir/reports/route_nominal.spef
+if {![file exists $spef]} {
+    error "eco: $spef is missing, run the route report at the ECO period first"
+}
 estimate_parasitics -placement
-load_parasitics route
+read_spef $spef
+read_mode func
+read_spef $spef
 puts "flow: routed database before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -40,131 +46,26 @@ foreach net [$block getNets] {
     }
 }
 
-# Buffer every port that switches
-# The sign-off wants a buffer between each port and its logic, and the stages before never placed one.
-# The scan controls are freed first, since buffer_ports skips an input under case analysis.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Keep the global routes and follow every edit from here on
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_[string toupper $layer])
+}
+global_route -start_incremental
 
 # Split clock nets that reach too far or drive too many pins
-# The tree builder clusters sparse registers, such as the ungated ones, into leaves that span up to
-# 0.8 mm, whose far pins miss the clock slew limit, and it left two trunk buffers with 16 loads. Each such
-# net keeps its nearest group of pins, its buffer moves to their middle, and every other group gets a copy
-# of the buffer in its own middle, on the same input net.
-proc pin_groups {pins reach} {
-    set xs [lmap pin $pins {lindex $pin 1}]
-    set ys [lmap pin $pins {lindex $pin 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $pins] <= 8 && $width + $height <= $reach} {
-        return [list $pins]
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $reach] \
-        [pin_groups [lrange $sorted $half end] $reach]]
-}
-proc group_middle {group} {
-    set xs [lsort -integer [lmap pin $group {lindex $pin 1}]]
-    set ys [lsort -integer [lmap pin $group {lindex $pin 2}]]
-    set middle [expr {[llength $group] / 2}]
-    return [list [lindex $xs $middle] [lindex $ys $middle]]
-}
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {int($::env(ECO_CLOCK_REACH) * $dbu)}]
-set split_nets 0
-set copies 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-    if {[llength $drivers] != 1} {
-        continue
-    }
-    set buffer [[lindex $drivers 0] getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-        continue
-    }
-    lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
-    set pins {}
-    set far 0
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]] || [$master getName] eq $::env(GRT_ANTENNA_DIODE)} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend pins [list $iterm $x $y]
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-            set far 1
-        }
-        if {[[$iterm getMTerm] getName] ne "CLK"} {
-            set leaf 0
-        }
-    }
-
-    # Only leaves are regrouped by reach, since the nets above them are long by design
-    if {$leaf && ([llength $pins] > 8 || $far)} {
-        set groups [pin_groups $pins $reach]
-    } elseif {!$leaf && [llength $pins] > 8} {
-        set groups [pin_groups $pins 1e12]
-    } else {
-        continue
-    }
-    set input [[$buffer findITerm A] getNet]
-    set input_pins [llength [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
-    if {$input_pins + [llength $groups] - 1 > 8} {
-        puts "flow: clock net [$net getName] left as built, its input net would drive more than 8 pins"
-        continue
-    }
-
-    # Keep the group nearest the buffer, and give each other group a copy
-    set nearest [lindex [lsort -integer -index 0 [lmap group $groups {
-        lassign [group_middle $group] x y
-        list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $group
-    }]] 0 1]
-    if {$leaf} {
-        lassign [group_middle $nearest] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-    }
-    foreach group $groups {
-        if {$group eq $nearest} {
-            continue
-        }
-        incr copies
-        set copy [odb::dbInst_create $block [$buffer getMaster] "eco_clock_copy_$copies"]
-        lassign [group_middle $group] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        set copy_net [odb::dbNet_create $block "eco_clock_copy_${copies}_net"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $copy_net
-        foreach pin $group {
-            set iterm [lindex $pin 0]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-    }
-    incr split_nets
-}
+split_clock_leaves $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_BUFFER) eco_clock
 global_connect
-puts "flow: split $split_nets clock nets with $copies buffer copies"
 
 # Estimate the split nets and take the extraction again for the rest
 estimate_parasitics -placement
-read_spef $flow_dir/reports/route_nominal.spef
+read_spef $spef
 
 # Repair slew, capacitance and wire length, then setup, then hold with the scan controls free
-# The BIST broadcast nets to the SRAM wrappers run 1 to 1.5 mm with a few sinks, and their Metal3 alone
-# broke the cumulative antenna ratio on the D pins, with or without diodes. Splitting long wires mends that.
+# The margins cover the sign-off's capacitance scale of 1.12 at the slow corner, which the nominal
+# extraction leaves out.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) \
+    -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -218,28 +119,87 @@ foreach net [$block getNets] {
 }
 puts "flow: ECO changed $changed_cells cells and [dict size $touched] nets"
 
-# Drop every signal wire and route the whole block again
-# The detailed router misreads some wires of a routed database that it reads back (a turn followed by a
-# wire extension comes out diagonal, DRT-1010), on nets that the ECO never touched, and then stops. With
-# those nets dropped as well it ran, but left 736,060 markers after two passes. A route from fresh guides
-# reads no old wire.
+# Drop the wires of the changed nets
 set dropped 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr dropped
     }
 }
-puts "flow: $dropped signal wires dropped"
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_[string toupper $layer])
+puts "flow: $dropped wires dropped for the changed nets"
+
+# Drop the wires that the detailed router would misread
+# The router takes a turn followed by a point with a wire extension as one diagonal segment and stops
+# with DRT-1010, even on a net that the ECO never touched. Wires read from route.odb have no such turn,
+# but an extraction in this session would write them. This walk follows the router's reading, and each
+# net it finds loses its wire before the global route ends, so that it keeps its guides and is routed again.
+proc misread_by_router {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set opcode [$decoder next]
+    set turn 0
+    set end_x -1
+    set end_y -1
+    set next_x -1
+    set next_y -1
+    while {$opcode != $odb::dbWireDecoder_END_DECODE} {
+        # A segment that ends at a turn starts the next one
+        set has_begin $turn
+        if {$turn} {
+            set begin_x $end_x
+            set begin_y $end_y
+        }
+        set has_end 0
+        set turn 0
+        set done 0
+        while {!$done} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {$has_begin} {
+                    set end_x $x
+                    set end_y $y
+                    set has_end 1
+                } else {
+                    set begin_x $x
+                    set begin_y $y
+                    set has_begin 1
+                }
+            } elseif {($opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA) && !$has_begin} {
+                set begin_x $next_x
+                set begin_y $next_y
+                set has_begin 1
+            }
+            set opcode [$decoder next]
+
+            # The router looks for a turn only at a point without an extension
+            if {$opcode == $odb::dbWireDecoder_POINT && $has_end} {
+                lassign [$decoder getPoint] x y
+                set turn [expr {($begin_x == $end_x) != ($end_x == $x)}]
+            }
+            if {$turn || $opcode <= $odb::dbWireDecoder_VWIRE || $opcode == $odb::dbWireDecoder_VIA
+                    || $opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_END_DECODE} {
+                set next_x [expr {$has_end ? $end_x : $begin_x}]
+                set next_y [expr {$has_end ? $end_y : $begin_y}]
+                set done 1
+            }
+        }
+        if {$has_end && $begin_x != $end_x && $begin_y != $end_y} {
+            return 1
+        }
+    }
+    return 0
 }
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
-    -congestion_report_file $flow_dir/reports/eco_congestion.rpt
-repair_antennas $::env(GRT_ANTENNA_DIODE) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-global_connect
-check_placement -verbose
+set misread 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [misread_by_router [$net getWire]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr misread
+    }
+}
+puts "flow: $misread more wires dropped that the router would misread (DRT-1010)"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/eco_congestion.rpt
 
 # Route, then repair the antennas that the routes left
 set layers $::env(DRT_BOTTOM_LAYER)-$::env(DRT_TOP_LAYER)

@@ -6,9 +6,9 @@
 # the SDC's set_load is timed wrongly until then. A second call only reads the extraction back.
 proc load_parasitics {stage} {
     set spef $::flow_dir/reports/${stage}_nominal.spef
-    if {$stage in {route final} && [info exists ::parasitics_source]} {
+    if {$stage in {route eco final} && [info exists ::parasitics_source]} {
         read_spef $spef
-    } elseif {$stage in {route final}} {
+    } elseif {$stage in {route eco final}} {
         define_process_corner -ext_model_index 0 nominal
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $spef
