@@ -392,9 +392,11 @@ module tcmux_frame_seq (
   end
 
   // Compute every unit clock enable a cycle ahead
+  // The input unit's enable leaves reset high, because its encoder queue loads the marker block in the
+  // first cycle after the release.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      input_clock_en_q   <= 1'b0;
+      input_clock_en_q   <= 1'b1;
       writer_clock_en_q  <= 1'b0;
       param_clock_en_q   <= 1'b0;
       engines_clock_en_q <= 1'b0;

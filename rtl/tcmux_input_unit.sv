@@ -207,17 +207,11 @@ module tcmux_input_unit (
   logic        next_block;
   logic        tx_pop;
 
-  // Local clocks of the word registers
+  // Local clocks of the MAC words
   logic        head_clock_en;
   logic        spare_clock_en;
-  logic        allow_clock_en;
-  logic        allow_clk;
-  logic        tx_clock_en;
-  logic        tx_spare_clock_en;
   logic        head_clk;
   logic        spare_clk;
-  logic        tx_clk;
-  logic        tx_spare_clk;
 
   // CRC over one 32-bit word, first bit in bit 31
   function automatic logic [23:0] crc_word(input logic [23:0] state, input logic [31:0] data,
@@ -256,31 +250,29 @@ module tcmux_input_unit (
       spare_valid_q  <= 1'b0;
       header_phase_q <= 1'b1;
       accepted_q     <= 1'b0;
-      format_q       <= 1'b0;
     end else begin
       ready_q <= !spare_valid_next && cfg_enable && !bist_active && !marker_wait
                  && (header_phase_next ? msg_allowed : allow_more);
       spare_valid_q  <= spare_valid_next;
       header_phase_q <= header_phase_next;
       accepted_q     <= header_accept;
-      format_q       <= format_event && unit_clock_en;
       head_valid_q   <= spare_valid_q || accept || (head_valid_q && !pop);
     end
   end
 
+  // Flag a word that disagrees with the sizes
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      format_q <= 1'b0;
+    end else begin
+      format_q <= format_event && unit_clock_en;
+    end
+  end
+
   // Count the data words still allowed
-  // The load needs the unit's gate enable and the count needs a transfer, so the local gate opens on
-  // either.
-  assign allow_clock_en = unit_clock_en || accept;
-
-  tcmux_clock_gate u_cg_allow (
-    .clk       (clk),
-    .enable    (allow_clock_en),
-    .scan_en   (scan_en),
-    .gated_clk (allow_clk)
-  );
-
-  always_ff @(posedge allow_clk or negedge rst_n) begin
+  // A data word can only be accepted while the count is above zero or in the cycle after its load, and
+  // busy covers both, so the unit's clock takes every change.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       allow_q      <= '0;
       allow_last_q <= 1'b0;
@@ -858,10 +850,11 @@ module tcmux_input_unit (
   end
 
   // Queue words for the encoder
-  // The port word and one spare make the ready input steer nothing but this queue.
+  // The port word and one spare make the ready input steer nothing but this queue. The queue runs on the
+  // unit's clock, which busy keeps open while a word waits.
   assign tx_pop = tx_valid_q && enc_tx_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_valid_q       <= 1'b0;
       tx_spare_valid_q <= 1'b0;
@@ -886,27 +879,7 @@ module tcmux_input_unit (
     end
   end
 
-  // Clock the queued words only while the unit can push or the queue moves
-  // A push needs the unit's own gate enable, so the enables come from registers alone and leave
-  // enc_tx_ready out of the gate's setup path.
-  assign tx_clock_en       = unit_clock_en || tx_spare_valid_q || !marker_sent_q;
-  assign tx_spare_clock_en = unit_clock_en;
-
-  tcmux_clock_gate u_cg_tx_data (
-    .clk       (clk),
-    .enable    (tx_clock_en),
-    .scan_en   (scan_en),
-    .gated_clk (tx_clk)
-  );
-
-  tcmux_clock_gate u_cg_tx_spare_data (
-    .clk       (clk),
-    .enable    (tx_spare_clock_en),
-    .scan_en   (scan_en),
-    .gated_clk (tx_spare_clk)
-  );
-
-  always_ff @(posedge tx_clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data_q <= '0;
       tx_last_q <= 1'b0;
@@ -933,7 +906,7 @@ module tcmux_input_unit (
     end
   end
 
-  always_ff @(posedge tx_spare_clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_spare_data_q <= '0;
       tx_spare_last_q <= 1'b0;
@@ -959,6 +932,11 @@ module tcmux_input_unit (
   assign header_tail_bits = channel_tail_q;
   assign tf_frame_bits    = frame_bits_q;
 
-  assign busy = head_valid_q || state_q != IDLE;
+  // Keep the unit's clock while a message, a word count or an encoder word is open
+  // The frame sequencer registers busy as the gate enable of the next cycle. A word reaches the encoder
+  // queue only from the packer, and a data word is accepted only while the count is above zero or just
+  // after its load, so these terms cover every cycle in which a register of the unit can change.
+  assign busy = head_valid_q || state_q != IDLE || packer_active_q || allow_q != 13'd0
+                || tx_valid_q || tx_spare_valid_q || !marker_sent_q;
 
 endmodule
