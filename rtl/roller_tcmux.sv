@@ -183,6 +183,7 @@ module roller_tcmux #(
   logic [1:0]  frame_sent;
   logic        fetch_active_next;
   logic        fetch_buffer_next;
+  logic        output_busy;
 
   // Status events
   logic event_missed;
@@ -257,7 +258,7 @@ module roller_tcmux #(
     .tfc_busy          (tfc_busy),
     .reg_request       (reg_request),
     .config_busy       (config_busy),
-    .fetch_active_next (fetch_active_next),
+    .output_busy       (output_busy),
     .input_clock_en    (input_clock_en),
     .writer_clock_en   (writer_clock_en),
     .param_clock_en    (param_clock_en),
@@ -545,6 +546,7 @@ module roller_tcmux #(
   // Back end
   tcmux_il2 u_il2 (
     .clk              (clk),
+    .read_clk         (output_clk),
     .rst_n            (rst_sync_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
@@ -574,10 +576,8 @@ module roller_tcmux #(
   );
 
   tcmux_output_unit u_output (
-    .clk               (clk),
     .output_clk        (output_clk),
     .rst_n             (rst_sync_n),
-    .scan_en           (scan_en),
     .preload_start     (preload_start),
     .preload_buffer    (preload_buffer),
     .preload_sf        (preload_sf),
@@ -589,6 +589,7 @@ module roller_tcmux #(
     .frame_sent        (frame_sent),
     .fetch_active_next (fetch_active_next),
     .fetch_buffer_next (fetch_buffer_next),
+    .busy              (output_busy),
     .il2_rd_en         (il2_rd_en),
     .il2_rd_buffer     (il2_rd_buffer),
     .il2_rd_row        (il2_rd_row),

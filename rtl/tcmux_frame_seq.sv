@@ -58,7 +58,7 @@ module tcmux_frame_seq (
   input  logic        tfc_busy,
   input  logic        reg_request,
   input  logic        config_busy,
-  input  logic        fetch_active_next,
+  input  logic        output_busy,
   output logic        input_clock_en,
   output logic        writer_clock_en,
   output logic        param_clock_en,
@@ -393,7 +393,7 @@ module tcmux_frame_seq (
 
   // Compute every unit clock enable a cycle ahead
   // The input unit's enable leaves reset high, because its encoder queue loads the marker block in the
-  // first cycle after the release.
+  // first cycle after the release. The output unit's enable also opens for each command to it.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       input_clock_en_q   <= 1'b1;
@@ -409,7 +409,7 @@ module tcmux_frame_seq (
       writer_clock_en_q  <= writer_busy;
       param_clock_en_q   <= start_now || param_busy;
       engines_clock_en_q <= start_now || engines_busy;
-      output_clock_en_q  <= fetch_active_next;
+      output_clock_en_q  <= output_busy || preload_d || send_d || cut_d || preload_start_q || send_start_q;
       bist_clock_en_q    <= bist_active;
       config_clock_en_q  <= reg_request || config_busy || events_d;
       tfc_clock_en_q     <= header_request || tfc_request || tfc_busy || bist_active;

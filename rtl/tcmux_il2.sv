@@ -1,6 +1,7 @@
 // Second interleaver memory
 module tcmux_il2 (
   input  logic             clk,
+  input  logic             read_clk,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             scan_mode,
@@ -115,7 +116,8 @@ module tcmux_il2 (
   );
 
   // Follow each read to its capture register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reads come only from the output unit's jobs, so the pipeline runs on that unit's clock.
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_buffer_pipe_q <= '0;
     end else begin

@@ -1,9 +1,7 @@
 // Second interleaver reader and spreader port
 module tcmux_output_unit (
-  input  logic        clk,
   input  logic        output_clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        preload_start,
   input  logic        preload_buffer,
@@ -17,6 +15,7 @@ module tcmux_output_unit (
 
   output logic        fetch_active_next,
   output logic        fetch_buffer_next,
+  output logic        busy,
 
   output logic        il2_rd_en,
   output logic        il2_rd_buffer,
@@ -35,7 +34,7 @@ module tcmux_output_unit (
   localparam logic [4:0] SLOT_LAST_READ = 5'd15;
   localparam logic [4:0] SLOT_DONE      = 5'd17;
 
-  // Ungated: frame control and the spreader port
+  // Frame control and the spreader port
   logic              cur_active_q;
   logic              cur_buffer_q;
   logic [1:0]        live_q;
@@ -56,7 +55,7 @@ module tcmux_output_unit (
   logic [2:0]        spr_sf_q;
   logic              spr_last_q;
 
-  // Gated: read position, assembly and word pairs
+  // Read position, assembly and word pairs
   logic [1:0][8:0]   row_q;
   logic [1:0][4:0]   col_q;
   logic [1:0][13:0]  left_q;
@@ -82,9 +81,6 @@ module tcmux_output_unit (
   logic              take;
   logic              transfer;
   logic              last_transfer;
-  logic              pair_clock_en;
-  logic              pair_clk;
-  logic              format_clk;
 
   logic              buffer;
   logic [4:0]        slot;
@@ -213,8 +209,13 @@ module tcmux_output_unit (
   assign fetch_active_next = fetch_active_d;
   assign fetch_buffer_next = fetch_buffer_d;
 
+  // Keep the unit's clock for a job, a frame being sent and a pair at the port
+  // Outside these cycles no register of the unit changes except on a command, and the frame sequencer
+  // opens the gate for its commands itself.
+  assign busy = fetch_active_d || fetch_active_q || cur_active_q || spr_valid_q;
+
   // Register the job and report first pairs
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active_q <= 1'b0;
       fetch_buffer_q <= 1'b0;
@@ -281,7 +282,7 @@ module tcmux_output_unit (
   assign transfer      = spr_valid_q && spr_ready;
   assign last_transfer = transfer && spr_last_q && cur_active_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       spr_valid_q <= 1'b0;
     end else if (send_cut) begin
@@ -293,18 +294,7 @@ module tcmux_output_unit (
     end
   end
 
-  // Clock the word pair only while a full pair waits for the port
-  // The enable leaves spr_ready out, so the gate's setup path starts at registers alone.
-  assign pair_clock_en = cur_active_q && pair_full[cur_buffer_q];
-
-  tcmux_clock_gate u_cg_spr_data (
-    .clk       (clk),
-    .enable    (pair_clock_en),
-    .scan_en   (scan_en),
-    .gated_clk (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       spr_dpdch1_q <= '0;
       spr_dpdch2_q <= '0;
@@ -321,7 +311,7 @@ module tcmux_output_unit (
   end
 
   // Track the frames in both buffers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_active_q  <= 1'b0;
       cur_buffer_q  <= 1'b0;
@@ -362,15 +352,8 @@ module tcmux_output_unit (
     end
   end
 
-  // Clock each buffer's format only on a preload
-  tcmux_clock_gate u_cg_format (
-    .clk       (clk),
-    .enable    (preload_start),
-    .scan_en   (scan_en),
-    .gated_clk (format_clk)
-  );
-
-  always_ff @(posedge format_clk or negedge rst_n) begin
+  // Take each buffer's format on a preload
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       sf_q   <= '0;
       dual_q <= '0;
