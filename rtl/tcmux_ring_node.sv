@@ -9,8 +9,8 @@ module tcmux_ring_node (
   output logic        ring_out_valid,
 
   input  logic        clk,
+  input  logic        response_clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        ring_reset_core_n,
   output logic        reg_request,
   output logic        reg_read,
@@ -59,7 +59,6 @@ module tcmux_ring_node (
   logic        reg_request_q;
   logic        request_stale_q;
   logic [31:0] xfer_rdata_q;
-  logic        rdata_clk;
   logic [1:0]  xfer_status_q;
 
   logic        header_byte;
@@ -261,15 +260,10 @@ module tcmux_ring_node (
     end
   end
 
-  // Clock the response only while a request is open
-  tcmux_clock_gate u_cg_xfer_rdata (
-    .clk       (clk),
-    .enable    (reg_request_q),
-    .scan_en   (scan_en),
-    .gated_clk (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
+  // Take the response on the registers' clock
+  // reg_done comes from a register of the configuration unit, whose gate is open in every cycle where
+  // reg_done is high.
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       xfer_rdata_q  <= '0;
       xfer_status_q <= STATUS_DONE;
