@@ -546,15 +546,86 @@ Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0 by case analysis, and mod
 at 1. In ``shift`` every port other than the scan ports has 40% of the 40 ns period.
 
 The unit clock gates (``sg13g2_slgcp_1`` behind ``tcmux_clock_gate``) take their enable from one
-register on the ungated clock, computed a cycle ahead, with ``scan_en`` on the test enable. Registers
-that drive or capture a valid or a ready stay on the ungated clock.
+register on the ungated clock, computed a cycle ahead, with ``scan_en`` on the test enable. A unit's
+``busy`` output is registered into its enable, so ``busy`` must be high in the cycle before every cycle
+in which a register of the unit can change. A register stays on the ungated ``clk`` only when a transfer
+or an event can reach it while its unit's gate is closed, or when it is itself a gate enable.
 
-The word registers beside the port handshakes, and a few CFN and format registers of the control, load
-only on a transfer or an event. Each such group has a local gate of its own inside its unit, placed
-beside its registers. Its enable is computed in the same cycle as the load and covers every load
-condition of the group, and the registers keep their own hold paths, so the gate never changes what they
-hold. The enables come from registers, or from a port valid through at most an AND and an OR, and carry
-no other logic. ``scan_en`` opens every local gate during shift, as it does the unit gates.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers on ``clk``
+     - Flip-flops
+     - Reason
+   * - ``u_frame_seq``
+     - both core-domain reset synchronizers, ``frm_strobe_q``, ``frm_cfn_q``, the buffer states, the
+       message, build, preload and send commands, the status events, and the eight unit gate enables
+     - 46
+     - The strobe and the MAC header arrive while every unit gate is closed, and the enables open them
+   * - ``u_input``
+     - ``ready_q``, ``head_valid_q``, ``spare_valid_q``, ``header_phase_q``, ``accepted_q``
+     - 5
+     - A MAC header can arrive in any cycle while the block is idle
+   * - ``u_writer``
+     - ``ready_q``, ``head_valid_q``, ``spare_valid_q``, ``written_q``, ``marker_wait_q``
+     - 5
+     - ``enc_rx_ready`` is high while the block is idle, so an encoder word can arrive in any cycle
+   * - ``u_il1``
+     - ``clock_en_q`` of the four macro gates, and the read return pipeline (``stage_q``,
+       ``stage_macro_q``, ``valid_q``, ``valid_macro_q``)
+     - 16
+     - Gate enables, and read returns that must reach an engine after a build is aborted
+   * - ``u_il2``
+     - ``ram_clock_en_q``
+     - 2
+     - Gate enables
+   * - ``u_ring``
+     - the request synchronizer, ``load_count_q``, ``ack_toggle_q``, ``reg_request_q``,
+       ``request_stale_q``
+     - 7
+     - The receiving side of the ring crossing, and the reload after a ring reset
+   * - ``u_bist``
+     - ``bist_en_q``, ``mode_second_q``, ``mode_third_q``, ``mode_after_q``, ``func_block_q``,
+       ``ignore_q``
+     - 8
+     - BIST entry is seen while every gate is closed
+
+The encoder transmit queue and the spreader port run on the gate of their unit. A transfer there needs a
+valid from the block, and the unit's ``busy`` is high in the cycle before every cycle in which that valid
+can be high, so the gate is open whenever ``enc_tx_ready`` or ``spr_ready`` can act. The enables below
+are the terms that ``busy`` adds for this, and each of them covers every load condition of the
+registers that moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers that run on it as well as the unit's datapath
+     - Terms of the enable, registered a cycle ahead
+   * - ``u_cg_input``
+     - ``tx_valid_q``, ``tx_spare_valid_q``, ``marker_sent_q``, the queued words, ``allow_q``,
+       ``allow_last_q``, ``format_q``
+     - ``head_valid_q``, the sequencer not idle, ``packer_active_q``, ``allow_q`` not zero,
+       ``tx_valid_q``, ``tx_spare_valid_q``, or ``marker_sent_q`` low
+   * - ``u_cg_output``
+     - every register of the output unit, including ``spr_valid_q`` and the spreader words, and the
+       read buffer pipeline of ``u_il2``
+     - a read job now or in the next cycle, ``cur_active_q``, ``spr_valid_q``, or a preload, send or
+       cut command of the frame sequencer in this or the next cycle
+   * - ``u_cg_config``
+     - ``u_ring.xfer_rdata_q`` and ``u_ring.xfer_status_q``
+     - unchanged, because ``reg_done`` can only be high in a cycle in which the gate is open
+
+The input unit's enable leaves reset high, so that the queue loads the marker block on the first edge
+after the release, as before.
+
+The MAC and encoder return words load only on a transfer. They have local gates inside their unit,
+placed beside their registers. Each enable is computed in the same cycle as the load from the port valid
+through at most an AND and an OR, it covers every load condition of the group, and the registers keep
+their own hold paths, so the gate never changes what they hold. The CFN registers of the frame
+sequencer have a local gate of the same kind. ``scan_en`` opens every local gate during shift, as it
+does the unit gates.
 
 .. list-table::
    :header-rows: 1
@@ -571,18 +642,6 @@ no other logic. ``scan_en`` opens every local gate during shift, as it does the 
      - ``spare_data_q``, ``spare_last_q``, ``spare_user_q``
      - 37
      - MAC transfer while the head is full
-   * - ``u_input.u_cg_tx_data``
-     - ``tx_data_q``, ``tx_last_q``, ``tx_user_q``
-     - 49
-     - input unit gate enable, a word in the queue's spare, or the marker still to load
-   * - ``u_input.u_cg_tx_spare_data``
-     - ``tx_spare_data_q``, ``tx_spare_last_q``, ``tx_spare_user_q``
-     - 49
-     - input unit gate enable
-   * - ``u_input.u_cg_allow``
-     - ``allow_q``, ``allow_last_q``
-     - 14
-     - input unit gate enable, or MAC transfer
    * - ``u_writer.u_cg_head_data``
      - ``head_data_q``, ``head_last_q``, ``head_user_q``
      - 41
@@ -591,30 +650,16 @@ no other logic. ``scan_en`` opens every local gate during shift, as it does the 
      - ``spare_data_q``, ``spare_last_q``, ``spare_user_q``
      - 41
      - encoder transfer while the head is full
-   * - ``u_output.u_cg_spr_data``
-     - ``spr_dpdch1_q``, ``spr_dpdch2_q``, ``spr_dual_q``, ``spr_sf_q``, ``spr_last_q``
-     - 37
-     - a frame is sent and its next pair is full
-   * - ``u_output.u_cg_format``
-     - ``sf_q``, ``dual_q``
-     - 8
-     - preload of a buffer
    * - ``u_frame_seq.u_cg_cfn``
      - ``cfn_q``, ``msg_cfn_q``, ``build_cfn_q``, ``last_cfn_q``
      - 40
      - build start, message written, or a strobe
-   * - ``u_ring.u_cg_xfer_rdata``
-     - ``xfer_rdata_q``, ``xfer_status_q``
-     - 34
-     - a register access is open
 
 A port valid reaches a local gate's enable pin, so that path must meet the gate's setup at 8.333 ns
 within the port's budget. The gate's clock arrives earlier than its registers' by the delay of the gate
-and of its own small tree, which the enable loses. The enables on the spreader and encoder transmit
-ports leave the port ready out for that reason and take a register condition that is set in every cycle
-in which a load can happen. The flow moves only the unit gates to the clock entry (``CTS_UNIT_GATES``
-in the flow settings), and the tree builder balances the local gates' trees against the ungated
-registers. Port registers behind a local gate must still arrive within the port skew window.
+and of its own small tree, which the enable loses. The flow moves only the unit gates to the clock entry
+(``CTS_UNIT_GATES`` in the flow settings), and the tree builder balances the local gates' trees against
+the ungated registers. Port registers behind a local gate must still arrive within the port skew window.
 
 Timing budgets
 --------------

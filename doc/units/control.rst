@@ -18,15 +18,15 @@ built frame out of the second interleaver to the spreader. Six modules share the
        status events, the unit clock-gate enables and all reset synchronizers
    * - ``tcmux_output_unit``
      - ``u_output``
-     - ``clk`` and ``u_cg_output``
+     - ``u_cg_output``
      - Column reader with the 30-column permutation, word pairs, the spreader port
    * - ``tcmux_il2``
      - ``u_il2``
-     - ``clk``, ``u_il2.u_cg_ram0`` and ``u_il2.u_cg_ram1``
+     - ``clk``, ``u_il2.u_cg_ram0``, ``u_il2.u_cg_ram1`` and ``u_cg_output``
      - The two 512x64 wrappers, one per frame buffer, and their gates
    * - ``tcmux_ring_node``
      - ``u_ring``
-     - ``ring_clk`` and ``clk``, both ungated
+     - ``ring_clk`` and ``clk``, both ungated, and ``u_cg_config``
      - Ring packets, and both halves of the crossing into the core domain
    * - ``tcmux_config``
      - ``u_config``
@@ -39,8 +39,9 @@ built frame out of the second interleaver to the spreader. Six modules share the
 
 The core half of the ring crossing (the request synchronizer, ``ack_toggle_q``, the access request
 and ``xfer_rdata_q``) lives in ``tcmux_ring_node``, so that every crossing register sits under
-``u_ring``. It runs on the ungated ``clk``, because the acknowledge must be reloaded while the
-configuration gate is closed.
+``u_ring``. Its receiving side runs on the ungated ``clk``, because the acknowledge must be reloaded
+while the configuration gate is closed. The response registers ``xfer_rdata_q`` and ``xfer_status_q``
+run on the configuration gate's clock, which is open whenever ``reg_done`` is high.
 
 Frames
 ------
@@ -103,11 +104,12 @@ can be read while the current frame is sent. A first-pair job has priority over 
 The pair handed from the gated datapath to the spreader registers crosses by a fill toggle and a take
 toggle, because the take depends on ``spr_ready`` and cannot be predicted a cycle ahead.
 
-``spr_valid`` and the capture of ``spr_ready`` run on the ungated ``clk``. The word registers
-(``spr_dpdch1_q``, ``spr_dpdch2_q``, ``spr_dual_q``, ``spr_sf_q`` and ``spr_last_q``) run on the local
-gate ``u_cg_spr_data``, which is enabled while a frame is sent and its next pair is full. That covers
-every load and leaves ``spr_ready`` out of the enable. A new pair is loaded when the output is empty or
-is taken on that edge, so the unit can send a pair on every cycle that one is ready. The start latency is derived below, counting cycle 0 as the cycle in
+Every register of the unit, ``spr_valid_q`` and the spreader words included, runs on ``u_cg_output``.
+The unit's ``busy`` is high during a read job, while a frame is sent (``cur_active_q``) and while a pair
+waits at the port, and the frame sequencer opens the gate for each of its commands as well. The gate is
+therefore open in every cycle in which ``spr_ready`` can act, and ``spr_ready`` stays out of the
+enable. A new pair is loaded when the output is empty or is taken on that edge, so the unit can send a
+pair on every cycle that one is ready. The start latency is derived below, counting cycle 0 as the cycle in
 which ``frm_strobe`` is high at the port:
 
 .. list-table::
@@ -179,8 +181,7 @@ access.
    ``reg_request``, a level that opens the configuration gate.
 #. ``tcmux_config`` performs the access and pulses ``reg_done`` with the status and read data.
 #. The core half stores them in ``xfer_status_q`` and ``xfer_rdata_q`` and flips ``ack_toggle_q``.
-   Those two registers run on the local gate ``u_ring.u_cg_xfer_rdata``, which is open while
-   ``reg_request`` is high.
+   Those two registers run on the configuration gate's clock.
 #. The node sees the toggles equal again and sends the response.
 
 The first response byte follows the last request byte after 5 or 6 ``ring_clk`` cycles at 115 MHz,
@@ -282,7 +283,8 @@ condition one cycle before the gated edge that needs it.
    * - ``u_cg_param``, ``u_cg_engines``
      - build start, or the unit busy
    * - ``u_cg_output``
-     - a read job in the next cycle
+     - a read job in this or the next cycle, a frame being sent, a pair at the port, or a preload, send
+       or cut command in this or the next cycle
    * - ``u_cg_bist``
      - BIST functional block
    * - ``u_cg_config``
@@ -301,18 +303,9 @@ they stand beside their registers rather than at the clock entry.
    * - Gate
      - Registers
      - Enable
-   * - ``u_output.u_cg_spr_data``
-     - spreader word pair, ``spr_dual_q``, ``spr_sf_q``, ``spr_last_q``
-     - ``cur_active_q`` and the current buffer's pair full
-   * - ``u_output.u_cg_format``
-     - ``sf_q``, ``dual_q``
-     - ``preload_start``
    * - ``u_frame_seq.u_cg_cfn``
      - ``cfn_q``, ``msg_cfn_q``, ``build_cfn_q``, ``last_cfn_q``
      - ``start_now``, ``msg_written`` or ``frm_strobe_q``
-   * - ``u_ring.u_cg_xfer_rdata``
-     - ``xfer_rdata_q``, ``xfer_status_q``
-     - ``reg_request_q``
 
 Verification
 ------------

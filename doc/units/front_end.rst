@@ -165,9 +165,9 @@ parity bits one more.
 Encoder transmit port
 ---------------------
 
-The packer pushes words into a two-entry queue on the ungated clock whose head drives the ``enc_tx``
-ports. ``enc_tx_ready`` only moves this queue, and the packer may push only while the spare entry is
-empty. The fields of ``enc_tx_user`` follow the interface. ``enc_tx_valid`` stays high with the word
+The packer pushes words into a two-entry queue on the unit's gated clock whose head drives the
+``enc_tx`` ports. ``enc_tx_ready`` only moves this queue, and the packer may push only while the spare
+entry is empty. The fields of ``enc_tx_user`` follow the interface. ``enc_tx_valid`` stays high with the word
 unchanged until the encoder takes it. A core reset clears the queue.
 
 In the first cycle after a core reset the queue loads the marker block, one word of zeros with
@@ -300,20 +300,28 @@ macro gate must be open on the edges where ``A_BIST_EN`` changes.
 Clock gating
 ------------
 
-The input unit and the writer each have a gated clock for their datapath and keep every register that
-drives or captures a port handshake, the ``msg_accepted``, ``mac_format`` and ``msg_written`` pulses,
-and the queues that meet other clocks on the ungated ``clk``. Their ``busy`` output is high while a
-word waits in the skid buffer, while a new header toggle waits (writer), or while the sequencer is not
-idle. The frame sequencer registers it into the enable.
+The input unit and the writer each have a gated clock for their datapath. They keep on the ungated
+``clk`` the registers that a transfer can reach while the block is idle: the MAC handshake with the
+``msg_accepted`` pulse in the input unit, and the encoder return handshake with ``msg_written`` and
+``marker_wait_q`` in the writer. Their ``busy`` output is high while a word waits in the skid buffer,
+while a new header toggle waits (writer), or while the sequencer is not idle. The frame sequencer
+registers it into the enable.
+
+The encoder transmit queue, the allowance count and ``mac_format`` run on the input unit's gated clock.
+A word reaches the queue only from the packer, a data word is accepted only while the allowance is above
+zero or in the cycle after its load, and the marker is loaded while ``marker_sent_q`` is low, so the
+unit's ``busy`` also covers ``packer_active_q``, a nonzero allowance, a word in the queue and a marker
+still to send. The input unit's enable leaves reset high, because the marker loads on the first edge
+after the release.
 
 Each unit also receives the enable itself as ``unit_clock_en``, which is high in exactly the cycles
 that end in a gated edge. Every effect of the gated logic on an ungated register (a skid pop, a queue
 push, an allowance load, a request to another unit, an event pulse) is qualified with it. So a gated
 decision takes effect on both sides of the boundary on the same edge, or on neither.
 
-The word registers of the two skid buffers and of the transmit queue sit behind local gates in their
-unit, while their valid flags and the ready registers stay on ``clk``. Each local gate is enabled in the
-cycle of the load, by a condition that covers every load of its group.
+The word registers of the two skid buffers sit behind local gates in their unit, while their valid
+flags and the ready registers stay on ``clk``. Each local gate is enabled in the cycle of the load, by a
+condition that covers every load of its group.
 
 .. list-table::
    :header-rows: 1
@@ -330,18 +338,6 @@ cycle of the load, by a condition that covers every load of its group.
      - ``u_cg_spare_data``
      - ``spare_data_q``, ``spare_last_q``, ``spare_user_q``
      - ``mac_tvalid && ready_q && head_valid_q``
-   * - Input unit
-     - ``u_cg_tx_data``
-     - ``tx_data_q``, ``tx_last_q``, ``tx_user_q``
-     - ``unit_clock_en``, ``tx_spare_valid_q`` or not ``marker_sent_q``
-   * - Input unit
-     - ``u_cg_tx_spare_data``
-     - ``tx_spare_data_q``, ``tx_spare_last_q``, ``tx_spare_user_q``
-     - ``unit_clock_en``
-   * - Input unit
-     - ``u_cg_allow``
-     - ``allow_q``, ``allow_last_q``
-     - ``unit_clock_en``, or ``mac_tvalid && ready_q``
    * - Writer
      - ``u_cg_head_data``
      - ``head_data_q``, ``head_last_q``, ``head_user_q``
@@ -351,9 +347,8 @@ cycle of the load, by a condition that covers every load of its group.
      - ``spare_data_q``, ``spare_last_q``, ``spare_user_q``
      - ``enc_rx_valid && ready_q && head_valid_q``
 
-A push into the transmit queue is qualified with ``unit_clock_en``, so the queue's gates need no term
-from the packer or from ``enc_tx_ready``. The skid buffers' enables take the port valid through one gate,
-which leaves them most of the port's share of the period for the gate's setup.
+The skid buffers' enables take the port valid through one gate, which leaves them most of the port's
+share of the period for the gate's setup.
 
 Resets
 ------
