@@ -617,8 +617,10 @@ registers that moved.
      - ``u_ring.xfer_rdata_q`` and ``u_ring.xfer_status_q``
      - unchanged, because ``reg_done`` can only be high in a cycle in which the gate is open
 
-The input unit's enable leaves reset high, so that the queue loads the marker block on the first edge
-after the release, as before.
+The input unit's enable register has no reset. The unit is busy throughout its own reset, because its
+marker block is still to send, so the enable is high on the first edge after the release and the queue
+loads the marker there, as before. A reset value of 1 would have put an inverter between the register
+and its gate.
 
 The MAC and encoder return words load only on a transfer. They have local gates inside their unit,
 placed beside their registers. Each enable is computed in the same cycle as the load from the port valid

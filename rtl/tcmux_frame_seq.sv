@@ -392,11 +392,9 @@ module tcmux_frame_seq (
   end
 
   // Compute every unit clock enable a cycle ahead
-  // The input unit's enable leaves reset high, because its encoder queue loads the marker block in the
-  // first cycle after the release. The output unit's enable also opens for each command to it.
+  // The output unit's enable also opens for each command to it.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      input_clock_en_q   <= 1'b1;
       writer_clock_en_q  <= 1'b0;
       param_clock_en_q   <= 1'b0;
       engines_clock_en_q <= 1'b0;
@@ -405,7 +403,6 @@ module tcmux_frame_seq (
       config_clock_en_q  <= 1'b0;
       tfc_clock_en_q     <= 1'b0;
     end else begin
-      input_clock_en_q   <= input_busy;
       writer_clock_en_q  <= writer_busy;
       param_clock_en_q   <= start_now || param_busy;
       engines_clock_en_q <= start_now || engines_busy;
@@ -434,6 +431,14 @@ module tcmux_frame_seq (
   assign event_mac_format = event_mac_format_q;
   assign event_sent       = event_sent_q;
   assign event_built      = event_built_q;
+
+  // Keep the input unit's enable out of reset
+  // The input unit is busy throughout its reset, because its marker block is still to send, so the enable
+  // is high on the first edge after the release, where the encoder queue loads the marker. A reset value
+  // of 1 would put an inverter between the register and its gate.
+  always_ff @(posedge clk) begin
+    input_clock_en_q <= input_busy;
+  end
 
   assign input_clock_en   = input_clock_en_q;
   assign writer_clock_en  = writer_clock_en_q;

@@ -311,8 +311,9 @@ The encoder transmit queue, the allowance count and ``mac_format`` run on the in
 A word reaches the queue only from the packer, a data word is accepted only while the allowance is above
 zero or in the cycle after its load, and the marker is loaded while ``marker_sent_q`` is low, so the
 unit's ``busy`` also covers ``packer_active_q``, a nonzero allowance, a word in the queue and a marker
-still to send. The input unit's enable leaves reset high, because the marker loads on the first edge
-after the release.
+still to send. The enable register of the input unit's gate has no reset, and it is already high when
+the reset ends, because a marker still to send keeps ``busy`` high, so the marker loads on the first
+edge after the release.
 
 Each unit also receives the enable itself as ``unit_clock_en``, which is high in exactly the cycles
 that end in a gated edge. Every effect of the gated logic on an ungated register (a skid pop, a queue
