@@ -230,6 +230,217 @@ A further attempt would have to shorten that span, either by gathering the ungat
 not stand at their ports, or by driving the far ones from a trunk of few, widely spaced buffers, and it
 changes the clock plan again.
 
+Third attempt: fewer registers on the ungated branch (idle-5)
+--------------------------------------------------------------
+
+Idle-3 left 111 registers and 11 local gates on the ungated ``clk``, spread from the MAC port on the
+west edge to the spreader port on the east edge. Most of them only have to see a transfer while their
+unit's gate is open anyway. Idle-5 keeps on ``clk`` only the registers that a transfer or an event can
+reach while every gate is closed, and the gate enables themselves. The others run on their unit's gate,
+whose ``busy`` term is widened so that the gate is open in every cycle in which they can change. The
+change came after the RTL freeze, with this record as its reason. Port behaviour is unchanged.
+
+The 111 registers of idle-3, read from the synthesized netlist (one register of the frame sequencer
+is ``u_output.fetch_active_q``, which synthesis merged with ``output_clock_en_q``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers on ``clk`` in idle-3
+     - Count
+     - Idle-5
+   * - ``u_frame_seq``
+     - reset synchronizers, ``frm_strobe_q``, ``frm_cfn_q``, buffer states, message, build, preload and
+       send commands, status events, eight gate enables
+     - 46
+     - stay, because the strobe and the MAC header arrive with every gate closed
+   * - ``u_input``
+     - ``ready_q``, ``head_valid_q``, ``spare_valid_q``, ``header_phase_q``, ``accepted_q``
+     - 5
+     - stay, MAC handshake
+   * - ``u_input``
+     - ``tx_valid_q``, ``tx_spare_valid_q``, ``marker_sent_q``, ``format_q``
+     - 4
+     - move to ``u_cg_input``
+   * - ``u_writer``
+     - ``ready_q``, ``head_valid_q``, ``spare_valid_q``, ``written_q``, ``marker_wait_q``
+     - 5
+     - stay, because ``enc_rx_ready`` is high while idle
+   * - ``u_il1``
+     - ``clock_en_q``, ``stage_q``, ``stage_macro_q``, ``valid_q``, ``valid_macro_q``
+     - 16
+     - stay, gate enables and the read return of an aborted build
+   * - ``u_il2``
+     - ``ram_clock_en_q``
+     - 2
+     - stay, gate enables
+   * - ``u_il2``
+     - ``read_buffer_pipe_q``
+     - 2
+     - move to ``u_cg_output``
+   * - ``u_output``
+     - ``spr_valid_q``, ``cur_active_q``, ``cur_buffer_q``, ``live_q``, ``init_q``, ``take_toggle_q``,
+       ``frame_sent_q``, ``fetch_buffer_q``, ``fetch_init_q``, ``fetch_first_q``, ``preload_done_q``
+     - 16
+     - move to ``u_cg_output``
+   * - ``u_ring``
+     - request synchronizer, ``load_count_q``, ``ack_toggle_q``, ``reg_request_q``, ``request_stale_q``
+     - 7
+     - stay, receiving side of the ring crossing
+   * - ``u_bist``
+     - ``bist_en_q``, ``mode_second_q``, ``mode_third_q``, ``mode_after_q``, ``func_block_q``,
+       ``ignore_q``
+     - 8
+     - stay, BIST entry
+
+Of the eleven local gates, ``u_input.u_cg_tx_data``, ``u_input.u_cg_tx_spare_data``,
+``u_input.u_cg_allow``, ``u_output.u_cg_spr_data``, ``u_output.u_cg_format`` and
+``u_ring.u_cg_xfer_rdata`` go, and their registers run on the unit gate (the ring response on
+``u_cg_config``). The MAC and encoder return words and the CFN registers keep their five local gates.
+The specification (Clocks, resets and modes) lists the 89 registers that stay and the new enable terms.
+
+The enables were checked in two ways. Each added term is argued in the code from the load conditions
+of the registers that moved. The testbench was also built with the frozen RTL and the new RTL side by
+side, driving the ports from the new one and comparing every output on every edge. All twelve runs
+gave no difference, and a copy without ``cur_active_q`` in the output unit's ``busy`` was caught at once
+(``spr_valid`` differed). A copy without the allowance term in the input unit's ``busy`` was not caught,
+because the sequencer is never idle while the allowance counts. The term is kept so that the argument
+holds without that property.
+
+The first build (idle-5a) gave the input unit's enable register a reset value of 1, for the marker
+block on the first edge after reset. Synthesis put an inverter behind that register, so the flow found
+no register behind ``u_cg_input`` and left it 1 mm away in the west::
+
+    clock_gates: u_cg_input.u_cell            moved   1460.0 um, enable none found, enable left in place
+
+Idle-5 takes that enable from a register without reset, which is high when the reset ends because the
+marker still to send keeps the unit busy. The marker still rises on the third edge after ``rst_n``.
+
+Results
+~~~~~~~
+
+Idle-5 is the RTL of f9d029d through ``make cts`` in its own build folder, with ``make
+check-idle-power`` and ``make check-strobe`` on its ``cts.odb``::
+
+    window         ns  sequential W  combinational W    clock W    macro W    cells W
+    busy       139440    5.3800e-03       5.7100e-04 4.5900e-03 2.3900e-03 1.0510e-02
+    idle        31854    4.5100e-04       2.9600e-05 1.3900e-03 1.0800e-05 1.8792e-03
+    idle standard-cell power is 17.9% of busy (limit 15%), corner slow_1p08V_125C, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - idle-3
+     - cts-6
+     - idle-5
+   * - Idle standard-cell power
+     - 2.12 mW
+     - 2.23 mW
+     - 1.88 mW
+   * - Busy standard-cell power
+     - 10.41 mW
+     - 10.51 mW
+     - 10.51 mW
+   * - Idle against busy (limit 15%)
+     - 20.4%
+     - 21.2%
+     - 17.9%
+   * - Clock power, idle and busy
+     - 1.55, 4.63 mW
+     - 1.67 mW idle
+     - 1.39, 4.59 mW
+   * - Registers on ``clk``
+     - 111
+     - 111
+     - 89
+   * - Clock gates on ``clk`` (unit and local)
+     - 25
+     - 25
+     - 19
+   * - Buffers on the ungated branch
+     - 147
+     - not recorded
+     - 139
+   * - Setup WNS at 8.695 ns, slow
+     - 0.191 ns
+     - not recorded
+     - 0.236 ns
+   * - Setup WNS at 8.333 ns, slow
+     - -0.160 ns
+     - not recorded
+     - -0.115 ns
+   * - Hold WNS, slow and fast
+     - 0.083, 0.046 ns
+     - not recorded
+     - 0.121, 0.044 ns
+   * - First spreader word after ``frm_strobe``
+     - 4 cycles
+     - 4 cycles
+     - 4 cycles
+
+Idle-5 has 69,537 instances, 7,538 flip-flops and 19 clock gates. At 8.333 ns ten endpoints of
+``u_rm.g_engine[0].u_engine.threshold_q`` miss by up to 0.115 ns (TNS -0.372 ns), inside the engines and
+on no path of a gate. The gate enables keep 1.27 ns at 8.333 ns. Idle-5a, with the remote enable, gave
+17.8%.
+
+On the RTL of f9d029d, ``signoff run`` with lock, design, bench and coverage passed all 16 testbench
+runs (drain 2,408 cycles, first spreader word after 4 cycles) and gave 97.9% of lines and 96.5% of
+branches covered. The cases of the design review's finding 2 were already in the testbench: ready held
+high over many cycles and in fixed patterns (``backpressure``), each reset alone in mid-traffic
+(``resets`` and ``encreset``), and an access in the first cycle after each reset (a ring read in the
+first ring cycle after a ring reset, a ring read at once after a core reset, and a MAC header and
+encoder words offered while the core reset ends). No case was added.
+
+What limits it
+~~~~~~~~~~~~~~
+
+The target is still missed. The limit at 10.51 mW busy is 1.58 mW. The split of the idle window, from
+``report_power -instances`` on the same activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group in idle-5, idle window
+     - Instances
+     - Idle power
+   * - Delay buffers of the latency balancer on the ungated branch
+     - 83
+     - 0.71 mW
+   * - Other buffers on the ungated branch
+     - 56
+     - 0.61 mW
+   * - Registers on ``clk``
+     - 89
+     - 0.19 mW
+   * - Clock gates
+     - 19
+     - 0.02 mW
+   * - Everything else, ``ring_clk`` included
+     - 69,290
+     - 0.34 mW
+
+The branch lost its east end, because no register of the output unit, the second interleaver or the
+ring response stands on it any more. It still reaches the MAC port on the west edge, the encoder return
+port in the north-west corner and the ring node in the south-west. Those registers must stay, so RTL
+alone cannot shorten the branch further. Most of its cost is now latency padding. All 83 delay buffers
+that the tree builder inserted for clock ``clk`` are on the ungated side: 19 form one chain ahead of the
+89 registers, and 64 stand ahead of the unit and local gates, where they balance the gates' short trunks
+against the long ones and stay clocked while every gate is closed. Padding placed behind each gate, in
+its trunk, would be off while idle and would save up to 0.6 mW, which is enough for the target. So
+would a tree for the ungated group alone, placed together near the clock entry, with the frame
+sequencer, the BIST mode pipeline and the gate enables already there. Both are flow work and were not
+tried here.
+
+Not checked: routing, extraction, ``make check-scan``, ``make check-four-state``, gate-level
+simulation, mutants, the equivalence and crossing checks of the sign-off, and the review that the
+design review's finding 2 needs now that the encoder transmit and spreader handshakes sit behind a
+unit gate. ``make clock-report`` on idle-5 gave a spread of 0.788 ns over the 560 port registers, with
+the writer's head gate earliest, as in the routed runs, and three first-interleaver macros and one
+second-interleaver macro with a clock lead under 0.5 ns. No earlier run at this stage has that report
+to compare with.
+
 On the routed database
 ----------------------
 

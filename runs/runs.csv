@@ -51,3 +51,6 @@ route-4,93ffe24,2063.52x1474.20,detailed routing,8.333,0.139,0.0,-0.043,0,0,1065
 eco-1,a5ed23b on route-4,2063.52x1474.20,timing ECO with a full reroute,8.695,-0.033,-0.033,-0.089,0,0,,,,sign-off timing and antenna only; clock slew met; port spread 0.527 ns; 3 antenna nets
 eco-2,12df4ec on route-4,2063.52x1474.20,timing ECO with an incremental route,8.695,,,,,736060,,,,stopped in the detailed router's third pass
 eco-3,e27abd0 on route-4,2063.52x1474.20,timing ECO with a full reroute and port buffers,8.695,-0.053,-0.070,0.017,0,0,,,,sign-off timing and antenna only; 1 clock slew pin; port spread 0.478 ns; 39 slew 3 capacitance misses; 1 antenna net
+idle-5a,3feeb14 with the writer pulses gated,2063.52x1474.20,clock tree,8.695,0.332,0.0,0.048,,,1047184,69620,56,87 registers on the ungated branch; the input gate's enable left in the west behind an inverter; idle power 17.8%; not kept
+idle-5,f9d029d,2063.52x1474.20,clock tree,8.695,0.236,0.0,0.044,,,1045748,69537,56,89 registers and 19 gates on the ungated branch; idle power 17.9%; placement parasitics
+idle-5,f9d029d,2063.52x1474.20,clock tree,8.333,-0.115,-0.372,0.044,,,1045748,69537,56,ten engine 0 threshold_q endpoints
