@@ -63,7 +63,7 @@ Figures are from route-4 and its sign-off run unless the run column says otherwi
 | Static IR drop | at most 3% per rail | pass, fed at 272 points a rail where the chip's TopMetal2 straps cross TopMetal1 | route-4 |
 | Worst-case 19,200-bit frame drain | at most 2,500 cycles | 2,408 cycles | testbench run `workload` |
 | First spreader word after the frame strobe | at most 6 cycles | 4 cycles on the final netlist | `make check-strobe` on route-4 |
-| Idle power | at most 15% of full-load standard-cell power | 22.5% on the final netlist, extracted; 21.2% after the tree (cts-6), 22.1% with a delay chain (idle-4) | `make check-idle-power` on route-4 |
+| Idle power | at most 15% of full-load standard-cell power | 22.5% on the final netlist, extracted; 21.2% after the tree (cts-6), 22.1% with a delay chain (idle-4), 17.9% with fewer ungated registers (idle-5, not routed) | `make check-idle-power` on route-4 |
 | Testbench | every run passes | 12 of 12 entries (16 tests); 24 of 24 gate-level items | route-4 sign-off (testbench of fd7f263) |
 | Coverage | 90% of lines and branches | 97.9% lines, 96.3% branches | route-4 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | route-4 sign-off |
@@ -72,7 +72,7 @@ Figures are from route-4 and its sign-off run unless the run column says otherwi
 | Insertion delay and port register spread | report | clk leaves 3.12 to 4.10 ns (mean 3.52 ns) at the slow corner; port registers and local gates' clock pins spread 1.03 ns, the gates the earliest (the sign-off's port skew, registers only, is 0.397 ns) | `make clock-report` on route-4 |
 
 Open items, each in `signoff/pending`: the hold, electrical, clock slew and antenna misses of route-4
-above, idle power (the span of the ungated clock branch over the core, two attempts so far), the SRAM
+above, idle power (the ungated clock branch and its latency padding, three attempts so far), the SRAM
 clock lead after routing, and the cell count (1.85 times the plan, see `runs/cell_count.rst`).
 
 `make ci` took 13 min 51 s on the development machine (15 cores, with a flow run beside it) once the
