@@ -433,8 +433,14 @@ would a tree for the ungated group alone, placed together near the clock entry, 
 sequencer, the BIST mode pipeline and the gate enables already there. Both are flow work and were not
 tried here.
 
-Not checked: routing, extraction, ``make check-scan``, ``make check-four-state``, gate-level
-simulation, mutants, the equivalence and crossing checks of the sign-off, and the review that the
+``make check-four-state`` on idle-5 passed, with all eight control outputs known after reset. Its
+self-test had tied the D input of ``spr_valid_q`` to X, which a closed output gate never loads in an
+idle run, so the self-test was not caught. It now ties the register behind ``enc_rx_ready``, which is
+on the ungated clock, and is caught::
+
+    four_state_sim: [  10.4 s] self-test: unknown enc_rx_ready caught (exit 1)
+
+Not checked: routing, extraction, ``make check-scan``, gate-level simulation, the equivalence and crossing checks of the sign-off, and the review that the
 design review's finding 2 needs now that the encoder transmit and spreader handshakes sit behind a
 unit gate. ``make clock-report`` on idle-5 gave a spread of 0.788 ns over the 560 port registers, with
 the writer's head gate earliest, as in the routed runs, and three first-interleaver macros and one

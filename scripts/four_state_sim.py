@@ -20,6 +20,7 @@ RUN_CYCLES = 600
 # spr_sf, ring_out_data, bist_dout) are only read while their valid is high and may stay unknown until then.
 CONTROL_OUTPUTS = ("mac_tready", "enc_tx_valid", "enc_tx_last", "enc_rx_ready",
                    "spr_valid", "spr_last", "spr_dual", "ring_out_valid")
+SELF_TEST_OUTPUT = "enc_rx_ready"
 REPORT = re.compile(r"four_state_tb: output (\w+) (\w+) first_known (-?\d+) last_unknown (-?\d+) final (\S+)$")
 
 
@@ -96,16 +97,18 @@ def output_register(block, port):
 
 
 def self_test(db_path):
-    """Feed an unknown into the register behind spr_valid in a copy of the netlist and see it caught."""
+    """Feed an unknown into the register behind enc_rx_ready in a copy of the netlist and see it caught."""
     work = tempfile.mkdtemp(prefix="four_state_")
     design = gate_sim.load_design(db_path)
     netlist = os.path.join(work, "netlist.v")
     gate_sim.write_netlist(design, netlist)
 
-    # Tie D of the spr_valid register to X; its reset still clears it, and the first clock after release loads X
-    victim = output_register(design.getBlock(), "spr_valid")
+    # Tie D of the enc_rx_ready register to X; its reset still clears it, and the first clock after release loads X
+    # The register runs on the ungated clock. spr_valid runs on the output unit's gate, which stays closed in an
+    # idle run, so an unknown there would never be loaded.
+    victim = output_register(design.getBlock(), SELF_TEST_OUTPUT)
     if victim is None:
-        sys.exit(f"{TOOL}: self-test found no register driving spr_valid")
+        sys.exit(f"{TOOL}: self-test found no register driving {SELF_TEST_OUTPUT}")
     broken = os.path.join(work, "unknown_valid.v")
     gate_sim.reconnect(netlist, broken, victim.getName(), "D", "1'bx")
     gate_sim.say(TOOL, f"self-test: D of {victim.getName()} tied to X in {broken}")
@@ -118,10 +121,11 @@ def self_test(db_path):
         lines.append(line.rstrip())
         print(f"  | {line.rstrip()}", flush=True)
     process.wait()
-    failed = [line for line in lines if line.startswith("FAIL: spr_valid ")]
+    failed = [line for line in lines if line.startswith(f"FAIL: {SELF_TEST_OUTPUT} ")]
     others = [line for line in lines if line.startswith("FAIL") and line not in failed]
     caught = process.returncode != 0 and failed and not others
-    gate_sim.say(TOOL, f"self-test: unknown spr_valid {'caught' if caught else 'NOT caught'} (exit {process.returncode})")
+    gate_sim.say(TOOL, f"self-test: unknown {SELF_TEST_OUTPUT} {'caught' if caught else 'NOT caught'} "
+                       f"(exit {process.returncode})")
     shutil.rmtree(work)
     return caught
 
