@@ -440,9 +440,13 @@ on the ungated clock, and is caught::
 
     four_state_sim: [  10.4 s] self-test: unknown enc_rx_ready caught (exit 1)
 
-Not checked: routing, extraction, ``make check-scan``, gate-level simulation, the equivalence and crossing checks of the sign-off, and the review that the
-design review's finding 2 needs now that the encoder transmit and spreader handshakes sit behind a
-unit gate. ``make clock-report`` on idle-5 gave a spread of 0.788 ns over the 560 port registers, with
+``make check-scan`` on idle-5 shifted all nine chains, and ``signoff run`` with mutants on the RTL
+caught 29 of 30 mutants over all modules and 19 of 20 in control logic (the survivors are in the
+engines' busy and abort logic, not in the changed code).
+
+Not checked: routing, extraction, gate-level simulation, the equivalence and crossing checks of the
+sign-off, and the review that the design review's finding 2 needs now that the encoder transmit and
+spreader handshakes sit behind a unit gate. ``make clock-report`` on idle-5 gave a spread of 0.788 ns over the 560 port registers, with
 the writer's head gate earliest, as in the routed runs, and three first-interleaver macros and one
 second-interleaver macro with a clock lead under 0.5 ns. No earlier run at this stage has that report
 to compare with.
