@@ -611,11 +611,14 @@ registers that moved.
    * - ``u_cg_output``
      - every register of the output unit, including ``spr_valid_q`` and the spreader words, and the
        read buffer pipeline of ``u_il2``
-     - a read job now or in the next cycle, ``cur_active_q``, ``spr_valid_q``, or a preload, send or
-       cut command of the frame sequencer in this or the next cycle
+     - a read job now or in the next cycle, ``cur_active_q``, ``spr_valid_q``, a preload or send
+       command of the frame sequencer in this or the next cycle, or a cut command in the next cycle
    * - ``u_cg_config``
      - ``u_ring.xfer_rdata_q`` and ``u_ring.xfer_status_q``
      - unchanged, because ``reg_done`` can only be high in a cycle in which the gate is open
+
+A cut acts on the output unit only while ``cur_active_q`` is high, and that term already holds the
+gate open in the cycle after the cut, so the cut itself needs no term for that cycle.
 
 The input unit's enable register has no reset. The unit is busy throughout its own reset, because its
 marker block is still to send, so the enable is high on the first edge after the release and the queue

@@ -101,8 +101,10 @@ cycles, far less than the frame.
 
 Each buffer keeps its own read position and one assembled pair, so the first pair of the next frame
 can be read while the current frame is sent. A first-pair job has priority over the running frame.
-The pair handed from the gated datapath to the spreader registers crosses by a fill toggle and a take
-toggle, because the take depends on ``spr_ready`` and cannot be predicted a cycle ahead.
+A buffer's pair is full while its fill toggle differs from its take toggle. The job that completes
+the pair flips the fill toggle, and the move of the pair into the spreader registers, or a preload that
+drops it, flips the take toggle. Both toggles run on ``u_cg_output``, so the job side and the port
+side each write their own register.
 
 Every register of the unit, ``spr_valid_q`` and the spreader words included, runs on ``u_cg_output``.
 The unit's ``busy`` is high during a read job, while a frame is sent (``cur_active_q``) and while a pair
@@ -129,8 +131,10 @@ which ``frm_strobe`` is high at the port:
 ``spr_valid`` is therefore high in cycle 4, two cycles inside the limit of 6. A cut clears
 ``spr_valid`` on edge 3 and the new frame starts on edge 4, so the same figure holds.
 
-The gate ``u_cg_output`` is enabled exactly in the cycles in which a job runs. Its enable register
-takes the next state of the job flag, so the gated edge that ends a job cycle is always present.
+The enable register of ``u_cg_output`` takes the next state of the job flag, so the gated edge that
+ends a job cycle is always present. While a frame is sent, ``cur_active_q`` holds the gate open in
+every cycle until its last pair is taken, however slowly the spreader takes the pairs (design review,
+finding 20).
 
 Second interleaver memory
 -------------------------
@@ -283,8 +287,8 @@ condition one cycle before the gated edge that needs it.
    * - ``u_cg_param``, ``u_cg_engines``
      - build start, or the unit busy
    * - ``u_cg_output``
-     - a read job in this or the next cycle, a frame being sent, a pair at the port, or a preload, send
-       or cut command in this or the next cycle
+     - a read job in this or the next cycle, a frame being sent, a pair at the port, a preload or send
+       command in this or the next cycle, or a cut command in the next cycle
    * - ``u_cg_bist``
      - BIST functional block
    * - ``u_cg_config``

@@ -316,9 +316,12 @@ the reset ends, because a marker still to send keeps ``busy`` high, so the marke
 edge after the release.
 
 Each unit also receives the enable itself as ``unit_clock_en``, which is high in exactly the cycles
-that end in a gated edge. Every effect of the gated logic on an ungated register (a skid pop, a queue
-push, an allowance load, a request to another unit, an event pulse) is qualified with it. So a gated
-decision takes effect on both sides of the boundary on the same edge, or on neither.
+that end in a gated edge. Every effect of the gated logic on an ungated register is qualified with it.
+In the input unit these are a skid pop, the return to the header phase and the ``ready_q`` that follows
+an allowance load. In the writer they are a skid pop, a write request to the first interleaver and the
+``msg_written`` pulse. So a gated decision takes effect on both sides of the boundary on the same edge,
+or on neither. A queue push, the allowance count itself and ``mac_format`` run on the gated clock,
+where the qualification changes nothing.
 
 The word registers of the two skid buffers sit behind local gates in their unit, while their valid
 flags and the ready registers stay on ``clk``. Each local gate is enabled in the cycle of the load, by a
