@@ -260,7 +260,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CASES        := $(dir $(wildcard tests/cases/*/case.json))
 
-.PHONY: vectors model-test bench signoff-function signoff-early ci
+.PHONY: vectors model-test bench check-gates signoff-function signoff-early ci
 
 # Regenerate the testbench vectors from each case
 vectors:
@@ -271,6 +271,11 @@ model-test:
 
 bench:
 	$(SIGNOFF) run signoff/roller_tcmux.toml --only lock,design,bench --out build/signoff/bench
+
+# Run every bench run with the unit gate checker bound into the RTL, which the sign-off bench cannot do
+check-gates:
+	$(PYTHON) scripts/gate_check_sim.py
+	$(PYTHON) scripts/gate_check_sim.py --self-test
 
 signoff-function:
 	$(SIGNOFF) run signoff/roller_tcmux.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
