@@ -29,9 +29,13 @@ The last column names the testbench run or flow run that covers it. Runs are tho
        spreader that holds ready for two cycles takes one word twice. The same held for ``enc_rx_ready``
        and ``mac_tready``.
      - serious
-     - Handshake registers are on the ungated clock, ``mac_tready`` and ``enc_rx_ready`` have two-beat
-       skid buffers, and a transfer wakes the unit's gate.
-     - run ``test=backpressure``, with an assertion that no word is taken twice
+     - The registers of the MAC and encoder return handshakes are on the ungated clock, ``mac_tready``
+       and ``enc_rx_ready`` have two-beat skid buffers, and a transfer wakes the unit's gate. A register
+       that drives a valid of the block may sit behind a gate only when the gate's ``busy`` term is high
+       in the cycle before every cycle in which that valid is high. ``enc_tx_valid`` and ``spr_valid``
+       come from such registers (finding 22).
+     - run ``test=backpressure``, with an assertion that no word is taken twice, and the gate check of
+       finding 22
    * - 3
      - The TFC table was on the configuration gate, so the frame read and BIST got no clock edge, and the
        input unit had no sizes before the first block.
@@ -189,3 +193,66 @@ on the design as it stood and on the design as it is now.
        holds more than two channels, at a cost of at most one cycle for each such channel.
      - run ``test=narrow``, with the channel before ending at every position of a group, in repeated
        and punctured frames
+
+Review of the transmit ports behind unit gates
+----------------------------------------------
+
+The third idle-power change put the encoder transmit queue and the spreader port behind their units'
+gates, which changes the clock plan, so it was reviewed in the same way. No functional fault was found.
+The findings below are of power and of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The spreader takes word pairs at the air rate, at SF 4 one pair every 1,917 cycles, so 600 pairs
+       fill the 10 ms frame. ``cur_active_q`` is high from edge 3 after the strobe until the last pair is
+       taken, so ``busy`` holds ``u_cg_output`` open for about 1.15 M cycles and all 235 registers
+       behind it (233 in ``u_output``, 2 in ``u_il2``) are clocked for the whole frame, where about 55
+       were before. In run ``test=sf`` (spreader ready 2%, frames of 40,000 cycles) the 46,170 cycles
+       that send a frame with no read job gave 10.85 M register clock edges, against 2.53 M before the
+       change. The idle window of the workload has every ready high and never sees ``cur_active_q``
+       high, so idle-5's 17.9% does not show this. Scaled from idle-5 (0.19 mW for 89 ungated
+       registers), the extra 180 registers cost about 0.4 mW of the 1.58 mW limit, before the tree
+       behind the gate (an estimate). The plan's output gate, on only while reading, no longer holds.
+     - medium
+     - None yet. The proposed fix puts ``spr_valid_q``, the spreader words, ``cur_active_q``,
+       ``cur_buffer_q``, ``take_toggle_q`` and ``frame_sent_q`` on a small gate of their own near the
+       east edge, enabled a cycle ahead by ``cur_active_q``, ``spr_valid_q`` or a command. The output
+       gate then serves read jobs and commands only, and the fill and take toggles carry the pair
+       between the two. Idle power must then also be measured with a paced spreader, or the
+       specification must state that the idle figure assumes the spreader has taken the frame.
+     - nothing yet. It needs a workload variant with the spreader ready one cycle in N and idle power
+       taken over the send (not yet run).
+   * - 21
+     - The core reset ends while the encoder holds ``enc_tx_ready`` low, for example in its own reset.
+       From the third edge ``tx_valid_q`` holds the marker, so ``busy`` is high and all 895 registers
+       of ``u_cg_input`` are clocked in every cycle until the encoder takes it. Before the change
+       ``tx_valid_q`` was on ``clk``, the marker words had a local gate that closed after loading, and
+       the input gate stayed closed. The same holds for the last queued words of a message while the
+       encoder stalls. Only power is affected, and the data is correct.
+     - low
+     - None yet. Either the specification accepts this, or the transmit queue gets a small gate of its
+       own, enabled by ``tx_valid_q``, ``tx_spare_valid_q``, a pending push or the marker.
+     - nothing yet. It needs run ``test=encreset`` with ``enc_tx_ready`` held low after the release and
+       the open cycles of ``u_cg_input`` counted (not yet run).
+   * - 22
+     - The documents contradicted the RTL after the change. Finding 2 still placed every handshake
+       register on the ungated clock, and no row recorded the change. The specification and the control
+       unit page gave ``u_cg_output`` a term for the cycle after a cut, which the RTL does not have and
+       does not need. The control unit page explained the fill and take toggles by a gated crossing
+       that no longer exists, and the front end page counted a queue push and an allowance load among
+       the effects on ungated registers, although the queue and the allowance count are now gated.
+     - low
+     - Fixed in the text. Finding 2 states the rule for a valid behind a gate, and the pages give the
+       enables and the qualified effects as the RTL has them.
+     - ``make check-gates``: every testbench run with a checker bound to the frame sequencer, which
+       fails on a transfer on ``enc_tx`` or ``spr`` in a cycle in which that unit's enable is low, and
+       on a change of an ``enc_tx`` or ``spr`` port register after such a cycle. Its self-test, without
+       ``cur_active_q`` in the output unit's ``busy``, fails at the first word pair.
