@@ -445,11 +445,43 @@ caught 29 of 30 mutants over all modules and 19 of 20 in control logic (the surv
 engines' busy and abort logic, not in the changed code).
 
 Not checked: routing, extraction, gate-level simulation, the equivalence and crossing checks of the
-sign-off, and the review that the design review's finding 2 needs now that the encoder transmit and
-spreader handshakes sit behind a unit gate. ``make clock-report`` on idle-5 gave a spread of 0.788 ns over the 560 port registers, with
+sign-off. The review that finding 2 of the design review needs for this change is given below.
+``make clock-report`` on idle-5 gave a spread of 0.788 ns over the 560 port registers, with
 the writer's head gate earliest, as in the routed runs, and three first-interleaver macros and one
 second-interleaver macro with a clock lead under 0.5 ns. No earlier run at this stage has that report
 to compare with.
+
+Review of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change was reviewed as the design review asks for a change of the clock plan, and its findings
+are rows 20 to 22 of the design review. No functional fault was found. With a paced spreader
+(medium), the output gate stays open for the whole send of a frame, because ``cur_active_q`` holds
+``busy`` high until the last pair is taken. In run ``test=sf`` (spreader ready 2%) that gave 10.85 M
+register clock edges over 46,170 cycles of sending, against 2.53 M before the change. The idle window
+of the workload starts after the last transfer, so the 17.9% above does not see it. This is a weakness
+of idle-5, estimated at about 0.4 mW and not measured. An encoder that holds ``enc_tx_ready`` low
+after a core reset (low) keeps ``u_cg_input`` open until it takes the marker. Neither is fixed, and
+the workload variant and the encoder run that would measure them have not been run. The documents
+were corrected where they contradicted the RTL.
+
+The rule of finding 2 is now checked by ``make check-gates``. It builds the testbench with a checker
+bound to the frame sequencer, which fails on a transfer on ``enc_tx`` or ``spr`` in a cycle in which
+that unit's enable is low, and on a change of an ``enc_tx`` or ``spr`` port register after such a
+cycle. The binding stays out of the sign-off bench, whose design check rejects it::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/roller_tcmux_tb.sv:106 bind tcmux_frame_seq
+
+On a copy of the RTL without ``cur_active_q`` in the output unit's ``busy``, every one of the twelve
+runs failed at its first word pair, for example::
+
+    fail run/test=workload: BENCH FAIL: spr transfer at 183198.6 ns with u_cg_output closed, after: [tb] strobe for cfn 0 (frame 0 of the case) at 183160.5 ns
+
+The self-test of ``make check-gates`` repeats that case. On the RTL of this record all twelve runs
+pass with the checker. The check of port register changes has not been seen to fail, because no bad
+input was tried for it. ``signoff run`` with lock, design and bench on this RTL, with the checker
+outside the bench, passed all 16 testbench runs (drain 2,408 cycles, first spreader word after 4
+cycles).
 
 On the routed database
 ----------------------
