@@ -58,7 +58,7 @@ module tcmux_frame_seq (
   input  logic        tfc_busy,
   input  logic        reg_request,
   input  logic        config_busy,
-  input  logic        fetch_active_next,
+  input  logic        output_busy,
   output logic        input_clock_en,
   output logic        writer_clock_en,
   output logic        param_clock_en,
@@ -392,9 +392,9 @@ module tcmux_frame_seq (
   end
 
   // Compute every unit clock enable a cycle ahead
+  // The output unit's enable also opens for each command to it.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      input_clock_en_q   <= 1'b0;
       writer_clock_en_q  <= 1'b0;
       param_clock_en_q   <= 1'b0;
       engines_clock_en_q <= 1'b0;
@@ -403,11 +403,10 @@ module tcmux_frame_seq (
       config_clock_en_q  <= 1'b0;
       tfc_clock_en_q     <= 1'b0;
     end else begin
-      input_clock_en_q   <= input_busy;
       writer_clock_en_q  <= writer_busy;
       param_clock_en_q   <= start_now || param_busy;
       engines_clock_en_q <= start_now || engines_busy;
-      output_clock_en_q  <= fetch_active_next;
+      output_clock_en_q  <= output_busy || preload_d || send_d || cut_d || preload_start_q || send_start_q;
       bist_clock_en_q    <= bist_active;
       config_clock_en_q  <= reg_request || config_busy || events_d;
       tfc_clock_en_q     <= header_request || tfc_request || tfc_busy || bist_active;
@@ -432,6 +431,14 @@ module tcmux_frame_seq (
   assign event_mac_format = event_mac_format_q;
   assign event_sent       = event_sent_q;
   assign event_built      = event_built_q;
+
+  // Keep the input unit's enable out of reset
+  // The input unit is busy throughout its reset, because its marker block is still to send, so the enable
+  // is high on the first edge after the release, where the encoder queue loads the marker. A reset value
+  // of 1 would put an inverter between the register and its gate.
+  always_ff @(posedge clk) begin
+    input_clock_en_q <= input_busy;
+  end
 
   assign input_clock_en   = input_clock_en_q;
   assign writer_clock_en  = writer_clock_en_q;

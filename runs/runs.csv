@@ -55,3 +55,6 @@ eco-4,trial on route-4,2063.52x1474.20,incremental route of 19 changed cells,,,,
 eco-5,trial on route-4,2063.52x1474.20,incremental route after an extraction in the session,,,,,,807155,,,,970 wires that the router misreads dropped; stopped after the first pass
 eco-6,b128468 on route-4,2063.52x1474.20,timing ECO with an incremental route,8.695,0.061,0.0,0.052,0,0,,,57,sign-off timing and antenna only; clock slew and port spread met; 50 slew 6 capacitance misses; 0 antenna nets; flow's own extraction -0.080 on frames_q
 eco-6,b128468 on route-4,2063.52x1474.20,timing ECO with an incremental route,8.333,-0.431,-0.999,0.030,0,0,,,57,3 failing endpoints (frames_q[31:29])
+idle-5a,3feeb14 with the writer pulses gated,2063.52x1474.20,clock tree,8.695,0.332,0.0,0.048,,,1047184,69620,56,87 registers on the ungated branch; the input gate's enable left in the west behind an inverter; idle power 17.8%; not kept
+idle-5,f9d029d,2063.52x1474.20,clock tree,8.695,0.236,0.0,0.044,,,1045748,69537,56,89 registers and 19 gates on the ungated branch; idle power 17.9%; placement parasitics
+idle-5,f9d029d,2063.52x1474.20,clock tree,8.333,-0.115,-0.372,0.044,,,1045748,69537,56,ten engine 0 threshold_q endpoints
