@@ -301,7 +301,7 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/global_place.odb
 	$(SIGNOFF) run signoff/roller_tcmux.toml --early $(FLOW_DIR)/global_place.odb --out build/signoff/early
 
-ci: model-test signoff-function ci-flow signoff-early
+ci: model-test signoff-function check-gates ci-flow signoff-early
 
 # ---------------------------------------------------------------------------
 # Gate-level simulation checks
