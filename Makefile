@@ -343,6 +343,17 @@ check-strobe: $(CHECK_DB)
 	$(OR_PY) scripts/strobe_to_spreader.py --self-test $(CHECK_DB) --work $(CHECK_DIR)/workload --bench-root $(CHECK_BENCH)
 	$(OR_PY) scripts/strobe_to_spreader.py $(CHECK_DB) --work $(CHECK_DIR)/workload --bench-root $(CHECK_BENCH)
 
+# Ten worst setup paths at both periods, on the sign-off's slow-corner extraction, grouped for the ECO rounds
+SIGNOFF_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+
+.PHONY: worst-paths
+worst-paths: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
+	for period in $(PERIOD) $(ECO_PERIOD); do \
+	    PERIOD=$$period CHECK_DB=$(CHECK_DB) SPEF=$(SIGNOFF_SPEF) REPORT=$(CHECK_DIR)/worst_paths_$$period.txt \
+	        $(OPENROAD) -no_init -no_splash -threads 3 -exit -log $(CHECK_DIR)/worst_paths_$$period.log scripts/worst_paths.tcl || exit 1; \
+	done
+
 # Clock insertion delay and port register spread at the slow corner, and each SRAM's clock lead against its window
 clock-report: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
