@@ -10,14 +10,19 @@ set block [ord::get_db_block]
 # The SPEF comes from the route report's own session. Extraction here would rewrite every wire in long
 # paths, which the detailed router later misreads (DRT-1010). The estimate is set first so that the
 # nets the repairs change get a placement estimate, and the SPEF replaces it on every routed net.
-set spef $flow_dir/reports/route_nominal.spef
-if {![file exists $spef]} {
-    error "eco: $spef is missing, run the route report at the ECO period first"
+proc read_route_parasitics {} {
+    foreach corner {slow fast} {
+        set spef $::flow_dir/reports/route_$corner.spef
+        if {![file exists $spef]} {
+            error "eco: $spef is missing, run the route report at the ECO period first"
+        }
+        read_spef -corner $corner $spef
+    }
 }
 estimate_parasitics -placement
-read_spef $spef
+read_route_parasitics
 read_mode func
-read_spef $spef
+read_route_parasitics
 puts "flow: routed database before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -58,11 +63,10 @@ global_connect
 
 # Estimate the split nets and take the extraction again for the rest
 estimate_parasitics -placement
-read_spef $spef
+read_route_parasitics
 
 # Repair slew, capacitance and wire length, then setup, then hold with the scan controls free
-# The margins cover the sign-off's capacitance scale of 1.12 at the slow corner, which the nominal
-# extraction leaves out.
+# The margins cover what the route's extraction and the sign-off's still differ by.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) \
     -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)

@@ -58,3 +58,8 @@ eco-6,b128468 on route-4,2063.52x1474.20,timing ECO with an incremental route,8.
 idle-5a,3feeb14 with the writer pulses gated,2063.52x1474.20,clock tree,8.695,0.332,0.0,0.048,,,1047184,69620,56,87 registers on the ungated branch; the input gate's enable left in the west behind an inverter; idle power 17.8%; not kept
 idle-5,f9d029d,2063.52x1474.20,clock tree,8.695,0.236,0.0,0.044,,,1045748,69537,56,89 registers and 19 gates on the ungated branch; idle power 17.9%; placement parasitics
 idle-5,f9d029d,2063.52x1474.20,clock tree,8.333,-0.115,-0.372,0.044,,,1045748,69537,56,ten engine 0 threshold_q endpoints
+place-9,5e2c540 (RTL feb7ecf),2063.52x1474.20,placement with port buffers and a 900 um wire limit,8.695,0.57,0.0,,,,986155,,54,428 port buffers; 1948 repair buffers in 445 nets; ideal clocks
+cts-7,5e2c540 (RTL feb7ecf),2063.52x1474.20,clock tree with bounded leaves,8.695,0.54,0.0,0.04,,,1062623,,57,local gates at their registers' centroid; 12 nets split and 20 leaf buffers moved; 1272 hold buffers
+grt-8,5e2c540 (RTL feb7ecf),2063.52x1474.20,global route,8.695,-0.114,-0.182,-0.151,0,,1098613,72668,58,margins 0.20 setup and 0.15 hold; 1133 hold buffers; clock slew at typical 0.196 ns on a local gate's pin only
+route-5,5e2c540 (RTL feb7ecf),2063.52x1474.20,detailed route,8.695,-0.090,-0.090,0.021,0,0,1098989,72668,58,sign-off: one ring read crossing misses setup; hold passes at every corner; antennas 38 to 2 to 0
+route-5,5e2c540 (RTL feb7ecf),2063.52x1474.20,detailed route,8.333,-0.550,,0.021,0,0,1098989,72668,58,29 failing endpoints on the sign-off's slow extraction (make worst-paths)

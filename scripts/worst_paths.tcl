@@ -32,6 +32,12 @@ proc path_group {start end} {
     if {[string match u_rm.g_engine* $end]} {
         return "engine loop"
     }
+    if {[string match u_ring.xfer_* $start]} {
+        return "ring crossing"
+    }
+    if {[string match u_rm.u_param.* $end]} {
+        return "parameter unit"
+    }
     return "other"
 }
 

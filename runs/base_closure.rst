@@ -1,0 +1,234 @@
+Closure of the 115 MHz base (route-5)
+=====================================
+
+Route-4 (RTL feb7ecf, flow 93ffe24) was signed off in full and came out SIGNOFF OPEN with four failing
+checks: slack, clocks, electrical and antenna. Route-5 takes the same RTL through a flow that fixes
+each class at the stage that caused it. This record gives each class's cause and fix, the derivation
+of the new settings, and the figures of route-5 against route-4.
+
+Route-5 was built in a flow folder seeded with route-4's synthesis, floorplan, pins, scan and grid
+stages, whose inputs are unchanged, so that only global placement onward ran again.
+
+Ports
+-----
+
+The flow placed no port buffer, and the sign-off's electrical check listed 184 switching ports without
+one. Eco-3 added them after routing and lost 0.053 ns of setup on ``spr_ready``, because nothing
+upstream had seen the buffer. The placement stage now runs ``buffer_ports`` on every input and output
+before its repair, with the scan controls freed from case analysis so that they are buffered too. The
+tool puts each buffer at its pin, and legalization keeps it there. Placement, the tree and every repair
+after it then see the buffers.
+
+Long nets
+---------
+
+The BIST broadcast nets run 1 to 1.5 mm to the SRAM wrappers with a few sinks. Route-4 left 60 slew and
+14 capacitance misses at the slow corner and 11 antenna nets, most of them on these nets, because the
+repairs before routing saw less wire than the router drew (up to 25% more slew on the SRAMs' BIST
+inputs).
+
+Repair now buffers every net longer than 900 um. The limit follows from the weakest driver that repair
+leaves on a long net, an X1 output with 0.3 pF of capacitance limit at the slow corner. Less a 20%
+margin and eight 5 fF pins that leaves 0.20 pF of wire, and at Metal3's fitted 2.18e-4 pF/um (the
+highest of the signal layers) that is 917 um. The slew limit of 2.507 ns is not reached at that load
+(1.5 ns). The SRAMs' inputs allow only 0.595 ns, which repair reads from their Liberty views, so the
+margin does that work there. Placement and the tree repair with 20% slew and capacitance margins,
+global routing with 25%.
+
+Antenna repair at global routing keeps a ratio margin of 30% (10% before), and diodes after detailed
+routing are left for what remains.
+
+Clock tree
+----------
+
+Route-4 had six register clock pins over 150 ps at the typical corner, up to 255 ps on the CFN
+registers. Their leaf buffer stood 290 um from its four registers, and the router took 1.4 mm of wire
+(0.23 pF) to reach them. The tree builder also hung single registers on its upper nets up to 250 um from
+their driver, and two trunk buffers of the output unit drove 16 loads.
+
+The leaf span follows from the typical corner's tables. 150 ps less 20% is 0.12 ns. A ``buf_4`` output
+rises 1.0 ns per pF at that corner, so it drives 0.10 pF. Eight clock pins take 0.02 pF, which leaves
+0.08 pF of wire, 475 um at 1.7e-4 pF/um. Taking a leaf's wire as 1.2 times its half-perimeter, no leaf may
+span more than 400 um. After the tree the flow now
+
+- moves each local clock gate to the centroid of its registers before the tree is built,
+- splits every leaf wider than 400 um or with more than 8 pins, each part with its own buffer,
+- moves a leaf buffer that stands more than 100 um off its registers to their middle,
+- gives registers that hang more than 200 um off an upper net a buffer of their own, and leaves clock
+  gates where the tree put them, since a buffer ahead of a gate delays its whole branch,
+- splits any tree or trunk net with more than 8 loads, and
+- upsizes a leaf driver whose clock pins exceed 0.185 ns at the slow corner, the typical limit scaled by
+  the slow corner's 1.55 times slower edges.
+
+A new report, ``reports/STAGE_clock_slew.txt``, times every clock pin at the typical corner after the
+tree and after global routing. The placement estimate saw nothing over 0.09 ns on route-4's tree, so
+the global-route report is the one that predicts the sign-off.
+
+SRAM clock lead
+---------------
+
+The specification now derives each macro's lead window from its paths (section SRAM clock lead) and
+``make clock-report`` judges it (``runs/sram_clock_lead.rst``). The flow aims at 1.0 ns for every macro,
+and the last buffer of each macro's chain now stands at its clock pins.
+
+Hold and setup margins
+----------------------
+
+Route-4's slack as the flow saw it at each stage, against the sign-off's on the same database, at
+8.695 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - After the tree, placement estimate
+     - +0.530
+     - +0.042
+     - +2.882
+     - -0.013 (two port paths)
+   * - After global routing, its estimate
+     - -0.426 (3 endpoints)
+     - +0.076
+     - +2.628
+     - +0.050
+   * - Final, the flow's nominal extraction
+     - +0.490
+     - -0.016 (1)
+     - +2.726
+     - -0.043 (20)
+   * - Sign-off
+     - +0.234
+     - -0.012 (1)
+     - +2.663
+     - +0.015
+
+Two causes stand out. The flow read its constraints before its parasitics, so the SDC took the mean
+register arrival for the port budgets from a tree without wires. The reference register came out at
+3.267 ns where the sign-off's is at 3.618 ns, and every port path was 0.35 ns off. Each stage now loads
+its parasitics, sources the SDC and loads them again, as the sign-off does.
+
+On register paths the global-route view saw up to 0.18 ns more setup slack than the sign-off on the
+endpoints that ended within 0.5 ns of failing, and up to 0.16 ns more hold slack on those that ended
+within 0.05 ns. The global-route margins are now 0.20 ns for setup and 0.15 ns for hold (0.05 ns each
+before). The tree's margins stay at 0.10 and 0.05 ns, since the placement view is too far off for a
+margin to mean much and hold is repaired again after global routing. The nominal extraction of the
+final database is 0.22 ns optimistic in the median against the sign-off's, because the sign-off scales
+capacitance by 1.12 at the slow corner. The SRAM inputs' hold moved by at most 0.12 ns at the fast
+corner between global routing and sign-off, which the hold margin covers.
+
+Results
+-------
+
+Route-5 was built from commit 5e2c540 with the frozen RTL (feb7ecf), in a flow folder seeded with
+route-4's synthesis, floorplan, pin, scan and grid stages, whose inputs had not changed. Placement
+onward ran again. The detailed router ended with no marker. Antenna repair took 38 nets to 2 after the
+first round and to none after the second (route-4: 54, 11, 11). The whole sign-off then ran on it with
+``--record`` (``runs/signoff.csv``).
+
+.. list-table:: Route-4 against route-5 at the sign-off, 8.695 ns
+   :header-rows: 1
+
+   * - Class
+     - Route-4
+     - Route-5
+   * - Setup, slow corner
+     - +0.234 ns
+     - -0.090 ns, 1 endpoint (the ring read crossing below)
+   * - Hold, slow, fast and typical corners
+     - -0.012, +0.015, +0.006 ns
+     - +0.098, +0.021, +0.061 ns
+   * - Clocks (typical slew, port skew)
+     - 6 pins over 150 ps, worst 255 ps
+     - pass
+   * - Electrical
+     - 60 slew, 14 capacitance, 2 fanout pins, 184 ports unbuffered
+     - pass
+   * - Antenna
+     - 11 nets
+     - pass
+   * - DRC, LVS, IR drop, equivalence, gate-level, crossings
+     - pass
+     - see the sign-off table in the README
+   * - Utilization after routing
+     - 57%
+     - 58%
+
+The clocks, electrical and antenna checks report their own items as passing. They still show FAIL in
+this run, because ``signoff/pending`` held a row for each of them when the run started, and the sign-off
+fails a pending row under which nothing fails. The rows are gone from the pending list since.
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed, 165 s
+           fail pending/*: nothing fails under the pending row roller_tcmux:antenna: remove the row
+   FAIL  electrical   19 of 20 items passed, 333 s
+           fail pending/*: nothing fails under the pending row roller_tcmux:electrical: remove the row
+   FAIL  clocks       16 of 17 items passed, 617 s
+           fail pending/*: nothing fails under the pending row roller_tcmux:clocks: remove the row
+   OPEN  slack        37 of 39 items passed, 344 s
+           fail setup/func/slow_1p08V_125C: -0.089842 ns (at least 0), u_ring.xfer_addr_q[3]$_DFFE_PP_/Q
+           to u_config.reg_rdata_q[1]$_DFFE_PN0P_/D; 1 of 16331 endpoints miss
+
+The project's own checks on route-5's final database: scan shift 9 of 9 chains, four-state pass, first
+spreader word 4 cycles after the strobe, floorplan with no failure, and each with its self-test failing
+on a bad input. Idle power is 22.7% (fail, the frozen RTL). The clock report passes six SRAM leads and
+fails the TFC table's macro by 11 ps (0.799 ns against 0.81 ns).
+
+The remaining setup miss
+------------------------
+
+The only failing path is the ring read crossing from ``ring_clk`` into the configuration unit, bound by
+``set_max_delay`` to one core period. It runs through nets of 130 to 190 fF on X1 drivers, so it is
+almost all wire, and the flow's nominal extraction read it 0.6 ns better than the sign-off's, which
+scales capacitance by 1.12 at the slow corner. The flow's own final report gave +0.499 ns at 8.695 ns.
+
+Extraction in the flow now scales capacitance by 1.12 at the slow corner and by 0.88 at the fast one, so
+that the route, ECO and final reports time what the sign-off times. On route-5's routed database that
+view reads the crossing at -0.185 ns, 0.1 ns on the pessimistic side.
+
+Worst paths
+-----------
+
+``make worst-paths`` times route-5's final database on the sign-off's slow-corner SPEF, in a session of
+the flow's own. It reads 0.10 ns worse than the sign-off on the crossing, which the sign-off's older copy
+of the standard-cell views may account for. The ten worst setup paths, at 8.695 ns (1 failing endpoint)
+and at 8.333 ns (29 failing endpoints):
+
+.. code-block:: text
+
+   Ten worst setup paths at 8.695 ns, slow corner, SPEF slow_1p08V_125C.spef
+   1 endpoints fail setup
+      slack  group               startpoint                                      endpoint
+     -0.190  ring crossing       u_ring.xfer_addr_q[3]$_DFFE_PP_/Q               u_config.reg_rdata_q[1]$_DFFE_PN0P_/D
+      0.100  clock gate enable   u_bist.func_block_q$_DFF_PN0_/Q                 u_frame_seq.u_cg_cfn.u_cell/GATE
+      0.130  other               u_bist.func_block_q$_DFF_PN0_/Q                 u_frame_seq.param_clock_en_q$_DFF_PN0_/D
+      0.180  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_limit_q[9]$_DFFE_PN0P_/D
+      0.190  parameter unit      u_rm.u_param.state_q[5]$_DFFE_PN0P_/Q           u_rm.u_param.numerator_q[20]$_DFFE_PN0P_/D
+      0.210  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_limit_q[12]$_DFFE_PN0P_/D
+      0.220  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_triplets_q[0]$_DFFE_PN0P_/D
+      0.220  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_triplets_q[1]$_DFFE_PN0P_/D
+      0.220  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_limit_q[13]$_DFFE_PN0P_/D
+      0.220  parameter unit      u_rm.u_param.state_q[0]$_DFFE_PN0P_/Q           u_rm.u_param.walk_a_q[10]$_DFFE_PN0P_/D
+
+   Ten worst setup paths at 8.333 ns, slow corner, SPEF slow_1p08V_125C.spef
+   29 endpoints fail setup
+      slack  group               startpoint                                      endpoint
+     -0.550  ring crossing       u_ring.xfer_addr_q[3]$_DFFE_PP_/Q               u_config.reg_rdata_q[1]$_DFFE_PN0P_/D
+     -0.250  clock gate enable   u_bist.func_block_q$_DFF_PN0_/Q                 u_frame_seq.u_cg_cfn.u_cell/GATE
+     -0.220  other               u_bist.func_block_q$_DFF_PN0_/Q                 u_frame_seq.param_clock_en_q$_DFF_PN0_/D
+     -0.170  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_limit_q[9]$_DFFE_PN0P_/D
+     -0.160  parameter unit      u_rm.u_param.state_q[5]$_DFFE_PN0P_/Q           u_rm.u_param.numerator_q[20]$_DFFE_PN0P_/D
+     -0.140  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_limit_q[12]$_DFFE_PN0P_/D
+     -0.140  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_triplets_q[0]$_DFFE_PN0P_/D
+     -0.140  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_triplets_q[1]$_DFFE_PN0P_/D
+     -0.130  engine loop         u_rm.u_param.seg_channel[2]$_DFFE_PN0P_/Q       u_rm.g_engine[0].u_engine.next_limit_q[13]$_DFFE_PN0P_/D
+     -0.130  parameter unit      u_rm.u_param.state_q[0]$_DFFE_PN0P_/Q           u_rm.u_param.walk_a_q[10]$_DFFE_PN0P_/D
+
+At 8.333 ns the crossing's bound shrinks with the period. The clock gate enables start at the BIST
+interface's ``func_block_q``, which fans out to every unit's enable. The engine paths start at the
+parameter unit's segment channel, the parameter set selection of the engines. No SRAM read and no port
+path is among the ten.
