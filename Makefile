@@ -174,7 +174,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash | $(FLOW_DIR)/grt.odb
 	$(OR_TCL) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
 
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.hash FORCE
-	$(call update_hash,$(FLOW_DIR)/route.hash flow/load.tcl flow/eco.tcl flow/clock_leaves.tcl flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc,$(call stage_settings,ECO_% PLACE_MAX_WIRE_LENGTH CTS_LEAF_% GRT_% DRT_%))
+	$(call update_hash,$(FLOW_DIR)/route.hash flow/load.tcl flow/eco.tcl flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc,$(call stage_settings,ECO_% PLACE_MAX_WIRE_LENGTH GRT_% DRT_%))
 
 # The ECO reads the route report's SPEF, so that no extraction runs in its own session
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash | $(FLOW_DIR)/route.odb

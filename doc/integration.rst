@@ -112,7 +112,7 @@ bounded by ``set_max_delay`` of one core period with no hold check. Both clock p
 as strong as ``sg13g2_buf_8``.
 
 The tree starts at the ``clk`` pin on the south edge, where the unit clock gates stand. The table
-gives the mean arrival of each clock at the block's registers, from route-4's sign-off run, which
+gives the clock arrival at the register nearest each clock's mean, from route-5's sign-off run, which
 extracts the slow corner with maximum RC and the fast corner with minimum RC. Balance the chip's
 registers that talk to the block against these figures.
 
@@ -124,52 +124,62 @@ registers that talk to the block against these figures.
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 3.445 ns
-     - 2.140 ns
-     - 1.418 ns
+     - 3.532 ns
+     - 2.194 ns
+     - 1.452 ns
    * - ``ring_clk``
-     - 0.454 ns
-     - 0.283 ns
-     - 0.188 ns
+     - 0.462 ns
+     - 0.287 ns
+     - 0.190 ns
 
-At the slow corner the ``clk`` leaves spread from 3.119 to 4.104 ns (the flow's clock report, with
-nominal extraction), and the registers on port paths lie within 0.397 ns of each other, against the
-sign-off's window of 0.5 ns.
+At the slow corner the ``clk`` leaves of route-5 spread from 3.146 to 4.440 ns (the flow's clock report,
+with nominal extraction). The sign-off's port skew check, which holds the registers on port paths to
+0.5 ns of the mean, passes on route-5.
 
-The SRAM macros are clocked ahead of the register leaves, so that their read paths gain time. The
-lead is set with the tree and cannot change in the ECO revision.
+The SRAM macros are clocked ahead of the register leaves of their own clock gate, so that their read
+paths gain time. Each macro has a window for its lead, set by its inputs' hold at the fast corner and
+their setup at 8.333 ns (the specification's SRAM clock lead). The lead is set with the tree and cannot
+change in the ECO revision.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Clock arrival, slow
-     - Lead on the mean leaf
+     - Lead on its gate's leaves
+     - Window
    * - ``u_il1.u_ram0``
-     - 2.961 ns
-     - 0.554 ns
+     - 3.270 ns
+     - 0.862 ns
+     - 0.78 to 4.36 ns
    * - ``u_il1.u_ram1``
-     - 3.341 ns
-     - 0.174 ns
+     - 3.357 ns
+     - 0.724 ns
+     - 0.59 to 3.61 ns
    * - ``u_il1.u_ram2``
-     - 3.059 ns
-     - 0.455 ns
+     - 3.283 ns
+     - 0.728 ns
+     - 0.38 to 3.44 ns
    * - ``u_il1.u_ram3``
-     - 3.106 ns
-     - 0.408 ns
+     - 3.309 ns
+     - 0.717 ns
+     - 0.66 to 4.05 ns
    * - ``u_il2.u_ram0``
-     - 2.726 ns
-     - 0.789 ns
+     - 3.143 ns
+     - 0.855 ns
+     - 0.76 to 2.44 ns
    * - ``u_il2.u_ram1``
-     - 3.104 ns
-     - 0.410 ns
+     - 3.420 ns
+     - 0.856 ns
+     - 0.74 to 2.91 ns
    * - ``u_tfc.u_ram``
-     - 3.058 ns
-     - 0.457 ns
+     - 3.485 ns
+     - 0.799 ns
+     - 0.81 to 2.45 ns
 
-These leads come from ``make clock-report`` on route-4's final database. The plan asked for 0.5 to
-1 ns, and five of the seven macros lie below it. The chip sees them only through the block's port
-timing.
+These leads come from ``make clock-report`` on route-5's final database. The TFC table's macro is 11 ps
+short of its window, which keeps 0.05 ns for its inputs' hold, and the sign-off's hold at those inputs
+passes. The chip sees the leads only through the block's port timing.
 
 Resets
 ------

@@ -156,13 +156,15 @@ DRT_ANTENNA_ROUNDS := 2
 # Timing ECO on the routed and extracted database
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
+ECO_REPAIR_DESIGN := 0
 ECO_SLEW_MARGIN  := 15
 ECO_CAP_MARGIN   := 15
 
 # Fill, without decap cells
-# Fill takes the detailed route until the ECO stage improves on it (runs/second_full_pass.rst). With
-# FILL_FROM = eco it takes the ECO's database instead.
-FILL_FROM  := route
+# Fill takes the ECO's database. On route-5 the ECO (eco-7) cleared the one setup miss that the detailed
+# route left, with the sign-off's timing, antenna, routing and placement checks passing; FILL_FROM = route
+# takes the detailed route instead (runs/eco_stage.rst).
+FILL_FROM  := eco
 FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 
 # GDS

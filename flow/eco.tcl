@@ -1,6 +1,5 @@
 # Timing ECO on the routed database
 source flow/load.tcl
-source flow/clock_leaves.tcl
 open_stage route
 set ::clock_tree_built 1
 set_dont_use $::env(CTS_DONT_USE)
@@ -57,20 +56,18 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 global_route -start_incremental
 
-# Split clock nets that reach too far or drive too many pins
-split_clock_leaves $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_BUFFER) eco_clock
-global_connect
+# Repair slew, capacitance and wire length where the settings ask for it
+# Repair counts the antenna diodes that routing added toward the fanout limit of 8, which the sign-off
+# leaves out. On route-5 it split nets that were not over the limit with X1 buffers and lost 0.4 ns on
+# the engines' paths, so it runs only with ECO_REPAIR_DESIGN = 1.
+if {$::env(ECO_REPAIR_DESIGN)} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) \
+        -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 
-# Estimate the split nets and take the extraction again for the rest
-estimate_parasitics -placement
-read_route_parasitics
-
-# Repair slew, capacitance and wire length, then setup, then hold with the scan controls free
-# The margins cover what the route's extraction and the sign-off's still differ by.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) \
-    -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Repair setup, then hold with the scan controls free
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

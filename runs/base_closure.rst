@@ -188,7 +188,48 @@ scales capacitance by 1.12 at the slow corner. The flow's own final report gave 
 
 Extraction in the flow now scales capacitance by 1.12 at the slow corner and by 0.88 at the fast one, so
 that the route, ECO and final reports time what the sign-off times. On route-5's routed database that
-view reads the crossing at -0.185 ns, 0.1 ns on the pessimistic side.
+view reads the crossing at -0.19 ns, 0.1 ns on the pessimistic side.
+
+The same comparison on route-5, at 8.695 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - After the tree, placement estimate
+     - +0.54
+     - +0.04
+     -
+     -
+   * - After global routing, its estimate
+     - -0.114 (2 endpoints)
+     - -0.151
+     - +2.644
+     - -0.108
+   * - Final, the flow's nominal extraction
+     - +0.499
+     - +0.095
+     - +2.672
+     - -0.005
+   * - Routed, extraction scaled as the sign-off's
+     - -0.19 (1)
+     - -0.01, the worse of both corners
+     -
+     -
+   * - Sign-off
+     - -0.090 (1)
+     - +0.098
+     - +2.754
+     - +0.021
+
+With the port reference fixed, the global-route view is now pessimistic for hold by 0.1 to 0.25 ns, so
+its hold margin of 0.15 ns repaired more than it needed to (1,133 hold buffers at global routing against
+225 in route-4). The scaled extraction reads setup 0.1 ns worse and hold within 0.1 ns of the sign-off,
+which is what the ECO stage now repairs on.
 
 Worst paths
 -----------

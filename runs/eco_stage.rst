@@ -39,7 +39,7 @@ nets before routing, and the router's first pass left 807,155 markers, as eco-2 
 ``global_route -end_incremental``, whether or not they had been loaded before
 ``-start_incremental``.
 
-So the stage never extracts. It reads ``reports/route_nominal.spef`` from the route report, and the
+So the stage never extracts. It reads the route report's SPEF (one per corner since eco-7), and the
 walk now only guards against a rewritten wire: it drops any wire that the router would misread before
 the global route ends, so that the net keeps its guides and is routed again, and it prints the count.
 
@@ -208,3 +208,56 @@ What was not checked
 Eco-6 has had only the sign-off's timing and antenna checks, so it has no DRC, LVS, equivalence,
 gate-level, power or IR figure, and the project's own checks did not run on it. Fill still takes
 route.odb by default, and the pending rows stay until a full sign-off run on the ECO's database.
+
+On route-5 (eco-7)
+------------------
+
+Route-5 went through the same stage, changed in three ways:
+
+- The route report now scales its extraction by 1.12 at the slow corner and 0.88 at the fast one, as
+  the sign-off's corners do, and writes one SPEF per corner for the stage. On the nominal extraction the
+  only failing path of route-5, a wire-loaded ring crossing, read 0.6 ns better than the sign-off's.
+- The stage no longer regroups clock leaves or buffers ports, since the tree stage and placement now do
+  both. A first try on route-5 still regrouped and moved two leaf buffers of the first interleaver.
+- Electrical repair is off (``ECO_REPAIR_DESIGN = 0``). The first try on route-5 ran it, and because it
+  counts antenna diodes toward the fanout limit of 8, which the sign-off does not, it put X1 buffers into
+  the fanout trees of nets that were not over the limit. Its final report then had 77 endpoints failing
+  setup, worst -0.391 ns on the engines' ``word_q``. Route-5 passes the sign-off's electrical check
+  without it.
+
+Eco-7 then changed 5 cells (one resize on the crossing and four hold buffers) and 10 nets, routed with no
+marker, and needed two antenna rounds (2 nets, then none).
+
+.. list-table:: Route-5 before and after eco-7, the flow's scaled extraction
+   :header-rows: 1
+
+   * - Figure
+     - Route-5
+     - Eco-7
+   * - Setup at 8.695 ns, slow
+     - -0.19 ns, 1 endpoint
+     - +0.120 ns
+   * - Hold, slow and fast
+     - -0.01 ns (worse of both)
+     - +0.085, +0.055 ns
+   * - Router markers, antenna nets
+     - 0, 0
+     - 0, 0
+
+The sign-off's timing, antenna, routing and placement checks on eco-7 after fill (``--only``) all pass
+on the design: setup +0.253 ns and hold +0.085 ns at 8.695 ns, with clocks, electrical, constraints and
+exceptions clean. The slack check still printed FAIL, only because its pending row was in place and
+nothing failed under it::
+
+    PASS  electrical   19 of 19 items passed, 138 s
+    FAIL  slack        39 of 40 items passed, 140 s
+            fail pending/*: nothing fails under the pending row roller_tcmux:slack: remove the row
+    PASS  clocks       16 of 16 items passed, 327 s
+    PASS  routing      6 of 6 items passed, 397 s
+    figures: ... setup_slack_ns=0.25301 hold_slack_ns=0.084699 ...
+
+The stage reported that it dropped no wire for the changed nets, although the four hold buffers split
+existing nets. The router still ended with no marker, and the sign-off's routing check found no open
+and no short, so the rerouting was right, but the count in the log is not understood and is listed as
+a weakness of the stage. Eco-7 has had no DRC, LVS, equivalence, gate-level, power or IR check, and the
+project's own checks have not run on it. The flow now fills the ECO's database by default.

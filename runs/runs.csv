@@ -63,3 +63,4 @@ cts-7,5e2c540 (RTL feb7ecf),2063.52x1474.20,clock tree with bounded leaves,8.695
 grt-8,5e2c540 (RTL feb7ecf),2063.52x1474.20,global route,8.695,-0.114,-0.182,-0.151,0,,1098613,72668,58,margins 0.20 setup and 0.15 hold; 1133 hold buffers; clock slew at typical 0.196 ns on a local gate's pin only
 route-5,5e2c540 (RTL feb7ecf),2063.52x1474.20,detailed route,8.695,-0.090,-0.090,0.021,0,0,1098989,72668,58,sign-off: one ring read crossing misses setup; hold passes at every corner; antennas 38 to 2 to 0
 route-5,5e2c540 (RTL feb7ecf),2063.52x1474.20,detailed route,8.333,-0.550,,0.021,0,0,1098989,72668,58,29 failing endpoints on the sign-off's slow extraction (make worst-paths)
+eco-7,444fc95 and the fill change on route-5,2063.52x1474.20,timing ECO with an incremental route,8.695,0.253,0.0,0.085,0,0,1099100,72672,58,sign-off timing antenna routing and placement only; 5 cells changed; setup and hold pass
