@@ -253,6 +253,13 @@ These checks hold in every run, at the ports:
 The datasheet rule of no macro access in the cycle before or after ``A_BIST_EN`` changes is asserted
 inside the RTL, at every macro. The ``bist`` run provokes it by entering BIST during a build.
 
+One check looks inside the block and so runs outside the sign-off's bench, which must stay at the
+ports. ``make check-gates`` builds the same runs with a checker bound to the frame sequencer
+(``tb/tcmux_tb_gate_check.sv``, ``tests/gate_check_bind.sv``). A transfer on ``enc_tx`` or ``spr`` must
+fall in a cycle in which that unit's gate is enabled, and their port registers must not change after a
+cycle with the gate off. Its self-test removes ``cur_active_q`` from the output unit's enable and must
+see the checker fail. CI runs it.
+
 Figures
 -------
 
