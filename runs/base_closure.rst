@@ -127,7 +127,8 @@ Route-5 was built from commit 5e2c540 with the frozen RTL (feb7ecf), in a flow f
 route-4's synthesis, floorplan, pin, scan and grid stages, whose inputs had not changed. Placement
 onward ran again. The detailed router ended with no marker. Antenna repair took 38 nets to 2 after the
 first round and to none after the second (route-4: 54, 11, 11). The whole sign-off then ran on it with
-``--record`` (``runs/signoff.csv``).
+``--record`` (``runs/signoff.csv``). Its verdict was SIGNOFF FAIL: 25 checks passed, slack was open,
+and clocks, electrical and antenna failed on their pending rows alone, as below.
 
 .. list-table:: Route-4 against route-5 at the sign-off, 8.695 ns
    :header-rows: 1
@@ -152,7 +153,7 @@ first round and to none after the second (route-4: 54, 11, 11). The whole sign-o
      - pass
    * - DRC, LVS, IR drop, equivalence, gate-level, crossings
      - pass
-     - see the sign-off table in the README
+     - pass (DRC every deck in 2 h 19 min, density not checked; LVS 12 of 12; gate-level 24 of 24)
    * - Utilization after routing
      - 57%
      - 58%
@@ -273,3 +274,20 @@ At 8.333 ns the crossing's bound shrinks with the period. The clock gate enables
 interface's ``func_block_q``, which fans out to every unit's enable. The engine paths start at the
 parameter unit's segment channel, the parameter set selection of the engines. No SRAM read and no port
 path is among the ten.
+
+The ECO stage on route-5
+------------------------
+
+The ECO stage, which now reads the scaled extraction, resized one cell on the crossing and added four
+hold buffers (eco-7). The sign-off's timing, antenna, routing and placement checks then pass on the
+design, with setup at +0.253 ns and hold at +0.085 ns (``runs/eco_stage.rst``). The flow fills the ECO's
+database by default from 7102dd0. Eco-7 had no DRC, LVS, equivalence, gate-level, power or IR check.
+
+Not done
+--------
+
+No ``make signoff`` ran from a clean checkout and an empty build folder. Route-5 reused route-4's
+synthesis to grid stages, whose inputs had not changed, and the RTL of the third idle-power attempt,
+merged after route-5 was built, has not been placed or routed. The global-route hold margin of
+0.15 ns was derived before the port reference was fixed, and on route-5 it added 1,133 hold buffers
+against route-4's 225, so it is likely larger than it needs to be.
