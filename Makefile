@@ -174,7 +174,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash | $(FLOW_DIR)/grt.odb
 	$(OR_TCL) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
 
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.hash FORCE
-	$(call update_hash,$(FLOW_DIR)/route.hash flow/load.tcl flow/eco.tcl flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc,$(call stage_settings,ECO_% PLACE_MAX_WIRE_LENGTH GRT_% DRT_%))
+	$(call update_hash,$(FLOW_DIR)/route.hash flow/load.tcl flow/eco.tcl flow/eco_route.tcl flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc,$(call stage_settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN ECO_SLEW_MARGIN ECO_CAP_MARGIN PLACE_MAX_WIRE_LENGTH GRT_% DRT_%))
 
 # The ECO reads the route report's SPEF, so that no extraction runs in its own session
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash | $(FLOW_DIR)/route.odb
@@ -236,16 +236,31 @@ $(VIEW_FILES) &: $(FLOW_DIR)/views.hash | $(FLOW_DIR)/final.gds
 	CORNER=typ $(OR_TCL) -log $(FLOW_DIR)/logs/timing_model_typ.log flow/timing_model.tcl
 	CORNER=fast $(OR_TCL) -log $(FLOW_DIR)/logs/timing_model_fast.log flow/timing_model.tcl
 
-# Rebuild from a clean build folder, then run the full sign-off and the project's own checks
-# Every command runs even when an earlier one fails, and the target fails if any of them did.
+# Rebuild both revisions from a clean build folder, then run both full sign-offs and the project's own checks
+# The base at 8.695 ns is built to GDS and views, then the ECO revision's rounds on its routed database at
+# 8.333 ns. The two sign-offs run side by side (each is mostly its DRC decks); the ECO revision's starts
+# five minutes later, so that the two runs do not record runs/signoff.csv at the same moment. Every
+# command runs even when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_LOG_DIR := build/signoff
+OWN_CHECKS := check-floorplan check-scan check-four-state check-strobe check-idle-power clock-report
+
 signoff:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(ECO_DIR) build/checks build/checks_eco
 	$(MAKE) route gds views
+	$(MAKE) eco-gds eco-views
+	@mkdir -p $(SIGNOFF_LOG_DIR)
 	status=0; \
-	$(SIGNOFF) run signoff/roller_tcmux.toml --record --out build/signoff/full || status=1; \
-	for check in check-floorplan check-scan check-four-state check-strobe check-idle-power clock-report; do \
+	$(SIGNOFF) run signoff/roller_tcmux.toml --record --out build/signoff/full > $(SIGNOFF_LOG_DIR)/full.log 2>&1 & base=$$!; \
+	{ sleep 300; $(SIGNOFF) run signoff/roller_tcmux_eco.toml --record --out build/signoff/eco > $(SIGNOFF_LOG_DIR)/eco.log 2>&1; } & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 60 $(SIGNOFF_LOG_DIR)/full.log $(SIGNOFF_LOG_DIR)/eco.log; \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check CHECK_DB=$(FLOW_DIR)/final.odb || status=1; \
 	done; \
+	for check in $(filter-out check-floorplan,$(OWN_CHECKS)); do \
+	    $(MAKE) $$check CHECK_DB=$(ECO_DIR)/final.odb CHECK_DIR=build/checks_eco || status=1; \
+	done; \
+	$(MAKE) check-eco-allowance || status=1; \
 	exit $$status
 
 ci-flow: $(FLOW_DIR)/global_place.odb

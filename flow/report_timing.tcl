@@ -6,8 +6,10 @@ open_stage $stage
 if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
+# The ECO revision's rounds read their own functional mode
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 load_parasitics $stage
-read_mode func
+read_mode $mode
 load_parasitics $stage
 
 set period $::env(PERIOD)
@@ -25,7 +27,7 @@ proc worst_slack {delay scene} {
 set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
 set summary [open $report w]
 set clocks [expr {$stage eq "place" ? "ideal clocks" : "propagated clocks"}]
-puts $summary "Timing of $::env(DESIGN_TOP) after $stage, mode func, clk period $period ns"
+puts $summary "Timing of $::env(DESIGN_TOP) after $stage, mode $mode, clk period $period ns"
 puts $summary "Parasitics $::parasitics_source, $clocks, 5% OCV, setup uncertainty of the SDC"
 puts $summary [format "setup WNS slow %8.3f ns   fast %8.3f ns   TNS %10.3f ns" \
     [worst_slack max slow] [worst_slack max fast] $tns]

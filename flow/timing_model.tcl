@@ -17,7 +17,8 @@ read_spef $views/$top.spef
 # Read the constraints without the input drivers
 # A driving cell on the clock port would be counted into every arc of the model.
 set ::clock_tree_built 1
-set sdc [open constraints/func.sdc]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc [open constraints/$mode.sdc]
 set text [regsub -all -line {^set_driving_cell .*$} [read $sdc] {}]
 close $sdc
 eval $text

@@ -2,7 +2,9 @@
 source flow/load.tcl
 open_stage final
 set ::clock_tree_built 1
-read_mode func
+# The ECO revision writes its views in its own functional mode
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_mode $mode
 set views $flow_dir/views
 set top $::env(DESIGN_TOP)
 

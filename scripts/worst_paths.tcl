@@ -19,27 +19,7 @@ read_mode func
 read_spef $spef
 
 # Sort each path into the groups that the ECO rounds work by
-proc path_group {start end} {
-    if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} {
-        return "port path"
-    }
-    if {[string match *u_macro* $start]} {
-        return "SRAM read"
-    }
-    if {[string match *u_cell/GATE $end]} {
-        return "clock gate enable"
-    }
-    if {[string match u_rm.g_engine* $end]} {
-        return "engine loop"
-    }
-    if {[string match u_ring.xfer_* $start]} {
-        return "ring crossing"
-    }
-    if {[string match u_rm.u_param.* $end]} {
-        return "parameter unit"
-    }
-    return "other"
-}
+source flow/path_groups.tcl
 
 # List the ten worst endpoints, one path each
 sta::redirect_string_begin

@@ -1,0 +1,23 @@
+# Groups of setup paths that the closing record and the ECO rounds work by
+# A path's group follows from its start and end points.
+proc path_group {start end} {
+    if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} {
+        return "port path"
+    }
+    if {[string match *u_macro* $start]} {
+        return "SRAM read"
+    }
+    if {[string match *u_cell/GATE $end] || [string match *u_cell $end]} {
+        return "clock gate enable"
+    }
+    if {[string match u_rm.g_engine* $end]} {
+        return "engine loop"
+    }
+    if {[string match u_ring.xfer_* $start]} {
+        return "ring crossing"
+    }
+    if {[string match u_rm.u_param.* $end]} {
+        return "parameter unit"
+    }
+    return "other"
+}
