@@ -7,7 +7,8 @@ proc path_group {start end} {
     if {[string match *u_macro* $start]} {
         return "SRAM read"
     }
-    if {[string match *u_cell/GATE $end] || [string match *u_cell $end]} {
+    # A local gate's enable pin, or the register that holds a unit gate's enable
+    if {[string match *u_cell/GATE $end] || [string match *u_cell $end] || [string match *clock_en_q* $end]} {
         return "clock gate enable"
     }
     if {[string match u_rm.g_engine* $end]} {
