@@ -16,7 +16,9 @@ Views
 -----
 
 ``make route gds views`` builds the base revision's views in ``build/flow/views/``, and
-``make eco-sdc-views`` writes the ECO revision's constraints in ``build/eco/views/``.
+``make eco-gds eco-views`` builds the ECO revision's rounds on the base's routed database and its views
+in ``build/eco/views/``, with the same file names. The ECO revision's routed database is
+``build/eco/final.odb``, and its constraints are written in its own functional mode at 8.333 ns.
 
 .. list-table::
    :header-rows: 1

@@ -101,11 +101,12 @@ run beside it, mutants at 4 jobs), on the tree of ae07400; the last CI run of a 
 | `make ci` | The test command: model tests, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with its constraint, supply and floorplan checks, and `signoff --early` on the placed database |
 | `make place`, `make cts`, `make grt` | The flow to detailed placement, the clock tree or global routing, with timing at 8.695 ns and 8.333 ns, the clock report and the layout picture in `build/flow/reports/` |
 | `make route gds views` | Detailed routing, the timing ECO on the routed database (`make eco` alone), fill, the GDS and the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/flow/views/` |
-| `make signoff` | From an empty build folder to GDS and views, then the full sign-off run, which writes its figures to `runs/signoff.csv`, and the project's own checks on the final database |
+| `make signoff` | From an empty build folder, both revisions to GDS and views (the base, then the ECO rounds on its routed database), then both full sign-off runs side by side, which write their figures to `runs/signoff.csv`, the project's own checks on both final databases and the ECO allowance |
 | `make check-scan`, `make check-four-state`, `make check-idle-power`, `make check-strobe`, `make clock-report`, `make check-floorplan` | The project's own checks (`CHECK_DB` names the database, the final one by default) |
 | `make check-gates` | Runs the RTL testbench with a checker that holds the spreader and encoder ports to their unit gates' enables, and a self-test on a broken enable |
 | `make worst-paths` | The ten worst setup paths at 8.695 and 8.333 ns on the sign-off's slow extraction, grouped for the ECO rounds |
-| `make eco-sdc-views`, `make check-eco-allowance` | The 120 MHz revision's hand-off SDC and its ECO allowance check (`eco/eco.mk`) |
+| `make eco-rounds`, `make eco-gds`, `make eco-views` | The 120 MHz revision: each round `eco/round<n>.tcl` on the database of the round before it (the base's for round 1), with its extraction and timing report in `build/eco/round<n>/`, then the revision's GDS and hand-off views in `build/eco/views/` (`eco/eco.mk`) |
+| `make check-eco-allowance` | The ECO allowance: the sign-off's `frozen` figures of each round against the round before it, summed and held to 5% of the base's instances, with the macros and supply wiring compared to the base |
 | `make power-sources` | Writes the chip's feed points for the IR drop analysis from the power grid |
 | `make vectors` | Regenerates the testbench vectors from each `tests/cases/*/case.json` with the reference model |
 | `make bench` | The testbench on the RTL through the sign-off command |
