@@ -7,6 +7,10 @@ proc path_group {start end} {
     if {[string match *u_macro* $start]} {
         return "SRAM read"
     }
+    # An SRAM's address, enable or data input, which its read or write takes at its clock edge
+    if {[string match *u_macro/* $end] || [string match *u_macro $end]} {
+        return "SRAM input"
+    }
     # A local gate's enable pin, or the register that holds a unit gate's enable
     if {[string match *u_cell/GATE $end] || [string match *u_cell $end] || [string match *clock_en_q* $end]} {
         return "clock gate enable"
