@@ -116,14 +116,17 @@ CTS_BUFFER_DISTANCE  := 100
 CTS_TRUNK_SEGMENT     := 250
 CTS_TRUNK_BUFFER      := sg13g2_buf_8
 # Macro clock pins hang on a point of their own clock that arrives this much ahead of the register leaves
-# of their gate, through a chain of buffers with one per segment. The chain's segments are twice the
+# of their gate, through a chain of buffers with one per segment. The chain's segments are longer than the
 # trunk's, so it gains on the trunk over the same distance. Each macro's window is 0.81 to 2.44 ns or
 # wider (the specification's SRAM clock lead), set by its inputs' hold at the fast corner and its enable's
 # setup at 8.333 ns. The tree gives at most about 0.9 ns, so 1.0 ns makes each chain start at its gate.
 CTS_MACRO_LEADS       := u_il1.u_ram0.u_macro 1.0 u_il1.u_ram1.u_macro 1.0 u_il1.u_ram2.u_macro 1.0 \
                          u_il1.u_ram3.u_macro 1.0 u_il2.u_ram0.u_macro 1.0 u_il2.u_ram1.u_macro 1.0 \
                          u_tfc.u_ram.u_macro 1.0
-CTS_MACRO_SEGMENT     := 500
+# One chain buffer per 800 um: an sg13g2_buf_8 drives 800 um of Metal4 and the next buffer (0.136 pF) at
+# about 0.08 ns of slew at the typical corner, within 150 ps. At 500 um the chains took one buffer more,
+# and the leads of route-5 and route-6 each missed one window by 2 to 11 ps (runs/sram_clock_lead.rst).
+CTS_MACRO_SEGMENT     := 800
 CTS_MACRO_BUFFER      := sg13g2_buf_8
 CTS_MACRO_STAGE_DELAY := 0.18
 CTS_SETUP_MARGIN     := 0.10

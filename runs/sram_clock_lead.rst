@@ -110,3 +110,66 @@ window of 0.81 ns, but within their own windows.
 The report's nominal extraction gives leads 4 to 16 ps below those of the derivation. With the sign-off's
 slow extraction (``SPEF`` set) the report gives 0.687 to 0.902 ns, within 8 ps of them. The windows rest
 on route-4's slacks, and the typical corner, whose worst input hold is 0.137 ns, was not part of them.
+
+Route-5 and route-6: the first setting misses by a few picoseconds
+-------------------------------------------------------------------
+
+With a lead target of 1.0 ns, each chain starts on its gate's output, and the lead is what the tree
+gives: the delay from the gate to its register leaves, less the chain's. Route-5 (RTL feb7ecf) had 6 of
+7 leads in their windows, the TFC table's macro 11 ps short (0.799 against 0.81 ns). Route-6 (RTL
+f9d029d, ``make signoff`` from a clean checkout of 1bb7ac7) has 6 of 7 in their windows the other way
+round: the TFC macro passes at 0.850 ns and ``u_il1.u_ram3.u_macro`` is 2 ps short (0.658 against
+0.66 ns). ``make clock-report`` on route-6's final database, 3 threads::
+
+    macro                  gate net             leaves    mean ns   A_CLK ns  lead ns      window ns  result
+    u_il1.u_ram0.u_macro   u_il1.ram_clk[0]        109      4.160      3.352    0.807   0.78 to 4.36  pass
+    u_il1.u_ram1.u_macro   u_il1.ram_clk[1]        109      4.021      3.298    0.723   0.59 to 3.61  pass
+    u_il1.u_ram2.u_macro   u_il1.ram_clk[2]        109      4.014      3.337    0.677   0.38 to 3.44  pass
+    u_il1.u_ram3.u_macro   u_il1.ram_clk[3]        109      4.026      3.368    0.658   0.66 to 4.05  fail
+    u_il2.u_ram0.u_macro   u_il2.ram_clk[0]        205      4.134      3.268    0.867   0.76 to 2.44  pass
+    u_il2.u_ram1.u_macro   u_il2.ram_clk[1]        205      3.885      3.063    0.823   0.74 to 2.91  pass
+    u_tfc.u_ram.u_macro    tfc_clk                 206      4.015      3.164    0.850   0.81 to 2.45  pass
+
+Cause: the chain is too slow
+----------------------------
+
+Both misses have the same cause: the chain from the gate to the macro takes one buffer per 500 um, 2 to
+4 buffers of about 0.18 ns, and the lead cannot be larger than the gate-to-leaf delay less that. Every
+window's upper bound is 1.6 ns or more above the leads, so a shorter chain costs nothing there.
+
+Second attempt: one chain buffer per 800 um
+-------------------------------------------
+
+The chain's segment is now 800 um (``CTS_MACRO_SEGMENT``). It is set by the clock slew limit of 150 ps
+at the typical corner: an ``sg13g2_buf_8`` gives 0.105 ns of output slew there at 0.187 pF (its
+Liberty table), and 800 um of Metal4 at 1.59e-4 pF/um plus the next buffer's 8.6 fF is 0.136 pF, or
+about 0.08 ns, which leaves 0.07 ns for the wire's resistance. The last buffer stays at the macro's
+clock pins.
+
+A trial at the tree stage on route-6's placed database (``flow/cts.tcl`` with ``CTS_MACRO_SEGMENT=800``
+at 6 threads, not the flow's pinned 8, so the tree itself differs a little) gave one buffer less on
+every chain (1 to 3) and these leads on the placement estimate, against route-6's tree at the same
+stage:
+
+======================  ==============  ==============  ============
+Macro                   route-6 (ns)    trial (ns)      window (ns)
+======================  ==============  ==============  ============
+``u_il1.u_ram0``        0.743           0.857           0.78 to 4.36
+``u_il1.u_ram1``        0.647           0.759           0.59 to 3.61
+``u_il1.u_ram2``        0.648           0.762           0.38 to 3.44
+``u_il1.u_ram3``        0.673           0.794           0.66 to 4.05
+``u_il2.u_ram0``        0.773           0.906           0.76 to 2.44
+``u_il2.u_ram1``        0.753           0.895           0.74 to 2.91
+``u_tfc.u_ram``         0.773           0.915           0.81 to 2.45
+======================  ==============  ==============  ============
+
+The typical-corner clock slew report on the trial's tree found 0 of 7,571 clock pins over 0.150 ns
+(worst 0.076 ns). Routing has raised the leads of route-5 and route-6 by 0.03 to 0.15 ns over their
+tree-stage figures. No routed run has used the new segment yet: the next full ``make signoff`` is its
+first, and ``signoff/pending`` keeps the row until then.
+
+The larger lead takes the same time from the macros' enable setup at 8.333 ns. On route-6 the TFC
+macro's ``A_MEN`` is the worst path at 8.333 ns (-0.339 ns after routing, through the BIST block
+signal's broadcast, which ECO round 1 resizes), and at 8.695 ns it has about 0.01 ns; with 0.14 ns more
+lead the flow's setup repair at the tree and global route, with its margins of 0.10 and 0.20 ns, has
+that path to repair.
