@@ -9,8 +9,8 @@
 # Fix. Every such stage on a failing path gets a stronger cell of the same function: buffers and
 # inverters go to X4, or X8 from X4, and gates with an X2 twin go to it. Registers, clock gates and
 # the clock tree's cells are left alone, since the tree is frozen. Then the resizer repairs what is
-# left by sizing and buffering to a margin, and hold is repaired with the scan controls free, so that
-# the round leaves no hold miss behind. The edits are logged cell by cell.
+# left by sizing, pin swaps and cloning to a margin, and hold is repaired with the scan controls free,
+# so that the round leaves no hold miss behind. The edits are logged cell by cell.
 
 # A stage slower than this on a failing path is taken as a weak driver
 set slow_stage 0.5
@@ -74,13 +74,16 @@ estimate_parasitics -placement
 read_start_parasitics
 report_groups "after resizing the weak drivers"
 
-# What is left: sizing and buffering by the resizer, then hold with the scan controls free
+# What is left: the resizer's sizing, then hold with the scan controls free
 # The resizer works on the placement estimate of each net that it changes. On a trial of this round on
 # route-5's database (eco-7), its last engine-loop paths read 0.051 ns at the estimate and -0.042 ns
 # once routed and extracted, a loss of 0.093 ns, and the flow's extraction has read up to 0.03 ns
 # better than the sign-off's. The round therefore repairs to a margin of 0.15 ns.
+# Buffering is left out: on route-6 the resizer's buffering stopped the round with RSZ-0074 (no tree
+# from the global routes of u_rm.u_param.numerator_q[1], routes to 1 of its 6 pins), as it reads the
+# routed database's guides. Sizing, pin swaps and cloning remain.
 set setup_margin 0.15
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

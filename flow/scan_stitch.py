@@ -29,6 +29,35 @@ def source_port(net, through_gates=False):
     return source_port(source, through_gates) if source else None
 
 
+def gate_of(net):
+    """The clock gate behind a clock net, through buffers and inverters, or None."""
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1:
+        return None
+    inst = drivers[0].getInst()
+    master = inst.getMaster().getName()
+    if master.startswith("sg13g2_slgcp"):
+        return inst
+    if master.startswith(("sg13g2_buf", "sg13g2_inv")):
+        source = inst.findITerm("A").getNet()
+        return gate_of(source) if source else None
+    return None
+
+
+def under_sram_gate(inst):
+    """Whether a flop is clocked through the gate of an SRAM macro.
+
+    A macro's gate also clocks its wrapper's registers, and the tree hangs those 0.5 ns or more after
+    the mean register arrival (route-6), beyond the sign-off's port register skew of 0.5 ns.
+    """
+    clock = inst.findITerm("CLK").getNet()
+    gate = gate_of(clock) if clock else None
+    if gate is None:
+        return False
+    output = gate.findITerm("GCLK").getNet()
+    return output is not None and any(iterm.getInst().getMaster().isBlock() for iterm in output.getITerms())
+
+
 def snake(flops, dbu, upward):
     """Order flops in horizontal bands, turning at each band's end."""
     band = int(BAND_UM * dbu)
@@ -91,12 +120,19 @@ def main(in_path, out_path, report_path):
             order = snake(strip[:half], dbu, True) + snake(strip[half:], dbu, False)
 
             # End on a flop that is no synchronizer's first stage and drives no port of its own
+            # Both ends of a chain are port registers to the sign-off (scan_in and scan_out), so neither
+            # may sit under an SRAM's gate: on route-6, five chain ends there came 0.568 ns after the
+            # mean register arrival, over the port register skew of 0.5 ns.
             def fit_to_end(inst):
                 net = inst.findITerm("Q").getNet()
-                return not FIRST_STAGE.search(inst.getName()) and not (net and list(net.getBTerms()))
+                return (not FIRST_STAGE.search(inst.getName()) and not (net and list(net.getBTerms()))
+                        and not under_sram_gate(inst))
             if not fit_to_end(order[-1]):
                 last = next(index for index in range(len(order) - 1, -1, -1) if fit_to_end(order[index]))
                 order.append(order.pop(last))
+            if under_sram_gate(order[0]):
+                first = next(index for index in range(len(order)) if not under_sram_gate(order[index]))
+                order.insert(0, order.pop(first))
 
             # Connect scan_in, each flop's Q to the next SCD, and the last Q to scan_out
             scan_in = block.findBTerm(f"scan_in[{chain}]")
