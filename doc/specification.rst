@@ -832,7 +832,9 @@ which is the frozen RTL with its local clock gates. This count replaces the firs
 31,000 cells. Two rate-matching engines are the fewest that meet the drain limit of 2,500 cycles,
 because one engine takes 4,807 cycles for the worst-case frame. Logic cells are counted in the unit
 whose registers they feed. The fanout buffers that ABC inserts are left out, as the flow removes them
-before the floorplan.
+before the floorplan. The RTL of f9d029d, which leaves fewer registers on the ungated clock, synthesizes
+to 57,431 cells (run route-6), 87 more; the flow's synthesis report gives that run's units. The table
+gives the count of feb7ecf.
 
 .. list-table::
    :header-rows: 1

@@ -55,3 +55,80 @@ The round's log printed "0 wires dropped for the changed nets" although 79 nets 
 stage's log did for eco-7. The sign-off's LVS on eco-7's GDS passed 12 of 12 items (run alone, 922 s), so
 the changed nets were routed and connected; the wires were already gone when the stage came to drop
 them. The stage now also prints how many signal nets have no wire before and after legalizing.
+
+The revision on route-6
+-----------------------
+
+Route-6 is the base built by ``make signoff`` from a clean checkout of 1bb7ac7 (RTL f9d029d). Its
+rounds ran with the round scripts of 6d77f3a (round 1) and the round 2 script added after it, at 8
+threads, by the commands of ``eco/eco.mk`` run one by one in a checkout of those scripts, since the
+make rules would have rebuilt the base there (its flow scripts had changed since 1bb7ac7). Each round's
+timing is the flow's, at the slow corner, in the revision's functional mode, on the round's own
+extraction in a session of its own.
+
+.. list-table:: Rounds at 8.333 ns
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS before (ns)
+     - Setup WNS / TNS after (ns)
+     - Failing endpoints before / after
+     - Hold WNS after, slow / fast (ns)
+     - Added / resized / moved (sign-off ``frozen``)
+     - Nets rerouted
+   * - 1, weak drivers
+     - -0.240 / -4.477
+     - -0.057 / -0.075
+     - 60 / 2
+     - 0.103 / 0.057
+     - 1 / 96 / 45
+     - 404
+   * - 2, hold cells on setup paths
+     - -0.057 / -0.075
+     - +0.055 / 0.000
+     - 2 / 0
+     - 0.103 / 0.055
+     - 0 / 3 / 1
+     - 76
+
+Both rounds ended with 0 router markers and 0 antenna violations. The sign-off's ``frozen`` check
+passed each round against the one before it (logic, ports, pins, pin order, outline and clock tree
+kept). ``scripts/eco_allowance.py`` sums them: 146 cells added, resized or moved, 0.200% of the base's
+73,166 placed cells (at most 3,658, 5%), with the seven macros and the 66,730 shapes of the supply
+wiring unchanged in both rounds; its self-test caught 4 of 4 broken inputs.
+
+Round 1: weak drivers on long wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the round, by group: parameter unit -0.240 ns (54 endpoints), other -0.156 ns (2, the
+configuration unit's frame counter), engine loop -0.107 ns (4). The base's worst path at 8.333 ns after
+its detailed route had been the TFC macro's ``A_MEN`` (-0.339 ns): ``u_bist.func_block_q`` through five
+X1 and X2 buffers of 0.54 to 0.76 ns each and an ``sg13g2_nor4_1`` of 1.65 ns. The weak-driver step
+resized 63 cells (46 buffers and inverters, 17 gates), after which 6 endpoints failed (-0.156 ns, TNS
+-0.600 ns). The resizer, without buffering (its buffering had stopped the first attempt of this round
+with RSZ-0074 on ``u_rm.u_param.numerator_q[1]``, whose global route it could not read back), resized 33
+more cells, swapped pins on 17 and added 1 hold buffer. In all 97 cells and 217 nets changed. The
+round took 14 minutes.
+
+After routing, two endpoints of the configuration unit's 32-bit frame counter failed,
+``u_config.frames_q[31]`` (-0.057 ns) and ``[30]`` (-0.018 ns).
+
+Round 2: hold cells on setup paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame counter's path starts at ``u_frame_seq.event_sent_q``, whose output carries a hold buffer and
+an ``sg13g2_dlygate4sd3_1`` (0.74 ns) from the global route's hold repair, ahead of a carry
+chain of 30 gates. The round stepped that delay cell down to ``sg13g2_dlygate4sd1_1``; the next step, to an
+``sg13g2_buf_1``, would have left 0.007 ns of hold at the fast corner and was undone. Setup then read
++0.017 ns, and the resizer took it to +0.152 ns on the estimate with 2 cells resized and 9 pin swaps.
+After routing the revision meets 8.333 ns on the flow's extraction with +0.055 ns.
+
+The global route's hold margin of 0.15 ns, which over-repairs (runs/base_closure.rst), is the cause
+behind this round; the base keeps it, since its clock tree and hold repair are frozen with it.
+
+Where each round was signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round 2 is the revision's final database. The whole sign-off ran on it (see below). Round 1 had only
+the ``frozen`` check: its timing was known to miss from the flow's own extraction, and no second full
+sign-off fitted beside the base's and round 2's on the machine's memory.
