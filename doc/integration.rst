@@ -114,9 +114,10 @@ bounded by ``set_max_delay`` of one core period with no hold check. Both clock p
 as strong as ``sg13g2_buf_8``.
 
 The tree starts at the ``clk`` pin on the south edge, where the unit clock gates stand. The table
-gives the clock arrival at the register nearest each clock's mean, from route-5's sign-off run, which
-extracts the slow corner with maximum RC and the fast corner with minimum RC. Balance the chip's
-registers that talk to the block against these figures.
+gives the clock arrival at the register nearest each clock's mean, from route-6's sign-off run, which
+extracts the slow corner with maximum RC and the fast corner with minimum RC. The ECO revision keeps the
+tree, and its sign-off run gives the same figures within 1 ps. Balance the chip's registers that talk
+to the block against these figures.
 
 .. list-table::
    :header-rows: 1
@@ -126,17 +127,20 @@ registers that talk to the block against these figures.
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 3.532 ns
-     - 2.194 ns
-     - 1.452 ns
+     - 3.524 ns
+     - 2.185 ns
+     - 1.444 ns
    * - ``ring_clk``
-     - 0.462 ns
-     - 0.287 ns
-     - 0.190 ns
+     - 0.443 ns
+     - 0.276 ns
+     - 0.184 ns
 
-At the slow corner the ``clk`` leaves of route-5 spread from 3.146 to 4.440 ns (the flow's clock report,
-with nominal extraction). The sign-off's port skew check, which holds the registers on port paths to
-0.5 ns of the mean, passes on route-5.
+At the slow corner the ``clk`` leaves of route-6 spread from 3.218 to 4.171 ns (the project's clock
+report, with nominal extraction). The sign-off's port skew check holds the registers on port paths to
+0.5 ns of the mean. On route-6 it fails: five scan chain ends, which the sign-off counts as port
+registers of ``scan_in`` and ``scan_out``, lie under an SRAM's gate and arrive up to 0.568 ns after the
+mean. Every functional port register is within 0.5 ns. The flow now keeps chain ends off the SRAM
+gates, and the next run will give their figures.
 
 The SRAM macros are clocked ahead of the register leaves of their own clock gate, so that their read
 paths gain time. Each macro has a window for its lead, set by its inputs' hold at the fast corner and
@@ -151,37 +155,39 @@ change in the ECO revision.
      - Lead on its gate's leaves
      - Window
    * - ``u_il1.u_ram0``
-     - 3.270 ns
-     - 0.862 ns
+     - 3.352 ns
+     - 0.807 ns
      - 0.78 to 4.36 ns
    * - ``u_il1.u_ram1``
-     - 3.357 ns
-     - 0.724 ns
+     - 3.298 ns
+     - 0.723 ns
      - 0.59 to 3.61 ns
    * - ``u_il1.u_ram2``
-     - 3.283 ns
-     - 0.728 ns
+     - 3.337 ns
+     - 0.677 ns
      - 0.38 to 3.44 ns
    * - ``u_il1.u_ram3``
-     - 3.309 ns
-     - 0.717 ns
+     - 3.368 ns
+     - 0.658 ns
      - 0.66 to 4.05 ns
    * - ``u_il2.u_ram0``
-     - 3.143 ns
-     - 0.855 ns
+     - 3.268 ns
+     - 0.867 ns
      - 0.76 to 2.44 ns
    * - ``u_il2.u_ram1``
-     - 3.420 ns
-     - 0.856 ns
+     - 3.063 ns
+     - 0.823 ns
      - 0.74 to 2.91 ns
    * - ``u_tfc.u_ram``
-     - 3.485 ns
-     - 0.799 ns
+     - 3.164 ns
+     - 0.850 ns
      - 0.81 to 2.45 ns
 
-These leads come from ``make clock-report`` on route-5's final database. The TFC table's macro is 11 ps
-short of its window, which keeps 0.05 ns for its inputs' hold, and the sign-off's hold at those inputs
-passes. The chip sees the leads only through the block's port timing.
+These leads come from ``make clock-report`` on route-6's final database. ``u_il1.u_ram3`` is 2 ps short
+of its window, which keeps 0.05 ns for its inputs' hold, and the sign-off's hold at those inputs
+passes. The flow now builds the macro chains with one buffer less, which raised every lead by 0.11 to
+0.14 ns at the tree stage of a trial; no routed run has used it yet. The chip sees the leads only
+through the block's port timing.
 
 Resets
 ------

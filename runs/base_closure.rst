@@ -283,11 +283,130 @@ hold buffers (eco-7). The sign-off's timing, antenna, routing and placement chec
 design, with setup at +0.253 ns and hold at +0.085 ns (``runs/eco_stage.rst``). The flow fills the ECO's
 database by default from 7102dd0. Eco-7 had no DRC, LVS, equivalence, gate-level, power or IR check.
 
+Route-5's open items
+--------------------
+
+Route-5 did not run ``make signoff`` from a clean checkout and an empty build folder: it reused
+route-4's synthesis to grid stages, whose inputs had not changed, and the RTL of the third idle-power
+attempt, merged after route-5 was built, had not been placed or routed. Route-6 below is that run.
+
+Route-6: make signoff from a clean checkout
+-------------------------------------------
+
+Route-6 is one ``make signoff`` from a clean checkout of 1bb7ac7 (RTL f9d029d) with an empty build
+folder, at 8 threads: synthesis to GDS and views in 2 h 2 min (22:21 to 00:23), then the whole
+sign-off with ``--record``, then the project's own checks on the final database.
+
+The flow: the ECO stage on the routed database changed 1 cell and 5 nets; the detailed router ended
+with no marker; antenna repair took 39 nets to none in one round. After fill the flow read setup
++0.122 ns and hold +0.102 ns slow and +0.057 ns fast at 8.695 ns, on its extraction scaled as the
+sign-off's (``build/flow/reports/final_timing_8.695.txt``). The tree's hold repair added 1,295 buffers
+and the global route's 1,105.
+
+The sign-off (``runs/signoff.csv``): SIGNOFF FAIL, @BASE_SUMMARY@
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 221 s
+   PASS  electrical   19 of 19 items passed, 209 s
+   PASS  antenna      1 of 1 items passed, 156 s
+   PASS  lvs          12 of 12 items passed, 1289 s
+   FAIL  clocks       15 of 16 items passed, 422 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.56829 ns (at most 0.5), u_il2.u_ram0.bist_bm_q[3]$_DFF_PN0_/CLK
+           at 4.092, mean 3.524; 5 of 553 port registers over
+
+.. list-table:: Route-5 against route-6 at the sign-off, 8.695 ns
+   :header-rows: 1
+
+   * - Class
+     - Route-5 (RTL feb7ecf)
+     - Route-6 (RTL f9d029d)
+   * - Setup, slow corner
+     - -0.090 ns, 1 endpoint
+     - +0.339 ns
+   * - Hold, slow, typical and fast corners
+     - +0.098, +0.061, +0.021 ns
+     - +0.146, +0.121, +0.090 ns
+   * - Clocks: typical slew; port register skew
+     - pass; pass (0.397 ns)
+     - pass; 0.568 ns, fail
+   * - Electrical, antenna
+     - pass
+     - pass
+   * - DRC, LVS, IR drop, equivalence, gate-level, crossings
+     - pass
+     - @BASE_DECKS@
+   * - Instances after routing, fill aside; utilization
+     - 72,668; 58%
+     - 73,166; 58.3%
+
+Port register skew: cause and fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off counts the first and last flop of each scan chain as port registers, since ``scan_in``
+and ``scan_out`` are ports. Route-6's stitch by location had ended chain 5 and begun and ended chains 6
+and 7 on registers of ``u_il2.u_ram0``, the wrapper of a second-interleaver macro, and begun and ended
+chain 0 in the TFC table's wrapper. Those registers hang under the macro's clock gate, whose leaves
+the tree puts about 0.55 ns after the mean register arrival (``u_il2.u_ram0.bist_bm_q[3]`` at
+4.092 ns against 3.524 ns), and five of them are over 0.5 ns. Route-5 had also ended chains 5 to 7
+in ``u_il2.u_ram0`` and passed at 0.397 ns; on route-6's tree that wrapper's leaves came later, and the
+chain ends with them. The tree was not examined further for why.
+
+The stitch (``flow/scan_stitch.py``) now takes both ends of each chain from flops clocked through no
+SRAM gate, in addition to the rule on synchronizers' first stages. Run alone on route-6's unstitched
+placement it ends the chains on ``u_input``, ``u_config``, ``u_bist``, ``u_frame_seq``, ``u_rm.u_mux``
+and ``u_output`` registers, whose route-6 arrivals lie 0.40 ns or less from the mean (3.135 to
+3.736 ns).
+
+Run grt-9 takes commit 12b8b62 (the new stitch and the SRAM chains of one buffer per 800 um) from
+global placement to the clock tree and global route, seeded with route-6's synthesis to grid stages,
+whose inputs are unchanged. On the tree's placement estimate, with the same register walk as the
+sign-off's port registers (every register that a port other than the clocks, resets and scan controls
+reaches through logic, scan chains included), the latest port register arrives 0.139 ns after the mean
+clock register arrival; on route-6's tree the same walk gives +0.400 ns for the five chain ends, which
+routing took to +0.568 ns. No detailed route or sign-off has run on the change, so the check is not yet
+shown to pass. The row is not in ``signoff/pending``: the next run is expected to pass it, and a pending
+row under a passing item fails the sign-off.
+
+Own checks on route-6
+~~~~~~~~~~~~~~~~~~~~~
+
+@OWN_CHECKS@
+
+Worst paths on route-6
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make worst-paths`` on route-6's final database and the sign-off's slow SPEF (main's script of
+12b8b62, 3 threads): no endpoint fails at 8.695 ns (worst +0.12 ns, the script's 0.1 to 0.2 ns of
+pessimism against the sign-off's +0.339 ns included), and 53 fail at 8.333 ns. The ECO rounds start
+from this list (``runs/eco_rounds.rst``).
+
+.. code-block:: text
+
+   Ten worst setup paths at 8.333 ns, slow corner, SPEF slow_1p08V_125C.spef
+   53 endpoints fail setup
+      slack  group               startpoint                                            endpoint
+     -0.230  parameter unit      u_bist.func_block_q$_DFF_PN0_/Q                       u_rm.u_param.delta_q[6]$_DFFE_PN0P_/D
+     -0.190  parameter unit      u_bist.func_block_q$_DFF_PN0_/Q                       u_rm.u_param.delta_q[4]$_DFFE_PN0P_/D
+     -0.180  parameter unit      u_bist.func_block_q$_DFF_PN0_/Q                       u_rm.u_param.delta_q[10]$_DFFE_PN0P_/D
+     -0.170  parameter unit      u_bist.func_block_q$_DFF_PN0_/Q                       u_rm.u_param.delta_q[7]$_DFFE_PN0P_/D
+     -0.170  parameter unit      u_bist.func_block_q$_DFF_PN0_/Q                       u_rm.u_param.delta_q[8]$_DFFE_PN0P_/D
+     -0.140  other               u_frame_seq.event_sent_q$_DFF_PN0_/Q                  u_config.frames_q[31]$_DFFE_PN0P_/D
+     -0.140  parameter unit      u_rm.u_param.numerator_q[2]$_DFFE_PN0P_/Q             u_rm.u_param.numerator_q[15]$_DFFE_PN0P_/D
+     -0.130  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[593]$_DFFE_PN0P_/D
+     -0.130  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[589]$_DFFE_PN0P_/D
+     -0.130  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[594]$_DFFE_PN0P_/D
+
+The parameter unit's worst paths start at the BIST interface's ``func_block_q``, the same broadcast
+that fed route-5's clock gate enables; the ``other`` path is the configuration unit's frame counter.
+No engine-loop, SRAM read or port path is among the ten.
+
 Not done
 --------
 
-No ``make signoff`` ran from a clean checkout and an empty build folder. Route-5 reused route-4's
-synthesis to grid stages, whose inputs had not changed, and the RTL of the third idle-power attempt,
-merged after route-5 was built, has not been placed or routed. The global-route hold margin of
-0.15 ns was derived before the port reference was fixed, and on route-5 it added 1,133 hold buffers
-against route-4's 225, so it is likely larger than it needs to be.
+Route-6 is not signed off: the port register skew fails, and its fix has not run. The SRAM clock
+lead's second attempt (runs/sram_clock_lead.rst) has not run either. Idle power misses
+(runs/idle_power.rst). The global-route hold margin of 0.15 ns was derived before the port reference
+was fixed; on route-5 it added 1,133 hold buffers against route-4's 225 and on route-6 1,105, and one of
+its delay cells on the frame counter's setup path is what ECO round 2 had to step down. It is kept for
+the base, whose tree and hold repair the ECO revision freezes, and is likely larger than it needs to be.

@@ -64,3 +64,7 @@ grt-8,5e2c540 (RTL feb7ecf),2063.52x1474.20,global route,8.695,-0.114,-0.182,-0.
 route-5,5e2c540 (RTL feb7ecf),2063.52x1474.20,detailed route,8.695,-0.090,-0.090,0.021,0,0,1098989,72668,58,sign-off: one ring read crossing misses setup; hold passes at every corner; antennas 38 to 2 to 0
 route-5,5e2c540 (RTL feb7ecf),2063.52x1474.20,detailed route,8.333,-0.550,,0.021,0,0,1098989,72668,58,29 failing endpoints on the sign-off's slow extraction (make worst-paths)
 eco-7,444fc95 and the fill change on route-5,2063.52x1474.20,timing ECO with an incremental route,8.695,0.253,0.0,0.085,0,0,1099100,72672,58,sign-off timing antenna routing and placement only; 5 cells changed; setup and hold pass
+route-6,1bb7ac7 (RTL f9d029d),2063.52x1474.20,make signoff from a clean checkout,8.695,0.339,0.0,0.090,0,0,1103045,73166,58,sign-off: slack electrical antenna LVS pass; clocks fail on port register skew 0.568 ns (five scan chain ends under an SRAM gate)
+route-6,1bb7ac7 (RTL f9d029d),2063.52x1474.20,make signoff from a clean checkout,8.333,-0.230,,0.090,0,0,1103045,73166,58,53 failing endpoints on the sign-off's slow extraction (make worst-paths)
+eco-r1,round 1 of 6d77f3a on route-6,2063.52x1474.20,ECO round: weak drivers,8.333,-0.057,-0.075,0.057,0,0,,73167,58,flow's extraction; 97 cells changed (63 weak drivers); frozen passes
+eco-r2,round 2 of 12b8b62 on eco-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.296,0.0,0.086,0,0,,73167,58,sign-off: slack frozen electrical antenna pass; clocks fail on the base's port register skew; flow read +0.055 ns

@@ -147,9 +147,10 @@ about 0.08 ns, which leaves 0.07 ns for the wire's resistance. The last buffer s
 clock pins.
 
 A trial at the tree stage on route-6's placed database (``flow/cts.tcl`` with ``CTS_MACRO_SEGMENT=800``
-at 6 threads, not the flow's pinned 8, so the tree itself differs a little) gave one buffer less on
-every chain (1 to 3) and these leads on the placement estimate, against route-6's tree at the same
-stage:
+at 6 threads) gave one buffer less on every chain (1 to 3) and these leads on the placement estimate,
+against route-6's tree at the same stage. Run grt-9 (commit 12b8b62, from global placement on, at the
+pinned 8 threads, with the new scan stitch as well) gave the same leads to the picosecond, before and after the
+tree's repair:
 
 ======================  ==============  ==============  ============
 Macro                   route-6 (ns)    trial (ns)      window (ns)

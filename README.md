@@ -6,85 +6,83 @@ and then interleaves, rate-matches and multiplexes up to four transport channels
 following 3GPP TS 25.212, sections 4.2.1 to 4.2.11. It is one flat block, `roller_tcmux`, in IHP SG13G2
 with seven SRAM macros, signed off at 115 MHz in the base revision and taken to 120 MHz by timing ECO.
 
-![Routed layout of roller_tcmux, run route-5](doc/images/route5.png)
+![Routed layout of roller_tcmux, run route-6](doc/images/route6.png)
 
-The picture is the routed design of run route-5 (standard cells in blue and grey, macros in dark blue,
-TopMetal1 straps in gold, pins in red), drawn by `flow/layout_image.py`.
+The picture is the routed base revision of run route-6 (standard cells in blue and grey, macros in dark
+blue, TopMetal1 straps in gold, pins in red), drawn by `flow/layout_image.py`. The ECO revision differs
+from it only in 146 resized, added or moved cells.
 
 ## Status
 
-The block is **not signed off**. The closing pass of the 115 MHz base, route-5 (RTL feb7ecf, flow of
-commit 5e2c540), went to GDS and the hand-off views, and the whole sign-off ran on it in both modes at
-every corner with `--record` (`runs/signoff.csv`). Its verdict is SIGNOFF FAIL: 25 checks pass, DRC
-(every deck, density not checked), LVS, equivalence, gate-level (24 of 24), crossings, IR drop and power
-among them, slack is open, and clocks, electrical and antenna fail. Hold now passes at every corner, and
-the clock slew, port skew, electrical and antenna items all pass, so those rows have left
-`signoff/pending`. The clocks, electrical and antenna checks still print FAIL in that run, only because
-their pending rows were in place when it started and nothing failed under them. One setup path misses,
-the ring read crossing into the configuration unit at -0.090 ns, whose wire-loaded nets the flow's
-nominal extraction had read 0.6 ns too well. See `runs/base_closure.rst`.
+Neither revision is signed off, and release 1.0 is not marked. Both fail one item of the sign-off's
+clock check, which a flow change after the run addresses; no run has used that change yet.
 
-The flow now buffers every port at placement, buffers nets longer than 900 um, bounds the clock leaves
-and places each local clock gate at its registers, reads its parasitics before its constraints, and
-scales its extraction as the sign-off's corners do. Each setting is derived in `runs/base_closure.rst`.
+**Base revision, 115 MHz (8.695 ns).** Route-6 was built by `make signoff` from a clean checkout of
+1bb7ac7 (RTL f9d029d, the third idle-power attempt's) and an empty build folder, and the whole sign-off
+ran on it with `--record` (`runs/signoff.csv`). SIGNOFF FAIL: @BASE_COUNT@ checks pass, among them
+slack (setup +0.339 ns, hold +0.146 ns slow, +0.090 ns fast), electrical, antenna, LVS 12 of 12,
+equivalence, gate-level 24 of 24, crossings, IR drop and power@BASE_DRC@. The clock check fails on one
+item: the port register skew is 0.568 ns against 0.5 ns, on five scan chain ends that the stitch by
+location put among an SRAM wrapper's registers, whose gate's leaves arrive about 0.55 ns after the
+mean. The stitch now keeps both ends of every chain off the SRAM gates (6d77f3a); on route-6's
+placement the new ends arrive within 0.4 ns of the mean. See `runs/base_closure.rst`.
 
-The timing ECO stage on the routed database (`make eco`) routes only the nets that it changed, so that
-every other net keeps its wires (`runs/eco_stage.rst`). On route-5 (eco-7, flow of 7102dd0) it resized
-one cell on the ring crossing and added four hold buffers, and the sign-off's timing, antenna, routing
-and placement checks then pass: setup +0.253 ns and hold +0.085 ns at 8.695 ns. The flow now fills the
-ECO's database by default (`FILL_FROM = eco`), but eco-7 has had no DRC, LVS, equivalence, gate-level,
-power or IR check, so the block is not signed off on it.
+**ECO revision, 120 MHz (8.333 ns).** Two timing ECO rounds on route-6's routed database
+(`eco/round1.tcl`, `eco/round2.tcl`, run with the scripts of 12b8b62) took it from 60 failing endpoints
+(-0.240 ns) to none: round 1 upsized the weak drivers on long wires, round 2 stepped down a hold delay
+cell that sat on a setup path. 146 cells changed, 0.200% of the base's 73,166, against the allowance of
+5% (`make check-eco-allowance`). Its whole sign-off (`signoff/roller_tcmux_eco.toml`, `--record`):
+SIGNOFF FAIL, @ECO_COUNT@ checks pass, among them slack at 8.333 ns (setup +0.296 ns, hold +0.147 ns
+slow, +0.086 ns fast), frozen (logic, ports, pins, pin order, outline and clock tree kept)@ECO_DRC@; the
+clock check fails on the same five chain ends, since the tree is the base's. See `runs/eco_rounds.rst`.
 
-The third idle-power attempt changed the RTL after the freeze (f9d029d, merged in fb624d5): only 89
-registers and 19 gates stay on the ungated clock. After the tree it measured 17.9% against 21.2% (idle-5),
-still over the 15% limit, and the tree builder's latency padding on the ungated branch is what limits it.
-A fresh review found no functional fault (design review rows 20 to 22). Route-5 was built from the
-frozen RTL before that change, so its figures below are the frozen RTL's, and the next full pass takes the
-new RTL. The 120 MHz ECO revision has its constraints, configuration, allowance script and integration
-notes (`signoff/roller_tcmux_eco.toml`, `constraints/eco_func.sdc`, `scripts/eco_allowance.py`,
-`doc/integration.rst`), and no round has run yet.
+**Open items.** Idle power misses on both revisions (@IDLE_BASE@ and @IDLE_ECO@ against 15%), after
+three attempts, limited by the tree's delay buffers on the ungated branch (`runs/idle_power.rst`). The
+SRAM clock lead: route-6 has 6 of 7 macros in their windows, `u_il1.u_ram3` 2 ps short; the second
+attempt, chains of one buffer per 800 um (6813317), raised every lead by 0.11 to 0.14 ns at the tree
+stage and has not been routed (`runs/sram_clock_lead.rst`). Both stay in `signoff/pending` as the
+project's own targets. The next step is one `make signoff` from a clean checkout with the stitch and
+chain changes, which builds and signs off both revisions in one run, for release 1.0.
 
-Figures are from route-5 and its sign-off run (commit 5e2c540, RTL feb7ecf) unless the run column says
-otherwise.
+DRC density is not a block requirement: the sign-off's DRC notes that density was not checked, and
+density and fill are the chip's.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Setup at 115 MHz (8.695 ns) | no negative slack at sign-off | -0.090 ns on 1 of 16,331 endpoints, the ring read crossing, slow corner; every other setup, recovery and removal item passes | route-5 |
-| Setup and hold after the ECO stage | no negative slack at sign-off | +0.253 ns and +0.085 ns at 8.695 ns; only the timing, antenna, routing and placement checks ran | eco-7 |
-| Hold | no negative slack at sign-off | +0.098 ns slow, +0.021 ns fast, +0.061 ns typical | route-5 |
-| Setup at 120 MHz (8.333 ns) | within the ECO allowance of 5% of instances | 29 failing endpoints on the sign-off's slow extraction, worst -0.55 ns on the ring crossing (`make worst-paths`) | route-5 |
-| Slew, capacitance, fanout, port buffers | Liberty's limits, fanout 8, a buffer at each switching port | pass | route-5 |
-| Clock slew at the typical corner, port register skew | 150 ps, 0.5 ns | pass | route-5 |
-| SRAM clock lead | each macro within its window (specification, SRAM clock lead) | 6 of 7; the TFC table's macro 0.799 ns against 0.81 ns | `make clock-report` on route-5 |
-| Cells | 57,344 planned (synthesis at two engines), 62,000 in the limits | 57,344 after synthesis; 72,668 instances after routing, fill aside | route-5 |
-| Utilization | 54% | 54% placed; 58% routed | place-9, route-5 |
-| Outline | die at most 3,120,000 um2 | die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um | route-5 |
-| Global-route overflow | none | 0 | grt-8 |
-| Router markers | none | 0 | route-5 |
-| Antennas | none | pass (38 nets, then 2, then 0 after two repair rounds) | route-5 |
-| DRC | clean | pass, every deck (density not checked) | route-5 |
-| LVS | clean | pass, 12 of 12 | route-5 |
-| Equivalence, RTL against netlist, crossings | pass | pass | route-5 |
-| Static IR drop | at most 3% per rail | pass | route-5 |
-| Worst-case 19,200-bit frame drain | at most 2,500 cycles | 2,408 cycles | testbench run `workload` |
-| First spreader word after the frame strobe | at most 6 cycles | 4 cycles on the final netlist | `make check-strobe` on route-5 |
-| Idle power | at most 15% of full-load standard-cell power | 22.7% on route-5's final netlist (frozen RTL); 17.9% after the tree with the third attempt's RTL (idle-5, not routed) | `make check-idle-power` |
-| Testbench | every run passes | 16 of 16; gate-level 24 of 24 | route-5 sign-off |
-| Coverage | 90% of lines and branches | pass | route-5 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control logic | pass | route-5 sign-off |
-| Scan chains | every chain shifts | 9 of 9 on the final netlist | `make check-scan` on route-5 |
-| Control outputs known after reset | none unknown | none unknown on the final netlist | `make check-four-state` on route-5 |
+Figures are from route-6 and its sign-off run (base) and from round 2 and its sign-off run (ECO
+revision), unless the run column says otherwise.
 
-The whole sign-off ran on route-5 (commit 5e2c540) and the partial one on eco-7 (flow of 7102dd0), both
-recorded in `runs/base_closure.rst` and `runs/eco_stage.rst`. Open items, each in `signoff/pending`: idle power (three attempts, best 17.9% after the tree with the
-new RTL, limited by the tree's padding on the ungated branch) and the TFC table's SRAM clock lead (11 ps
-short of its window). Eco-7, which the flow now fills by default, has had only the sign-off's timing,
-antenna, routing and placement checks. DRC density is not a block requirement: the sign-off's DRC notes
-that density was not checked, and density and fill are the chip's.
+| Target | Limit | Base, 8.695 ns | ECO revision, 8.333 ns | Run |
+| --- | --- | --- | --- | --- |
+| Setup | no negative slack at sign-off | +0.339 ns | +0.296 ns | route-6, eco round 2 |
+| Hold | no negative slack at sign-off | +0.146 ns slow, +0.121 ns typical, +0.090 ns fast | +0.147, +0.120, +0.086 ns | route-6, eco round 2 |
+| ECO allowance | at most 5% of the base's instances | not applicable | 146 of 73,166 (0.200%), macros and supply wiring unchanged | `make check-eco-allowance` |
+| Slew, capacitance, fanout, port buffers | Liberty's limits, fanout 8, a buffer at each switching port | pass | pass | route-6, eco round 2 |
+| Clock slew at the typical corner | 150 ps | pass | pass | route-6, eco round 2 |
+| Port register skew | 0.5 ns from the mean | 0.568 ns, 5 of 553 port registers (scan chain ends), fail | 0.569 ns, the same registers, fail | route-6, eco round 2 |
+| SRAM clock lead | each macro within its window (specification, SRAM clock lead) | 6 of 7; `u_il1.u_ram3` 0.658 ns against 0.66 ns | unchanged by construction | `make clock-report` on route-6 |
+| Cells | 62,000 in the limits | 57,431 after synthesis; 73,166 instances after routing, fill aside | 73,167 | route-6 |
+| Utilization | 54% | 58.3% routed, macros included | 58.3% | route-6 |
+| Outline | die at most 3,120,000 um2 | die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um | the same | route-6 |
+| Router markers, antennas | none | 0, 0 (39 antenna nets, then 0 after one repair round) | 0, 0 | route-6, eco rounds |
+| DRC | clean | @DRC_BASE@ | @DRC_ECO@ | route-6, eco round 2 |
+| LVS | clean | pass, 12 of 12 | @LVS_ECO@ | route-6, eco round 2 |
+| Equivalence, RTL against netlist, crossings | pass | pass | pass | route-6, eco round 2 |
+| Static IR drop | at most 3% per rail | @IR_BASE@ | @IR_ECO@ | route-6, eco round 2 |
+| Worst-case 19,200-bit frame drain | at most 2,500 cycles | 2,408 cycles | 2,408 cycles | testbench run `workload` |
+| First spreader word after the frame strobe | at most 6 cycles | @STROBE_BASE@ | @STROBE_ECO@ | `make check-strobe` |
+| Idle power | at most 15% of full-load standard-cell power | @IDLE_BASE@ | @IDLE_ECO@ | `make check-idle-power` |
+| Testbench, gate level | every run passes | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | sign-off runs |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control logic | pass | pass | sign-off runs |
+| Scan chains | every chain shifts | @SCAN_BASE@ | 9 of 9 | `make check-scan` |
+| Control outputs known after reset | none unknown | @FOUR_BASE@ | none unknown | `make check-four-state` |
+
+The base's figures come from commit 1bb7ac7 (run route-6), the ECO revision's from the round scripts
+of 12b8b62 on route-6's database; `runs/base_closure.rst` and `runs/eco_rounds.rst` record both, and
+`runs/runs.csv` has a row for each. The ECO revision was built by the commands of `eco/eco.mk` run one
+by one, not by `make signoff`, because the base's scripts had changed after route-6 was started.
 
 `make ci` took 19 min 49 s on the development machine (15 cores, with a detailed route and a sign-off
 run beside it, mutants at 4 jobs), on the tree of ae07400; the last CI run of a landed commit took
-590 s.
+1,063 s.
 
 ## What you need
 
