@@ -7,10 +7,12 @@ on the same floorplan, pins, macros, power grid and clock tree. The base revisio
 resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
 it and time it, and what each view leaves out.
 
-Unless a figure is marked otherwise, it comes from run route-4, the base revision built from the RTL
-of feb7ecf, as recorded in the runs document Second full pass and the first timing ECO. Neither
-revision is signed off yet. The table under Figures of the closing run lists the figures that change
-when the closing runs of both revisions are in.
+Unless a figure is marked otherwise, it comes from run route-6, the base revision built by
+``make signoff`` from a clean checkout of 1bb7ac7 (RTL f9d029d), and from round 2 of the ECO revision
+on route-6's routed database, each with its whole sign-off run (the runs documents Closure of the
+115 MHz base and ECO rounds of the 120 MHz revision). Neither revision is signed off yet: both fail the
+port register skew on five scan chain ends, which a flow change addresses that no run has used yet. The
+table under Figures of the closing run lists the figures of both revisions.
 
 Views
 -----
@@ -299,8 +301,9 @@ The chip feeds the block from its own TopMetal2 straps, which must run east to w
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
 die's south edge and every 180 um above that, which feeds each net at 272 crossings
-(``signoff/roller_tcmux.power.toml``). On that feed route-4's sign-off run found a drop of 0.04%
-(0.475 mV) against the limit of 3% per rail, at 11.5 mW on the testbench's workload. Fewer or farther straps raise the drop, so keep
+(``signoff/roller_tcmux.power.toml``). On that feed route-6's sign-off run found a drop of 0.034%
+(0.40 mV) against the limit of 3% per rail, at 11.5 mW on the testbench's workload, and the ECO
+revision's 0.03% (0.42 mV). Fewer or farther straps raise the drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
 
 Scan and test mode
@@ -420,33 +423,33 @@ What the views leave out
 Figures of the closing run
 --------------------------
 
-The closing runs of both revisions will replace the route-4 figures above. Until they are in, the
-places below stay open.
-
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base revision
      - ECO revision
-   * - Run and RTL commit
-     - pending the closing run
-     - pending the closing run
+   * - Run and commit
+     - route-6, ``make signoff`` from a clean checkout of 1bb7ac7 (RTL f9d029d)
+     - rounds 1 and 2 on route-6, round scripts of 12b8b62
+   * - Sign-off verdict
+     - SIGNOFF FAIL, 28 checks pass; clocks fails on the port register skew
+     - SIGNOFF FAIL@ECO_INT@; clocks fails on the same port register skew
    * - Mean ``clk`` arrival at slow, typical and fast
-     - pending the closing run
-     - pending the closing run
+     - 3.524, 2.185, 1.444 ns
+     - 3.523, 2.185, 1.444 ns
    * - SRAM clock leads
-     - pending the closing run
-     - unchanged from the base by construction
-   * - Port register spread, slow
-     - pending the closing run
-     - pending the closing run
-   * - Worst setup and hold slack
-     - pending the closing run
-     - pending the closing run
+     - 0.658 to 0.867 ns, 6 of 7 in their windows (above)
+     - unchanged from the base by construction (0.656 to 0.867 ns by ``make clock-report``)
+   * - Port register skew, slow
+     - 0.568 ns, five scan chain ends (limit 0.5 ns)
+     - 0.569 ns, the same registers
+   * - Worst setup and hold slack at sign-off
+     - +0.339 ns at 8.695 ns; hold +0.146 slow, +0.090 fast
+     - +0.296 ns at 8.333 ns; hold +0.147 slow, +0.086 fast
    * - Static IR drop and workload power
-     - pending the closing run
-     - pending the closing run
+     - 0.034% (0.40 mV), 11.5 mW
+     - 0.03% (0.42 mV)@ECO_POWER@
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
-     - pending the closing run
+     - 146 of 73,166 (0.200%)

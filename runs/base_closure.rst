@@ -303,7 +303,11 @@ with no marker; antenna repair took 39 nets to none in one round. After fill the
 sign-off's (``build/flow/reports/final_timing_8.695.txt``). The tree's hold repair added 1,295 buffers
 and the global route's 1,105.
 
-The sign-off (``runs/signoff.csv``): SIGNOFF FAIL, @BASE_SUMMARY@
+The sign-off (``runs/signoff.csv``): SIGNOFF FAIL, 28 checks pass; clocks fails on one item. Every deck of the DRC
+passed in 2 h 20 min (density not checked), LVS 12 of 12, equivalence, RTL, gate-level 24 of 24,
+crossings 6 of 6, IR drop 0.034% (0.40 mV), power 11.5 mW on the workload, bench 16 of 16, coverage
+(97.9% lines, 96.5% branches) and mutants (96.7%, 95.0% in control logic). Clock slew at the typical
+corner is 140 ps against 150 ps.
 
 .. code-block:: text
 
@@ -335,7 +339,7 @@ The sign-off (``runs/signoff.csv``): SIGNOFF FAIL, @BASE_SUMMARY@
      - pass
    * - DRC, LVS, IR drop, equivalence, gate-level, crossings
      - pass
-     - @BASE_DECKS@
+     - pass (DRC every deck in 2 h 20 min, density not checked; LVS 12 of 12; gate-level 24 of 24)
    * - Instances after routing, fill aside; utilization
      - 72,668; 58%
      - 73,166; 58.3%
@@ -371,7 +375,13 @@ row under a passing item fails the sign-off.
 Own checks on route-6
 ~~~~~~~~~~~~~~~~~~~~~
 
-@OWN_CHECKS@
+``make signoff`` ran the project's own checks on route-6's final database after the sign-off, each
+with its self-test, which failed on its bad input as it should: floorplan with no failure, scan shift
+9 of 9 chains, four-state pass (8 of 8 control outputs known after reset), first spreader word 4 cycles
+after the strobe, idle power 19.4% against 15% (fail; the third attempt's RTL, runs/idle_power.rst),
+and the clock report with 6 of 7 SRAM leads in their windows (fail; ``u_il1.u_ram3`` 2 ps short,
+runs/sram_clock_lead.rst). ``make signoff`` therefore ended with an error, as it should with a failed
+sign-off and two failed own checks.
 
 Worst paths on route-6
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -500,3 +500,16 @@ confirmed. ``make check-scan`` was not run. In idle-1 and idle-2 two buffers of 
 trunk drove 16 pins against the fanout limit of 8, which idle-3 does not show. The BIST enable of one
 SRAM still misses the slew limit after the tree (``u_il2.u_ram1.u_macro/A_BIST_MEN`` by 0.09 ns in
 idle-3, ``u_il1.u_ram3`` by 0.02 ns in cts-2). The SRAM macros are left out of the power figures.
+
+The third attempt routed (route-6)
+----------------------------------
+
+Route-6 is the first routed run of the third attempt's RTL (f9d029d), built by ``make signoff`` from a
+clean checkout of 1bb7ac7. ``make check-idle-power`` on its final database, with extracted parasitics,
+gives 19.4% against 15%: it fails. The ECO revision's final database (round 2 on route-6) gives 19.4%
+as well (5.39 mW sequential, 0.76 mW combinational, 5.30 mW clock in the busy window; 0.45, 0.04 and
+1.72 mW idle). The third attempt's 17.9% after the tree (idle-5) rose by 1.5 points with routing, as
+the first attempts' figures rose by about a point. Clock power is 78% of what stays on while idle.
+The sign-off's clock check passes the typical clock slew and fails the port register skew on scan chain
+ends, which does not bear on this figure (runs/base_closure.rst). The three attempts are the ones this
+record lists; the row stays in ``signoff/pending`` with this figure and the limit named there.

@@ -6,16 +6,16 @@ roller_tcmux,bench_idle_end_ns,530982
 roller_tcmux,bench_idle_start_ns,499128
 roller_tcmux,bench_punct_drain_cycles,3013
 roller_tcmux,bench_strobe_to_spr_cycles,4
-roller_tcmux,cell_area_um2,1.09899e+06
+roller_tcmux,cell_area_um2,1.10304e+06
 roller_tcmux,core_area_um2,3.04204e+06
 roller_tcmux,die_area_um2,3.11902e+06
-roller_tcmux,excepted_endpoints,16156
+roller_tcmux,excepted_endpoints,16166
 roller_tcmux,exceptions,16
-roller_tcmux,hold_slack_ns,0.020624
+roller_tcmux,hold_slack_ns,0.08974
 roller_tcmux,max_delays_ns,8.695
 roller_tcmux,period_ns,8.695
-roller_tcmux,power_mw,11.6532
-roller_tcmux,setup_slack_ns,-0.089842
-roller_tcmux,synth_cells,120175
-roller_tcmux,timed_endpoints,46765
-roller_tcmux,wire_length_um,4.51232e+06
+roller_tcmux,power_mw,11.5125
+roller_tcmux,setup_slack_ns,0.33875
+roller_tcmux,synth_cells,120351
+roller_tcmux,timed_endpoints,46762
+roller_tcmux,wire_length_um,4.64461e+06

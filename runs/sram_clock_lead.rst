@@ -165,7 +165,13 @@ Macro                   route-6 (ns)    trial (ns)      window (ns)
 ======================  ==============  ==============  ============
 
 The typical-corner clock slew report on the trial's tree found 0 of 7,571 clock pins over 0.150 ns
-(worst 0.076 ns). Routing has raised the leads of route-5 and route-6 by 0.03 to 0.15 ns over their
+(worst 0.076 ns). At grt-9's global route, hold repair found the design within 0.109 ns of its 0.15 ns
+margin after 4 buffers (RSZ-0064 for the rest; the worst endpoint is the TFC macro's
+``A_BIST_DIN[63]``), where route-6's global route had inserted 1,105 hold buffers. The earlier macro
+clocks are the likely reason, since the SRAM inputs' hold sets each window's lower bound; the buffers
+were not traced endpoint by endpoint. Setup on the global route's
+estimate ended at -0.45 ns against route-6's -0.39 ns at the same point (route-6 signed off at
++0.339 ns). Routing has raised the leads of route-5 and route-6 by 0.03 to 0.15 ns over their
 tree-stage figures. No routed run has used the new segment yet: the next full ``make signoff`` is its
 first, and ``signoff/pending`` keeps the row until then.
 

@@ -19,9 +19,9 @@ clock check, which a flow change after the run addresses; no run has used that c
 
 **Base revision, 115 MHz (8.695 ns).** Route-6 was built by `make signoff` from a clean checkout of
 1bb7ac7 (RTL f9d029d, the third idle-power attempt's) and an empty build folder, and the whole sign-off
-ran on it with `--record` (`runs/signoff.csv`). SIGNOFF FAIL: @BASE_COUNT@ checks pass, among them
+ran on it with `--record` (`runs/signoff.csv`). SIGNOFF FAIL: 28 checks pass, among them
 slack (setup +0.339 ns, hold +0.146 ns slow, +0.090 ns fast), electrical, antenna, LVS 12 of 12,
-equivalence, gate-level 24 of 24, crossings, IR drop and power@BASE_DRC@. The clock check fails on one
+equivalence, gate-level 24 of 24, crossings, IR drop and power, and DRC on every deck (density not checked). The clock check fails on one
 item: the port register skew is 0.568 ns against 0.5 ns, on five scan chain ends that the stitch by
 location put among an SRAM wrapper's registers, whose gate's leaves arrive about 0.55 ns after the
 mean. The stitch now keeps both ends of every chain off the SRAM gates (6d77f3a); on route-6's
@@ -36,7 +36,7 @@ SIGNOFF FAIL, @ECO_COUNT@ checks pass, among them slack at 8.333 ns (setup +0.29
 slow, +0.086 ns fast), frozen (logic, ports, pins, pin order, outline and clock tree kept)@ECO_DRC@; the
 clock check fails on the same five chain ends, since the tree is the base's. See `runs/eco_rounds.rst`.
 
-**Open items.** Idle power misses on both revisions (@IDLE_BASE@ and @IDLE_ECO@ against 15%), after
+**Open items.** Idle power misses on both revisions (19.4% and 19.4% against 15%, base and ECO revision), after
 three attempts, limited by the tree's delay buffers on the ungated branch (`runs/idle_power.rst`). The
 SRAM clock lead: route-6 has 6 of 7 macros in their windows, `u_il1.u_ram3` 2 ps short; the second
 attempt, chains of one buffer per 800 um (6813317), raised every lead by 0.11 to 0.14 ns at the tree
@@ -63,17 +63,17 @@ revision), unless the run column says otherwise.
 | Utilization | 54% | 58.3% routed, macros included | 58.3% | route-6 |
 | Outline | die at most 3,120,000 um2 | die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um | the same | route-6 |
 | Router markers, antennas | none | 0, 0 (39 antenna nets, then 0 after one repair round) | 0, 0 | route-6, eco rounds |
-| DRC | clean | @DRC_BASE@ | @DRC_ECO@ | route-6, eco round 2 |
-| LVS | clean | pass, 12 of 12 | @LVS_ECO@ | route-6, eco round 2 |
+| DRC | clean | pass, every deck in 2 h 20 min (density not checked) | @DRC_ECO@ | route-6, eco round 2 |
+| LVS | clean | pass, 12 of 12 | pass, 12 of 12 | route-6, eco round 2 |
 | Equivalence, RTL against netlist, crossings | pass | pass | pass | route-6, eco round 2 |
-| Static IR drop | at most 3% per rail | @IR_BASE@ | @IR_ECO@ | route-6, eco round 2 |
+| Static IR drop | at most 3% per rail | pass, 0.034% (0.40 mV) at 11.5 mW on the workload | pass, 0.03% (0.42 mV) | route-6, eco round 2 |
 | Worst-case 19,200-bit frame drain | at most 2,500 cycles | 2,408 cycles | 2,408 cycles | testbench run `workload` |
-| First spreader word after the frame strobe | at most 6 cycles | @STROBE_BASE@ | @STROBE_ECO@ | `make check-strobe` |
-| Idle power | at most 15% of full-load standard-cell power | @IDLE_BASE@ | @IDLE_ECO@ | `make check-idle-power` |
+| First spreader word after the frame strobe | at most 6 cycles | 4 cycles | 4 cycles | `make check-strobe` |
+| Idle power | at most 15% of full-load standard-cell power | 19.4%, fail | 19.4%, fail | `make check-idle-power` |
 | Testbench, gate level | every run passes | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | sign-off runs |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control logic | pass | pass | sign-off runs |
-| Scan chains | every chain shifts | @SCAN_BASE@ | 9 of 9 | `make check-scan` |
-| Control outputs known after reset | none unknown | @FOUR_BASE@ | none unknown | `make check-four-state` |
+| Scan chains | every chain shifts | 9 of 9 | 9 of 9 | `make check-scan` |
+| Control outputs known after reset | none unknown | none unknown | none unknown | `make check-four-state` |
 
 The base's figures come from commit 1bb7ac7 (run route-6), the ECO revision's from the round scripts
 of 12b8b62 on route-6's database; `runs/base_closure.rst` and `runs/eco_rounds.rst` record both, and
