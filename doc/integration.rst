@@ -303,7 +303,7 @@ with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y
 die's south edge and every 180 um above that, which feeds each net at 272 crossings
 (``signoff/roller_tcmux.power.toml``). On that feed route-6's sign-off run found a drop of 0.034%
 (0.40 mV) against the limit of 3% per rail, at 11.5 mW on the testbench's workload, and the ECO
-revision's 0.03% (0.42 mV). Fewer or farther straps raise the drop, so keep
+revision's 0.035% (0.42 mV) at 12.0 mW. Fewer or farther straps raise the drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
 
 Scan and test mode
@@ -434,7 +434,7 @@ Figures of the closing run
      - rounds 1 and 2 on route-6, round scripts of 12b8b62
    * - Sign-off verdict
      - SIGNOFF FAIL, 28 checks pass; clocks fails on the port register skew
-     - SIGNOFF FAIL@ECO_INT@; clocks fails on the same port register skew
+     - SIGNOFF FAIL, 29 checks pass; clocks fails on the same port register skew
    * - Mean ``clk`` arrival at slow, typical and fast
      - 3.524, 2.185, 1.444 ns
      - 3.523, 2.185, 1.444 ns
@@ -449,7 +449,7 @@ Figures of the closing run
      - +0.296 ns at 8.333 ns; hold +0.147 slow, +0.086 fast
    * - Static IR drop and workload power
      - 0.034% (0.40 mV), 11.5 mW
-     - 0.03% (0.42 mV)@ECO_POWER@
+     - 0.035% (0.42 mV), 12.0 mW
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
      - 146 of 73,166 (0.200%)

@@ -129,6 +129,45 @@ behind this round; the base keeps it, since its clock tree and hold repair are f
 Where each round was signed off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Round 2 is the revision's final database. The whole sign-off ran on it (see below). Round 1 had only
-the ``frozen`` check: its timing was known to miss from the flow's own extraction, and no second full
-sign-off fitted beside the base's and round 2's on the machine's memory.
+Round 2 is the revision's final database. The whole sign-off ran on it (below). Round 1 had only the
+``frozen`` check: its timing was known to miss from the flow's own extraction, and no third sign-off
+fitted beside the base's and round 2's in the machine's memory.
+
+Sign-off of the revision
+------------------------
+
+``signoff run signoff/roller_tcmux_eco.toml --record`` on round 2 (start: route-6's final database):
+SIGNOFF FAIL, 29 checks pass and clocks fails (``runs/signoff.csv``).
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 279 s
+   PASS  frozen       6 of 6 items passed, 540 s
+   PASS  electrical   19 of 19 items passed, 268 s
+   PASS  antenna      1 of 1 items passed, 196 s
+   PASS  lvs          12 of 12 items passed, 1518 s
+   PASS  drc          3 of 3 items passed, 9019 s
+   FAIL  clocks       15 of 16 items passed, 542 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.56869 ns (at most 0.5), u_il2.u_ram0.bist_bm_q[3]$_DFF_PN0_/CLK
+           at 4.092, mean 3.523; 5 of 553 port registers over
+
+Setup at 8.333 ns is +0.296 ns at the slow corner (the flow's own extraction read +0.055 ns); hold is
++0.147 ns slow, +0.120 ns typical and +0.086 ns fast; the shift mode passes (setup +0.613 ns). DRC passed
+every deck (density not checked), and equivalence, RTL, gate-level 24 of 24, crossings, IR drop
+(0.035%, 0.42 mV), power (12.0 mW on the workload at 8.333 ns), bench, coverage and mutants (93.3%,
+95.0% in control logic) pass. The clock check's one failing item is the base's: the same five scan
+chain ends, on the tree that the revision keeps (runs/base_closure.rst gives the cause and the fix).
+
+The project's own checks on round 2's database: scan 9 of 9 chains, four-state pass, first spreader
+word 4 cycles after the strobe, each with its self-test failing on its bad input; idle power 19.4%
+(fail) and the clock report with 6 of 7 SRAM leads (``u_il1.u_ram3`` 0.656 ns against 0.66 ns, fail),
+both as on the base.
+
+Not done
+--------
+
+The revision was not built by one ``make signoff``: its rounds ran by the commands of ``eco/eco.mk``
+one by one on route-6, since the base's scripts had changed after route-6 was started and make would
+have rebuilt the base. Round 1 had no whole sign-off. The resizer's buffering is left out of both rounds
+(RSZ-0074 on a routed database). The next base run changes the tree (the SRAM chains) and the scan
+chains, so both rounds will run again on it.

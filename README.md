@@ -4,7 +4,7 @@ Roller-TCMUX is the uplink transport-channel multiplexer of a WCDMA Release-99 m
 telemetry modules. It attaches CRC to the MAC's transport blocks, segments them for the channel encoder,
 and then interleaves, rate-matches and multiplexes up to four transport channels onto one or two DPDCHs,
 following 3GPP TS 25.212, sections 4.2.1 to 4.2.11. It is one flat block, `roller_tcmux`, in IHP SG13G2
-with seven SRAM macros, signed off at 115 MHz in the base revision and taken to 120 MHz by timing ECO.
+with seven SRAM macros, built for 115 MHz in the base revision and taken to 120 MHz by timing ECO.
 
 ![Routed layout of roller_tcmux, run route-6](doc/images/route6.png)
 
@@ -31,13 +31,13 @@ placement the new ends arrive within 0.4 ns of the mean. See `runs/base_closure.
 (`eco/round1.tcl`, `eco/round2.tcl`, run with the scripts of 12b8b62) took it from 60 failing endpoints
 (-0.240 ns) to none: round 1 upsized the weak drivers on long wires, round 2 stepped down a hold delay
 cell that sat on a setup path. 146 cells changed, 0.200% of the base's 73,166, against the allowance of
-5% (`make check-eco-allowance`). Its whole sign-off (`signoff/roller_tcmux_eco.toml`, `--record`):
-SIGNOFF FAIL, @ECO_COUNT@ checks pass, among them slack at 8.333 ns (setup +0.296 ns, hold +0.147 ns
-slow, +0.086 ns fast), frozen (logic, ports, pins, pin order, outline and clock tree kept)@ECO_DRC@; the
+5% (`scripts/eco_allowance.py` on each round's `frozen` figures, the commands of `make check-eco-allowance`). Its whole sign-off (`signoff/roller_tcmux_eco.toml`, `--record`):
+SIGNOFF FAIL, 29 checks pass, among them slack at 8.333 ns (setup +0.296 ns, hold +0.147 ns
+slow, +0.086 ns fast), frozen (logic, ports, pins, pin order, outline and clock tree kept), DRC on every deck (density not checked), LVS 12 of 12, equivalence, gate-level 24 of 24, IR drop 0.035% and power 12.0 mW; the
 clock check fails on the same five chain ends, since the tree is the base's. See `runs/eco_rounds.rst`.
 
-**Open items.** Idle power misses on both revisions (19.4% and 19.4% against 15%, base and ECO revision), after
-three attempts, limited by the tree's delay buffers on the ungated branch (`runs/idle_power.rst`). The
+**Open items.** Idle power misses on both revisions (19.4% on each against 15%), after three attempts,
+limited by the ungated branch's clock power, 1.72 of the 2.21 mW left while idle (`runs/idle_power.rst`). The
 SRAM clock lead: route-6 has 6 of 7 macros in their windows, `u_il1.u_ram3` 2 ps short; the second
 attempt, chains of one buffer per 800 um (6813317), raised every lead by 0.11 to 0.14 ns at the tree
 stage and has not been routed (`runs/sram_clock_lead.rst`). Both stay in `signoff/pending` as the
@@ -54,19 +54,19 @@ revision), unless the run column says otherwise.
 | --- | --- | --- | --- | --- |
 | Setup | no negative slack at sign-off | +0.339 ns | +0.296 ns | route-6, eco round 2 |
 | Hold | no negative slack at sign-off | +0.146 ns slow, +0.121 ns typical, +0.090 ns fast | +0.147, +0.120, +0.086 ns | route-6, eco round 2 |
-| ECO allowance | at most 5% of the base's instances | not applicable | 146 of 73,166 (0.200%), macros and supply wiring unchanged | `make check-eco-allowance` |
+| ECO allowance | at most 5% of the base's instances | not applicable | 146 of 73,166 (0.200%), macros and supply wiring unchanged | `scripts/eco_allowance.py` |
 | Slew, capacitance, fanout, port buffers | Liberty's limits, fanout 8, a buffer at each switching port | pass | pass | route-6, eco round 2 |
-| Clock slew at the typical corner | 150 ps | pass | pass | route-6, eco round 2 |
+| Clock slew at the typical corner | 150 ps | pass, 140 ps | pass, 140 ps | route-6, eco round 2 |
 | Port register skew | 0.5 ns from the mean | 0.568 ns, 5 of 553 port registers (scan chain ends), fail | 0.569 ns, the same registers, fail | route-6, eco round 2 |
 | SRAM clock lead | each macro within its window (specification, SRAM clock lead) | 6 of 7; `u_il1.u_ram3` 0.658 ns against 0.66 ns | unchanged by construction | `make clock-report` on route-6 |
 | Cells | 62,000 in the limits | 57,431 after synthesis; 73,166 instances after routing, fill aside | 73,167 | route-6 |
 | Utilization | 54% | 58.3% routed, macros included | 58.3% | route-6 |
 | Outline | die at most 3,120,000 um2 | die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um | the same | route-6 |
 | Router markers, antennas | none | 0, 0 (39 antenna nets, then 0 after one repair round) | 0, 0 | route-6, eco rounds |
-| DRC | clean | pass, every deck in 2 h 20 min (density not checked) | @DRC_ECO@ | route-6, eco round 2 |
+| DRC | clean | pass, every deck in 2 h 20 min (density not checked) | pass, every deck in 2 h 30 min (density not checked) | route-6, eco round 2 |
 | LVS | clean | pass, 12 of 12 | pass, 12 of 12 | route-6, eco round 2 |
 | Equivalence, RTL against netlist, crossings | pass | pass | pass | route-6, eco round 2 |
-| Static IR drop | at most 3% per rail | pass, 0.034% (0.40 mV) at 11.5 mW on the workload | pass, 0.03% (0.42 mV) | route-6, eco round 2 |
+| Static IR drop | at most 3% per rail | pass, 0.034% (0.40 mV) at 11.5 mW on the workload | pass, 0.035% (0.42 mV) at 12.0 mW | route-6, eco round 2 |
 | Worst-case 19,200-bit frame drain | at most 2,500 cycles | 2,408 cycles | 2,408 cycles | testbench run `workload` |
 | First spreader word after the frame strobe | at most 6 cycles | 4 cycles | 4 cycles | `make check-strobe` |
 | Idle power | at most 15% of full-load standard-cell power | 19.4%, fail | 19.4%, fail | `make check-idle-power` |
@@ -80,9 +80,9 @@ of 12b8b62 on route-6's database; `runs/base_closure.rst` and `runs/eco_rounds.r
 `runs/runs.csv` has a row for each. The ECO revision was built by the commands of `eco/eco.mk` run one
 by one, not by `make signoff`, because the base's scripts had changed after route-6 was started.
 
-`make ci` took 19 min 49 s on the development machine (15 cores, with a detailed route and a sign-off
-run beside it, mutants at 4 jobs), on the tree of ae07400; the last CI run of a landed commit took
-1,063 s.
+`make ci` took 20 min 45 s on the development machine (15 cores, at nice 10 beside a sign-off run and a
+detailed route, mutants at 4 jobs), on the tree of f5e2787; the last CI run of a landed commit
+took 1,063 s.
 
 ## What you need
 
