@@ -369,8 +369,11 @@ sign-off's port registers (every register that a port other than the clocks, res
 reaches through logic, scan chains included), the latest port register arrives 0.139 ns after the mean
 clock register arrival; on route-6's tree the same walk gives +0.400 ns for the five chain ends, which
 routing took to +0.568 ns. No detailed route or sign-off has run on the change, so the check is not yet
-shown to pass. The row is not in ``signoff/pending``: the next run is expected to pass it, and a pending
-row under a passing item fails the sign-off.
+shown to pass. Routed to its final database (route-7, no sign-off), the project's clock report puts
+the latest ``clk`` port register 0.285 ns after the mean (3.827 against 3.542 ns; the report's early end,
+-0.855 ns, is a local clock gate's pin, which it counts and the sign-off does not). The row is not in
+``signoff/pending``: the next run is expected to pass it, and a pending row under a passing item fails
+the sign-off.
 
 Own checks on route-6
 ~~~~~~~~~~~~~~~~~~~~~

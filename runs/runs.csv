@@ -68,3 +68,5 @@ route-6,1bb7ac7 (RTL f9d029d),2063.52x1474.20,make signoff from a clean checkout
 route-6,1bb7ac7 (RTL f9d029d),2063.52x1474.20,make signoff from a clean checkout,8.333,-0.230,,0.090,0,0,1103045,73166,58,53 failing endpoints on the sign-off's slow extraction (make worst-paths)
 eco-r1,round 1 of 6d77f3a on route-6,2063.52x1474.20,ECO round: weak drivers,8.333,-0.057,-0.075,0.057,0,0,,73167,58,flow's extraction; 97 cells changed (63 weak drivers); frozen passes
 eco-r2,round 2 of 12b8b62 on eco-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.296,0.0,0.086,0,0,,73167,58,sign-off: slack frozen electrical antenna pass; clocks fail on the base's port register skew; flow read +0.055 ns
+grt-9,12b8b62 (RTL f9d029d),2063.52x1474.20,global route from route-6's grid stage,8.695,-0.446,-1.118,0.109,0,,,73036,,new scan stitch and SRAM chains of 800 um; 4 hold buffers at global route against route-6's 1105; leads 0.756 to 0.912 ns at the tree
+route-7,12b8b62 (RTL f9d029d),2063.52x1474.20,detailed route and fill from grt-9,8.695,0.106,0.0,0.073,0,0,,,58,flow's extraction only, no sign-off; 7 of 7 SRAM leads in their windows (0.850 to 1.115 ns); latest clk port register +0.285 ns from the mean

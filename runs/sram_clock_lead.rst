@@ -172,8 +172,24 @@ clocks are the likely reason, since the SRAM inputs' hold sets each window's low
 were not traced endpoint by endpoint. Setup on the global route's
 estimate ended at -0.45 ns against route-6's -0.39 ns at the same point (route-6 signed off at
 +0.339 ns). Routing has raised the leads of route-5 and route-6 by 0.03 to 0.15 ns over their
-tree-stage figures. No routed run has used the new segment yet: the next full ``make signoff`` is its
-first, and ``signoff/pending`` keeps the row until then.
+tree-stage figures. Run grt-9 was then routed to its final database (route-7: detailed route, two antenna rounds, the
+base's ECO stage and fill, with no sign-off run). ``make clock-report`` on it, 3 threads::
+
+    macro                  gate net             leaves    mean ns   A_CLK ns  lead ns      window ns  result
+    u_il1.u_ram0.u_macro   u_il1.ram_clk[0]        109      4.388      3.484    0.903   0.78 to 4.36  pass
+    u_il1.u_ram1.u_macro   u_il1.ram_clk[1]        109      4.059      3.210    0.850   0.59 to 3.61  pass
+    u_il1.u_ram2.u_macro   u_il1.ram_clk[2]        109      4.415      3.559    0.856   0.38 to 3.44  pass
+    u_il1.u_ram3.u_macro   u_il1.ram_clk[3]        109      4.411      3.515    0.896   0.66 to 4.05  pass
+    u_il2.u_ram0.u_macro   u_il2.ram_clk[0]        205      4.334      3.310    1.024   0.76 to 2.44  pass
+    u_il2.u_ram1.u_macro   u_il2.ram_clk[1]        205      4.061      3.034    1.028   0.74 to 2.91  pass
+    u_tfc.u_ram.u_macro    tfc_clk                 206      4.624      3.509    1.115   0.81 to 2.45  pass
+
+    7 of 7 SRAM clock leads are within their windows.
+
+The flow's final report on route-7 reads setup +0.106 ns and hold +0.088 ns slow and +0.073 ns fast at
+8.695 ns (47 endpoints fail at 8.333 ns, -0.245 ns, for the ECO rounds). No sign-off has run on
+route-7, and it was seeded with route-6's early stages rather than built by ``make signoff`` from a
+clean checkout, so the row stays in ``signoff/pending`` until the next full ``make signoff``.
 
 The larger lead takes the same time from the macros' enable setup at 8.333 ns. On route-6 the TFC
 macro's ``A_MEN`` is the worst path at 8.333 ns (-0.339 ns after routing, through the BIST block

@@ -39,8 +39,10 @@ clock check fails on the same five chain ends, since the tree is the base's. See
 **Open items.** Idle power misses on both revisions (19.4% on each against 15%), after three attempts,
 limited by the ungated branch's clock power, 1.72 of the 2.21 mW left while idle (`runs/idle_power.rst`). The
 SRAM clock lead: route-6 has 6 of 7 macros in their windows, `u_il1.u_ram3` 2 ps short; the second
-attempt, chains of one buffer per 800 um (6813317), raised every lead by 0.11 to 0.14 ns at the tree
-stage and has not been routed (`runs/sram_clock_lead.rst`). Both stay in `signoff/pending` as the
+attempt, chains of one buffer per 800 um (6813317), put all seven leads in their windows (0.850 to
+1.115 ns) on route-7, a routed run of 12b8b62 seeded with route-6's early stages that had no sign-off
+(`runs/sram_clock_lead.rst`); there the latest port register is 0.285 ns from the mean by the
+project's clock report. Both stay in `signoff/pending` as the
 project's own targets. The next step is one `make signoff` from a clean checkout with the stitch and
 chain changes, which builds and signs off both revisions in one run, for release 1.0.
 
