@@ -80,11 +80,12 @@ report_groups "after resizing the weak drivers"
 # route-5's database (eco-7), its last engine-loop paths read 0.051 ns at the estimate and -0.042 ns
 # once routed and extracted, a loss of 0.093 ns, and the flow's extraction has read up to 0.03 ns
 # better than the sign-off's. The round therefore repairs to a margin of 0.15 ns.
-# Buffering is left out: on route-6 the resizer's buffering stopped the round with RSZ-0074 (no tree
-# from the global routes of u_rm.u_param.numerator_q[1], routes to 1 of its 6 pins), as it reads the
-# routed database's guides. Sizing, pin swaps and cloning remain.
+# Buffering and buffer removal are left out. Both build trees from the routed database's global
+# routes: on route-6 buffering stopped the round with RSZ-0074 (routes to 1 of the 6 pins of
+# u_rm.u_param.numerator_q[1]), and on route-7 buffer removal crashed in Resizer::stitchTrees.
+# Sizing, pin swaps and cloning remain.
 set setup_margin 0.15
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

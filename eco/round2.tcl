@@ -11,7 +11,7 @@
 # swapped for a cell with less delay (sg13g2_dlygate4sd3_1 to sd2, sd1, then sg13g2_buf_1), one step at
 # a time and only while the worst hold slack at the fast corner stays at the ECO's hold margin or more;
 # otherwise the step is undone. The resizer then sizes, swaps pins and clones for what is left, without
-# buffering (see round 1), and hold is repaired with the scan controls free.
+# buffering or buffer removal (see round 1), and hold is repaired with the scan controls free.
 
 set setup_margin 0.15
 set hold_floor $::env(ECO_HOLD_MARGIN)
@@ -66,7 +66,7 @@ read_start_parasitics
 report_groups "after lightening the hold cells"
 
 # What is left: the resizer's sizing, then hold with the scan controls free
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

@@ -163,6 +163,41 @@ word 4 cycles after the strobe, each with its self-test failing on its bad input
 (fail) and the clock report with 6 of 7 SRAM leads (``u_il1.u_ram3`` 0.656 ns against 0.66 ns, fail),
 both as on the base.
 
+The rounds on route-7
+---------------------
+
+Route-7 (commit 12b8b62 routed from grt-9, with the new scan stitch and SRAM chains, no sign-off) is
+closer to what the next base will be. The rounds ran on it at 8 threads as a trial, with no sign-off.
+Round 1's resizer crashed there (signal 11 in ``Resizer::stitchTrees``, called from its buffer-removal
+move), which, like the RSZ-0074 on route-6, builds trees from the routed database's global routes.
+Both rounds now also skip buffer removal (``-skip_buffer_removal``); on route-6 the resizer had removed
+no buffer, so its rounds are not affected. With that:
+
+.. list-table:: Trial on route-7, 8.333 ns, the flow's extraction
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS before (ns)
+     - Setup WNS / TNS after (ns)
+     - Failing endpoints before / after
+     - Hold WNS after, slow / fast (ns)
+     - Cells changed
+   * - 1
+     - -0.256 / -4.448
+     - -0.036 / -0.036
+     - 51 / 1
+     - 0.088 / 0.073
+     - 78 (48 weak drivers, 29 by the resizer, 1 hold buffer)
+   * - 2
+     - -0.036 / -0.036
+     - +0.062 / 0.000
+     - 1 / 0
+     - 0.088 / 0.061
+     - 8 (1 hold cell one step lighter, 7 by the resizer)
+
+Round 1's last miss there is in the parameter unit (``u_rm.u_param.numerator_q[15]``), not on a hold
+cell; round 2's resizer closed it.
+
 Not done
 --------
 
