@@ -70,5 +70,5 @@ eco-r1,round 1 of 6d77f3a on route-6,2063.52x1474.20,ECO round: weak drivers,8.3
 eco-r2,round 2 of 12b8b62 on eco-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.296,0.0,0.086,0,0,,73167,58,sign-off: slack frozen electrical antenna pass; clocks fail on the base's port register skew; flow read +0.055 ns
 grt-9,12b8b62 (RTL f9d029d),2063.52x1474.20,global route from route-6's grid stage,8.695,-0.446,-1.118,0.109,0,,,73036,,new scan stitch and SRAM chains of 800 um; 4 hold buffers at global route against route-6's 1105; leads 0.756 to 0.912 ns at the tree
 route-7,12b8b62 (RTL f9d029d),2063.52x1474.20,detailed route and fill from grt-9,8.695,0.106,0.0,0.073,0,0,,,58,flow's extraction only, no sign-off; 7 of 7 SRAM leads in their windows (0.850 to 1.115 ns); latest clk port register +0.285 ns from the mean
-eco7-r1,round 1 of the working tree after 5c51e1d (buffer removal skipped) on route-7,2063.52x1474.20,ECO round trial: weak drivers,8.333,-0.036,-0.036,0.073,0,,,,58,flow's extraction only; 78 cells changed; no sign-off
-eco7-r2,round 2 of the same on eco7-r1,2063.52x1474.20,ECO round trial: hold cells on setup paths,8.333,0.062,0.0,0.061,0,,,,58,flow's extraction only; 8 cells changed; no sign-off
+eco7-r1,round 1 of 11c3cc8 on route-7,2063.52x1474.20,ECO round trial: weak drivers,8.333,-0.036,-0.036,0.073,0,,,,58,flow's extraction only; 78 cells changed; no sign-off
+eco7-r2,round 2 of 11c3cc8 on eco7-r1,2063.52x1474.20,ECO round trial: hold cells on setup paths,8.333,0.062,0.0,0.061,0,,,,58,flow's extraction only; 8 cells changed; no sign-off

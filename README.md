@@ -34,7 +34,9 @@ cell that sat on a setup path. 146 cells changed, 0.200% of the base's 73,166, a
 5% (`scripts/eco_allowance.py` on each round's `frozen` figures, the commands of `make check-eco-allowance`). Its whole sign-off (`signoff/roller_tcmux_eco.toml`, `--record`):
 SIGNOFF FAIL, 29 checks pass, among them slack at 8.333 ns (setup +0.296 ns, hold +0.147 ns
 slow, +0.086 ns fast), frozen (logic, ports, pins, pin order, outline and clock tree kept), DRC on every deck (density not checked), LVS 12 of 12, equivalence, gate-level 24 of 24, IR drop 0.035% and power 12.0 mW; the
-clock check fails on the same five chain ends, since the tree is the base's. See `runs/eco_rounds.rst`.
+clock check fails on the same five chain ends, since the tree is the base's. The same two rounds, with
+the resizer's buffer removal now left out (it crashed there, 11c3cc8), also took route-7 to +0.062 ns
+on the flow's extraction, with no sign-off. See `runs/eco_rounds.rst`.
 
 **Open items.** Idle power misses on both revisions (19.4% on each against 15%), after three attempts,
 limited by the ungated branch's clock power, 1.72 of the 2.21 mW left while idle (`runs/idle_power.rst`). The
