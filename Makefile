@@ -237,22 +237,21 @@ $(VIEW_FILES) &: $(FLOW_DIR)/views.hash | $(FLOW_DIR)/final.gds
 	CORNER=fast $(OR_TCL) -log $(FLOW_DIR)/logs/timing_model_fast.log flow/timing_model.tcl
 
 # Rebuild both revisions from a clean build folder, then run both full sign-offs and the project's own checks
-# The base at 8.695 ns is built to GDS and views, then the ECO revision's rounds on its routed database at
-# 8.333 ns. The two sign-offs run in the background side by side (each is mostly its DRC decks, on one or
-# two threads), the ECO revision's five minutes later, so that the two runs do not record
-# runs/signoff.csv at the same moment. The own checks and the ECO allowance run meanwhile. Every
-# command runs even when an earlier one fails, and the target fails if any of them did.
+# The base at 8.695 ns is built to GDS and views, and its sign-off starts in the background (mostly its
+# DRC decks, on one or two threads) while the ECO revision's rounds run on the base's routed database at
+# 8.333 ns; the ECO revision's sign-off then starts beside it. The own checks and the ECO allowance run
+# meanwhile. Every command runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_LOG_DIR := build/signoff
 OWN_CHECKS := check-floorplan check-scan check-four-state check-strobe check-idle-power clock-report
 
 signoff:
 	rm -rf $(FLOW_DIR) $(ECO_DIR) build/checks build/checks_eco build/signoff
 	$(MAKE) route gds views
-	$(MAKE) eco-gds eco-views
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	status=0; \
 	$(SIGNOFF) run signoff/roller_tcmux.toml --record --out build/signoff/full > $(SIGNOFF_LOG_DIR)/full.log 2>&1 & base=$$!; \
-	{ sleep 300; $(SIGNOFF) run signoff/roller_tcmux_eco.toml --record --out build/signoff/eco > $(SIGNOFF_LOG_DIR)/eco.log 2>&1; } & eco=$$!; \
+	$(MAKE) eco-gds eco-views || status=1; \
+	$(SIGNOFF) run signoff/roller_tcmux_eco.toml --record --out build/signoff/eco > $(SIGNOFF_LOG_DIR)/eco.log 2>&1 & eco=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check CHECK_DB=$(FLOW_DIR)/final.odb || status=1; \
 	done; \
