@@ -85,6 +85,9 @@ eco_begin
 puts "eco round: edits from $::env(ECO_EDITS)"
 source $::env(ECO_EDITS)
 
+# Macro pins within a margin of their transition and capacitance limits, as the base's ECO stage
+eco_repair_macro_pins $::env(ECO_MACRO_PIN_MARGIN) $::env(ECO_MACRO_PIN_BUFFER)
+
 # Legalize, and route the changed nets again
 eco_finish $flow_dir/reports/eco
 

@@ -162,6 +162,12 @@ ECO_HOLD_MARGIN  := 0.05
 ECO_REPAIR_DESIGN := 0
 ECO_SLEW_MARGIN  := 15
 ECO_CAP_MARGIN   := 15
+# Macro pins: a driver one size up or a buffer at the pin within 10% of the macro's transition and
+# capacitance limits. On route-8 the flow's extraction read the two pins that the sign-off failed within
+# 0.5% of the sign-off's figures; the margin covers what the ECO's own routing changes, and took 5 of
+# 1,790 macro signal pins there (flow/eco_route.tcl).
+ECO_MACRO_PIN_MARGIN := 0.10
+ECO_MACRO_PIN_BUFFER := sg13g2_buf_4
 
 # Fill, without decap cells
 # Fill takes the ECO's database. On route-5 the ECO (eco-7) cleared the one setup miss that the detailed

@@ -49,6 +49,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# Macro pins within a margin of their transition and capacitance limits
+eco_repair_macro_pins $::env(ECO_MACRO_PIN_MARGIN) $::env(ECO_MACRO_PIN_BUFFER)
+
 # Legalize, and route the changed nets again
 eco_finish $flow_dir/reports/eco
 

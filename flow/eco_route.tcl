@@ -150,6 +150,121 @@ proc eco_misread_by_router {wire} {
     return 0
 }
 
+# Macro pins near their Liberty limits
+# The SRAMs allow 0.5952 ns of transition on most inputs and 64 fF on an output, far below the standard
+# cells' 2.5 ns and 300 fF, and routed wires pass them where placement's estimate did not. Route-8's
+# sign-off found two: u_il1.u_ram2's A_BIST_MEN at 0.623 ns, behind an sg13g2_nor2b_1 with 85 um of
+# wire, and the TFC macro's A_DOUT[61] at 64.28 fF, whose read-data register the placer had put 100 um
+# away across the macro. The flow's extraction read them at 0.626 ns and 64.51 fF. Each macro input
+# within the margin of its limit gets its driver one size up, and each macro output within it a buffer
+# at the pin; the read data have over 1.3 ns of setup slack at 8.333 ns up to their register, and the
+# binding read path starts at that register. The limit taken for each macro is the smallest of its
+# slow Liberty, for every pin.
+proc eco_macro_limits {} {
+    set limits [dict create]
+    foreach lib $::env(MACRO_LIB_SLOW) {
+        if {![regexp {^(.*)_slow_} [file tail $lib] -> master]} {
+            error "eco: no macro name in $lib"
+        }
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        set slews [regexp -all -inline {max_transition\s*:\s*"?\s*([0-9.]+)} $text]
+        set caps [regexp -all -inline {max_capacitance\s*:\s*"?\s*([0-9.]+)} $text]
+        if {![llength $slews] || ![llength $caps]} {
+            error "eco: no transition or capacitance limit in $lib"
+        }
+        set slew [lindex [lsort -real [dict values $slews]] 0]
+        set cap [lindex [lsort -real [dict values $caps]] 0]
+        dict set limits $master [list $slew $cap]
+    }
+    return $limits
+}
+proc eco_net_capacitance {net} {
+    sta::redirect_string_begin
+    report_net -digits 5 [$net getName]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: *([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "eco: no capacitance read for [$net getName]"
+    }
+    return [expr {$high eq "" ? $low : $high}]
+}
+# The next drive strength of the same cell, or none for a clock gate, delay cell or the largest size
+proc eco_stronger_master {master} {
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size] || [regexp {gcp|dly} $base]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size && [llength [get_lib_cells -quiet */${base}_$next]]} {
+            return ${base}_$next
+        }
+    }
+    return ""
+}
+proc eco_repair_macro_pins {margin buffer} {
+    set block [ord::get_db_block]
+    set limits [eco_macro_limits]
+    set resized 0
+    set buffered 0
+    set left 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $limits $master]} {
+            continue
+        }
+        lassign [dict get $limits $master] max_slew max_cap
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isInputSignal]} {
+                set slew [get_property [get_pins $pin] slew_max]
+                if {$slew <= (1.0 - $margin) * $max_slew} {
+                    continue
+                }
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                set next [expr {$driver eq "" ? "" : [eco_stronger_master [[$driver getMaster] getName]]}]
+                if {$next eq ""} {
+                    puts [format "flow: macro pin %-40s slew %.3f ns of %.4f, no stronger driver" $pin $slew $max_slew]
+                    incr left
+                    continue
+                }
+                puts [format "flow: macro pin %-40s slew %.3f ns of %.4f, %s %s -> %s" $pin $slew $max_slew \
+                    [$driver getName] [[$driver getMaster] getName] $next]
+                replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$next] 0]
+                incr resized
+            } elseif {[$iterm isOutputSignal]} {
+                set cap [eco_net_capacitance $net]
+                if {$cap <= (1.0 - $margin) * $max_cap} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                set dbu [$block getDbUnitsPerMicron]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                incr buffered
+                insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer] 0] -net [get_nets -of_objects [get_pins $pin]] \
+                    -location [list $x $y] -buffer_name eco_macro_pin_buf -net_name eco_macro_pin_net
+                set added ""
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other getInst] ne $inst} {
+                        set added [[$other getInst] getName]
+                    }
+                }
+                puts [format "flow: macro pin %-40s net %.4f pF of %.3f, %s %s at the pin" $pin $cap $max_cap $buffer $added]
+            }
+        }
+    }
+    puts "flow: macro pins within [expr {round($margin * 100)}]% of their limits: $resized drivers resized, $buffered outputs buffered, $left left"
+}
+
 # Legalize, drop the changed nets' wires and the misread ones, and route them again
 # The dropped nets keep their global routes, so the detailed router routes only them.
 proc eco_unwired_nets {} {
