@@ -7,12 +7,14 @@ on the same floorplan, pins, macros, power grid and clock tree. The base revisio
 resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
 it and time it, and what each view leaves out.
 
-Unless a figure is marked otherwise, it comes from run route-6, the base revision built by
-``make signoff`` from a clean checkout of 1bb7ac7 (RTL f9d029d), and from round 2 of the ECO revision
-on route-6's routed database, each with its whole sign-off run (the runs documents Closure of the
-115 MHz base and ECO rounds of the 120 MHz revision). Neither revision is signed off yet: both fail the
-port register skew on five scan chain ends, which a flow change addresses that no run has used yet. The
-table under Figures of the closing run lists the figures of both revisions.
+Unless a figure is marked otherwise, it comes from run route-8: one ``make signoff`` from a clean
+checkout of 293579a (RTL f9d029d), which built the base revision and the ECO revision's two rounds on
+its routed database, each with its whole sign-off run (the runs documents Closure of the 115 MHz base
+and ECO rounds of the 120 MHz revision). Neither revision is signed off yet: both fail the electrical
+check on two SRAM pins of the base (a transition of 0.623 ns against 0.5952 ns on one macro's
+``A_BIST_MEN``, 64.3 fF against 64 fF on the TFC macro's ``A_DOUT[61]``), which a flow change repairs
+that no whole run has used yet. The table under Figures of the closing run lists the figures of both
+revisions.
 
 Views
 -----
@@ -116,7 +118,7 @@ bounded by ``set_max_delay`` of one core period with no hold check. Both clock p
 as strong as ``sg13g2_buf_8``.
 
 The tree starts at the ``clk`` pin on the south edge, where the unit clock gates stand. The table
-gives the clock arrival at the register nearest each clock's mean, from route-6's sign-off run, which
+gives the clock arrival at the register nearest each clock's mean, from route-8's sign-off run, which
 extracts the slow corner with maximum RC and the fast corner with minimum RC. The ECO revision keeps the
 tree, and its sign-off run gives the same figures within 1 ps. Balance the chip's registers that talk
 to the block against these figures.
@@ -129,20 +131,19 @@ to the block against these figures.
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 3.524 ns
-     - 2.185 ns
-     - 1.444 ns
+     - 3.543 ns
+     - 2.204 ns
+     - 1.462 ns
    * - ``ring_clk``
-     - 0.443 ns
-     - 0.276 ns
-     - 0.184 ns
+     - 0.436 ns
+     - 0.272 ns
+     - 0.181 ns
 
-At the slow corner the ``clk`` leaves of route-6 spread from 3.218 to 4.171 ns (the project's clock
-report, with nominal extraction). The sign-off's port skew check holds the registers on port paths to
-0.5 ns of the mean. On route-6 it fails: five scan chain ends, which the sign-off counts as port
-registers of ``scan_in`` and ``scan_out``, lie under an SRAM's gate and arrive up to 0.568 ns after the
-mean. Every functional port register is within 0.5 ns. The flow now keeps chain ends off the SRAM
-gates, and the next run will give their figures.
+At the slow corner the ``clk`` leaves of route-8 spread from 3.276 to 4.962 ns (the project's clock
+report, with nominal extraction; the latest leaves are the SRAM wrappers' registers under their gates).
+The sign-off's port skew check holds the registers on port paths to 0.5 ns of the mean: on route-8 the
+farthest is ``u_bist.func_block_q``, 0.431 ns before the mean at the slow corner (0.270 ns typical,
+0.155 ns fast), and no scan chain ends under an SRAM gate.
 
 The SRAM macros are clocked ahead of the register leaves of their own clock gate, so that their read
 paths gain time. Each macro has a window for its lead, set by its inputs' hold at the fast corner and
@@ -157,38 +158,36 @@ change in the ECO revision.
      - Lead on its gate's leaves
      - Window
    * - ``u_il1.u_ram0``
-     - 3.352 ns
-     - 0.807 ns
+     - 3.484 ns
+     - 0.903 ns
      - 0.78 to 4.36 ns
    * - ``u_il1.u_ram1``
-     - 3.298 ns
-     - 0.723 ns
+     - 3.210 ns
+     - 0.850 ns
      - 0.59 to 3.61 ns
    * - ``u_il1.u_ram2``
-     - 3.337 ns
-     - 0.677 ns
+     - 3.559 ns
+     - 0.856 ns
      - 0.38 to 3.44 ns
    * - ``u_il1.u_ram3``
-     - 3.368 ns
-     - 0.658 ns
+     - 3.515 ns
+     - 0.896 ns
      - 0.66 to 4.05 ns
    * - ``u_il2.u_ram0``
-     - 3.268 ns
-     - 0.867 ns
+     - 3.310 ns
+     - 1.024 ns
      - 0.76 to 2.44 ns
    * - ``u_il2.u_ram1``
-     - 3.063 ns
-     - 0.823 ns
+     - 3.034 ns
+     - 1.028 ns
      - 0.74 to 2.91 ns
    * - ``u_tfc.u_ram``
-     - 3.164 ns
-     - 0.850 ns
+     - 3.509 ns
+     - 1.115 ns
      - 0.81 to 2.45 ns
 
-These leads come from ``make clock-report`` on route-6's final database. ``u_il1.u_ram3`` is 2 ps short
-of its window, which keeps 0.05 ns for its inputs' hold, and the sign-off's hold at those inputs
-passes. The flow now builds the macro chains with one buffer less, which raised every lead by 0.11 to
-0.14 ns at the tree stage of a trial; no routed run has used it yet. The chip sees the leads only
+These leads come from ``make clock-report`` on route-8's final database, and all seven are within
+their windows; the ECO revision's are the same to 1 ps. The chip sees the leads only
 through the block's port timing.
 
 Resets
@@ -301,9 +300,9 @@ The chip feeds the block from its own TopMetal2 straps, which must run east to w
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
 die's south edge and every 180 um above that, which feeds each net at 272 crossings
-(``signoff/roller_tcmux.power.toml``). On that feed route-6's sign-off run found a drop of 0.034%
-(0.40 mV) against the limit of 3% per rail, at 11.5 mW on the testbench's workload, and the ECO
-revision's 0.035% (0.42 mV) at 12.0 mW. Fewer or farther straps raise the drop, so keep
+(``signoff/roller_tcmux.power.toml``). On that feed route-8's sign-off run found a drop of 0.035%
+(0.42 mV) against the limit of 3% per rail, at 11.5 mW on the testbench's workload, and the ECO
+revision's 0.036% (0.44 mV) at 12.0 mW. Fewer or farther straps raise the drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
 
 Scan and test mode
@@ -430,26 +429,26 @@ Figures of the closing run
      - Base revision
      - ECO revision
    * - Run and commit
-     - route-6, ``make signoff`` from a clean checkout of 1bb7ac7 (RTL f9d029d)
-     - rounds 1 and 2 on route-6, round scripts of 12b8b62
+     - route-8, ``make signoff`` from a clean checkout of 293579a (RTL f9d029d)
+     - rounds 1 and 2 on route-8, in the same ``make signoff``
    * - Sign-off verdict
-     - SIGNOFF FAIL, 28 checks pass; clocks fails on the port register skew
-     - SIGNOFF FAIL, 29 checks pass; clocks fails on the same port register skew
+     - SIGNOFF FAIL, 28 checks pass; electrical fails on two SRAM pins
+     - SIGNOFF FAIL, 29 checks pass; electrical fails on the same two SRAM pins
    * - Mean ``clk`` arrival at slow, typical and fast
-     - 3.524, 2.185, 1.444 ns
-     - 3.523, 2.185, 1.444 ns
+     - 3.543, 2.204, 1.462 ns
+     - 3.542, 2.203, 1.461 ns
    * - SRAM clock leads
-     - 0.658 to 0.867 ns, 6 of 7 in their windows (above)
-     - unchanged from the base by construction (0.656 to 0.867 ns by ``make clock-report``)
+     - 0.850 to 1.115 ns, 7 of 7 in their windows (above)
+     - the same to 1 ps, 7 of 7 (``make clock-report``)
    * - Port register skew, slow
-     - 0.568 ns, five scan chain ends (limit 0.5 ns)
-     - 0.569 ns, the same registers
+     - 0.431 ns (limit 0.5 ns)
+     - 0.432 ns
    * - Worst setup and hold slack at sign-off
-     - +0.339 ns at 8.695 ns; hold +0.146 slow, +0.090 fast
-     - +0.296 ns at 8.333 ns; hold +0.147 slow, +0.086 fast
+     - +0.324 ns at 8.695 ns; hold +0.136 slow, +0.083 fast
+     - +0.258 ns at 8.333 ns; hold +0.136 slow, +0.083 fast
    * - Static IR drop and workload power
-     - 0.034% (0.40 mV), 11.5 mW
-     - 0.035% (0.42 mV), 12.0 mW
+     - 0.035% (0.42 mV), 11.5 mW
+     - 0.036% (0.44 mV), 12.0 mW
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
-     - 146 of 73,166 (0.200%)
+     - 127 of 73,123 (0.174%)

@@ -414,12 +414,165 @@ The parameter unit's worst paths start at the BIST interface's ``func_block_q``,
 that fed route-5's clock gate enables; the ``other`` path is the configuration unit's frame counter.
 No engine-loop, SRAM read or port path is among the ten.
 
+Route-8: make signoff from a clean checkout
+-------------------------------------------
+
+Route-8 is one ``make signoff`` from a clean checkout of 293579a (RTL f9d029d; the stitch that keeps
+chain ends off the SRAM gates and the SRAM chains of one buffer per 800 um) with an empty build folder,
+at 8 threads: synthesis to GDS and views in 2 h 0 min (05:28 to 07:28), then the base's sign-off with
+``--record`` in the background while the ECO rounds ran (runs/eco_rounds.rst), then the project's own
+checks on both revisions. Route-8's global route log and final DEF are byte for byte those of grt-9
+and route-7, which were seeded with route-6's early stages: the flow repeats itself at a fixed thread
+count.
+
+The flow: the global route's hold repair added 4 buffers (route-6: 1,105); the detailed router ended
+with no marker; the ECO stage changed 1 cell (a hold buffer on the TFC macro's ``A_BIST_DIN[63]``) and
+2 nets. After fill the flow read setup +0.106 ns and hold +0.088 ns slow and +0.073 ns fast at 8.695 ns,
+and 47 endpoints fail at 8.333 ns (-0.245 ns) for the ECO rounds. 73,123 cells after routing, fill
+aside.
+
+The sign-off (``runs/signoff.csv``): SIGNOFF FAIL, 28 checks pass; electrical fails on two SRAM pins.
+Slack passes at every corner in both modes (setup +0.324 ns at 8.695 ns at the slow corner; hold
++0.136 ns slow, +0.122 ns typical, +0.083 ns fast). The clock check passes all 16 items: the port
+register skew is 0.431 ns (route-6: 0.568 ns, fail), with the earliest port register,
+``u_bist.func_block_q``, 0.431 ns before the mean and no chain end among the late ones, and the
+clock slew at the typical corner is 148.97 ps against 150 ps (route-6: 140 ps), with 1 ps to spare.
+Every deck of the DRC passed in 2 h 28 min (density not checked), LVS 12 of 12, equivalence, RTL,
+gate-level 24 of 24, crossings 6 of 6, antenna, routing, IR drop 0.035% (0.42 mV), power 11.5 mW on
+the workload, bench 16 of 16, coverage (97.9% lines, 96.5% branches) and mutants (96.7%, 95.0% in
+control logic).
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 220 s
+   PASS  clocks       16 of 16 items passed, 512 s
+   PASS  lvs          12 of 12 items passed, 1593 s
+   FAIL  electrical   15 of 19 items passed, 212 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_il1.u_ram2.u_macro/A_BIST_MEN 0.6235 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_tfc.u_ram.u_macro/A_DOUT[61] 64.29 fF (at most 64)
+           (the same two pins in the shift mode)
+   SIGNOFF FAIL roller_tcmux (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Route-6 against route-8 at the sign-off, 8.695 ns
+   :header-rows: 1
+
+   * - Class
+     - Route-6 (1bb7ac7)
+     - Route-8 (293579a)
+   * - Setup, slow corner
+     - +0.339 ns
+     - +0.324 ns
+   * - Hold, slow, typical and fast corners
+     - +0.146, +0.121, +0.090 ns
+     - +0.136, +0.122, +0.083 ns
+   * - Clocks: typical slew; port register skew
+     - 140 ps; 0.568 ns, fail
+     - 148.97 ps; 0.431 ns, pass
+   * - Electrical
+     - pass
+     - 2 SRAM pins over, fail
+   * - SRAM clock leads in their windows (own check)
+     - 6 of 7
+     - 7 of 7
+   * - Hold buffers at the tree; at global route
+     - 1,295; 1,105
+     - 1,268; 4
+   * - Instances after routing, fill aside; utilization
+     - 73,166; 58.3%
+     - 73,123; 58.2%
+
+Electrical: cause and fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two pins are SRAM pins, whose Liberty limits (0.5952 ns of transition on most inputs, 64 fF on an
+output) are far below the standard cells' (2.5 ns, 300 fF):
+
+- ``u_il1.u_ram2.u_macro/A_BIST_MEN``, 0.6235 ns: an ``sg13g2_nor2b_1`` (the wrapper's BIST enable,
+  forced low around a change of ``bist_en``) drives 85 um of wire to the pin; 0.47 ns at its output and
+  0.63 ns at the pin. The flow's ECO stage printed the miss (0.63 ns against 0.60) and left it, since
+  its electrical repair is off (``ECO_REPAIR_DESIGN = 0``, runs/eco_stage.rst).
+- ``u_tfc.u_ram.u_macro/A_DOUT[61]``, 64.29 fF: the TFC macro sits mirrored with its pins on its north
+  edge, and the placer put the read-data register ``u_tfc.u_ram.rdata_q[61]`` 100 um south of the pin,
+  across the macro. Placement's repair had put buffers on four neighbouring bits (59, 60, 62, 63); this
+  bit was under the limit on placement's estimate. The flow's extraction reads it at 64.51 fF.
+
+Route-6 passed both at the sign-off; route-8's tree and stitch moved cells near both macros. The flow's
+own figures match the sign-off's within 0.5% on both pins, so the flow can see them; it did not act.
+The fix (2711f09) is a repair at the ECO stage, and in every ECO round, of each macro pin within 10%
+of its limit: the driver of an input goes one size up, and an output gets an ``sg13g2_buf_4`` at the
+pin. The read data have over 1.3 ns of setup slack at 8.333 ns up to their register (the binding read
+path starts at that register), so a buffer there costs no closure. On route-8 the margin takes 5 of
+1,790 macro signal pins: ``A_BIST_REN`` of ``u_il1.u_ram1`` (0.543 ns) and ``A_BIST_MEN`` of
+``u_il1.u_ram2`` (0.631 ns) get an ``sg13g2_nor2b_2``; ``A_DOUT[12]`` of ``u_il1.u_ram3`` (58.5 fF) and
+``A_DOUT[14]`` and ``A_DOUT[61]`` of the TFC macro (59.8 and 64.5 fF) get a buffer.
+
+Run route-8m takes route-8's detailed route (the stages before it unchanged, so reused) through the new
+ECO stage, fill and GDS at 8 threads; it is not a clean checkout. The ECO stage changed 6 cells (the 5
+repairs and the hold buffer) and 13 nets, and the router ended with no marker. The flow then reads
+setup +0.106 ns and hold +0.088 ns slow and +0.073 ns fast at 8.695 ns, as on route-8. Part of the
+sign-off ran on it (``--only electrical,slack,antenna,routing,placement,clocks``, 4 cores):
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 34 s
+   PASS  antenna      1 of 1 items passed, 99 s
+   PASS  electrical   19 of 19 items passed, 371 s
+   PASS  slack        39 of 39 items passed, 372 s
+
+It was stopped during its routing check, before routing and clocks had ended, when the machine had 1 GB
+of memory left beside route-8's two sign-offs; an earlier try of the same repair with the ECO stage at
+4 threads had also passed placement, antenna, electrical and slack.
+A whole ``make signoff`` with the repair has not run.
+
+Own checks on route-8
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran the project's own checks on route-8's final database, each with its self-test,
+which failed on its bad input: floorplan with no failure, scan shift 9 of 9 chains, four-state pass,
+first spreader word 4 cycles after the strobe, the clock report with 7 of 7 SRAM leads in their
+windows (0.850 to 1.115 ns, runs/sram_clock_lead.rst), and idle power 19.4% against 15% (fail,
+runs/idle_power.rst).
+
+Worst paths on route-8
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/worst_paths.tcl`` (the commands of ``make worst-paths``, 3 threads) on route-8's final
+database and its sign-off's slow SPEF: no endpoint fails at 8.695 ns (worst +0.11 ns, against the
+sign-off's +0.324 ns; the script reads 0.1 to 0.2 ns more pessimistic), and 47 fail at 8.333 ns, the
+count that the flow's own report gives. The ECO rounds start from this list (runs/eco_rounds.rst).
+
+.. code-block:: text
+
+   Ten worst setup paths at 8.333 ns, slow corner, SPEF slow_1p08V_125C.spef
+   47 endpoints fail setup
+      slack  group               startpoint                                            endpoint
+     -0.240  other               u_rm.u_mux.row_fill_q[6]$_DFFE_PN0P_/Q                u_rm.u_mux.pending_row_q[9]$_DFFE_PN0P_/D
+     -0.200  other               u_rm.u_mux.row_fill_q[6]$_DFFE_PN0P_/Q                u_rm.u_mux.pending_row_q[13]$_DFFE_PN0P_/D
+     -0.200  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[832]$_DFFE_PN0P_/D
+     -0.200  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[831]$_DFFE_PN0P_/D
+     -0.190  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[828]$_DFFE_PN0P_/D
+     -0.190  parameter unit      u_rm.u_param.numerator_q[2]$_DFFE_PN0P_/Q             u_rm.u_param.numerator_q[15]$_DFFE_PN0P_/D
+     -0.160  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[803]$_DFFE_PN0P_/D
+     -0.160  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[827]$_DFFE_PN0P_/D
+     -0.140  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[799]$_DFFE_PN0P_/D
+     -0.130  parameter unit      u_rm.u_param.state_q[4]$_DFFE_PN0P_/Q                 u_rm.u_param.ch_threshold[82]$_DFFE_PN0P_/D
+
+The multiplexer's row fill (``other``) and the parameter unit's state decode lead; no engine-loop, clock
+gate enable, SRAM read or port path is among the ten. Route-6's list was led by the BIST block
+signal's broadcast into the parameter unit, which is not among route-8's ten.
+
 Not done
 --------
 
-Route-6 is not signed off: the port register skew fails, and its fix has not run. The SRAM clock
-lead's second attempt (runs/sram_clock_lead.rst) has not run either. Idle power misses
-(runs/idle_power.rst). The global-route hold margin of 0.15 ns was derived before the port reference
-was fixed; on route-5 it added 1,133 hold buffers against route-4's 225 and on route-6 1,105, and one of
-its delay cells on the frame counter's setup path is what ECO round 2 had to step down. It is kept for
-the base, whose tree and hold repair the ECO revision freezes, and is likely larger than it needs to be.
+Route-8 is not signed off: electrical fails on two SRAM pins, whose repair has run on route-8's routed
+database (route-8m) but not in a whole ``make signoff``. Idle power misses after three attempts
+(runs/idle_power.rst). The global-route hold margin of 0.15 ns, which over-repaired on route-5 and
+route-6, added 4 buffers on route-8 (the earlier SRAM clocks removed most of what it had repaired).
+
+Route-6's open items
+--------------------
+
+Route-6 is not signed off: the port register skew fails (route-8 passes it). The global-route hold
+margin of 0.15 ns was derived before the port reference was fixed; on route-5 it added 1,133 hold
+buffers against route-4's 225 and on route-6 1,105, and one of its delay cells on the frame counter's
+setup path is what ECO round 2 had to step down.

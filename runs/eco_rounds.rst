@@ -166,14 +166,23 @@ both as on the base.
 The rounds on route-7
 ---------------------
 
-Route-7 (commit 12b8b62 routed from grt-9, with the new scan stitch and SRAM chains, no sign-off) is
-closer to what the next base will be. The rounds ran on it at 8 threads as a trial, with no sign-off.
-Round 1's resizer crashed there (signal 11 in ``Resizer::stitchTrees``, called from its buffer-removal
-move), which, like the RSZ-0074 on route-6, builds trees from the routed database's global routes.
-Both rounds now also skip buffer removal (``-skip_buffer_removal``); on route-6 the resizer had removed
-no buffer, so its rounds are not affected. With that:
+Route-7 (commit 12b8b62 routed from grt-9, with the new scan stitch and SRAM chains, no sign-off) was
+the trial for the next base. The rounds ran on it at 8 threads. Round 1's resizer crashed there
+(signal 11 in ``Resizer::stitchTrees``, called from its buffer-removal move), which, like the RSZ-0074
+on route-6, builds trees from the routed database's global routes. Both rounds now also skip buffer
+removal (``-skip_buffer_removal``, 11c3cc8); on route-6 the resizer had removed no buffer, so its rounds
+are not affected. Route-8 below is the same database, so its rounds are these.
 
-.. list-table:: Trial on route-7, 8.333 ns, the flow's extraction
+The revision on route-8 (make signoff)
+--------------------------------------
+
+Route-8 is the base built by one ``make signoff`` from a clean checkout of 293579a with an empty build
+folder (runs/base_closure.rst). The same command ran both rounds on it with ``eco/eco.mk``'s rules, at 8
+threads, while the base's sign-off ran, then built the revision's GDS and views and started its
+sign-off. Route-8's final DEF is byte for byte route-7's, and so are both rounds' DEFs with those of the
+trial on route-7 (the same MD5), so the figures below are also the trial's.
+
+.. list-table:: Rounds on route-8 at 8.333 ns, the flow's extraction
    :header-rows: 1
 
    * - Round
@@ -181,28 +190,111 @@ no buffer, so its rounds are not affected. With that:
      - Setup WNS / TNS after (ns)
      - Failing endpoints before / after
      - Hold WNS after, slow / fast (ns)
-     - Cells changed
-   * - 1
+     - Added / resized / moved (sign-off ``frozen``)
+     - Nets rerouted
+   * - 1, weak drivers
      - -0.256 / -4.448
      - -0.036 / -0.036
      - 51 / 1
      - 0.088 / 0.073
-     - 78 (48 weak drivers, 29 by the resizer, 1 hold buffer)
-   * - 2
+     - 1 / 77 / 36
+     - 190
+   * - 2, hold cells on setup paths
      - -0.036 / -0.036
      - +0.062 / 0.000
      - 1 / 0
      - 0.088 / 0.061
-     - 8 (1 hold cell one step lighter, 7 by the resizer)
+     - 0 / 8 / 5
+     - 50
 
-Round 1's last miss there is in the parameter unit (``u_rm.u_param.numerator_q[15]``), not on a hold
-cell; round 2's resizer closed it.
+Before round 1, by group: parameter unit -0.213 ns (37 endpoints), other -0.256 ns (8), engine loop
+-0.088 ns (6). Round 1 resized 48 weak drivers (buffers of 0.5 to 0.9 ns a stage to X4, and gates such
+as an ``sg13g2_nor3_1`` of 1.04 ns to X2), after which 5 endpoints failed (-0.201 ns); the resizer then
+took them to +0.046 ns on the estimate, and 78 cells changed in all. Its last miss after routing is in
+the parameter unit (``u_rm.u_param.numerator_q[15]``, -0.036 ns), not on a hold cell. Round 2 stepped one
+hold delay cell (``hold28241``) from ``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd2_1`` (the next step
+would have left 0.023 ns of fast hold) and its resizer closed the parameter unit's path: +0.062 ns after
+routing on the flow's extraction, 8 cells changed. Both rounds ended with 0 router markers and 0
+antenna violations.
+
+The sign-off's ``frozen`` check passed each round against the one before it (logic, ports, pins, pin
+order, outline and clock tree kept), run by ``make check-eco-allowance`` inside ``make signoff``.
+``scripts/eco_allowance.py`` sums them: 127 cells added, resized or moved, 0.174% of the base's 73,123
+(at most 3,656, 5%), with the seven macros and the 66,730 shapes of the supply wiring unchanged in both
+rounds; its self-test caught 4 of 4 broken inputs in the same run. The project's own checks on round
+2's database: scan 9 of 9 chains, four-state pass, first spreader word 4 cycles after the strobe, the
+clock report with 7 of 7 SRAM leads in their windows (0.850 to 1.115 ns), each with its self-test failing
+on its bad input; idle power 19.4% (fail).
+
+Sign-off of round 1
+~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of the ECO configuration (``-D eco=build/eco/round1``, 6 cores) ran on round 1 of
+the trial on route-7, whose DEF is byte for byte route-8's round 1. It was stopped during its DRC,
+after every other check had ended, because a third sign-off beside route-8's two would have run the
+machine out of memory (42 of 47 GB in use). So it has no DRC figure and wrote no record. Its printed
+results: slack 39 of 39 (setup +0.105 ns at 8.333 ns at the slow corner, on ``u_config.reg_rdata_q[1]``
+from the ring crossing, where the flow's extraction read -0.036 ns on the parameter unit; hold +0.136 ns
+slow, +0.122 ns typical, +0.083 ns fast), frozen 6 of 6, clocks 16 of 16, LVS 12 of 12, gate-level 24
+of 24, equivalence, RTL, crossings, routing, antenna, IR drop and power pass; electrical fails on the
+base's two SRAM pins (below). So round 1 alone meets 8.333 ns at the sign-off; round 2 adds margin.
+
+Sign-off of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran ``signoff run signoff/roller_tcmux_eco.toml --record`` on round 2 (start: route-8's
+final database), beside the base's: SIGNOFF FAIL, 29 checks pass and electrical fails
+(``runs/signoff.csv``).
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 338 s
+   PASS  frozen       6 of 6 items passed, 632 s
+   PASS  clocks       16 of 16 items passed, 679 s
+   PASS  lvs          12 of 12 items passed, 1616 s
+   PASS  drc          3 of 3 items passed, 7686 s
+   FAIL  electrical   15 of 19 items passed, 328 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_il1.u_ram2.u_macro/A_BIST_MEN 0.6233 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_tfc.u_ram.u_macro/A_DOUT[61] 64.28 fF (at most 64)
+           (the same two pins in the shift mode)
+   SIGNOFF FAIL roller_tcmux_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+Setup at 8.333 ns is +0.258 ns at the slow corner (the flow's extraction read +0.062 ns); hold is
++0.136 ns slow, +0.123 ns typical and +0.083 ns fast; the shift mode passes (setup +1.086 ns). The
+``frozen`` check against route-8 counts 1 cell added, 84 resized and 41 moved (126; a cell that both
+rounds changed counts once here and twice in the allowance's sum) and 399 nets rerouted. The clock
+check passes with the base's tree: port register skew 0.432 ns, typical clock slew 148.97 ps. DRC
+passed every deck in 2 h 8 min (density not checked); equivalence, RTL, gate-level 24 of 24,
+crossings, antenna, routing, IR drop (0.036%, 0.44 mV), power (12.0 mW on the workload at 8.333 ns),
+bench, coverage and mutants (93.3%, 95.0% in control logic) pass. Electrical fails on the base's two
+SRAM pins, which the rounds did not touch.
+
+Macro pins near their limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sign-offs of route-8 fail electrical on two SRAM pins that the base's routing left over their
+Liberty limits; the rounds neither made nor mended them (runs/base_closure.rst gives the cause). The base's
+ECO stage and every round now repair macro pins within 10% of their limits (``eco_repair_macro_pins``
+in ``flow/eco_route.tcl``, 2711f09): a driver one size up on an input, a buffer at the pin on an
+output. Run route-8m (route-8's detailed route taken through the new ECO stage, fill and GDS, then both
+rounds, all at 8 threads; not a clean checkout) shows the repair in the rounds:
+
+- The base's ECO stage made the five repairs (runs/base_closure.rst). Round 1 then found no macro pin
+  within 10% of its limits, changed 78 cells and 190 nets, and left -0.036 ns on one endpoint (hold
+  +0.089 ns slow, +0.073 ns fast), as on route-8. Round 2 found none either, changed 7 cells and 43
+  nets, and ended at +0.061 ns on the flow's extraction (hold +0.089 ns slow, +0.062 ns fast).
+- Part of the sign-off ran on round 2 (``--only electrical,slack,frozen,antenna,placement``, 4 cores):
+  all five pass. Electrical 19 of 19; slack 39 of 39, setup +0.183 ns at 8.333 ns at the slow corner,
+  hold +0.137 ns slow, +0.123 ns typical, +0.083 ns fast; frozen 6 of 6 against route-8m's base, with
+  1 cell added, 83 resized and 40 moved (124, 0.17% of the base's cells) and 407 nets rerouted.
+
+Route-8m is not a clean checkout, had no DRC, LVS or other check, and no per-round ``frozen`` run; the
+next whole ``make signoff`` gives those.
 
 Not done
 --------
 
-The revision was not built by one ``make signoff``: its rounds ran by the commands of ``eco/eco.mk``
-one by one on route-6, since the base's scripts had changed after route-6 was started and make would
-have rebuilt the base. Round 1 had no whole sign-off. The resizer's buffering is left out of both rounds
-(RSZ-0074 on a routed database). The next base run changes the tree (the SRAM chains) and the scan
-chains, so both rounds will run again on it.
+The revision is not signed off: electrical fails on the base's two SRAM pins, whose repair (2711f09)
+no clean ``make signoff`` has used yet. Round 1's sign-off has no DRC figure (stopped for memory). The
+resizer's buffering and buffer removal are left out of both rounds (RSZ-0074 and a crash on routed
+databases). Idle power misses on both revisions (runs/idle_power.rst).

@@ -261,3 +261,15 @@ existing nets. The router still ended with no marker, and the sign-off's routing
 and no short, so the rerouting was right, but the count in the log is not understood and is listed as
 a weakness of the stage. Eco-7 has had no DRC, LVS, equivalence, gate-level, power or IR check, and the
 project's own checks have not run on it. The flow now fills the ECO's database by default.
+
+Macro pins (route-8)
+--------------------
+
+Route-8's sign-off failed electrical on two SRAM pins that the routed wires had taken over their
+Liberty limits (runs/base_closure.rst). The stage printed the slew miss before its repairs and left
+it, since electrical repair by the resizer stays off. It now repairs every macro pin within 10% of its
+limits itself (``eco_repair_macro_pins`` in ``flow/eco_route.tcl``): a driver one size up on an input,
+an ``sg13g2_buf_4`` at the pin on an output. The ECO revision's rounds call the same procedure. On
+route-8's detailed route (run route-8m) it changed 5 cells, and the sign-off's electrical check then
+passed 19 of 19. The count of wires dropped was explained at route-6: the changed nets had lost their
+wires inside the incremental global route already.

@@ -513,3 +513,12 @@ the first attempts' figures rose by about a point. Clock power is 78% of what st
 The sign-off's clock check passes the typical clock slew and fails the port register skew on scan chain
 ends, which does not bear on this figure (runs/base_closure.rst). The three attempts are the ones this
 record lists; the row stays in ``signoff/pending`` with this figure and the limit named there.
+
+Route-8
+-------
+
+Route-8, the next ``make signoff`` from a clean checkout (293579a, the same RTL, with the new scan stitch
+and SRAM chains), gives 19.4% on its final database with extracted parasitics (``make
+check-idle-power``, run by ``make signoff``), and the ECO revision's final database (round 2 on route-8)
+gives 19.4% as well. The flow changes since route-6 moved neither figure. The row stays pending with the three
+attempts above.

@@ -196,3 +196,15 @@ macro's ``A_MEN`` is the worst path at 8.333 ns (-0.339 ns after routing, throug
 signal's broadcast, which ECO round 1 resizes), and at 8.695 ns it has about 0.01 ns; with 0.14 ns more
 lead the flow's setup repair at the tree and global route, with its margins of 0.10 and 0.20 ns, has
 that path to repair.
+
+Route-8: the second attempt from a clean checkout
+-------------------------------------------------
+
+Route-8 is one ``make signoff`` from a clean checkout of 293579a with an empty build folder, which
+carries the chains of one buffer per 800 um (runs/base_closure.rst). Its final DEF is byte for byte
+route-7's, and ``make clock-report``, which ``make signoff`` runs on the final database, gives the same
+seven leads as above, all within their windows (0.850 to 1.115 ns); its self-test failed on its moved
+window, as it should. The ECO revision keeps the tree, and the clock report on its final database
+(round 2 on route-8) the same to 1 ps, 7 of 7 within their windows (0.850 to 1.115 ns). The row is out of ``signoff/pending``. The sign-off's slack
+check passes at both revisions (runs/base_closure.rst, runs/eco_rounds.rst), so the leads cost neither
+the read paths nor the macros' input hold.

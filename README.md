@@ -6,87 +6,96 @@ and then interleaves, rate-matches and multiplexes up to four transport channels
 following 3GPP TS 25.212, sections 4.2.1 to 4.2.11. It is one flat block, `roller_tcmux`, in IHP SG13G2
 with seven SRAM macros, built for 115 MHz in the base revision and taken to 120 MHz by timing ECO.
 
-![Routed layout of roller_tcmux, run route-6](doc/images/route6.png)
+![Routed layout of roller_tcmux, run route-8](doc/images/route8.png)
 
-The picture is the routed base revision of run route-6 (standard cells in blue and grey, macros in dark
+The picture is the routed base revision of run route-8 (standard cells in blue and grey, macros in dark
 blue, TopMetal1 straps in gold, pins in red), drawn by `flow/layout_image.py`. The ECO revision differs
-from it only in 146 resized, added or moved cells.
+from it only in the cells that its rounds resized, added or moved.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not marked. Both fail one item of the sign-off's
-clock check, which a flow change after the run addresses; no run has used that change yet.
+Neither revision is signed off, and release 1.0 is not marked. Run route-8 is one `make signoff` from
+a clean checkout of 293579a and an empty build folder: both revisions built to GDS and views, both whole
+sign-offs with `--record` (`runs/signoff.csv`), and the project's own checks on both. Each sign-off
+fails on one check, electrical, on the same two SRAM pins of the base; every other check passes.
+The repair for them (2711f09) passes the sign-off's electrical check on route-8's routed database, but
+no whole `make signoff` has used it yet.
 
-**Base revision, 115 MHz (8.695 ns).** Route-6 was built by `make signoff` from a clean checkout of
-1bb7ac7 (RTL f9d029d, the third idle-power attempt's) and an empty build folder, and the whole sign-off
-ran on it with `--record` (`runs/signoff.csv`). SIGNOFF FAIL: 28 checks pass, among them
-slack (setup +0.339 ns, hold +0.146 ns slow, +0.090 ns fast), electrical, antenna, LVS 12 of 12,
-equivalence, gate-level 24 of 24, crossings, IR drop and power, and DRC on every deck (density not checked). The clock check fails on one
-item: the port register skew is 0.568 ns against 0.5 ns, on five scan chain ends that the stitch by
-location put among an SRAM wrapper's registers, whose gate's leaves arrive about 0.55 ns after the
-mean. The stitch now keeps both ends of every chain off the SRAM gates (6d77f3a); on route-6's
-placement the new ends arrive within 0.4 ns of the mean. See `runs/base_closure.rst`.
+**Base revision, 115 MHz (8.695 ns).** Route-8's sign-off: SIGNOFF FAIL, 28 checks pass, among them
+slack (setup +0.324 ns, hold +0.136 ns slow, +0.083 ns fast), clocks (port register skew 0.431 ns,
+typical clock slew 148.97 ps against 150 ps), antenna, LVS 12 of 12, equivalence, gate-level 24 of 24,
+crossings, IR drop and power, and DRC on every deck (density not checked). Electrical fails on two
+SRAM pins that routing left over their Liberty limits: `u_il1.u_ram2`'s `A_BIST_MEN` at 0.6235 ns
+against 0.5952 ns, and the TFC macro's `A_DOUT[61]` at 64.29 fF against 64 fF. The ECO stage now repairs
+every macro pin within 10% of its limits (2711f09); on route-8's routed database (run route-8m, not a
+clean checkout) the sign-off's electrical, slack, antenna and placement checks then pass. The project's
+own checks pass on route-8 (floorplan, scan 9 of 9 chains, four-state, strobe, all seven SRAM clock
+leads in their windows) except idle power. See `runs/base_closure.rst`.
 
-**ECO revision, 120 MHz (8.333 ns).** Two timing ECO rounds on route-6's routed database
-(`eco/round1.tcl`, `eco/round2.tcl`, run with the scripts of 12b8b62) took it from 60 failing endpoints
-(-0.240 ns) to none: round 1 upsized the weak drivers on long wires, round 2 stepped down a hold delay
-cell that sat on a setup path. 146 cells changed, 0.200% of the base's 73,166, against the allowance of
-5% (`scripts/eco_allowance.py` on each round's `frozen` figures, the commands of `make check-eco-allowance`). Its whole sign-off (`signoff/roller_tcmux_eco.toml`, `--record`):
-SIGNOFF FAIL, 29 checks pass, among them slack at 8.333 ns (setup +0.296 ns, hold +0.147 ns
-slow, +0.086 ns fast), frozen (logic, ports, pins, pin order, outline and clock tree kept), DRC on every deck (density not checked), LVS 12 of 12, equivalence, gate-level 24 of 24, IR drop 0.035% and power 12.0 mW; the
-clock check fails on the same five chain ends, since the tree is the base's. The same two rounds, with
-the resizer's buffer removal now left out (it crashed there, 11c3cc8), also took route-7 to +0.062 ns
-on the flow's extraction, with no sign-off. See `runs/eco_rounds.rst`.
+**ECO revision, 120 MHz (8.333 ns).** The same `make signoff` ran two timing ECO rounds on route-8's
+routed database (`eco/round1.tcl`, `eco/round2.tcl`): 51 failing endpoints (-0.256 ns on the flow's
+extraction) to none (+0.062 ns). Round 1 upsized the weak drivers on long wires and let the resizer
+size and swap to a margin; round 2 stepped one hold delay cell down and let the resizer finish. The
+allowance, from the sign-off's `frozen` check on each round: 127 cells added, resized or moved, 0.174% of
+the base's 73,123 against 5%, with macros and supply wiring unchanged. The revision's sign-off
+(`signoff/roller_tcmux_eco.toml`, `--record`): SIGNOFF FAIL, 29 checks pass, among them slack at
+8.333 ns (setup +0.258 ns, hold +0.136 ns slow, +0.083 ns fast), frozen (logic, ports, pins, pin order,
+outline and clock tree kept), clocks, DRC on every deck, LVS 12 of 12, equivalence, gate-level 24 of
+24, IR drop 0.036% and power 12.0 mW; electrical fails on the base's two SRAM pins, which the rounds
+neither made nor mended. With the repair, route-8m's two rounds pass electrical, slack (+0.183 ns) and
+frozen in a partial sign-off. A whole sign-off of round 1 alone, on a database byte for byte route-8's
+round 1, passed slack at 8.333 ns (+0.105 ns) and every check but electrical before it was stopped in
+its DRC for memory. See `runs/eco_rounds.rst`.
 
-**Open items.** Idle power misses on both revisions (19.4% on each against 15%), after three attempts,
-limited by the ungated branch's clock power, 1.72 of the 2.21 mW left while idle (`runs/idle_power.rst`). The
-SRAM clock lead: route-6 has 6 of 7 macros in their windows, `u_il1.u_ram3` 2 ps short; the second
-attempt, chains of one buffer per 800 um (6813317), put all seven leads in their windows (0.850 to
-1.115 ns) on route-7, a routed run of 12b8b62 seeded with route-6's early stages that had no sign-off
-(`runs/sram_clock_lead.rst`); there the latest port register is 0.285 ns from the mean by the
-project's clock report. Both stay in `signoff/pending` as the
-project's own targets. The next step is one `make signoff` from a clean checkout with the stitch and
-chain changes, which builds and signs off both revisions in one run, for release 1.0.
+**Open items.** Electrical on both revisions, above: the fix is committed and shown on route-8's
+database, and needs the next clean `make signoff`. Idle power misses on both revisions (19.4% on each
+against 15%), after three attempts, limited by the ungated branch's clock power, 1.72 of the 2.21 mW
+left while idle on route-6 (`runs/idle_power.rst`); it stays in `signoff/pending` as the project's own
+target.
+The typical-corner clock slew of route-8 is 148.97 ps against 150 ps (route-6: 140 ps), on
+`u_input.format_q`'s leaf: it passes with 1 ps to spare, which any change to the tree could use up.
 
 DRC density is not a block requirement: the sign-off's DRC notes that density was not checked, and
 density and fill are the chip's.
 
-Figures are from route-6 and its sign-off run (base) and from round 2 and its sign-off run (ECO
-revision), unless the run column says otherwise.
+Figures are from route-8 and its sign-off run (base) and from its round 2 and that round's sign-off run
+(ECO revision), all of commit 293579a, unless the run column says otherwise.
 
 | Target | Limit | Base, 8.695 ns | ECO revision, 8.333 ns | Run |
 | --- | --- | --- | --- | --- |
-| Setup | no negative slack at sign-off | +0.339 ns | +0.296 ns | route-6, eco round 2 |
-| Hold | no negative slack at sign-off | +0.146 ns slow, +0.121 ns typical, +0.090 ns fast | +0.147, +0.120, +0.086 ns | route-6, eco round 2 |
-| ECO allowance | at most 5% of the base's instances | not applicable | 146 of 73,166 (0.200%), macros and supply wiring unchanged | `scripts/eco_allowance.py` |
-| Slew, capacitance, fanout, port buffers | Liberty's limits, fanout 8, a buffer at each switching port | pass | pass | route-6, eco round 2 |
-| Clock slew at the typical corner | 150 ps | pass, 140 ps | pass, 140 ps | route-6, eco round 2 |
-| Port register skew | 0.5 ns from the mean | 0.568 ns, 5 of 553 port registers (scan chain ends), fail | 0.569 ns, the same registers, fail | route-6, eco round 2 |
-| SRAM clock lead | each macro within its window (specification, SRAM clock lead) | 6 of 7; `u_il1.u_ram3` 0.658 ns against 0.66 ns | unchanged by construction | `make clock-report` on route-6 |
-| Cells | 62,000 in the limits | 57,431 after synthesis; 73,166 instances after routing, fill aside | 73,167 | route-6 |
-| Utilization | 54% | 58.3% routed, macros included | 58.3% | route-6 |
-| Outline | die at most 3,120,000 um2 | die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um | the same | route-6 |
-| Router markers, antennas | none | 0, 0 (39 antenna nets, then 0 after one repair round) | 0, 0 | route-6, eco rounds |
-| DRC | clean | pass, every deck in 2 h 20 min (density not checked) | pass, every deck in 2 h 30 min (density not checked) | route-6, eco round 2 |
-| LVS | clean | pass, 12 of 12 | pass, 12 of 12 | route-6, eco round 2 |
-| Equivalence, RTL against netlist, crossings | pass | pass | pass | route-6, eco round 2 |
-| Static IR drop | at most 3% per rail | pass, 0.034% (0.40 mV) at 11.5 mW on the workload | pass, 0.035% (0.42 mV) at 12.0 mW | route-6, eco round 2 |
+| Sign-off verdict | SIGNOFF PASS | FAIL: 28 checks pass, electrical fails | FAIL: 29 checks pass, electrical fails | route-8, its round 2 |
+| Setup | no negative slack at sign-off | +0.324 ns | +0.258 ns | route-8, its round 2 |
+| Hold | no negative slack at sign-off | +0.136 ns slow, +0.122 ns typical, +0.083 ns fast | +0.136, +0.123, +0.083 ns | route-8, its round 2 |
+| ECO allowance | at most 5% of the base's instances | not applicable | 127 of 73,123 (0.174%), macros and supply wiring unchanged | `make check-eco-allowance` in route-8's run |
+| Slew, capacitance, fanout, port buffers | Liberty's limits, fanout 8, a buffer at each switching port | 2 SRAM pins over (0.6235 ns against 0.5952 ns; 64.29 fF against 64 fF), fail; route-8m with the repair: pass | the same 2 pins, fail; route-8m's rounds: pass | route-8, its round 2; route-8m (partial sign-off) |
+| Clock slew at the typical corner | 150 ps | pass, 148.97 ps | pass, 148.97 ps | route-8, its round 2 |
+| Port register skew | 0.5 ns from the mean | pass, 0.431 ns | pass, 0.432 ns | route-8, its round 2 |
+| SRAM clock lead | each macro within its window (specification, SRAM clock lead) | 7 of 7 (0.850 to 1.115 ns) | 7 of 7, the same to 1 ps | `make clock-report` in route-8's run |
+| Cells | 62,000 in the limits | 57,431 after synthesis (specification); 73,123 instances after routing, fill aside | 73,125 | route-8 |
+| Utilization | 54% | 58.2% routed, macros included | 58.2% | route-8 |
+| Outline | die at most 3,120,000 um2 | die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um | the same | route-8 |
+| Router markers, antennas | none | 0, 0 | 0, 0 | route-8, its rounds |
+| DRC | clean | pass, every deck in 2 h 28 min (density not checked) | pass, every deck in 2 h 8 min (density not checked) | route-8, its round 2 |
+| LVS | clean | pass, 12 of 12 | pass, 12 of 12 | route-8, its round 2 |
+| Equivalence, RTL against netlist, crossings | pass | pass | pass | route-8, its round 2 |
+| Static IR drop | at most 3% per rail | pass, 0.035% (0.42 mV) at 11.5 mW on the workload | pass, 0.036% (0.44 mV) at 12.0 mW | route-8, its round 2 |
 | Worst-case 19,200-bit frame drain | at most 2,500 cycles | 2,408 cycles | 2,408 cycles | testbench run `workload` |
-| First spreader word after the frame strobe | at most 6 cycles | 4 cycles | 4 cycles | `make check-strobe` |
-| Idle power | at most 15% of full-load standard-cell power | 19.4%, fail | 19.4%, fail | `make check-idle-power` |
+| First spreader word after the frame strobe | at most 6 cycles | 4 cycles | 4 cycles | `make check-strobe` in route-8's run |
+| Idle power | at most 15% of full-load standard-cell power | 19.4%, fail | 19.4%, fail | `make check-idle-power` in route-8's run |
 | Testbench, gate level | every run passes | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | sign-off runs |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control logic | pass | pass | sign-off runs |
-| Scan chains | every chain shifts | 9 of 9 | 9 of 9 | `make check-scan` |
-| Control outputs known after reset | none unknown | none unknown | none unknown | `make check-four-state` |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control logic | pass (97.9%, 96.5%; 96.7%, 95.0%) | pass | sign-off runs |
+| Scan chains | every chain shifts | 9 of 9 | 9 of 9 | `make check-scan` in route-8's run |
+| Control outputs known after reset | none unknown | none unknown | none unknown | `make check-four-state` in route-8's run |
 
-The base's figures come from commit 1bb7ac7 (run route-6), the ECO revision's from the round scripts
-of 12b8b62 on route-6's database; `runs/base_closure.rst` and `runs/eco_rounds.rst` record both, and
-`runs/runs.csv` has a row for each. The ECO revision was built by the commands of `eco/eco.mk` run one
-by one, not by `make signoff`, because the base's scripts had changed after route-6 was started.
+Route-8 was built and signed off by `make signoff` from a clean checkout of 293579a; `runs/runs.csv` has
+a row for each stage and round, and `runs/base_closure.rst` and `runs/eco_rounds.rst` record both
+revisions. Route-8m, which carries the macro pin repair, is route-8's detailed route taken through the
+new ECO stage and both rounds (2711f09), with the sign-off's electrical, slack, antenna and placement
+checks (and frozen on the ECO revision) only; it is not a clean checkout.
 
-`make ci` took 20 min 45 s on the development machine (15 cores, at nice 10 beside a sign-off run and a
-detailed route, mutants at 4 jobs), on the tree of f5e2787; the last CI run of a landed commit
-took 1,063 s.
+`.ci/run` (which installs what it uses and runs `make ci`) took 16 min 9 s on the development machine
+with an empty `HOME`, on the tree of 2711f09 (15 cores, at nice 10 beside a sign-off run); the last CI
+run of a landed commit took 1,093 s.
 
 ## What you need
 
