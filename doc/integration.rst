@@ -7,14 +7,12 @@ on the same floorplan, pins, macros, power grid and clock tree. The base revisio
 resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
 it and time it, and what each view leaves out.
 
-Unless a figure is marked otherwise, it comes from run route-8: one ``make signoff`` from a clean
-checkout of 293579a (RTL f9d029d), which built the base revision and the ECO revision's two rounds on
+Unless a figure is marked otherwise, it comes from run route-9: one ``make signoff`` from a clean
+checkout of c118467 (RTL f9d029d), which built the base revision and the ECO revision's two rounds on
 its routed database, each with its whole sign-off run (the runs documents Closure of the 115 MHz base
-and ECO rounds of the 120 MHz revision). Neither revision is signed off yet: both fail the electrical
-check on two SRAM pins of the base (a transition of 0.623 ns against 0.5952 ns on one macro's
-``A_BIST_MEN``, 64.3 fF against 64 fF on the TFC macro's ``A_DOUT[61]``), which a flow change repairs
-that no whole run has used yet. The table under Figures of the closing run lists the figures of both
-revisions.
+and ECO rounds of the 120 MHz revision). Both revisions are signed off (SIGNOFF PASS) and form release 1.0; idle
+power, a target of the project's own, misses on both (19.4% against 15%). The table under Figures of the closing run
+lists the figures of both revisions.
 
 Views
 -----
@@ -118,7 +116,7 @@ bounded by ``set_max_delay`` of one core period with no hold check. Both clock p
 as strong as ``sg13g2_buf_8``.
 
 The tree starts at the ``clk`` pin on the south edge, where the unit clock gates stand. The table
-gives the clock arrival at the register nearest each clock's mean, from route-8's sign-off run, which
+gives the clock arrival at the register nearest each clock's mean, from route-9's sign-off run, which
 extracts the slow corner with maximum RC and the fast corner with minimum RC. The ECO revision keeps the
 tree, and its sign-off run gives the same figures within 1 ps. Balance the chip's registers that talk
 to the block against these figures.
@@ -139,9 +137,9 @@ to the block against these figures.
      - 0.272 ns
      - 0.181 ns
 
-At the slow corner the ``clk`` leaves of route-8 spread from 3.276 to 4.962 ns (the project's clock
+At the slow corner the ``clk`` leaves of route-9 spread from 3.221 to 4.731 ns (the project's clock
 report, with nominal extraction; the latest leaves are the SRAM wrappers' registers under their gates).
-The sign-off's port skew check holds the registers on port paths to 0.5 ns of the mean: on route-8 the
+The sign-off's port skew check holds the registers on port paths to 0.5 ns of the mean: on route-9 the
 farthest is ``u_bist.func_block_q``, 0.431 ns before the mean at the slow corner (0.270 ns typical,
 0.155 ns fast), and no scan chain ends under an SRAM gate.
 
@@ -186,7 +184,7 @@ change in the ECO revision.
      - 1.115 ns
      - 0.81 to 2.45 ns
 
-These leads come from ``make clock-report`` on route-8's final database, and all seven are within
+These leads come from ``make clock-report`` on route-9's final database, and all seven are within
 their windows; the ECO revision's are the same to 1 ps. The chip sees the leads only
 through the block's port timing.
 
@@ -300,7 +298,7 @@ The chip feeds the block from its own TopMetal2 straps, which must run east to w
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
 die's south edge and every 180 um above that, which feeds each net at 272 crossings
-(``signoff/roller_tcmux.power.toml``). On that feed route-8's sign-off run found a drop of 0.035%
+(``signoff/roller_tcmux.power.toml``). On that feed route-9's sign-off run found a drop of 0.035%
 (0.42 mV) against the limit of 3% per rail, at 11.5 mW on the testbench's workload, and the ECO
 revision's 0.036% (0.44 mV) at 12.0 mW. Fewer or farther straps raise the drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
@@ -409,7 +407,10 @@ What the views leave out
        antenna figures, so check antennas on nets that cross the block's edge in the chip.
    * - Liberty
      - Each corner comes from the one nominal extraction, not the sign-off's maximum and minimum RC,
-       and the fast corner takes the SRAMs' -55 C view. The models are written from the functional
+       and the fast corner takes the SRAMs' -55 C view. Each corner's model is written in an OpenROAD
+       session that loads that corner's Liberty alone, so the fast model carries the fast corner's
+       clock-to-output: on route-9's base the rising-edge output arcs span 1.02 to 6.36 ns in the
+       slow model, 0.65 to 4.09 ns in the typical one and 0.43 to 2.75 ns in the fast one. The models are written from the functional
        constraints without input drivers. There is no power or noise data.
    * - Netlist
      - No filler cells and no supply pins. Antenna diodes are included.
@@ -429,11 +430,11 @@ Figures of the closing run
      - Base revision
      - ECO revision
    * - Run and commit
-     - route-8, ``make signoff`` from a clean checkout of 293579a (RTL f9d029d)
-     - rounds 1 and 2 on route-8, in the same ``make signoff``
+     - route-9, ``make signoff`` from a clean checkout of c118467 (RTL f9d029d)
+     - rounds 1 and 2 on route-9, in the same ``make signoff``
    * - Sign-off verdict
-     - SIGNOFF FAIL, 28 checks pass; electrical fails on two SRAM pins
-     - SIGNOFF FAIL, 29 checks pass; electrical fails on the same two SRAM pins
+     - SIGNOFF PASS, 29 checks pass
+     - SIGNOFF PASS, 30 checks pass
    * - Mean ``clk`` arrival at slow, typical and fast
      - 3.543, 2.204, 1.462 ns
      - 3.542, 2.203, 1.461 ns
@@ -444,11 +445,11 @@ Figures of the closing run
      - 0.431 ns (limit 0.5 ns)
      - 0.432 ns
    * - Worst setup and hold slack at sign-off
-     - +0.324 ns at 8.695 ns; hold +0.136 slow, +0.083 fast
-     - +0.258 ns at 8.333 ns; hold +0.136 slow, +0.083 fast
+     - +0.324 ns at 8.695 ns; hold +0.138 slow, +0.083 fast
+     - +0.183 ns at 8.333 ns; hold +0.137 slow, +0.083 fast
    * - Static IR drop and workload power
      - 0.035% (0.42 mV), 11.5 mW
      - 0.036% (0.44 mV), 12.0 mW
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
-     - 127 of 73,123 (0.174%)
+     - 125 of 73,126 (0.171%)

@@ -561,13 +561,98 @@ The multiplexer's row fill (``other``) and the parameter unit's state decode lea
 gate enable, SRAM read or port path is among the ten. Route-6's list was led by the BIST block
 signal's broadcast into the parameter unit, which is not among route-8's ten.
 
+Route-9: make signoff with the macro pin repair
+-----------------------------------------------
+
+Route-9 is one ``make signoff`` from a clean checkout of c118467 (flow of 2711f09, RTL f9d029d) with an
+empty build folder, at 8 threads, on a new machine: synthesis to GDS and views in 1 h 50 min (15:16 to
+17:06), then the base's sign-off with ``--record`` in the background while the ECO rounds ran
+(runs/eco_rounds.rst), then the project's own checks on both revisions. Up to detailed routing it is
+route-8's flow; the ECO stage now carries the macro pin repair (2711f09).
+
+The flow: after global routing 47 endpoints failed at 8.333 ns (-0.245 ns), as on route-8; the detailed
+router ended with no marker; the ECO stage repaired the five macro pins that route-8m's did (2 drivers
+one size up, 3 SRAM outputs buffered, 0 left within 10% of a limit) and the hold buffer on the TFC
+macro's ``A_BIST_DIN[63]``: 6 cells and 13 nets, with no wire dropped for DRT-1010. After fill the flow
+read setup +0.106 ns and hold +0.089 ns slow and +0.073 ns fast at 8.695 ns. 73,126 cells after
+routing, fill aside (route-8: 73,123, the three new buffers apart).
+
+The sign-off (``runs/signoff.csv``): **SIGNOFF PASS**, 29 checks pass. Electrical passes 19 of 19, so
+the two SRAM pins of route-8 are mended. Slack passes at every corner in both modes: setup +0.324 ns at
+8.695 ns at the slow corner (on ``u_rm.u_mux.pending_row_q[9]``), hold +0.138 ns slow, +0.122 ns typical
+and +0.083 ns fast (on the TFC macro's ``A_BIST_DIN[63]``); the shift mode has +0.493 ns of setup. The
+clock check passes all 16 items: port register skew 0.431 ns, clock slew at the typical corner
+148.97 ps against 150 ps, as on route-8. Every deck of the DRC passed in 1 h 50 min (density not
+checked); LVS 12 of 12, equivalence, RTL, gate-level 24 of 24, crossings 6 of 6, antenna, routing with
+no router marker, IR drop 0.035% (0.42 mV), power 11.5 mW on the workload, bench 16 of 16, coverage
+(97.9% lines, 96.5% branches) and mutants (96.7%, 95.0% in control logic) pass.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 158 s
+   PASS  slack        39 of 39 items passed, 165 s
+   PASS  clocks       16 of 16 items passed, 361 s
+   PASS  lvs          12 of 12 items passed, 1002 s
+   PASS  drc          3 of 3 items passed, 6595 s
+           note: density was not checked
+   SIGNOFF PASS roller_tcmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Route-8 against route-9 at the sign-off, 8.695 ns
+   :header-rows: 1
+
+   * - Class
+     - Route-8 (293579a)
+     - Route-9 (c118467)
+   * - Verdict
+     - SIGNOFF FAIL, electrical
+     - SIGNOFF PASS
+   * - Electrical
+     - 15 of 19; ``A_BIST_MEN`` 0.6235 ns, ``A_DOUT[61]`` 64.29 fF
+     - 19 of 19
+   * - Setup, slow corner
+     - +0.324 ns
+     - +0.324 ns
+   * - Hold, slow, typical and fast corners
+     - +0.136, +0.122, +0.083 ns
+     - +0.138, +0.122, +0.083 ns
+   * - Clocks: typical slew; port register skew
+     - 148.97 ps; 0.431 ns
+     - 148.97 ps; 0.431 ns
+   * - Instances after routing, fill aside; utilization
+     - 73,123; 58.2%
+     - 73,126; 58.2%
+
+Own checks on route-9
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran the project's own checks on route-9's final database, each with its self-test,
+which failed on its bad input: floorplan with no failure, scan shift 9 of 9 chains, four-state pass,
+first spreader word 4 cycles after the strobe, the clock report with 7 of 7 SRAM leads in their windows
+(0.850 to 1.115 ns), and idle power 19.4% against 15% (fail, runs/idle_power.rst).
+
+Worst paths on route-9
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make worst-paths`` (3 threads) on route-9's final database and its sign-off's slow SPEF gives the list
+of route-8 above, path for path and to 10 ps: no endpoint fails at 8.695 ns (worst +0.110 ns on
+``u_rm.u_mux.pending_row_q[9]``, against the sign-off's +0.324 ns), and 47 fail at 8.333 ns (worst
+-0.240 ns, the multiplexer's row fill, then the parameter unit's state decode). The macro pin repair
+touched none of these paths.
+
 Not done
 --------
 
-Route-8 is not signed off: electrical fails on two SRAM pins, whose repair has run on route-8's routed
-database (route-8m) but not in a whole ``make signoff``. Idle power misses after three attempts
-(runs/idle_power.rst). The global-route hold margin of 0.15 ns, which over-repaired on route-5 and
-route-6, added 4 buffers on route-8 (the earlier SRAM clocks removed most of what it had repaired).
+Route-9 signs off. Idle power misses after three attempts (runs/idle_power.rst) and stays on the
+pending list. The typical clock slew passes with 1 ps to spare (148.97 against 150 ps, on
+``u_input.format_q``'s leaf); it was not worked on. ``make worst-paths`` reads 0.1 to 0.2 ns more
+pessimistic than the sign-off. The global-route hold margin of 0.15 ns, which over-repaired on route-5
+and route-6, added 4 buffers on route-8 and route-9.
+
+Route-8's open items
+--------------------
+
+Route-8 is not signed off: electrical fails on two SRAM pins, which route-9 mends with the ECO stage's
+macro pin repair.
 
 Route-6's open items
 --------------------

@@ -291,10 +291,110 @@ rounds, all at 8 threads; not a clean checkout) shows the repair in the rounds:
 Route-8m is not a clean checkout, had no DRC, LVS or other check, and no per-round ``frozen`` run; the
 next whole ``make signoff`` gives those.
 
+The revision on route-9 (make signoff)
+--------------------------------------
+
+Route-9 is the base built by one ``make signoff`` from a clean checkout of c118467 (flow of 2711f09)
+with an empty build folder; it signs off (runs/base_closure.rst). The same command ran both rounds on
+it at 8 threads while the base's sign-off ran, then built the revision's GDS and views and started its
+sign-off. Route-9's round 1 DEF is byte for byte route-8m's (MD5 4ee62d4e...), and round 2 changed the
+same cells as route-8m's round 2.
+
+.. list-table:: Rounds on route-9 at 8.333 ns, the flow's extraction
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS before (ns)
+     - Setup WNS / TNS after (ns)
+     - Failing endpoints before / after
+     - Hold WNS after, slow / fast (ns)
+     - Added / resized / moved (sign-off ``frozen``)
+     - Nets rerouted
+   * - 1, weak drivers
+     - -0.256 / -4.445
+     - -0.036 / -0.036
+     - 51 / 1
+     - 0.089 / 0.073
+     - 1 / 77 / 36
+     - 190
+   * - 2, hold cells on setup paths
+     - -0.036 / -0.036
+     - +0.061 / 0.000
+     - 1 / 0
+     - 0.089 / 0.062
+     - 0 / 7 / 4
+     - 43
+
+Before round 1, by group: other -0.256 ns (8 endpoints), parameter unit -0.213 ns (37), engine loop
+-0.088 ns (6), as on route-8. Round 1 resized 48 weak drivers (5 endpoints then failed, -0.201 ns) and
+its resizer took them to +0.046 ns on the estimate; it found no macro pin within 10% of its limits,
+since the base's ECO stage had repaired them. Round 2 stepped the hold delay cell ``hold28244`` from
+``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd2_1`` (the next step would have left 0.022 ns of fast
+hold) and its resizer closed the parameter unit's last path. Both rounds ended with 0 router markers
+and 0 antenna violations.
+
+``make check-eco-allowance`` ran the sign-off's ``frozen`` check on each round against the one before
+it (6 of 6 each) and summed them: 125 cells added, resized or moved, 0.171% of the base's 73,126 (at
+most 3,656, 5%), with the seven macros and the 66,730 shapes of the supply wiring unchanged in both
+rounds; its self-test caught 4 of 4 broken inputs in the same run. The project's own checks on round 2's
+database: scan 9 of 9 chains, four-state pass, first spreader word 4 cycles after the strobe, the clock
+report with 7 of 7 SRAM leads in their windows (0.850 to 1.115 ns), each with its self-test failing on
+its bad input; idle power 19.4% (fail).
+
+Sign-off of round 1 on route-9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of the ECO configuration (run r1s2: ``-D eco=build/eco/round1 --record``, nice 19,
+beside another run) was made on route-8m's round 1, whose DEF has the same MD5 as route-9's round 1.
+Every check but DRC passed: lock, design, size, structure, bench, crossings, coverage, equivalence,
+placement, antenna, grid, parasitics, electrical 19 of 19, slack 39 of 39, corners, macros,
+constrained, clocks 16 of 16, exceptions, frozen 6 of 6, sdc, gate-level 24 of 24, mutants, power,
+routing, IR drop, RTL and LVS 12 of 12. Its DRC was still running when the machine was restarted, and
+its reports were lost with that machine; so round 1 has no DRC figure and no record in
+``runs/signoff.csv``, and the list above is from the run's printed lines, not from a kept report.
+
+Sign-off of the revision on route-9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran ``signoff run signoff/roller_tcmux_eco.toml --record`` on round 2 (start: route-9's
+final database), beside the base's: **SIGNOFF PASS**, 30 checks pass (``runs/signoff.csv``).
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 131 s
+   PASS  slack        39 of 39 items passed, 140 s
+   PASS  clocks       16 of 16 items passed, 312 s
+   PASS  frozen       6 of 6 items passed, 362 s
+   PASS  lvs          12 of 12 items passed, 1098 s
+   PASS  drc          3 of 3 items passed, 6785 s
+           note: density was not checked
+   SIGNOFF PASS roller_tcmux_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup at 8.333 ns is +0.183 ns at the slow corner, on ``u_config.reg_rdata_q[1]`` from the ring
+crossing (the flow's extraction read +0.061 ns on the parameter unit); hold is +0.137 ns slow,
++0.123 ns typical and +0.083 ns fast; the shift mode passes (setup +0.183 ns). The ``frozen`` check
+against route-9 passes 6 of 6 (logic, ports, pins, pin order, outline and clock tree kept) and counts
+1 cell added, 83 resized and 40 moved (124; a cell that both rounds changed counts once here and twice
+in the allowance's sum) and 407 nets rerouted. Electrical passes 19 of 19. The clock check passes with
+the base's tree: port register skew 0.432 ns, typical clock slew 148.97 ps. DRC passed every deck in
+1 h 53 min (density not checked); LVS 12 of 12, equivalence, RTL, gate-level 24 of 24, crossings,
+antenna, routing, IR drop (0.036%, 0.44 mV), power (12.0 mW on the workload at 8.333 ns), bench,
+coverage and mutants (96.7%, 95.0% in control logic) pass.
+
+Route-8's revision read +0.258 ns at the same check; the worst paths of the two runs were not
+compared here.
+
 Not done
 --------
 
-The revision is not signed off: electrical fails on the base's two SRAM pins, whose repair (2711f09)
-no clean ``make signoff`` has used yet. Round 1's sign-off has no DRC figure (stopped for memory). The
-resizer's buffering and buffer removal are left out of both rounds (RSZ-0074 and a crash on routed
-databases). Idle power misses on both revisions (runs/idle_power.rst).
+The revision signs off on route-9. Round 1 has had every check of a whole sign-off but DRC, on a
+database byte for byte route-9's round 1 (above); its DRC did not finish. The project's idle power
+script ran on the revision's final database (round 2), not on round 1's. The resizer's buffering and
+buffer removal are left out of both rounds (RSZ-0074 and a crash on routed databases). Idle power
+misses on both revisions (runs/idle_power.rst).
+
+Route-8's revision
+~~~~~~~~~~~~~~~~~~
+
+Route-8's revision is not signed off: electrical fails on the base's two SRAM pins, which route-9
+mends at the base's ECO stage.

@@ -273,3 +273,7 @@ an ``sg13g2_buf_4`` at the pin on an output. The ECO revision's rounds call the 
 route-8's detailed route (run route-8m) it changed 5 cells, and the sign-off's electrical check then
 passed 19 of 19. The count of wires dropped was explained at route-6: the changed nets had lost their
 wires inside the incremental global route already.
+
+In route-9, a whole ``make signoff`` from a clean checkout of c118467, the stage made the same five
+repairs and the hold buffer (6 cells, 13 nets, no wire dropped for DRT-1010), left no macro pin within
+10% of its limits, and both revisions' sign-offs passed electrical 19 of 19.

@@ -522,3 +522,11 @@ and SRAM chains), gives 19.4% on its final database with extracted parasitics (`
 check-idle-power``, run by ``make signoff``), and the ECO revision's final database (round 2 on route-8)
 gives 19.4% as well. The flow changes since route-6 moved neither figure. The row stays pending with the three
 attempts above.
+
+Route-9
+-------
+
+Route-9 (``make signoff`` from a clean checkout of c118467, the same RTL and tree, with the ECO stage's
+macro pin repair) gives 19.4% on the base's final database and 19.4% on the ECO revision's (round 2 on
+route-9), each with extracted parasitics, and each self-test (the busy window's activity given as the
+idle window's, 100.0%) was caught. The row stays pending with the three attempts above.

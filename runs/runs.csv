@@ -69,12 +69,14 @@ route-6,1bb7ac7 (RTL f9d029d),2063.52x1474.20,make signoff from a clean checkout
 eco-r1,round 1 of 6d77f3a on route-6,2063.52x1474.20,ECO round: weak drivers,8.333,-0.057,-0.075,0.057,0,0,,73167,58,flow's extraction; 97 cells changed (63 weak drivers); frozen passes
 eco-r2,round 2 of 12b8b62 on eco-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.296,0.0,0.086,0,0,,73167,58,sign-off: slack frozen electrical antenna pass; clocks fail on the base's port register skew; flow read +0.055 ns
 grt-9,12b8b62 (RTL f9d029d),2063.52x1474.20,global route from route-6's grid stage,8.695,-0.446,-1.118,0.109,0,,,73036,,new scan stitch and SRAM chains of 800 um; 4 hold buffers at global route against route-6's 1105; leads 0.756 to 0.912 ns at the tree
-route-7,12b8b62 (RTL f9d029d),2063.52x1474.20,detailed route and fill from grt-9,8.695,0.106,0.0,0.073,0,0,,,58,flow's extraction only, no sign-off; 7 of 7 SRAM leads in their windows (0.850 to 1.115 ns); latest clk port register +0.285 ns from the mean
+route-7,12b8b62 (RTL f9d029d),2063.52x1474.20,detailed route and fill from grt-9,8.695,0.106,0.0,0.073,0,0,,,58,"flow's extraction only, no sign-off; 7 of 7 SRAM leads in their windows (0.850 to 1.115 ns); latest clk port register +0.285 ns from the mean"
 eco7-r1,round 1 of 11c3cc8 on route-7,2063.52x1474.20,ECO round trial: weak drivers,8.333,-0.036,-0.036,0.073,0,,,,58,flow's extraction only; 78 cells changed; no sign-off
 eco7-r2,round 2 of 11c3cc8 on eco7-r1,2063.52x1474.20,ECO round trial: hold cells on setup paths,8.333,0.062,0.0,0.061,0,,,,58,flow's extraction only; 8 cells changed; no sign-off
-route-8,293579a (RTL f9d029d),2063.52x1474.20,make signoff from a clean checkout: detailed route and fill,8.695,0.106,0.0,0.073,0,0,,73123,58,flow's extraction; final DEF byte for byte route-7's; 4 hold buffers at global route; sign-off: setup +0.324 ns, hold +0.083 ns; SIGNOFF FAIL on electrical (2 SRAM pins)
+route-8,293579a (RTL f9d029d),2063.52x1474.20,make signoff from a clean checkout: detailed route and fill,8.695,0.106,0.0,0.073,0,0,,73123,58,"flow's extraction; final DEF byte for byte route-7's; 4 hold buffers at global route; sign-off: setup +0.324 ns, hold +0.083 ns; SIGNOFF FAIL on electrical (2 SRAM pins)"
 eco8-r1,round 1 of 293579a on route-8,2063.52x1474.20,ECO round: weak drivers,8.333,-0.036,-0.036,0.073,0,0,,,58,flow's extraction; 78 cells and 190 nets changed; DEF byte for byte eco7-r1's; sign-off of eco7-r1 (stopped during DRC): setup +0.105 ns
-eco8-r2,round 2 of 293579a on eco8-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.062,0.0,0.061,0,0,,,58,flow's extraction; 8 cells and 50 nets changed; DEF byte for byte eco7-r2's; sign-off: setup +0.258 ns, hold +0.083 ns; SIGNOFF FAIL on electrical (the base's 2 SRAM pins)
+eco8-r2,round 2 of 293579a on eco8-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.062,0.0,0.061,0,0,,,58,"flow's extraction; 8 cells and 50 nets changed; DEF byte for byte eco7-r2's; sign-off: setup +0.258 ns, hold +0.083 ns; SIGNOFF FAIL on electrical (the base's 2 SRAM pins)"
 route-8m,2711f09 (RTL f9d029d),2063.52x1474.20,ECO stage with the macro pin repair and fill from route-8's detailed route,8.695,0.106,0.0,0.073,0,0,,,58,flow's extraction; 5 macro pins repaired; sign-off --only (stopped for memory after four checks): placement antenna electrical 19/19 slack 39/39 pass; not a clean checkout
 eco8m-r1,round 1 of 2711f09 on route-8m,2063.52x1474.20,ECO round: weak drivers,8.333,-0.036,-0.036,0.073,0,0,,,58,flow's extraction; 78 cells and 190 nets changed; no macro pin within 10%
 eco8m-r2,round 2 of 2711f09 on eco8m-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.061,0.0,0.062,0,0,,,58,flow's extraction; 7 cells and 43 nets changed; sign-off --only: electrical frozen slack pass (setup +0.183 ns)
+route-9,c118467 (RTL f9d029d),2063.52x1474.20,make signoff from a clean checkout: detailed route and the ECO stage with the macro pin repair,8.695,0.106,0.0,0.073,0,0,,73126,58,"flow's extraction; 5 macro pins repaired at the ECO stage; sign-off: setup +0.324 ns, hold +0.083 ns; SIGNOFF PASS (29 checks)"
+eco9-r1,round 1 of c118467 on route-9,2063.52x1474.20,ECO round: weak drivers,8.333,-0.036,-0.036,0.073,0,0,,,58,flow's extraction; 78 cells and 190 nets changed; DEF byte for byte eco8m-r1's; whole sign-off of eco8m-r1 (run r1s2): every check but DRC passed; DRC stopped by a machine restart

@@ -208,3 +208,7 @@ window, as it should. The ECO revision keeps the tree, and the clock report on i
 (round 2 on route-8) the same to 1 ps, 7 of 7 within their windows (0.850 to 1.115 ns). The row is out of ``signoff/pending``. The sign-off's slack
 check passes at both revisions (runs/base_closure.rst, runs/eco_rounds.rst), so the leads cost neither
 the read paths nor the macros' input hold.
+
+Route-9 (``make signoff`` from a clean checkout of c118467, the same tree) gives the same seven leads on
+both revisions' final databases, 0.850 to 1.115 ns, 7 of 7 within their windows, with the self-test
+caught each time.

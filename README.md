@@ -6,96 +6,98 @@ and then interleaves, rate-matches and multiplexes up to four transport channels
 following 3GPP TS 25.212, sections 4.2.1 to 4.2.11. It is one flat block, `roller_tcmux`, in IHP SG13G2
 with seven SRAM macros, built for 115 MHz in the base revision and taken to 120 MHz by timing ECO.
 
-![Routed layout of roller_tcmux, run route-8](doc/images/route8.png)
+![Routed layout of roller_tcmux, run route-9](doc/images/route9.png)
 
-The picture is the routed base revision of run route-8 (standard cells in blue and grey, macros in dark
-blue, TopMetal1 straps in gold, pins in red), drawn by `flow/layout_image.py`. The ECO revision differs
-from it only in the cells that its rounds resized, added or moved.
+The picture is the routed base revision of run route-9 (standard cells in blue and grey, macros in dark
+blue, TopMetal1 straps in gold, pins in red), drawn by `flow/layout_image.py` from the flow's final
+outline report. The ECO revision differs from it only in the cells that its rounds resized, added or
+moved.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not marked. Run route-8 is one `make signoff` from
-a clean checkout of 293579a and an empty build folder: both revisions built to GDS and views, both whole
-sign-offs with `--record` (`runs/signoff.csv`), and the project's own checks on both. Each sign-off
-fails on one check, electrical, on the same two SRAM pins of the base; every other check passes.
-The repair for them (2711f09) passes the sign-off's electrical check on route-8's routed database, but
-no whole `make signoff` has used it yet.
+**Release 1.0 is commit c118467** (RTL f9d029d): both revisions are signed off. Run route-9 is one
+`make signoff` from a clean checkout of c118467 and an empty build folder, at 8 threads: both
+revisions built to GDS and views, both whole sign-offs with `--record` (`runs/signoff.csv`), and the
+project's own checks on both final databases. The base gives SIGNOFF PASS with 29 checks passing, the
+ECO revision SIGNOFF PASS with 30. One target of the project's own stays open, idle power, after three
+attempts (below); `signoff run --release` was not run, since the release option is for a configuration
+with nothing open. The records and this page, after c118467, change only documents.
 
-**Base revision, 115 MHz (8.695 ns).** Route-8's sign-off: SIGNOFF FAIL, 28 checks pass, among them
-slack (setup +0.324 ns, hold +0.136 ns slow, +0.083 ns fast), clocks (port register skew 0.431 ns,
-typical clock slew 148.97 ps against 150 ps), antenna, LVS 12 of 12, equivalence, gate-level 24 of 24,
-crossings, IR drop and power, and DRC on every deck (density not checked). Electrical fails on two
-SRAM pins that routing left over their Liberty limits: `u_il1.u_ram2`'s `A_BIST_MEN` at 0.6235 ns
-against 0.5952 ns, and the TFC macro's `A_DOUT[61]` at 64.29 fF against 64 fF. The ECO stage now repairs
-every macro pin within 10% of its limits (2711f09); on route-8's routed database (run route-8m, not a
-clean checkout) the sign-off's electrical, slack, antenna and placement checks then pass. The project's
-own checks pass on route-8 (floorplan, scan 9 of 9 chains, four-state, strobe, all seven SRAM clock
-leads in their windows) except idle power. See `runs/base_closure.rst`.
+**Base revision, 115 MHz (8.695 ns).** Route-9's sign-off: SIGNOFF PASS, 29 checks pass, among them
+slack (setup +0.324 ns; hold +0.138 ns slow, +0.122 ns typical, +0.083 ns fast), electrical 19 of 19,
+clocks (port register skew 0.431 ns, typical clock slew 148.97 ps against 150 ps), antenna, DRC on
+every deck (density not checked), LVS 12 of 12, equivalence, gate-level 24 of 24, crossings, IR drop and
+power. The ECO stage repaired the five macro pins within 10% of their Liberty limits, among them the
+two that failed route-8's electrical check. The project's own checks pass on route-9 (floorplan, scan
+9 of 9 chains, four-state, strobe, all seven SRAM clock leads in their windows) except idle power. See
+`runs/base_closure.rst`.
 
-**ECO revision, 120 MHz (8.333 ns).** The same `make signoff` ran two timing ECO rounds on route-8's
+**ECO revision, 120 MHz (8.333 ns).** The same `make signoff` ran two timing ECO rounds on route-9's
 routed database (`eco/round1.tcl`, `eco/round2.tcl`): 51 failing endpoints (-0.256 ns on the flow's
-extraction) to none (+0.062 ns). Round 1 upsized the weak drivers on long wires and let the resizer
+extraction) to none (+0.061 ns). Round 1 upsized the weak drivers on long wires and let the resizer
 size and swap to a margin; round 2 stepped one hold delay cell down and let the resizer finish. The
-allowance, from the sign-off's `frozen` check on each round: 127 cells added, resized or moved, 0.174% of
-the base's 73,123 against 5%, with macros and supply wiring unchanged. The revision's sign-off
-(`signoff/roller_tcmux_eco.toml`, `--record`): SIGNOFF FAIL, 29 checks pass, among them slack at
-8.333 ns (setup +0.258 ns, hold +0.136 ns slow, +0.083 ns fast), frozen (logic, ports, pins, pin order,
-outline and clock tree kept), clocks, DRC on every deck, LVS 12 of 12, equivalence, gate-level 24 of
-24, IR drop 0.036% and power 12.0 mW; electrical fails on the base's two SRAM pins, which the rounds
-neither made nor mended. With the repair, route-8m's two rounds pass electrical, slack (+0.183 ns) and
-frozen in a partial sign-off. A whole sign-off of round 1 alone, on a database byte for byte route-8's
-round 1, passed slack at 8.333 ns (+0.105 ns) and every check but electrical before it was stopped in
-its DRC for memory. See `runs/eco_rounds.rst`.
+allowance, from the sign-off's `frozen` check on each round: 125 cells added, resized or moved, 0.171% of
+the base's 73,126 against 5%, with macros and supply wiring unchanged. The revision's sign-off
+(`signoff/roller_tcmux_eco.toml`, `--record`): SIGNOFF PASS, 30 checks pass, among them slack at
+8.333 ns (setup +0.183 ns, hold +0.137 ns slow, +0.083 ns fast), frozen (logic, ports, pins, pin order,
+outline and clock tree kept), electrical 19 of 19, clocks, DRC on every deck, LVS 12 of 12,
+equivalence, gate-level 24 of 24, IR drop 0.036% and power 12.0 mW. Round 1 alone has had a whole
+sign-off without DRC: on a database byte for byte route-9's round 1 every other check passed, and its
+DRC was stopped by a machine restart before it ended. See `runs/eco_rounds.rst`.
 
-**Open items.** Electrical on both revisions, above: the fix is committed and shown on route-8's
-database, and needs the next clean `make signoff`. Idle power misses on both revisions (19.4% on each
-against 15%), after three attempts, limited by the ungated branch's clock power, 1.72 of the 2.21 mW
-left while idle on route-6 (`runs/idle_power.rst`); it stays in `signoff/pending` as the project's own
-target.
-The typical-corner clock slew of route-8 is 148.97 ps against 150 ps (route-6: 140 ps), on
-`u_input.format_q`'s leaf: it passes with 1 ps to spare, which any change to the tree could use up.
+**Open items and weaknesses.**
+
+- Idle power misses on both revisions (19.4% on each against 15%) after three attempts, limited by the
+  ungated branch's clock power, 1.72 of the 2.21 mW left while idle on route-6
+  (`runs/idle_power.rst`); it stays in `signoff/pending` as the project's own target.
+- The typical-corner clock slew is 148.97 ps against 150 ps on `u_input.format_q`'s leaf: it passes
+  with 1 ps to spare, which any change to the tree could use up. It was not worked on.
+- Round 1 has no DRC figure, and idle power was measured on the revision's final database only.
+- The rounds leave the resizer's buffering and buffer removal out (RSZ-0074 and a crash on routed
+  databases), so they only resize, swap and move.
+- `make worst-paths` reads 0.1 to 0.2 ns more pessimistic than the sign-off.
 
 DRC density is not a block requirement: the sign-off's DRC notes that density was not checked, and
 density and fill are the chip's.
 
-Figures are from route-8 and its sign-off run (base) and from its round 2 and that round's sign-off run
-(ECO revision), all of commit 293579a, unless the run column says otherwise.
+Figures are from route-9 and its sign-off run (base) and from its round 2 and that round's sign-off run
+(ECO revision), all of commit c118467, unless the run column says otherwise.
 
 | Target | Limit | Base, 8.695 ns | ECO revision, 8.333 ns | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | FAIL: 28 checks pass, electrical fails | FAIL: 29 checks pass, electrical fails | route-8, its round 2 |
-| Setup | no negative slack at sign-off | +0.324 ns | +0.258 ns | route-8, its round 2 |
-| Hold | no negative slack at sign-off | +0.136 ns slow, +0.122 ns typical, +0.083 ns fast | +0.136, +0.123, +0.083 ns | route-8, its round 2 |
-| ECO allowance | at most 5% of the base's instances | not applicable | 127 of 73,123 (0.174%), macros and supply wiring unchanged | `make check-eco-allowance` in route-8's run |
-| Slew, capacitance, fanout, port buffers | Liberty's limits, fanout 8, a buffer at each switching port | 2 SRAM pins over (0.6235 ns against 0.5952 ns; 64.29 fF against 64 fF), fail; route-8m with the repair: pass | the same 2 pins, fail; route-8m's rounds: pass | route-8, its round 2; route-8m (partial sign-off) |
-| Clock slew at the typical corner | 150 ps | pass, 148.97 ps | pass, 148.97 ps | route-8, its round 2 |
-| Port register skew | 0.5 ns from the mean | pass, 0.431 ns | pass, 0.432 ns | route-8, its round 2 |
-| SRAM clock lead | each macro within its window (specification, SRAM clock lead) | 7 of 7 (0.850 to 1.115 ns) | 7 of 7, the same to 1 ps | `make clock-report` in route-8's run |
-| Cells | 62,000 in the limits | 57,431 after synthesis (specification); 73,123 instances after routing, fill aside | 73,125 | route-8 |
-| Utilization | 54% | 58.2% routed, macros included | 58.2% | route-8 |
-| Outline | die at most 3,120,000 um2 | die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um | the same | route-8 |
-| Router markers, antennas | none | 0, 0 | 0, 0 | route-8, its rounds |
-| DRC | clean | pass, every deck in 2 h 28 min (density not checked) | pass, every deck in 2 h 8 min (density not checked) | route-8, its round 2 |
-| LVS | clean | pass, 12 of 12 | pass, 12 of 12 | route-8, its round 2 |
-| Equivalence, RTL against netlist, crossings | pass | pass | pass | route-8, its round 2 |
-| Static IR drop | at most 3% per rail | pass, 0.035% (0.42 mV) at 11.5 mW on the workload | pass, 0.036% (0.44 mV) at 12.0 mW | route-8, its round 2 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | route-9, its round 2 |
+| Setup | no negative slack at sign-off | +0.324 ns | +0.183 ns | route-9, its round 2 |
+| Hold | no negative slack at sign-off | +0.138 ns slow, +0.122 ns typical, +0.083 ns fast | +0.137, +0.123, +0.083 ns | route-9, its round 2 |
+| ECO allowance | at most 5% of the base's instances | not applicable | 125 of 73,126 (0.171%), macros and supply wiring unchanged | `make check-eco-allowance` in route-9's run |
+| Slew, capacitance, fanout, port buffers | Liberty's limits, fanout 8, a buffer at each switching port | pass, 19 of 19 | pass, 19 of 19 | route-9, its round 2 |
+| Clock slew at the typical corner | 150 ps | pass, 148.97 ps | pass, 148.97 ps | route-9, its round 2 |
+| Port register skew | 0.5 ns from the mean | pass, 0.431 ns | pass, 0.432 ns | route-9, its round 2 |
+| SRAM clock lead | each macro within its window (specification, SRAM clock lead) | 7 of 7 (0.850 to 1.115 ns) | 7 of 7, the same to 1 ps | `make clock-report` in route-9's run |
+| Cells | 62,000 in the limits | 57,431 after synthesis (specification); 73,126 instances after routing, fill aside | 73,135 | route-9 |
+| Utilization | 54% | 58.2% routed, macros included | 58.2% | route-9 |
+| Outline | die at most 3,120,000 um2 | die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um | the same | route-9 |
+| Router markers, antennas | none | 0, 0 | 0, 0 | route-9, its rounds |
+| DRC | clean | pass, every deck in 1 h 50 min (density not checked) | pass, every deck in 1 h 53 min (density not checked) | route-9, its round 2 |
+| LVS | clean | pass, 12 of 12 | pass, 12 of 12 | route-9, its round 2 |
+| Equivalence, RTL against netlist, crossings | pass | pass | pass | route-9, its round 2 |
+| Static IR drop | at most 3% per rail | pass, 0.035% (0.42 mV) at 11.5 mW on the workload | pass, 0.036% (0.44 mV) at 12.0 mW | route-9, its round 2 |
 | Worst-case 19,200-bit frame drain | at most 2,500 cycles | 2,408 cycles | 2,408 cycles | testbench run `workload` |
-| First spreader word after the frame strobe | at most 6 cycles | 4 cycles | 4 cycles | `make check-strobe` in route-8's run |
-| Idle power | at most 15% of full-load standard-cell power | 19.4%, fail | 19.4%, fail | `make check-idle-power` in route-8's run |
+| First spreader word after the frame strobe | at most 6 cycles | 4 cycles | 4 cycles | `make check-strobe` in route-9's run |
+| Idle power | at most 15% of full-load standard-cell power | 19.4%, fail | 19.4%, fail | `make check-idle-power` in route-9's run |
 | Testbench, gate level | every run passes | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | sign-off runs |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control logic | pass (97.9%, 96.5%; 96.7%, 95.0%) | pass | sign-off runs |
-| Scan chains | every chain shifts | 9 of 9 | 9 of 9 | `make check-scan` in route-8's run |
-| Control outputs known after reset | none unknown | none unknown | none unknown | `make check-four-state` in route-8's run |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control logic | pass (97.9%, 96.5%; 96.7%, 95.0%) | pass (the same) | sign-off runs |
+| Scan chains | every chain shifts | 9 of 9 | 9 of 9 | `make check-scan` in route-9's run |
+| Control outputs known after reset | none unknown | none unknown | none unknown | `make check-four-state` in route-9's run |
 
-Route-8 was built and signed off by `make signoff` from a clean checkout of 293579a; `runs/runs.csv` has
-a row for each stage and round, and `runs/base_closure.rst` and `runs/eco_rounds.rst` record both
-revisions. Route-8m, which carries the macro pin repair, is route-8's detailed route taken through the
-new ECO stage and both rounds (2711f09), with the sign-off's electrical, slack, antenna and placement
-checks (and frozen on the ECO revision) only; it is not a clean checkout.
+Route-9 was built and signed off by `make signoff` from a clean checkout of c118467 (15:16 to 19:41,
+4 h 25 min, on 15 cores); `runs/runs.csv` has a row for each stage and round, and
+`runs/base_closure.rst` and `runs/eco_rounds.rst` record both revisions. `make signoff` ends with an
+error because idle power, one of the project's own checks, fails on both revisions; both sign-offs
+pass.
 
 `.ci/run` (which installs what it uses and runs `make ci`) took 16 min 9 s on the development machine
 with an empty `HOME`, on the tree of 2711f09 (15 cores, at nice 10 beside a sign-off run); the last CI
-run of a landed commit took 1,093 s.
+run of a landed commit (c118467) took 976 s.
 
 ## What you need
 
