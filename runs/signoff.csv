@@ -26,19 +26,19 @@ roller_tcmux_eco,bench_idle_end_ns,509062
 roller_tcmux_eco,bench_idle_start_ns,478534
 roller_tcmux_eco,bench_punct_drain_cycles,3013
 roller_tcmux_eco,bench_strobe_to_spr_cycles,4
-roller_tcmux_eco,cell_area_um2,1.10228e+06
+roller_tcmux_eco,cell_area_um2,1.09016e+06
 roller_tcmux_eco,core_area_um2,3.04204e+06
 roller_tcmux_eco,die_area_um2,3.11902e+06
-roller_tcmux_eco,excepted_endpoints,16154
+roller_tcmux_eco,excepted_endpoints,16162
 roller_tcmux_eco,exceptions,16
-roller_tcmux_eco,hold_slack_ns,0.083229
+roller_tcmux_eco,hold_slack_ns,0.092253
 roller_tcmux_eco,max_delays_ns,8.333
 roller_tcmux_eco,period_ns,8.333
-roller_tcmux_eco,power_mw,12.012
-roller_tcmux_eco,setup_slack_ns,0.182602
-roller_tcmux_eco,synth_cells,120351
-roller_tcmux_eco,timed_endpoints,46756
-roller_tcmux_eco,wire_length_um,4.66342e+06
+roller_tcmux_eco,power_mw,10.6963
+roller_tcmux_eco,setup_slack_ns,0.33589
+roller_tcmux_eco,synth_cells,120125
+roller_tcmux_eco,timed_endpoints,46760
+roller_tcmux_eco,wire_length_um,4.47344e+06
 roller_tcmux_eco_round1,bench_busy_end_ns,476034
 roller_tcmux_eco_round1,bench_busy_start_ns,342398
 roller_tcmux_eco_round1,bench_drain_cycles,2408
@@ -46,16 +46,16 @@ roller_tcmux_eco_round1,bench_idle_end_ns,509062
 roller_tcmux_eco_round1,bench_idle_start_ns,478534
 roller_tcmux_eco_round1,bench_punct_drain_cycles,3013
 roller_tcmux_eco_round1,bench_strobe_to_spr_cycles,4
-roller_tcmux_eco_round1,cell_area_um2,1.10226e+06
+roller_tcmux_eco_round1,cell_area_um2,1.09016e+06
 roller_tcmux_eco_round1,core_area_um2,3.04204e+06
 roller_tcmux_eco_round1,die_area_um2,3.11902e+06
-roller_tcmux_eco_round1,excepted_endpoints,16154
+roller_tcmux_eco_round1,excepted_endpoints,16162
 roller_tcmux_eco_round1,exceptions,16
-roller_tcmux_eco_round1,hold_slack_ns,0.083229
+roller_tcmux_eco_round1,hold_slack_ns,0.092239
 roller_tcmux_eco_round1,max_delays_ns,8.333
 roller_tcmux_eco_round1,period_ns,8.333
-roller_tcmux_eco_round1,power_mw,12.0119
-roller_tcmux_eco_round1,setup_slack_ns,0.173086
-roller_tcmux_eco_round1,synth_cells,120351
-roller_tcmux_eco_round1,timed_endpoints,46756
-roller_tcmux_eco_round1,wire_length_um,4.6634e+06
+roller_tcmux_eco_round1,power_mw,10.6964
+roller_tcmux_eco_round1,setup_slack_ns,0.335889
+roller_tcmux_eco_round1,synth_cells,120125
+roller_tcmux_eco_round1,timed_endpoints,46760
+roller_tcmux_eco_round1,wire_length_um,4.47342e+06

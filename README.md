@@ -15,48 +15,41 @@ resized, added or moved.
 
 ## Status
 
-**The design is not signed off.** The requirements sign the block off only when one `make signoff`
-gives SIGNOFF PASS at every level and the project's own checks pass. Release 1.0 fails idle power, a
-target of the specification (at most 15% of full-load standard-cell power) that the project's own check
-`make check-idle-power` measures: 19.4% on both revisions. This head meets it in routed runs (11.6% and
-12.5%), whose bases both give SIGNOFF PASS, but no `make signoff` from a clean checkout has run it yet,
-so the row stays in `signoff/pending`.
+**Release 1.1 is commit 4ea61f2 (tag v1.1), and it is signed off.** Run route-12 is one `make signoff`
+from a clean checkout of 4ea61f2 with an empty build folder, at 8 threads on 15 cores, in 3 h 36 min
+(exit 0). It built the base revision and both ECO rounds to GDS and views, gave SIGNOFF PASS with
+`--record` on the base (29 checks), on round 1 (`roller_tcmux_eco_round1`, 30 checks) and on round 2,
+the ECO revision (`roller_tcmux_eco`, 30 checks), and passed every own check on all three databases,
+idle power included. `signoff run --release` then passed on both configurations of the same build,
+with `signoff/pending` empty: SIGNOFF PASS with 30 checks on the base and 31 on the ECO revision
+(`record` compared against route-12's rows). Route-12's figures equal route-11's, from the same flow.
+The commits after 4ea61f2 change only records and documents (this page, `runs/`, the integration notes
+and the empty pending list).
 
-**Since release 1.0 (this head).** Three changes aim at release 1.1:
+| Target | Limit | Release 1.0, route-9 | Release 1.1, route-12 |
+| --- | --- | --- | --- |
+| Sign-off verdict, base | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks; `--release` PASS, 30 |
+| Sign-off verdict, ECO round 1 | SIGNOFF PASS | PASS, 30 (r1-route9, separate run) | PASS, 30 checks |
+| Sign-off verdict, ECO revision | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks; `--release` PASS, 31 |
+| Idle power, base / round 1 / revision | 15% | 19.4%, fail | 12.5% / 12.5% / 12.5%, pass |
+| Idle power, spreader paced at SF 4 | 15% | 32.2%, fail | 12.8% / 12.8% / 12.8%, pass |
+| Setup at 8.695 ns (base) | no negative slack | +0.324 ns | +0.181 ns |
+| Hold, slow / typical / fast (base) | no negative slack | +0.138 / +0.122 / +0.083 ns | +0.360 / +0.190 / +0.092 ns |
+| Port register skew, slow | 0.5 ns | 0.431 ns | 0.294 ns |
+| Clock slew, typical | 150 ps | 148.97 ps | 88.78 ps |
+| SRAM clock leads | each in its window | 7 of 7 | 7 of 7 (1.150 to 1.536 ns), every database |
+| IR drop, base | 3% | 0.035% | 0.022% |
+| Power on the workload, base / revision | none | 11.5 / 12.0 mW | 10.26 / 10.70 mW |
+| ECO revision: setup at 8.333 ns | no negative slack | +0.183 ns | +0.336 ns (round 1 alone: +0.336 ns) |
+| ECO revision: hold, fast | no negative slack | +0.083 ns | +0.092 ns |
+| ECO revision: cells changed | 5% of the base's | 125 (0.171%) | 54 (0.074%): 36 resized, 18 moved |
+| Scan, four-state, strobe | 9 chains, none unknown, 6 cycles | pass | pass on every database (9 of 9, none, 4 cycles) |
 
-- The output unit's clock gate opens for each word pair instead of for the whole send (5b8c4d8). A
-  spreader paced at SF 4 takes one pair every 1,917 cycles, and on release 1.0 that kept 235 registers
-  clocked for the whole frame: 32.2% of busy power on route-9's database (`make check-paced-power`). A
-  transfer now opens the gate in its own cycle. Its review is rows 23 to 34 of the design review, and
-  `make check-gates` now also runs the block in lockstep with a copy whose gates are open.
-- The clock tree is built for idle power (the fourth attempt; specification, Clock tree). The unit gates
-  hang on the root, the ungated registers get a branch of their own with few buffers, and all latency
-  balancing stands behind the gates, where it stops with them. Its review is rows 35 to 45, and the
-  flow since takes the fitted wire capacitance into every estimate before routing.
-- `make signoff` signs off every ECO round on its own, with its own checks, as the requirements ask.
-  Round 1 of release 1.0 got its whole sign-off this way (run r1-route9): SIGNOFF PASS, 30 checks.
-
-| Target | Limit | Release 1.0, route-9 | route-10 (97338b0) | route-11 (23d2523, this head's flow) |
-| --- | --- | --- | --- | --- |
-| Sign-off verdict, base | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
-| Idle power | 15% | 19.4%, fail | 11.6%, pass | 12.5%, pass |
-| Idle power, spreader paced at SF 4 | 15% | 32.2%, fail | 11.9%, pass | 12.8%, pass |
-| Setup at 8.695 ns | no negative slack | +0.324 ns | +0.153 ns | +0.181 ns |
-| Hold, fast corner | no negative slack | +0.083 ns | +0.072 ns | +0.092 ns |
-| Port register skew | 0.5 ns | 0.431 ns | 0.422 ns | 0.294 ns |
-| Clock slew, typical | 150 ps | 148.97 ps | 108.09 ps | 88.78 ps |
-| SRAM clock leads | each in its window | 7 of 7 | 7 of 7 | 7 of 7 |
-| ECO revision: setup at 8.333 ns | no negative slack | +0.183 ns | not run | +0.336 ns (12 layout and timing checks, all pass) |
-| ECO revision: cells changed | 5% of the base's | 125 (0.171%) | not run | 54 (0.074%) |
-| ECO revision: idle power, paced | 15% | 19.4%, not measured | not run | 12.5%, 12.8% |
-
-Route-10 and route-11 are not `make signoff` runs: route-10 was built from idle-6's placement in the
-main build folder, route-11 from synthesis in a build folder of its own, and each base was signed off in
-full by a separate `signoff run` (route-11's DRC clean in 1 h 9 min, IR drop 0.022%, power 10.26 mW).
-Route-11's ECO revision was judged by the sign-off's layout and timing checks only
-(`runs/base_closure.rst`, `runs/eco_rounds.rst`, `runs/idle_power.rst`). Release 1.1
-needs one `make signoff` from a clean checkout of the final commit, about five and a half hours with the
-rounds' own sign-offs, and it has not been run.
+Route-12's DRC took 4,815 s on the base and about 4,800 s on each round, with no marker; LVS 12 of 12;
+the `--release` runs' DRC notes that the kit's extra rules are not run on a release of over 10,000 cells.
+The flow's own extraction read setup +0.056 ns at 8.695 ns and -0.306 ns at 8.333 ns before the rounds;
+round 1 resized 25 weak drivers and the resizer 11 more cells (+0.158 ns), and round 2 changed nothing
+(`runs/eco_rounds.rst`). Idle power is 2.5 points inside its limit, and the paced spreader 2.2.
 
 **Release 1.0 is commit c118467** (RTL f9d029d). Run route-9 is one `make signoff` from a clean
 checkout of c118467 and an empty build folder, at 8 threads: both revisions built to GDS and views, both
@@ -91,9 +84,7 @@ idle power 19.4% from the project's own check. See `runs/eco_rounds.rst`.
 
 **Open items and weaknesses.**
 
-- Idle power misses on release 1.0 (19.4% on both revisions) and is met on this head's routed runs
-  (11.6% on route-10, 12.5% on route-11), but no `make signoff` of this head has run, so it stays in
-  `signoff/pending` and the design is not signed off (`runs/idle_power.rst`).
+- `make signoff` peaked at 45 GB used of 47 GB (3.2 GB free) in route-12, with two sign-offs and a set of own checks side by side; the memory margin is thin.
 - An encoder that holds `enc_tx_ready` low after a core reset keeps `u_cg_input`'s 895 registers
   clocked: 72 to 76% of busy power while it lasts (design review, finding 21). `make check-paced-power`
   prints this figure without a limit, since it is a transient after a reset and not the quiet time
