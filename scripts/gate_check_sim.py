@@ -10,6 +10,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor, as_completed
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_probe  # noqa: E402
 import gate_sim  # noqa: E402
 import workload_sim  # noqa: E402
 
@@ -18,6 +19,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKER = os.path.join(ROOT, "tb", "tcmux_tb_gate_check.sv")
 BINDING = os.path.join(ROOT, "tests", "gate_check_bind.sv")
 LOCKSTEP = os.path.join(ROOT, "tests", "gate_lockstep.sv")
+WAKE = [os.path.join(ROOT, "tests", "gate_wake_check.sv"), os.path.join(ROOT, "tests", "gate_wake.sv")]
 PERIOD_NS = 8.695
 JOBS = 4
 BUILD_TIMEOUT_S = 1800
@@ -31,10 +33,12 @@ GATE_CELL = re.compile(r"^\s*sg13g2_slgcp_1\s+u_cell\s*\([^;]*\);[ \t]*$", re.M)
 PASS_THROUGH = "  assign gated_clk = clk;"
 TOP_FILE = "rtl/roller_tcmux.sv"
 
-# These four gates keep their enables in the copy. Each enable is registered a cycle ahead from a level
-# that its request raises, so the unit wakes a cycle after the request (the first ring response, a
-# waiting MAC word, the end of a build), and an open gate would answer a cycle early.
-KEPT_GATES = ("u_cg_config", "u_cg_input", "u_cg_param", "u_cg_engines")
+# These four gates wake a cycle late by design. Each enable is registered a cycle ahead from a level that
+# its request raises, so the unit wakes a cycle after the request (the first ring response, a waiting MAC
+# word, the end of a build), and an open gate would answer a cycle early. In the copy each of them passes
+# every edge but the block's wake edge, which the probe copy finds from the enable register's D input.
+LATE_GATES = ("u_cg_config", "u_cg_input", "u_cg_param", "u_cg_engines")
+PROBE = "roller_tcmux_tb.u_gate_wake.u_probe"
 
 # One ready cycle in 1,917 is the air rate of SF 4 pairs. At one in 30 a worst-case frame of 600 pairs
 # takes 18,000 cycles and leaves the workload its idle gap of 1,000 cycles in the frame period of 20,000.
@@ -47,8 +51,14 @@ LOCKSTEP_FAILURE = re.compile(r"^BENCH FAIL: lockstep:")
 LOCKSTEP_SUMMARY = re.compile(r"^\[lockstep\] (\d+) clk and (\d+) ring_clk edges compared, (no difference|difference found)"
                               r", u_cg_output closed with a pair waiting on (\d+)$")
 PACE_LINE = re.compile(r"^\[lockstep\] spreader ready one cycle in (\d+)$")
+LATE_FAILURE = re.compile(r"^BENCH FAIL: (lockstep|gate wake):")
+WAKE_SUMMARY = re.compile(r"^\[gate wake\] probe copy: (\d+) clk edges compared, (no difference|difference found)$")
+WAKE_GATE = re.compile(r"^\[gate wake\] (\S+): (\d+) register bits, (\d+) edges passed with a change, (\d+) withheld one, "
+                       r"(\d+) wake edges judged$")
+WAKE_LINGERING = re.compile(r"^\[gate wake\] (\S+): bits withheld on two edges in a row ([0-9a-f]+)$")
+WITHHELD_BIT = re.compile(r"gate wake: (\S+) withheld bit (\d+)")
 
-# Broken copies of the RTL, each changed in the block and its copy alike
+# Broken copies of the RTL, each changed in the block and both copies alike
 SELF_TESTS = (
     {
         "name": "no_gate_wake",
@@ -106,13 +116,16 @@ def open_copy(sources, folder):
         if "sg13g2_slgcp" in text:
             sys.exit(f"{TOOL}: {path} places a clock gate cell outside {GATE_MODULE}")
 
-        # Give the kept gates the block's own gate module
+        # Give the late gates the block's own gate module, closed only at the block's wake edges
         if path == TOP_FILE:
-            for instance in KEPT_GATES:
-                text, count = re.subn(rf"^(\s*){COPY_PREFIX}{GATE_MODULE}(\s+{instance}\s*\()",
-                                      rf"\1{GATE_MODULE}\2", text, flags=re.M)
+            for instance in LATE_GATES:
+                label = instance.replace(".", "_")
+                text, count = re.subn(rf"^(\s*){COPY_PREFIX}{GATE_MODULE}(\s+{instance}\s*\((?:(?!\);).)*?"
+                                      rf"\.enable\s*\()[^)]*\)",
+                                      rf"\1{GATE_MODULE}\2{PROBE}.gate_probe_{label}_all_but_wake)",
+                                      text, flags=re.M | re.S)
                 if count != 1:
-                    sys.exit(f"{TOOL}: found {count} instances of {instance} in {path}, expected one")
+                    sys.exit(f"{TOOL}: found {count} instances of {instance} with an enable in {path}, expected one")
         opened += len(re.findall(rf"^\s*{COPY_PREFIX}{GATE_MODULE}\s+\w+", text, re.M))
 
         copy = os.path.join(folder, os.path.basename(path))
@@ -130,9 +143,9 @@ def build(design, folder, self_test=None):
     sources = {path: read(os.path.join(ROOT, path)) for path in design["files"]}
     rtl = [os.path.join(ROOT, path) for path in design["files"]]
 
-    # Break the block and its copy alike
+    # Break the block and both copies alike
     if self_test:
-        text, count = self_test["pattern"].subn(r"\1\2", sources[self_test["file"]])
+        text, count = self_test["pattern"].subn(self_test.get("replacement", r"\1\2"), sources[self_test["file"]])
         if count != 1:
             sys.exit(f"{TOOL}: self-test {self_test['name']} found {count} places to change in {self_test['file']}")
         sources[self_test["file"]] = text
@@ -141,7 +154,13 @@ def build(design, folder, self_test=None):
         rtl[design["files"].index(self_test["file"])] = broken
 
     copy, opened = open_copy(sources, os.path.join(folder, "copy"))
-    gate_sim.say(TOOL, f"{name}: copy with {opened} clock gates open and {', '.join(KEPT_GATES)} kept")
+    gate_sim.say(TOOL, f"{name}: copy with {opened} clock gates open and {', '.join(LATE_GATES)} closed only at "
+                       "the block's wake edges")
+
+    # Flatten the same RTL into the probe copy, which finds every register under the late gates
+    probe, judged = gate_probe.write(rtl, os.path.join(folder, "probe"), LATE_GATES)
+    gate_sim.say(TOOL, f"{name}: probe copy judges " + ", ".join(
+        f"{gate} ({len(entry['registers'])} registers, {entry['width']} bits)" for gate, entry in judged.items()))
 
     models = os.path.join(folder, "models.v")
     write(models, workload_sim.CLOCK_GATE)
@@ -154,7 +173,8 @@ def build(design, folder, self_test=None):
                "--top-module", design["bench"]["top"], "--Mdir", os.path.join(folder, "obj"), "-o", "bench",
                "-j", "1", "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
                f"-I{os.path.join(ROOT, 'rtl')}"]
-    command += [models] + workload_sim.sram_models() + rtl + copy + [CHECKER] + bench + [BINDING, LOCKSTEP]
+    command += [models] + workload_sim.sram_models() + rtl + copy + probe + [CHECKER] + bench + [BINDING, LOCKSTEP]
+    command += WAKE
 
     # Build the testbench with the checker and the copy
     gate_sim.say(TOOL, f"{name}: building the testbench")
@@ -184,26 +204,51 @@ def run(executable, plusargs):
     except subprocess.TimeoutExpired:
         lines = [f"BENCH FAIL: ran over {RUN_TIMEOUT_S} s"]
     summary = None
+    wake = None
+    gates = {}
+    lingering = {}
     pace = 0
     for line in lines:
         summary = LOCKSTEP_SUMMARY.match(line) or summary
+        wake = WAKE_SUMMARY.match(line) or wake
         pace = int(PACE_LINE.match(line).group(1)) if PACE_LINE.match(line) else pace
+        if WAKE_GATE.match(line):
+            gate, bits, passed, withheld, wakes = WAKE_GATE.match(line).groups()
+            gates[gate] = (int(passed), int(withheld), int(wakes))
+        if WAKE_LINGERING.match(line):
+            gate, bits = WAKE_LINGERING.match(line).groups()
+            lingering[gate] = int(bits, 16)
     asked = re.search(r"\+pace=(\d+)", plusargs)
     return {
         "build": os.path.basename(folder),
         "name": plusargs,
         "seconds": time.time() - started,
         "passed": "BENCH PASS" in lines,
-        "failures": [line for line in lines if line.startswith("BENCH FAIL") or "%Error" in line],
+        "failures": [explain(line, folder) for line in lines if line.startswith("BENCH FAIL") or "%Error" in line],
         "summary": summary,
+        "wake": wake,
+        "gates": gates,
+        "lingering": lingering,
         "pace": pace,
         "asked": int(asked.group(1)) if asked else 0,
     }
 
 
+def explain(line, folder):
+    """Name the register behind a bit that the wake check reports."""
+    match = WITHHELD_BIT.search(line)
+    if not match:
+        return line
+    with open(os.path.join(folder, "probe", "probe_registers.json")) as handle:
+        judged = json.load(handle)
+    return f"{line} ({gate_probe.register_at(judged, match.group(1), int(match.group(2)))})"
+
+
 def verdict(result):
-    """Judge a run: pass, stopped (paced, ended at the frame limit with a clean comparison) or FAIL."""
-    clean = result["summary"] is not None and result["summary"].group(3) == "no difference"
+    """Judge a run: pass, stopped (paced, ended at the frame limit with clean comparisons) or FAIL."""
+    clean = (result["summary"] is not None and result["summary"].group(3) == "no difference"
+             and result["wake"] is not None and result["wake"].group(2) == "no difference"
+             and set(result["gates"]) == set(LATE_GATES))
     if result["pace"] != result["asked"]:
         return "FAIL"
     if clean and result["passed"] and not result["failures"]:
@@ -218,6 +263,8 @@ def describe(result):
         return "no comparison summary"
     clk_edges, ring_edges, outcome, waiting = result["summary"].groups()
     text = f"{int(clk_edges):,} clk and {int(ring_edges):,} ring_clk edges, {outcome}"
+    wakes = sum(counts[2] for counts in result["gates"].values())
+    text += f", {wakes:,} wake edges judged"
     if result["pace"]:
         text += f", u_cg_output closed with a pair waiting on {int(waiting):,}"
     return text
@@ -275,14 +322,42 @@ def main():
     if waiting == 0:
         failed.append("paced runs never left a pair waiting behind a closed u_cg_output")
 
+    # Every late gate must have woken, and been judged, in some run
+    for gate in LATE_GATES:
+        passed, withheld, wakes = (sum(result["gates"].get(gate, (0, 0, 0))[index] for result in block)
+                                   for index in range(3))
+        gate_sim.say(TOOL, f"block: {gate} passed {passed:,} edges with a change and withheld {withheld:,}, "
+                           f"{wakes:,} wake edges judged")
+        if wakes == 0:
+            failed.append(f"{gate} never woke from a withheld change")
+
+    # List the registers that a gate held back for longer than its wake, which only the comparison judges
+    with open(os.path.join(args.out, "block", "probe", "probe_registers.json")) as handle:
+        judged = json.load(handle)
+    for gate in LATE_GATES:
+        bits = 0
+        for result in block:
+            bits |= result["lingering"].get(gate, 0)
+        names = [register["name"] for register in judged[gate]["registers"]
+                 if bits >> register["low"] & ((1 << (register["high"] - register["low"] + 1)) - 1)]
+        if names:
+            gate_sim.say(TOOL, f"block: {gate} held back a change for more than one edge in {len(names)} registers, "
+                               f"left to the comparison: {', '.join(names)}")
+
     # Each broken copy must be caught by its own check
     for test in SELF_TESTS:
         check, marker = test["caught_by"]
         runs = [result for result in results if result["build"] == test["name"]]
-        caught = [result["name"] for result in runs if result["failures"] and marker.match(result["failures"][0])]
+        caught = [result for result in runs if result["failures"] and marker.match(result["failures"][0])]
         if caught:
-            gate_sim.say(TOOL, f"self-test: {test['title']} caught by the {check} in {len(caught)} of "
-                               f"{len(runs)} runs: {', '.join(caught)}")
+            kinds = {"checker": 0, "comparison": 0, "wake check": 0}
+            for result in caught:
+                first = result["failures"][0]
+                kinds["wake check" if "gate wake:" in first else "comparison" if "lockstep:" in first else "checker"] += 1
+            split = ", ".join(f"{kind} first in {count}" for kind, count in kinds.items() if count)
+            gate_sim.say(TOOL, f"self-test: {test['title']} caught by the {check} in {len(caught)} of {len(runs)} "
+                               f"runs ({split}): {', '.join(result['name'] for result in caught)}")
+            gate_sim.say(TOOL, f"  first: {caught[0]['failures'][0]}")
         else:
             gate_sim.say(TOOL, f"self-test: {test['title']} NOT caught by the {check}")
             failed.append(f"self-test {test['name']}")
@@ -290,7 +365,7 @@ def main():
     gate_sim.say(TOOL, f"finished in {time.time() - started:.0f} s")
     if failed:
         sys.exit(f"{TOOL}: failed: {'; '.join(failed)}")
-    gate_sim.say(TOOL, "gate checker, lockstep comparison and all self-tests pass")
+    gate_sim.say(TOOL, "gate checker, lockstep comparison, wake check and all self-tests pass")
 
 
 if __name__ == "__main__":
