@@ -55,6 +55,8 @@ LATE_FAILURE = re.compile(r"^BENCH FAIL: (lockstep|gate wake):")
 WAKE_SUMMARY = re.compile(r"^\[gate wake\] probe copy: (\d+) clk edges compared, (no difference|difference found)$")
 WAKE_GATE = re.compile(r"^\[gate wake\] (\S+): (\d+) register bits, (\d+) edges passed with a change, (\d+) withheld one, "
                        r"(\d+) wake edges judged$")
+PROBE_FAILURE = re.compile(r"^BENCH FAIL: gate wake: (probe copy out of step|\S+ enable is)")
+PROBE_FAULT = "+test=workload +probe_fault"
 WAKE_LINGERING = re.compile(r"^\[gate wake\] (\S+): bits withheld on two edges in a row ([0-9a-f]+)$")
 WITHHELD_BIT = re.compile(r"gate wake: (\S+) withheld bit (\d+)")
 
@@ -80,6 +82,37 @@ SELF_TESTS = (
         "file": "rtl/tcmux_output_unit.sv",
         "pattern": re.compile(r"^(\s*assign busy = .*\(cur_active_q && !spr_valid_q\)) \|\| wake(;.*)$", re.M),
         "caught_by": ("comparison", LOCKSTEP_FAILURE),
+    },
+    {
+        "name": "late_input",
+        "title": "u_cg_input enable a cycle late (input_busy through one more register)",
+        "file": "rtl/tcmux_frame_seq.sv",
+        "pattern": re.compile(r"^(\s*)always_ff @\(posedge clk\) begin\n(\s*)input_clock_en_q <= input_busy;$", re.M),
+        "replacement": r"\1logic input_busy_q;\n\n\1always_ff @(posedge clk) begin\n\2input_busy_q <= input_busy;\n"
+                       r"\2input_clock_en_q <= input_busy_q;",
+        "caught_by": ("comparison or wake check", LATE_FAILURE),
+    },
+    {
+        "name": "no_event_wake",
+        "title": "u_cg_config without its status event term (events_d)",
+        "file": "rtl/tcmux_frame_seq.sv",
+        "pattern": re.compile(r"^(\s*config_clock_en_q\s*<= reg_request \|\| config_busy) \|\| events_d(;.*)$", re.M),
+        "caught_by": ("comparison or wake check", LATE_FAILURE),
+    },
+    {
+        "name": "late_param_start",
+        "title": "u_cg_param start term a cycle late (build_start_q for start_now)",
+        "file": "rtl/tcmux_frame_seq.sv",
+        "pattern": re.compile(r"^(\s*param_clock_en_q\s*<= )start_now( \|\| param_busy;.*)$", re.M),
+        "replacement": r"\1build_start_q\2",
+        "caught_by": ("comparison or wake check", LATE_FAILURE),
+    },
+    {
+        "name": "no_param_wait",
+        "title": "u_cg_engines without its wait for parameters (params_ready)",
+        "file": "rtl/tcmux_rm_core.sv",
+        "pattern": re.compile(r"^(\s*assign engines_busy = )params_ready \|\| (\(\|engine_busy\) \|\| mux_busy;.*)$", re.M),
+        "caught_by": ("comparison or wake check", LATE_FAILURE),
     },
 )
 
@@ -220,7 +253,7 @@ def run(executable, plusargs):
             lingering[gate] = int(bits, 16)
     asked = re.search(r"\+pace=(\d+)", plusargs)
     return {
-        "build": os.path.basename(folder),
+        "build": "probe_fault" if "+probe_fault" in plusargs else os.path.basename(folder),
         "name": plusargs,
         "seconds": time.time() - started,
         "passed": "BENCH PASS" in lines,
@@ -289,6 +322,7 @@ def main():
     jobs = [(executables["block"], entry) for entry in entries]
     jobs += [(executables["block"], f"{entry} +pace={pace}") for pace in PACES for entry in entries]
     jobs += [(executables[test["name"]], entry) for test in SELF_TESTS for entry in entries]
+    jobs.append((executables["block"], PROBE_FAULT))
 
     # Run them all and report each as it ends
     gate_sim.say(TOOL, f"running {len(jobs)} runs, {JOBS} at a time")
@@ -361,6 +395,14 @@ def main():
         else:
             gate_sim.say(TOOL, f"self-test: {test['title']} NOT caught by the {check}")
             failed.append(f"self-test {test['name']}")
+
+    # The probe copy, fed other MAC words than the block, must be seen to leave it
+    fault = [result for result in results if result["build"] == "probe_fault"]
+    if fault and fault[0]["failures"] and PROBE_FAILURE.match(fault[0]["failures"][0]):
+        gate_sim.say(TOOL, f"self-test: probe copy without MAC words caught: {fault[0]['failures'][0]}")
+    else:
+        gate_sim.say(TOOL, "self-test: probe copy without MAC words NOT caught by the probe comparison")
+        failed.append("self-test probe_fault")
 
     gate_sim.say(TOOL, f"finished in {time.time() - started:.0f} s")
     if failed:

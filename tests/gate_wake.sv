@@ -65,10 +65,18 @@ module gate_wake (
   logic [7:0]  probe_ring_out_data;
   logic        probe_ring_out_valid;
   logic [8:0]  probe_scan_out;
-
+  logic        probe_mac_tvalid;
 
   longint unsigned clk_edges = 0;
   bit differed = 1'b0;
+  bit probe_fault = 1'b0;
+
+  // Hide every MAC word from the probe copy under +probe_fault, the self-test of the comparison below
+  initial begin
+    probe_fault = $test$plusargs("probe_fault");
+  end
+
+  assign probe_mac_tvalid = mac_tvalid && !probe_fault;
 
   // Flattened copy of the RTL with its gates as in the block
   probe_roller_tcmux u_probe (
@@ -77,7 +85,7 @@ module gate_wake (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .mac_tdata      (mac_tdata),
-    .mac_tvalid     (mac_tvalid),
+    .mac_tvalid     (probe_mac_tvalid),
     .mac_tready     (probe_mac_tready),
     .mac_tlast      (mac_tlast),
     .mac_tuser      (mac_tuser),
