@@ -102,6 +102,12 @@ class Structure:
         self.flops = {tuple(cell["connections"]["Q"]): name for name, cell in self.cells.items()
                       if cell["type"] in FLIP_FLOPS}
 
+        # Stop at any other kind of storage, which the text reader does not know
+        for name, cell in self.cells.items():
+            kind = cell["type"]
+            if kind.startswith("$") and kind not in FLIP_FLOPS and re.search(r"ff|latch|\$sr|mem", kind):
+                fail(f"{name} is a {kind}, which the probe copy cannot judge")
+
     def root(self, bit):
         seen = set()
         while bit in self.alias and bit not in seen:
