@@ -256,9 +256,9 @@ inside the RTL, at every macro. The ``bist`` run provokes it by entering BIST du
 Gate check
 ~~~~~~~~~~
 
-Two checks look inside the block and so run outside the sign-off's bench, which must stay at the ports.
-``make check-gates`` builds the testbench once with both bound in and runs every entry of the bench
-list. CI runs it.
+Three checks look inside the block and so run outside the sign-off's bench, which must stay at the
+ports. ``make check-gates`` builds the testbench once with all three bound in and runs every entry of
+the bench list. CI runs it.
 
 The gate checker is bound to the frame sequencer (``tb/tcmux_tb_gate_check.sv``,
 ``tests/gate_check_bind.sv``). A transfer on ``enc_tx`` or ``spr`` must fall in a cycle in which that
@@ -268,19 +268,84 @@ check holds by construction and cannot test the terms of ``busy``.
 
 The lockstep comparison (``tests/gate_lockstep.sv``) runs a copy of the RTL beside the block, with its
 modules renamed, on the testbench's own port signals. In the copy every clock gate passes every edge,
-except ``u_cg_config``, ``u_cg_input``, ``u_cg_param`` and ``u_cg_engines``, which keep their enables.
-Each of these four enables is registered a cycle ahead from a level that the unit's request raises, so
-the unit wakes a cycle after its request by design. With these gates open the copy gives the first ring
-response a core cycle early, takes a waiting MAC word a cycle early and ends each build a cycle early,
-and it differs from the block in every entry. The comparison fails the run at the first difference in
-any of the following:
+except the four late-waking gates ``u_cg_config``, ``u_cg_input``, ``u_cg_param`` and ``u_cg_engines``.
+Each of their enables is registered a cycle ahead from a level that the unit's request raises, so the
+unit wakes a cycle after its request by design (Control and back end, Clock gates). Opened fully, these
+gates would give the first ring response a core cycle early, take a waiting MAC word a cycle early and
+end each build a cycle early, and the copy would differ from the block in every entry. In the copy each
+of them therefore passes every edge but the block's wake edge. That is the edge which the block's gate
+withholds while the register that drives its ``GATE`` pin is about to rise, with its D input high and
+its output low. The probe copy described below reads that D input. The comparison fails the run at the
+first difference in any of the following:
 
 - every output port, at each falling edge of ``clk`` and of ``ring_clk``
 - every register of ``u_output`` and ``u_il2.read_buffer_pipe_q``, at each falling edge of ``clk``
 
-An edge that any other gate withholds from a register that needs it therefore shows up as a difference,
-at a port or in the output unit. The comparison does not test the enables of the four kept gates, and
-inside the block it compares only the output unit's registers.
+An edge that any gate withholds from a register that needs it, other than a late gate's wake edge,
+therefore shows up as a difference at a port or in the output unit. Inside the block the comparison
+looks only at the output unit's registers.
+
+Late-waking gates
+~~~~~~~~~~~~~~~~~
+
+The probe copy (``tests/gate_wake.sv``, written by ``scripts/gate_probe.py``) is the same RTL read by
+Yosys with ``read_slang``, taken through ``proc`` and ``flatten``, with any memory mapped to flip-flops,
+and written as one flat module. It runs beside the block on the testbench's port signals, with every
+gate as in the block. The script traces the clock pin of each flip-flop through buffers to the clock
+gate cells, so the registers under each late gate, including any behind a second gate, are found from
+the structure and none is named by hand. In the current RTL they are these, where each flip-flop cell
+of Yosys counts as one register, so that an array counts once for each element:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Register that drives ``GATE``
+   * - ``u_cg_config``
+     - 20, with the ring node's response registers
+     - 333
+     - ``u_frame_seq.config_clock_en_q``
+   * - ``u_cg_input``
+     - 82
+     - 895
+     - ``u_frame_seq.input_clock_en_q``
+   * - ``u_cg_param``
+     - 220
+     - 2,752
+     - ``u_frame_seq.param_clock_en_q``
+   * - ``u_cg_engines``
+     - 173
+     - 1,649
+     - ``u_frame_seq.engines_clock_en_q``
+
+In the middle of each cycle the probe copy samples, for each late gate, every register bit that the
+coming edge would flip if the gate passed it, which is every bit whose D input differs from its output
+while the register is out of reset. The wake check (``tests/gate_wake_check.sv``) then judges each edge.
+A change is fresh when the edge before did not already withhold it. When a late gate withholds a fresh
+change and passes the next edge, that wake edge must still make the change. A late wake may therefore
+postpone a change by one edge but never lose it. A change that a gate holds back for longer is left to
+the comparison, because some registers under ``u_cg_param`` and ``u_cg_engines`` keep a stale value
+while their unit sleeps (see the findings below).
+
+``make check-gates`` fails on any of the following:
+
+- a difference in the lockstep comparison (``BENCH FAIL: lockstep:``)
+- a withheld fresh change that its wake edge no longer makes (``BENCH FAIL: gate wake: G withheld bit N
+  and its wake edge at T ns no longer flips it``), for which the script names the register
+- a port of the probe copy that differs from the block's at a falling edge of either clock, or a late
+  gate's enable that differs between them at an edge (``BENCH FAIL: gate wake: probe copy out of step``
+  and ``BENCH FAIL: gate wake: G enable is``), because the judgement would then rest on another design
+- a late gate that withholds no fresh change before a wake edge in any run of the block, so that the
+  wake check never acted on it
+- a ``GATE`` pin that is not driven by exactly one register, a flip-flop of Yosys's text that is not
+  found in its structure, a flip-flop on a falling clock edge, a latch, a set-reset flip-flop or a
+  memory, or a late gate with no flip-flop behind it, each of which stops the script because the check
+  cannot run
+
+Results
+~~~~~~~
 
 Each entry runs as it is and with the spreader paced to one ready cycle in 30 and in 1,917
 (``+pace=N``), which makes 36 runs. One pair in 1,917 cycles is the air rate at SF 4, and it leaves word
@@ -288,9 +353,10 @@ pairs waiting behind a closed ``u_cg_output``. The short pace sends a worst-case
 18,000 cycles, within the ``workload`` frame period of 20,000 cycles and with its idle gap of 1,000
 cycles intact. At one in 40, ``workload`` fails its own idle-gap check. At one in 1,917 no frame is sent
 whole in time, and the testbench stops each run with ``BENCH FAIL: frame cfn N still not sent whole 40000
-cycles after its period``. Such a run counts as a pass of the comparison only, and only when that line is
-its one failure and the comparison found no difference up to the stop. The script prints this verdict for
-each such run. Every other run must end in ``BENCH PASS``. On the RTL of 5b8c4d8 the results are these:
+cycles after its period``. Such a run counts as a pass of the comparisons only, and only when that line is
+its one failure and neither comparison found a difference up to the stop. The script prints this verdict
+for each such run. Every other run must end in ``BENCH PASS``. On the RTL of 5b8c4d8 the results are
+these:
 
 .. list-table::
    :header-rows: 1
@@ -298,16 +364,72 @@ each such run. Every other run must end in ``BENCH PASS``. On the RTL of 5b8c4d8
    * - Runs
      - Result
    * - 12 entries, unpaced
-     - ``BENCH PASS``, no difference
+     - ``BENCH PASS``, no difference, no wake failure
    * - 12 entries, one ready cycle in 30
-     - ``BENCH PASS``, no difference
+     - ``BENCH PASS``, no difference, no wake failure
    * - 12 entries, one ready cycle in 1,917
-     - Stopped at the frame limit with no difference up to the stop. ``u_cg_output`` is closed with a
-       pair waiting on 43,494 to 61,768 edges a run, 688,130 in all
+     - Stopped at the frame limit with no difference and no wake failure up to the stop.
+       ``u_cg_output`` is closed with a pair waiting on 43,494 to 61,768 edges a run, 688,130 in all
 
-Three self-tests each change one line of a copy of the RTL, in the block and its copy alike, and run the
-12 entries unpaced. The script stops when a line to change is not found exactly once, and it fails when a
-self-test is not caught by its check in any run.
+Over the 36 runs the late gates acted as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Edges passed with a change
+     - Edges that withheld a change
+     - Wake edges judged
+   * - ``u_cg_config``
+     - 5,673
+     - 2,224
+     - 2,224
+   * - ``u_cg_input``
+     - 48,708
+     - 523
+     - 523
+   * - ``u_cg_param``
+     - 414,399
+     - 236,068
+     - 502
+   * - ``u_cg_engines``
+     - 97,765
+     - 2,108,971
+     - 499
+
+``u_cg_config`` and ``u_cg_input`` withhold a change only on the edge before a wake. The script lists every
+register that a late gate held back on two edges in a row in any run. Those below keep a stale value
+while their gate is closed, so an open gate would change them where the block does not. The comparison
+found no difference from them in any run, and each is loaded again on the first edges of the next build
+before the unit uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - What they would do with the gate open
+   * - ``u_cg_param``
+     - ``u_rm.u_param.rm_min_q``
+     - Follow the channels' RM settings written over the ring between builds
+   * - ``u_cg_param``
+     - ``b_q``, ``count_q`` and ``product`` of ``u_rm.u_param.u_multiplier``
+     - Finish a multiplication that the serial multiplier holds when the unit stops
+   * - ``u_cg_engines``
+     - ``out_last``, ``previous_q``, ``word_read_q`` and ``word_write_q`` of each engine
+     - Clear on ``build_abort`` (the BIST functional block) while the engines sleep
+   * - ``u_cg_engines``
+     - ``count_q``, ``counting_q`` and ``finished_q`` of ``u_rm.u_mux``
+     - Go on counting drain cycles, or clear on ``build_abort``
+
+Self-tests
+~~~~~~~~~~
+
+Seven self-tests each change a copy of the RTL, in the block and both copies alike, and run the 12
+entries unpaced. The changed file is placed in a scratch folder under ``build/gate_check``, never in
+``rtl/``. The script stops when the text to change is not found exactly once, and it fails when a
+self-test is not caught by its check in any run. An eighth run, ``+test=workload +probe_fault``, hides
+every MAC word from the probe copy alone and must be caught as the probe copy leaving the block.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +446,48 @@ self-test is not caught by its check in any run.
    * - ``wake`` removed from the output unit's ``busy``
      - comparison
      - 12 of 12
+   * - ``u_cg_input``'s enable a cycle late (``input_busy`` through one more register)
+     - comparison, first at ``mac_tready``
+     - 12 of 12
+   * - ``events_d`` removed from ``u_cg_config``'s enable
+     - comparison, first at ``ring_out_data`` when STATUS is read
+     - 9 of 12. ``backpressure``, ``resets`` and ``encreset,encbacklog`` pass
+   * - ``u_cg_param``'s start term a cycle late (``build_start_q`` for ``start_now``)
+     - wake check, at ``u_rm.u_param.state_q``
+     - 12 of 12
+   * - ``params_ready`` removed from ``u_cg_engines``'s enable (``engines_busy``)
+     - comparison, first at ``mac_tready``
+     - 12 of 12
+   * - MAC words hidden from the probe copy (``+probe_fault``)
+     - probe copy out of step, at ``mac_tready``
+     - 1 of 1
 
-The block and the three broken copies are built side by side on one thread each and without C++
-optimization, and the whole target takes about 70 s with four jobs. The runs and logs are placed in
-``build/gate_check``.
+The late start of ``u_cg_param`` moves the copy's wake edge with it, so both the copy and the block
+miss the start and the comparison sees nothing. Only the wake check catches it. In the other three
+changes the copy's unit takes an edge that the block's unit does not, and the comparison sees the
+result at a port.
+
+The block and the seven broken copies are built four at a time, on one thread each and without C++
+optimization. Each build takes about 65 s, and the probe copy makes each run about three and a half
+times as long as before, so the whole target takes about 5 minutes with four jobs, against about 90 s
+before the late gates were judged. The runs and logs are placed in ``build/gate_check``, and each build's probe copy,
+its Yosys log and the map from change bits to registers in ``build/gate_check/<build>/probe``.
+
+Weaknesses
+~~~~~~~~~~
+
+- A change that a late gate holds back for more than one edge is judged only by its effect at the ports
+  and in the output unit. A stale register whose value reaches a port only in a case that no entry
+  reaches is not seen.
+- The copy's wake edge follows the block's own enable register. A change that moves that register's D
+  input (such as a late start term) moves the carve-out with it, and only the wake check can catch it,
+  and only when the missed change is fresh on the edge before the wake.
+- The probe copy is Yosys's reading of the RTL, not Verilator's. The comparison of its ports and enables
+  with the block guards against a difference in reading, but only at those points.
+- ``scan_en`` is low in every entry, so the gates' test enables are not judged here.
+- The four late gates are named in ``scripts/gate_check_sim.py``. Their registers and enable registers
+  are found from the structure, so a rewritten unit is judged without a change to the script, but a new
+  late-waking gate must be added to that list.
 
 Figures
 -------
