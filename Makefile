@@ -362,11 +362,20 @@ check-gates:
 signoff-function:
 	$(SIGNOFF) run signoff/roller_tcmux.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# Run the rate-matching core alone at one to four engines against the model's rows, and show that bad
+# inputs fail it
+.PHONY: unit-test unit-test-selftest
+unit-test:
+	$(PYTHON) tests/rm_core_regress.py --jobs 4
+
+unit-test-selftest:
+	$(PYTHON) tests/rm_core_regress.py --self-test --jobs 4
+
 # Hold the placed design's constraints to the limits in every mode and corner
 signoff-early: $(FLOW_DIR)/global_place.odb
 	$(SIGNOFF) run signoff/roller_tcmux.toml --early $(FLOW_DIR)/global_place.odb --out build/signoff/early
 
-ci: model-test signoff-function check-gates ci-flow signoff-early
+ci: model-test unit-test signoff-function check-gates ci-flow signoff-early
 
 # ---------------------------------------------------------------------------
 # Gate-level simulation checks
