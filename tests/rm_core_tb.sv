@@ -388,6 +388,7 @@ module tcmux_rm_core_tb #(
   task automatic run_build();
     int     waited;
     longint abort_point;
+    string  phase_name;
 
     // Clear the frame's record, then wait out the gap and start
     for (int r = 0; r < MAX_ROWS; r++) begin
@@ -427,9 +428,12 @@ module tcmux_rm_core_tb #(
                          engines_busy, ABORT_CYCLES));
         end
         build_abort = 1'b0;
+        phase_name = "before params_ready";
+        if (ready_seen) begin
+          phase_name = "in the drain";
+        end
         $display("[rm_core] %s build %0d (CFN %0d): aborted %0d cycles after build_start, %s, %0d row writes before",
-                 case_name, build_index, frame_cfn, abort_cycle - start_cycle,
-                 ready_seen ? "in the drain" : "before params_ready", writes);
+                 case_name, build_index, frame_cfn, abort_cycle - start_cycle, phase_name, writes);
       end
       if (waited > FRAME_LIMIT) begin
         fail($sformatf("no build_done within %0d cycles of build_start", FRAME_LIMIT));
