@@ -329,6 +329,206 @@ The block and the three broken copies are built side by side on one thread each 
 optimization, and the whole target takes about 70 s with four jobs. The runs and logs are placed in
 ``build/gate_check``.
 
+Rate-matching core
+------------------
+
+The rate-matching core (``tcmux_rm_core``) has a regression of its own, so that a changed parameter unit
+can be checked at every engine count without the rest of the block. The testbench
+``tcmux_rm_core_tb`` (``tests/rm_core_tb.sv``) holds the core alone, and ``make unit-test`` builds it
+with Verilator at ``NUM_ENGINES`` = 1, 2, 3 and 4 and runs every case at each. CI runs it. The four
+builds take about 17 s side by side and the 44 runs 0.1 to 0.6 s each, so the target takes about 25 s
+with four jobs. Icarus Verilog 13 rejects a variable index followed by a second select in
+``tcmux_rm_engine.sv`` (``ch_entry_state[after_next[1:0]][0]``) and then crashes, so the regression uses
+Verilator, as the sign-off's bench does. You run the regression, its self-test, or the generator of its
+cases after a change of the model with:
+
+::
+
+    make unit-test
+    make unit-test-selftest
+    python3 tests/rm_core_cases.py
+
+The testbench stands in for the units around the core as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Model
+   * - ``build_start``, ``param_clk``, ``engine_clk``
+     - As the frame sequencer drives them. ``build_start`` is a one-cycle pulse from a register, and
+       each clock passes a latch gate whose enable is registered a cycle ahead from the start and
+       ``param_busy`` or ``engines_busy``. A build starts once both busy outputs are low, after a gap
+       of 0 to 12 cycles.
+   * - ``eng_rd_*``
+     - Word w of bank b is in macro 2b + w[0]. Each macro serves the lowest requesting engine, and
+       only from the cycle after a request for its bank appears, as its gate opens then. The word
+       comes two cycles after the grant, and ``eng_rd_data`` carries random values in every other
+       cycle. In some random frames a macro's grant is also withheld in 10% or 35% of the cycles.
+       Words that no case writes are random.
+   * - ``il2_wr_*``
+     - Every write is checked on the clock edge. A write while ``build_abort`` is high is ignored, as
+       the second interleaver ignores it.
+   * - ``cfg_*``, ``tf_frame_bits``
+     - From the case. Channels above ``CTRL.CHANNELS`` get random register values and N, and the bank
+       that a frame does not read keeps an earlier TTI's N (random at first).
+
+``tests/rm_core_cases.py`` writes one file for each case, ``tests/cases/rm_core_<case>.txt``, from the
+reference model. For every frame it gives the configuration, the words of each TTI that starts there
+at BASE in bank (CFN >> log2 F) & 1, N of every channel and bank, the format, and the 60-bit rows of the
+second interleaver (row r of DPDCH 1 in bits 29:0 and of DPDCH 2 in bits 59:30, column j in bit j).
+Before it writes a file, the generator reads the rows back through the column permutation and compares
+them with the model's spreader words, and it stops when a case no longer holds what the table below
+says of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Builds
+     - What it covers
+   * - ``four_tti``
+     - 8
+     - Four channels of 10, 20, 40 and 80 ms TTI over one 80 ms TTI, uncoded, convolutional and turbo,
+       repeated and punctured in the same frames
+   * - ``punct_turbo``
+     - 12
+     - An 80 ms turbo channel punctured in each frame of its TTI, with odd and even ΔN, and two turbo
+       channels punctured so far that q <= 2 in every parity stream
+   * - ``empty``
+     - 6
+     - Three frames with W = 0 between ordinary ones, one of them from blocks of size zero without CRC
+   * - ``abort``
+     - 10
+     - ``build_abort`` for 6 cycles at 3, 151 and 701 cycles after ``build_start`` and at 1 and 120
+       cycles after ``params_ready`` (after up to 51 row writes). Two aborted frames are built again
+       into the other buffer, and the others are followed by the next frame.
+   * - ``short``
+     - 8
+     - A one-bit 80 ms channel and a 10 ms channel of one to three bits between two long channels,
+       whose sizes move the boundaries through a four-bit group, repeated and punctured
+   * - ``long_build``
+     - 8
+     - Four turbo channels, punctured and repeated. These gave the longest builds among 22 random
+       valid configurations of four turbo channels.
+   * - ``worst``
+     - 6
+     - 19,200-bit frames on two DPDCHs at SF 4 by repetition, from two long channels and with two short
+       channels between two long ones, and one punctured 19,200-bit frame of 24,123 input bits
+   * - ``random_1`` to ``random_4``
+     - 40, 44, 41, 37
+     - Seeded random configurations of one to four channels with 3 to 8 frames each, SF 4 to 256, about
+       a fifth of the channels punctured. Gaps, buffers and stalls vary by frame, and a few builds are
+       aborted.
+
+A run prints ``UNIT FAIL:`` with the build and CFN for each of the following, and ends with
+``UNIT PASS`` only when there was none:
+
+- A row write to the other buffer, to a row at or beyond R2, with mask bits 63:60, or with a masked bit
+  that differs from the model's row.
+- A bit written twice in one build, or a row written outside a build or after ``build_abort`` rose.
+- At ``build_done``, a row that lacks a bit of its frame (bits 29:0, and 59:30 on two DPDCHs), a wrong
+  ``frame_sf`` or ``frame_dual``, no ``params_ready`` since the start, or ``build_done`` more than
+  three cycles after the last row write.
+- ``drain_cycles`` other than the cycles from the first grant to the last row write, both counted, or
+  other than 0 for W = 0.
+- A read request dropped or changed before its grant, or made outside a build.
+- ``param_busy`` or ``engines_busy`` still high after 6 cycles of ``build_abort`` or 200 cycles after
+  ``build_done``.
+- No ``build_done`` within 60,000 cycles of ``build_start``, which also stops the run.
+- An unknown line in the case file, or a file that ends without ``end``.
+
+``make unit-test`` fails when a run fails, exits with an error, prints no ``UNIT PASS`` or runs over
+120 s, when a build fails or runs over 600 s, and when a case file is missing or differs from a fresh
+generation. The testbench reads ``dut.params_ready``, the core's own net between the parameter unit and
+the engines, so a new parameter unit must keep that connection.
+
+Each completed build prints its build time, from the cycle of ``build_start`` to the first cycle of
+``params_ready``, and its drain, from that cycle to the cycle of ``build_done``, with ``drain_cycles``.
+On the RTL of release 1.1 the target ends with these figures, and in every 19,200-bit frame the drain to
+``build_done`` is 5 cycles longer than ``drain_cycles``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engines
+     - Longest build (``long_build``)
+     - Longest build, other cases
+     - ``drain_cycles``, 19,200 bits, two long channels
+     - ``drain_cycles``, 19,200 bits, short channels
+     - ``drain_cycles``, punctured 19,200 bits
+   * - 1
+     - 1,585
+     - 1,089
+     - 4,807
+     - 4,808
+     - 6,131
+   * - 2
+     - 1,870
+     - 1,374
+     - 2,408
+     - 2,409
+     - 3,406
+   * - 3
+     - 2,158
+     - 1,612
+     - 1,612
+     - 1,612
+     - 2,278
+   * - 4
+     - 2,440
+     - 1,900
+     - 1,213
+     - 1,213
+     - 1,712
+
+The drains agree with the figures of the cell count record (4,807, 2,409, 1,612 and 1,213 cycles) to
+within one cycle. The longest builds are 298 to 349 cycles above those that the rate-matching core's
+design note gives (1,287, 1,572, 1,806 and 2,091 cycles), because none of its cases had four turbo
+channels. A new parameter unit should be compared with the table above.
+
+``make unit-test-selftest`` shows that bad inputs fail the check. It builds the core at two engines
+unchanged and with three copies of the parameter unit, each renamed behind a wrapper of the same ports
+that changes one output, and takes about 25 s. It fails when any of these is not caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - What failed
+   * - One case file removed from a copy of ``tests/cases``
+     - The case check: ``rm_core_four_tti.txt is missing``
+   * - A line appended to a copy of ``rm_core_short.txt``
+     - The case check: the file differs from a fresh generation
+   * - Bit 12 of row 17 flipped in a copy of ``rm_core_four_tti.txt``
+     - ``four_tti`` build 0: row 17, wrong bits ``000000000001000``
+   * - ``rm_core_four_tti.txt`` cut before row 17
+     - ``four_tti``: the file ends without ``end``
+   * - A time limit of 0.01 s on ``worst``
+     - The run is reported as over its time
+   * - Threshold T[1][0] of channel 1 one higher
+     - 7 of 11 cases, first ``punct_turbo`` build 9, row 8
+   * - Threshold T[2][1] of channel 0 one lower
+     - 3 of 11 cases, first ``punct_turbo`` build 0, row 7
+   * - Entry state 1 of channel 2 one lower
+     - 5 of 11 cases, first ``four_tti`` build 2, row 11
+
+An entry state one higher passed every case. Outside a punctured turbo channel every state is odd and
+every threshold even, because e_ini is odd and E_m and E_p are even, so a state one higher takes the
+same decisions. The self-test therefore lowers the state.
+
+The regression does not cover the following:
+
+- ``build_done`` timing as the design note states it. The note gives the cycle after the last row
+  write, the multiplexer raises it three cycles after (two for W = 0), and the check allows one to
+  three.
+- A build that starts while ``engines_busy`` is still high after ``build_done``, a reset in mid-build,
+  and ``build_abort`` in the cycle of ``build_start`` or longer than 6 cycles.
+- Random frames on two DPDCHs, which only ``worst`` has.
+- Errors that the reference model shares with the specification, since the expected rows come from the
+  model.
+- The worst build of the current unit. ``long_build`` is the longest found, not a proven bound.
+
 Figures
 -------
 
