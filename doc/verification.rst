@@ -483,9 +483,10 @@ On the RTL of release 1.1 the target ends with these figures, and in every 19,20
      - 1,712
 
 The drains agree with the figures of the cell count record (4,807, 2,409, 1,612 and 1,213 cycles) to
-within one cycle. The longest builds are 298 to 349 cycles above those that the rate-matching core's
-design note gives (1,287, 1,572, 1,806 and 2,091 cycles), because none of its cases had four turbo
-channels. A new parameter unit should be compared with the table above.
+within one cycle. The longest builds are 298 to 349 cycles above those of the earlier unit testbench
+(1,287, 1,572, 1,806 and 2,091 cycles). The other cases stay below those figures, so the difference
+comes from the frames of four turbo channels. A new parameter unit should be compared with the table
+above.
 
 ``make unit-test-selftest`` shows that bad inputs fail the check. It builds the core at two engines
 unchanged and with three copies of the parameter unit, each renamed behind a wrapper of the same ports

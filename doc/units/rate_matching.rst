@@ -126,8 +126,9 @@ engines.
 A frame in which no channel has bits (W = 0) skips the last three steps, and the multiplexer then
 writes the 5 rows of the SF 256 frame as zeros.
 
-The longest builds in the unit regression take 1,287 cycles at one engine, 1,572 at two, 1,806 at
-three and 2,091 at four.
+The longest builds in the unit regression (``make unit-test``) take 1,585 cycles at one engine, 1,870
+at two, 2,158 at three and 2,440 at four, all in a frame of four turbo channels. Without such a frame
+the longest take 1,089, 1,374, 1,612 and 1,900 cycles.
 
 Pipelining
 ~~~~~~~~~~
