@@ -159,12 +159,13 @@ commit (ecf465b) took 713 s.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with its constraint, supply and floorplan checks, and `signoff --early` on the placed database |
+| `make ci` | The test command: model tests, the rate-matching core's unit regression, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with its constraint, supply and floorplan checks, and `signoff --early` on the placed database |
 | `make place`, `make cts`, `make grt` | The flow to detailed placement, the clock tree or global routing, with timing at 8.695 ns and 8.333 ns, the clock report and the layout picture in `build/flow/reports/` |
 | `make route gds views` | Detailed routing, the timing ECO on the routed database (`make eco` alone), fill, the GDS and the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make signoff` | From an empty build folder, the base to GDS and views, then the ECO rounds one after another on its routed database, with the revision's GDS and views. The base and every round get a whole sign-off with `--record` (the last round as the revision, `roller_tcmux_eco`, and each earlier round n as `roller_tcmux_eco_round<n>`) and the project's own checks (in `build/checks`, `build/checks_round<n>` and `build/checks_eco`). Each starts as soon as its database, and for a sign-off its GDS, is written and enough memory is free, and the ECO allowance runs once every round is built. The logs are in `build/signoff/` |
 | `make check-scan`, `make check-four-state`, `make check-idle-power`, `make check-paced-power`, `make check-strobe`, `make clock-report`, `make check-floorplan` | The project's own checks (`CHECK_DB` names the database, the final one by default); `make check-paced-power` measures idle power over a send paced at SF 4 and over a stalled encoder |
 | `make check-gates` | Runs the RTL testbench with a checker that holds the spreader and encoder ports to their unit gates' enables, and in lockstep with a copy of the block whose clock gates are open (all but the four that wake a cycle late by design), unpaced and with the spreader paced; three self-tests on broken enables |
+| `make unit-test`, `make unit-test-selftest` | The rate-matching core alone at one to four engines against the model's second-interleaver rows, with its build and drain cycles (`tests/rm_core_tb.sv`, cases from `tests/rm_core_cases.py`), and its self-test on perturbed parameter units and bad case files |
 | `make worst-paths` | The ten worst setup paths at 8.695 and 8.333 ns on the sign-off's slow extraction, grouped for the ECO rounds |
 | `make eco-rounds`, `make eco-gds`, `make eco-views` | The 120 MHz revision: each round `eco/round<n>.tcl` on the database of the round before it (the base's for round 1), with its extraction and timing report in `build/eco/round<n>/`, then the revision's GDS and hand-off views in `build/eco/views/` (`eco/eco.mk`) |
 | `make check-eco-allowance` | The ECO allowance: the sign-off's `frozen` figures of each round against the round before it, summed and held to 5% of the base's instances, with the macros and supply wiring compared to the base |
