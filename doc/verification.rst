@@ -362,7 +362,8 @@ The testbench stands in for the units around the core as follows:
        of 0 to 12 cycles.
    * - ``eng_rd_*``
      - Word w of bank b is in macro 2b + w[0]. Each macro serves the lowest requesting engine, and
-       only from the cycle after a request for its bank appears, as its gate opens then. The word
+       only from the cycle after a request for its bank appears, as its gate opens then, and never
+       while ``build_abort`` is high. The word
        comes two cycles after the grant, and ``eng_rd_data`` carries random values in every other
        cycle. In some random frames a macro's grant is also withheld in 10% or 35% of the cycles.
        Words that no case writes are random.
@@ -432,7 +433,8 @@ A run prints ``UNIT FAIL:`` with the build and CFN for each of the following, an
   three cycles after the last row write.
 - ``drain_cycles`` other than the cycles from the first grant to the last row write, both counted, or
   other than 0 for W = 0.
-- A read request dropped or changed before its grant, or made outside a build.
+- A read request dropped or changed before its grant, or made outside a build, or no read granted in
+  a frame with channel bits.
 - ``param_busy`` or ``engines_busy`` still high after 6 cycles of ``build_abort`` or 200 cycles after
   ``build_done``.
 - No ``build_done`` within 60,000 cycles of ``build_start``, which also stops the run.

@@ -130,7 +130,8 @@ module tcmux_rm_core_tb #(
 
   // Word w of bank b is in macro 2b + w[0]. Each macro serves the lowest requesting engine, and only
   // once its gate has opened, which takes one cycle after a request for either macro of the bank
-  // appears. A stall withholds a macro's grant at random, as a port held until granted allows.
+  // appears. Nothing is granted while build_abort is high, since in the block that is BIST's hold.
+  // A stall withholds a macro's grant at random, as a port held until granted allows.
   logic [31:0]                  il1 [2][1024];
   logic [3:0]                   open_q;
   logic [3:0]                   withheld_q;
@@ -151,8 +152,8 @@ module tcmux_rm_core_tb #(
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (!wanted[m] && eng_rd_req[e] && {eng_rd_bank[e], eng_rd_addr[e][0]} == 2'(m)) begin
           wanted[m]       = 1'b1;
-          macro_read[m]   = open_q[m] && !withheld_q[m];
-          eng_rd_grant[e] = open_q[m] && !withheld_q[m];
+          macro_read[m]   = open_q[m] && !withheld_q[m] && !build_abort;
+          eng_rd_grant[e] = open_q[m] && !withheld_q[m] && !build_abort;
         end
       end
     end
@@ -296,6 +297,9 @@ module tcmux_rm_core_tb #(
     if (input_bits == 0 && drain_cycles != 16'd0) begin
       fail($sformatf("drain_cycles %0d for a frame without channel bits", drain_cycles));
     end
+    if (input_bits != 0 && first_grant_cycle < 0) begin
+      fail("no read granted in a frame with channel bits");
+    end
     if (input_bits != 0 && first_grant_cycle >= 0
         && longint'(drain_cycles) != last_write_cycle - first_grant_cycle + 1) begin
       fail($sformatf("drain_cycles %0d, but the first grant and last row write are %0d cycles apart, both counted",
@@ -316,7 +320,7 @@ module tcmux_rm_core_tb #(
           fail($sformatf("engine %0d dropped or changed its request for bank %0d word %0d before the grant",
                          e, held_bank_q[e], held_addr_q[e]));
         end
-        held_q[e]      <= eng_rd_req[e] && !eng_rd_grant[e];
+        held_q[e]      <= eng_rd_req[e] && !eng_rd_grant[e] && !build_abort;
         held_bank_q[e] <= eng_rd_bank[e];
         held_addr_q[e] <= eng_rd_addr[e];
       end
