@@ -361,12 +361,11 @@ The testbench stands in for the units around the core as follows:
        ``param_busy`` or ``engines_busy``. A build starts once both busy outputs are low, after a gap
        of 0 to 12 cycles.
    * - ``eng_rd_*``
-     - Word w of bank b is in macro 2b + w[0]. Each macro serves the lowest requesting engine, and
-       only from the cycle after a request for its bank appears, as its gate opens then, and never
-       while ``build_abort`` is high. The word
-       comes two cycles after the grant, and ``eng_rd_data`` carries random values in every other
-       cycle. In some random frames a macro's grant is also withheld in 10% or 35% of the cycles.
-       Words that no case writes are random.
+     - Word w of bank b is in macro 2b + w[0]. Each macro serves the lowest requesting engine, only
+       from the cycle after a request for its bank appears, as its gate opens then, and never while
+       ``build_abort`` is high. The word comes two cycles after the grant, and ``eng_rd_data``
+       carries random values in every other cycle. In some random frames a macro's grant is also
+       withheld in 10% or 35% of the cycles. Words that no case writes are random.
    * - ``il2_wr_*``
      - Every write is checked on the clock edge. A write while ``build_abort`` is high is ignored, as
        the second interleaver ignores it.
@@ -394,8 +393,8 @@ says of it.
        repeated and punctured in the same frames
    * - ``punct_turbo``
      - 12
-     - An 80 ms turbo channel punctured in each frame of its TTI, with odd and even ΔN, and two turbo
-       channels punctured so far that q <= 2 in every parity stream
+     - An 80 ms turbo channel punctured by an odd ΔN in each frame of its TTI, and two turbo channels
+       punctured by odd and even ΔN so far that q <= 2 in every parity stream
    * - ``empty``
      - 6
      - Three frames with W = 0 between ordinary ones, one of them from blocks of size zero without CRC

@@ -52,8 +52,8 @@ FOUR_TTI = {
 
 PUNCT_TURBO = [
     {
-        "description": "An 80 ms turbo channel punctured in every frame of its TTI beside a 20 ms "
-                       "convolutional channel, with odd and even amounts.",
+        "description": "An 80 ms turbo channel punctured by an odd amount in every frame of its TTI "
+                       "beside a 20 ms convolutional channel.",
         "ctrl": {"min_sf": 3, "dual": False, "pl": 100},
         "channels": [
             channel(80, 16, "turbo", 210, 0),
@@ -67,8 +67,8 @@ PUNCT_TURBO = [
         "seed": 3,
     },
     {
-        "description": "Two turbo channels punctured close to the limit, so that q <= 2 for every parity "
-                       "stream.",
+        "description": "Two turbo channels punctured by odd and even amounts close to the limit, so that "
+                       "q <= 2 for every parity stream.",
         "ctrl": {"min_sf": 5, "dual": False, "pl": 0},
         "channels": [
             channel(10, 24, "turbo", 256, 0),
