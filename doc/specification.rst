@@ -795,11 +795,14 @@ register, 150 um from its driver on a net of 650 um.
 
 The tree builder builds each leaf tree on its own and balances none against another. The flow then times
 every group at the slow corner: the leaves below each unit gate, and the leaves below each free tap,
-taken as the tap's own registers and each of its local gates' leaves, each part counted once. The latest
-group at that first timing sets the target. The free regions first share one delay at the root, as much
-as the least delayed of them needs less 0.3 ns, so that their paths to one another have a common clock
-path. A region that also holds local gates gets the lag of its own registers behind the gates' leaves on
-the registers' own net. Every group then gets delay cells (``sg13g2_dlygate4sd3_1`` about 0.62 ns,
+taken as the tap's own registers and each of its local gates' leaves, each part counted once. The free
+regions first share one delay at the root, as much as the least delayed of them needs less 0.3 ns below
+the latest group at that first timing, so that their paths to one another have a common clock path. A
+region that also holds local gates gets the lag of its own registers behind the gates' leaves on the
+registers' own net. The groups are then timed again, and the latest of them sets the target. The shared
+delay takes the ungated branch's load off the root, so the unit gates' leaves arrive about 0.19 ns
+earlier than at the first timing, and a target taken there would delay every group by as much. Every
+group then gets delay cells (``sg13g2_dlygate4sd3_1`` about 0.62 ns,
 ``sg13g2_dlygate4sd1_1`` about 0.26 ns, ``sg13g2_buf_2`` about 0.10 ns, and the ending buffer about
 0.15 ns) in up to three passes, each after a new timing, and a shortfall under 0.08 ns is left alone. The
 groups are timed once more, and the stage stops if one is more than 0.15 ns from the target. A unit gate's
@@ -876,10 +879,10 @@ clocked, but a delay cell toggling every cycle takes about 4 uW, against about 1
      - 2.425 and 2.758
      - +0.135 and -0.015
 
-The first pass's figures of the unit gates include the gates' lighter root once the ungated branch hangs
-behind its shared delay, which made them about 0.19 ns earlier than at the first timing that set the
-target. Every group therefore carries about 0.19 ns more delay than it needs, which costs latency but no
-idle power. The unit gates' clock pins arrive at about 0.4 ns, where on route-9 the latency balancer's
+In route-11 the target was still taken at the first timing, so every group carried about 0.19 ns more
+delay than it needed. The same placement with the target taken after the shared delay (run cts10) gives a
+target of 2.857 ns for 3.046 ns, 65 delay cells for 91, every group within 0.115 ns of the target, and
+idle power of 11.6% at the tree. The unit gates' clock pins arrive at about 0.4 ns, where on route-9 the latency balancer's
 delay ahead of them made them arrive at 0.69 to 2.19 ns.
 
 A gate whose clock pin arrives earlier loses that time from its enable's setup. Each unit gate's enable

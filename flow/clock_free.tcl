@@ -349,6 +349,14 @@ proc balance_clock_groups {taps cells gate_end free_end end_delay tolerance limi
         }
     }
 
+    # Take the target again once the shared and regional delays stand
+    # The shared delay takes the free branch's load off the root, so the unit gates' leaves arrive
+    # earlier than at the first timing, and the first target would delay every group by the difference.
+    set first $target
+    set means [time_clock_groups $groups shared]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    puts [format "clock_balance: target %.3f ns after the shared delay, %.3f ns at the first timing" $target $first]
+
     for {set pass 0} {$pass < $passes} {incr pass} {
         set means [time_clock_groups $groups $pass]
         set added 0
