@@ -764,3 +764,43 @@ route-9's, on ``u_bist.func_block_q`` to the TFC macro's ``A_WEN`` (the broadcas
 written for), and route-10's is 0.17 ns below. Not run on route-11: scan, four-state and the floorplan
 check.
 
+Route-12: release 1.1 from a clean checkout
+-------------------------------------------
+
+Route-12 is one ``make signoff`` from a clean checkout of 4ea61f2 (route-11's flow and RTL) with an
+empty build folder, at 8 threads on 15 cores. It took 3 h 35 min 55 s, ended with exit 0, and is the
+closing run of release 1.1. Memory peaked at 45 GB used of 47 GB (3.2 GB free), while two sign-offs and
+a set of own checks ran side by side. The flow is deterministic, and every figure equals route-11's.
+
+The base's sign-off with ``--record`` gave SIGNOFF PASS with 29 checks (``roller_tcmux`` in
+``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-12
+   * - Setup at 8.695 ns, slow
+     - +0.181 ns (flow's extraction +0.056 ns)
+   * - Hold, slow / typical / fast
+     - +0.360 / +0.190 / +0.092 ns
+   * - Port register skew, slow / typical / fast
+     - 0.294 / 0.200 / 0.142 ns
+   * - Clock slew, typical
+     - 88.78 ps
+   * - IR drop, VSS / VDD
+     - 0.022% / 0.017%
+   * - Power on the workload
+     - 10.26 mW
+   * - DRC, LVS
+     - no marker in 4,815 s (density not checked), 12 of 12
+   * - Coverage, lines / branches
+     - 97.9% / 96.5%
+   * - Mutants, all / control logic
+     - 93.3% / 95%
+
+The own checks on the final database passed: floorplan, scan 9 of 9 chains, four-state, strobe
+(4 cycles), the clock report with all seven SRAM leads in their windows (1.150 to 1.536 ns), idle power
+12.5% and the paced spreader 12.8%. ``signoff run --release`` on the same build, with
+``signoff/pending`` empty, gave SIGNOFF PASS with 30 checks, the record compared against route-12's
+rows. The ECO rounds of the same run are in the record ECO rounds of the 120 MHz revision.

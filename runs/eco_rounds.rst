@@ -513,7 +513,8 @@ Not done
 
 The revision signs off on route-9, and so does its round 1 on its own (r1-route9), with idle power
 measured on both rounds. The resizer's buffering and buffer removal are left out of both rounds
-(RSZ-0074 and a crash on routed databases). Idle power misses on both revisions (runs/idle_power.rst).
+(RSZ-0074 and a crash on routed databases). Idle power misses on both of route-9's revisions; it passes
+on route-12's, below (runs/idle_power.rst).
 
 Route-8's revision
 ~~~~~~~~~~~~~~~~~~
@@ -572,3 +573,74 @@ database the idle power is 12.5% and the paced spreader 12.8% (``make check-idle
 check-paced-power``). Not run on the revision: the function checks, DRC, LVS, IR drop and power,
 scan, four-state, strobe and ``make check-eco-allowance``.
 
+The revision on route-12 (release 1.1)
+--------------------------------------
+
+Route-12 is one ``make signoff`` from a clean checkout of 4ea61f2 with an empty build folder, at 8
+threads on 15 cores, which took 3 h 35 min 55 s and ended with exit 0. Its flow is route-11's (that of
+23d2523, on the same RTL), and the flow is deterministic, so every figure of its rounds equals
+route-11's.
+
+.. list-table:: Rounds on route-12 at 8.333 ns, the flow's extraction
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS before (ns)
+     - Setup WNS / TNS after (ns)
+     - Failing endpoints before / after
+     - Hold WNS after, slow / fast (ns)
+     - Cells, nets changed
+   * - 1, weak drivers
+     - -0.306 / -4.366
+     - +0.158 / 0.000
+     - 46 / 0
+     - 0.304 / 0.060
+     - 36, 89
+   * - 2, hold cells on setup paths
+     - +0.158 / 0.000
+     - +0.158 / 0.000
+     - 0 / 0
+     - 0.304 / 0.060
+     - none
+
+Round 1 resized 25 weak drivers on long wires, and the resizer resized the other 11 cells. Round 2
+found nothing to change. ``make check-eco-allowance`` summed the rounds: 0 cells added, 36 resized and
+18 moved, 54 of the base's 72,676 instances (0.074%, limit 5%).
+
+The same run gave each round a whole sign-off with ``--record``:
+
+.. list-table:: Sign-off of the rounds on route-12
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 (``roller_tcmux_eco_round1``)
+     - Round 2, the revision (``roller_tcmux_eco``)
+   * - Verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup at 8.333 ns, slow
+     - +0.336 ns
+     - +0.336 ns
+   * - Hold, fast
+     - +0.092 ns
+     - +0.092 ns
+   * - DRC
+     - pass, 4,820 s
+     - pass, 4,756 s
+   * - IR drop, power on the workload
+     - 0.023%, 10.7 mW
+     - 0.023%, 10.70 mW
+   * - Frozen items against the base
+     - pass
+     - pass, no change on any kept item
+
+On the revision the port register skew is 0.294 ns and the typical clock slew 88.85 ps, as on the
+base, because the rounds cannot touch the tree. The own checks passed on both rounds: idle power 12.5%, paced spreader 12.8%, scan 9 of 9 chains,
+four-state with no control output unknown, first spreader word 4 cycles after the strobe, and all seven
+SRAM clock leads in their windows (1.150 to 1.536 ns). The stalled encoder after a core reset reads
+73.5%, printed without a limit. The floorplan check runs on the placed base only.
+
+``signoff run --release`` on the revision of the same build, with ``signoff/pending`` empty, gave
+SIGNOFF PASS with 31 checks. Its DRC notes that the kit's extra rules are not run on a release of over
+10,000 cells. Round 1 was not run with ``--release``, and ``make signoff`` does not run ``make
+worst-paths``.

@@ -883,5 +883,34 @@ Routing added 0.8 points to idle-6's 10.8% and 0.8 points to cts8's 11.7%, where
 idle-5. The stalled encoder stays open (design review, finding 21): all 895 registers behind
 ``u_cg_input`` are clocked while the encoder holds ``enc_tx_ready`` low after a core reset. Route-11's
 figure is the one of the flow as it stands; its ECO rounds and their own checks are recorded in the
-closure records. Neither run is a ``make signoff`` from a clean checkout, so the row stays in
-``signoff/pending`` until such a run passes it.
+closure records. Neither run is a ``make signoff`` from a clean checkout.
+
+Release 1.1 (route-12)
+----------------------
+
+Route-12 is one ``make signoff`` from a clean checkout of 4ea61f2, which carries route-11's flow and RTL,
+with an empty build folder. It ran ``make check-idle-power`` and ``make check-paced-power`` on the base,
+on ECO round 1 and on the ECO revision, each with its self-test, and every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Base
+     - Round 1
+     - Revision
+   * - Idle window
+     - 15%
+     - 12.5%
+     - 12.5%
+     - 12.5%
+   * - Paced spreader at SF 4
+     - 15%
+     - 12.8%
+     - 12.8%
+     - 12.8%
+
+The stalled encoder after a core reset reads 73.5%, printed without a limit, and stays open (design
+review, finding 21). The figures equal route-11's. The idle power row left ``signoff/pending`` after
+this run.
