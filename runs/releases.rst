@@ -1,0 +1,273 @@
+Releases
+========
+
+A release of Roller-TCMUX is a commit from which one ``make signoff``, run in a clean checkout with
+an empty build folder, builds both revisions to GDS and views and signs them off. The repository holds
+no tag for either release, so each is named by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Closing run
+     - Verdict
+   * - 1.1
+     - 4ea61f2 (RTL 5b8c4d8)
+     - route-12
+     - signed off: SIGNOFF PASS on the base, on round 1 and on the ECO revision, every own check passes
+   * - 1.0
+     - c118467 (RTL f9d029d)
+     - route-9
+     - not signed off: SIGNOFF PASS on both revisions, but idle power fails (19.4% against 15%)
+
+``runs/signoff.csv`` holds route-12's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
+``roller_tcmux_eco``. Release 1.0's figures stand on this page and in the records of its runs.
+
+Release 1.1
+-----------
+
+Route-12 is one ``make signoff`` from a clean checkout of 4ea61f2 with an empty build folder, at
+8 threads on 15 cores. It took 3 h 35 min 55 s and ended with exit 0. It built the base and both ECO
+rounds to GDS and views, gave SIGNOFF PASS with ``--record`` on the base (29 checks), on round 1
+(``roller_tcmux_eco_round1``, 30 checks) and on round 2, the ECO revision (``roller_tcmux_eco``,
+30 checks), and passed every own check on all three databases. Memory peaked at 45 GB used of 47 GB
+(3.2 GB free).
+
+``signoff run --release`` then ran on the base and on the ECO revision of the same build, with
+``signoff/pending`` empty. The base gave SIGNOFF PASS with 30 checks (the record compared against
+route-12's rows) and the ECO revision SIGNOFF PASS with 31. Its DRC notes that the kit's extra rules
+are not run on a release of over 10,000 cells. Round 1 was not run with ``--release``.
+
+Route-12's figures equal route-11's, because both run the same flow (that of 23d2523) on the same RTL.
+The commit after 4ea61f2 (3c3612d) changes only the README, ``runs/signoff.csv`` and the pending list.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0, route-9
+     - Release 1.1, route-12
+   * - Sign-off verdict, base
+     - SIGNOFF PASS
+     - PASS, 29 checks
+     - PASS, 29 checks; ``--release`` PASS, 30
+   * - Sign-off verdict, ECO round 1
+     - SIGNOFF PASS
+     - PASS, 30 checks (r1-route9, a separate run)
+     - PASS, 30 checks
+   * - Sign-off verdict, ECO revision
+     - SIGNOFF PASS
+     - PASS, 30 checks
+     - PASS, 30 checks; ``--release`` PASS, 31
+   * - Idle power, base / round 1 / revision
+     - 15%
+     - 19.4%, fail
+     - 12.5% / 12.5% / 12.5%
+   * - Idle power, spreader paced at SF 4
+     - 15%
+     - 32.2%, fail
+     - 12.8% / 12.8% / 12.8%
+   * - Setup at 8.695 ns, base
+     - no negative slack
+     - +0.324 ns
+     - +0.181 ns
+   * - Hold, slow / typical / fast, base
+     - no negative slack
+     - +0.138 / +0.122 / +0.083 ns
+     - +0.360 / +0.190 / +0.092 ns
+   * - Port register skew, slow
+     - 0.5 ns
+     - 0.431 ns
+     - 0.294 ns
+   * - Clock slew, typical
+     - 150 ps
+     - 148.97 ps
+     - 88.78 ps
+   * - SRAM clock leads
+     - each in its window
+     - 7 of 7 (0.850 to 1.115 ns)
+     - 7 of 7 (1.150 to 1.536 ns) on every database
+   * - IR drop, base
+     - 3%
+     - 0.035%
+     - 0.022%
+   * - Power on the workload, base / revision
+     - none
+     - 11.5 / 12.0 mW
+     - 10.26 / 10.70 mW
+   * - Setup at 8.333 ns, ECO revision
+     - no negative slack
+     - +0.183 ns
+     - +0.336 ns (round 1 alone: +0.336 ns)
+   * - Hold, fast, ECO revision
+     - no negative slack
+     - +0.083 ns
+     - +0.092 ns
+   * - ECO cells added, resized or moved
+     - 5% of the base's
+     - 125 (0.171%)
+     - 54 (0.074%): 36 resized, 18 moved
+   * - ``make signoff`` from a clean checkout
+     - none
+     - 4 h 25 min, exit 1 (idle power)
+     - 3 h 36 min, exit 0
+
+Release 1.1 moves the unit gates onto the clock root, balances the latency behind each gate, gives the
+ungated registers a short branch of their own (the specification, Clock tree) and opens the output
+unit's gate for each word pair. That takes idle power under its limit and cuts the mean insertion
+delay at the slow corner from about 3.5 ns to about 3.0 ns. No port, pin or budget changed.
+
+Release 1.0
+-----------
+
+Run route-9 is one ``make signoff`` from a clean checkout of c118467 with an empty build folder, at
+8 threads on 15 cores (15:16 to 19:41, 4 h 25 min). Both revisions were built to GDS and views and
+signed off with ``--record``, and the project's own checks ran on both final databases. The command
+gave the base SIGNOFF PASS with 29 checks and the ECO revision SIGNOFF PASS with 30. ``make signoff``
+ended with an error because idle power failed on both revisions, so the release is not signed off.
+``signoff run --release`` was not run, since it is meant for a configuration with nothing open.
+
+**Base revision, 115 MHz (8.695 ns).** The sign-off passed slack (setup +0.324 ns, hold +0.138 ns slow,
++0.122 ns typical, +0.083 ns fast), electrical 19 of 19, clocks (port register skew 0.431 ns, typical
+clock slew 148.97 ps against 150 ps), antenna, DRC on every deck (density not checked), LVS 12 of 12,
+equivalence, gate-level 24 of 24, crossings, IR drop and power. The ECO stage repaired the five macro
+pins within 10% of their Liberty limits, among them the two that failed route-8's electrical check. The
+own checks passed (floorplan, scan 9 of 9 chains, four-state, strobe, all seven SRAM clock leads in
+their windows) except idle power.
+
+**ECO revision, 120 MHz (8.333 ns).** The same run built two timing ECO rounds on route-9's routed
+database: 51 failing endpoints (-0.256 ns on the flow's extraction) to none (+0.061 ns). Round 1
+upsized the weak drivers on long wires, and round 2 stepped one hold delay cell down. The allowance was
+125 cells added, resized or moved, 0.171% of the base's 73,126, with macros and supply wiring unchanged.
+The revision's sign-off gave SIGNOFF PASS with 30 checks (setup +0.183 ns, hold +0.137 ns slow,
++0.083 ns fast, IR drop 0.036%, power 12.0 mW). Round 1 got a whole sign-off of its own later, run
+r1-route9: SIGNOFF PASS with 30 checks, setup +0.173 ns, DRC clean in 6,431 s, idle power 19.4%.
+
+The typical clock slew of release 1.0 passes with 1 ps to spare (148.97 ps).
+
+.. list-table:: Release 1.0, route-9 and its round 2 unless the run column says otherwise
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Base, 8.695 ns
+     - ECO revision, 8.333 ns
+     - Run
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 29 checks
+     - PASS, 30 checks
+     - route-9, its round 2
+   * - Setup
+     - no negative slack at sign-off
+     - +0.324 ns
+     - +0.183 ns
+     - route-9, its round 2
+   * - Hold, slow / typical / fast
+     - no negative slack at sign-off
+     - +0.138 / +0.122 / +0.083 ns
+     - +0.137 / +0.123 / +0.083 ns
+     - route-9, its round 2
+   * - ECO allowance
+     - at most 5% of the base's instances
+     - not applicable
+     - 125 of 73,126 (0.171%), macros and supply wiring unchanged
+     - ``make check-eco-allowance``
+   * - Slew, capacitance, fanout, port buffers
+     - Liberty's limits, fanout 8, a buffer at each switching port
+     - 19 of 19
+     - 19 of 19
+     - route-9, its round 2
+   * - Clock slew, typical
+     - 150 ps
+     - 148.97 ps
+     - 148.97 ps
+     - route-9, its round 2
+   * - Port register skew
+     - 0.5 ns from the mean
+     - 0.431 ns
+     - 0.432 ns
+     - route-9, its round 2
+   * - SRAM clock lead
+     - each macro in its window
+     - 7 of 7 (0.850 to 1.115 ns)
+     - 7 of 7, the same to 1 ps
+     - ``make clock-report``
+   * - Cells
+     - 62,000 after synthesis
+     - 57,431 after synthesis; 73,126 after routing, fill aside
+     - 73,135
+     - route-9
+   * - Utilization
+     - 54%
+     - 58.2% routed, macros included
+     - 58.2%
+     - route-9
+   * - Outline
+     - die at most 3,120,000 um2
+     - die 2,083.68 x 1,496.88 um (3,119,019 um2), core 2,063.52 x 1,474.20 um
+     - the same
+     - route-9
+   * - Router markers, antennas
+     - none
+     - 0, 0
+     - 0, 0
+     - route-9, its rounds
+   * - DRC
+     - clean
+     - every deck in 1 h 50 min (density not checked)
+     - every deck in 1 h 53 min (density not checked)
+     - route-9, its round 2
+   * - LVS
+     - clean
+     - 12 of 12
+     - 12 of 12
+     - route-9, its round 2
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.035% (0.42 mV) at 11.5 mW
+     - 0.036% (0.44 mV) at 12.0 mW
+     - route-9, its round 2
+   * - Worst-case 19,200-bit frame drain
+     - at most 2,500 cycles
+     - 2,408 cycles
+     - 2,408 cycles
+     - testbench run ``workload``
+   * - First spreader word after the frame strobe
+     - at most 6 cycles
+     - 4 cycles
+     - 4 cycles
+     - ``make check-strobe``
+   * - Idle power
+     - at most 15% of full-load standard-cell power
+     - 19.4%, fail
+     - 19.4%, fail
+     - ``make check-idle-power``
+   * - Testbench, gate level
+     - every run passes
+     - 16 of 16; 24 of 24
+     - 16 of 16; 24 of 24
+     - sign-off runs
+   * - Coverage, mutants
+     - 90% of lines and branches; 85% of 30, 70% of 20 in control logic
+     - 97.9%, 96.5%; 96.7%, 95.0%
+     - the same
+     - sign-off runs
+   * - Scan chains
+     - every chain shifts
+     - 9 of 9
+     - 9 of 9
+     - ``make check-scan``
+   * - Control outputs known after reset
+     - none unknown
+     - none unknown
+     - none unknown
+     - ``make check-four-state``
+
+The records Closure of the 115 MHz base and ECO rounds of the 120 MHz revision give both releases' runs
+in full, and ``runs/runs.csv`` has a row for each stage and round.
