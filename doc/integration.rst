@@ -7,20 +7,21 @@ on the same floorplan, pins, macros, power grid and clock tree. The base revisio
 resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
 it and time it, and what each view leaves out.
 
-Unless a figure is marked otherwise, it comes from run route-9: one ``make signoff`` from a clean
-checkout of c118467 (RTL f9d029d), which built the base revision and the ECO revision's two rounds on
-its routed database, each with its whole sign-off run (the runs documents Closure of the 115 MHz base
-and ECO rounds of the 120 MHz revision). The sign-off command gives both revisions SIGNOFF PASS, and they
-form release 1.0. The design is nevertheless not signed off: idle power, a target of the specification
-(at most 15% of full-load standard-cell power) measured by the project's own check ``make
-check-idle-power``, misses on both (19.4% against 15%), and the block counts as signed off only when
-the sign-off passes and every own check passes. The table under Figures of the closing run lists the
-figures of both revisions.
+The figures on this page are those of release 1.1, commit 4ea61f2, which is signed off. Its closing
+run, route-12, is one ``make signoff`` from a clean checkout with an empty build folder at 8 threads. It
+built the base revision and the ECO revision's two rounds on the base's routed database, and gave the
+base, round 1 and the revision SIGNOFF PASS, with every own check of the project passing on all three
+(the runs documents Closure of the 115 MHz base and ECO rounds of the 120 MHz revision). Sign-off
+figures are route-12's. The clock arrivals, clock leads, port budgets and view figures were read from a
+rebuild of 4ea61f2's flow at the same thread count (``make route THREADS=8`` in a build folder of its
+own, then ``make gds views`` and ``make clock-report`` at 4 threads on its final database). The flow is
+deterministic, and the rebuild gave route-12's cell count, slack and SRAM clock leads exactly, so its
+figures are route-12's. The table under Figures of the closing run lists both revisions.
 
-The commits after release 1.0 change the clock tree (the specification's Clock tree: unit gates on the
-root, the latency balance behind each gate, about 3.0 ns of mean insertion delay at the slow corner on
-route-11 against 3.5 ns on route-9) and the output unit's gate, but no port, pin or budget. Their views
-come with release 1.1, and the figures on this page stay those of release 1.0 until then.
+Release 1.0 (commit c118467) has the same floorplan, pins, budgets and supply. Its clock tree differs:
+release 1.1 hangs the unit gates on the root and balances the latency behind each gate, which takes the
+mean insertion delay at the slow corner from about 3.5 ns to about 3.0 ns. If you timed the block with
+release 1.0's views, time it again with these.
 
 Views
 -----
@@ -123,33 +124,51 @@ toggle through a two-flop synchronizer with its data held stable in the sending 
 bounded by ``set_max_delay`` of one core period with no hold check. Both clock ports expect a driver
 as strong as ``sg13g2_buf_8``.
 
-The tree starts at the ``clk`` pin on the south edge, where the unit clock gates stand. The table
-gives the clock arrival at the register nearest each clock's mean, from route-9's sign-off run, which
-extracts the slow corner with maximum RC and the fast corner with minimum RC. The ECO revision keeps the
-tree, and its sign-off run gives the same figures within 1 ps. Balance the chip's registers that talk
-to the block against these figures.
+The tree starts at the ``clk`` pin on the south edge. The unit clock gates stand in a block above the
+pin, and the ungated registers hang on a branch of their own (the specification, Clock tree). The table
+gives the mean clock arrival at the block's registers, which the port budgets count from, as the
+hand-off SDC gives it with the nominal extraction. The typical corner is not in that file, so the table
+also gives the shortest and longest clock path that each Liberty model carries. Balance the chip's
+registers that talk to the block against these figures. The ECO revision keeps the tree. Its sign-off
+gives the same port register skew as the base and a typical clock slew of 88.85 ps against 88.78 ps,
+and its arrivals were not read separately.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Figure
      - Slow (1.08 V, 125 C)
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 3.543 ns
-     - 2.204 ns
-     - 1.462 ns
+     - mean arrival at the registers
+     - 2.923 ns
+     - not given
+     - 1.248 ns
+   * - ``clk``
+     - shortest to longest path in the Liberty model
+     - 1.537 to 3.401 ns
+     - 0.992 to 2.196 ns
+     - 0.678 to 1.514 ns
    * - ``ring_clk``
-     - 0.436 ns
-     - 0.272 ns
+     - mean arrival at the registers
+     - 0.430 ns
+     - not given
      - 0.181 ns
+   * - ``ring_clk``
+     - shortest to longest path in the Liberty model
+     - 0.370 to 0.410 ns
+     - 0.237 to 0.266 ns
+     - 0.163 to 0.184 ns
 
-At the slow corner the ``clk`` leaves of route-9 spread from 3.221 to 4.731 ns (the project's clock
-report, with nominal extraction; the latest leaves are the SRAM wrappers' registers under their gates).
-The sign-off's port skew check holds the registers on port paths to 0.5 ns of the mean: on route-9 the
-farthest is ``u_bist.func_block_q``, 0.431 ns before the mean at the slow corner (0.270 ns typical,
-0.155 ns fast), and no scan chain ends under an SRAM gate.
+At the slow corner the ``clk`` register leaves spread from 2.874 to 3.564 ns around a mean of
+3.097 ns (the project's clock report, with nominal extraction and the 5% late derate). The flow's own
+report after fill, on the
+extraction scaled as the sign-off's corners are, gives a mean of 3.168 ns late at the slow corner and
+1.165 ns early at the fast corner. The sign-off's port skew check holds the registers on port paths to
+0.5 ns of the mean. On route-12 the farthest is 0.294 ns from it at the slow corner (0.200 ns typical,
+0.142 ns fast), and no scan chain ends under an SRAM gate.
 
 The SRAM macros are clocked ahead of the register leaves of their own clock gate, so that their read
 paths gain time. Each macro has a window for its lead, set by its inputs' hold at the fast corner and
@@ -164,37 +183,37 @@ change in the ECO revision.
      - Lead on its gate's leaves
      - Window
    * - ``u_il1.u_ram0``
-     - 3.484 ns
-     - 0.903 ns
+     - 1.693 ns
+     - 1.290 ns
      - 0.78 to 4.36 ns
    * - ``u_il1.u_ram1``
-     - 3.210 ns
-     - 0.850 ns
+     - 1.922 ns
+     - 1.260 ns
      - 0.59 to 3.61 ns
    * - ``u_il1.u_ram2``
-     - 3.559 ns
-     - 0.856 ns
+     - 1.891 ns
+     - 1.215 ns
      - 0.38 to 3.44 ns
    * - ``u_il1.u_ram3``
-     - 3.515 ns
-     - 0.896 ns
+     - 1.931 ns
+     - 1.150 ns
      - 0.66 to 4.05 ns
    * - ``u_il2.u_ram0``
-     - 3.310 ns
-     - 1.024 ns
+     - 1.901 ns
+     - 1.220 ns
      - 0.76 to 2.44 ns
    * - ``u_il2.u_ram1``
-     - 3.034 ns
-     - 1.028 ns
+     - 1.890 ns
+     - 1.171 ns
      - 0.74 to 2.91 ns
    * - ``u_tfc.u_ram``
-     - 3.509 ns
-     - 1.115 ns
+     - 1.912 ns
+     - 1.536 ns
      - 0.81 to 2.45 ns
 
-These leads come from ``make clock-report`` on route-9's final database, and all seven are within
-their windows; the ECO revision's are the same to 1 ps. The chip sees the leads only
-through the block's port timing.
+These leads come from ``make clock-report`` on the rebuild's final database, and all seven are within
+their windows. Route-12's own clock report gave the same range, 1.150 to 1.536 ns, on the base, on
+round 1 and on the ECO revision. The chip sees the leads only through the block's port timing.
 
 Resets
 ------
@@ -272,9 +291,10 @@ from the mean clock arrival at the block's registers. Minimum delays are 0 ns, i
      - 3.478 ns (20 ns)
      - 3.333 ns (20 ns)
 
-In scan shift every port has 40% of the 40 ns period (16 ns). The specification's budget table gives
-2.9 ns for the encoder streams at 8.333 ns. The ECO revision's constraints use 2.917 ns, the 35% that
-the block's timing limits require, so the chip's side of those paths may take up to 2.917 ns.
+In scan shift every port has 40% of the 40 ns period (16 ns). The base's hand-off SDC from the rebuild
+carries these delays in both modes. The specification's budget table gives 2.9 ns for the encoder
+streams at 8.333 ns. The ECO revision's constraints use 2.917 ns, the 35% that the block's timing
+limits require, so the chip's side of those paths may take up to 2.917 ns.
 
 Constraints
 -----------
@@ -285,8 +305,10 @@ not have. The hand-off SDC is therefore written by ``flow/write_sdc.tcl``, which
 database with the extracted parasitics of the SPEF view, reads the committed SDC as the sign-off does
 after the tree, and writes it back with ``write_sdc``. Every figure in it is a plain number. Each port
 delay keeps a ``-reference_pin`` on the clock pin of the register that lies nearest the mean clock
-arrival, so the delays are the budgets above. The file's first lines give the mean arrivals with the
-nominal extraction, which lie within 0.15 ns of the sign-off's figures above. ``flow/check_sdc.tcl``
+arrival, so the delays are the budgets above. The file's first lines give the mean arrivals at the slow
+and fast corners with the nominal extraction, which are the figures in the table under Clocks. The
+sign-off extracts each corner with its own RC, and on release 1.0 its arrivals lay within 0.15 ns of
+these. ``flow/check_sdc.tcl``
 then reads the written file in a fresh session without the helper, stops on any warning, and writes
 it back to prove that nothing was lost.
 
@@ -306,9 +328,9 @@ The chip feeds the block from its own TopMetal2 straps, which must run east to w
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
 die's south edge and every 180 um above that, which feeds each net at 272 crossings
-(``signoff/roller_tcmux.power.toml``). On that feed route-9's sign-off run found a drop of 0.035%
-(0.42 mV) against the limit of 3% per rail, at 11.5 mW on the testbench's workload, and the ECO
-revision's 0.036% (0.44 mV) at 12.0 mW. Fewer or farther straps raise the drop, so keep
+(``signoff/roller_tcmux.power.toml``). On that feed route-12's sign-off found a drop of 0.022% on
+``VSS`` and 0.017% on ``VDD`` against the limit of 3% per rail, at 10.26 mW on the testbench's
+workload, and 0.023% on the ECO revision at 10.70 mW. Fewer or farther straps raise the drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
 
 Scan and test mode
@@ -417,9 +439,10 @@ What the views leave out
      - Each corner comes from the one nominal extraction, not the sign-off's maximum and minimum RC,
        and the fast corner takes the SRAMs' -55 C view. Each corner's model is written in an OpenROAD
        session that loads that corner's Liberty alone, so the fast model carries the fast corner's
-       clock-to-output: on route-9's base the rising-edge output arcs span 1.02 to 6.36 ns in the
-       slow model, 0.65 to 4.09 ns in the typical one and 0.43 to 2.75 ns in the fast one. The models are written from the functional
-       constraints without input drivers. There is no power or noise data.
+       clock-to-output: in the rebuild of release 1.1's base the rising-edge output arcs span 1.02 to
+       5.86 ns in the slow model, 0.64 to 3.75 ns in the typical one and 0.43 to 2.52 ns in the fast
+       one. The models are written from the functional constraints without input drivers. There is
+       no power or noise data.
    * - Netlist
      - No filler cells and no supply pins. Antenna diodes are included.
    * - SPEF
@@ -438,26 +461,29 @@ Figures of the closing run
      - Base revision
      - ECO revision
    * - Run and commit
-     - route-9, ``make signoff`` from a clean checkout of c118467 (RTL f9d029d)
-     - rounds 1 and 2 on route-9, in the same ``make signoff``
+     - route-12, ``make signoff`` from a clean checkout of 4ea61f2 (RTL 5b8c4d8)
+     - rounds 1 and 2 on route-12, in the same ``make signoff``
    * - Sign-off verdict
-     - SIGNOFF PASS, 29 checks pass
-     - SIGNOFF PASS, 30 checks pass
-   * - Mean ``clk`` arrival at slow, typical and fast
-     - 3.543, 2.204, 1.462 ns
-     - 3.542, 2.203, 1.461 ns
+     - SIGNOFF PASS, 29 checks pass (with ``--release``, 30)
+     - SIGNOFF PASS, 30 checks pass (with ``--release``, 31)
+   * - Mean ``clk`` arrival at slow and fast, hand-off SDC
+     - 2.923, 1.248 ns (rebuild)
+     - not read
    * - SRAM clock leads
-     - 0.850 to 1.115 ns, 7 of 7 in their windows (above)
-     - the same to 1 ps, 7 of 7 (``make clock-report``)
-   * - Port register skew, slow
-     - 0.431 ns (limit 0.5 ns)
-     - 0.432 ns
+     - 1.150 to 1.536 ns, 7 of 7 in their windows (above)
+     - 1.150 to 1.536 ns, 7 of 7
+   * - Port register skew
+     - 0.294 ns slow, 0.200 ns typical, 0.142 ns fast (limit 0.5 ns)
+     - 0.294 ns slow
    * - Worst setup and hold slack at sign-off
-     - +0.324 ns at 8.695 ns; hold +0.138 slow, +0.083 fast
-     - +0.183 ns at 8.333 ns; hold +0.137 slow, +0.083 fast
+     - +0.181 ns at 8.695 ns; hold +0.360 slow, +0.190 typical, +0.092 fast
+     - +0.336 ns at 8.333 ns; hold +0.092 fast
    * - Static IR drop and workload power
-     - 0.035% (0.42 mV), 11.5 mW
-     - 0.036% (0.44 mV), 12.0 mW
+     - 0.022% (``VSS``), 0.017% (``VDD``), 10.26 mW
+     - 0.023%, 10.70 mW
+   * - Idle power, own check (limit 15%)
+     - 12.5%
+     - 12.5%
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
-     - 125 of 73,126 (0.171%)
+     - 54 of 72,676 (0.074%)
