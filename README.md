@@ -15,8 +15,7 @@ layout. The ECO revision differs from it only in the cells that its rounds resiz
 
 ## Release 1.1 against the targets
 
-Release 1.1 is commit 4ea61f2, built and judged by run route-12. The limits are the specification's
-(`signoff/roller_tcmux.limits.toml`).
+Release 1.1 is commit 4ea61f2, built and judged by run route-12. The limits are the specification's.
 
 | Target | Limit | Base, 8.695 ns | ECO revision, 8.333 ns |
 | --- | --- | --- | --- |
@@ -50,8 +49,8 @@ commits after 4ea61f2 change only records and documents.
 
 The ECO revision is two rounds on the base's routed database. On the flow's extraction they take
 8.333 ns from -0.306 ns (46 failing endpoints) to +0.158 ns, round 1 with 36 cells and round 2 with no
-change. DRC density is not a block requirement: the sign-off notes that it was not checked, and density
-and fill belong to the chip.
+change. The sign-off's DRC notes that density was not checked. Density and fill are the chip's, not a
+block requirement.
 
 Release 1.0 (commit c118467, run route-9) is not signed off, because idle power failed (19.4%). Its
 figures and the comparison with release 1.1 are in [Releases](runs/releases.rst).
@@ -93,7 +92,7 @@ figures and the comparison with release 1.1 are in [Releases](runs/releases.rst)
 | `make place`, `make cts`, `make grt` | The flow to detailed placement, the clock tree or global routing, with reports in `build/flow/reports/` |
 | `make route gds views` | Detailed routing, the post-route ECO stage, fill, GDS and the base's hand-off views in `build/flow/views/` |
 | `make eco-gds eco-views` | The ECO rounds `eco/round<n>.tcl` on the base's routed database, the revision's GDS and its views in `build/eco/views/` |
-| `make signoff` | Both revisions from an empty build, then a whole sign-off with `--record` and the own checks on the base and on every round, and the ECO allowance. Logs are in `build/signoff/` |
+| `make signoff` | Empties the build's flow, ECO, check and sign-off folders, builds both revisions, and runs a whole sign-off with `--record` and the own checks on the base and on every round, and the ECO allowance. Logs are in `build/signoff/` |
 | `make check-scan`, `check-four-state`, `check-idle-power`, `check-paced-power`, `check-strobe`, `clock-report` | The own checks on `CHECK_DB` (the base's final database by default) |
 | `make check-floorplan`, `make check-eco-allowance` | The placed base against the floorplan targets, and the rounds against the ECO allowance |
 | `make worst-paths` | The ten worst setup paths at both periods on the sign-off's slow extraction |
@@ -103,8 +102,7 @@ CI calls `.ci/run`, which installs what it uses and runs `make ci`. It took 9 mi
 d97de7f. Each flow stage reruns only when the content of its inputs changes.
 
 To rebuild release 1.1, check out 4ea61f2 into a folder of its own, make `build` an empty folder (or a
-link to one on a disk with room), set `PDK_ROOT`, and run `make signoff`. The target removes the flow,
-ECO, check and sign-off folders under `build/` before it starts, and runs at 8 threads
+link to one on a disk with room), set `PDK_ROOT`, and run `make signoff`. It runs at 8 threads
 (`THREADS` in `flow/config.mk`). Route-12 took 3 h 36 min this way and peaked at 45 GB of memory.
 Its `signoff run --release` ran with the empty `signoff/pending` of 3c3612d, because 4ea61f2 still lists
 idle power there.
