@@ -96,3 +96,4 @@ eco11-r2,round 2 of 23d2523 on route-11,2063.52x1474.20,ECO round: hold cells on
 route-12,4ea61f2 (RTL 5b8c4d8),2063.52x1474.20,make signoff from a clean checkout (release 1.1),8.695,0.056,0.0,0.060,0,0,1089981,72676,57.8,"flow's extraction, as route-11; 3 h 35 min 55 s at 8 threads, exit 0; sign-off: setup +0.181 ns, hold +0.092 ns, port skew 0.294 ns, clock slew 88.78 ps, DRC 4815 s; SIGNOFF PASS (29 checks, --release 30); idle power 12.5%, paced 12.8%"
 eco12-r1,round 1 of 4ea61f2 on route-12,2063.52x1474.20,ECO round: weak drivers,8.333,0.158,0.0,0.060,0,0,,,57.8,"flow's extraction; before it -0.306 ns, 46 failing endpoints; 36 cells and 89 nets changed, 25 weak drivers resized; sign-off as roller_tcmux_eco_round1: SIGNOFF PASS (30 checks), setup +0.336 ns, DRC 4820 s; idle power 12.5%"
 eco12-r2,round 2 of 4ea61f2 on eco12-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.158,0.0,0.060,0,0,,,57.8,"no change; sign-off as roller_tcmux_eco: SIGNOFF PASS (30 checks, --release 31), setup +0.336 ns, hold +0.092 ns, DRC 4756 s; allowance 0 added 36 resized 18 moved (0.074%); idle power 12.5%, paced 12.8%"
+cts10,e807ac5 (RTL 5b8c4d8),2063.52x1474.20,clock tree from the placement of a rebuild of 4ea61f2 (route-12),8.695,0.126,0.0,0.040,,,,,,"balance target after the shared delay: 2.857 ns for 3.046 ns, 65 delay cells for 91, groups within 0.115 ns; idle power 11.6%; SRAM leads 7 of 7 (0.977 to 1.188 ns)"
