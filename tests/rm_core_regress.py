@@ -2,6 +2,7 @@
 # Rate-matching core unit regression
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -18,8 +19,9 @@ import rm_core_cases  # noqa: E402
 TOOL = "unit-test"
 BENCH = os.path.join(ROOT, "tests", "rm_core_tb.sv")
 BENCH_TOP = "tcmux_rm_core_tb"
-RTL = ["tcmux_rm_core.sv", "tcmux_param_unit.sv", "tcmux_rm_engine.sv", "tcmux_mux.sv",
-       "tcmux_multiplier.sv", "tcmux_divider.sv"]
+# Take the sources from the design file, so that a module added to or dropped from the core needs no edit here
+with open(os.path.join(ROOT, "design.json")) as design_file:
+    RTL = [os.path.basename(path) for path in json.load(design_file)["files"]]
 ENGINES = (1, 2, 3, 4)
 BUILD_TIMEOUT_S = 600
 RUN_TIMEOUT_S = 120
