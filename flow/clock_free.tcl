@@ -357,6 +357,7 @@ proc balance_clock_groups {taps cells gate_end free_end end_delay tolerance limi
     set target [tcl::mathfunc::max {*}[dict values $means]]
     puts [format "clock_balance: target %.3f ns after the shared delay, %.3f ns at the first timing" $target $first]
 
+    set ends {}
     for {set pass 0} {$pass < $passes} {incr pass} {
         set means [time_clock_groups $groups $pass]
         set added 0
@@ -371,11 +372,34 @@ proc balance_clock_groups {taps cells gate_end free_end end_delay tolerance limi
             puts [format "clock_balance: pass %d %-36s %5d leaves at %.3f ns, %.3f ns short, %s" $pass $name \
                 [llength [concat {*}$parts]] $mean $short [expr {[llength $masters] ? $masters : "kept"}]]
             if {[llength $masters]} {
-                insert_clock_delay $net $masters "clock_delay_[string map {. _ \\ {} [ _ ] _} $name]_$pass" macro_clock_*
+                set prefix "clock_delay_[string map {. _ \\ {} [ _ ] _} $name]_$pass"
+                insert_clock_delay $net $masters $prefix macro_clock_*
+                dict set ends $name [$block findInst ${prefix}_[expr {[llength $masters] - 1}]]
                 incr added [llength $masters]
             }
         }
         puts [format "clock_balance: pass %d, target %.3f ns, %d delay cells added" $pass $target $added]
+
+        # Upsize a new chain's end buffer where its load made the chain slower than planned
+        # A free tap's end buffer is small to save idle power, but on a long tap net it can take three
+        # times its planned delay and leave the group beyond the limit, which later passes cannot undo.
+        if {$added && [dict size $ends]} {
+            set means [time_clock_groups $groups $pass]
+            dict for {name end} $ends {
+                while {[dict get $means $name] - $target > $tolerance} {
+                    set size [lsearch $::env(CTS_BUFFERS) [[$end getMaster] getName]]
+                    if {$size < 0 || $size + 1 >= [llength $::env(CTS_BUFFERS)]} {
+                        break
+                    }
+                    set bigger [lindex $::env(CTS_BUFFERS) [expr {$size + 1}]]
+                    $end swapMaster [[ord::get_db] findMaster $bigger]
+                    set means [time_clock_groups $groups $pass]
+                    puts [format "clock_balance: pass %d %-36s end buffer %s, now %.3f ns" $pass $name $bigger \
+                        [dict get $means $name]]
+                }
+            }
+        }
+        set ends {}
         if {!$added} {
             break
         }
