@@ -513,6 +513,14 @@ within 2,500 cycles: each engine produces four output bits a cycle, so two engin
 channels. One that would reach a third, behind a channel with one to three positions in the frame, ends
 after that channel, which costs at most one cycle for each such channel.
 
+Before the drain, the parameter unit computes the frame's parameters in up to about 1,570 cycles at one
+engine, 1,940 at two, 2,310 at three and 2,680 at four. The longest build is that of four punctured
+turbo channels of 80 ms with every engine boundary in a turbo channel (design note Rate-matching core,
+section Parameter unit). The frame sequence bounds it: the next message is accepted only once the build
+has ended, and a frame must be built, drained and its first word pair read before the strobe of its
+CFN, so one frame's message, coded blocks, build, drain and preload share the frame period of 1,150,000
+cycles at 115 MHz. The longest build takes 0.23% of it.
+
 Clocks, resets and modes
 ------------------------
 
@@ -1107,6 +1115,45 @@ gives the count of feb7ecf.
      - 25
      - 7
      - 57,344
+
+The parameter unit of one adder (design note Rate-matching core, section Parameter unit) replaces the
+unit counted above, which was 18,356 cells in the synthesis of release 1.1 (7,538 flip-flops and 57,317
+cells in all). Its estimate comes from its register and datapath widths and the per-bit figures of the
+flow's synthesis given in the design note. The other units are those of release 1.1, each engine about
+10,200 cells and the multiplexer about 3,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``NUM_ENGINES`` = 1
+     - 2
+     - 3
+     - 4
+   * - Parameter unit (``u_rm.u_param``), estimate
+     - 10,840
+     - 11,350
+     - 11,860
+     - 12,370
+   * - Engines and multiplexer (``u_rm``), release 1.1
+     - 13,170
+     - 23,340
+     - 33,510
+     - 43,680
+   * - Other units, release 1.1
+     - 15,620
+     - 15,620
+     - 15,620
+     - 15,620
+   * - Block, estimate
+     - 39,630
+     - 50,310
+     - 60,990
+     - 71,670
+
+At two engines the estimate lies on the target of 50,000 cells, within its own error, so the synthesis
+of the new unit decides it. At one, three and four engines each engine is taken at 10,170 cells and the
+multiplexer at 3,000.
 
 The core holds the standard cells and the macros at 54% utilization. At RTL freeze, placement of the
 frozen RTL (run place-7) gave 972,616 um2 of standard cells, repair buffers included, beside 669,574 um2

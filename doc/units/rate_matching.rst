@@ -5,11 +5,11 @@ The rate-matching core turns the first interleaver's contents into the rows of t
 interleaver, once per radio frame. It is one module, ``tcmux_rm_core``, that holds a parameter unit
 (``tcmux_param_unit``), ``NUM_ENGINES`` rate-matching engines (``tcmux_rm_engine``) and the
 multiplexer (``tcmux_mux``). The parameter unit runs on the clock of gate ``u_cg_param``, and the
-engines and the multiplexer run on the clock of gate ``u_cg_engines``. The parameter unit uses a
-serial multiplier (``tcmux_multiplier``) and a serial divider (``tcmux_divider``).
+engines and the multiplexer run on the clock of gate ``u_cg_engines``. The parameter unit works on
+one adder, which also carries out its multiplies and divides.
 
 A build runs in two phases. The parameter unit first computes the frame's format, each channel's
-rate-matching constants and the point where each engine starts, which takes about 1,000 to 2,100
+rate-matching constants and the point where each engine starts, which takes up to about 2,700
 cycles. It then raises ``params_ready``, and every engine reads its own contiguous part of the
 multiplexed frame from the first interleaver, decides four bit positions per cycle and hands its
 output bits to the multiplexer, which writes 30-bit rows with the bit mask. The function is that of the Function
@@ -94,12 +94,87 @@ channel's region, so consecutive reads of one engine alternate between the bank'
 Parameter unit
 --------------
 
+The parameter unit computes every value below on one adder of 38 bits. Its multiplies and divides
+are sequences of shift-and-add steps on the same adder, so the unit holds no other adder, and every
+result goes from the adder straight into the register that keeps it, in the cycle in which it is
+formed. A sequencer steps through the frame, the channels and the engine boundaries, and decodes
+the adder's operands and the registers to load from its registered state.
+
+Datapath
+~~~~~~~~
+
+The adder forms ``A + B`` or ``A - B`` with a carry in. Both operands come from registers or from fixed
+functions of registers (shifts, and the channel's configuration selected by the registered channel
+index), so no arithmetic stands in front of an operand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Use
+   * - ``acc_q``
+     - 38
+     - Accumulator. Holds a product as it is formed and the partial remainder of a divide.
+   * - ``low_q``
+     - 38
+     - Multiplier, shifted out from the top one bit per step, or dividend shifted out with the
+       quotient shifted in
+   * - ``weight_q``
+     - 24
+     - W, then a working value of the channel and segment steps (R, a divisor, a stream's amount, the
+       kept bits still to walk)
+   * - ``temp_q``
+     - 24
+     - SF 256 size and single-DPDCH size, the running sum of the amounts, then a channel's output
+       bits, the shift table step, and the segment offset u
+   * - ``spare_q``
+     - 16
+     - j_0 - 1 and the first input bit of a segment
+   * - ``total_q``
+     - 4 x 15
+     - Z_i of each channel
+   * - ``amount_q``, ``third_q``
+     - 16, 15
+     - abs(dN) and X of the channel
+   * - ``minus_q``, ``plus_q``
+     - 18, 18
+     - E_m and E_p of the channel's first stream
+   * - ``start_a_q``, ``start_b_q``
+     - 19, 19
+     - Initial state of each stream
+   * - ``state_q``, counters, flags
+     - about 40
+     - Sequencer state, step count of a multiply or divide, channel, engine, slot, code, and the
+       sign and zero flags of the last result
+
+Operand A is ``acc_q``, ``acc_q`` shifted left by one with the top bit of ``low_q`` shifted in,
+``weight_q`` or zero. Operand B is one of about 26 sources: ``acc_q``, ``low_q``, ``weight_q``,
+``temp_q`` (also shifted left by 8), ``spare_q``, Z_i and Z_(i-1), the channel's N, RM and BASE,
+``CTRL.PL``, the word part of a bit's address, ``amount_q`` (also halved), ``third_q``,
+``minus_q``, ``plus_q``, both initial states, the boundary's offset, entry states and phase,
+N_data, R2, the gcd term of the shift table, and a few constants (1, 3, 7, 8, 30, 150,
+``NUM_ENGINES``).
+
+A multiply puts the multiplier in bits 37:17 of ``low_q`` and runs 21 steps of
+``acc = 2 acc + (top bit of low_q ? B : 0)``, most significant bit first. A divide is non-restoring: each
+step shifts the next dividend bit into the partial remainder, adds or subtracts the divisor by the
+sign of the last step, and shifts the quotient bit into ``low_q``. A long divide takes 38 steps on a
+dividend of up to 38 bits, a short one 21 steps on a dividend of up to 21 bits placed like a
+multiplier, and one more cycle adds the divisor back to a negative remainder. So a multiply takes 22
+cycles, a short divide 23 and a long one 40.
+
+The serial multiplier and the serial divider of the previous unit are not used. They hold 176
+flip-flops and two adders of their own (560 and 610 cells in the synthesis of the previous unit), and
+each needs its operand selections. On the unit's adder the same steps need only ``low_q`` and a step
+counter.
+
 Sequence
 ~~~~~~~~
 
-The unit works through the steps below on one multiplier of 24 by 17 bits (17 cycles) and one
-divider of 38 by 24 bits (38 cycles). The last column is for a frame of four channels and two
-engines.
+The steps below run once per build. The cycle counts are those of the longest build: four punctured
+turbo channels of 80 ms, each with both parity streams punctured at q > 2, and every engine boundary
+in a turbo channel with a walk of 24 positions.
 
 .. list-table::
    :header-rows: 1
@@ -107,58 +182,148 @@ engines.
    * - Step
      - Work
      - Cycles
-   * - Weight
-     - W = sum of RM x N over the channels, the smallest RM
-     - 80
    * - Format
-     - SET0 scanned from SF 256 down, 150 x RM_min and PL x W on the multiplier
-     - 45
+     - W = sum of RM x N over the active channels (one multiply each), RM_min, SET0 scanned from SF 256
+       down by doubling the SF 256 size, then PL x W against 256 times the chosen size
+     - 164
    * - Amounts
-     - Z_i of each channel, two multiplies and one division each
-     - 300
-   * - Channel constants
-     - Shift table, e_ini, thresholds and entry states, for each channel
-     - up to 260 each
-   * - Segments
-     - The start of engines 1 to ``NUM_ENGINES`` - 1, with its row and column
-     - up to 300 each
+     - For each active channel, N x RM added to the running sum, the sum times N_data, divided by W
+       (long divide) into Z_i. An inactive channel keeps the last quotient.
+     - 85 each
+   * - Offsets
+     - For each engine e from 1, t_e = e x N_data / ``NUM_ENGINES``, then t_e / 30 into the boundary's
+       row, column and DPDCH
+     - 50 each
+   * - Channel
+     - Output bits, dN, positions and the region's last word, then the pattern constants: R and q for
+       the shift table, the table walked until it reaches the frame's column, S x abs(dN) and e_ini,
+       once for a convolutional channel and once for each parity stream of a punctured turbo one
+     - 249 each
+   * - Table and entry
+     - The 14 threshold slots (10 for a punctured turbo channel) and the four entry states with the
+       events and streams of the first three positions
+     - 17 each
+   * - Segment start
+     - For each boundary that falls in the channel, its first position, input bit, states and phase
+       by the closed form of the segment starts, the turbo walk, and its first-interleaver addresses
+     - 320 each
+   * - Final
+     - ``params_ready``
+     - 1
 
-A frame in which no channel has bits (W = 0) skips the last three steps, and the multiplexer then
-writes the 5 rows of the SF 256 frame as zeros.
+Every channel is worked through in order, so its pattern constants are still in ``minus_q``,
+``plus_q``, ``start_a_q`` and ``start_b_q`` when the boundaries that fall in it are worked out. The unit
+therefore never reads its own output registers back. A frame with W = 0 goes from the format step to
+the final step, which clears the positions and boundaries as before.
 
-The longest builds in the unit regression take 1,287 cycles at one engine, 1,572 at two, 1,806 at
-three and 2,091 at four.
+Some steps reach the same values by a shorter road than the previous unit, and each gives exactly the
+same result:
 
-Pipelining
-~~~~~~~~~~
+- e_ini is taken from P mod N (P mod X for a turbo stream) with P = S x abs(dN): for a convolutional
+  channel e_ini = 2 (P mod N) + 1, which is (2P + 1) mod 2N, and the turbo streams follow the same way.
+- The shift table walk stops at the entry of the frame's own column, because every entry is set once.
+- A numerator of the segment starts that can be negative is raised by its divisor E_p. The quotient
+  is then the event count itself and the remainder is the remainder taken toward minus infinity, so
+  no negative numerator reaches the divider.
+- The entry of a turbo stream depends only on whether one of the first three positions belongs to it
+  and on its state before that step, which is the initial state.
 
-No state both selects a channel's value and computes with it. Every change of ``channel_q`` passes
-through state ``SELECT``, which copies that channel's configuration, frame size, shift column, base,
-phase, running sums and flags into the ``channel_*_q`` registers, and the other states read only
-those registers. Longer steps are split as follows:
+Outputs
+~~~~~~~
+
+Every output that the engines read is a register loaded from the adder's sum, saturated to 17 bits
+for threshold slots 0 to 8. At two engines they hold 1,659 bits:
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - First cycle
-     - Second cycle
-   * - Channel sort
-     - ``CHANNEL`` forms dN into ``delta_q``
-     - ``CHANNEL_SORT`` derives the amount, flags and position count
-   * - Shift table
-     - ``SHIFT`` registers the magnitude of the scaled sum
-     - ``SHIFT_STORE`` compares its column and stores the entry
-   * - Segment constants
-     - ``SEGMENT_LOAD`` loads T[1][0] and T[1][1]
-     - ``SEGMENT_PLUS`` subtracts them into E_p
-   * - Division
-     - ``SEGMENT_DIVIDE`` or ``EINI_DIVIDE`` registers the magnitude or the e_ini numerator
-     - ``DIVIDE_LAUNCH`` starts the divider from registers
+   * - Group
+     - Bits
+   * - Thresholds, 14 slots of 17 bits for each channel
+     - 952
+   * - Entry states, events and streams
+     - 308
+   * - Positions, last word, triplets, puncture and turbo flags of each channel
+     - 176
+   * - Frame fields
+     - 15
+   * - Boundaries (111 for each engine less 14)
+     - 208
 
-The offset of a segment within its channel is registered in ``SEGMENT_LOAD``, and the smallest RM
-is registered from the configuration, so no compare chain feeds a multiplier operand. Together
-these add 55 to 80 cycles to a build.
+``ch_input_bits``, ``ch_column``, ``ch_bank``, ``ch_phase`` and ``frame_buffer`` are no longer
+registers. They follow from ``build_cfn``, ``build_buffer``, the configuration and ``tf_frame_bits``
+through a few gates, and all of these are held from ``build_start`` until ``build_done``: the frame
+sequencer changes ``build_cfn`` and ``build_buffer`` only on a build start, the configuration is
+static during a build, and the input unit takes no header while a build runs.
+
+Build length
+~~~~~~~~~~~~
+
+The longest build, derived from the step table, takes about 1,570 cycles at one engine, 1,940 at two,
+2,310 at three and 2,680 at four (the previous unit took 1,287 to 2,091). What bounds it is the frame
+sequence: a message is accepted only after the build before it has ended, and a frame must be built,
+drained and its first word pair read before the strobe of its CFN. One message, its coded blocks,
+the build, the drain (at most 2,500 cycles) and the preload therefore share one frame period of
+1,150,000 cycles at 115 MHz. The longest build takes 0.23% of it. The testbench compresses the frame
+period to 1,500 to 20,000 cycles, and the builds of its cases are far shorter than the longest one.
+
+Size
+~~~~
+
+The estimate rests on per-bit figures measured with the flow's own synthesis script
+(``flow/synth.tcl``, the slow library, the flow's ABC script and dont-use list) on small modules
+synthesized on their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Measured
+     - Cells
+   * - Flip-flop with enable, loaded from a shared bus
+     - 256 bits with one enable: 256 flip-flops and 769 gates; 64 words of 17 bits on one bus: 3,168 gates
+     - 4.0 a bit
+   * - Adder with inverted operand and carry in
+     - 24 bits: 198 gates; 36 bits: 305 gates
+     - 8.5 a bit
+   * - Operand selection from registers
+     - 24 bits from 8, 16 and 32 sources: 360, 864 and 1,512 gates
+     - 2.0 for each source bit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part at two engines
+     - Count
+     - Cells
+   * - Output registers
+     - 1,659 bits
+     - 6,640
+   * - Working registers (``low_q`` with its three loads)
+     - 342 bits
+     - 1,440
+   * - Adder
+     - 38 bits
+     - 320
+   * - Operand A and B selection, the channel's configuration and Z_i
+     - about 470 source bits and four 4-to-1 selections
+     - 1,770
+   * - Saturation, word address, shift table column, streams, flags
+     -
+     - 480
+   * - Sequencer
+     - about 70 states
+     - 700
+   * - Total
+     -
+     - 11,350
+
+Each further engine adds 111 output bits and one more boundary source, about 510 cells, so the unit is
+about 10,840 cells at one engine, 11,860 at three and 12,370 at four. The output registers alone take
+6,640 of the 11,350 cells, which is why the unit stays above the 9,000 cells once aimed at: each of their
+1,659 bits needs its own hold path. With the rest of the block as in the synthesis of release 1.1
+(38,961 cells), the block comes to about 50,300 cells at two engines, within the estimate's error of
+the 50,000-cell target. The synthesis decides it.
 
 One error-state form
 ~~~~~~~~~~~~~~~~~~~~
