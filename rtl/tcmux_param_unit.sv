@@ -59,6 +59,7 @@ module tcmux_param_unit #(
 );
 
   localparam int ENGINE_BITS = $clog2(NUM_ENGINES + 1);
+  localparam int WIDTH = 38;
 
   // Sum of two values modulo 3
   function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
@@ -72,318 +73,347 @@ module tcmux_param_unit #(
     return backward ? 2'd2 : 2'd1;
   endfunction
 
-  typedef enum logic [5:0] {
+  typedef enum logic [7:0] {
     IDLE,
-    SELECT,
-    WEIGHT,
+    CLEAR,
+    RM_FIRST,
+    RM_COMPARE,
+    RM_TAKE,
+    BASE_LAUNCH,
+    BASE_STORE,
+    WEIGHT_NEXT,
     WEIGHT_ADD,
-    FORMAT_BASE,
-    FORMAT_LIMIT,
-    FORMAT_SCAN,
-    AMOUNT,
+    EMPTY,
+    SCAN_START,
+    SCAN_COMPARE,
+    SCAN_DOUBLE,
+    SCAN_STORE,
+    LIMIT_LAUNCH,
+    LIMIT_COMPARE,
+    FORMAT_SET,
+    AMOUNT_START,
+    AMOUNT_NEXT,
     AMOUNT_ADD,
     AMOUNT_SCALE,
     AMOUNT_DIVIDE,
     AMOUNT_STORE,
-    CHANNEL,
-    CHANNEL_SORT,
-    CONV_REMAINDER,
-    CONV_MODULO,
+    OFFSET_START,
+    OFFSET_NEXT,
+    OFFSET_ROW,
+    OFFSET_COLUMN,
+    OFFSET_DPDCH,
+    OFFSET_STORE,
+    CHANNEL_TOTAL,
+    CHANNEL_OUTPUTS,
+    CHANNEL_REPEAT,
+    CHANNEL_DELTA,
+    CHANNEL_AMOUNT,
+    CHANNEL_POSITIONS,
+    CHANNEL_TRIPLETS,
+    CHANNEL_LAST,
+    CHANNEL_WORD,
+    CHANNEL_FIRST,
+    CHANNEL_KIND,
+    ZERO_START,
+    ZERO_BITS,
+    ZERO_PLUS,
+    CONV_AMOUNT,
+    CONV_MINUS,
+    CONV_BITS,
+    CONV_PLUS,
     CONV_RATIO,
+    CONV_REMAINDER,
+    CONV_SMALL,
+    CONV_DIVISOR,
+    CONV_COMPLEMENT,
     CONV_STEP,
     CONV_QUOTIENT,
+    STEP_DOUBLE,
+    STEP_GCD,
+    SHIFT_START,
+    SHIFT_WALK,
+    EINI_LAUNCH,
+    EINI_REMAINDER,
+    CONV_START,
+    TURBO_BITS,
     TURBO_THIRD,
-    TURBO_SPLIT,
-    TURBO_STREAM,
-    TURBO_STEP,
-    SCALE_STEP,
-    SHIFT,
-    SHIFT_STORE,
-    EINI_MULTIPLY,
-    EINI_DIVIDE,
-    EINI_STORE,
-    TABLE_START,
+    TURBO_PLUS,
+    TURBO_TRIPLETS,
+    STREAM_AMOUNT,
+    STREAM_MINUS,
+    STREAM_RATIO,
+    STREAM_QUOTIENT,
+    STREAM_SMALL,
+    STREAM_UNIT,
+    STREAM_HALF,
+    STREAM_FOLD,
+    STREAM_ZERO,
+    STREAM_START,
+    STREAM_OPEN,
     TABLE,
-    ENTRY,
-    SEGMENT,
-    SEGMENT_FIND,
-    SEGMENT_CHANNEL,
-    SEGMENT_LOAD,
-    SEGMENT_PLUS,
-    SEGMENT_MODE,
-    SEGMENT_DIVIDE,
-    SEGMENT_CARRY,
-    DIVIDE_LAUNCH,
-    REPEAT_NUMERATOR,
-    REPEAT_STORE,
-    PUNCTURE_NUMERATOR,
-    PUNCTURE_ADJUST,
-    PUNCTURE_STORE,
+    ENTRY_FIRST,
+    ENTRY_MINUS,
+    ENTRY_PLUS,
+    ENTRY_B_FIRST,
+    ENTRY_B_MINUS,
+    ENTRY_B_PLUS,
+    ENTRY_END,
+    SEGMENT_CHECK,
+    SEGMENT_COMPARE,
+    SEGMENT_OFFSET,
+    SEGMENT_PLAIN,
+    SEGMENT_PLAIN_A,
+    SEGMENT_PLAIN_B,
+    REPEAT_LAUNCH,
+    NUMERATOR_PLUS,
+    NUMERATOR_START,
+    STATE_MINUS,
+    STATE_PLUS,
+    STATE_STORE,
+    REPEAT_POSITION,
+    REPEAT_INPUT,
+    PUNCTURE_PLUS,
+    PUNCTURE_SCALE,
+    PUNCTURE_LAUNCH,
+    PUNCTURE_START,
+    PUNCTURE_MINUS,
+    PUNCTURE_POSITION,
+    TURBO_X,
+    TURBO_X3,
+    TURBO_KEPT,
+    TURBO_SCALE,
+    TURBO_U,
+    TURBO_U2,
+    TURBO_U3,
     TURBO_ESTIMATE,
-    TURBO_SPAN,
     TURBO_BASE,
-    TURBO_A_NUMERATOR,
-    TURBO_A_STORE,
-    TURBO_B_NUMERATOR,
-    TURBO_B_STORE,
-    WALK,
-    ROW,
-    ROW_STORE,
+    TURBO_POSITION,
+    TURBO_STEP,
+    TURBO_PRODUCED,
+    TURBO_B_LOAD,
+    TURBO_ZERO,
+    TURBO_ZERO_A,
+    TURBO_ZERO_B,
+    WALK_GAP,
+    WALK_GAP_STORE,
+    WALK_X,
+    WALK_X3,
+    WALK_START,
+    WALK_TEST,
+    WALK_STREAM,
+    WALK_MINUS,
+    WALK_PLUS,
+    WALK_COUNT,
+    WALK_KEPT,
+    WALK_END,
+    ROW_LOAD,
+    ROW_LAST,
+    ROW_END_WORD,
+    ROW_START,
+    ROW_PRIME,
+    ROW_START_WORD,
+    CHANNEL_NEXT,
     FINAL,
     READY,
-    WAIT_MULTIPLY,
-    WAIT_DIVIDE
+    ARITH,
+    DIVIDE_FIX
   } state_t;
 
-  state_t state_q;
-  state_t return_q;
+  typedef enum logic [1:0] {
+    A_ZERO,
+    A_ACC,
+    A_DOUBLE,
+    A_WEIGHT
+  } a_select_t;
+
+  typedef enum logic [4:0] {
+    B_ZERO,
+    B_ACC,
+    B_LOW,
+    B_WEIGHT,
+    B_TEMP,
+    B_TEMP_WIDE,
+    B_SPARE,
+    B_TOTAL,
+    B_TOTAL_PREV,
+    B_BITS,
+    B_RM,
+    B_BASE,
+    B_PL,
+    B_DATA,
+    B_ROWS,
+    B_AMOUNT,
+    B_HALF,
+    B_THIRD,
+    B_MINUS,
+    B_PLUS,
+    B_START_A,
+    B_START_B,
+    B_OFFSET,
+    B_STATE_A,
+    B_STATE_B,
+    B_CONSTANT,
+    B_GCD
+  } b_select_t;
+
+  state_t    state_q;
+  state_t    return_q;
 
   // ---------------------------------------------------------------------------
-  // Arithmetic units
+  // Registers
   // ---------------------------------------------------------------------------
 
-  logic        multiply_start;
-  logic [23:0] multiply_a;
-  logic [16:0] multiply_b;
-  logic        multiply_busy;
-  logic [37:0] product;
+  logic signed [WIDTH-1:0] acc_q;
+  logic [WIDTH-1:0]        low_q;
+  logic [5:0]              count_q;
+  logic                    first_q;
+  logic                    divide_q;
+  b_select_t               operand_q;
+  logic [7:0]              operand_constant_q;
 
-  logic        divide_start;
-  logic [37:0] dividend;
-  logic [23:0] divisor;
-  logic        divide_busy;
-  logic [37:0] quotient;
-  logic [23:0] remainder;
+  logic [23:0]             weight_q;
+  logic [23:0]             temp_q;
+  logic [15:0]             spare_q;
+  logic [3:0][14:0]        total_q;
+  logic [15:0]             amount_q;
+  logic [14:0]             third_q;
+  logic [17:0]             minus_q;
+  logic [17:0]             plus_q;
+  logic signed [18:0]      start_a_q;
+  logic signed [18:0]      start_b_q;
 
-  tcmux_multiplier #(
-    .A_WIDTH (24),
-    .B_WIDTH (17),
-    .P_WIDTH (38)
-  ) u_multiplier (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (multiply_start),
-    .a       (multiply_a),
-    .b       (multiply_b),
-    .busy    (multiply_busy),
-    .product (product)
-  );
-
-  tcmux_divider #(
-    .N_WIDTH (38),
-    .D_WIDTH (24)
-  ) u_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (divide_start),
-    .dividend  (dividend),
-    .divisor   (divisor),
-    .busy      (divide_busy),
-    .quotient  (quotient),
-    .remainder (remainder)
-  );
+  logic [1:0]              channel_q;
+  logic [ENGINE_BITS-1:0]  engine_q;
+  logic [3:0]              slot_q;
+  logic [2:0]              code_q;
+  logic                    stream_q;
+  logic                    flag_q;
+  logic                    fits_q;
+  logic                    negative_q;
+  logic                    zero_q;
+  logic                    turbo_q;
+  logic                    small_q;
+  logic                    first_seen_q;
+  logic                    first_now_q;
+  logic                    last_now_q;
+  logic [2:0]              reach_q;
+  logic [2:0]              event_q;
+  logic                    prime_q;
+  logic                    systematic_q;
 
   // ---------------------------------------------------------------------------
-  // Working registers
-  // ---------------------------------------------------------------------------
-
-  logic [1:0]             channel_q;
-  logic [23:0]            weight_q;
-  logic [15:0]            base_q;
-  logic [2:0]             code_q;
-  logic [14:0]            data_bits_q;
-  logic [23:0]            running_q;
-  logic [3:0][14:0]       total_q;
-
-  logic signed [16:0]     delta_q;
-  logic [15:0]            amount_q;
-  logic [15:0]            work_q;
-  logic signed [19:0]     step_q;
-  logic signed [22:0]     sum_q;
-  logic [2:0]             index_q;
-  logic [15:0]            shift_q;
-  logic                   small_q;
-  logic                   parity_two_q;
-  logic [14:0]            third_q;
-
-  logic signed [18:0]     minus_a_q;
-  logic signed [18:0]     plus_a_q;
-  logic signed [18:0]     init_a_q;
-  logic signed [18:0]     minus_b_q;
-  logic signed [18:0]     plus_b_q;
-  logic signed [18:0]     init_b_q;
-
-  logic [3:0]             slot_q;
-  logic [2:0]             row_q;
-  logic [2:0]             column_q;
-  logic signed [20:0]     row_start_q;
-  logic signed [20:0]     value_q;
-
-  logic [ENGINE_BITS-1:0] engine_q;
-  logic [16:0]            share_q;
-  logic [14:0]            offset_q;
-  logic [14:0]            channel_offset_q;
-  logic signed [34:0]     numerator_q;
-  logic                   numerator_negative_q;
-  logic                   numerator_adjust_q;
-  logic                   numerator_turbo_b_q;
-  logic [17:0]            scale_q;
-  logic [15:0]            position_q;
-  logic [15:0]            consumed_q;
-  logic                   prime_q;
-  logic [15:0]            produced_q;
-  logic signed [18:0]     walk_a_q;
-  logic signed [18:0]     walk_b_q;
-  logic [1:0]             walk_phase_q;
-  logic [19:0]            shift_value_q;
-
-  // Values of channel channel_q, taken in state SELECT after every change of channel_q
-  logic [1:0]             channel_tti_q;
-  logic [15:0]            channel_bits_q;
-  logic [8:0]             channel_rm_q;
-  logic                   channel_coded_turbo_q;
-  logic [2:0]             channel_column_q;
-  logic [9:0]             channel_base_q;
-  logic [1:0]             channel_phase_q;
-  logic [14:0]            channel_before_q;
-  logic [14:0]            channel_outputs_q;
-  logic [15:0]            channel_triplets_q;
-  logic [15:0]            channel_positions_q;
-  logic                   channel_puncture_q;
-  logic                   channel_turbo_q;
-
-  // ---------------------------------------------------------------------------
-  // Per-channel values that follow from the CFN
+  // Values that follow from the CFN and the configuration
   // ---------------------------------------------------------------------------
 
   logic [3:0]      active;
   logic [3:0][2:0] frame_number;
-  logic [3:0][2:0] column;
-  logic [3:0]      bank;
-  logic [3:0][1:0] phase;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       active[c] = (3'(c) < cfg_channels);
       frame_number[c] = build_cfn[2:0] & ((3'd1 << cfg_tti[c]) - 3'd1);
-      bank[c] = build_cfn[3'(cfg_tti[c])];
+      ch_bank[c] = build_cfn[3'(cfg_tti[c])];
       case (cfg_tti[c])
-        2'd0:    column[c] = 3'd0;
-        2'd1:    column[c] = frame_number[c];
-        2'd2:    column[c] = {1'b0, frame_number[c][0], frame_number[c][1]};
-        default: column[c] = {frame_number[c][0], frame_number[c][1], frame_number[c][2]};
+        2'd0:    ch_column[c] = 3'd0;
+        2'd1:    ch_column[c] = frame_number[c];
+        2'd2:    ch_column[c] = {1'b0, frame_number[c][0], frame_number[c][1]};
+        default: ch_column[c] = {frame_number[c][0], frame_number[c][1], frame_number[c][2]};
       endcase
 
       // Stream of frame bit 0 of a punctured turbo channel
       case (frame_number[c])
-        3'd1, 3'd4, 3'd7: phase[c] = 2'd1;
-        3'd2, 3'd5:       phase[c] = 2'd2;
-        default:          phase[c] = 2'd0;
+        3'd1, 3'd4, 3'd7: ch_phase[c] = 2'd1;
+        3'd2, 3'd5:       ch_phase[c] = 2'd2;
+        default:          ch_phase[c] = 2'd0;
       endcase
       if (cfg_tti[c] == 2'd2) begin
-        phase[c] = (phase[c] == 2'd0) ? 2'd0 : 2'd3 - phase[c];
+        ch_phase[c] = (ch_phase[c] == 2'd0) ? 2'd0 : 2'd3 - ch_phase[c];
       end
+      ch_input_bits[c] = active[c] ? tf_frame_bits[c][ch_bank[c]] : 16'd0;
     end
   end
 
-  // Running sums of products, for W and for the amounts
-  logic [23:0] product_sum;
+  // The frame sequencer holds the buffer and the CFN from the start of a build to its end.
+  assign frame_buffer = build_buffer;
 
-  assign product_sum = ((state_q == WEIGHT_ADD) ? weight_q : running_q) + product[23:0];
-
-  // Smallest RM of the active channels. It is registered because the chain
-  // of compares would otherwise sit in front of the multiplier's operand.
-  logic [8:0] rm_min;
-  logic [8:0] rm_min_q;
+  // Channel being worked on
+  logic [15:0] bits;
+  logic [1:0]  tti;
+  logic [2:0]  column;
+  logic [1:0]  phase;
+  logic        coded_turbo;
+  logic [2:0]  frame_mask;
 
   always_comb begin
-    rm_min = cfg_rm[0];
-    for (int c = 1; c < 4; c++) begin
-      if (active[c] && (cfg_rm[c] < rm_min)) begin
-        rm_min = cfg_rm[c];
-      end
-    end
+    bits = ch_input_bits[channel_q];
+    tti = cfg_tti[channel_q];
+    column = ch_column[channel_q];
+    phase = ch_phase[channel_q];
+    coded_turbo = (cfg_coding[channel_q] == 2'd3);
+    frame_mask = (3'd1 << tti) - 3'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rm_min_q <= 9'd0;
-    end else begin
-      rm_min_q <= rm_min;
-    end
-  end
-
-  // Spreading factor candidates
+  // Frame format
   logic [2:0]  lowest_code;
   logic        dual_allowed;
-  logic [21:0] single_weight;
-  logic        fits_unpunctured;
-  logic        fits_limit;
+  logic [14:0] data_bits;
 
   always_comb begin
     lowest_code = (cfg_min_sf > 3'd6) ? 3'd6 : cfg_min_sf;
     dual_allowed = cfg_dual && (lowest_code == 3'd0);
-    single_weight = 22'(base_q) << (3'd6 - code_q);
-    fits_unpunctured = (24'(single_weight) >= weight_q);
-    fits_limit = ({2'b00, single_weight, 8'd0} >= product[31:0]);
+    data_bits = frame_dual ? 15'd19200 : (15'd150 << (3'd6 - frame_sf));
   end
 
-  // ---------------------------------------------------------------------------
-  // Values of the channel being worked on
-  // ---------------------------------------------------------------------------
-
-  logic [1:0]         tti;
-  logic [15:0]        frame_bits;
-  logic [14:0]        total_before;
-  logic [14:0]        outputs;
-  logic signed [16:0] delta;
-  logic               turbo;
+  // Boundary being worked on
+  logic [15:0] offset;
+  logic [16:0] boundary_state_a;
+  logic [16:0] boundary_state_b;
+  logic [1:0]  boundary_phase;
 
   always_comb begin
-    tti = channel_tti_q;
-    frame_bits = channel_bits_q;
-    total_before = (channel_q == 2'd0) ? 15'd0 : total_q[channel_q - 2'd1];
-    outputs = channel_outputs_q;
-    delta = $signed({2'b00, outputs}) - $signed({1'b0, frame_bits});
-    turbo = channel_coded_turbo_q && delta_q[16];
-  end
-
-  // Shift table entry at x = index_q and the column it fills
-  logic signed [22:0] scaled;
-  logic [19:0]        shift_value;
-  logic [2:0]         frame_mask;
-  logic [2:0]         shift_column;
-  logic [15:0]        shift_entry;
-
-  always_comb begin
-    frame_mask = (3'd1 << tti) - 3'd1;
-    if (turbo) begin
-      scaled = (sum_q + 23'sd7) >>> 3;
-    end else begin
-      scaled = sum_q >>> 3;
-    end
-    shift_value = scaled[22] ? 20'(-scaled) : 20'(scaled);
-    shift_column = shift_value_q[2:0] & frame_mask;
-    shift_entry = 16'(shift_value_q >> tti);
-    if (turbo) begin
-      shift_column = (3'd3 * shift_column + (parity_two_q ? 3'd2 : 3'd1)) & frame_mask;
-      if (small_q) begin
-        shift_entry = {15'd0, shift_value_q[0]};
+    offset = 16'd0;
+    boundary_state_a = 17'd0;
+    boundary_state_b = 17'd0;
+    boundary_phase = 2'd0;
+    for (int e = 1; e < NUM_ENGINES; e++) begin
+      if (int'(engine_q) == e) begin
+        offset = seg_position[e];
+        boundary_state_a = seg_state_a[e];
+        boundary_state_b = seg_state_b[e];
+        boundary_phase = seg_phase[e];
       end
     end
   end
 
-  // Shift table step Q = 8q, moved by 8*gcd(|q|, F)/F for an even q. The trailing
-  // zeros of q are those of |q|, so the gcd is read from q directly.
-  logic [1:0]  common_power;
-  logic [3:0]  gcd_step;
+  // Word of a bit of the frame's column within the channel's region, taken from acc_q
+  logic [14:0] locate_raw;
+
+  assign locate_raw = (acc_q[14:0] << tti) | 15'(column);
+
+  // Shift table entry reached at the accumulated x*Q, and the column it fills
+  logic [17:0] shift_value;
+  logic [2:0]  shift_column;
+  logic        shift_match;
 
   always_comb begin
-    if (step_q[0]) begin
+    shift_value = acc_q[20:3];
+    shift_column = shift_value[2:0] & frame_mask;
+    if (turbo_q) begin
+      shift_column = (3'd3 * shift_column + (stream_q ? 3'd2 : 3'd1)) & frame_mask;
+    end
+    shift_match = (shift_column == column);
+  end
+
+  // Term 8*gcd(q, F)/F of an even step q, read from q's low bits in acc_q[5:3]
+  logic [1:0] common_power;
+  logic [3:0] gcd_step;
+
+  always_comb begin
+    if (acc_q[3]) begin
       common_power = 2'd0;
-    end else if (step_q[1]) begin
+    end else if (acc_q[4]) begin
       common_power = 2'd1;
-    end else if (step_q[2]) begin
+    end else if (acc_q[5]) begin
       common_power = 2'd2;
     end else begin
       common_power = 2'd3;
@@ -391,278 +421,538 @@ module tcmux_param_unit #(
     if (common_power > tti) begin
       common_power = tti;
     end
-    gcd_step = step_q[0] ? 4'd0 : ((4'd8 >> tti) << common_power);
+    gcd_step = acc_q[3] ? 4'd0 : ((4'd8 >> tti) << common_power);
   end
 
-  // Take e_ini from the remainder, or a*X for a turbo stream when that is zero
-  logic signed [18:0] start_error;
+  // Streams of a turbo channel's first three positions
+  logic [2:0][1:0] entry_stream;
+  logic            stepped_a;
+  logic            stepped_b;
+  logic [2:0]      entry_events;
 
   always_comb begin
-    start_error = $signed({1'b0, 18'(remainder)});
-    if (turbo && (remainder == 24'd0)) begin
-      start_error = parity_two_q ? $signed({4'd0, third_q}) : $signed({3'd0, third_q, 1'b0});
+    stepped_a = 1'b0;
+    stepped_b = 1'b0;
+    entry_stream[0] = phase;
+    entry_stream[1] = add_mod3(phase, stream_step(tti[0]));
+    entry_stream[2] = add_mod3(entry_stream[1], stream_step(tti[0]));
+    for (int k = 0; k < 3; k++) begin
+      if (!turbo_q) begin
+        entry_stream[k] = 2'd1;
+      end else if (third_q == 15'd0) begin
+        entry_stream[k] = 2'd0;
+      end
+      stepped_a |= (entry_stream[k] == 2'd1);
+      stepped_b |= (entry_stream[k] == 2'd2);
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (!turbo_q) begin
+        entry_events[k] = event_q[k];
+      end else begin
+        case (entry_stream[k])
+          2'd1:    entry_events[k] = event_q[0];
+          2'd2:    entry_events[k] = event_q[1];
+          default: entry_events[k] = 1'b0;
+        endcase
+      end
+      entry_events[k] = entry_events[k] && reach_q[k];
     end
   end
 
-  // Saturate the compared thresholds and wrap the subtracted ones
-  logic signed [18:0] table_minus;
-  logic signed [18:0] table_plus;
-  logic signed [16:0] table_entry;
-  logic               table_last;
+  // Stream of the walked position of a punctured turbo boundary
+  logic [1:0] walk_stream;
+
+  assign walk_stream = systematic_q ? 2'd0 : boundary_phase;
+
+  // Flags of the working registers
+  logic acc_zero;
+  logic low_at_end;
+  logic gap_zero;
 
   always_comb begin
-    table_minus = (turbo && (slot_q >= 4'd5)) ? minus_b_q : minus_a_q;
-    table_plus = (turbo && (slot_q >= 4'd5)) ? plus_b_q : plus_a_q;
-    if ((slot_q < 4'd9) && (value_q > 21'sd65535)) begin
-      table_entry = 17'sd65535;
-    end else if ((slot_q < 4'd9) && (value_q < -21'sd65536)) begin
-      table_entry = -17'sd65536;
-    end else begin
-      table_entry = value_q[16:0];
-    end
-    table_last = (slot_q == (turbo ? 4'd9 : 4'd13));
+    acc_zero = (acc_q == '0);
+    low_at_end = (low_q[15:0] == bits);
+    gap_zero = (weight_q[15:0] == 16'd0);
   end
 
-  // One step of the pattern, for the entry and segment walks
-  logic [15:0]        triplets;
-  logic [1:0]         walk_stream;
-  logic               walk_event;
-  logic signed [18:0] walk_state;
-  logic signed [18:0] walk_minus;
-  logic signed [18:0] walk_plus;
-  logic signed [18:0] walk_next;
-  logic signed [18:0] walk_a;
-  logic signed [18:0] walk_b;
+  // ---------------------------------------------------------------------------
+  // Operand selection
+  // ---------------------------------------------------------------------------
+
+  a_select_t   a_select;
+  b_select_t   b_select;
+  logic        b_invert;
+  logic        carry_in;
+  logic        shift_in;
+  logic        locate_in;
+  logic [7:0]  constant;
 
   always_comb begin
-    triplets = channel_triplets_q;
-    walk_stream = 2'd1;
-    if (turbo) begin
-      walk_stream = (position_q >= triplets) ? 2'd0 : walk_phase_q;
-    end
-
-    // Step the one stream that owns the position
-    walk_state = (walk_stream == 2'd2) ? walk_b_q : walk_a_q;
-    walk_minus = (walk_stream == 2'd2) ? minus_b_q : minus_a_q;
-    walk_plus = (walk_stream == 2'd2) ? plus_b_q : plus_a_q;
-    walk_event = (walk_stream == 2'd2) ? (walk_b_q <= 19'sd0) : ((walk_stream == 2'd1) && (walk_a_q <= 19'sd0));
-    walk_next = walk_state - walk_minus + (walk_event ? walk_plus : 19'sd0);
-    walk_a = (walk_stream == 2'd1) ? walk_next : walk_a_q;
-    walk_b = (walk_stream == 2'd2) ? walk_next : walk_b_q;
-  end
-
-  // Word and bit offset of a bit of the frame's column in the channel's region
-  logic [14:0] locate_bit;
-  logic [14:0] locate_raw;
-  logic [9:0]  locate_word;
-
-  always_comb begin
+    a_select = A_ZERO;
+    b_select = B_ZERO;
+    b_invert = 1'b0;
+    carry_in = 1'b0;
+    shift_in = 1'b0;
+    locate_in = 1'b0;
+    constant = 8'd0;
     case (state_q)
-      CHANNEL: locate_bit = 15'(frame_bits - 16'd1);
-      ROW:     locate_bit = 15'(consumed_q - 16'd1);
-      default: locate_bit = 15'(consumed_q - 16'(prime_q));
-    endcase
-    locate_raw = (locate_bit << tti) + 15'(channel_column_q);
-    locate_word = channel_base_q + locate_raw[14:5];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Segment boundaries
-  // ---------------------------------------------------------------------------
-
-  logic [1:0]  target;
-  logic [14:0] channel_offset;
-  logic [15:0] punctured;
-
-  // Channel that holds output bit offset_q of the frame
-  always_comb begin
-    target = 2'd3;
-    for (int c = 3; c >= 0; c--) begin
-      if (total_q[c] > offset_q) begin
-        target = 2'(c);
+      RM_FIRST, RM_TAKE: begin
+        b_select = B_RM;
       end
-    end
-  end
-
-  // Offset within the channel, and |dN| of a punctured channel
-  always_comb begin
-    channel_offset = channel_offset_q;
-    punctured = frame_bits - 16'(outputs);
-  end
-
-  // Events so far and error state from a signed floor division
-  logic [15:0]        floor_events;
-  logic signed [18:0] floor_base;
-  logic signed [18:0] store_state;
-
-  // A negative numerator gives 1 - q or -q events, taken as ~q + 2 or ~q + 1
-  always_comb begin
-    floor_base = $signed({1'b0, scale_q}) - $signed({1'b0, 18'(remainder)});
-    if (numerator_negative_q) begin
-      floor_events = ~16'(quotient) + ((remainder == 24'd0) ? 16'd2 : 16'd1);
-      if (remainder != 24'd0) begin
-        floor_base = $signed({1'b0, 18'(remainder)});
+      RM_COMPARE: begin
+        a_select = A_ACC;
+        b_select = B_RM;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
       end
-    end else begin
-      floor_events = 16'(quotient) + 16'd1;
-    end
-    store_state = floor_base - ((state_q == TURBO_B_STORE) ? minus_b_q : minus_a_q);
-  end
-
-  // Numerators of the segment divisions share one subtractor.
-  // Its operands are chosen by flags registered a cycle ahead, because a state decode in front of
-  // the 33-bit subtraction missed 8.333 ns after placement.
-  logic signed [32:0] numerator_base;
-  logic signed [18:0] numerator_less;
-  logic signed [32:0] numerator_difference;
-
-  always_comb begin
-    numerator_base = numerator_adjust_q ? numerator_q[32:0] : $signed(33'(product));
-    if (numerator_adjust_q) begin
-      numerator_less = minus_a_q;
-    end else if (numerator_turbo_b_q) begin
-      numerator_less = init_b_q;
-    end else begin
-      numerator_less = init_a_q;
-    end
-    numerator_difference = numerator_base - 33'(numerator_less);
-  end
-
-  // First and last channel with bits
-  logic [1:0] first_channel;
-  logic [1:0] last_channel;
-
-  always_comb begin
-    first_channel = 2'd0;
-    last_channel = 2'd0;
-    for (int c = 3; c >= 0; c--) begin
-      if (ch_positions[c] != 16'd0) begin
-        first_channel = 2'(c);
+      BASE_LAUNCH, BASE_STORE, SCAN_STORE, AMOUNT_DIVIDE, CONV_REMAINDER, EINI_LAUNCH, TURBO_ESTIMATE: begin
+        a_select = A_ACC;
       end
-    end
-    for (int c = 0; c < 4; c++) begin
-      if (ch_positions[c] != 16'd0) begin
-        last_channel = 2'(c);
+      CHANNEL_REPEAT, STEP_DOUBLE, TURBO_PLUS, STREAM_MINUS: begin
+        a_select = A_DOUBLE;
       end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Operands of the arithmetic units
-  // ---------------------------------------------------------------------------
-
-  logic [17:0] magnitude_low;
-  logic [16:0] magnitude_high;
-  logic        magnitude_carry;
-  logic [34:0] eini_numerator;
-  logic [17:0] eini_divisor;
-
-  // Negate a negative numerator in two halves and add the carry into bit 18 a cycle later,
-  // because the 35-bit negation was the longest path into numerator_q in the unit's own timing.
-  assign magnitude_low = numerator_q[34] ? -numerator_q[17:0] : numerator_q[17:0];
-  assign magnitude_carry = numerator_negative_q && (numerator_q[17:0] == 18'd0);
-  assign magnitude_high = numerator_q[34:18] + 17'(magnitude_carry);
-
-  // Numerator and divisor of e_ini, registered before the division starts
-  always_comb begin
-    if (!turbo) begin
-      eini_numerator = {product[33:0], 1'b1};
-      eini_divisor = 18'({frame_bits, 1'b0});
-    end else if (!parity_two_q) begin
-      eini_numerator = {product[33:0], 1'b0} + 35'(third_q);
-      eini_divisor = 18'({third_q, 1'b0});
-    end else begin
-      eini_numerator = product[34:0] + 35'(third_q);
-      eini_divisor = 18'(third_q);
-    end
-  end
-
-  always_comb begin
-    multiply_start = 1'b0;
-    multiply_a = 24'd0;
-    multiply_b = 17'd0;
-    divide_start = 1'b0;
-    dividend = 38'd0;
-    divisor = 24'd1;
-    case (state_q)
-      WEIGHT, AMOUNT: begin
-        multiply_start = 1'b1;
-        multiply_a = 24'(frame_bits);
-        multiply_b = 17'(channel_rm_q);
-      end
-      FORMAT_BASE: begin
-        multiply_start = 1'b1;
-        multiply_a = 24'(rm_min_q);
-        multiply_b = 17'd150;
-      end
-      FORMAT_LIMIT: begin
-        multiply_start = 1'b1;
-        multiply_a = weight_q;
-        multiply_b = 17'(cfg_pl);
-      end
-      AMOUNT_SCALE: begin
-        multiply_start = 1'b1;
-        multiply_a = running_q;
-        multiply_b = 17'(data_bits_q);
-      end
-      AMOUNT_DIVIDE: begin
-        divide_start = 1'b1;
-        dividend = product[37:0];
-        divisor = weight_q;
-      end
-      CONV_REMAINDER: begin
-        divide_start = 1'b1;
-        dividend = 38'(amount_q);
-        divisor = 24'(frame_bits);
-      end
-      CONV_STEP: begin
-        divide_start = 1'b1;
-        dividend = 38'(frame_bits);
-        divisor = small_q ? 24'(work_q) : 24'(frame_bits - work_q);
-      end
-      TURBO_THIRD: begin
-        divide_start = 1'b1;
-        dividend = 38'(frame_bits);
-        divisor = 24'd3;
-      end
-      TURBO_STREAM: begin
-        divide_start = (amount_q != 16'd0);
-        dividend = 38'(third_q);
-        divisor = 24'(amount_q);
-      end
-      EINI_MULTIPLY: begin
-        multiply_start = 1'b1;
-        multiply_a = 24'(shift_q);
-        multiply_b = 17'(amount_q);
-      end
-      DIVIDE_LAUNCH: begin
-        divide_start = 1'b1;
-        dividend = 38'(numerator_q);
-        divisor = 24'(scale_q);
-      end
-      SEGMENT_MODE: begin
-        multiply_start = (channel_offset != 15'd0);
-        if (!channel_puncture_q) begin
-          multiply_a = 24'(channel_offset - 15'd1);
-          multiply_b = 17'(minus_a_q);
-        end else if (!channel_turbo_q) begin
-          multiply_a = 24'(channel_offset);
-          multiply_b = 17'(plus_a_q);
-        end else begin
-          multiply_start = (channel_offset >= 15'd2);
-          multiply_a = 24'(channel_offset - 15'd2);
-          multiply_b = 17'(triplets);
+      CONV_RATIO: begin
+        if (tti != 2'd0) begin
+          a_select = negative_q ? A_ZERO : A_ACC;
+          b_select = negative_q ? B_TEMP : B_ZERO;
         end
       end
-      TURBO_BASE: begin
-        multiply_start = (quotient != 38'd0);
-        multiply_a = 24'(quotient[15:0] - 16'd1);
-        multiply_b = 17'(minus_a_q);
+      PUNCTURE_LAUNCH: begin
+        b_select = B_TEMP;
       end
-      TURBO_A_STORE: begin
-        multiply_start = 1'b1;
-        multiply_a = 24'(work_q - 16'd1);
-        multiply_b = 17'(minus_b_q);
+      TURBO_BITS: begin
+        b_select = B_BITS;
+      end
+      TURBO_U2: begin
+        a_select = A_ACC;
+        b_select = B_CONSTANT;
+        constant = 8'd2;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      WALK_START: begin
+        b_select = B_OFFSET;
+      end
+      WEIGHT_NEXT, AMOUNT_NEXT, ZERO_BITS, CONV_BITS, CHANNEL_TRIPLETS: begin
+        b_select = B_BITS;
+      end
+      WEIGHT_ADD: begin
+        a_select = A_ACC;
+        b_select = B_WEIGHT;
+      end
+      EMPTY: begin
+        b_select = B_WEIGHT;
+      end
+      SCAN_START: begin
+        b_select = B_TEMP;
+      end
+      SCAN_COMPARE: begin
+        a_select = A_ACC;
+        b_select = B_WEIGHT;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      SCAN_DOUBLE, ZERO_PLUS, CONV_PLUS: begin
+        a_select = A_DOUBLE;
+      end
+      LIMIT_LAUNCH: begin
+        b_select = B_PL;
+      end
+      LIMIT_COMPARE: begin
+        a_select = A_ACC;
+        b_select = B_TEMP_WIDE;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      AMOUNT_ADD: begin
+        a_select = A_ACC;
+        b_select = B_TEMP;
+      end
+      AMOUNT_SCALE: begin
+        b_select = B_DATA;
+      end
+      OFFSET_NEXT: begin
+        a_select = A_WEIGHT;
+        b_select = B_DATA;
+      end
+      OFFSET_ROW, OFFSET_COLUMN, CONV_QUOTIENT, STREAM_QUOTIENT, TURBO_BASE: begin
+        b_select = B_LOW;
+        carry_in = (state_q == CONV_QUOTIENT) && small_q && !acc_zero;
+      end
+      OFFSET_DPDCH: begin
+        a_select = A_ACC;
+        b_select = B_ROWS;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      OFFSET_STORE: begin
+        a_select = A_ACC;
+        b_select = flag_q ? B_ROWS : B_ZERO;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      CHANNEL_TOTAL: begin
+        b_select = B_TOTAL;
+      end
+      CHANNEL_OUTPUTS: begin
+        a_select = A_ACC;
+        b_select = B_TOTAL_PREV;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      CHANNEL_DELTA: begin
+        a_select = A_ACC;
+        b_select = B_BITS;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      CHANNEL_AMOUNT: begin
+        a_select = negative_q ? A_ZERO : A_ACC;
+        b_select = negative_q ? B_ACC : B_ZERO;
+        b_invert = negative_q;
+        carry_in = negative_q;
+      end
+      CHANNEL_POSITIONS: begin
+        b_select = (!negative_q && !zero_q) ? B_TEMP : B_BITS;
+      end
+      CHANNEL_LAST, ROW_LAST: begin
+        a_select = A_ACC;
+        b_invert = 1'b1;
+      end
+      CHANNEL_WORD, ROW_END_WORD, ROW_START_WORD: begin
+        locate_in = 1'b1;
+        b_select = B_BASE;
+      end
+      CHANNEL_FIRST: begin
+        b_select = B_BASE;
+      end
+      ZERO_START, STREAM_OPEN: begin
+        carry_in = 1'b1;
+      end
+      CONV_AMOUNT: begin
+        b_select = B_AMOUNT;
+      end
+      CONV_MINUS: begin
+        a_select = A_DOUBLE;
+      end
+      CONV_SMALL: begin
+        a_select = A_DOUBLE;
+        b_select = B_BITS;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      CONV_DIVISOR: begin
+        a_select = A_ACC;
+        b_select = B_WEIGHT;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      CONV_COMPLEMENT, CONV_STEP: begin
+        b_select = B_BITS;
+      end
+      STEP_GCD: begin
+        a_select = A_ACC;
+        b_select = B_GCD;
+        b_invert = !(small_q && !turbo_q);
+        carry_in = !(small_q && !turbo_q);
+      end
+      SHIFT_START: begin
+        b_select = (small_q && !turbo_q) ? B_ZERO : B_CONSTANT;
+        constant = 8'd7;
+      end
+      SHIFT_WALK: begin
+        if (shift_match && turbo_q && small_q) begin
+          b_select = shift_value[0] ? B_WEIGHT : B_ZERO;
+        end else begin
+          a_select = A_ACC;
+          b_select = shift_match ? B_ZERO : B_TEMP;
+        end
+      end
+      EINI_REMAINDER: begin
+        a_select = A_DOUBLE;
+        carry_in = 1'b1;
+        if (turbo_q) begin
+          carry_in = 1'b0;
+          a_select = stream_q ? A_ACC : A_DOUBLE;
+        end
+      end
+      CONV_START: begin
+        a_select = A_ACC;
+        b_select = ch_puncture[channel_q] ? B_MINUS : B_ZERO;
+        b_invert = ch_puncture[channel_q];
+        carry_in = ch_puncture[channel_q];
+      end
+      TURBO_THIRD: begin
+        b_select = B_LOW;
+      end
+      TURBO_TRIPLETS: begin
+        a_select = A_DOUBLE;
+        b_select = B_THIRD;
+      end
+      STREAM_AMOUNT: begin
+        b_select = B_HALF;
+        carry_in = !stream_q && amount_q[0];
+      end
+      STREAM_RATIO: begin
+        b_select = B_THIRD;
+      end
+      STREAM_SMALL: begin
+        a_select = A_ACC;
+        b_select = B_CONSTANT;
+        constant = 8'd3;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      STREAM_UNIT: begin
+        b_select = B_CONSTANT;
+        constant = 8'd8;
+      end
+      STREAM_HALF: begin
+        a_select = A_ACC;
+        b_select = B_THIRD;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      STREAM_FOLD: begin
+        a_select = A_ACC;
+        b_select = B_THIRD;
+        b_invert = !flag_q;
+        carry_in = !flag_q;
+      end
+      STREAM_ZERO: begin
+        a_select = acc_zero ? A_ZERO : A_ACC;
+        b_select = acc_zero ? (stream_q ? B_THIRD : B_PLUS) : B_ZERO;
+      end
+      STREAM_START: begin
+        a_select = A_ACC;
+        b_select = stream_q ? B_HALF : B_MINUS;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      TABLE: begin
+        if (!turbo_q || slot_q < 4'd5) begin
+          if (slot_q == 4'd0 || slot_q == 4'd2 || slot_q == 4'd5 || slot_q == 4'd9) begin
+            a_select = (slot_q == 4'd0) ? A_ZERO : A_WEIGHT;
+            b_select = B_MINUS;
+          end else begin
+            a_select = A_ACC;
+            b_select = B_PLUS;
+            b_invert = 1'b1;
+            carry_in = 1'b1;
+          end
+        end else if (slot_q == 4'd5 || slot_q == 4'd7) begin
+          a_select = (slot_q == 4'd5) ? A_ZERO : A_WEIGHT;
+          b_select = B_HALF;
+        end else begin
+          a_select = A_ACC;
+          b_select = B_THIRD;
+          b_invert = 1'b1;
+          carry_in = 1'b1;
+        end
+      end
+      ENTRY_FIRST: begin
+        b_select = B_START_A;
+      end
+      ENTRY_MINUS: begin
+        a_select = A_ACC;
+        b_select = B_MINUS;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      ENTRY_PLUS: begin
+        if (turbo_q && !stepped_a) begin
+          b_select = B_START_A;
+        end else begin
+          a_select = A_ACC;
+          b_select = (turbo_q ? event_q[0] : event_q[slot_q[1:0]]) ? B_PLUS : B_ZERO;
+        end
+      end
+      ENTRY_B_FIRST, ENTRY_END, SEGMENT_PLAIN_B, TURBO_ZERO_B: begin
+        b_select = B_START_B;
+      end
+      ENTRY_B_MINUS: begin
+        a_select = A_ACC;
+        b_select = B_HALF;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      ENTRY_B_PLUS: begin
+        if (!stepped_b) begin
+          b_select = B_START_B;
+        end else begin
+          a_select = A_ACC;
+          b_select = event_q[1] ? B_THIRD : B_ZERO;
+        end
+      end
+      SEGMENT_CHECK: begin
+        b_select = B_OFFSET;
+      end
+      SEGMENT_COMPARE: begin
+        a_select = A_ACC;
+        b_select = B_TOTAL;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      SEGMENT_OFFSET: begin
+        a_select = A_ACC;
+        b_select = B_TOTAL_PREV;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      SEGMENT_PLAIN_A, TURBO_ZERO_A: begin
+        b_select = B_START_A;
+      end
+      REPEAT_LAUNCH: begin
+        a_select = A_ACC;
+        b_invert = 1'b1;
+      end
+      NUMERATOR_PLUS: begin
+        a_select = A_ACC;
+        b_select = stream_q ? B_THIRD : B_PLUS;
+      end
+      NUMERATOR_START: begin
+        a_select = A_ACC;
+        b_select = stream_q ? B_START_B : B_START_A;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      STATE_MINUS: begin
+        a_select = A_ACC;
+        b_select = stream_q ? B_HALF : B_MINUS;
+      end
+      STATE_PLUS: begin
+        a_select = A_ACC;
+        b_select = ch_puncture[channel_q] && !turbo_q ? B_WEIGHT : (stream_q ? B_THIRD : B_PLUS);
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      STATE_STORE: begin
+        b_select = B_ACC;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      REPEAT_POSITION, TURBO_U, WALK_GAP: begin
+        b_select = B_TEMP;
+      end
+      REPEAT_INPUT: begin
+        a_select = A_ACC;
+        b_select = B_LOW;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      PUNCTURE_PLUS: begin
+        b_select = B_PLUS;
+      end
+      PUNCTURE_SCALE: begin
+        a_select = A_ACC;
+        b_select = B_MINUS;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      PUNCTURE_START: begin
+        a_select = A_ACC;
+        b_select = B_START_A;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      PUNCTURE_MINUS: begin
+        a_select = A_ACC;
+        b_select = B_MINUS;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      PUNCTURE_POSITION: begin
+        b_select = B_LOW;
+        carry_in = 1'b1;
+      end
+      TURBO_X, WALK_X: begin
+        b_select = B_THIRD;
+      end
+      TURBO_X3, WALK_X3: begin
+        a_select = A_DOUBLE;
+        b_select = B_THIRD;
+      end
+      TURBO_KEPT: begin
+        a_select = A_ACC;
+        b_select = B_AMOUNT;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      TURBO_SCALE, TURBO_U3: begin
+        a_select = A_DOUBLE;
+        b_select = B_ACC;
+      end
+      TURBO_POSITION: begin
+        a_select = A_DOUBLE;
+        b_select = B_LOW;
+      end
+      TURBO_STEP: begin
+        a_select = A_ACC;
+        b_invert = 1'b1;
+      end
+      TURBO_PRODUCED: begin
+        a_select = A_WEIGHT;
+        b_select = B_LOW;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      TURBO_B_LOAD: begin
+        b_select = B_SPARE;
+      end
+      WALK_GAP_STORE: begin
+        a_select = A_ACC;
+        b_select = B_WEIGHT;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      WALK_STREAM: begin
+        b_select = (walk_stream == 2'd2) ? B_STATE_B : B_STATE_A;
+      end
+      WALK_MINUS: begin
+        a_select = A_ACC;
+        b_select = (walk_stream == 2'd2) ? B_HALF : B_MINUS;
+        b_invert = 1'b1;
+        carry_in = 1'b1;
+      end
+      WALK_PLUS: begin
+        a_select = A_ACC;
+        b_select = flag_q ? ((walk_stream == 2'd2) ? B_THIRD : B_PLUS) : B_ZERO;
+      end
+      WALK_COUNT: begin
+        b_select = B_LOW;
+        carry_in = 1'b1;
+      end
+      WALK_KEPT: begin
+        a_select = A_WEIGHT;
+        b_invert = 1'b1;
+      end
+      WALK_END: begin
+        b_select = B_LOW;
+      end
+      ROW_LOAD, ROW_START: begin
+        b_select = B_SPARE;
+      end
+      ROW_PRIME: begin
+        a_select = A_ACC;
+        b_invert = 1'b1;
+        carry_in = !prime_q;
+      end
+      ARITH: begin
+        a_select = A_DOUBLE;
+        shift_in = divide_q && low_q[WIDTH-1];
+        constant = operand_constant_q;
+        if (divide_q) begin
+          b_select = operand_q;
+          b_invert = first_q || !acc_q[WIDTH-1];
+          carry_in = first_q || !acc_q[WIDTH-1];
+        end else begin
+          b_select = low_q[WIDTH-1] ? operand_q : B_ZERO;
+        end
+      end
+      DIVIDE_FIX: begin
+        a_select = A_ACC;
+        b_select = acc_q[WIDTH-1] ? operand_q : B_ZERO;
+        constant = operand_constant_q;
       end
       default: begin
       end
@@ -670,27 +960,143 @@ module tcmux_param_unit #(
   end
 
   // ---------------------------------------------------------------------------
+  // The adder
+  // ---------------------------------------------------------------------------
+
+  logic             first_step;
+  logic [WIDTH-1:0] a_value;
+  logic [WIDTH-1:0] b_value;
+  logic [WIDTH-1:0] sum;
+  logic             sum_negative;
+  logic             sum_zero;
+  logic             sum_positive;
+
+  always_comb begin
+    first_step = (state_q == ARITH) && first_q;
+    case (a_select)
+      A_ACC:    a_value = acc_q;
+      A_DOUBLE: a_value = {(first_step ? '0 : acc_q[WIDTH-2:0]), shift_in};
+      A_WEIGHT: a_value = WIDTH'(weight_q);
+      default:  a_value = '0;
+    endcase
+    if (locate_in) begin
+      a_value = WIDTH'(locate_raw[14:5]);
+    end
+
+    case (b_select)
+      B_ACC:        b_value = acc_q;
+      B_LOW:        b_value = WIDTH'(low_q[23:0]);
+      B_WEIGHT:     b_value = WIDTH'(weight_q);
+      B_TEMP:       b_value = WIDTH'(temp_q);
+      B_TEMP_WIDE:  b_value = WIDTH'({temp_q, 8'd0});
+      B_SPARE:      b_value = WIDTH'(spare_q);
+      B_TOTAL:      b_value = WIDTH'(total_q[channel_q]);
+      B_TOTAL_PREV: b_value = (channel_q == 2'd0) ? '0 : WIDTH'(total_q[channel_q - 2'd1]);
+      B_BITS:       b_value = WIDTH'(bits);
+      B_RM:         b_value = WIDTH'(cfg_rm[channel_q]);
+      B_BASE:       b_value = WIDTH'(cfg_base[channel_q]);
+      B_PL:         b_value = WIDTH'(cfg_pl);
+      B_DATA:       b_value = WIDTH'(data_bits);
+      B_ROWS:       b_value = WIDTH'(frame_rows);
+      B_AMOUNT:     b_value = WIDTH'(amount_q);
+      B_HALF:       b_value = WIDTH'(amount_q[15:1]);
+      B_THIRD:      b_value = WIDTH'(third_q);
+      B_MINUS:      b_value = WIDTH'(minus_q);
+      B_PLUS:       b_value = WIDTH'(plus_q);
+      B_START_A:    b_value = WIDTH'(start_a_q);
+      B_START_B:    b_value = WIDTH'(start_b_q);
+      B_OFFSET:     b_value = WIDTH'(offset);
+      B_STATE_A:    b_value = WIDTH'($signed(boundary_state_a));
+      B_STATE_B:    b_value = WIDTH'($signed(boundary_state_b));
+      B_CONSTANT:   b_value = WIDTH'(constant);
+      B_GCD:        b_value = WIDTH'(gcd_step);
+      default:      b_value = '0;
+    endcase
+
+    sum = a_value + (b_invert ? ~b_value : b_value) + WIDTH'(carry_in);
+    sum_negative = sum[WIDTH-1];
+    sum_zero = (sum == '0);
+    sum_positive = !sum_negative && !sum_zero;
+  end
+
+  // Saturate the compared threshold slots and wrap the subtracted ones
+  logic [16:0] table_value;
+
+  always_comb begin
+    if ((slot_q < 4'd9) && !sum_negative && (sum[WIDTH-2:16] != '0)) begin
+      table_value = 17'sd65535;
+    end else if ((slot_q < 4'd9) && sum_negative && (sum[WIDTH-2:16] != '1)) begin
+      table_value = -17'sd65536;
+    end else begin
+      table_value = sum[16:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+
+  // Start a multiply or divide on the adder
+  task automatic launch(input state_t next, input b_select_t source, input logic [7:0] source_constant,
+                        input logic divide, input logic wide, input logic [5:0] steps);
+    low_q <= wide ? sum : {sum[20:0], 17'd0};
+    count_q <= steps;
+    first_q <= 1'b1;
+    divide_q <= divide;
+    operand_q <= source;
+    operand_constant_q <= source_constant;
+    return_q <= next;
+    state_q <= ARITH;
+  endtask
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       return_q <= IDLE;
+      acc_q <= '0;
+      low_q <= '0;
+      count_q <= 6'd0;
+      first_q <= 1'b0;
+      divide_q <= 1'b0;
+      operand_q <= B_ZERO;
+      operand_constant_q <= 8'd0;
+      weight_q <= 24'd0;
+      temp_q <= 24'd0;
+      spare_q <= 16'd0;
+      total_q <= '0;
+      amount_q <= 16'd0;
+      third_q <= 15'd0;
+      minus_q <= 18'd0;
+      plus_q <= 18'd0;
+      start_a_q <= 19'sd0;
+      start_b_q <= 19'sd0;
+      channel_q <= 2'd0;
+      engine_q <= '0;
+      slot_q <= 4'd0;
+      code_q <= 3'd6;
+      stream_q <= 1'b0;
+      flag_q <= 1'b0;
+      fits_q <= 1'b0;
+      negative_q <= 1'b0;
+      zero_q <= 1'b0;
+      turbo_q <= 1'b0;
+      small_q <= 1'b0;
+      first_seen_q <= 1'b0;
+      first_now_q <= 1'b0;
+      last_now_q <= 1'b0;
+      reach_q <= 3'd0;
+      event_q <= 3'd0;
+      prime_q <= 1'b0;
+      systematic_q <= 1'b0;
       params_ready <= 1'b0;
       frame_sf <= 3'd6;
       frame_dual <= 1'b0;
       frame_rows <= 9'd5;
-      frame_buffer <= 1'b0;
       frame_empty <= 1'b0;
       ch_puncture <= '0;
       ch_turbo <= '0;
       ch_positions <= '0;
-      ch_input_bits <= '0;
       ch_last_word <= '0;
-      ch_column <= '0;
-      ch_bank <= '0;
-      ch_phase <= '0;
       ch_triplets <= '0;
       ch_threshold <= '0;
       ch_entry_state <= '0;
@@ -709,605 +1115,901 @@ module tcmux_param_unit #(
       seg_dpdch <= '0;
       seg_row <= '0;
       seg_column <= '0;
-      channel_q <= 2'd0;
-      weight_q <= 24'd0;
-      base_q <= 16'd0;
-      code_q <= 3'd6;
-      data_bits_q <= 15'd0;
-      running_q <= 24'd0;
-      total_q <= '0;
-      delta_q <= 17'sd0;
-      amount_q <= 16'd0;
-      work_q <= 16'd0;
-      step_q <= 20'sd0;
-      sum_q <= 23'sd0;
-      index_q <= 3'd0;
-      shift_q <= 16'd0;
-      small_q <= 1'b0;
-      parity_two_q <= 1'b0;
-      third_q <= 15'd0;
-      minus_a_q <= 19'sd0;
-      plus_a_q <= 19'sd0;
-      init_a_q <= 19'sd0;
-      minus_b_q <= 19'sd0;
-      plus_b_q <= 19'sd0;
-      init_b_q <= 19'sd0;
-      slot_q <= 4'd0;
-      row_q <= 3'd0;
-      column_q <= 3'd0;
-      row_start_q <= 21'sd0;
-      value_q <= 21'sd0;
-      engine_q <= '0;
-      share_q <= 17'd0;
-      offset_q <= 15'd0;
-      channel_offset_q <= 15'd0;
-      numerator_q <= 35'sd0;
-      numerator_negative_q <= 1'b0;
-      numerator_adjust_q <= 1'b0;
-      numerator_turbo_b_q <= 1'b0;
-      scale_q <= 18'd0;
-      position_q <= 16'd0;
-      consumed_q <= 16'd0;
-      prime_q <= 1'b0;
-      produced_q <= 16'd0;
-      walk_a_q <= 19'sd0;
-      walk_b_q <= 19'sd0;
-      walk_phase_q <= 2'd0;
-      shift_value_q <= 20'd0;
-      channel_tti_q <= 2'd0;
-      channel_bits_q <= 16'd0;
-      channel_rm_q <= 9'd0;
-      channel_coded_turbo_q <= 1'b0;
-      channel_column_q <= 3'd0;
-      channel_base_q <= 10'd0;
-      channel_phase_q <= 2'd0;
-      channel_before_q <= 15'd0;
-      channel_outputs_q <= 15'd0;
-      channel_triplets_q <= 16'd0;
-      channel_positions_q <= 16'd0;
-      channel_puncture_q <= 1'b0;
-      channel_turbo_q <= 1'b0;
     end else if (build_abort) begin
       state_q <= IDLE;
       params_ready <= 1'b0;
-      numerator_adjust_q <= 1'b0;
-      numerator_turbo_b_q <= 1'b0;
     end else begin
-
-      // Flag the next state's subtraction operands
-      numerator_adjust_q <= (state_q == PUNCTURE_NUMERATOR);
-      numerator_turbo_b_q <= (state_q == WAIT_MULTIPLY) && (return_q == TURBO_B_NUMERATOR);
-
       case (state_q)
 
-        // Take the frame's transport formats
         IDLE: begin
           if (build_start) begin
-            frame_buffer <= build_buffer;
-            for (int c = 0; c < 4; c++) begin
-              ch_input_bits[c] <= active[c] ? tf_frame_bits[c][bank[c]] : 16'd0;
-              ch_column[c] <= column[c];
-              ch_bank[c] <= bank[c];
-              ch_phase[c] <= phase[c];
-            end
             channel_q <= 2'd0;
-            weight_q <= 24'd0;
-            return_q <= WEIGHT;
-            state_q <= SELECT;
+            state_q <= CLEAR;
           end
         end
 
-        // Take the values of the new channel_q into registers
-        SELECT: begin
-          channel_tti_q <= cfg_tti[channel_q];
-          channel_bits_q <= ch_input_bits[channel_q];
-          channel_rm_q <= cfg_rm[channel_q];
-          channel_coded_turbo_q <= (cfg_coding[channel_q] == 2'd3);
-          channel_column_q <= ch_column[channel_q];
-          channel_base_q <= cfg_base[channel_q];
-          channel_phase_q <= ch_phase[channel_q];
-          channel_before_q <= total_before;
-          channel_outputs_q <= total_q[channel_q] - total_before;
-          channel_triplets_q <= ch_triplets[channel_q];
-          channel_positions_q <= ch_positions[channel_q];
-          channel_puncture_q <= ch_puncture[channel_q];
-          channel_turbo_q <= ch_turbo[channel_q];
-          state_q <= return_q;
+        // Smallest RM of the active channels, channel 0 always counted
+        CLEAR: begin
+          weight_q <= sum[23:0];
+          state_q <= RM_FIRST;
+        end
+        RM_FIRST: begin
+          acc_q <= sum;
+          channel_q <= 2'd1;
+          state_q <= RM_COMPARE;
+        end
+        RM_COMPARE: begin
+          flag_q <= active[channel_q] && sum_positive;
+          state_q <= RM_TAKE;
+        end
+        RM_TAKE: begin
+          if (flag_q) begin
+            acc_q <= sum;
+          end
+          channel_q <= channel_q + 2'd1;
+          state_q <= (channel_q == 2'd3) ? BASE_LAUNCH : RM_COMPARE;
         end
 
-        // Sum RM times N over the channels
-        WEIGHT: begin
-          return_q <= WEIGHT_ADD;
-          state_q <= WAIT_MULTIPLY;
+        // SF 256 size 150 x RM_min
+        BASE_LAUNCH: begin
+          launch(BASE_STORE, B_CONSTANT, 8'd150, 1'b0, 1'b0, 6'd21);
+        end
+        BASE_STORE: begin
+          temp_q <= sum[23:0];
+          channel_q <= 2'd0;
+          state_q <= WEIGHT_NEXT;
+        end
+
+        // W = sum of N x RM over the active channels
+        WEIGHT_NEXT: begin
+          if (active[channel_q]) begin
+            launch(WEIGHT_ADD, B_RM, 8'd0, 1'b0, 1'b0, 6'd21);
+          end else begin
+            state_q <= EMPTY;
+          end
         end
         WEIGHT_ADD: begin
-          weight_q <= product_sum;
+          weight_q <= sum[23:0];
           channel_q <= channel_q + 2'd1;
-          return_q <= WEIGHT;
-          state_q <= (channel_q == 2'd3) ? FORMAT_BASE : SELECT;
+          state_q <= (channel_q == 2'd3) ? EMPTY : WEIGHT_NEXT;
+        end
+        EMPTY: begin
+          frame_empty <= sum_zero;
+          code_q <= 3'd6;
+          state_q <= SCAN_START;
         end
 
-        // Choose the spreading factor, from SF 256 down
-        FORMAT_BASE: begin
-          return_q <= FORMAT_LIMIT;
-          state_q <= WAIT_MULTIPLY;
+        // Scan SET0 from SF 256 down, doubling the single-DPDCH size
+        SCAN_START: begin
+          acc_q <= sum;
+          state_q <= SCAN_COMPARE;
         end
-        FORMAT_LIMIT: begin
-          base_q <= product[15:0];
-          code_q <= 3'd6;
-          return_q <= FORMAT_SCAN;
-          state_q <= WAIT_MULTIPLY;
-        end
-        FORMAT_SCAN: begin
-          if (fits_unpunctured || (code_q == lowest_code)) begin
-            frame_sf <= code_q;
-            frame_dual <= 1'b0;
-            frame_rows <= 9'd5 << (3'd6 - code_q);
-            data_bits_q <= 15'd150 << (3'd6 - code_q);
-            if (!fits_unpunctured && !fits_limit && dual_allowed) begin
-              frame_dual <= 1'b1;
-              data_bits_q <= 15'd19200;
-            end
-            frame_empty <= (weight_q == 24'd0);
-            channel_q <= 2'd0;
-            running_q <= 24'd0;
-            return_q <= AMOUNT;
-            state_q <= (weight_q == 24'd0) ? FINAL : SELECT;
+        SCAN_COMPARE: begin
+          fits_q <= !sum_negative;
+          flag_q <= 1'b1;
+          if (!sum_negative || (code_q == lowest_code)) begin
+            state_q <= SCAN_STORE;
           end else begin
-            code_q <= code_q - 3'd1;
+            state_q <= SCAN_DOUBLE;
           end
         end
+        SCAN_DOUBLE: begin
+          acc_q <= sum;
+          code_q <= code_q - 3'd1;
+          state_q <= SCAN_COMPARE;
+        end
+        SCAN_STORE: begin
+          temp_q <= sum[23:0];
+          state_q <= (!fits_q && dual_allowed) ? LIMIT_LAUNCH : FORMAT_SET;
+        end
 
-        // Z_i = floor(running sum * N_data / W)
-        AMOUNT: begin
-          return_q <= AMOUNT_ADD;
-          state_q <= WAIT_MULTIPLY;
+        // PL x W against 256 times the chosen size
+        LIMIT_LAUNCH: begin
+          launch(LIMIT_COMPARE, B_WEIGHT, 8'd0, 1'b0, 1'b0, 6'd21);
+        end
+        LIMIT_COMPARE: begin
+          flag_q <= sum_negative || sum_zero;
+          state_q <= FORMAT_SET;
+        end
+        FORMAT_SET: begin
+          frame_sf <= code_q;
+          frame_rows <= 9'd5 << (3'd6 - code_q);
+          frame_dual <= !fits_q && !flag_q && dual_allowed;
+          state_q <= frame_empty ? FINAL : AMOUNT_START;
+        end
+
+        // Z_i = floor(running sum x N_data / W)
+        AMOUNT_START: begin
+          temp_q <= sum[23:0];
+          channel_q <= 2'd0;
+          state_q <= AMOUNT_NEXT;
+        end
+        AMOUNT_NEXT: begin
+          if (active[channel_q]) begin
+            launch(AMOUNT_ADD, B_RM, 8'd0, 1'b0, 1'b0, 6'd21);
+          end else begin
+            // An inactive channel adds nothing, so the last quotient stands
+            total_q[channel_q] <= low_q[14:0];
+            channel_q <= channel_q + 2'd1;
+            state_q <= (channel_q == 2'd3) ? OFFSET_START : AMOUNT_NEXT;
+          end
         end
         AMOUNT_ADD: begin
-          running_q <= product_sum;
+          temp_q <= sum[23:0];
           state_q <= AMOUNT_SCALE;
         end
         AMOUNT_SCALE: begin
-          return_q <= AMOUNT_DIVIDE;
-          state_q <= WAIT_MULTIPLY;
+          launch(AMOUNT_DIVIDE, B_TEMP, 8'd0, 1'b0, 1'b0, 6'd21);
         end
         AMOUNT_DIVIDE: begin
-          return_q <= AMOUNT_STORE;
-          state_q <= WAIT_DIVIDE;
+          launch(AMOUNT_STORE, B_WEIGHT, 8'd0, 1'b1, 1'b1, 6'd38);
         end
         AMOUNT_STORE: begin
-          total_q[channel_q] <= quotient[14:0];
+          total_q[channel_q] <= low_q[14:0];
           channel_q <= channel_q + 2'd1;
-          return_q <= (channel_q == 2'd3) ? CHANNEL : AMOUNT;
-          state_q <= SELECT;
+          state_q <= (channel_q == 2'd3) ? OFFSET_START : AMOUNT_NEXT;
         end
 
-        // Sort the channel by its rate-matching amount
-        CHANNEL: begin
-          ch_last_word[channel_q] <= locate_word;
-          delta_q <= delta;
-          state_q <= CHANNEL_SORT;
+        // Engine e starts at output bit floor(e x N_data / NUM_ENGINES)
+        OFFSET_START: begin
+          weight_q <= sum[23:0];
+          engine_q <= ENGINE_BITS'(1);
+          channel_q <= 2'd0;
+          first_seen_q <= 1'b0;
+          first_now_q <= 1'b0;
+          state_q <= (NUM_ENGINES == 1) ? CHANNEL_TOTAL : OFFSET_NEXT;
         end
-        CHANNEL_SORT: begin
-          amount_q <= delta_q[16] ? 16'(-delta_q) : 16'(delta_q);
-          ch_puncture[channel_q] <= (delta_q <= 17'sd0);
-          ch_turbo[channel_q] <= turbo;
-          ch_positions[channel_q] <= (delta_q > 17'sd0) ? 16'(outputs) : frame_bits;
-          ch_triplets[channel_q] <= frame_bits;
-          channel_positions_q <= (delta_q > 17'sd0) ? 16'(outputs) : frame_bits;
-          channel_triplets_q <= frame_bits;
-          parity_two_q <= 1'b0;
-          minus_b_q <= 19'sd0;
-          plus_b_q <= 19'sd0;
-          init_b_q <= 19'sd0;
-          shift_q <= 16'd0;
-          work_q <= 16'(outputs);
-          small_q <= 1'b0;
-          if (delta_q == 17'sd0) begin
-            minus_a_q <= 19'sd0;
-            plus_a_q <= 19'({frame_bits, 1'b0});
-            init_a_q <= 19'sd1;
-            state_q <= TABLE_START;
-          end else if (turbo) begin
-            state_q <= TURBO_THIRD;
-          end else if (tti == 2'd0) begin
-            state_q <= EINI_MULTIPLY;
-          end else if (delta_q[16]) begin
-            state_q <= CONV_RATIO;
-          end else begin
-            state_q <= CONV_REMAINDER;
-          end
+        OFFSET_NEXT: begin
+          weight_q <= sum[23:0];
+          launch(OFFSET_ROW, B_CONSTANT, 8'(NUM_ENGINES), 1'b1, 1'b0, 6'd21);
         end
-
-        // Convolutional shift table ratio
-        CONV_REMAINDER: begin
-          return_q <= CONV_MODULO;
-          state_q <= WAIT_DIVIDE;
-        end
-        CONV_MODULO: begin
-          work_q <= remainder[15:0];
-          state_q <= CONV_RATIO;
-        end
-        CONV_RATIO: begin
-          small_q <= (work_q != 16'd0) && ({work_q, 1'b0} <= {1'b0, frame_bits});
-          state_q <= CONV_STEP;
-        end
-        CONV_STEP: begin
-          return_q <= CONV_QUOTIENT;
-          state_q <= WAIT_DIVIDE;
-        end
-        CONV_QUOTIENT: begin
-          step_q <= small_q ? 20'(quotient + 38'(remainder != 24'd0)) : -20'(quotient);
-          state_q <= SCALE_STEP;
-        end
-
-        // Turbo X, tail and parity ratios
-        TURBO_THIRD: begin
-          return_q <= TURBO_SPLIT;
-          state_q <= WAIT_DIVIDE;
-        end
-        TURBO_SPLIT: begin
-          third_q <= quotient[14:0];
-          ch_triplets[channel_q] <= frame_bits - 16'(remainder[1:0]);
-          channel_triplets_q <= frame_bits - 16'(remainder[1:0]);
-          amount_q <= (amount_q + 16'd1) >> 1;
-          state_q <= TURBO_STREAM;
-        end
-        TURBO_STREAM: begin
-          if (amount_q != 16'd0) begin
-            return_q <= TURBO_STEP;
-            state_q <= WAIT_DIVIDE;
-          end else begin
-            minus_b_q <= 19'sd0;
-            plus_b_q <= $signed({4'd0, third_q});
-            init_b_q <= 19'sd1;
-            state_q <= TABLE_START;
-          end
-        end
-        TURBO_STEP: begin
-          small_q <= (quotient <= 38'd2);
-          step_q <= (quotient <= 38'd2) ? 20'sd1 : 20'(quotient);
-          state_q <= SCALE_STEP;
-        end
-
-        // Q = 8q, moved by the gcd term when q is even, then walk x over the frames
-        SCALE_STEP: begin
-          if (turbo) begin
-            step_q <= (step_q <<< 3) - $signed({16'd0, gcd_step});
-          end else begin
-            step_q <= (step_q <<< 3) + $signed({16'd0, gcd_step});
-          end
-          sum_q <= 23'sd0;
-          index_q <= 3'd0;
-          state_q <= SHIFT;
-        end
-        SHIFT: begin
-          shift_value_q <= shift_value;
-          sum_q <= sum_q + 23'(step_q);
-          state_q <= SHIFT_STORE;
-        end
-        SHIFT_STORE: begin
-          if (shift_column == channel_column_q) begin
-            shift_q <= shift_entry;
-          end
-          index_q <= index_q + 3'd1;
-          state_q <= (index_q == frame_mask) ? EINI_MULTIPLY : SHIFT;
-        end
-
-        // e_ini and the pattern constants of the stream
-        EINI_MULTIPLY: begin
-          return_q <= EINI_DIVIDE;
-          state_q <= WAIT_MULTIPLY;
-        end
-        EINI_DIVIDE: begin
-          numerator_q <= $signed(eini_numerator);
-          scale_q <= eini_divisor;
-          return_q <= EINI_STORE;
-          state_q <= DIVIDE_LAUNCH;
-        end
-        EINI_STORE: begin
-          shift_q <= 16'd0;
-          if (!turbo && delta_q[16]) begin
-            minus_a_q <= $signed({2'b00, amount_q, 1'b0});
-            plus_a_q <= $signed({2'b00, frame_bits, 1'b0});
-            init_a_q <= start_error - $signed({2'b00, amount_q, 1'b0});
-            state_q <= TABLE_START;
-          end else if (!turbo) begin
-            minus_a_q <= $signed({2'b00, amount_q, 1'b0});
-            plus_a_q <= $signed({2'b00, frame_bits, 1'b0}) + $signed({2'b00, amount_q, 1'b0});
-            init_a_q <= start_error;
-            state_q <= TABLE_START;
-          end else if (!parity_two_q) begin
-            minus_a_q <= $signed({2'b00, amount_q, 1'b0});
-            plus_a_q <= $signed({3'd0, third_q, 1'b0});
-            init_a_q <= start_error - $signed({2'b00, amount_q, 1'b0});
-            parity_two_q <= 1'b1;
-            amount_q <= 16'(-delta_q) >> 1;
-            state_q <= TURBO_STREAM;
-          end else begin
-            minus_b_q <= $signed({3'd0, amount_q});
-            plus_b_q <= $signed({4'd0, third_q});
-            init_b_q <= start_error - $signed({3'd0, amount_q});
-            state_q <= TABLE_START;
-          end
-        end
-
-        // Thresholds k*e_minus - w*e_plus, row by row
-        TABLE_START: begin
-          slot_q <= 4'd0;
-          row_q <= 3'd1;
-          column_q <= 3'd0;
-          row_start_q <= 21'(minus_a_q);
-          value_q <= 21'(minus_a_q);
-          state_q <= TABLE;
-        end
-        TABLE: begin
-          ch_threshold[channel_q][slot_q] <= table_entry;
-          slot_q <= slot_q + 4'd1;
-          if (table_last) begin
-            walk_a_q <= init_a_q;
-            walk_b_q <= init_b_q;
-            walk_phase_q <= channel_phase_q;
-            position_q <= 16'd0;
-            state_q <= ENTRY;
-          end else if (turbo && (slot_q == 4'd4)) begin
-            row_q <= 3'd1;
-            column_q <= 3'd0;
-            row_start_q <= 21'(minus_b_q);
-            value_q <= 21'(minus_b_q);
-          end else if (column_q == row_q) begin
-            row_q <= row_q + 3'd1;
-            column_q <= 3'd0;
-            row_start_q <= row_start_q + 21'(table_minus);
-            value_q <= row_start_q + 21'(table_minus);
-          end else begin
-            column_q <= column_q + 3'd1;
-            value_q <= value_q - 21'(table_plus);
-          end
-        end
-
-        // States after the channel's first positions, for a group that spans two channels
-        ENTRY: begin
-          // Keep a turbo stream's state before and after its one step
-          if (!turbo) begin
-            ch_entry_state[channel_q][position_q[1:0]] <= walk_a_q[16:0];
-          end else if (position_q == 16'd0) begin
-            ch_entry_state[channel_q][0] <= walk_a_q[16:0];
-            ch_entry_state[channel_q][2] <= walk_b_q[16:0];
-          end else if (position_q == 16'd3) begin
-            ch_entry_state[channel_q][1] <= walk_a_q[16:0];
-            ch_entry_state[channel_q][3] <= walk_b_q[16:0];
-          end
-          if (position_q != 16'd3) begin
-            ch_entry_events[channel_q][position_q[1:0]] <= walk_event && (position_q < channel_positions_q);
-            ch_entry_stream[channel_q][position_q[1:0]] <= walk_stream;
-          end
-          walk_a_q <= walk_a;
-          walk_b_q <= walk_b;
-          walk_phase_q <= add_mod3(walk_phase_q, stream_step(tti[0]));
-          position_q <= position_q + 16'd1;
-          if (position_q == 16'd3) begin
-            channel_q <= channel_q + 2'd1;
-            engine_q <= ENGINE_BITS'(1);
-            share_q <= 17'(data_bits_q);
-            if (channel_q != 2'd3) begin
-              return_q <= CHANNEL;
-              state_q <= SELECT;
-            end else if (NUM_ENGINES == 1) begin
-              state_q <= FINAL;
-            end else begin
-              state_q <= SEGMENT;
-            end
-          end
-        end
-
-        // Engine e starts at output bit floor(e * N_data / NUM_ENGINES)
-        SEGMENT: begin
-          numerator_q <= 35'(share_q);
-          scale_q <= 18'(NUM_ENGINES);
-          return_q <= SEGMENT_FIND;
-          state_q <= SEGMENT_DIVIDE;
-        end
-        SEGMENT_FIND: begin
-          offset_q <= quotient[14:0];
-          state_q <= SEGMENT_CHANNEL;
-        end
-        SEGMENT_CHANNEL: begin
-          channel_q <= target;
-          return_q <= SEGMENT_LOAD;
-          state_q <= SELECT;
-        end
-
-        // Take the channel's pattern constants back from its table
-        // Load T[1][0] and T[1][1] here and subtract them in SEGMENT_PLUS
-        SEGMENT_LOAD: begin
-          delta_q <= delta;
-          channel_offset_q <= offset_q - channel_before_q;
-          minus_a_q <= 19'($signed(ch_threshold[channel_q][0]));
-          plus_a_q <= 19'($signed(ch_threshold[channel_q][1]));
-          init_a_q <= 19'($signed(ch_entry_state[channel_q][0]));
-          minus_b_q <= 19'($signed(ch_threshold[channel_q][5]));
-          plus_b_q <= 19'($signed(ch_threshold[channel_q][6]));
-          init_b_q <= channel_turbo_q ? 19'($signed(ch_entry_state[channel_q][2])) : 19'sd0;
-          walk_a_q <= 19'($signed(ch_entry_state[channel_q][0]));
-          walk_b_q <= channel_turbo_q ? 19'($signed(ch_entry_state[channel_q][2])) : 19'sd0;
-          walk_phase_q <= channel_phase_q;
-          position_q <= 16'd0;
-          consumed_q <= 16'd0;
-          prime_q <= 1'b0;
-          produced_q <= 16'd0;
-          state_q <= SEGMENT_PLUS;
-        end
-        SEGMENT_PLUS: begin
-          plus_a_q <= minus_a_q - plus_a_q;
-          plus_b_q <= minus_b_q - plus_b_q;
-          state_q <= SEGMENT_MODE;
-        end
-        SEGMENT_MODE: begin
-          if (!channel_puncture_q) begin
-            return_q <= REPEAT_NUMERATOR;
-            state_q <= (channel_offset == 15'd0) ? ROW : WAIT_MULTIPLY;
-          end else if (!channel_turbo_q) begin
-            return_q <= PUNCTURE_NUMERATOR;
-            state_q <= (channel_offset == 15'd0) ? ROW : WAIT_MULTIPLY;
-          end else begin
-            return_q <= TURBO_ESTIMATE;
-            state_q <= (channel_offset < 15'd2) ? WALK : WAIT_MULTIPLY;
-          end
-        end
-        SEGMENT_DIVIDE: begin
-          numerator_q[34:18] <= numerator_q[34] ? ~numerator_q[34:18] : numerator_q[34:18];
-          numerator_q[17:0] <= magnitude_low;
-          numerator_negative_q <= numerator_q[34];
-          state_q <= SEGMENT_CARRY;
-        end
-        SEGMENT_CARRY: begin
-          numerator_q[34:18] <= magnitude_high;
-          state_q <= DIVIDE_LAUNCH;
-        end
-        DIVIDE_LAUNCH: begin
-          state_q <= WAIT_DIVIDE;
-        end
-
-        // Repetition start, d = floor(((u-1)*e_minus - e_ini) / e_plus) + 1
-        REPEAT_NUMERATOR: begin
-          numerator_q <= 35'(numerator_difference);
-          scale_q <= 18'(plus_a_q);
-          return_q <= REPEAT_STORE;
-          state_q <= SEGMENT_DIVIDE;
-        end
-        REPEAT_STORE: begin
-          position_q <= 16'(channel_offset);
-          consumed_q <= 16'(channel_offset) - floor_events;
-          prime_q <= 1'b1;
-          walk_a_q <= store_state;
-          state_q <= ROW;
-        end
-
-        // Puncturing start after the u-th kept bit
-        PUNCTURE_NUMERATOR: begin
-          numerator_q <= 35'(numerator_difference);
-          scale_q <= 18'(plus_a_q - minus_a_q);
-          state_q <= PUNCTURE_ADJUST;
-        end
-        PUNCTURE_ADJUST: begin
-          numerator_q <= 35'(numerator_difference);
-          return_q <= PUNCTURE_STORE;
-          state_q <= SEGMENT_DIVIDE;
-        end
-        PUNCTURE_STORE: begin
-          position_q <= 16'(quotient) + 16'd1;
-          consumed_q <= 16'(quotient) + 16'd1;
-          walk_a_q <= store_state;
-          state_q <= ROW;
-        end
-
-        // Punctured turbo start, estimated a triplet short and then walked
-        TURBO_ESTIMATE: begin
-          numerator_q <= 35'(product[32:0]);
-          work_q <= triplets - punctured;
-          state_q <= TURBO_SPAN;
-        end
-        TURBO_SPAN: begin
-          scale_q <= {1'b0, work_q, 1'b0} + 18'(work_q);
-          return_q <= TURBO_BASE;
-          state_q <= SEGMENT_DIVIDE;
-        end
-        TURBO_BASE: begin
-          work_q <= quotient[15:0];
-          position_q <= 16'(quotient) * 16'd3;
-          produced_q <= 16'(quotient) * 16'd3;
-          return_q <= TURBO_A_NUMERATOR;
-          state_q <= (quotient == 38'd0) ? WALK : WAIT_MULTIPLY;
-        end
-        TURBO_A_NUMERATOR: begin
-          numerator_q <= 35'(numerator_difference);
-          scale_q <= 18'(plus_a_q);
-          return_q <= TURBO_A_STORE;
-          state_q <= SEGMENT_DIVIDE;
-        end
-        TURBO_A_STORE: begin
-          walk_a_q <= store_state;
-          produced_q <= produced_q - floor_events;
-          return_q <= TURBO_B_NUMERATOR;
-          state_q <= WAIT_MULTIPLY;
-        end
-        TURBO_B_NUMERATOR: begin
-          numerator_q <= 35'(numerator_difference);
-          scale_q <= 18'(plus_b_q);
-          return_q <= TURBO_B_STORE;
-          state_q <= SEGMENT_DIVIDE;
-        end
-        TURBO_B_STORE: begin
-          walk_b_q <= store_state;
-          produced_q <= produced_q - floor_events;
-          state_q <= WALK;
-        end
-        WALK: begin
-          if ((produced_q == 16'(channel_offset)) || (position_q == channel_positions_q)) begin
-            consumed_q <= position_q;
-            state_q <= ROW;
-          end else begin
-            walk_a_q <= walk_a;
-            walk_b_q <= walk_b;
-            produced_q <= produced_q + 16'(!walk_event);
-            position_q <= position_q + 16'd1;
-            walk_phase_q <= add_mod3(walk_phase_q, stream_step(tti[0]));
-          end
-        end
-
-        // Row and column of the segment's first bit
-        ROW: begin
+        OFFSET_ROW: begin
           for (int e = 1; e < NUM_ENGINES; e++) begin
             if (int'(engine_q) == e) begin
-              seg_end_word[e - 1] <= locate_word;
+              seg_position[e] <= sum[15:0];
             end
           end
-          numerator_q <= 35'(offset_q);
-          scale_q <= 18'd30;
-          return_q <= ROW_STORE;
-          state_q <= SEGMENT_DIVIDE;
+          launch(OFFSET_COLUMN, B_CONSTANT, 8'd30, 1'b1, 1'b0, 6'd21);
         end
-        ROW_STORE: begin
+        OFFSET_COLUMN: begin
           for (int e = 1; e < NUM_ENGINES; e++) begin
             if (int'(engine_q) == e) begin
-              seg_channel[e] <= channel_q;
-              seg_position[e] <= position_q;
-              seg_input[e] <= consumed_q;
-              seg_prime[e] <= prime_q;
-              seg_start_word[e] <= locate_word;
-              seg_start_offset[e] <= locate_raw[4:0];
-              seg_state_a[e] <= walk_a_q[16:0];
-              seg_state_b[e] <= walk_b_q[16:0];
-              seg_phase[e] <= walk_phase_q;
-              seg_dpdch[e] <= (quotient[8:0] >= frame_rows);
-              seg_row[e] <= (quotient[8:0] >= frame_rows) ? quotient[8:0] - frame_rows : quotient[8:0];
-              seg_column[e] <= remainder[4:0];
+              seg_column[e] <= acc_q[4:0];
+            end
+          end
+          acc_q <= sum;
+          state_q <= OFFSET_DPDCH;
+        end
+        OFFSET_DPDCH: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_dpdch[e] <= !sum_negative;
+            end
+          end
+          flag_q <= !sum_negative;
+          state_q <= OFFSET_STORE;
+        end
+        OFFSET_STORE: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_row[e] <= sum[8:0];
             end
           end
           engine_q <= engine_q + 1'b1;
-          share_q <= share_q + 17'(data_bits_q);
-          state_q <= (engine_q == ENGINE_BITS'(NUM_ENGINES - 1)) ? FINAL : SEGMENT;
+          state_q <= (engine_q == ENGINE_BITS'(NUM_ENGINES - 1)) ? CHANNEL_TOTAL : OFFSET_NEXT;
+          if (engine_q == ENGINE_BITS'(NUM_ENGINES - 1)) begin
+            engine_q <= ENGINE_BITS'(1);
+          end
         end
 
-        // First and last boundaries, then hand over to the engines
+        // Output bits, dN and positions of the channel
+        CHANNEL_TOTAL: begin
+          acc_q <= sum;
+          first_seen_q <= first_seen_q || first_now_q;
+          first_now_q <= 1'b0;
+          state_q <= CHANNEL_OUTPUTS;
+        end
+        CHANNEL_OUTPUTS: begin
+          acc_q <= sum;
+          temp_q <= sum[23:0];
+          state_q <= CHANNEL_REPEAT;
+        end
+        CHANNEL_REPEAT: begin
+          plus_q <= sum[17:0];
+          state_q <= CHANNEL_DELTA;
+        end
+        CHANNEL_DELTA: begin
+          acc_q <= sum;
+          negative_q <= sum_negative;
+          zero_q <= sum_zero;
+          turbo_q <= coded_turbo && sum_negative;
+          ch_puncture[channel_q] <= !sum_positive;
+          ch_turbo[channel_q] <= coded_turbo && sum_negative;
+          state_q <= CHANNEL_AMOUNT;
+        end
+        CHANNEL_AMOUNT: begin
+          amount_q <= sum[15:0];
+          state_q <= CHANNEL_POSITIONS;
+        end
+        CHANNEL_POSITIONS: begin
+          ch_positions[channel_q] <= sum[15:0];
+          reach_q <= {(sum[15:2] != 14'd0) || (sum[1:0] == 2'd3), sum[15:1] != 15'd0, !sum_zero};
+          last_now_q <= !sum_zero;
+          if (!sum_zero) begin
+            seg_channel[NUM_ENGINES] <= channel_q;
+            seg_position[NUM_ENGINES] <= sum[15:0];
+          end
+          if (!sum_zero && !first_seen_q) begin
+            first_now_q <= 1'b1;
+            seg_channel[0] <= channel_q;
+          end
+          state_q <= CHANNEL_TRIPLETS;
+        end
+        CHANNEL_TRIPLETS: begin
+          acc_q <= sum;
+          ch_triplets[channel_q] <= sum[15:0];
+          if (last_now_q) begin
+            seg_input[NUM_ENGINES] <= sum[15:0];
+          end
+          state_q <= CHANNEL_LAST;
+        end
+        CHANNEL_LAST: begin
+          acc_q <= sum;
+          state_q <= CHANNEL_WORD;
+        end
+        CHANNEL_WORD: begin
+          ch_last_word[channel_q] <= sum[9:0];
+          if (last_now_q) begin
+            seg_end_word[NUM_ENGINES - 1] <= sum[9:0];
+          end
+          state_q <= first_now_q ? CHANNEL_FIRST : CHANNEL_KIND;
+        end
+        CHANNEL_FIRST: begin
+          seg_start_word[0] <= sum[9:0];
+          seg_start_offset[0] <= 5'(column);
+          seg_phase[0] <= phase;
+          state_q <= CHANNEL_KIND;
+        end
+        CHANNEL_KIND: begin
+          start_b_q <= 19'(sum);
+          small_q <= 1'b0;
+          stream_q <= 1'b0;
+          if (zero_q) begin
+            minus_q <= sum[17:0];
+            state_q <= ZERO_START;
+          end else if (turbo_q) begin
+            state_q <= TURBO_BITS;
+          end else begin
+            state_q <= CONV_AMOUNT;
+          end
+        end
+
+        // dN = 0: E_m = 0, E_p = 2N, s = 1
+        ZERO_START: begin
+          start_a_q <= 19'(sum);
+          state_q <= ZERO_BITS;
+        end
+        ZERO_BITS: begin
+          acc_q <= sum;
+          state_q <= ZERO_PLUS;
+        end
+        ZERO_PLUS: begin
+          plus_q <= sum[17:0];
+          slot_q <= 4'd0;
+          state_q <= TABLE;
+        end
+
+        // Convolutional pattern: E_m = 2 abs(dN), E_p = 2N or 2(N + dN)
+        CONV_AMOUNT: begin
+          acc_q <= sum;
+          state_q <= CONV_MINUS;
+        end
+        CONV_MINUS: begin
+          minus_q <= sum[17:0];
+          state_q <= negative_q ? CONV_BITS : CONV_RATIO;
+        end
+        CONV_BITS: begin
+          acc_q <= sum;
+          state_q <= CONV_PLUS;
+        end
+        CONV_PLUS: begin
+          plus_q <= sum[17:0];
+          state_q <= CONV_RATIO;
+        end
+        CONV_RATIO: begin
+          if (tti == 2'd0) begin
+            // F = 1 has S = 0, so e_ini = 1
+            acc_q <= sum;
+            state_q <= EINI_REMAINDER;
+          end else if (negative_q) begin
+            // R = dN mod N is the output count when dN < 0
+            acc_q <= sum;
+            weight_q <= sum[23:0];
+            flag_q <= sum_zero;
+            state_q <= CONV_SMALL;
+          end else begin
+            launch(CONV_REMAINDER, B_BITS, 8'd0, 1'b1, 1'b0, 6'd21);
+          end
+        end
+        CONV_REMAINDER: begin
+          weight_q <= sum[23:0];
+          flag_q <= sum_zero;
+          state_q <= CONV_SMALL;
+        end
+        CONV_SMALL: begin
+          small_q <= !flag_q && !sum_positive;
+          state_q <= (!flag_q && !sum_positive) ? CONV_STEP : CONV_COMPLEMENT;
+        end
+        CONV_COMPLEMENT: begin
+          acc_q <= sum;
+          state_q <= CONV_DIVISOR;
+        end
+        CONV_DIVISOR: begin
+          weight_q <= sum[23:0];
+          state_q <= CONV_STEP;
+        end
+        CONV_STEP: begin
+          launch(CONV_QUOTIENT, B_WEIGHT, 8'd0, 1'b1, 1'b0, 6'd21);
+        end
+        CONV_QUOTIENT: begin
+          acc_q <= sum;
+          count_q <= 6'd3;
+          state_q <= STEP_DOUBLE;
+        end
+
+        // M = 8 abs(q) +- gcd term, the step of x Q / 8 in magnitude
+        STEP_DOUBLE: begin
+          acc_q <= sum;
+          count_q <= count_q - 6'd1;
+          state_q <= (count_q == 6'd1) ? STEP_GCD : STEP_DOUBLE;
+        end
+        STEP_GCD: begin
+          temp_q <= sum[23:0];
+          state_q <= SHIFT_START;
+        end
+        SHIFT_START: begin
+          acc_q <= sum;
+          state_q <= SHIFT_WALK;
+        end
+
+        // Walk x over the frames until the entry of the frame's own column
+        SHIFT_WALK: begin
+          acc_q <= sum;
+          if (shift_match) begin
+            if (turbo_q && small_q) begin
+              state_q <= EINI_LAUNCH;
+            end else begin
+              launch(EINI_LAUNCH, turbo_q ? B_WEIGHT : B_AMOUNT, 8'd0, 1'b0, 1'b0, 6'd18 - 6'(tti));
+            end
+          end
+        end
+
+        // e_ini from S x abs(dN) modulo N, or modulo X for a turbo stream
+        EINI_LAUNCH: begin
+          launch(EINI_REMAINDER, turbo_q ? B_THIRD : B_BITS, 8'd0, 1'b1, 1'b1, 6'd38);
+        end
+        EINI_REMAINDER: begin
+          acc_q <= sum;
+          if (!turbo_q) begin
+            state_q <= CONV_START;
+          end else if (stream_q) begin
+            state_q <= STREAM_ZERO;
+          end else begin
+            state_q <= STREAM_HALF;
+          end
+        end
+        CONV_START: begin
+          start_a_q <= 19'(sum);
+          slot_q <= 4'd0;
+          state_q <= TABLE;
+        end
+
+        // Punctured turbo: X, 2X, 3X, then each parity stream
+        TURBO_BITS: begin
+          launch(TURBO_THIRD, B_CONSTANT, 8'd3, 1'b1, 1'b0, 6'd21);
+        end
+        TURBO_THIRD: begin
+          acc_q <= sum;
+          third_q <= sum[14:0];
+          state_q <= TURBO_PLUS;
+        end
+        TURBO_PLUS: begin
+          plus_q <= sum[17:0];
+          state_q <= TURBO_TRIPLETS;
+        end
+        TURBO_TRIPLETS: begin
+          ch_triplets[channel_q] <= sum[15:0];
+          state_q <= STREAM_AMOUNT;
+        end
+        STREAM_AMOUNT: begin
+          acc_q <= sum;
+          weight_q <= sum[23:0];
+          if (sum_zero) begin
+            state_q <= STREAM_OPEN;
+          end else if (!stream_q) begin
+            state_q <= STREAM_MINUS;
+          end else begin
+            state_q <= STREAM_RATIO;
+          end
+        end
+        STREAM_MINUS: begin
+          minus_q <= sum[17:0];
+          state_q <= STREAM_RATIO;
+        end
+        STREAM_RATIO: begin
+          launch(STREAM_QUOTIENT, B_WEIGHT, 8'd0, 1'b1, 1'b0, 6'd21);
+        end
+        STREAM_QUOTIENT: begin
+          acc_q <= sum;
+          state_q <= STREAM_SMALL;
+        end
+        STREAM_SMALL: begin
+          small_q <= sum_negative;
+          if (sum_negative) begin
+            state_q <= STREAM_UNIT;
+          end else begin
+            count_q <= 6'd3;
+            state_q <= STEP_DOUBLE;
+          end
+        end
+        STREAM_UNIT: begin
+          temp_q <= sum[23:0];
+          state_q <= SHIFT_START;
+        end
+
+        // Parity 1: e_ini = (2r + X) mod 2X, or 2X for 0
+        STREAM_HALF: begin
+          flag_q <= sum_negative;
+          state_q <= STREAM_FOLD;
+        end
+        STREAM_FOLD: begin
+          acc_q <= sum;
+          state_q <= STREAM_ZERO;
+        end
+        STREAM_ZERO: begin
+          acc_q <= sum;
+          state_q <= STREAM_START;
+        end
+        STREAM_START: begin
+          if (stream_q) begin
+            start_b_q <= 19'(sum);
+            slot_q <= 4'd0;
+            state_q <= TABLE;
+          end else begin
+            start_a_q <= 19'(sum);
+            stream_q <= 1'b1;
+            state_q <= STREAM_AMOUNT;
+          end
+        end
+        STREAM_OPEN: begin
+          start_b_q <= 19'(sum);
+          slot_q <= 4'd0;
+          state_q <= TABLE;
+        end
+
+        // Thresholds k E_m - w E_p, row by row
+        TABLE: begin
+          acc_q <= sum;
+          ch_threshold[channel_q][slot_q] <= table_value;
+          if ((!turbo_q || slot_q < 4'd5) ? (slot_q == 4'd0 || slot_q == 4'd2 || slot_q == 4'd5 || slot_q == 4'd9)
+                                          : (slot_q == 4'd5 || slot_q == 4'd7)) begin
+            weight_q <= sum[23:0];
+          end
+          slot_q <= slot_q + 4'd1;
+          if (slot_q == (turbo_q ? 4'd9 : 4'd13)) begin
+            slot_q <= 4'd0;
+            state_q <= ENTRY_FIRST;
+          end
+        end
+
+        // States after the channel's first positions
+        ENTRY_FIRST: begin
+          acc_q <= sum;
+          ch_entry_state[channel_q][0] <= sum[16:0];
+          event_q[0] <= !sum_positive;
+          if (first_now_q) begin
+            seg_state_a[0] <= sum[16:0];
+          end
+          slot_q <= 4'd0;
+          state_q <= ENTRY_MINUS;
+        end
+        ENTRY_MINUS: begin
+          acc_q <= sum;
+          state_q <= ENTRY_PLUS;
+        end
+        ENTRY_PLUS: begin
+          acc_q <= sum;
+          if (turbo_q) begin
+            ch_entry_state[channel_q][1] <= sum[16:0];
+            state_q <= ENTRY_B_FIRST;
+          end else begin
+            ch_entry_state[channel_q][slot_q[1:0] + 2'd1] <= sum[16:0];
+            if (slot_q[1:0] != 2'd2) begin
+              event_q[slot_q[1:0] + 2'd1] <= !sum_positive;
+            end
+            slot_q <= slot_q + 4'd1;
+            state_q <= (slot_q[1:0] == 2'd2) ? ENTRY_END : ENTRY_MINUS;
+          end
+        end
+        ENTRY_B_FIRST: begin
+          acc_q <= sum;
+          ch_entry_state[channel_q][2] <= sum[16:0];
+          event_q[1] <= !sum_positive;
+          state_q <= ENTRY_B_MINUS;
+        end
+        ENTRY_B_MINUS: begin
+          acc_q <= sum;
+          state_q <= ENTRY_B_PLUS;
+        end
+        ENTRY_B_PLUS: begin
+          ch_entry_state[channel_q][3] <= sum[16:0];
+          state_q <= ENTRY_END;
+        end
+        ENTRY_END: begin
+          ch_entry_events[channel_q] <= entry_events;
+          ch_entry_stream[channel_q] <= entry_stream;
+          if (first_now_q) begin
+            seg_state_b[0] <= sum[16:0];
+          end
+          state_q <= SEGMENT_CHECK;
+        end
+
+        // Boundaries that fall in this channel
+        SEGMENT_CHECK: begin
+          acc_q <= sum;
+          prime_q <= 1'b0;
+          stream_q <= 1'b0;
+          state_q <= (int'(engine_q) < NUM_ENGINES) ? SEGMENT_COMPARE : CHANNEL_NEXT;
+        end
+        SEGMENT_COMPARE: begin
+          state_q <= sum_negative ? SEGMENT_OFFSET : CHANNEL_NEXT;
+        end
+        SEGMENT_OFFSET: begin
+          acc_q <= sum;
+          temp_q <= sum[23:0];
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_channel[e] <= channel_q;
+              seg_phase[e] <= phase;
+              seg_prime[e] <= 1'b0;
+            end
+          end
+          if (turbo_q) begin
+            state_q <= (sum[23:1] == 23'd0) ? TURBO_ZERO : TURBO_X;
+          end else if (sum_zero) begin
+            state_q <= SEGMENT_PLAIN;
+          end else if (ch_puncture[channel_q]) begin
+            state_q <= PUNCTURE_PLUS;
+          end else begin
+            state_q <= REPEAT_LAUNCH;
+          end
+        end
+        SEGMENT_PLAIN: begin
+          acc_q <= sum;
+          spare_q <= sum[15:0];
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_position[e] <= sum[15:0];
+              seg_input[e] <= sum[15:0];
+            end
+          end
+          state_q <= SEGMENT_PLAIN_A;
+        end
+        SEGMENT_PLAIN_A: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_state_a[e] <= sum[16:0];
+            end
+          end
+          state_q <= SEGMENT_PLAIN_B;
+        end
+        SEGMENT_PLAIN_B: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_state_b[e] <= sum[16:0];
+            end
+          end
+          state_q <= ROW_LOAD;
+        end
+
+        // Repetition: d = floor(((u - 1) E_m - s + E_p) / E_p) events before position u
+        REPEAT_LAUNCH: begin
+          launch(NUMERATOR_PLUS, B_MINUS, 8'd0, 1'b0, 1'b0, 6'd21);
+        end
+        NUMERATOR_PLUS: begin
+          acc_q <= sum;
+          state_q <= NUMERATOR_START;
+        end
+        NUMERATOR_START: begin
+          launch(STATE_MINUS, stream_q ? B_THIRD : B_PLUS, 8'd0, 1'b1, 1'b1, 6'd38);
+        end
+
+        // State E - r - E_m, formed as -(r + E_m - E)
+        STATE_MINUS: begin
+          acc_q <= sum;
+          state_q <= STATE_PLUS;
+        end
+        STATE_PLUS: begin
+          acc_q <= sum;
+          state_q <= STATE_STORE;
+        end
+        STATE_STORE: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              if (stream_q) begin
+                seg_state_b[e] <= sum[16:0];
+              end else begin
+                seg_state_a[e] <= sum[16:0];
+              end
+            end
+          end
+          if (turbo_q) begin
+            state_q <= TURBO_PRODUCED;
+          end else if (ch_puncture[channel_q]) begin
+            state_q <= SEGMENT_PLAIN_B;
+          end else begin
+            state_q <= REPEAT_POSITION;
+          end
+        end
+        REPEAT_POSITION: begin
+          acc_q <= sum;
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_position[e] <= sum[15:0];
+            end
+          end
+          state_q <= REPEAT_INPUT;
+        end
+        REPEAT_INPUT: begin
+          spare_q <= sum[15:0];
+          prime_q <= 1'b1;
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_input[e] <= sum[15:0];
+              seg_prime[e] <= 1'b1;
+            end
+          end
+          state_q <= SEGMENT_PLAIN_B;
+        end
+
+        // Puncturing: position floor((u E_p - s - E_m) / (E_p - E_m)) + 1
+        PUNCTURE_PLUS: begin
+          acc_q <= sum;
+          state_q <= PUNCTURE_SCALE;
+        end
+        PUNCTURE_SCALE: begin
+          weight_q <= sum[23:0];
+          state_q <= PUNCTURE_LAUNCH;
+        end
+        PUNCTURE_LAUNCH: begin
+          launch(PUNCTURE_START, B_PLUS, 8'd0, 1'b0, 1'b0, 6'd21);
+        end
+        PUNCTURE_START: begin
+          acc_q <= sum;
+          state_q <= PUNCTURE_MINUS;
+        end
+        PUNCTURE_MINUS: begin
+          launch(PUNCTURE_POSITION, B_WEIGHT, 8'd0, 1'b1, 1'b1, 6'd38);
+        end
+        PUNCTURE_POSITION: begin
+          spare_q <= sum[15:0];
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_position[e] <= sum[15:0];
+              seg_input[e] <= sum[15:0];
+            end
+          end
+          state_q <= STATE_MINUS;
+        end
+
+        // Punctured turbo: j_0 = floor(3 (u - 2) X / (3 (3X - abs(dN)))), then each stream
+        TURBO_X: begin
+          acc_q <= sum;
+          state_q <= TURBO_X3;
+        end
+        TURBO_X3: begin
+          acc_q <= sum;
+          state_q <= TURBO_KEPT;
+        end
+        TURBO_KEPT: begin
+          acc_q <= sum;
+          state_q <= TURBO_SCALE;
+        end
+        TURBO_SCALE: begin
+          weight_q <= sum[23:0];
+          state_q <= TURBO_U;
+        end
+        TURBO_U: begin
+          acc_q <= sum;
+          state_q <= TURBO_U2;
+        end
+        TURBO_U2: begin
+          acc_q <= sum;
+          state_q <= TURBO_U3;
+        end
+        TURBO_U3: begin
+          launch(TURBO_ESTIMATE, B_THIRD, 8'd0, 1'b0, 1'b0, 6'd21);
+        end
+        TURBO_ESTIMATE: begin
+          launch(TURBO_BASE, B_WEIGHT, 8'd0, 1'b1, 1'b1, 6'd38);
+        end
+        TURBO_BASE: begin
+          acc_q <= sum;
+          if (sum_zero) begin
+            state_q <= TURBO_ZERO;
+          end else begin
+            state_q <= TURBO_POSITION;
+          end
+        end
+        TURBO_POSITION: begin
+          weight_q <= sum[23:0];
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_position[e] <= sum[15:0];
+            end
+          end
+          state_q <= TURBO_STEP;
+        end
+        TURBO_STEP: begin
+          acc_q <= sum;
+          spare_q <= sum[15:0];
+          launch(NUMERATOR_PLUS, stream_q ? B_HALF : B_MINUS, 8'd0, 1'b0, 1'b0, 6'd21);
+        end
+        TURBO_PRODUCED: begin
+          weight_q <= sum[23:0];
+          if (stream_q) begin
+            state_q <= WALK_GAP;
+          end else begin
+            stream_q <= 1'b1;
+            state_q <= TURBO_B_LOAD;
+          end
+        end
+        TURBO_B_LOAD: begin
+          launch(NUMERATOR_PLUS, B_HALF, 8'd0, 1'b0, 1'b0, 6'd21);
+        end
+
+        // Walk from the start of the channel
+        TURBO_ZERO: begin
+          weight_q <= sum[23:0];
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_position[e] <= sum[15:0];
+            end
+          end
+          state_q <= TURBO_ZERO_A;
+        end
+        TURBO_ZERO_A: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_state_a[e] <= sum[16:0];
+            end
+          end
+          state_q <= TURBO_ZERO_B;
+        end
+        TURBO_ZERO_B: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_state_b[e] <= sum[16:0];
+            end
+          end
+          state_q <= WALK_GAP;
+        end
+
+        // One position per step until u bits are kept
+        WALK_GAP: begin
+          acc_q <= sum;
+          state_q <= WALK_GAP_STORE;
+        end
+        WALK_GAP_STORE: begin
+          weight_q <= sum[23:0];
+          state_q <= WALK_X;
+        end
+        WALK_X: begin
+          acc_q <= sum;
+          state_q <= WALK_X3;
+        end
+        WALK_X3: begin
+          spare_q <= sum[15:0];
+          state_q <= WALK_START;
+        end
+        WALK_START: begin
+          low_q <= sum;
+          systematic_q <= 1'b0;
+          state_q <= WALK_TEST;
+        end
+        WALK_TEST: begin
+          // Positions only rise from below 3X, so the last 0 to 2 begin where the position meets 3X
+          systematic_q <= systematic_q || (low_q[15:0] == spare_q);
+          state_q <= (gap_zero || low_at_end) ? WALK_END : WALK_STREAM;
+        end
+        WALK_STREAM: begin
+          acc_q <= sum;
+          flag_q <= !sum_positive && (walk_stream != 2'd0);
+          state_q <= (walk_stream == 2'd0) ? WALK_COUNT : WALK_MINUS;
+        end
+        WALK_MINUS: begin
+          acc_q <= sum;
+          state_q <= WALK_PLUS;
+        end
+        WALK_PLUS: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              if (walk_stream == 2'd2) begin
+                seg_state_b[e] <= sum[16:0];
+              end else begin
+                seg_state_a[e] <= sum[16:0];
+              end
+            end
+          end
+          state_q <= WALK_COUNT;
+        end
+        WALK_COUNT: begin
+          low_q <= sum;
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_phase[e] <= add_mod3(seg_phase[e], stream_step(tti[0]));
+            end
+          end
+          state_q <= flag_q ? WALK_TEST : WALK_KEPT;
+        end
+        WALK_KEPT: begin
+          weight_q <= sum[23:0];
+          state_q <= WALK_TEST;
+        end
+        WALK_END: begin
+          spare_q <= sum[15:0];
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_position[e] <= sum[15:0];
+              seg_input[e] <= sum[15:0];
+            end
+          end
+          state_q <= ROW_LOAD;
+        end
+
+        // First-interleaver words around the boundary
+        ROW_LOAD: begin
+          acc_q <= sum;
+          state_q <= ROW_LAST;
+        end
+        ROW_LAST: begin
+          acc_q <= sum;
+          state_q <= ROW_END_WORD;
+        end
+        ROW_END_WORD: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_end_word[e - 1] <= sum[9:0];
+            end
+          end
+          state_q <= ROW_START;
+        end
+        ROW_START: begin
+          acc_q <= sum;
+          state_q <= ROW_PRIME;
+        end
+        ROW_PRIME: begin
+          acc_q <= sum;
+          state_q <= ROW_START_WORD;
+        end
+        ROW_START_WORD: begin
+          for (int e = 1; e < NUM_ENGINES; e++) begin
+            if (int'(engine_q) == e) begin
+              seg_start_word[e] <= sum[9:0];
+              seg_start_offset[e] <= locate_raw[4:0];
+            end
+          end
+          engine_q <= engine_q + 1'b1;
+          state_q <= SEGMENT_CHECK;
+        end
+
+        CHANNEL_NEXT: begin
+          channel_q <= channel_q + 2'd1;
+          state_q <= (channel_q == 2'd3) ? FINAL : CHANNEL_TOTAL;
+        end
+
+        // Hand over to the engines
         FINAL: begin
-          seg_channel[0] <= first_channel;
-          seg_position[0] <= 16'd0;
-          seg_input[0] <= 16'd0;
-          seg_prime[0] <= 1'b0;
-          seg_start_word[0] <= cfg_base[first_channel];
-          seg_start_offset[0] <= 5'(ch_column[first_channel]);
-          seg_end_word[NUM_ENGINES - 1] <= ch_last_word[last_channel];
-          seg_state_a[0] <= ch_entry_state[first_channel][0];
-          seg_state_b[0] <= ch_turbo[first_channel] ? ch_entry_state[first_channel][2] : 17'd0;
-          seg_phase[0] <= ch_phase[first_channel];
-          seg_dpdch[0] <= 1'b0;
-          seg_row[0] <= 9'd0;
-          seg_column[0] <= 5'd0;
-          seg_channel[NUM_ENGINES] <= last_channel;
-          seg_position[NUM_ENGINES] <= ch_positions[last_channel];
-          seg_input[NUM_ENGINES] <= ch_input_bits[last_channel];
           if (frame_empty) begin
             seg_channel <= '0;
             seg_position <= '0;
@@ -1325,16 +2027,21 @@ module tcmux_param_unit #(
           end
         end
 
-        WAIT_MULTIPLY: begin
-          if (!multiply_busy) begin
-            state_q <= return_q;
+        // Multiply and divide steps
+        ARITH: begin
+          acc_q <= sum;
+          low_q <= {low_q[WIDTH-2:0], divide_q && !sum_negative};
+          first_q <= 1'b0;
+          count_q <= count_q - 6'd1;
+          if (count_q == 6'd1) begin
+            state_q <= divide_q ? DIVIDE_FIX : return_q;
           end
         end
-        WAIT_DIVIDE: begin
-          if (!divide_busy) begin
-            state_q <= return_q;
-          end
+        DIVIDE_FIX: begin
+          acc_q <= sum;
+          state_q <= return_q;
         end
+
         default: begin
           state_q <= IDLE;
         end
