@@ -59,6 +59,7 @@ module tcmux_param_unit #(
 );
 
   localparam int ENGINE_BITS = $clog2(NUM_ENGINES + 1);
+  localparam int BOUNDARY_BITS = (NUM_ENGINES > 2) ? $clog2(NUM_ENGINES) : 1;
   localparam int WIDTH = 38;
 
   // Sum of two values modulo 3
@@ -215,6 +216,8 @@ module tcmux_param_unit #(
     CHANNEL_NEXT,
     FINAL,
     READY,
+    SETTLE,
+    OFFSET_QUOTIENT,
     ARITH,
     DIVIDE_FIX
   } state_t;
@@ -258,6 +261,7 @@ module tcmux_param_unit #(
 
   state_t    state_q;
   state_t    return_q;
+  state_t    resume_q;
 
   // ---------------------------------------------------------------------------
   // Registers
@@ -336,22 +340,48 @@ module tcmux_param_unit #(
   // The frame sequencer holds the buffer and the CFN from the start of a build to its end.
   assign frame_buffer = build_buffer;
 
-  // Channel being worked on
+  // Take the channel's values into registers a cycle after channel_q changes
+  // A state that changes channel_q passes through SETTLE, so no selection by channel_q stands in
+  // front of the adder.
   logic [15:0] bits;
+  logic [8:0]  rm;
+  logic [9:0]  base;
   logic [1:0]  tti;
   logic [2:0]  column;
   logic [1:0]  phase;
   logic        coded_turbo;
+  logic        channel_active;
+  logic [14:0] total;
+  logic [14:0] total_before;
   logic [2:0]  frame_mask;
 
-  always_comb begin
-    bits = ch_input_bits[channel_q];
-    tti = cfg_tti[channel_q];
-    column = ch_column[channel_q];
-    phase = ch_phase[channel_q];
-    coded_turbo = (cfg_coding[channel_q] == 2'd3);
-    frame_mask = (3'd1 << tti) - 3'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bits <= 16'd0;
+      rm <= 9'd0;
+      base <= 10'd0;
+      tti <= 2'd0;
+      column <= 3'd0;
+      phase <= 2'd0;
+      coded_turbo <= 1'b0;
+      channel_active <= 1'b0;
+      total <= 15'd0;
+      total_before <= 15'd0;
+    end else begin
+      bits <= ch_input_bits[channel_q];
+      rm <= cfg_rm[channel_q];
+      base <= cfg_base[channel_q];
+      tti <= cfg_tti[channel_q];
+      column <= ch_column[channel_q];
+      phase <= ch_phase[channel_q];
+      coded_turbo <= (cfg_coding[channel_q] == 2'd3);
+      channel_active <= active[channel_q];
+      total <= total_q[channel_q];
+      total_before <= (channel_q == 2'd0) ? 15'd0 : total_q[channel_q - 2'd1];
+    end
   end
+
+  assign frame_mask = (3'd1 << tti) - 3'd1;
 
   // Frame format
   logic [2:0]  lowest_code;
@@ -464,6 +494,11 @@ module tcmux_param_unit #(
 
   assign walk_stream = systematic_q ? 2'd0 : boundary_phase;
 
+  // Puncturing flag of the channel, dN <= 0
+  logic puncture;
+
+  assign puncture = negative_q || zero_q;
+
   // Flags of the working registers
   logic acc_zero;
   logic low_at_end;
@@ -575,7 +610,10 @@ module tcmux_param_unit #(
         a_select = A_WEIGHT;
         b_select = B_DATA;
       end
-      OFFSET_ROW, OFFSET_COLUMN, CONV_QUOTIENT, STREAM_QUOTIENT, TURBO_BASE: begin
+      OFFSET_COLUMN: begin
+        a_select = A_ACC;
+      end
+      OFFSET_ROW, OFFSET_QUOTIENT, CONV_QUOTIENT, STREAM_QUOTIENT, TURBO_BASE: begin
         b_select = B_LOW;
         carry_in = (state_q == CONV_QUOTIENT) && small_q && !acc_zero;
       end
@@ -678,9 +716,9 @@ module tcmux_param_unit #(
       end
       CONV_START: begin
         a_select = A_ACC;
-        b_select = ch_puncture[channel_q] ? B_MINUS : B_ZERO;
-        b_invert = ch_puncture[channel_q];
-        carry_in = ch_puncture[channel_q];
+        b_select = puncture ? B_MINUS : B_ZERO;
+        b_invert = puncture;
+        carry_in = puncture;
       end
       TURBO_THIRD: begin
         b_select = B_LOW;
@@ -822,7 +860,7 @@ module tcmux_param_unit #(
       end
       STATE_PLUS: begin
         a_select = A_ACC;
-        b_select = ch_puncture[channel_q] && !turbo_q ? B_WEIGHT : (stream_q ? B_THIRD : B_PLUS);
+        b_select = puncture && !turbo_q ? B_WEIGHT : (stream_q ? B_THIRD : B_PLUS);
         b_invert = 1'b1;
         carry_in = 1'b1;
       end
@@ -990,11 +1028,11 @@ module tcmux_param_unit #(
       B_TEMP:       b_value = WIDTH'(temp_q);
       B_TEMP_WIDE:  b_value = WIDTH'({temp_q, 8'd0});
       B_SPARE:      b_value = WIDTH'(spare_q);
-      B_TOTAL:      b_value = WIDTH'(total_q[channel_q]);
-      B_TOTAL_PREV: b_value = (channel_q == 2'd0) ? '0 : WIDTH'(total_q[channel_q - 2'd1]);
+      B_TOTAL:      b_value = WIDTH'(total);
+      B_TOTAL_PREV: b_value = WIDTH'(total_before);
       B_BITS:       b_value = WIDTH'(bits);
-      B_RM:         b_value = WIDTH'(cfg_rm[channel_q]);
-      B_BASE:       b_value = WIDTH'(cfg_base[channel_q]);
+      B_RM:         b_value = WIDTH'(rm);
+      B_BASE:       b_value = WIDTH'(base);
       B_PL:         b_value = WIDTH'(cfg_pl);
       B_DATA:       b_value = WIDTH'(data_bits);
       B_ROWS:       b_value = WIDTH'(frame_rows);
@@ -1019,16 +1057,258 @@ module tcmux_param_unit #(
     sum_positive = !sum_negative && !sum_zero;
   end
 
-  // Saturate the compared threshold slots and wrap the subtracted ones
+
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+
+  // Store each result a cycle after it is formed
+  // The output registers load from a registered copy of the sum and of the state, channel, slot and
+  // engine that formed it, so that neither the adder nor its flags drive their 1,300 loads and enables
+  // in the same cycle.
+  state_t                 store_q;
+  logic [WIDTH-1:0]       bus_q;
+  logic [1:0]             store_channel_q;
+  logic [3:0]             store_slot_q;
+  logic [ENGINE_BITS-1:0] store_engine_q;
+  logic                   store_stream_b_q;
+  logic [BOUNDARY_BITS-1:0] store_boundary;
+
+  assign store_boundary = store_engine_q[BOUNDARY_BITS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_q <= IDLE;
+      bus_q <= '0;
+      store_channel_q <= 2'd0;
+      store_slot_q <= 4'd0;
+      store_engine_q <= '0;
+      store_stream_b_q <= 1'b0;
+    end else begin
+      store_q <= build_abort ? IDLE : state_q;
+      bus_q <= sum;
+      store_channel_q <= channel_q;
+      store_slot_q <= slot_q;
+      store_engine_q <= engine_q;
+      store_stream_b_q <= (state_q == STATE_STORE) ? stream_q : (walk_stream == 2'd2);
+    end
+  end
+
+  logic        bus_negative;
+  logic        bus_zero;
+  logic        bus_positive;
   logic [16:0] table_value;
 
   always_comb begin
-    if ((slot_q < 4'd9) && !sum_negative && (sum[WIDTH-2:16] != '0)) begin
+    bus_negative = bus_q[WIDTH-1];
+    bus_zero = (bus_q == '0);
+    bus_positive = !bus_negative && !bus_zero;
+
+    // Saturate the compared threshold slots and wrap the subtracted ones
+    if ((store_slot_q < 4'd9) && !bus_negative && (bus_q[WIDTH-2:16] != '0)) begin
       table_value = 17'sd65535;
-    end else if ((slot_q < 4'd9) && sum_negative && (sum[WIDTH-2:16] != '1)) begin
+    end else if ((store_slot_q < 4'd9) && bus_negative && (bus_q[WIDTH-2:16] != '1)) begin
       table_value = -17'sd65536;
     end else begin
-      table_value = sum[16:0];
+      table_value = bus_q[16:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      params_ready <= 1'b0;
+      frame_empty <= 1'b0;
+      first_seen_q <= 1'b0;
+      first_now_q <= 1'b0;
+      last_now_q <= 1'b0;
+      reach_q <= 3'd0;
+      event_q <= 3'd0;
+      ch_puncture <= '0;
+      ch_turbo <= '0;
+      ch_positions <= '0;
+      ch_last_word <= '0;
+      ch_triplets <= '0;
+      ch_threshold <= '0;
+      ch_entry_state <= '0;
+      ch_entry_stream <= '0;
+      ch_entry_events <= '0;
+      seg_channel <= '0;
+      seg_position <= '0;
+      seg_input <= '0;
+      seg_prime <= '0;
+      seg_start_word <= '0;
+      seg_start_offset <= '0;
+      seg_end_word <= '0;
+      seg_state_a <= '0;
+      seg_state_b <= '0;
+      seg_phase <= '0;
+      seg_dpdch <= '0;
+      seg_row <= '0;
+      seg_column <= '0;
+    end else if (build_abort) begin
+      params_ready <= 1'b0;
+    end else begin
+      case (store_q)
+
+        // Frame
+        EMPTY: begin
+          frame_empty <= bus_zero;
+        end
+        FINAL: begin
+          if (frame_empty) begin
+            seg_channel <= '0;
+            seg_position <= '0;
+            seg_input <= '0;
+            seg_prime <= '0;
+            ch_positions <= '0;
+          end
+          params_ready <= 1'b1;
+        end
+
+        // Boundary offsets, rows and columns
+        OFFSET_ROW: begin
+          seg_position[store_engine_q] <= bus_q[15:0];
+        end
+        OFFSET_COLUMN: begin
+          seg_column[store_engine_q] <= bus_q[4:0];
+        end
+        OFFSET_DPDCH: begin
+          seg_dpdch[store_boundary] <= !bus_negative;
+        end
+        OFFSET_STORE: begin
+          seg_row[store_engine_q] <= bus_q[8:0];
+        end
+
+        // Channel fields, and the first and last channel with positions
+        OFFSET_START: begin
+          first_seen_q <= 1'b0;
+          first_now_q <= 1'b0;
+        end
+        CHANNEL_TOTAL: begin
+          first_seen_q <= first_seen_q || first_now_q;
+          first_now_q <= 1'b0;
+        end
+        CHANNEL_DELTA: begin
+          ch_puncture[store_channel_q] <= !bus_positive;
+          ch_turbo[store_channel_q] <= coded_turbo && bus_negative;
+        end
+        CHANNEL_POSITIONS: begin
+          ch_positions[store_channel_q] <= bus_q[15:0];
+          reach_q <= {(bus_q[15:2] != 14'd0) || (bus_q[1:0] == 2'd3), bus_q[15:1] != 15'd0, !bus_zero};
+          last_now_q <= !bus_zero;
+          if (!bus_zero) begin
+            seg_channel[NUM_ENGINES] <= store_channel_q;
+            seg_position[NUM_ENGINES] <= bus_q[15:0];
+          end
+          if (!bus_zero && !first_seen_q) begin
+            first_now_q <= 1'b1;
+            seg_channel[0] <= store_channel_q;
+          end
+        end
+        CHANNEL_TRIPLETS: begin
+          ch_triplets[store_channel_q] <= bus_q[15:0];
+          if (last_now_q) begin
+            seg_input[NUM_ENGINES] <= bus_q[15:0];
+          end
+        end
+        TURBO_TRIPLETS: begin
+          ch_triplets[store_channel_q] <= bus_q[15:0];
+        end
+        CHANNEL_WORD: begin
+          ch_last_word[store_channel_q] <= bus_q[9:0];
+          if (last_now_q) begin
+            seg_end_word[NUM_ENGINES - 1] <= bus_q[9:0];
+          end
+        end
+        CHANNEL_FIRST: begin
+          seg_start_word[0] <= bus_q[9:0];
+          seg_start_offset[0] <= 5'(column);
+          seg_phase[0] <= phase;
+        end
+
+        // Thresholds and entry states
+        TABLE: begin
+          ch_threshold[store_channel_q][store_slot_q] <= table_value;
+        end
+        ENTRY_FIRST: begin
+          ch_entry_state[store_channel_q][0] <= bus_q[16:0];
+          event_q[0] <= !bus_positive;
+          if (first_now_q) begin
+            seg_state_a[0] <= bus_q[16:0];
+          end
+        end
+        ENTRY_PLUS: begin
+          if (turbo_q) begin
+            ch_entry_state[store_channel_q][1] <= bus_q[16:0];
+          end else begin
+            ch_entry_state[store_channel_q][store_slot_q[1:0] + 2'd1] <= bus_q[16:0];
+            if (store_slot_q[1:0] != 2'd2) begin
+              event_q[store_slot_q[1:0] + 2'd1] <= !bus_positive;
+            end
+          end
+        end
+        ENTRY_B_FIRST: begin
+          ch_entry_state[store_channel_q][2] <= bus_q[16:0];
+          event_q[1] <= !bus_positive;
+        end
+        ENTRY_B_PLUS: begin
+          ch_entry_state[store_channel_q][3] <= bus_q[16:0];
+        end
+        ENTRY_END: begin
+          ch_entry_events[store_channel_q] <= entry_events;
+          ch_entry_stream[store_channel_q] <= entry_stream;
+          if (first_now_q) begin
+            seg_state_b[0] <= bus_q[16:0];
+          end
+        end
+
+        // Segment starts
+        SEGMENT_OFFSET: begin
+          seg_channel[store_engine_q] <= store_channel_q;
+          seg_phase[store_engine_q] <= phase;
+          seg_prime[store_boundary] <= 1'b0;
+        end
+        SEGMENT_PLAIN, PUNCTURE_POSITION, WALK_END: begin
+          seg_position[store_engine_q] <= bus_q[15:0];
+          seg_input[store_engine_q] <= bus_q[15:0];
+        end
+        REPEAT_POSITION, TURBO_POSITION, TURBO_ZERO: begin
+          seg_position[store_engine_q] <= bus_q[15:0];
+        end
+        REPEAT_INPUT: begin
+          seg_input[store_engine_q] <= bus_q[15:0];
+          seg_prime[store_boundary] <= 1'b1;
+        end
+        SEGMENT_PLAIN_A, TURBO_ZERO_A: begin
+          seg_state_a[store_engine_q] <= bus_q[16:0];
+        end
+        SEGMENT_PLAIN_B, TURBO_ZERO_B: begin
+          seg_state_b[store_engine_q] <= bus_q[16:0];
+        end
+        STATE_STORE, WALK_PLUS: begin
+          if (store_stream_b_q) begin
+            seg_state_b[store_engine_q] <= bus_q[16:0];
+          end else begin
+            seg_state_a[store_engine_q] <= bus_q[16:0];
+          end
+        end
+        WALK_COUNT: begin
+          seg_phase[store_engine_q] <= add_mod3(seg_phase[store_engine_q], stream_step(tti[0]));
+        end
+        ROW_END_WORD: begin
+          seg_end_word[store_engine_q - 1'b1] <= bus_q[9:0];
+        end
+        ROW_START_WORD: begin
+          seg_start_word[store_engine_q] <= bus_q[9:0];
+          seg_start_offset[store_engine_q] <= locate_raw[4:0];
+        end
+
+        default: begin
+        end
+      endcase
+      if ((state_q == READY) && build_done) begin
+        params_ready <= 1'b0;
+      end
     end
   end
 
@@ -1053,6 +1333,7 @@ module tcmux_param_unit #(
     if (!rst_n) begin
       state_q <= IDLE;
       return_q <= IDLE;
+      resume_q <= IDLE;
       acc_q <= '0;
       low_q <= '0;
       count_q <= 6'd0;
@@ -1081,43 +1362,13 @@ module tcmux_param_unit #(
       zero_q <= 1'b0;
       turbo_q <= 1'b0;
       small_q <= 1'b0;
-      first_seen_q <= 1'b0;
-      first_now_q <= 1'b0;
-      last_now_q <= 1'b0;
-      reach_q <= 3'd0;
-      event_q <= 3'd0;
       prime_q <= 1'b0;
       systematic_q <= 1'b0;
-      params_ready <= 1'b0;
       frame_sf <= 3'd6;
       frame_dual <= 1'b0;
       frame_rows <= 9'd5;
-      frame_empty <= 1'b0;
-      ch_puncture <= '0;
-      ch_turbo <= '0;
-      ch_positions <= '0;
-      ch_last_word <= '0;
-      ch_triplets <= '0;
-      ch_threshold <= '0;
-      ch_entry_state <= '0;
-      ch_entry_stream <= '0;
-      ch_entry_events <= '0;
-      seg_channel <= '0;
-      seg_position <= '0;
-      seg_input <= '0;
-      seg_prime <= '0;
-      seg_start_word <= '0;
-      seg_start_offset <= '0;
-      seg_end_word <= '0;
-      seg_state_a <= '0;
-      seg_state_b <= '0;
-      seg_phase <= '0;
-      seg_dpdch <= '0;
-      seg_row <= '0;
-      seg_column <= '0;
     end else if (build_abort) begin
       state_q <= IDLE;
-      params_ready <= 1'b0;
     end else begin
       case (state_q)
 
@@ -1136,10 +1387,11 @@ module tcmux_param_unit #(
         RM_FIRST: begin
           acc_q <= sum;
           channel_q <= 2'd1;
-          state_q <= RM_COMPARE;
+          resume_q <= RM_COMPARE;
+          state_q <= SETTLE;
         end
         RM_COMPARE: begin
-          flag_q <= active[channel_q] && sum_positive;
+          flag_q <= channel_active && sum_positive;
           state_q <= RM_TAKE;
         end
         RM_TAKE: begin
@@ -1147,7 +1399,8 @@ module tcmux_param_unit #(
             acc_q <= sum;
           end
           channel_q <= channel_q + 2'd1;
-          state_q <= (channel_q == 2'd3) ? BASE_LAUNCH : RM_COMPARE;
+          resume_q <= RM_COMPARE;
+          state_q <= (channel_q == 2'd3) ? BASE_LAUNCH : SETTLE;
         end
 
         // SF 256 size 150 x RM_min
@@ -1157,12 +1410,13 @@ module tcmux_param_unit #(
         BASE_STORE: begin
           temp_q <= sum[23:0];
           channel_q <= 2'd0;
-          state_q <= WEIGHT_NEXT;
+          resume_q <= WEIGHT_NEXT;
+          state_q <= SETTLE;
         end
 
         // W = sum of N x RM over the active channels
         WEIGHT_NEXT: begin
-          if (active[channel_q]) begin
+          if (channel_active) begin
             launch(WEIGHT_ADD, B_RM, 8'd0, 1'b0, 1'b0, 6'd21);
           end else begin
             state_q <= EMPTY;
@@ -1171,10 +1425,10 @@ module tcmux_param_unit #(
         WEIGHT_ADD: begin
           weight_q <= sum[23:0];
           channel_q <= channel_q + 2'd1;
-          state_q <= (channel_q == 2'd3) ? EMPTY : WEIGHT_NEXT;
+          resume_q <= WEIGHT_NEXT;
+          state_q <= (channel_q == 2'd3) ? EMPTY : SETTLE;
         end
         EMPTY: begin
-          frame_empty <= sum_zero;
           code_q <= 3'd6;
           state_q <= SCAN_START;
         end
@@ -1222,16 +1476,18 @@ module tcmux_param_unit #(
         AMOUNT_START: begin
           temp_q <= sum[23:0];
           channel_q <= 2'd0;
-          state_q <= AMOUNT_NEXT;
+          resume_q <= AMOUNT_NEXT;
+          state_q <= SETTLE;
         end
         AMOUNT_NEXT: begin
-          if (active[channel_q]) begin
+          if (channel_active) begin
             launch(AMOUNT_ADD, B_RM, 8'd0, 1'b0, 1'b0, 6'd21);
           end else begin
             // An inactive channel adds nothing, so the last quotient stands
             total_q[channel_q] <= low_q[14:0];
             channel_q <= channel_q + 2'd1;
-            state_q <= (channel_q == 2'd3) ? OFFSET_START : AMOUNT_NEXT;
+            resume_q <= AMOUNT_NEXT;
+            state_q <= (channel_q == 2'd3) ? OFFSET_START : SETTLE;
           end
         end
         AMOUNT_ADD: begin
@@ -1247,7 +1503,8 @@ module tcmux_param_unit #(
         AMOUNT_STORE: begin
           total_q[channel_q] <= low_q[14:0];
           channel_q <= channel_q + 2'd1;
-          state_q <= (channel_q == 2'd3) ? OFFSET_START : AMOUNT_NEXT;
+          resume_q <= AMOUNT_NEXT;
+          state_q <= (channel_q == 2'd3) ? OFFSET_START : SETTLE;
         end
 
         // Engine e starts at output bit floor(e x N_data / NUM_ENGINES)
@@ -1255,46 +1512,28 @@ module tcmux_param_unit #(
           weight_q <= sum[23:0];
           engine_q <= ENGINE_BITS'(1);
           channel_q <= 2'd0;
-          first_seen_q <= 1'b0;
-          first_now_q <= 1'b0;
-          state_q <= (NUM_ENGINES == 1) ? CHANNEL_TOTAL : OFFSET_NEXT;
+          resume_q <= CHANNEL_TOTAL;
+          state_q <= (NUM_ENGINES == 1) ? SETTLE : OFFSET_NEXT;
         end
         OFFSET_NEXT: begin
           weight_q <= sum[23:0];
           launch(OFFSET_ROW, B_CONSTANT, 8'(NUM_ENGINES), 1'b1, 1'b0, 6'd21);
         end
         OFFSET_ROW: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_position[e] <= sum[15:0];
-            end
-          end
           launch(OFFSET_COLUMN, B_CONSTANT, 8'd30, 1'b1, 1'b0, 6'd21);
         end
         OFFSET_COLUMN: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_column[e] <= acc_q[4:0];
-            end
-          end
+          state_q <= OFFSET_QUOTIENT;
+        end
+        OFFSET_QUOTIENT: begin
           acc_q <= sum;
           state_q <= OFFSET_DPDCH;
         end
         OFFSET_DPDCH: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_dpdch[e] <= !sum_negative;
-            end
-          end
           flag_q <= !sum_negative;
           state_q <= OFFSET_STORE;
         end
         OFFSET_STORE: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_row[e] <= sum[8:0];
-            end
-          end
           engine_q <= engine_q + 1'b1;
           state_q <= (engine_q == ENGINE_BITS'(NUM_ENGINES - 1)) ? CHANNEL_TOTAL : OFFSET_NEXT;
           if (engine_q == ENGINE_BITS'(NUM_ENGINES - 1)) begin
@@ -1305,8 +1544,6 @@ module tcmux_param_unit #(
         // Output bits, dN and positions of the channel
         CHANNEL_TOTAL: begin
           acc_q <= sum;
-          first_seen_q <= first_seen_q || first_now_q;
-          first_now_q <= 1'b0;
           state_q <= CHANNEL_OUTPUTS;
         end
         CHANNEL_OUTPUTS: begin
@@ -1323,8 +1560,6 @@ module tcmux_param_unit #(
           negative_q <= sum_negative;
           zero_q <= sum_zero;
           turbo_q <= coded_turbo && sum_negative;
-          ch_puncture[channel_q] <= !sum_positive;
-          ch_turbo[channel_q] <= coded_turbo && sum_negative;
           state_q <= CHANNEL_AMOUNT;
         end
         CHANNEL_AMOUNT: begin
@@ -1332,25 +1567,10 @@ module tcmux_param_unit #(
           state_q <= CHANNEL_POSITIONS;
         end
         CHANNEL_POSITIONS: begin
-          ch_positions[channel_q] <= sum[15:0];
-          reach_q <= {(sum[15:2] != 14'd0) || (sum[1:0] == 2'd3), sum[15:1] != 15'd0, !sum_zero};
-          last_now_q <= !sum_zero;
-          if (!sum_zero) begin
-            seg_channel[NUM_ENGINES] <= channel_q;
-            seg_position[NUM_ENGINES] <= sum[15:0];
-          end
-          if (!sum_zero && !first_seen_q) begin
-            first_now_q <= 1'b1;
-            seg_channel[0] <= channel_q;
-          end
           state_q <= CHANNEL_TRIPLETS;
         end
         CHANNEL_TRIPLETS: begin
           acc_q <= sum;
-          ch_triplets[channel_q] <= sum[15:0];
-          if (last_now_q) begin
-            seg_input[NUM_ENGINES] <= sum[15:0];
-          end
           state_q <= CHANNEL_LAST;
         end
         CHANNEL_LAST: begin
@@ -1358,16 +1578,9 @@ module tcmux_param_unit #(
           state_q <= CHANNEL_WORD;
         end
         CHANNEL_WORD: begin
-          ch_last_word[channel_q] <= sum[9:0];
-          if (last_now_q) begin
-            seg_end_word[NUM_ENGINES - 1] <= sum[9:0];
-          end
           state_q <= first_now_q ? CHANNEL_FIRST : CHANNEL_KIND;
         end
         CHANNEL_FIRST: begin
-          seg_start_word[0] <= sum[9:0];
-          seg_start_offset[0] <= 5'(column);
-          seg_phase[0] <= phase;
           state_q <= CHANNEL_KIND;
         end
         CHANNEL_KIND: begin
@@ -1518,7 +1731,6 @@ module tcmux_param_unit #(
           state_q <= TURBO_TRIPLETS;
         end
         TURBO_TRIPLETS: begin
-          ch_triplets[channel_q] <= sum[15:0];
           state_q <= STREAM_AMOUNT;
         end
         STREAM_AMOUNT: begin
@@ -1590,7 +1802,6 @@ module tcmux_param_unit #(
         // Thresholds k E_m - w E_p, row by row
         TABLE: begin
           acc_q <= sum;
-          ch_threshold[channel_q][slot_q] <= table_value;
           if ((!turbo_q || slot_q < 4'd5) ? (slot_q == 4'd0 || slot_q == 4'd2 || slot_q == 4'd5 || slot_q == 4'd9)
                                           : (slot_q == 4'd5 || slot_q == 4'd7)) begin
             weight_q <= sum[23:0];
@@ -1605,11 +1816,6 @@ module tcmux_param_unit #(
         // States after the channel's first positions
         ENTRY_FIRST: begin
           acc_q <= sum;
-          ch_entry_state[channel_q][0] <= sum[16:0];
-          event_q[0] <= !sum_positive;
-          if (first_now_q) begin
-            seg_state_a[0] <= sum[16:0];
-          end
           slot_q <= 4'd0;
           state_q <= ENTRY_MINUS;
         end
@@ -1620,21 +1826,14 @@ module tcmux_param_unit #(
         ENTRY_PLUS: begin
           acc_q <= sum;
           if (turbo_q) begin
-            ch_entry_state[channel_q][1] <= sum[16:0];
             state_q <= ENTRY_B_FIRST;
           end else begin
-            ch_entry_state[channel_q][slot_q[1:0] + 2'd1] <= sum[16:0];
-            if (slot_q[1:0] != 2'd2) begin
-              event_q[slot_q[1:0] + 2'd1] <= !sum_positive;
-            end
             slot_q <= slot_q + 4'd1;
             state_q <= (slot_q[1:0] == 2'd2) ? ENTRY_END : ENTRY_MINUS;
           end
         end
         ENTRY_B_FIRST: begin
           acc_q <= sum;
-          ch_entry_state[channel_q][2] <= sum[16:0];
-          event_q[1] <= !sum_positive;
           state_q <= ENTRY_B_MINUS;
         end
         ENTRY_B_MINUS: begin
@@ -1642,15 +1841,9 @@ module tcmux_param_unit #(
           state_q <= ENTRY_B_PLUS;
         end
         ENTRY_B_PLUS: begin
-          ch_entry_state[channel_q][3] <= sum[16:0];
           state_q <= ENTRY_END;
         end
         ENTRY_END: begin
-          ch_entry_events[channel_q] <= entry_events;
-          ch_entry_stream[channel_q] <= entry_stream;
-          if (first_now_q) begin
-            seg_state_b[0] <= sum[16:0];
-          end
           state_q <= SEGMENT_CHECK;
         end
 
@@ -1667,18 +1860,11 @@ module tcmux_param_unit #(
         SEGMENT_OFFSET: begin
           acc_q <= sum;
           temp_q <= sum[23:0];
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_channel[e] <= channel_q;
-              seg_phase[e] <= phase;
-              seg_prime[e] <= 1'b0;
-            end
-          end
           if (turbo_q) begin
             state_q <= (sum[23:1] == 23'd0) ? TURBO_ZERO : TURBO_X;
           end else if (sum_zero) begin
             state_q <= SEGMENT_PLAIN;
-          end else if (ch_puncture[channel_q]) begin
+          end else if (puncture) begin
             state_q <= PUNCTURE_PLUS;
           end else begin
             state_q <= REPEAT_LAUNCH;
@@ -1687,28 +1873,12 @@ module tcmux_param_unit #(
         SEGMENT_PLAIN: begin
           acc_q <= sum;
           spare_q <= sum[15:0];
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_position[e] <= sum[15:0];
-              seg_input[e] <= sum[15:0];
-            end
-          end
           state_q <= SEGMENT_PLAIN_A;
         end
         SEGMENT_PLAIN_A: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_state_a[e] <= sum[16:0];
-            end
-          end
           state_q <= SEGMENT_PLAIN_B;
         end
         SEGMENT_PLAIN_B: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_state_b[e] <= sum[16:0];
-            end
-          end
           state_q <= ROW_LOAD;
         end
 
@@ -1734,18 +1904,9 @@ module tcmux_param_unit #(
           state_q <= STATE_STORE;
         end
         STATE_STORE: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              if (stream_q) begin
-                seg_state_b[e] <= sum[16:0];
-              end else begin
-                seg_state_a[e] <= sum[16:0];
-              end
-            end
-          end
           if (turbo_q) begin
             state_q <= TURBO_PRODUCED;
-          end else if (ch_puncture[channel_q]) begin
+          end else if (puncture) begin
             state_q <= SEGMENT_PLAIN_B;
           end else begin
             state_q <= REPEAT_POSITION;
@@ -1753,22 +1914,11 @@ module tcmux_param_unit #(
         end
         REPEAT_POSITION: begin
           acc_q <= sum;
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_position[e] <= sum[15:0];
-            end
-          end
           state_q <= REPEAT_INPUT;
         end
         REPEAT_INPUT: begin
           spare_q <= sum[15:0];
           prime_q <= 1'b1;
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_input[e] <= sum[15:0];
-              seg_prime[e] <= 1'b1;
-            end
-          end
           state_q <= SEGMENT_PLAIN_B;
         end
 
@@ -1793,12 +1943,6 @@ module tcmux_param_unit #(
         end
         PUNCTURE_POSITION: begin
           spare_q <= sum[15:0];
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_position[e] <= sum[15:0];
-              seg_input[e] <= sum[15:0];
-            end
-          end
           state_q <= STATE_MINUS;
         end
 
@@ -1843,11 +1987,6 @@ module tcmux_param_unit #(
         end
         TURBO_POSITION: begin
           weight_q <= sum[23:0];
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_position[e] <= sum[15:0];
-            end
-          end
           state_q <= TURBO_STEP;
         end
         TURBO_STEP: begin
@@ -1871,27 +2010,12 @@ module tcmux_param_unit #(
         // Walk from the start of the channel
         TURBO_ZERO: begin
           weight_q <= sum[23:0];
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_position[e] <= sum[15:0];
-            end
-          end
           state_q <= TURBO_ZERO_A;
         end
         TURBO_ZERO_A: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_state_a[e] <= sum[16:0];
-            end
-          end
           state_q <= TURBO_ZERO_B;
         end
         TURBO_ZERO_B: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_state_b[e] <= sum[16:0];
-            end
-          end
           state_q <= WALK_GAP;
         end
 
@@ -1932,24 +2056,10 @@ module tcmux_param_unit #(
           state_q <= WALK_PLUS;
         end
         WALK_PLUS: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              if (walk_stream == 2'd2) begin
-                seg_state_b[e] <= sum[16:0];
-              end else begin
-                seg_state_a[e] <= sum[16:0];
-              end
-            end
-          end
           state_q <= WALK_COUNT;
         end
         WALK_COUNT: begin
           low_q <= sum;
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_phase[e] <= add_mod3(seg_phase[e], stream_step(tti[0]));
-            end
-          end
           state_q <= flag_q ? WALK_TEST : WALK_KEPT;
         end
         WALK_KEPT: begin
@@ -1958,12 +2068,6 @@ module tcmux_param_unit #(
         end
         WALK_END: begin
           spare_q <= sum[15:0];
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_position[e] <= sum[15:0];
-              seg_input[e] <= sum[15:0];
-            end
-          end
           state_q <= ROW_LOAD;
         end
 
@@ -1977,11 +2081,6 @@ module tcmux_param_unit #(
           state_q <= ROW_END_WORD;
         end
         ROW_END_WORD: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_end_word[e - 1] <= sum[9:0];
-            end
-          end
           state_q <= ROW_START;
         end
         ROW_START: begin
@@ -1993,38 +2092,28 @@ module tcmux_param_unit #(
           state_q <= ROW_START_WORD;
         end
         ROW_START_WORD: begin
-          for (int e = 1; e < NUM_ENGINES; e++) begin
-            if (int'(engine_q) == e) begin
-              seg_start_word[e] <= sum[9:0];
-              seg_start_offset[e] <= locate_raw[4:0];
-            end
-          end
           engine_q <= engine_q + 1'b1;
           state_q <= SEGMENT_CHECK;
         end
 
         CHANNEL_NEXT: begin
           channel_q <= channel_q + 2'd1;
-          state_q <= (channel_q == 2'd3) ? FINAL : CHANNEL_TOTAL;
+          resume_q <= CHANNEL_TOTAL;
+          state_q <= (channel_q == 2'd3) ? FINAL : SETTLE;
         end
 
         // Hand over to the engines
         FINAL: begin
-          if (frame_empty) begin
-            seg_channel <= '0;
-            seg_position <= '0;
-            seg_input <= '0;
-            seg_prime <= '0;
-            ch_positions <= '0;
-          end
-          params_ready <= 1'b1;
           state_q <= READY;
         end
         READY: begin
           if (build_done) begin
-            params_ready <= 1'b0;
             state_q <= IDLE;
           end
+        end
+
+        SETTLE: begin
+          state_q <= resume_q;
         end
 
         // Multiply and divide steps
