@@ -4,13 +4,11 @@
     "rtl/tcmux_bist_if.sv",
     "rtl/tcmux_clock_gate.sv",
     "rtl/tcmux_config.sv",
-    "rtl/tcmux_divider.sv",
     "rtl/tcmux_frame_seq.sv",
     "rtl/tcmux_il1.sv",
     "rtl/tcmux_il1_writer.sv",
     "rtl/tcmux_il2.sv",
     "rtl/tcmux_input_unit.sv",
-    "rtl/tcmux_multiplier.sv",
     "rtl/tcmux_mux.sv",
     "rtl/tcmux_output_unit.sv",
     "rtl/tcmux_param_unit.sv",
