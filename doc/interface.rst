@@ -286,7 +286,7 @@ also sets ``STATUS.FRAME_MISSED``. Earlier and later are judged modulo 256 over 
 A frame is complete once the rate-matching core has written its last row to the second interleaver and
 the output unit has read its first word pair ahead. Its build starts when its message is written and a
 second-interleaver buffer is free, and takes the parameter unit's computation, the drain (at most 2,500
-cycles for the largest frame) and that first read. For a 300-bit frame the testbench measures 834
+cycles for the largest frame) and that first read. For a 300-bit frame the testbench measures 527
 cycles from the last coded word to the earliest strobe that sends the frame (run ``strobe_edge``).
 
 A strobe that comes while a frame is still being sent cuts that frame. ``spr_valid`` falls, the rest of

@@ -513,10 +513,11 @@ within 2,500 cycles: each engine produces four output bits a cycle, so two engin
 channels. One that would reach a third, behind a channel with one to three positions in the frame, ends
 after that channel, which costs at most one cycle for each such channel.
 
-Before the drain, the parameter unit computes the frame's parameters in up to about 1,570 cycles at one
-engine, 1,940 at two, 2,310 at three and 2,680 at four. The longest build is that of four punctured
+Before the drain, the parameter unit computes the frame's parameters in at most about 1,570 cycles at
+one engine, 1,940 at two, 2,310 at three and 2,680 at four. The longest build is that of four punctured
 turbo channels of 80 ms with every engine boundary in a turbo channel (design note Rate-matching core,
-section Parameter unit). The frame sequence bounds it: the next message is accepted only once the build
+section Parameter unit). On random frames of that kind the RTL took at most 1,491, 1,778, 2,072 and
+2,354 cycles. The frame sequence bounds it: the next message is accepted only once the build
 has ended, and a frame must be built, drained and its first word pair read before the strobe of its
 CFN, so one frame's message, coded blocks, build, drain and preload share the frame period of 1,150,000
 cycles at 115 MHz. The longest build takes 0.23% of it.
@@ -1150,10 +1151,20 @@ flow's synthesis given in the design note. The other units are those of release 
      - 50,310
      - 60,990
      - 71,670
+   * - Parameter unit, first synthesis of its RTL
+     - 10,030
+     - 10,611
+     - 10,998
+     - 11,453
+   * - Block, first synthesis
+     - 37,898
+     - 49,857
+     - 61,595
+     - 73,294
 
-At two engines the estimate lies on the target of 50,000 cells, within its own error, so the synthesis
-of the new unit decides it. At one, three and four engines each engine is taken at 10,170 cells and the
-multiplexer at 3,000.
+At one, three and four engines each engine is taken at 10,170 cells and the multiplexer at 3,000 in the
+estimate. The synthesis is counted as the cell count record counts, with the fanout buffers of the
+mapper left out. At two engines the block comes to 49,857 cells, within the target of 50,000.
 
 The core holds the standard cells and the macros at 54% utilization. At RTL freeze, placement of the
 frozen RTL (run place-7) gave 972,616 um2 of standard cells, repair buffers included, beside 669,574 um2

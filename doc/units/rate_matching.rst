@@ -143,10 +143,27 @@ index), so no arithmetic stands in front of an operand.
    * - ``start_a_q``, ``start_b_q``
      - 19, 19
      - Initial state of each stream
+   * - ``bits``, ``rm``, ``base``, ``tti``, ``column``, ``phase``, ``total``, ``total_before``
+     - 59
+     - The channel's N, RM, BASE, TTI, column, stream phase, Z_i and Z_(i-1), taken every cycle from
+       the channel that ``channel_q`` selects
+   * - ``bus_q`` and its copies of state, channel, slot and engine
+     - 49
+     - The last sum and what formed it, from which the output registers are loaded
    * - ``state_q``, counters, flags
      - about 40
      - Sequencer state, step count of a multiply or divide, channel, engine, slot, code, and the
        sign and zero flags of the last result
+
+A state that changes ``channel_q`` is followed by one cycle in state ``SETTLE``, so the channel's
+values stand in registers before any operand uses them and no selection by ``channel_q`` lies in
+front of the adder. This costs one cycle for each change of channel, about 16 in a build.
+
+Every output register is loaded a cycle after its value is formed, from ``bus_q``, a copy of the
+sum taken every cycle, under the state, channel, slot and engine that formed it, also copied. The
+adder and its flags therefore drive only the working registers, and no enable of the 1,300 output
+bits. The unit reads back only the boundary's offset, states and phase, two or more cycles after
+they are stored.
 
 Operand A is ``acc_q``, ``acc_q`` shifted left by one with the top bit of ``low_q`` shifted in,
 ``weight_q`` or zero. Operand B is one of about 26 sources: ``acc_q``, ``low_q``, ``weight_q``,
@@ -172,9 +189,9 @@ counter.
 Sequence
 ~~~~~~~~
 
-The steps below run once per build. The cycle counts are those of the longest build: four punctured
-turbo channels of 80 ms, each with both parity streams punctured at q > 2, and every engine boundary
-in a turbo channel with a walk of 24 positions.
+The steps below run once per build. The cycle counts bound the longest build from above: four
+punctured turbo channels of 80 ms, each with both parity streams punctured at q > 2, and every engine
+boundary in a turbo channel with a walk of 24 positions.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +241,7 @@ same result:
 - The shift table walk stops at the entry of the frame's own column, because every entry is set once.
 - A numerator of the segment starts that can be negative is raised by its divisor E_p. The quotient
   is then the event count itself and the remainder is the remainder taken toward minus infinity, so
-  no negative numerator reaches the divider.
+  no negative numerator reaches a divide.
 - The entry of a turbo stream depends only on whether one of the first three positions belongs to it
   and on its state before that step, which is the initial state.
 
@@ -259,8 +276,12 @@ static during a build, and the input unit takes no header while a build runs.
 Build length
 ~~~~~~~~~~~~
 
-The longest build, derived from the step table, takes about 1,570 cycles at one engine, 1,940 at two,
-2,310 at three and 2,680 at four (the previous unit took 1,287 to 2,091). What bounds it is the frame
+The longest build, derived from the step table, takes at most about 1,570 cycles at one engine,
+1,940 at two, 2,310 at three and 2,680 at four. The RTL was run beside the previous unit on 3,000
+random frames of four punctured turbo channels of 80 ms at each engine count, and the longest build
+took 1,491, 1,778, 2,072 and 2,354 cycles (the previous unit 1,639, 1,928, 2,215 and 2,505 on the
+same frames). Over 12,000 random frames of every kind at each engine count, the two units gave
+the same value on every output that the engines read. What bounds it is the frame
 sequence: a message is accepted only after the build before it has ended, and a frame must be built,
 drained and its first word pair read before the strobe of its CFN. One message, its coded blocks,
 the build, the drain (at most 2,500 cycles) and the preload therefore share one frame period of
@@ -321,9 +342,40 @@ synthesized on their own:
 Each further engine adds 111 output bits and one more boundary source, about 510 cells, so the unit is
 about 10,840 cells at one engine, 11,860 at three and 12,370 at four. The output registers alone take
 6,640 of the 11,350 cells, which is why the unit stays above the 9,000 cells once aimed at: each of their
-1,659 bits needs its own hold path. With the rest of the block as in the synthesis of release 1.1
-(38,961 cells), the block comes to about 50,300 cells at two engines, within the estimate's error of
-the 50,000-cell target. The synthesis decides it.
+1,659 bits needs its own hold path.
+
+The first synthesis of the RTL, counted as the cell count record counts, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENGINES``
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Parameter unit, flip-flops
+     - 2,093
+     - 2,207
+     - 2,318
+     - 2,432
+   * - Parameter unit, cells
+     - 10,030
+     - 10,611
+     - 10,998
+     - 11,453
+   * - Block, cells
+     - 37,898
+     - 49,857
+     - 61,595
+     - 73,294
+
+The first RTL, which stored results from the adder in the same cycle and selected the channel's
+values by ``channel_q`` in front of it, gave 11,676 cells for the unit and 50,402 for the block at two
+engines. Its path from ``channel_q`` through the adder into the enables of the output registers took
+14.7 ns in the timing described under Size and timing, against 10.2 ns for the previous unit. The
+settle cycle and the registered result bus cut the unit's worst path to 9.2 ns and its size by 1,065
+cells, because the mapper no longer builds fast logic for that path.
 
 One error-state form
 ~~~~~~~~~~~~~~~~~~~~
@@ -528,10 +580,10 @@ frame is complete when every engine has sent its last beat and no row is pending
 Size and timing
 ---------------
 
-The figures below come from ``tcmux_rm_core`` at two engines, synthesized with its hierarchy kept
-and the flow's mapping script, dont-use list and flip-flop mapping, and timed at the slow corner
-at 8.333 ns with a 5% derate, 0.25 ns of uncertainty, ideal clocks and no wires. Cell counts
-include the buffers that the mapper inserts. All figures are estimates until the placed run.
+The engine and multiplexer figures below come from ``tcmux_rm_core`` at two engines, synthesized with
+its hierarchy kept and the flow's mapping script, dont-use list and flip-flop mapping, and timed at the
+slow corner at 8.333 ns with a 5% derate, 0.25 ns of uncertainty, ideal clocks and no wires. Cell
+counts include the buffers that the mapper inserts. All figures are estimates until the placed run.
 
 .. list-table::
    :header-rows: 1
@@ -546,21 +598,6 @@ include the buffers that the mapper inserts. All figures are estimates until the
      - 12,050
      - Column selection into ``bit_q`` and ``extract_left_q``
      - 3.5 ns
-   * - Parameter unit, without multiplier and divider
-     - 2,343
-     - 19,220
-     - Configuration into ``rm_min_q``
-     - 3.3 ns
-   * - Multiplier
-     - 84
-     - 560
-     - Operand into ``b_q``
-     - 3.7 ns
-   * - Divider
-     - 92
-     - 610
-     - Operand into ``quotient``
-     - 5.0 ns
    * - Multiplexer
      - 409
      - 3,900
@@ -586,24 +623,34 @@ should expect placement to take 2.2 to 3.5 ns from each of them.
    * - Engine ``rd_req``
      - 5
      - 4.5 ns
-   * - Parameter unit ``shift_q``
-     - 12
-     - 4.4 ns
-   * - Parameter unit ``minus_a_q``, ``plus_a_q``, ``init_a_q``
-     - 28
-     - 3.8 ns
-   * - Parameter unit ``ch_positions``
-     - 25
-     - 3.9 ns
 
 In a placed run of the whole block at two engines, timed at 8.333 ns after repair at 8.695 ns,
-the engine loop has 0.34 ns of slack, ``threshold_q`` 0.82 ns, ``rd_req`` 2.47 ns and the
-parameter unit's former failures 0.66 ns or more. The one endpoint of the core below zero there is
-``numerator_q`` (bits 31 to 34, -0.36 ns), where a decode of ``state_q`` chose the operands of the
-33-bit subtraction in the same cycle. The operands are now chosen by two flags registered a cycle
-ahead (``numerator_adjust_q`` and ``numerator_turbo_b_q``). A negative numerator is also negated in
-two halves, and state ``SEGMENT_CARRY`` adds the carry into bit 18, which costs one cycle per
-segment division.
+the engine loop has 0.34 ns of slack, ``threshold_q`` 0.82 ns and ``rd_req`` 2.47 ns.
+
+The parameter unit of one adder was timed on the flow's flat synthesis netlist of the whole block at
+two engines: the mapper's buffers removed as the floorplan stage removes them, ``repair_design`` with
+a fanout limit of 16 and no wires, no gate sizing, the slow corner at 8.333 ns with a 5% derate and
+the functional constraints. Gates are left at the mapper's sizes, so these delays are longer than
+after placement and repair, and they serve to compare units timed the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Worst endpoint of the parameter unit
+     - Arrival
+   * - Release 1.1, previous unit
+     - ``walk_a_q``
+     - 10.22 ns
+   * - First RTL of one adder
+     - ``seg_channel[0]``, through the adder's zero flag
+     - 14.66 ns
+   * - RTL of one adder with settle cycle and result bus
+     - ``count_q``, from ``turbo_q`` through the adder
+     - 9.21 ns
+   * - Same netlist, multiplexer
+     - ``il2_wr_mask``
+     - 9.21 ns
 
 Most of the parameter unit's flip-flops hold the channel table that the engines load from, which
 is 14 thresholds and 4 entry states of 17 bits for each of the four channels.
