@@ -677,3 +677,199 @@ named, and slacks at 8.333 ns use the ECO revision's constraints. No functional 
        stage (cts9) for the flow as it now stands, and the idle power record and runs table have the
        fourth attempt.
      - text only
+
+Review of the parameter unit of one adder
+-----------------------------------------
+
+Commit 5a5bc0f replaces the design of the parameter unit, before any RTL, by one that computes every
+value on a single 38-bit adder. This changes the architecture of the rate-matching core, so it was
+reviewed against the specification's Function section and the released unit of release 1.1 in the same
+way as the changes above. ``tests/param_design_check.py`` computes each output of the unit three ways
+(the released RTL's formulas, the design's shortcuts, and the reference model or a walk of the pattern)
+and stops at the first difference. Its default run (``python3 tests/param_design_check.py``, about
+135 s) works the cases below with their numbers, then every N up to 300 with every dN and every frame
+of a 20, 40 and 80 ms TTI, 400 punctured turbo channels at every boundary offset, and 20,000 random
+legal frames at one to four engines, and it passes. It fails on each of five deliberately wrong
+shortcuts given with ``--break``. The released RTL was also synthesized with ``flow/synth.tcl`` and
+counted with ``flow/synth_units.py`` at one, two and four engines. Small modules were synthesized and
+timed in the same way. The 12 bench entries ran on the released RTL with a probe bound into the design
+that prints build and strobe cycles, and the rate-matching core's unit regression ran from a copy.
+These runs are kept outside the repository. Five cases were worked: (a) a frame of four channels of
+10, 20, 40 and 80 ms, some punctured and some repeated, (b) punctured turbo channels with both parity
+streams at q > 2 and at q <= 2, (c) a frame with W = 0, (d) a build cut by ``build_abort`` in a
+multiply, a divide or a walk, and the build after it, and (e) four engines with boundaries in short
+channels and in turbo channels. The script computed (a), (b), (c) and (e). Case (d) was worked by
+reading the RTL and the design and was not simulated. No RTL of the new unit
+exists, so none of it was simulated, synthesized, placed or run through ``make check-gates``, and its
+build lengths rest on its own step table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - The shortcuts that the design claims exact give the released unit's values. For a convolutional
+       channel 2 (P mod N) + 1 equals (2P + 1) mod 2N. The shift table walk may stop at the frame's
+       column, because every table set each column exactly once, in 1,682,800 swept channels and in
+       every random frame. A segment numerator raised once by E_p is never negative and gives the same
+       events and state. A punctured turbo channel has 3X of at least 3, so each parity stream steps
+       exactly once in the first three positions, and its entry follows from its initial state. The
+       column and turbo phase taken from the held CFN agree with P1 and the stream order for every F
+       and CFN. Case (a), channels of 10, 20, 40 and 80 ms with the 20 ms turbo channel punctured by
+       105 bits and the others repeated into 2,400 bits, case (b), turbo channels of 80 ms with N 900
+       and dN -100 (q = 6), N 900 and dN -401 (q = 1) and N 901 and dN -300 (q = 2) in every frame,
+       case (c), W = 0 (150 bits at SF 256, every Z_i 0), and case (e), four engines with one boundary
+       at u = 1 of a channel of 3 output bits (position 264 of 791) and three in a punctured turbo
+       channel (walks of 4), agree in every value. The longest turbo walk in 825,930 offsets is 9
+       positions, within the design's 24. Every value fits its register. W x N_data reaches
+       161,061,273,600, which fits ``acc_q`` only as an unsigned number.
+     - none, checked
+     - None needed. The sign of the product W x N_data must not be used.
+     - ``tests/param_design_check.py``. ``--break raise-twice`` fails at engine 1 of 2 (position 595
+       for 593), ``--break entry-after-step`` at channel 1's entry states, and
+       ``--break shift-frame-number`` at the column of F 4, CFN 1
+   * - 47
+     - Two rules are missing from the design. For a punctured turbo stream it says only that e_ini
+       follows from P mod X "the same way". With r = P mod X, parity 1 needs 2r + X when 2r < X,
+       2r - X when 2r > X and 2X when 2r = X, and parity 2 needs r, or X when r = 0. Taking 2r + X
+       alone gives an initial state of 700 for 100 at N 900, dN -100, frame 1 of 80 ms. The design also
+       leaves out the offsets that the released unit treats apart: u = 0, a boundary at the start of a
+       channel, which case (e) meets at every engine, and u < 2 or j_0 = 0 in a punctured turbo channel.
+       Applied as written, u = 0 of a repeated channel sets the prime flag and reads bit -1, and u = 0
+       of a 20 ms turbo channel with N 39 and dN -9 gives j_0 = -1 and a numerator of -33 that is still
+       negative after one raise by 26.
+     - medium
+     - State the turbo e_ini with its compare and its zero case. Keep the released rules: at u = 0 a
+       segment starts at position 0 with the initial states and no prime, and a punctured turbo channel
+       walks from position 0 when u < 2 and from 3 j_0 with the initial states when j_0 = 0.
+     - ``tests/param_design_check.py``. ``--break turbo-eini-wrap`` fails at N 900, dN -100, F 8,
+       frame 1, and ``--break literal-offsets`` at N 39, dN -9, F 2, u 0
+   * - 48
+     - The frame sequence bounds the build as the design says. ``msg_allowed`` needs no open message
+       and no build, a build starts only on a written message and a free buffer, and a strobe sends
+       only a Ready frame. Nothing else waits on ``params_ready``. The 6-cycle start comes from a
+       preloaded buffer, and ``drain_cycles`` counts from the first granted read, so
+       ``bench_drain_cycles`` does not change. Three figures are wrong, though. The design compares with
+       1,287 to 2,091 cycles, where the unit regression measures 1,585, 1,870, 2,158 and 2,440 at one to
+       four engines, so the new unit is 15 cycles shorter at one engine and 70, 152 and 240 cycles
+       longer at two to four. It takes the drain as at most 2,500 cycles, but a punctured frame drains
+       in 3,406 cycles at two engines, with ``build_done`` at 3,411. And the interface gives no worst
+       case from the last coded word to a complete frame, which the chip needs to schedule the MAC. At
+       two engines it is about 1,940 + 3,411 + 20 = 5,370 cycles (46.7 us).
+     - low
+     - Correct the figures, and give the worst case from the last coded word to a complete frame in the
+       interface once the RTL has measured it.
+     - the unit regression (longest builds and punctured drain at one to four engines), and
+       ``tcmux_frame_seq.sv`` as read
+   * - 49
+     - The design gives only the longest build, but the locked testbench runs short frame periods. With
+       the released unit, run ``narrow`` (1,500 cycles a frame, four channels) completes its frames 443
+       to 2,006 cycles before their strobes with parameter phases of 754 to 997 cycles, and run ``tti``
+       (4,000 cycles) at least 1,903 cycles before with 1,220 to 1,374. The design's fixed steps alone
+       take 623 cycles for narrow's four channels at two engines (format 164, amounts 4 x 85, one
+       offset 50, four tables 68, final 1), and its step maxima add up to 1,939. So the document cannot
+       show that narrow keeps its frames. A build longer by more than 443 cycles misses a strobe there,
+       and the locked testbench fails.
+     - medium
+     - Derive the builds of ordinary frames from the step table, with the short forms that the design
+       intends (F = 1 without a table walk, dN = 0 without e_ini, a repeated or punctured boundary
+       without the turbo walk), and show that narrow's stay below 1,440 cycles. Run ``narrow`` and
+       ``tti`` on the new RTL with the build and strobe cycles printed.
+     - the 12 bench entries on the released RTL with the probe (outside the repository). The new RTL
+       does not exist yet
+   * - 50
+     - The estimate misses the 50,000-cell target (50,310 at two engines) and gives no error. Its base
+       and per-bit figures hold. Release 1.1 synthesizes to 57,317 cells, with the parameter unit at
+       18,356, the engines at 10,483 and 9,863, the multiplexer at 2,995 and the other units at 15,620.
+       The flow gives 256 flip-flops and 769 gates for 256 bits with one enable, and 1,088 flip-flops
+       and 3,073 gates (488 ABC buffers aside) for 64 words of 17 bits on one bus. But the output
+       registers need not cost 4 cells a bit. With a local clock gate for each 17-bit word, the same 64
+       words take 1,088 flip-flops, 64 gates and 100 logic cells (1.15 a bit), because the hold
+       multiplexer goes. For 1,659 bits that saves about 4,700 cells, which puts the unit near 6,600
+       and the block near 45,600. The engines' four-way selection is the next lever: 306 bits selected
+       four ways into registers take 3,675 logic cells from the flow's mapping and 1,225 with
+       ``sg13g2_mux4_1`` cells, about 2,400 cells an engine.
+     - medium
+     - Load each output word behind a local clock gate enabled in the cycle of its write, as
+       ``u_cg_cfn`` is, or shift each channel's 18 words in slot order into a chain behind one gate, which
+       needs four to eight gates in place of about 100. Balance them with ``u_cg_param``'s group in the
+       clock tree. Leave the engines' selection as it is unless the unit's synthesis comes out above
+       50,000 cells.
+     - the synthesis of release 1.1 and of the small modules with ``flow/synth.tcl`` (outside the
+       repository), and the first synthesis of the new unit (not yet run)
+   * - 51
+     - The columns for one, three and four engines hold the multiplexer at 3,000 cells and each engine
+       at 10,170. Release 1.1 gives the engines and multiplexer 12,028 cells at one engine and 45,444
+       at four (the multiplexer 1,714 and 5,690), and its parameter unit grows by about 300 cells an
+       engine, not 510. The block then comes near 38,500 cells at one engine and 73,400 at four, against
+       the table's 39,630 and 71,670.
+     - low
+     - Take the engines' and multiplexer's counts from the synthesis at each engine count.
+     - the synthesis of release 1.1 at one, two and four engines (outside the repository)
+   * - 52
+     - No path of the new unit was timed, and its rule that each result goes from the adder into its
+       register in the same cycle puts the operand selection from about 26 sources, the 38-bit adder,
+       the saturation and the load of about 100 output words in one path. A model of that path (26
+       sources of 38 bits, add or subtract with carry, saturation to 17 bits, 98 words of 17 bits),
+       synthesized with the flow's script and timed as in the design note (slow corner, 8.333 ns, 5%
+       derate, 0.25 ns uncertainty, ideal clocks, no wires), keeps 2.51 ns from the operand select to a
+       word through 39 cells, and 3.90 ns into ``acc_q``. The design note records that paths with 1.9
+       to 3.1 ns in this timing lost 2.2 to 3.5 ns at placement. The outputs that are no longer
+       registers also add startpoints. ``build_cfn_q`` at the clock entry and the input unit's
+       ``frame_bits_q`` in the west now reach the engines' ``extract_left_q``, ``extract_offset_q``,
+       ``rd_bank`` and ``phase_q`` and the multiplexer's ``il2_wr_buffer`` through the bank and column
+       decode, where each of these paths started at a register of the parameter unit.
+     - medium
+     - Register the operand selection one-hot a cycle ahead, and load the output words from ``acc_q`` a
+       cycle after the sum is formed, saturating from the register, which adds about 100 cycles to a
+       build. Keep the 89 bits of ``ch_input_bits``, ``ch_column``, ``ch_bank``, ``ch_phase`` and
+       ``frame_buffer`` as registers loaded on ``build_start`` (about 100 cells behind a local gate), or
+       time them in the unit's first synthesis.
+     - the timing of the model (outside the repository), and the first synthesis and placed run of the
+       new unit (not yet run)
+   * - 53
+     - Case (d) was worked by reading. ``build_abort`` is the BIST functional block and nothing else. A
+       new message cannot abort a build, because ``msg_allowed`` stays low until ``build_done``. The
+       held inputs hold: ``build_cfn_q`` and ``build_buffer_q`` load only on a build start, which needs
+       ``build_active_q`` low, the input unit writes ``frame_bits_q`` only while it takes a header, and
+       CTRL and CHANNEL writes wait for the end of the build. The design does not say what an abort
+       leaves. Mid-multiply it leaves ``acc_q``, ``low_q`` and the step count part way, mid-divide a
+       partial remainder, and mid-walk a table or turbo walk count in ``temp_q`` or ``weight_q``. The
+       next build is whole only if every output that the engines read is written again. The released
+       unit does that by working all four channels in every build, while the design works "each active
+       channel". After CTRL.CHANNELS goes from 4 to 3 with ENABLE low, channel 3 would keep the
+       positions of an earlier build.
+     - medium
+     - State that ``build_abort`` returns the sequencer, the step count and ``params_ready`` to idle on
+       one edge, that each multiply, divide and walk loads ``acc_q``, ``low_q`` and its count on its
+       first step, and that every build writes the positions, flags, thresholds and entry states of all
+       four channels, with zero positions for a channel without bits.
+     - the unit regression's abort case on the new RTL, and a case that lowers CTRL.CHANNELS between
+       builds (not yet written)
+   * - 54
+     - The gating that the control unit relies on holds if ``param_busy`` stays ``state_q != IDLE`` from
+       a register. The unit then takes ``build_start`` on the edge after the request and misses the next
+       one, which only delays it, and it is awake for ``build_abort`` and ``build_done``, which both
+       arrive while it is not idle. No arithmetic keeps a count in a module of its own, as the multiplier
+       and divider did. Note that ``make check-gates`` keeps ``u_cg_param``'s enable in the block and in
+       its open copy, so it cannot catch a ``busy`` that falls a cycle early. The unit regression, which
+       models the gate, can.
+     - none, checked
+     - None needed. Derive ``busy`` from ``state_q`` alone.
+     - ``tcmux_frame_seq.sv`` and ``scripts/gate_check_sim.py`` as read. ``make check-gates`` on the new
+       RTL (not yet run)
+   * - 55
+     - The commit leaves text that no longer holds. The core's interface table still says that
+       ``build_done`` comes in the cycle after the last row write, where the unit regression measures
+       3 cycles (2 for W = 0). The section Size and timing still gives the multiplier (560 cells), the
+       divider (610 cells), and ``minus_a_q``, ``numerator_q`` and state ``SEGMENT_CARRY`` of the
+       released unit.
+     - low
+     - Correct the interface table, and rewrite the section Size and timing when the new unit is
+       synthesized.
+     - text only
