@@ -813,7 +813,10 @@ delay takes the ungated branch's load off the root, so the unit gates' leaves ar
 earlier than at the first timing, and a target taken there would delay every group by as much. Every
 group then gets delay cells (``sg13g2_dlygate4sd3_1`` about 0.62 ns,
 ``sg13g2_dlygate4sd1_1`` about 0.26 ns, ``sg13g2_buf_2`` about 0.10 ns, and the ending buffer about
-0.15 ns) in up to three passes, each after a new timing, and a shortfall under 0.08 ns is left alone. The
+0.15 ns) in up to three passes, each after a new timing, and a shortfall under 0.08 ns is left alone.
+After each pass, a group that a new chain took more than 0.08 ns past the target gets the chain's ending
+buffer upsized (``sg13g2_buf_2`` to ``_4`` to ``_8``), because a free tap's small ending buffer on a long
+tap net can take three times its planned delay, and no later pass can take delay away. The
 groups are timed once more, and the stage stops if one is more than 0.15 ns from the target. A unit gate's
 delay stands behind the gate, so it is off while the unit is idle. A free region's delay is always
 clocked, but a delay cell toggling every cycle takes about 4 uW, against about 10 uW for an
