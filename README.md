@@ -59,7 +59,12 @@ figures and the comparison with release 1.1 are in [Releases](runs/releases.rst)
 ## Open items and weaknesses
 
 - Release 1.2 (area recovery in the rate-matching core's parameter unit, and a smaller outline) is in
-  work and not yet built.
+  work, and this head is not a release. Its parameter unit of one adder passes the testbench (16 of 16)
+  and the core's unit regression at one to four engines, and brings the block from 57,317 to 49,857
+  cells after synthesis, but on release 1.1's outline it misses setup inside the unit by 1.19 ns at
+  8.695 ns after the tree (run cts11), so `make signoff` on this head fails. Its sign-off mutant score
+  over all modules is 26 of 30, against 28 of 30 in release 1.1. Review rows 46 to 55 of the design
+  review list what the unit still needs. The new outline has not been derived yet.
 - `make signoff` peaked at 45 GB used of 47 GB (3.2 GB free) in route-12, with two sign-offs and a set
   of own checks side by side. The memory margin is thin.
 - An encoder that holds `enc_tx_ready` low after a core reset keeps `u_cg_input`'s 895 registers
