@@ -1178,6 +1178,21 @@ of macros, so the core needs 1.642 mm2 / 0.54 = 3.041 mm2. At 1.4:1 in whole sit
 (3.78 um), the core is 2,063.52 by 1,474.20 um, inside a die of 2,083.68 by 1,496.88 um. The trial runs
 up to place-7 used a core of 2,054.40 by 1,466.64 um.
 
+Release 1.2's parameter unit of one adder takes the block to 49,857 cells. The outline is derived again
+from the same utilization and shape, with the global placement's area as the measure, because that is
+where ``make check-floorplan`` judges it. On release 1.1's outline the new RTL (run cts11) placed
+1,549,140 um2 of cells and macros at global placement, 50.9% of the core, where route-12 placed
+1,643,687 um2, 54.0%. The core must therefore hold 1,549,140 um2 / 0.54 = 2.869 mm2. At 1.4:1 that is
+2,004.1 by 1,431.5 um, and in whole sites and rows the core is 2,004.00 by 1,432.62 um (4,175 sites by
+379 rows, 2.871 mm2, 1.399:1), inside a die of 2,024.16 by 1,455.30 um (2,945,760 um2, 5.6% less than
+release 1.1's). The macros keep their edges and order. The first-interleaver strip still runs flush
+with the north-east corner and leaves an encoder corridor of 303 um at its west end (383 um before),
+the second-interleaver stack keeps the south-east corner and its 200 um channel, and the TFC table keeps
+its offsets from the south-west corner. The pins keep their edges and order, and ``flow/pin_order.txt``
+and the supply feed points are written again for the new outline. The limits' die area stays the
+upper bound. This outline is scaled from release 1.1's floorplan; the macro and pin places have not yet
+been derived again from the data flow on it.
+
 .. list-table::
    :header-rows: 1
 

@@ -37,8 +37,8 @@ SYNTH_TIE_LO   := sg13g2_tielo L_LO
 SYNTH_BUFFER   := sg13g2_buf_1 A X
 
 # Floorplan
-FLOOR_CORE_WIDTH    := 2063.52
-FLOOR_CORE_HEIGHT   := 1474.20
+FLOOR_CORE_WIDTH    := 2004.00
+FLOOR_CORE_HEIGHT   := 1432.62
 # Margins are whole sites and rows, so that the rows start at the core edge
 FLOOR_MARGIN_X      := 10.08
 FLOOR_MARGIN_Y      := 11.34

@@ -98,3 +98,4 @@ eco12-r1,round 1 of 4ea61f2 on route-12,2063.52x1474.20,ECO round: weak drivers,
 eco12-r2,round 2 of 4ea61f2 on eco12-r1,2063.52x1474.20,ECO round: hold cells on setup paths,8.333,0.158,0.0,0.060,0,0,,,57.8,"no change; sign-off as roller_tcmux_eco: SIGNOFF PASS (30 checks, --release 31), setup +0.336 ns, hold +0.092 ns, DRC 4756 s; allowance 0 added 36 resized 18 moved (0.074%); idle power 12.5%, paced 12.8%"
 cts10,e807ac5 (RTL 5b8c4d8),2063.52x1474.20,clock tree from the placement of a rebuild of 4ea61f2 (route-12),8.695,0.126,0.0,0.040,,,,,,"balance target after the shared delay: 2.857 ns for 3.046 ns, 65 delay cells for 91, groups within 0.115 ns; idle power 11.6%; SRAM leads 7 of 7 (0.977 to 1.188 ns)"
 cts11,87a1ad3 (RTL of the parameter unit of one adder),2063.52x1474.20,synthesis to clock tree on release 1.1's outline,8.695,-1.190,-20.31,0.038,,,,,,"trial of the new parameter unit: block 49,857 cells; 48 failing endpoints at 8.695 ns and 315 at 8.333 ns (-1.541 ns), all in u_rm.u_param, on the state decode, operand selection and adder into low_q; the first try stopped at a free tap 0.220 ns past the target, which led to the end buffer upsizing"
+place-fp1,d83c38a with the outline of 2004.00x1432.62 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement on the derived outline,8.695,-0.754,,,,,,,54.0,"global placement at 54% (check-floorplan 0 failures); at 8.333 ns setup -1.105 ns over 213 endpoints, in u_rm.u_param and the engines' bit_q (-0.50 ns); encoder corridor 303 um"
