@@ -340,7 +340,7 @@ flow-clean:
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
-CASES        := $(dir $(wildcard tests/cases/*/case.json))
+CASES        := $(dir $(wildcard tests/cases/*/case.json tests/cases/*/*/case.json))
 
 .PHONY: vectors model-test bench check-gates signoff-function signoff-early ci
 

@@ -302,16 +302,23 @@ def test_pattern_hand_worked():
 
 # Cases and vectors
 
+# A folder of cases given to the testbench with +cases holds them one level down
 def case_dirs():
-    return sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*", "")))
+    files = glob.glob(os.path.join(ROOT, "tests", "cases", "*", "case.json"))
+    files += glob.glob(os.path.join(ROOT, "tests", "cases", "*", "*", "case.json"))
+    return sorted(os.path.dirname(path) + os.sep for path in files)
+
+
+def case_name(case_dir):
+    return os.path.relpath(case_dir, os.path.join(ROOT, "tests", "cases"))
 
 
 def test_cases_present():
-    names = {os.path.basename(os.path.normpath(d)) for d in case_dirs()}
-    assert {"basic_10ms", "worst_repeat", "punct_turbo"} <= names
+    names = {case_name(d) for d in case_dirs()}
+    assert {"basic_10ms", "worst_repeat", "punct_turbo", "turbo_starts/turbo", "turbo_starts/boundary"} <= names
 
 
-@pytest.mark.parametrize("case_dir", case_dirs(), ids=lambda d: os.path.basename(os.path.normpath(d)))
+@pytest.mark.parametrize("case_dir", case_dirs(), ids=case_name)
 def test_committed_vectors_match_generation(case_dir):
     _, texts = gen_vectors.render(case_dir)
     for name, text in texts.items():
