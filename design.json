@@ -66,8 +66,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=sf",
-      "+test=tti",
+      "+test=sf,tti",
       "+test=turbo",
       "+test=tfci",
       "+test=boundary,narrow",
@@ -76,7 +75,8 @@
       "+test=encreset,encbacklog",
       "+test=bist",
       "+test=late,strobe_edge",
-      "+test=registers,reconfig"
+      "+test=registers,reconfig",
+      "+test=turbo,boundary +cases=tests/cases/turbo_starts"
     ],
     "timescale": "1ns/1ps"
   },

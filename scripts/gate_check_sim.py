@@ -227,7 +227,7 @@ def build(design, folder, self_test=None):
 def run(executable, plusargs):
     """Run one bench entry and pick out its failures and the comparison's lines."""
     folder = os.path.dirname(os.path.dirname(executable))
-    log_path = os.path.join(folder, f"run.{plusargs.replace('+', '').replace(' ', '_')}.log")
+    log_path = os.path.join(folder, f"run.{plusargs.replace('+', '').replace(' ', '_').replace('/', '-')}.log")
     command = [executable] + plusargs.split() + [f"+period_ns={PERIOD_NS}"]
     started = time.time()
     try:
