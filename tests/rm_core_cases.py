@@ -2,6 +2,7 @@
 # Rate-matching core unit cases
 
 import argparse
+import json
 import os
 import random
 import sys
@@ -225,6 +226,19 @@ LONG_BUILD = {
 }
 
 
+# The testbench's cases of segment starts in punctured turbo channels, taken from their case files so that
+# both benches run the same frames
+TURBO_STARTS = [os.path.join(ROOT, "tests", "cases", "turbo_starts", name, "case.json") for name in ("turbo", "boundary")]
+
+
+def turbo_starts():
+    specs = []
+    for path in TURBO_STARTS:
+        with open(path) as handle:
+            specs.append(json.load(handle))
+    return specs
+
+
 # Random cases
 
 CODINGS = ("none", "conv12", "conv13", "turbo")
@@ -330,6 +344,31 @@ def has_worst_frame(frames_by_segment):
     return any(f.format.bits == 19200 for segment in frames_by_segment for f in segment)
 
 
+def turbo_start_kinds(case_specs, frames_by_segment):
+    """Kinds of the second engine's start in a punctured turbo channel, at two engines."""
+    kinds = set()
+    for spec, segment in zip(case_specs, frames_by_segment):
+        for f in segment:
+            start = f.format.bits // 2
+            before = 0
+            for i, item in enumerate(spec["channels"]):
+                n = f.frame_bits[i]
+                outputs = n + f.amounts[i]
+                if start < before + outputs:
+                    if item["coding"] == "turbo" and f.amounts[i] < 0:
+                        u = start - before
+                        triplets = 3 * (n // 3)
+                        if u < 2:
+                            kinds.add("first two bits")
+                        elif (u - 2) * triplets // (3 * (triplets + f.amounts[i])) == 0:
+                            kinds.add("j_0 = 0")
+                        if u >= outputs - (n - triplets):
+                            kinds.add("tail")
+                    break
+                before += outputs
+    return kinds
+
+
 CASES = {
     "four_tti": ([FOUR_TTI], lambda specs, seg: has_mixed_frame(seg) and
                  len({c["tti_ms"] for c in specs[0]["channels"]}) == 4),
@@ -339,6 +378,7 @@ CASES = {
     "short": ([SHORT], lambda specs, seg: has_short_channel(seg)),
     "long_build": ([LONG_BUILD], lambda specs, seg: has_punctured_turbo(specs, seg)),
     "worst": (WORST, lambda specs, seg: has_worst_frame(seg) and has_short_channel(seg)),
+    "turbo_starts": (turbo_starts, lambda specs, seg: {"first two bits", "j_0 = 0", "tail"} <= turbo_start_kinds(specs, seg)),
     "random_1": (lambda: random_case(101, 36), None),
     "random_2": (lambda: random_case(202, 36), None),
     "random_3": (lambda: random_case(303, 36), None),
