@@ -81,7 +81,7 @@ Verilator against the RTL and the kit's models and start the run from the reposi
 The run prints its progress (case loaded, register writes, strobes, frames and word pairs checked) and
 ends with ``BENCH PASS``. The first failed check prints ``BENCH FAIL:`` with the reason and ends the
 run. A watchdog ends a run that hangs after 3 ms of simulated time (``+watchdog_us`` changes it). The
-sixteen runs take about 6 s together on the RTL, from 0.1 s to 2 s for an entry.
+eighteen runs take about 4 s together on the RTL, from 0.1 s to 1.5 s for an entry.
 
 The dispatcher at the end of ``roller_tcmux_tb`` starts each run sequence (a ``run_*`` task) in a
 process of its own with ``fork`` and ``join``, and a new run must be started in the same way. Verilator
@@ -94,11 +94,11 @@ well, but Verilator wakes every waiting process at each evaluation, which double
 Runs
 ----
 
-Each run is selected with ``+test=NAME`` and uses the case of the same name. Every run checks all
-words on all streams, so the table gives only what the run adds. The sign-off takes at most twelve
-entries of plusargs, so ``design.json`` pairs each of the last four runs below with an older one
-(``+test=boundary,narrow``). The runs of one entry follow each other in one simulation, each from
-power-up with its own watchdog.
+Each run is selected with ``+test=NAME`` and uses the case of the same name in ``tests/cases``, or in
+the folder that ``+cases=DIR`` names. Every run checks all words on all streams, so the table gives only
+what the run adds. The sign-off takes at most twelve entries of plusargs, so ``design.json`` gives
+several runs in one entry (``+test=boundary,narrow``). The runs of one entry follow each other in one
+simulation, each from power-up with its own watchdog.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +201,38 @@ power-up with its own watchdog.
        that may be sent or not, but must be whole if sent, and FRAMES must count them. The 80 ms
        channel is then set to 10 ms, and eight frames of case ``reconfig_10ms`` follow from the next
        CFN.
+
+Turbo segment starts
+~~~~~~~~~~~~~~~~~~~~
+
+The last entry, ``+test=turbo,boundary +cases=tests/cases/turbo_starts``, runs ``turbo`` and ``boundary``
+on two cases of their own. With two engines the second engine starts at output bit N_data / 2, and
+in every frame but one of these cases that bit falls in a punctured turbo channel, at offset u. The
+parameter unit finds the first position there from the estimate j_0 and a walk of one position a step
+(Rate-matching core, Segment starts). At u = 0 or 1, and where j_0 is 0, it walks from position 0 with
+the channel's initial states instead. No other case reaches that path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Where the second engine starts
+   * - ``turbo``
+     - 8
+     - A 10 ms turbo channel behind an uncoded channel at SF 64. The start falls at u = 0 and 1 (twice
+       each), at u = 2, 3 and 4, where j_0 is 0, and once in the uncoded channel.
+   * - ``boundary``
+     - 8
+     - An 80 ms turbo channel of 461 bits a frame between two uncoded channels, so that the turbo
+       phase changes from frame to frame. The start falls at u = 0, at u = 1 in frames 1 and 5, at u = 3,
+       where j_0 is 0, in frames 3 and 7, at the last of the two systematic tail bits, and after walks of
+       four positions in frames 4 and 6.
+
+The sizes are chosen so that a wrong parity 2 state or a wrong stream in the walk changes the frame.
+Every other entry passes the RTL with the parity 2 state not stored at such a start, with either start
+rule (u < 2 or j_0 = 0) removed, or with the walk's stream step wrapped late at 20 and 80 ms. This
+entry fails on each (Mutants below).
 
 Every serious finding of the design review that the testbench can reach has a run: the output unit's
 row counter (``sf``), handshakes under back-pressure (``backpressure``), the TFC read on every header
@@ -439,7 +471,7 @@ every MAC word from the probe copy alone and must be caught as the probe copy le
      - Entries that catch it
    * - ``output_wake`` removed from ``u_cg_output``'s enable (``output_gate_en``)
      - gate checker
-     - 7 of 12. ``sf``, ``tti``, ``turbo``, ``resets`` and ``workload`` pass
+     - 7 of 12. ``turbo``, ``resets``, ``encreset,encbacklog``, ``bist`` and ``workload`` pass
    * - ``(cur_active_q && !spr_valid_q)`` removed from the output unit's ``busy``
      - comparison
      - 11 of 12. ``workload`` passes
@@ -496,7 +528,7 @@ The rate-matching core (``tcmux_rm_core``) has a regression of its own, so that 
 can be checked at every engine count without the rest of the block. The testbench
 ``tcmux_rm_core_tb`` (``tests/rm_core_tb.sv``) holds the core alone, and ``make unit-test`` builds it
 with Verilator at ``NUM_ENGINES`` = 1, 2, 3 and 4 and runs every case at each. CI runs it. The four
-builds take about 17 s side by side and the 44 runs 0.1 to 0.6 s each, so the target takes about 25 s
+builds take about 17 s side by side and the 48 runs 0.1 to 0.9 s each, so the target takes about 28 s
 with four jobs. Icarus Verilog 13 rejects a variable index followed by a second select in
 ``tcmux_rm_engine.sv`` (``ch_entry_state[after_next[1:0]][0]``) and then crashes, so the regression uses
 Verilator, as the sign-off's bench does. You run the regression, its self-test, or the generator of its
@@ -575,6 +607,12 @@ says of it.
      - 6
      - 19,200-bit frames on two DPDCHs at SF 4 by repetition, from two long channels and with two short
        channels between two long ones, and one punctured 19,200-bit frame of 24,123 input bits
+   * - ``turbo_starts``
+     - 16
+     - The frames of the bench cases ``turbo`` and ``boundary`` in ``tests/cases/turbo_starts``. At two
+       engines they start a segment at the first two bits of a punctured turbo channel, where j_0 is 0,
+       and in its systematic tail, which the generator checks. At other engine counts the starts fall
+       elsewhere.
    * - ``random_1`` to ``random_4``
      - 40, 44, 41, 37
      - Seeded random configurations of one to four channels with 3 to 8 frames each, SF 4 to 256, about
@@ -669,11 +707,11 @@ that changes one output, and takes about 25 s. It fails when any of these is not
    * - A time limit of 0.01 s on ``worst``
      - The run is reported as over its time
    * - Threshold T[1][0] of channel 1 one higher
-     - 7 of 11 cases, first ``punct_turbo`` build 9, row 8
+     - 8 of 12 cases, first ``punct_turbo`` build 9, row 8
    * - Threshold T[2][1] of channel 0 one lower
-     - 3 of 11 cases, first ``punct_turbo`` build 0, row 7
+     - 3 of 12 cases, first ``punct_turbo`` build 0, row 7
    * - Entry state 1 of channel 2 one lower
-     - 5 of 11 cases, first ``four_tti`` build 2, row 11
+     - 6 of 12 cases, first ``four_tti`` build 2, row 11
 
 An entry state one higher passed every case. Outside a punctured turbo channel every state is odd and
 every threshold even, because e_ini is odd and E_m and E_p are even, so a state one higher takes the
@@ -733,10 +771,15 @@ Mutants
 -------
 
 The sign-off's mutants check runs all twelve entries on each mutant of its fixed draw. Mutants that its
-proof shows to change no output are replaced by others. Run alone with four cores, at e01f577, it caught
-29 of 30 mutants over all modules and 19 of 20 in control logic. In the full sign-off run of route-4,
-with six cores and the other checks beside it, the proof of ``drain_cycles`` did not finish, so that
-mutant counted as a survivor and the figure was 28 of 30. The table gives all three survivors.
+proof shows to change no output are replaced by others. On the RTL of release 1.1, run alone with four
+cores at e01f577, it caught 29 of 30 mutants over all modules and 19 of 20 in control logic. In the full
+sign-off run of route-4, with six cores and the other checks beside it, the proof of ``drain_cycles`` did
+not finish, so that mutant counted as a survivor and the figure was 28 of 30.
+
+The parameter unit of one adder changes the draw in that unit. Run alone with four cores at a96355b, the
+check catches 26 of 30 over all modules and 20 of 20 in control logic, with the same four survivors
+before and after the ``turbo_starts`` entry was added. None of them reaches a port, for the reasons in
+the table.
 
 .. list-table::
    :header-rows: 1
@@ -747,18 +790,59 @@ mutant counted as a survivor and the figure was 28 of 30. The table gives all th
      - No port shows it. The signal only keeps the engines' clock gate enabled. The engines and the
        multiplexer hold their state while idle, so the frames are unchanged, and the only effect is
        idle power.
-   * - ``build_abort`` stuck at 0 in the ``seg_phase`` logic of ``tcmux_param_unit``
-     - No port shows it, because every build writes ``seg_phase`` again before the engines start.
    * - ``drain_cycles`` never reset in ``tcmux_mux``
-     - Proved to change no output when the proof finishes in time. ``DRAIN`` is a register of the configuration that a
-       core reset clears, and it takes the multiplexer's figure only when a frame is built, after the
-       multiplexer has written the figure of that frame. The stale figure never reaches the ring.
-       ``resets`` reads ``DRAIN`` as zero after each core reset, and a copy of the RTL without this
-       reset passes every entry.
+     - Proved to change no output when the proof finishes in time. ``DRAIN`` is a register of the
+       configuration that a core reset clears, and it takes the multiplexer's figure only when a frame
+       is built, after the multiplexer has written the figure of that frame. The stale figure never
+       reaches the ring. ``resets`` reads ``DRAIN`` as zero after each core reset, and a copy of the RTL
+       without this reset passes every entry.
+   * - Bit 6 of a state constant inverted in the ``seg_state_b`` store of ``tcmux_param_unit``
+     - The constant is ``SEGMENT_PLAIN_B`` (89), so the store moves to ``OFFSET_ROW`` (25). That store
+       ends a segment start outside a punctured turbo channel, where the engine never reads the parity
+       2 state, and every start in a punctured turbo channel writes ``seg_state_b`` later in the build
+       than ``OFFSET_ROW``. No port shows it.
+   * - Bit 0 of the index bound inverted in the ``seg_phase`` write at ``WALK_COUNT``
+     - The write then also takes index 2, which selects element 0. During a walk the index is the
+       engine whose start is being found, which is 1 with two engines, so index 2 never occurs there.
+       No port shows it.
 
 The proof of ``drain_cycles`` takes about 13 s of the 25 s of processor time that the check allows it
 when the machine is otherwise idle, so under load it stays undecided and counts as a survivor. No test
-can catch it, since no output changes.
+can catch these four, since no output changes.
+
+The last two survivors sit beside the turbo start logic, which no entry reached before ``turbo_starts``.
+Each change below was made to a copy of ``tcmux_param_unit.sv`` outside the repository, and all twelve
+entries were run on it. The first two are the survivors as drawn. The core's unit regression fails on
+the third, fourth and fifth only in its case ``turbo_starts``, at two and four engines, and passes the
+first two at two engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Entries that fail
+   * - ``seg_state_b`` stored at ``OFFSET_ROW`` instead of ``SEGMENT_PLAIN_B``
+     - none
+   * - ``seg_phase`` element 0 stepped at ``WALK_COUNT`` when the index is 2
+     - none
+   * - No ``seg_state_b`` store at ``TURBO_ZERO_B``
+     - ``turbo_starts``, both runs at frame 0
+   * - Starts at u < 2 sent to ``TURBO_X`` instead of ``TURBO_ZERO``
+     - ``turbo_starts``, both runs (no frame ready at the first strobe)
+   * - Starts where j_0 is 0 sent to ``TURBO_POSITION`` instead of ``TURBO_ZERO``
+     - ``turbo_starts``, ``boundary`` at frame 3
+   * - Walk stream wrapped late at 20 and 80 ms (phase 1 stepped to 3)
+     - ``turbo_starts``, ``boundary`` at frame 1
+   * - Walk stream wrapped late at 10 and 40 ms (phase 2 stepped to 3)
+     - ``sf,tti``, and ``turbo_starts`` (``turbo`` at frame 4)
+   * - Walk stream stepped the other way
+     - ``sf,tti`` and ``turbo_starts``
+   * - Walk stream not stepped
+     - ``sf,tti``, ``turbo``, ``workload`` and ``turbo_starts``
+
+The same check run with coverage gives 98.2% of the lines and 97.6% of the branches, against 98.0% and
+97.2% without ``turbo_starts``. The entry reaches the ``TURBO_ZERO`` states, the j_0 = 0 branch and
+the walk into the systematic tail, which no other entry does.
 
 Gate-level workload
 -------------------
