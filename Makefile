@@ -55,8 +55,9 @@ pdn: $(FLOW_DIR)/pdn.odb
 global-place: $(FLOW_DIR)/global_place.odb
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/place.done
 
+# Synthesis reads the design's top, sources, includes and defines, not the rest of its design file
 $(FLOW_DIR)/synth.hash: FORCE
-	$(call update_hash,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/synth_units.py,$(DESIGN_TOP) $(DESIGN_DEFINES) $(PERIOD) $(call stage_settings,CELL_LIB_SLOW MACRO_LIB_SLOW SYNTH_%))
+	$(call update_hash,$(DESIGN_FILES) flow/synth.tcl flow/synth_units.py,$(DESIGN_TOP) $(DESIGN_INCLUDES) $(DESIGN_DEFINES) $(PERIOD) $(call stage_settings,CELL_LIB_SLOW MACRO_LIB_SLOW SYNTH_%))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
 	@echo "flow: synthesis of $(DESIGN_TOP)"

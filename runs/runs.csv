@@ -99,3 +99,5 @@ eco12-r2,round 2 of 4ea61f2 on eco12-r1,2063.52x1474.20,ECO round: hold cells on
 cts10,e807ac5 (RTL 5b8c4d8),2063.52x1474.20,clock tree from the placement of a rebuild of 4ea61f2 (route-12),8.695,0.126,0.0,0.040,,,,,,"balance target after the shared delay: 2.857 ns for 3.046 ns, 65 delay cells for 91, groups within 0.115 ns; idle power 11.6%; SRAM leads 7 of 7 (0.977 to 1.188 ns)"
 cts11,87a1ad3 (RTL of the parameter unit of one adder),2063.52x1474.20,synthesis to clock tree on release 1.1's outline,8.695,-1.190,-20.31,0.038,,,,,,"trial of the new parameter unit: block 49,857 cells; 48 failing endpoints at 8.695 ns and 315 at 8.333 ns (-1.541 ns), all in u_rm.u_param, on the state decode, operand selection and adder into low_q; the first try stopped at a free tap 0.220 ns past the target, which led to the end buffer upsizing"
 place-fp1,d83c38a with the outline of 2004.00x1432.62 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement on the derived outline,8.695,-0.754,,,,,,,54.0,"global placement at 54% (check-floorplan 0 failures); at 8.333 ns setup -1.105 ns over 213 endpoints, in u_rm.u_param and the engines' bit_q (-0.50 ns); encoder corridor 303 um"
+cts12,7c0f4c8 (RTL of the parameter unit of one adder),2004.00x1432.62,clock tree on the derived outline (placement of place-fp1 rebuilt),8.695,-0.949,-35.81,0.038,,,,,,"balance target after the shared delay, register leaves 2.590 to 2.981 ns (mean 2.816); idle power 12.1%, paced 12.5%, SRAM leads 7 of 7 (0.970 to 1.232 ns); at 8.333 ns -1.300 ns, failing paths in u_rm.u_param"
+route-13,7c0f4c8 (RTL of the parameter unit of one adder),2004.00x1432.62,detailed route on cts12 (trial),8.333,-1.442,-79.90,0.096,0,0,,,,"global route without overflow (Metal2 51.5%, Metal3 44.8%), detailed route without violations; 94 failing endpoints, all from u_rm.u_param; the flow's post-route ECO stopped on RSZ-0074 while rebuffering the unit's paths, so this run has no ECO stage"
