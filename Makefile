@@ -44,7 +44,7 @@ endef
 OR_TCL = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 OR_PY  = $(OPENROAD) -python -no_splash -exit
 
-.PHONY: synth floorplan pins scan pdn global-place place ci-flow pin-order power-sources check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pins scan pdn global-place place ci-flow data-flow pin-order power-sources check-floorplan flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -318,6 +318,10 @@ ci-flow: $(FLOW_DIR)/global_place.odb
 	MODE=func $(OR_TCL) -log $(FLOW_DIR)/logs/ci_checks_func.log flow/ci_checks.tcl
 	MODE=shift $(OR_TCL) -log $(FLOW_DIR)/logs/ci_checks_shift.log flow/ci_checks.tcl
 	$(OR_PY) scripts/check_floorplan.py $(FLOW_DIR)/global_place.odb
+
+# Trace the data flow at every macro and port group of the global placement
+data-flow: $(FLOW_DIR)/global_place.odb
+	$(OR_PY) flow/data_flow.py $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/reports/data_flow.txt 2>&1 | tee $(FLOW_DIR)/logs/data_flow.log
 
 # Write the supply feed points for the sign-off's IR drop from the power grid
 power-sources: $(FLOW_DIR)/pdn.odb
