@@ -65,7 +65,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
 	@touch $@
 
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/synth.hash FORCE
-	$(call update_hash,$(FLOW_DIR)/synth.hash flow/load.tcl flow/floorplan.tcl flow/macros.py,$(call stage_settings,TECH_LEF CELL_LEF MACRO_LEFS FLOOR_%))
+	$(call update_hash,$(FLOW_DIR)/synth.hash flow/load.tcl flow/floorplan.tcl flow/macros.py,$(call stage_settings,TECH_LEF CELL_LEF MACRO_LEFS FLOOR_% PINS_MIN_PITCH))
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash | $(FLOW_DIR)/synth.v
 	@echo "flow: floorplan and macros"

@@ -55,17 +55,25 @@ def main(in_path, out_path):
     if others:
         sys.exit(f"macros: unexpected macros {[inst.getName() for inst in others]}")
 
-    # Place the first interleaver strip along the north edge, against the east edge, pins facing south
+    # Place the first interleaver strip along the north edge, east of the encoder corridor, pins facing south
     width = il1[0].getMaster().getWidth()
     height = il1[0].getMaster().getHeight()
     spacing = um(setting("FLOOR_IL1_SPACING"))
     strip = 4 * width + 3 * spacing
-    x = on_site(core.xMax() - strip)
+    x = on_site(core.xMin() + um(setting("FLOOR_ENC_CORRIDOR")) + halo + site_width - 1)
     y = on_row(core.yMax() - height)
     corridor = x - core.xMin() - halo
-    print(f"macros: first interleaver strip {strip / dbu:.2f} um long, encoder corridor {corridor / dbu:.2f} um")
-    if corridor < um(50):
-        sys.exit("macros: the encoder corridor is narrower than 50 um")
+    print(f"macros: first interleaver strip {strip / dbu:.2f} um long, encoder corridor {corridor / dbu:.2f} um,"
+          f" {(core.xMax() - x - strip) / dbu:.2f} um left at its east end")
+    if x + strip > core.xMax():
+        sys.exit("macros: the strip and the encoder corridor do not fit in the core")
+
+    # Check that the corridor holds the encoder pins at their minimum pitch
+    encoder = [term for term in block.getBTerms() if term.getName().startswith("enc_")]
+    if not encoder:
+        sys.exit("macros: no encoder port found")
+    if corridor < max(um(50), len(encoder) * um(float(os.environ["PINS_MIN_PITCH"]))):
+        sys.exit(f"macros: the encoder corridor is too narrow for {len(encoder)} pins")
     placed = []
     for inst in il1:
         placed.append((inst, x, y, "R0"))
