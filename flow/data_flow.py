@@ -391,6 +391,26 @@ def main(db_path, report_path):
                     f" to {report.place(points[-1])}, pin centre {report.place(origin)}")
         trace(report, trees, origin, [term.getNet() for term in members], [term.getNet() for term in inputs],
               [term.getNet() for term in members if term not in inputs])
+
+        # Show where each bus's own registers and logic lie, in the order of its pins
+        buses = collections.defaultdict(list)
+        for term in members:
+            buses[re.sub(r"\[\d+\]$", "", term.getName())].append(term)
+        report.line(f"  {'bus':<16} pins  {'pin centre':<18}  {'cells on the pin nets':<18}  logic served")
+        for bus, bits in sorted(buses.items(), key=lambda item: centroid(pin_center(term) for term in item[1])):
+            cells = set()
+            for term in bits:
+                root, tree_nets, loads = trees.tree(term.getNet())
+                source = driver(root)
+                if len(loads) <= WIDE_NET:
+                    cells |= {iterm.getInst() for iterm in loads + ([source] if source else [])}
+            read = [term.getNet() for term in bits if term.getIoType() == "INPUT"]
+            written = [term.getNet() for term in bits if term.getIoType() != "INPUT"]
+            near = trees.cone(read, True) | trees.cone(written, False)
+            far = trees.beyond(near, True) if read else trees.beyond(near, False)
+            report.line(f"  {bus:<16} {len(bits):4d}  {report.place(centroid(pin_center(term) for term in bits))}"
+                        f"  {report.place(centroid(center(inst) for inst in cells))}"
+                        f"  {report.place(centroid(center(inst) for inst in far | near))}")
         report.line()
     left_over = [term.getName() for term in terms if term not in grouped]
     if left_over:
