@@ -8,13 +8,13 @@ import odb
 # Each edge lists its pins in order of rising coordinate, west to east or south to north
 EDGES = {
     "west": ["mac_tvalid", "mac_tready", "mac_tlast", "mac_tuser", "mac_tdata"],
-    "north": ["enc_tx_valid", "enc_tx_ready", "enc_tx_last", "enc_tx_user", "enc_tx_data",
+    "north": ["enc_tx_last", "enc_tx_user", "enc_tx_data", "enc_tx_valid", "enc_tx_ready",
               "enc_rx_valid", "enc_rx_ready", "enc_rx_last", "enc_rx_user", "enc_rx_data"],
     "east": ["spr_valid", "spr_ready", "spr_last", "spr_dual", "spr_sf", "spr_dpdch1", "spr_dpdch2"],
     "south": ["ring_in_data", "ring_in_valid", "ring_out_data", "ring_out_valid", "ring_rst_n", "ring_clk",
-              "scan_mode", "scan_en", "scan_in", "scan_out",
-              "bist_en", "bist_sel", "bist_wen", "bist_ren", "bist_addr", "bist_din", "bist_bm", "bist_dout",
-              "frm_strobe", "frm_cfn", "rst_n", "clk"],
+              "scan_mode", "scan_en", "scan_in", "scan_out", "rst_n",
+              "bist_addr", "bist_wen", "bist_ren", "bist_din", "bist_bm", "bist_en", "bist_sel", "bist_dout",
+              "frm_strobe", "frm_cfn", "clk"],
 }
 MAX_PITCH_TRACKS = 8
 PIN_LENGTH_UM = 1.0
