@@ -256,8 +256,8 @@ def trace(report, trees, origin, nets, read, written, own=None):
                 f"  {report.offset(place, origin)}")
 
     # Registers at the pins, then one stage beyond them
-    near_read = trees.cone([net for net in read], True)
-    near_written = trees.cone([net for net in written], False)
+    near_read = trees.cone(read, True)
+    near_written = trees.cone(written, False)
     near = near_read | near_written
     report.registers("registers at the pins", near, origin)
     if own is not None:
@@ -271,7 +271,6 @@ def trace(report, trees, origin, nets, read, written, own=None):
     place = centroid(center(inst) for inst in served)
     report.line(f"  {'logic served, all registers':<28} {len(served):5d}  {report.place(place)}"
                 f"  {report.offset(place, origin)}")
-    return sum(lengths)
 
 
 def region_use(report, title, insts, box):
@@ -439,7 +438,7 @@ def main(db_path, report_path):
     # Measure the cell area in the floorplan's channels
     print("data_flow: channels")
     report.line("Channels, by the cells whose centres lie in them")
-    halo = max(macros[0].getHalo().xMin() if macros[0].getHalo() else 0, 0)
+    halo = macros[0].getHalo().xMin() if macros[0].getHalo() else 0
     il1 = [macro.getBBox() for macro in macros[:4]]
     il2 = sorted((macro.getBBox() for macro in macros[4:6]), key=lambda box: box.yMin())
     tfc = macros[6].getBBox()
