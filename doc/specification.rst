@@ -747,7 +747,7 @@ behind the gates, where it stops with them. The parts are:
      - Clocked while idle
    * - Root
      - one ``sg13g2_buf_8``
-     - at the ``clk`` pin, south edge, x = 1,135 um
+     - at the ``clk`` pin, south edge, x = 1,105 um
      - yes
    * - Gate drivers
      - two ``sg13g2_buf_8``, each driving at most 8 unit gates
@@ -1185,13 +1185,158 @@ where ``make check-floorplan`` judges it. On release 1.1's outline the new RTL (
 1,643,687 um2, 54.0%. The core must therefore hold 1,549,140 um2 / 0.54 = 2.869 mm2. At 1.4:1 that is
 2,004.1 by 1,431.5 um, and in whole sites and rows the core is 2,004.00 by 1,432.62 um (4,175 sites by
 379 rows, 2.871 mm2, 1.399:1), inside a die of 2,024.16 by 1,455.30 um (2,945,760 um2, 5.6% less than
-release 1.1's). The macros keep their edges and order. The first-interleaver strip still runs flush
-with the north-east corner and leaves an encoder corridor of 303 um at its west end (383 um before),
-the second-interleaver stack keeps the south-east corner and its 200 um channel, and the TFC table keeps
-its offsets from the south-west corner. The pins keep their edges and order, and ``flow/pin_order.txt``
-and the supply feed points are written again for the new outline. The limits' die area stays the
-upper bound. This outline is scaled from release 1.1's floorplan; the macro and pin places have not yet
-been derived again from the data flow on it.
+release 1.1's). The limits' die area stays the upper bound.
+
+The macro and pin places on this outline are derived from its data flow. ``make data-flow`` reads the
+global placement, finds each macro by its master and instance name as ``flow/macros.py`` does, and each
+interface's ports by their names. It follows their pins through buffers to the registers at the pins
+and one register stage beyond, and gives the centroids of those registers by unit, their offsets from
+the pins and the HPWL of the pin nets, for each macro, port group and bus. It also gives the clock
+sinks behind each gate and the cell area in the corridor, the channel and the bands beside the macros.
+It stops on a macro or port group that it cannot find. With release 1.1's places on this outline (run
+place-fp1) the report showed the following.
+
+- The four first-interleaver macros serve the same registers, in the engines' read side, the writer
+  and the BIST unit, and for every macro their centroid lies between x = 647 and 675 um. The strip ran
+  flush with the north-east corner with its centre at x = 1,174 um, so ``u_il1.u_ram3`` stood 1,140 um
+  east of the logic that it serves. Its read-data bank was pulled 270 um away from its pins, and its
+  read path kept 0.067 ns at 8.333 ns through four wire buffers. The rows under the strip's eastern
+  end stayed empty.
+- The encoder corridor held 13,766 um2 of cells in its 302.9 by 212.9 um, 21% of its area, where the
+  block's standard cells fill 42.9% of its rows.
+- The second-interleaver macros talk to the multiplexer at the channel's west mouth (101 registers near
+  x = 1,309 um), to the output unit in the channel and to the BIST registers. The channel's rows are
+  53% full.
+- The registers that the TFC table serves have their centroid 23 um east of its pin centre. Without
+  the BIST registers below the table they lie 102 um west of it and 4 um above its pin edge, with the
+  configuration's write registers and the wrapper above the table and the input unit's entry register
+  below it.
+- The clock sinks of the parameter unit lie 80 um west of the ``clk`` pin and those of the input unit
+  870 um west of it. In the tree stage of the runs that follow (cts-fp2, grt-fp3 and grt-fp5) these
+  are the two latest groups, and they arrive within 0.02 to 0.06 ns of each other.
+- ``rst_n``'s synchronizer and the reset bypass sit 640 um west of its pin beside ``clk``, and the
+  registers of ``bist_en`` and ``bist_sel`` 500 um east of their pins, between the BIST mask and
+  read-data buses. The registers of ``enc_tx_valid`` and ``enc_tx_ready`` lie 150 um east of their
+  pins, beyond the encoder's data. Within each interface, every other bus has its registers in the
+  order of its pins or within 60 um of its neighbours. As whole groups, the MAC registers lie 100 to
+  160 um south of their pins, and the ring node's 100 to 150 um east of the ring pins, which open the
+  south edge.
+
+The places follow from these figures. Because all four macros' logic lies west of the strip's centre,
+the strip is placed as far west as the encoder corridor allows. At the block's mean density the
+corridor's cells need 13,766 um2 / (0.429 x 212.9 um) = 150.7 um, so the corridor
+(``FLOOR_ENC_CORRIDOR``) is 150.72 um, 314 sites. ``flow/macros.py`` places the strip that far plus
+the halo from the west edge, and fails if the corridor cannot hold the encoder pins at their minimum
+pitch of 0.96 um. The 94 encoder pins then stand at a pitch of 1.44 um, and 152.16 um of rows are left
+at the strip's east end. The second-interleaver stack keeps the south-east corner and its 200 um
+channel, because its logic lies at the channel's west mouth and in the channel, whose rows are already
+fuller than the block's. The TFC table keeps its place, because the registers that it serves lie on
+both sides of it and their centroid is 23 um from its pin centre along it.
+
+The pins keep their edges. ``clk`` stays at the east end of the south pins (x = 1,105.44 um), because
+the entry is balanced between the tree's two latest groups. ``rst_n`` moves beside the scan pins,
+``bist_en`` and ``bist_sel`` between the mask and read-data buses, and ``enc_tx_valid`` and
+``enc_tx_ready`` after the encoder's data, each to where its registers lie. The MAC pins keep the middle
+of the west edge, because with the pins 110 um lower (run place-fp6) their registers lay 110 to 180 um
+south of the new pins again and HPWL grew by 5%. That offset is the pull of the input unit's logic and
+not a misplaced pin. The ring pins keep the start of the south edge. ``flow/pin_order.txt`` is written
+again, and the supply feed points do not change, since the outline and the straps stay.
+
+The runs below are timed by the flow's placement reports at the slow corner with ideal clocks. A
+setup figure gives WNS and TNS in ns and the number of failing endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Strip, pin order
+     - Setup at 8.695 ns
+     - Setup at 8.333 ns
+     - Outside ``u_rm.u_param`` at 8.333 ns
+     - SRAM read slack at 8.333 ns
+     - HPWL (um)
+   * - place-fp1
+     - flush east, release 1.1's
+     - -0.754, -7.82, 38
+     - -1.105, -49.52, 213
+     - -0.503, -31.64, 166
+     - 0.067
+     - 3,234,605
+   * - place-fp4
+     - flush east, first new order
+     - -0.561, -5.98, 31
+     - -0.912, -46.70, 226
+     - -0.510, -20.14, 118
+     - 0.079
+     - 3,240,153
+   * - place-fp2
+     - 150.72 um corridor, release 1.1's
+     - -0.686, -7.22, 36
+     - -1.037, -42.74, 205
+     - -0.500, -24.76, 147
+     - 0.219
+     - 3,189,885
+   * - place-fp3
+     - 150.72 um corridor, first new order
+     - -0.995, -12.71, 34
+     - -1.346, -58.25, 246
+     - -0.463, -19.65, 126
+     - 0.221
+     - 3,229,744
+   * - place-fp5
+     - 150.72 um corridor, final order
+     - -0.771, -11.16, 43
+     - -1.122, -56.10, 248
+     - -0.435, -15.22, 118
+     - 0.254
+     - 3,228,462
+   * - place-fp6
+     - as place-fp5, MAC pins 110 um lower
+     - -0.909, -10.17, 24
+     - -1.260, -42.93, 192
+     - -0.341, -9.08, 67
+     - 0.307
+     - 3,390,735
+
+Place-fp3 and place-fp4 used a first version of the new order, which also put the ring's outputs
+before its inputs and ``bist_en`` and ``bist_sel`` before the mask bus. The final order leaves the ring
+as it was, because its buses' registers lie within 42 um of each other, and follows the registers of
+``bist_en`` and ``bist_sel``, which stayed 130 um east of those pins.
+
+Small changes move the whole placement. The first new order alone (place-fp2 to place-fp3) moved the
+parameter unit's WNS by 0.31 ns and HPWL by 1.2%, so differences of that size are the placer's own
+variation. Two effects hold in every pair of runs. Moving the strip gains 0.14 to 0.15 ns of SRAM read
+slack at 8.333 ns, and with the new pin orders 118 to 126 endpoints outside the parameter unit fail at
+8.333 ns, where release 1.1's order leaves 147 to 166. Utilization is 54.9 to 55.0% after placement,
+and ``make check-floorplan`` passes on place-fp2 and place-fp5. The parameter unit's misses belong to
+its own RTL and are not used to judge the floorplan.
+
+Run grt-fp5 takes place-fp5 through the clock tree and global routing. The tree's target is 2.781 ns,
+the SRAM leads are 1.059 to 1.213 ns, and the worst clock pin slew at the typical corner is 0.083 ns
+after the tree and 0.109 ns after global routing. Global routing has no overflow on any layer, with
+Metal2 52.4% and Metal3 44.4% used and 5,134,442 um of routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of grt-fp5
+     - Setup at 8.695 ns
+     - Setup at 8.333 ns
+     - Outside ``u_rm.u_param`` at 8.333 ns
+     - Hold, slow / fast (ns)
+   * - Clock tree
+     - -0.757, -10.40, 26
+     - -1.108, -36.44, 211
+     - -0.236, -6.48, 84
+     - +0.151 / +0.042
+   * - Global routing
+     - -1.448, -47.23, 124
+     - -1.799, -127.95, 390
+     - -0.531, -9.78, 120
+     - +0.389 / +0.138
+
+At 8.695 ns every failing endpoint after the tree is in the parameter unit, and after global routing
+all but one (an engine's error state, -0.180 ns).
 
 .. list-table::
    :header-rows: 1
@@ -1202,7 +1347,7 @@ been derived again from the data flow on it.
      - Orientation
    * - RM_IHPSG13_1P_512x32_c2_bm_bist
      - ``u_il1.u_ram0`` to ``u_ram3``
-     - One strip along the north edge, flush with the north-east corner, pins facing south
+     - One strip along the north edge, east of an encoder corridor of 150.72 um, pins facing south
      - R0
    * - RM_IHPSG13_1P_512x64_c2_bm_bist
      - ``u_il2.u_ram0``, ``u_il2.u_ram1``
@@ -1213,12 +1358,11 @@ been derived again from the data flow on it.
      - West half, 190 um from the west edge and 193 um from the south edge, pins facing up
      - MX
 
-The strip is 4 x 416.64 um plus three gaps of 4.80 um, 1,680.96 um in all, which leaves an encoder
-corridor of 383 um at its west end. Every macro has a halo of 20.16 um where it faces standard cells,
-with a placement blockage over it. The pins are on Metal2 (north and south) and Metal3 (east and west):
-the MAC on the west edge, the encoder in the corridor on the north edge, the spreader on the east edge at
-the second-interleaver channel, and the ring, strobe, BIST, scan, clocks and resets on the south edge.
-``flow/pin_order.txt`` gives the order.
+The strip is 4 x 416.64 um plus three gaps of 4.80 um, 1,680.96 um in all. Every macro has a halo of
+20.16 um where it faces standard cells, with a placement blockage over it. The pins are on Metal2
+(north and south) and Metal3 (east and west): the MAC on the west edge, the encoder in the corridor on
+the north edge, the spreader on the east edge at the second-interleaver channel, and the ring, strobe,
+BIST, scan, clocks and resets on the south edge. ``flow/pin_order.txt`` gives the order.
 
 The second-interleaver channel is 200 um tall. At 121 um, global routing (run grt-3) found 377 nets
 crossing its west mouth, 104 of them the BIST buses to the two macros' wrapper registers, and the mouth

@@ -99,3 +99,11 @@ eco12-r2,round 2 of 4ea61f2 on eco12-r1,2063.52x1474.20,ECO round: hold cells on
 cts10,e807ac5 (RTL 5b8c4d8),2063.52x1474.20,clock tree from the placement of a rebuild of 4ea61f2 (route-12),8.695,0.126,0.0,0.040,,,,,,"balance target after the shared delay: 2.857 ns for 3.046 ns, 65 delay cells for 91, groups within 0.115 ns; idle power 11.6%; SRAM leads 7 of 7 (0.977 to 1.188 ns)"
 cts11,87a1ad3 (RTL of the parameter unit of one adder),2063.52x1474.20,synthesis to clock tree on release 1.1's outline,8.695,-1.190,-20.31,0.038,,,,,,"trial of the new parameter unit: block 49,857 cells; 48 failing endpoints at 8.695 ns and 315 at 8.333 ns (-1.541 ns), all in u_rm.u_param, on the state decode, operand selection and adder into low_q; the first try stopped at a free tap 0.220 ns past the target, which led to the end buffer upsizing"
 place-fp1,d83c38a with the outline of 2004.00x1432.62 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement on the derived outline,8.695,-0.754,,,,,,,54.0,"global placement at 54% (check-floorplan 0 failures); at 8.333 ns setup -1.105 ns over 213 endpoints, in u_rm.u_param and the engines' bit_q (-0.50 ns); encoder corridor 303 um"
+place-fp2,3a3a719 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement,8.695,-0.686,-7.222,,,,909047,60540,55.0,"first-interleaver strip east of a 150.72 um encoder corridor, release 1.1's pin order; at 8.333 ns -1.037 ns, -42.737 ns, 205 endpoints, 147 outside u_rm.u_param (-24.76 ns); SRAM read +0.219 ns at 8.333 ns; HPWL 3189885 um; check-floorplan 0 failures"
+cts-fp2,3a3a719 (RTL of the parameter unit of one adder),2004.00x1432.62,clock tree from place-fp2,8.695,-0.473,-3.853,0.041,,,,,,"target 2.782 ns, parameter unit and input unit 0.031 ns apart; at 8.333 ns -0.824 ns over 133 endpoints; u_frame_seq.config_clock_en_q -0.693 ns at 8.333 ns from u_bist.func_block_q"
+place-fp3,66f672b with a first version of the new pin order,2004.00x1432.62,synthesis to placement,8.695,-0.995,-12.709,,,,906614,60429,54.9,"strip as place-fp2; at 8.333 ns -1.346 ns, -58.245 ns, 246 endpoints, 126 outside u_rm.u_param (-19.65 ns); SRAM read +0.221 ns; HPWL 3229744 um"
+grt-fp3,66f672b with a first version of the new pin order,2004.00x1432.62,clock tree and global routing from place-fp3,8.695,-1.678,-94.563,0.145,0,,,,,"overflow 0, 5157410 um of routes; every failing endpoint at 8.695 ns in u_rm.u_param; at 8.333 ns -2.029 ns over 413 endpoints, 135 outside the parameter unit"
+place-fp4,66f672b with the first new pin order and FLOOR_ENC_CORRIDOR = 302.88,2004.00x1432.62,synthesis to placement,8.695,-0.561,-5.975,,,,910384,60652,55.0,"strip flush with the north-east corner as in place-fp1; at 8.333 ns -0.912 ns, -46.702 ns, 226 endpoints, 118 outside u_rm.u_param (-20.14 ns); SRAM read +0.079 ns; HPWL 3240153 um"
+place-fp5,955ce45 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement,8.695,-0.771,-11.158,,,,906198,60405,54.9,"final places; at 8.333 ns -1.122 ns, -56.102 ns, 248 endpoints, 118 outside u_rm.u_param (-15.22 ns); SRAM read +0.254 ns; HPWL 3228462 um; check-floorplan 0 failures"
+grt-fp5,955ce45 (RTL of the parameter unit of one adder),2004.00x1432.62,clock tree and global routing from place-fp5,8.695,-1.448,-47.225,0.138,0,,,,,"tree: target 2.781 ns, -0.757 ns over 26 endpoints all in u_rm.u_param, hold +0.042 ns, SRAM leads 1.059 to 1.213 ns; global routing: overflow 0, 5134442 um, 123 of 124 failing endpoints in u_rm.u_param; at 8.333 ns -1.799 ns over 390, 120 outside the parameter unit"
+place-fp6,955ce45 with the MAC pins 110 um lower,2004.00x1432.62,synthesis to placement,8.695,-0.909,-10.165,,,,916907,61182,55.3,"trial, not kept: MAC registers again 110 to 180 um south of the pins, HPWL 3390735 um (+5%); at 8.333 ns 192 endpoints, 67 outside u_rm.u_param"
