@@ -101,3 +101,11 @@ cts11,87a1ad3 (RTL of the parameter unit of one adder),2063.52x1474.20,synthesis
 place-fp1,d83c38a with the outline of 2004.00x1432.62 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement on the derived outline,8.695,-0.754,,,,,,,54.0,"global placement at 54% (check-floorplan 0 failures); at 8.333 ns setup -1.105 ns over 213 endpoints, in u_rm.u_param and the engines' bit_q (-0.50 ns); encoder corridor 303 um"
 cts12,7c0f4c8 (RTL of the parameter unit of one adder),2004.00x1432.62,clock tree on the derived outline (placement of place-fp1 rebuilt),8.695,-0.949,-35.81,0.038,,,,,,"balance target after the shared delay, register leaves 2.590 to 2.981 ns (mean 2.816); idle power 12.1%, paced 12.5%, SRAM leads 7 of 7 (0.970 to 1.232 ns); at 8.333 ns -1.300 ns, failing paths in u_rm.u_param"
 route-13,7c0f4c8 (RTL of the parameter unit of one adder),2004.00x1432.62,detailed route on cts12 (trial),8.333,-1.442,-79.90,0.096,0,0,,,,"global route without overflow (Metal2 51.5%, Metal3 44.8%), detailed route without violations; 94 failing endpoints, all from u_rm.u_param; the flow's post-route ECO stopped on RSZ-0074 while rebuffering the unit's paths, so this run has no ECO stage"
+place-fp2,3a3a719 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement,8.695,-0.686,-7.222,,,,909047,60540,55.0,"first-interleaver strip east of a 150.72 um encoder corridor, release 1.1's pin order; at 8.333 ns -1.037 ns, -42.737 ns, 205 endpoints, 147 outside u_rm.u_param (-24.76 ns); SRAM read +0.219 ns at 8.333 ns; HPWL 3189885 um; check-floorplan 0 failures"
+cts-fp2,3a3a719 (RTL of the parameter unit of one adder),2004.00x1432.62,clock tree from place-fp2,8.695,-0.473,-3.853,0.041,,,,,,"target 2.782 ns, parameter unit and input unit 0.031 ns apart; at 8.333 ns -0.824 ns over 133 endpoints; u_frame_seq.config_clock_en_q -0.693 ns at 8.333 ns from u_bist.func_block_q"
+place-fp3,66f672b with a first version of the new pin order,2004.00x1432.62,synthesis to placement,8.695,-0.995,-12.709,,,,906614,60429,54.9,"strip as place-fp2; at 8.333 ns -1.346 ns, -58.245 ns, 246 endpoints, 126 outside u_rm.u_param (-19.65 ns); SRAM read +0.221 ns; HPWL 3229744 um"
+grt-fp3,66f672b with a first version of the new pin order,2004.00x1432.62,clock tree and global routing from place-fp3,8.695,-1.678,-94.563,0.145,0,,,,,"overflow 0, 5157410 um of routes; every failing endpoint at 8.695 ns in u_rm.u_param; at 8.333 ns -2.029 ns over 413 endpoints, 135 outside the parameter unit"
+place-fp4,66f672b with the first new pin order and FLOOR_ENC_CORRIDOR = 302.88,2004.00x1432.62,synthesis to placement,8.695,-0.561,-5.975,,,,910384,60652,55.0,"strip flush with the north-east corner as in place-fp1; at 8.333 ns -0.912 ns, -46.702 ns, 226 endpoints, 118 outside u_rm.u_param (-20.14 ns); SRAM read +0.079 ns; HPWL 3240153 um"
+place-fp5,955ce45 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement,8.695,-0.771,-11.158,,,,906198,60405,54.9,"final places; at 8.333 ns -1.122 ns, -56.102 ns, 248 endpoints, 118 outside u_rm.u_param (-15.22 ns); SRAM read +0.254 ns; HPWL 3228462 um; check-floorplan 0 failures"
+grt-fp5,955ce45 (RTL of the parameter unit of one adder),2004.00x1432.62,clock tree and global routing from place-fp5,8.695,-1.448,-47.225,0.138,0,,,,,"tree: target 2.781 ns, -0.757 ns over 26 endpoints all in u_rm.u_param, hold +0.042 ns, SRAM leads 1.059 to 1.213 ns; global routing: overflow 0, 5134442 um, 123 of 124 failing endpoints in u_rm.u_param; at 8.333 ns -1.799 ns over 390, 120 outside the parameter unit"
+place-fp6,955ce45 with the MAC pins 110 um lower,2004.00x1432.62,synthesis to placement,8.695,-0.909,-10.165,,,,916907,61182,55.3,"trial, not kept: MAC registers again 110 to 180 um south of the pins, HPWL 3390735 um (+5%); at 8.333 ns 192 endpoints, 67 outside u_rm.u_param"
