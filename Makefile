@@ -256,16 +256,19 @@ signoff:
 	exit $$status
 
 # Start sign-offs and own checks one at a time, each only once enough memory is free
-# A sign-off climbs to about 21 GB in 20 minutes, stays between 15 and 21 GB for the next hour while its
-# DRC decks run side by side, and holds about 12 GB after that, on a machine of 47 GB without swap. So a
-# sign-off waits for 22 GB free and for 20 minutes after the last sign-off's start, and a set of own
-# checks (a few GB) waits for 14 GB, the room that a climbing sign-off may still take. A job that is still
-# waiting after MEMORY_WAIT_MAX seconds is not started and fails. Each start keeps the lock for two
-# minutes, so that the next job sees the memory that it took.
-SIGNOFF_MEMORY_GB := 22
+# With every core, a sign-off climbs to about 21 GB, and route-12 peaked at 45 GB of 47 with two of them
+# and a set of own checks side by side. On 4 cores (run mem-j4 on route-13's database) one sign-off took
+# 95 minutes and at most about 16 GB, most of it in its first 45 minutes and its DRC decks. So each
+# sign-off runs on SIGNOFF_RUN_JOBS cores and waits for 26 GB free (its 16 GB, 3 GB that a running one may
+# still add, and 7 GB kept free) and for 20 minutes after the last sign-off's start, which lets two run
+# side by side, and a set of own checks (a few GB) waits for 14 GB. A job that is still waiting after
+# MEMORY_WAIT_MAX seconds is not started and fails. Each start keeps the lock for two minutes, so that
+# the next job sees the memory that it took.
+SIGNOFF_RUN_JOBS  := 4
+SIGNOFF_MEMORY_GB := 26
 SIGNOFF_SPACING   := 1200
 CHECKS_MEMORY_GB  := 14
-MEMORY_WAIT_MAX   := 10800
+MEMORY_WAIT_MAX   := 14400
 MEMORY_LOCK       := $(SIGNOFF_LOG_DIR)/memory.lock
 SIGNOFF_STARTED   := $(SIGNOFF_LOG_DIR)/signoff.started
 
@@ -308,7 +311,7 @@ signoff-runs: signoff-base checks-base eco-signoff-runs
 
 signoff-base: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@$(call memory_gate,$(SIGNOFF_MEMORY_GB),the base's sign-off,$(SIGNOFF_SPACING))
-	$(SIGNOFF) run signoff/roller_tcmux.toml --record --out build/signoff/full > $(SIGNOFF_LOG_DIR)/full.log 2>&1
+	$(SIGNOFF) run signoff/roller_tcmux.toml --record -j $(SIGNOFF_RUN_JOBS) --out build/signoff/full > $(SIGNOFF_LOG_DIR)/full.log 2>&1
 
 checks-base: $(FLOW_DIR)/final.odb
 	@$(call memory_gate,$(CHECKS_MEMORY_GB),the base's own checks,0)

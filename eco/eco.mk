@@ -141,7 +141,7 @@ define eco_signoff_rules
 .PHONY: signoff-round$(1) checks-round$(1)
 signoff-round$(1): $(call eco_files,$(1)).odb $(call eco_files,$(1)).gds
 	@$$(call memory_gate,$$(SIGNOFF_MEMORY_GB),the sign-off of round $(1),$$(SIGNOFF_SPACING))
-	$$(SIGNOFF) run signoff/roller_tcmux_eco.toml --record -D eco=$(call eco_files,$(1)) -D run_name=$(call eco_signoff,$(1)) \
+	$$(SIGNOFF) run signoff/roller_tcmux_eco.toml --record -j $$(SIGNOFF_RUN_JOBS) -D eco=$(call eco_files,$(1)) -D run_name=$(call eco_signoff,$(1)) \
 	    --out build/signoff/$(call eco_run,$(1)) > $$(SIGNOFF_LOG_DIR)/$(call eco_run,$(1)).log 2>&1
 
 checks-round$(1): $(call eco_files,$(1)).odb

@@ -109,3 +109,4 @@ place-fp4,66f672b with the first new pin order and FLOOR_ENC_CORRIDOR = 302.88,2
 place-fp5,955ce45 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement,8.695,-0.771,-11.158,,,,906198,60405,54.9,"final places; at 8.333 ns -1.122 ns, -56.102 ns, 248 endpoints, 118 outside u_rm.u_param (-15.22 ns); SRAM read +0.254 ns; HPWL 3228462 um; check-floorplan 0 failures"
 grt-fp5,955ce45 (RTL of the parameter unit of one adder),2004.00x1432.62,clock tree and global routing from place-fp5,8.695,-1.448,-47.225,0.138,0,,,,,"tree: target 2.781 ns, -0.757 ns over 26 endpoints all in u_rm.u_param, hold +0.042 ns, SRAM leads 1.059 to 1.213 ns; global routing: overflow 0, 5134442 um, 123 of 124 failing endpoints in u_rm.u_param; at 8.333 ns -1.799 ns over 390, 120 outside the parameter unit"
 place-fp6,955ce45 with the MAC pins 110 um lower,2004.00x1432.62,synthesis to placement,8.695,-0.909,-10.165,,,,916907,61182,55.3,"trial, not kept: MAC registers again 110 to 180 um south of the pins, HPWL 3390735 um (+5%); at 8.333 ns 192 endpoints, 67 outside u_rm.u_param"
+mem-j4,939cdc4 on the routed database of route-13 (fill from the detailed route),2004.00x1432.62,whole sign-off on 4 cores (signoff run -j 4),8.695,-0.845,,0.129,,0,,,,"memory trial for make signoff: 95 min (DRC last, at 5716 s), machine at most 18.8 GB used with other jobs beside it, one sign-off at most about 16 GB; SIGNOFF FAIL on slack, electrical (6 pins over the slew limit with no ECO stage) and record, the other 27 checks pass"
