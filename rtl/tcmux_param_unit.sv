@@ -1114,6 +1114,153 @@ module tcmux_param_unit #(
     end
   end
 
+  // Word writes of the arrays that several steps load, each from bus_q
+  logic                     positions_write;
+  logic                     positions_all;
+  logic                     entry_write;
+  logic [1:0]               entry_word;
+  logic                     position_write;
+  logic                     position_all;
+  logic [ENGINE_BITS-1:0]   position_index;
+  logic                     input_write;
+  logic                     input_all;
+  logic [ENGINE_BITS-1:0]   input_index;
+  logic                     state_a_write;
+  logic [ENGINE_BITS-1:0]   state_a_index;
+  logic                     state_b_write;
+  logic [ENGINE_BITS-1:0]   state_b_index;
+  logic                     end_word_write;
+  logic [ENGINE_BITS-1:0]   end_word_index;
+
+  always_comb begin
+    positions_write = 1'b0;
+    positions_all = 1'b0;
+    entry_write = 1'b0;
+    entry_word = 2'd0;
+    position_write = 1'b0;
+    position_all = 1'b0;
+    position_index = store_engine_q;
+    input_write = 1'b0;
+    input_all = 1'b0;
+    input_index = store_engine_q;
+    state_a_write = 1'b0;
+    state_a_index = store_engine_q;
+    state_b_write = 1'b0;
+    state_b_index = store_engine_q;
+    end_word_write = 1'b0;
+    end_word_index = store_engine_q - 1'b1;
+    case (store_q)
+
+      // A frame without channel bits clears the positions, from the zero sum of FINAL
+      FINAL: begin
+        positions_write = frame_empty;
+        positions_all = 1'b1;
+        position_write = frame_empty;
+        position_all = 1'b1;
+        input_write = frame_empty;
+        input_all = 1'b1;
+      end
+      OFFSET_ROW, SEGMENT_PLAIN, PUNCTURE_POSITION, WALK_END, REPEAT_POSITION, TURBO_POSITION, TURBO_ZERO: begin
+        position_write = 1'b1;
+        input_write = (store_q == SEGMENT_PLAIN) || (store_q == PUNCTURE_POSITION) || (store_q == WALK_END);
+      end
+      REPEAT_INPUT: begin
+        input_write = 1'b1;
+      end
+      CHANNEL_POSITIONS: begin
+        positions_write = 1'b1;
+        position_write = !bus_zero;
+        position_index = ENGINE_BITS'(NUM_ENGINES);
+      end
+      CHANNEL_TRIPLETS: begin
+        input_write = last_now_q;
+        input_index = ENGINE_BITS'(NUM_ENGINES);
+      end
+      CHANNEL_WORD: begin
+        end_word_write = last_now_q;
+        end_word_index = ENGINE_BITS'(NUM_ENGINES - 1);
+      end
+      ROW_END_WORD: begin
+        end_word_write = 1'b1;
+      end
+      ENTRY_FIRST: begin
+        entry_write = 1'b1;
+        state_a_write = first_now_q;
+        state_a_index = '0;
+      end
+      ENTRY_PLUS: begin
+        entry_write = 1'b1;
+        entry_word = turbo_q ? 2'd1 : store_slot_q[1:0] + 2'd1;
+      end
+      ENTRY_B_FIRST: begin
+        entry_write = 1'b1;
+        entry_word = 2'd2;
+      end
+      ENTRY_B_PLUS: begin
+        entry_write = 1'b1;
+        entry_word = 2'd3;
+      end
+      ENTRY_END: begin
+        state_b_write = first_now_q;
+        state_b_index = '0;
+      end
+      SEGMENT_PLAIN_A, TURBO_ZERO_A: begin
+        state_a_write = 1'b1;
+      end
+      SEGMENT_PLAIN_B, TURBO_ZERO_B: begin
+        state_b_write = 1'b1;
+      end
+      STATE_STORE, WALK_PLUS: begin
+        state_a_write = !store_stream_b_q;
+        state_b_write = store_stream_b_q;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ch_positions <= '0;
+      ch_entry_state <= '0;
+      seg_position <= '0;
+      seg_input <= '0;
+      seg_state_a <= '0;
+      seg_state_b <= '0;
+      seg_end_word <= '0;
+    end else if (!build_abort) begin
+      for (int c = 0; c < 4; c++) begin
+        if (positions_write && (positions_all || (store_channel_q == 2'(c)))) begin
+          ch_positions[c] <= bus_q[15:0];
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (entry_write && (store_channel_q == 2'(c)) && (entry_word == 2'(k))) begin
+            ch_entry_state[c][k] <= bus_q[16:0];
+          end
+        end
+      end
+      for (int e = 0; e <= NUM_ENGINES; e++) begin
+        if (position_write && (position_all || (int'(position_index) == e))) begin
+          seg_position[e] <= bus_q[15:0];
+        end
+        if (input_write && (input_all || (int'(input_index) == e))) begin
+          seg_input[e] <= bus_q[15:0];
+        end
+      end
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (state_a_write && (int'(state_a_index) == e)) begin
+          seg_state_a[e] <= bus_q[16:0];
+        end
+        if (state_b_write && (int'(state_b_index) == e)) begin
+          seg_state_b[e] <= bus_q[16:0];
+        end
+        if (end_word_write && (int'(end_word_index) == e)) begin
+          seg_end_word[e] <= bus_q[9:0];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       params_ready <= 1'b0;
@@ -1125,22 +1272,15 @@ module tcmux_param_unit #(
       event_q <= 3'd0;
       ch_puncture <= '0;
       ch_turbo <= '0;
-      ch_positions <= '0;
       ch_last_word <= '0;
       ch_triplets <= '0;
       ch_threshold <= '0;
-      ch_entry_state <= '0;
       ch_entry_stream <= '0;
       ch_entry_events <= '0;
       seg_channel <= '0;
-      seg_position <= '0;
-      seg_input <= '0;
       seg_prime <= '0;
       seg_start_word <= '0;
       seg_start_offset <= '0;
-      seg_end_word <= '0;
-      seg_state_a <= '0;
-      seg_state_b <= '0;
       seg_phase <= '0;
       seg_dpdch <= '0;
       seg_row <= '0;
@@ -1157,18 +1297,12 @@ module tcmux_param_unit #(
         FINAL: begin
           if (frame_empty) begin
             seg_channel <= '0;
-            seg_position <= '0;
-            seg_input <= '0;
             seg_prime <= '0;
-            ch_positions <= '0;
           end
           params_ready <= 1'b1;
         end
 
-        // Boundary offsets, rows and columns
-        OFFSET_ROW: begin
-          seg_position[store_engine_q] <= bus_q[15:0];
-        end
+        // Boundary columns, DPDCHs and rows
         OFFSET_COLUMN: begin
           seg_column[store_engine_q] <= bus_q[4:0];
         end
@@ -1193,32 +1327,21 @@ module tcmux_param_unit #(
           ch_turbo[store_channel_q] <= coded_turbo && bus_negative;
         end
         CHANNEL_POSITIONS: begin
-          ch_positions[store_channel_q] <= bus_q[15:0];
           reach_q <= {(bus_q[15:2] != 14'd0) || (bus_q[1:0] == 2'd3), bus_q[15:1] != 15'd0, !bus_zero};
           last_now_q <= !bus_zero;
           if (!bus_zero) begin
             seg_channel[NUM_ENGINES] <= store_channel_q;
-            seg_position[NUM_ENGINES] <= bus_q[15:0];
           end
           if (!bus_zero && !first_seen_q) begin
             first_now_q <= 1'b1;
             seg_channel[0] <= store_channel_q;
           end
         end
-        CHANNEL_TRIPLETS: begin
-          ch_triplets[store_channel_q] <= bus_q[15:0];
-          if (last_now_q) begin
-            seg_input[NUM_ENGINES] <= bus_q[15:0];
-          end
-        end
-        TURBO_TRIPLETS: begin
+        CHANNEL_TRIPLETS, TURBO_TRIPLETS: begin
           ch_triplets[store_channel_q] <= bus_q[15:0];
         end
         CHANNEL_WORD: begin
           ch_last_word[store_channel_q] <= bus_q[9:0];
-          if (last_now_q) begin
-            seg_end_word[NUM_ENGINES - 1] <= bus_q[9:0];
-          end
         end
         CHANNEL_FIRST: begin
           seg_start_word[0] <= bus_q[9:0];
@@ -1226,40 +1349,24 @@ module tcmux_param_unit #(
           seg_phase[0] <= phase;
         end
 
-        // Thresholds and entry states
+        // Thresholds and entry events
         TABLE: begin
           ch_threshold[store_channel_q][store_slot_q] <= table_value;
         end
         ENTRY_FIRST: begin
-          ch_entry_state[store_channel_q][0] <= bus_q[16:0];
           event_q[0] <= !bus_positive;
-          if (first_now_q) begin
-            seg_state_a[0] <= bus_q[16:0];
-          end
         end
         ENTRY_PLUS: begin
-          if (turbo_q) begin
-            ch_entry_state[store_channel_q][1] <= bus_q[16:0];
-          end else begin
-            ch_entry_state[store_channel_q][store_slot_q[1:0] + 2'd1] <= bus_q[16:0];
-            if (store_slot_q[1:0] != 2'd2) begin
-              event_q[store_slot_q[1:0] + 2'd1] <= !bus_positive;
-            end
+          if (!turbo_q && (store_slot_q[1:0] != 2'd2)) begin
+            event_q[store_slot_q[1:0] + 2'd1] <= !bus_positive;
           end
         end
         ENTRY_B_FIRST: begin
-          ch_entry_state[store_channel_q][2] <= bus_q[16:0];
           event_q[1] <= !bus_positive;
-        end
-        ENTRY_B_PLUS: begin
-          ch_entry_state[store_channel_q][3] <= bus_q[16:0];
         end
         ENTRY_END: begin
           ch_entry_events[store_channel_q] <= entry_events;
           ch_entry_stream[store_channel_q] <= entry_stream;
-          if (first_now_q) begin
-            seg_state_b[0] <= bus_q[16:0];
-          end
         end
 
         // Segment starts
@@ -1268,35 +1375,11 @@ module tcmux_param_unit #(
           seg_phase[store_engine_q] <= phase;
           seg_prime[store_boundary] <= 1'b0;
         end
-        SEGMENT_PLAIN, PUNCTURE_POSITION, WALK_END: begin
-          seg_position[store_engine_q] <= bus_q[15:0];
-          seg_input[store_engine_q] <= bus_q[15:0];
-        end
-        REPEAT_POSITION, TURBO_POSITION, TURBO_ZERO: begin
-          seg_position[store_engine_q] <= bus_q[15:0];
-        end
         REPEAT_INPUT: begin
-          seg_input[store_engine_q] <= bus_q[15:0];
           seg_prime[store_boundary] <= 1'b1;
-        end
-        SEGMENT_PLAIN_A, TURBO_ZERO_A: begin
-          seg_state_a[store_engine_q] <= bus_q[16:0];
-        end
-        SEGMENT_PLAIN_B, TURBO_ZERO_B: begin
-          seg_state_b[store_engine_q] <= bus_q[16:0];
-        end
-        STATE_STORE, WALK_PLUS: begin
-          if (store_stream_b_q) begin
-            seg_state_b[store_engine_q] <= bus_q[16:0];
-          end else begin
-            seg_state_a[store_engine_q] <= bus_q[16:0];
-          end
         end
         WALK_COUNT: begin
           seg_phase[store_engine_q] <= add_mod3(seg_phase[store_engine_q], stream_step(tti[0]));
-        end
-        ROW_END_WORD: begin
-          seg_end_word[store_engine_q - 1'b1] <= bus_q[9:0];
         end
         ROW_START_WORD: begin
           seg_start_word[store_engine_q] <= bus_q[9:0];
