@@ -311,28 +311,51 @@ module tcmux_param_unit #(
 
   logic [3:0]      active;
   logic [3:0][2:0] frame_number;
+  logic [3:0][2:0] column_of;
+  logic [3:0]      bank_of;
+  logic [3:0][1:0] phase_of;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       active[c] = (3'(c) < cfg_channels);
       frame_number[c] = build_cfn[2:0] & ((3'd1 << cfg_tti[c]) - 3'd1);
-      ch_bank[c] = build_cfn[3'(cfg_tti[c])];
+      bank_of[c] = build_cfn[3'(cfg_tti[c])];
       case (cfg_tti[c])
-        2'd0:    ch_column[c] = 3'd0;
-        2'd1:    ch_column[c] = frame_number[c];
-        2'd2:    ch_column[c] = {1'b0, frame_number[c][0], frame_number[c][1]};
-        default: ch_column[c] = {frame_number[c][0], frame_number[c][1], frame_number[c][2]};
+        2'd0:    column_of[c] = 3'd0;
+        2'd1:    column_of[c] = frame_number[c];
+        2'd2:    column_of[c] = {1'b0, frame_number[c][0], frame_number[c][1]};
+        default: column_of[c] = {frame_number[c][0], frame_number[c][1], frame_number[c][2]};
       endcase
 
       // Stream of frame bit 0 of a punctured turbo channel
       case (frame_number[c])
-        3'd1, 3'd4, 3'd7: ch_phase[c] = 2'd1;
-        3'd2, 3'd5:       ch_phase[c] = 2'd2;
-        default:          ch_phase[c] = 2'd0;
+        3'd1, 3'd4, 3'd7: phase_of[c] = 2'd1;
+        3'd2, 3'd5:       phase_of[c] = 2'd2;
+        default:          phase_of[c] = 2'd0;
       endcase
       if (cfg_tti[c] == 2'd2) begin
-        ch_phase[c] = (ch_phase[c] == 2'd0) ? 2'd0 : 2'd3 - ch_phase[c];
+        phase_of[c] = (phase_of[c] == 2'd0) ? 2'd0 : 2'd3 - phase_of[c];
       end
+    end
+  end
+
+  // Load the bank, column and phase on the build start
+  // The engines' column selection reads them, and from build_cfn through the decode that path missed
+  // 8.333 ns by 0.16 ns at placement.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ch_bank <= '0;
+      ch_column <= '0;
+      ch_phase <= '0;
+    end else if (!build_abort && (state_q == IDLE) && build_start) begin
+      ch_bank <= bank_of;
+      ch_column <= column_of;
+      ch_phase <= phase_of;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
       ch_input_bits[c] = active[c] ? tf_frame_bits[c][ch_bank[c]] : 16'd0;
     end
   end
