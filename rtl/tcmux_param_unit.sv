@@ -218,16 +218,17 @@ module tcmux_param_unit #(
     READY,
     SETTLE,
     OFFSET_QUOTIENT,
+    SCAN_TEST,
+    LIMIT_TEST,
+    CONV_TEST,
+    STREAM_TEST,
+    STREAM_SMALL_TEST,
+    SEGMENT_TEST,
+    OFFSET_TEST,
+    BASE_TEST,
     ARITH,
     DIVIDE_FIX
   } state_t;
-
-  typedef enum logic [1:0] {
-    A_ZERO,
-    A_ACC,
-    A_DOUBLE,
-    A_WEIGHT
-  } a_select_t;
 
   typedef enum logic [4:0] {
     B_ZERO,
@@ -236,13 +237,11 @@ module tcmux_param_unit #(
     B_WEIGHT,
     B_TEMP,
     B_TEMP_WIDE,
-    B_SPARE,
     B_TOTAL,
     B_TOTAL_PREV,
     B_BITS,
     B_RM,
     B_BASE,
-    B_PL,
     B_DATA,
     B_ROWS,
     B_AMOUNT,
@@ -252,11 +251,9 @@ module tcmux_param_unit #(
     B_PLUS,
     B_START_A,
     B_START_B,
-    B_OFFSET,
-    B_STATE_A,
-    B_STATE_B,
     B_CONSTANT,
-    B_GCD
+    B_GCD,
+    B_COUNT
   } b_select_t;
 
   state_t    state_q;
@@ -272,7 +269,7 @@ module tcmux_param_unit #(
   logic [5:0]              count_q;
   logic                    first_q;
   logic                    divide_q;
-  b_select_t               operand_q;
+  logic [B_COUNT-1:0]      operand_q;
   logic [7:0]              operand_constant_q;
 
   logic [23:0]             weight_q;
@@ -295,6 +292,7 @@ module tcmux_param_unit #(
   logic                    fits_q;
   logic                    negative_q;
   logic                    zero_q;
+  logic                    puncture_q;
   logic                    turbo_q;
   logic                    small_q;
   logic                    first_seen_q;
@@ -304,6 +302,18 @@ module tcmux_param_unit #(
   logic [2:0]              event_q;
   logic                    prime_q;
   logic                    systematic_q;
+  logic [1:0]              walk_phase_q;
+  logic [1:0]              walk_stream_q;
+  logic                    stepped_a_q;
+  logic                    stepped_b_q;
+
+  // Sum, and the last sum and its flags
+  logic [WIDTH-1:0]        sum;
+  logic [WIDTH-1:0]        bus_q;
+  logic [3:0]              bus_zero_q;
+  logic                    bus_negative;
+  logic                    bus_zero;
+  logic                    bus_positive;
 
   // ---------------------------------------------------------------------------
   // Values that follow from the CFN and the configuration
@@ -417,56 +427,57 @@ module tcmux_param_unit #(
     data_bits = frame_dual ? 15'd19200 : (15'd150 << (3'd6 - frame_sf));
   end
 
-  // Boundary being worked on
+  // Take the boundary's offset and states into registers a cycle after engine_q changes
+  // ROW_START_WORD, which steps engine_q, passes through SETTLE, and the unit reads a boundary's states
+  // two or more cycles after it stores them.
   logic [15:0] offset;
   logic [16:0] boundary_state_a;
   logic [16:0] boundary_state_b;
-  logic [1:0]  boundary_phase;
 
-  always_comb begin
-    offset = 16'd0;
-    boundary_state_a = 17'd0;
-    boundary_state_b = 17'd0;
-    boundary_phase = 2'd0;
-    for (int e = 1; e < NUM_ENGINES; e++) begin
-      if (int'(engine_q) == e) begin
-        offset = seg_position[e];
-        boundary_state_a = seg_state_a[e];
-        boundary_state_b = seg_state_b[e];
-        boundary_phase = seg_phase[e];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= 16'd0;
+      boundary_state_a <= 17'd0;
+      boundary_state_b <= 17'd0;
+    end else begin
+      offset <= 16'd0;
+      boundary_state_a <= 17'd0;
+      boundary_state_b <= 17'd0;
+      for (int e = 1; e < NUM_ENGINES; e++) begin
+        if (int'(engine_q) == e) begin
+          offset <= seg_position[e];
+          boundary_state_a <= seg_state_a[e];
+          boundary_state_b <= seg_state_b[e];
+        end
       end
     end
   end
 
-  // Word of a bit of the frame's column within the channel's region, taken from acc_q
-  logic [14:0] locate_raw;
-
-  assign locate_raw = (acc_q[14:0] << tti) | 15'(column);
-
-  // Shift table entry reached at the accumulated x*Q, and the column it fills
-  logic [17:0] shift_value;
+  // Values of acc_q that a step reads through logic, registered from the sum that loads it
+  // Only the state after such a step reads them, and that step always loads acc_q from the sum, so they
+  // are registered from every sum: the word of a bit of the frame's column (CHANNEL_LAST, ROW_LAST and
+  // ROW_PRIME), the column that the shift table entry at the accumulated x*Q fills (SHIFT_START and
+  // SHIFT_WALK), and the term 8*gcd(q, F)/F of an even step q from q's low bits (STEP_DOUBLE).
+  logic [4:0]  locate_offset;
   logic [2:0]  shift_column;
-  logic        shift_match;
+  logic [1:0]  common_power;
+  logic [9:0]  locate_word_q;
+  logic        shift_match_q;
+  logic [3:0]  gcd_step_q;
 
   always_comb begin
-    shift_value = acc_q[20:3];
-    shift_column = shift_value[2:0] & frame_mask;
+    locate_offset = 5'((acc_q[14:0] << tti) | 15'(column));
+
+    shift_column = sum[5:3] & frame_mask;
     if (turbo_q) begin
       shift_column = (3'd3 * shift_column + (stream_q ? 3'd2 : 3'd1)) & frame_mask;
     end
-    shift_match = (shift_column == column);
-  end
 
-  // Term 8*gcd(q, F)/F of an even step q, read from q's low bits in acc_q[5:3]
-  logic [1:0] common_power;
-  logic [3:0] gcd_step;
-
-  always_comb begin
-    if (acc_q[3]) begin
+    if (sum[3]) begin
       common_power = 2'd0;
-    end else if (acc_q[4]) begin
+    end else if (sum[4]) begin
       common_power = 2'd1;
-    end else if (acc_q[5]) begin
+    end else if (sum[5]) begin
       common_power = 2'd2;
     end else begin
       common_power = 2'd3;
@@ -474,7 +485,18 @@ module tcmux_param_unit #(
     if (common_power > tti) begin
       common_power = tti;
     end
-    gcd_step = acc_q[3] ? 4'd0 : ((4'd8 >> tti) << common_power);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locate_word_q <= 10'd0;
+      shift_match_q <= 1'b0;
+      gcd_step_q <= 4'd0;
+    end else begin
+      locate_word_q <= 10'(((sum[14:0] << tti) | 15'(column)) >> 5);
+      shift_match_q <= (shift_column == column);
+      gcd_step_q <= sum[3] ? 4'd0 : ((4'd8 >> tti) << common_power);
+    end
   end
 
   // Streams of a turbo channel's first three positions
@@ -512,23 +534,11 @@ module tcmux_param_unit #(
     end
   end
 
-  // Stream of the walked position of a punctured turbo boundary
-  logic [1:0] walk_stream;
-
-  assign walk_stream = systematic_q ? 2'd0 : boundary_phase;
-
-  // Puncturing flag of the channel, dN <= 0
-  logic puncture;
-
-  assign puncture = negative_q || zero_q;
-
   // Flags of the working registers
-  logic acc_zero;
   logic low_at_end;
   logic gap_zero;
 
   always_comb begin
-    acc_zero = (acc_q == '0);
     low_at_end = (low_q[15:0] == bits);
     gap_zero = (weight_q[15:0] == 16'd0);
   end
@@ -537,547 +547,558 @@ module tcmux_param_unit #(
   // Operand selection
   // ---------------------------------------------------------------------------
 
-  a_select_t   a_select;
-  b_select_t   b_select;
-  logic        b_invert;
-  logic        carry_in;
-  logic        shift_in;
-  logic        locate_in;
-  logic [7:0]  constant;
+  // Steps whose operands also depend on flags or data written on the way into them, decoded late from
+  // registers of their own cycle
+  typedef enum logic [4:0] {
+    L_CONV_QUOTIENT,
+    L_OFFSET_STORE,
+    L_CHANNEL_AMOUNT,
+    L_CHANNEL_POSITIONS,
+    L_SHIFT_WALK,
+    L_SHIFT_WALK_SMALL,
+    L_STREAM_AMOUNT,
+    L_STREAM_FOLD,
+    L_STREAM_ZERO,
+    L_TABLE,
+    L_TABLE_TURBO,
+    L_ENTRY_PLUS,
+    L_ENTRY_PLUS_TURBO,
+    L_ENTRY_B_PLUS,
+    L_WALK_STREAM,
+    L_WALK_PLUS,
+    L_ARITH,
+    L_DIVIDE_FIX,
+    L_COUNT
+  } late_t;
 
-  always_comb begin
-    a_select = A_ZERO;
-    b_select = B_ZERO;
-    b_invert = 1'b0;
-    carry_in = 1'b0;
-    shift_in = 1'b0;
-    locate_in = 1'b0;
-    constant = 8'd0;
-    case (state_q)
+  typedef struct packed {
+    logic               a_acc;
+    logic               a_double;
+    logic               a_weight;
+    logic               a_locate;
+    logic               a_spare;
+    logic               a_pl;
+    logic               a_offset;
+    logic [B_COUNT-1:0] b;
+    logic               invert;
+    logic               carry;
+    logic [7:0]         constant;
+    logic [L_COUNT-1:0] late;
+  } pick_t;
+
+  // Operands of a state, decoded in the cycle before it
+  // The channel's flags (turbo_q, puncture_q, negative_q), small_q, stream_q, prime_q, walk_stream_q,
+  // the stepped flags and the channel registers are read here. None of them changes on the edge into a
+  // state that reads them here, and the late steps above cover those that do.
+  function automatic pick_t operands_of(input state_t step);
+    pick_t pick;
+    logic  plain_small;
+    logic  plain_puncture;
+    logic  walk_b;
+    pick = '0;
+    plain_small = small_q && !turbo_q;
+    plain_puncture = puncture_q && !turbo_q;
+    walk_b = (walk_stream_q == 2'd2);
+    case (step)
       RM_FIRST, RM_TAKE: begin
-        b_select = B_RM;
+        pick.b[B_RM] = 1'b1;
       end
       RM_COMPARE: begin
-        a_select = A_ACC;
-        b_select = B_RM;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_RM] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
-      BASE_LAUNCH, BASE_STORE, SCAN_STORE, AMOUNT_DIVIDE, CONV_REMAINDER, EINI_LAUNCH, TURBO_ESTIMATE: begin
-        a_select = A_ACC;
+      BASE_LAUNCH, BASE_STORE, SCAN_STORE, AMOUNT_DIVIDE, CONV_REMAINDER, EINI_LAUNCH, TURBO_ESTIMATE,
+      OFFSET_COLUMN: begin
+        pick.a_acc = 1'b1;
       end
-      CHANNEL_REPEAT, STEP_DOUBLE, TURBO_PLUS, STREAM_MINUS: begin
-        a_select = A_DOUBLE;
+      CHANNEL_REPEAT, STEP_DOUBLE, TURBO_PLUS, STREAM_MINUS, SCAN_DOUBLE, ZERO_PLUS, CONV_PLUS, CONV_MINUS: begin
+        pick.a_double = 1'b1;
       end
       CONV_RATIO: begin
-        if (tti != 2'd0) begin
-          a_select = negative_q ? A_ZERO : A_ACC;
-          b_select = negative_q ? B_TEMP : B_ZERO;
-        end
+        pick.a_acc = (tti != 2'd0) && !negative_q;
+        pick.b[B_TEMP] = (tti != 2'd0) && negative_q;
       end
-      PUNCTURE_LAUNCH: begin
-        b_select = B_TEMP;
+      PUNCTURE_LAUNCH, SCAN_START, REPEAT_POSITION, TURBO_U, WALK_GAP: begin
+        pick.b[B_TEMP] = 1'b1;
       end
-      TURBO_BITS: begin
-        b_select = B_BITS;
+      TURBO_BITS, WEIGHT_NEXT, AMOUNT_NEXT, ZERO_BITS, CONV_BITS, CHANNEL_TRIPLETS, CONV_COMPLEMENT,
+      CONV_STEP: begin
+        pick.b[B_BITS] = 1'b1;
       end
       TURBO_U2: begin
-        a_select = A_ACC;
-        b_select = B_CONSTANT;
-        constant = 8'd2;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_CONSTANT] = 1'b1;
+        pick.constant = 8'd2;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
-      WALK_START: begin
-        b_select = B_OFFSET;
-      end
-      WEIGHT_NEXT, AMOUNT_NEXT, ZERO_BITS, CONV_BITS, CHANNEL_TRIPLETS: begin
-        b_select = B_BITS;
+      WALK_START, SEGMENT_CHECK: begin
+        pick.a_offset = 1'b1;
       end
       WEIGHT_ADD: begin
-        a_select = A_ACC;
-        b_select = B_WEIGHT;
+        pick.a_acc = 1'b1;
+        pick.b[B_WEIGHT] = 1'b1;
       end
       EMPTY: begin
-        b_select = B_WEIGHT;
+        pick.b[B_WEIGHT] = 1'b1;
       end
-      SCAN_START: begin
-        b_select = B_TEMP;
-      end
-      SCAN_COMPARE: begin
-        a_select = A_ACC;
-        b_select = B_WEIGHT;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
-      end
-      SCAN_DOUBLE, ZERO_PLUS, CONV_PLUS: begin
-        a_select = A_DOUBLE;
+      SCAN_COMPARE, CONV_DIVISOR, WALK_GAP_STORE: begin
+        pick.a_acc = 1'b1;
+        pick.b[B_WEIGHT] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       LIMIT_LAUNCH: begin
-        b_select = B_PL;
+        pick.a_pl = 1'b1;
       end
       LIMIT_COMPARE: begin
-        a_select = A_ACC;
-        b_select = B_TEMP_WIDE;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_TEMP_WIDE] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       AMOUNT_ADD: begin
-        a_select = A_ACC;
-        b_select = B_TEMP;
+        pick.a_acc = 1'b1;
+        pick.b[B_TEMP] = 1'b1;
       end
       AMOUNT_SCALE: begin
-        b_select = B_DATA;
+        pick.b[B_DATA] = 1'b1;
       end
       OFFSET_NEXT: begin
-        a_select = A_WEIGHT;
-        b_select = B_DATA;
+        pick.a_weight = 1'b1;
+        pick.b[B_DATA] = 1'b1;
       end
-      OFFSET_COLUMN: begin
-        a_select = A_ACC;
+      OFFSET_ROW, OFFSET_QUOTIENT, STREAM_QUOTIENT, TURBO_BASE, TURBO_THIRD, WALK_END: begin
+        pick.b[B_LOW] = 1'b1;
       end
-      OFFSET_ROW, OFFSET_QUOTIENT, CONV_QUOTIENT, STREAM_QUOTIENT, TURBO_BASE: begin
-        b_select = B_LOW;
-        carry_in = (state_q == CONV_QUOTIENT) && small_q && !acc_zero;
+      CONV_QUOTIENT: begin
+        pick.b[B_LOW] = 1'b1;
+        pick.late[L_CONV_QUOTIENT] = small_q;
       end
       OFFSET_DPDCH: begin
-        a_select = A_ACC;
-        b_select = B_ROWS;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_ROWS] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       OFFSET_STORE: begin
-        a_select = A_ACC;
-        b_select = flag_q ? B_ROWS : B_ZERO;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
+        pick.late[L_OFFSET_STORE] = 1'b1;
       end
       CHANNEL_TOTAL: begin
-        b_select = B_TOTAL;
+        pick.b[B_TOTAL] = 1'b1;
       end
-      CHANNEL_OUTPUTS: begin
-        a_select = A_ACC;
-        b_select = B_TOTAL_PREV;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+      CHANNEL_OUTPUTS, SEGMENT_OFFSET: begin
+        pick.a_acc = 1'b1;
+        pick.b[B_TOTAL_PREV] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
-      CHANNEL_DELTA: begin
-        a_select = A_ACC;
-        b_select = B_BITS;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+      CHANNEL_DELTA, CONV_SMALL: begin
+        pick.a_acc = (step == CHANNEL_DELTA);
+        pick.a_double = (step == CONV_SMALL);
+        pick.b[B_BITS] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       CHANNEL_AMOUNT: begin
-        a_select = negative_q ? A_ZERO : A_ACC;
-        b_select = negative_q ? B_ACC : B_ZERO;
-        b_invert = negative_q;
-        carry_in = negative_q;
+        pick.late[L_CHANNEL_AMOUNT] = 1'b1;
       end
       CHANNEL_POSITIONS: begin
-        b_select = (!negative_q && !zero_q) ? B_TEMP : B_BITS;
+        pick.late[L_CHANNEL_POSITIONS] = 1'b1;
       end
-      CHANNEL_LAST, ROW_LAST: begin
-        a_select = A_ACC;
-        b_invert = 1'b1;
+      CHANNEL_LAST, ROW_LAST, REPEAT_LAUNCH, TURBO_STEP: begin
+        pick.a_acc = 1'b1;
+        pick.invert = 1'b1;
       end
       CHANNEL_WORD, ROW_END_WORD, ROW_START_WORD: begin
-        locate_in = 1'b1;
-        b_select = B_BASE;
+        pick.a_locate = 1'b1;
+        pick.b[B_BASE] = 1'b1;
       end
       CHANNEL_FIRST: begin
-        b_select = B_BASE;
+        pick.b[B_BASE] = 1'b1;
       end
       ZERO_START, STREAM_OPEN: begin
-        carry_in = 1'b1;
+        pick.carry = 1'b1;
       end
       CONV_AMOUNT: begin
-        b_select = B_AMOUNT;
-      end
-      CONV_MINUS: begin
-        a_select = A_DOUBLE;
-      end
-      CONV_SMALL: begin
-        a_select = A_DOUBLE;
-        b_select = B_BITS;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
-      end
-      CONV_DIVISOR: begin
-        a_select = A_ACC;
-        b_select = B_WEIGHT;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
-      end
-      CONV_COMPLEMENT, CONV_STEP: begin
-        b_select = B_BITS;
+        pick.b[B_AMOUNT] = 1'b1;
       end
       STEP_GCD: begin
-        a_select = A_ACC;
-        b_select = B_GCD;
-        b_invert = !(small_q && !turbo_q);
-        carry_in = !(small_q && !turbo_q);
+        pick.a_acc = 1'b1;
+        pick.b[B_GCD] = 1'b1;
+        pick.invert = !plain_small;
+        pick.carry = !plain_small;
       end
       SHIFT_START: begin
-        b_select = (small_q && !turbo_q) ? B_ZERO : B_CONSTANT;
-        constant = 8'd7;
+        pick.b[B_CONSTANT] = !plain_small;
+        pick.constant = 8'd7;
       end
       SHIFT_WALK: begin
-        if (shift_match && turbo_q && small_q) begin
-          b_select = shift_value[0] ? B_WEIGHT : B_ZERO;
-        end else begin
-          a_select = A_ACC;
-          b_select = shift_match ? B_ZERO : B_TEMP;
-        end
+        pick.a_acc = !(turbo_q && small_q);
+        pick.late[L_SHIFT_WALK] = !(turbo_q && small_q);
+        pick.late[L_SHIFT_WALK_SMALL] = turbo_q && small_q;
       end
       EINI_REMAINDER: begin
-        a_select = A_DOUBLE;
-        carry_in = 1'b1;
-        if (turbo_q) begin
-          carry_in = 1'b0;
-          a_select = stream_q ? A_ACC : A_DOUBLE;
-        end
+        pick.a_acc = turbo_q && stream_q;
+        pick.a_double = !(turbo_q && stream_q);
+        pick.carry = !turbo_q;
       end
       CONV_START: begin
-        a_select = A_ACC;
-        b_select = puncture ? B_MINUS : B_ZERO;
-        b_invert = puncture;
-        carry_in = puncture;
+        pick.a_acc = 1'b1;
+        pick.b[B_MINUS] = puncture_q;
+        pick.invert = puncture_q;
+        pick.carry = puncture_q;
       end
-      TURBO_THIRD: begin
-        b_select = B_LOW;
-      end
-      TURBO_TRIPLETS: begin
-        a_select = A_DOUBLE;
-        b_select = B_THIRD;
+      TURBO_TRIPLETS, TURBO_X3, WALK_X3: begin
+        pick.a_double = 1'b1;
+        pick.b[B_THIRD] = 1'b1;
       end
       STREAM_AMOUNT: begin
-        b_select = B_HALF;
-        carry_in = !stream_q && amount_q[0];
+        pick.b[B_HALF] = 1'b1;
+        pick.late[L_STREAM_AMOUNT] = 1'b1;
       end
-      STREAM_RATIO: begin
-        b_select = B_THIRD;
+      STREAM_RATIO, TURBO_X, WALK_X: begin
+        pick.b[B_THIRD] = 1'b1;
       end
       STREAM_SMALL: begin
-        a_select = A_ACC;
-        b_select = B_CONSTANT;
-        constant = 8'd3;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_CONSTANT] = 1'b1;
+        pick.constant = 8'd3;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       STREAM_UNIT: begin
-        b_select = B_CONSTANT;
-        constant = 8'd8;
+        pick.b[B_CONSTANT] = 1'b1;
+        pick.constant = 8'd8;
       end
       STREAM_HALF: begin
-        a_select = A_ACC;
-        b_select = B_THIRD;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_THIRD] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       STREAM_FOLD: begin
-        a_select = A_ACC;
-        b_select = B_THIRD;
-        b_invert = !flag_q;
-        carry_in = !flag_q;
+        pick.a_acc = 1'b1;
+        pick.b[B_THIRD] = 1'b1;
+        pick.late[L_STREAM_FOLD] = 1'b1;
       end
       STREAM_ZERO: begin
-        a_select = acc_zero ? A_ZERO : A_ACC;
-        b_select = acc_zero ? (stream_q ? B_THIRD : B_PLUS) : B_ZERO;
+        pick.late[L_STREAM_ZERO] = 1'b1;
       end
       STREAM_START: begin
-        a_select = A_ACC;
-        b_select = stream_q ? B_HALF : B_MINUS;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_HALF] = stream_q;
+        pick.b[B_MINUS] = !stream_q;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       TABLE: begin
-        if (!turbo_q || slot_q < 4'd5) begin
-          if (slot_q == 4'd0 || slot_q == 4'd2 || slot_q == 4'd5 || slot_q == 4'd9) begin
-            a_select = (slot_q == 4'd0) ? A_ZERO : A_WEIGHT;
-            b_select = B_MINUS;
-          end else begin
-            a_select = A_ACC;
-            b_select = B_PLUS;
-            b_invert = 1'b1;
-            carry_in = 1'b1;
-          end
-        end else if (slot_q == 4'd5 || slot_q == 4'd7) begin
-          a_select = (slot_q == 4'd5) ? A_ZERO : A_WEIGHT;
-          b_select = B_HALF;
-        end else begin
-          a_select = A_ACC;
-          b_select = B_THIRD;
-          b_invert = 1'b1;
-          carry_in = 1'b1;
-        end
+        pick.late[L_TABLE] = !turbo_q;
+        pick.late[L_TABLE_TURBO] = turbo_q;
       end
-      ENTRY_FIRST: begin
-        b_select = B_START_A;
+      ENTRY_FIRST, SEGMENT_PLAIN_A, TURBO_ZERO_A: begin
+        pick.b[B_START_A] = 1'b1;
       end
-      ENTRY_MINUS: begin
-        a_select = A_ACC;
-        b_select = B_MINUS;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+      ENTRY_MINUS, PUNCTURE_SCALE, PUNCTURE_MINUS: begin
+        pick.a_acc = 1'b1;
+        pick.b[B_MINUS] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       ENTRY_PLUS: begin
-        if (turbo_q && !stepped_a) begin
-          b_select = B_START_A;
-        end else begin
-          a_select = A_ACC;
-          b_select = (turbo_q ? event_q[0] : event_q[slot_q[1:0]]) ? B_PLUS : B_ZERO;
-        end
+        pick.a_acc = !(turbo_q && !stepped_a_q);
+        pick.b[B_START_A] = turbo_q && !stepped_a_q;
+        pick.late[L_ENTRY_PLUS] = !turbo_q;
+        pick.late[L_ENTRY_PLUS_TURBO] = turbo_q && stepped_a_q;
       end
       ENTRY_B_FIRST, ENTRY_END, SEGMENT_PLAIN_B, TURBO_ZERO_B: begin
-        b_select = B_START_B;
+        pick.b[B_START_B] = 1'b1;
       end
       ENTRY_B_MINUS: begin
-        a_select = A_ACC;
-        b_select = B_HALF;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_HALF] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       ENTRY_B_PLUS: begin
-        if (!stepped_b) begin
-          b_select = B_START_B;
-        end else begin
-          a_select = A_ACC;
-          b_select = event_q[1] ? B_THIRD : B_ZERO;
-        end
-      end
-      SEGMENT_CHECK: begin
-        b_select = B_OFFSET;
+        pick.a_acc = stepped_b_q;
+        pick.b[B_START_B] = !stepped_b_q;
+        pick.late[L_ENTRY_B_PLUS] = stepped_b_q;
       end
       SEGMENT_COMPARE: begin
-        a_select = A_ACC;
-        b_select = B_TOTAL;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
-      end
-      SEGMENT_OFFSET: begin
-        a_select = A_ACC;
-        b_select = B_TOTAL_PREV;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
-      end
-      SEGMENT_PLAIN_A, TURBO_ZERO_A: begin
-        b_select = B_START_A;
-      end
-      REPEAT_LAUNCH: begin
-        a_select = A_ACC;
-        b_invert = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_TOTAL] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       NUMERATOR_PLUS: begin
-        a_select = A_ACC;
-        b_select = stream_q ? B_THIRD : B_PLUS;
-      end
-      NUMERATOR_START: begin
-        a_select = A_ACC;
-        b_select = stream_q ? B_START_B : B_START_A;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_THIRD] = stream_q;
+        pick.b[B_PLUS] = !stream_q;
       end
       STATE_MINUS: begin
-        a_select = A_ACC;
-        b_select = stream_q ? B_HALF : B_MINUS;
+        pick.a_acc = 1'b1;
+        pick.b[B_HALF] = stream_q;
+        pick.b[B_MINUS] = !stream_q;
+      end
+      NUMERATOR_START: begin
+        pick.a_acc = 1'b1;
+        pick.b[B_START_B] = stream_q;
+        pick.b[B_START_A] = !stream_q;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       STATE_PLUS: begin
-        a_select = A_ACC;
-        b_select = puncture && !turbo_q ? B_WEIGHT : (stream_q ? B_THIRD : B_PLUS);
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_WEIGHT] = plain_puncture;
+        pick.b[B_THIRD] = !plain_puncture && stream_q;
+        pick.b[B_PLUS] = !plain_puncture && !stream_q;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       STATE_STORE: begin
-        b_select = B_ACC;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
-      end
-      REPEAT_POSITION, TURBO_U, WALK_GAP: begin
-        b_select = B_TEMP;
+        pick.b[B_ACC] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       REPEAT_INPUT: begin
-        a_select = A_ACC;
-        b_select = B_LOW;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_LOW] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       PUNCTURE_PLUS: begin
-        b_select = B_PLUS;
-      end
-      PUNCTURE_SCALE: begin
-        a_select = A_ACC;
-        b_select = B_MINUS;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.b[B_PLUS] = 1'b1;
       end
       PUNCTURE_START: begin
-        a_select = A_ACC;
-        b_select = B_START_A;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_START_A] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
-      PUNCTURE_MINUS: begin
-        a_select = A_ACC;
-        b_select = B_MINUS;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
-      end
-      PUNCTURE_POSITION: begin
-        b_select = B_LOW;
-        carry_in = 1'b1;
-      end
-      TURBO_X, WALK_X: begin
-        b_select = B_THIRD;
-      end
-      TURBO_X3, WALK_X3: begin
-        a_select = A_DOUBLE;
-        b_select = B_THIRD;
+      PUNCTURE_POSITION, WALK_COUNT: begin
+        pick.b[B_LOW] = 1'b1;
+        pick.carry = 1'b1;
       end
       TURBO_KEPT: begin
-        a_select = A_ACC;
-        b_select = B_AMOUNT;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_AMOUNT] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       TURBO_SCALE, TURBO_U3: begin
-        a_select = A_DOUBLE;
-        b_select = B_ACC;
+        pick.a_double = 1'b1;
+        pick.b[B_ACC] = 1'b1;
       end
       TURBO_POSITION: begin
-        a_select = A_DOUBLE;
-        b_select = B_LOW;
-      end
-      TURBO_STEP: begin
-        a_select = A_ACC;
-        b_invert = 1'b1;
+        pick.a_double = 1'b1;
+        pick.b[B_LOW] = 1'b1;
       end
       TURBO_PRODUCED: begin
-        a_select = A_WEIGHT;
-        b_select = B_LOW;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_weight = 1'b1;
+        pick.b[B_LOW] = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
-      TURBO_B_LOAD: begin
-        b_select = B_SPARE;
-      end
-      WALK_GAP_STORE: begin
-        a_select = A_ACC;
-        b_select = B_WEIGHT;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+      TURBO_B_LOAD, ROW_LOAD, ROW_START: begin
+        pick.a_spare = 1'b1;
       end
       WALK_STREAM: begin
-        b_select = (walk_stream == 2'd2) ? B_STATE_B : B_STATE_A;
+        pick.late[L_WALK_STREAM] = 1'b1;
       end
       WALK_MINUS: begin
-        a_select = A_ACC;
-        b_select = (walk_stream == 2'd2) ? B_HALF : B_MINUS;
-        b_invert = 1'b1;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.b[B_HALF] = walk_b;
+        pick.b[B_MINUS] = !walk_b;
+        pick.invert = 1'b1;
+        pick.carry = 1'b1;
       end
       WALK_PLUS: begin
-        a_select = A_ACC;
-        b_select = flag_q ? ((walk_stream == 2'd2) ? B_THIRD : B_PLUS) : B_ZERO;
-      end
-      WALK_COUNT: begin
-        b_select = B_LOW;
-        carry_in = 1'b1;
+        pick.a_acc = 1'b1;
+        pick.late[L_WALK_PLUS] = 1'b1;
       end
       WALK_KEPT: begin
-        a_select = A_WEIGHT;
-        b_invert = 1'b1;
-      end
-      WALK_END: begin
-        b_select = B_LOW;
-      end
-      ROW_LOAD, ROW_START: begin
-        b_select = B_SPARE;
+        pick.a_weight = 1'b1;
+        pick.invert = 1'b1;
       end
       ROW_PRIME: begin
-        a_select = A_ACC;
-        b_invert = 1'b1;
-        carry_in = !prime_q;
+        pick.a_acc = 1'b1;
+        pick.invert = 1'b1;
+        pick.carry = !prime_q;
       end
       ARITH: begin
-        a_select = A_DOUBLE;
-        shift_in = divide_q && low_q[WIDTH-1];
-        constant = operand_constant_q;
-        if (divide_q) begin
-          b_select = operand_q;
-          b_invert = first_q || !acc_q[WIDTH-1];
-          carry_in = first_q || !acc_q[WIDTH-1];
-        end else begin
-          b_select = low_q[WIDTH-1] ? operand_q : B_ZERO;
-        end
+        pick.a_double = 1'b1;
+        pick.late[L_ARITH] = 1'b1;
       end
       DIVIDE_FIX: begin
-        a_select = A_ACC;
-        b_select = acc_q[WIDTH-1] ? operand_q : B_ZERO;
-        constant = operand_constant_q;
+        pick.a_acc = 1'b1;
+        pick.late[L_DIVIDE_FIX] = 1'b1;
       end
       default: begin
       end
     endcase
+    return pick;
+  endfunction
+
+  // Decode the operands of the next state a cycle ahead
+  // The state decode of about 150 states stood in front of the adder and took 3.5 ns at placement, so
+  // only the flags and data of the late steps are decoded in the adder's own cycle, from one register
+  // for each late step.
+  state_t             state_d;
+  pick_t              pick_d;
+  pick_t              pick_q;
+  logic [L_COUNT-1:0] late_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_q <= '0;
+      stepped_a_q <= 1'b0;
+      stepped_b_q <= 1'b0;
+    end else begin
+      pick_q <= pick_d;
+      stepped_a_q <= stepped_a;
+      stepped_b_q <= stepped_b;
+    end
+  end
+
+  assign late_q = pick_q.late;
+
+  // Conditions of the late steps
+  logic table_start;
+  logic table_half;
+  logic table_first;
+  logic walk_b;
+  logic shift_take;
+  logic arith_divide;
+
+  always_comb begin
+    table_start = (slot_q == 4'd0) || (slot_q == 4'd2) || (slot_q == 4'd5) || (slot_q == 4'd9);
+    table_half = (slot_q == 4'd5) || (slot_q == 4'd7);
+    table_first = late_q[L_TABLE] || (late_q[L_TABLE_TURBO] && (slot_q < 4'd5));
+    walk_b = (walk_stream_q == 2'd2);
+    shift_take = late_q[L_SHIFT_WALK_SMALL] && shift_match_q;
+    arith_divide = divide_q && (first_q || !acc_q[WIDTH-1]);
+  end
+
+  // Add the late steps' choices to the registered ones
+  // A threshold row starts from E_m alone or adds E_m to the row before, and each further slot
+  // subtracts E_p.
+  logic               a_acc;
+  logic               a_double;
+  logic               a_weight;
+  logic               a_state_a;
+  logic               a_state_b;
+  logic [B_COUNT-1:0] b_pick;
+  logic               b_invert;
+  logic               carry_in;
+  logic               shift_in;
+  logic               table_subtract;
+  logic               operand_skip;
+
+  always_comb begin
+    table_subtract = (table_first && !table_start) || (late_q[L_TABLE_TURBO] && !table_first && !table_half);
+    a_acc = pick_q.a_acc
+          | (late_q[L_CHANNEL_AMOUNT] && !bus_negative)
+          | (late_q[L_SHIFT_WALK_SMALL] && !shift_match_q)
+          | (late_q[L_STREAM_ZERO] && !bus_zero)
+          | table_subtract;
+    a_double = pick_q.a_double && !(late_q[L_ARITH] && first_q);
+    a_weight = pick_q.a_weight
+             | (table_first && table_start && (slot_q != 4'd0))
+             | (late_q[L_TABLE_TURBO] && !table_first && (slot_q == 4'd7));
+
+    b_pick = pick_q.b;
+    b_pick[B_TEMP] |= (late_q[L_CHANNEL_POSITIONS] && !puncture_q)
+                    | ((late_q[L_SHIFT_WALK] || late_q[L_SHIFT_WALK_SMALL]) && !shift_match_q);
+    b_pick[B_ROWS] |= late_q[L_OFFSET_STORE] && !bus_negative;
+    b_pick[B_ACC] |= late_q[L_CHANNEL_AMOUNT] && bus_negative;
+    b_pick[B_BITS] |= late_q[L_CHANNEL_POSITIONS] && puncture_q;
+    b_pick[B_WEIGHT] |= shift_take && acc_q[3];
+    b_pick[B_MINUS] |= table_first && table_start;
+    b_pick[B_PLUS] |= (late_q[L_STREAM_ZERO] && bus_zero && !stream_q)
+                    | (table_first && !table_start)
+                    | (late_q[L_ENTRY_PLUS] && event_q[slot_q[1:0]])
+                    | (late_q[L_ENTRY_PLUS_TURBO] && event_q[0])
+                    | (late_q[L_WALK_PLUS] && flag_q && !walk_b);
+    b_pick[B_THIRD] |= (late_q[L_STREAM_ZERO] && bus_zero && stream_q)
+                     | (late_q[L_TABLE_TURBO] && !table_first && !table_half)
+                     | (late_q[L_ENTRY_B_PLUS] && event_q[1])
+                     | (late_q[L_WALK_PLUS] && flag_q && walk_b);
+    b_pick[B_HALF] |= late_q[L_TABLE_TURBO] && !table_first && table_half;
+    a_state_a = late_q[L_WALK_STREAM] && !walk_b;
+    a_state_b = late_q[L_WALK_STREAM] && walk_b;
+
+    // A multiply adds its operand for a one in the multiplier, and a divide always takes it. The operand
+    // is cleared after the adder's selection, so that low_q and acc_q do not reach every select line.
+    b_pick = b_pick | operand_q;
+    operand_skip = (late_q[L_ARITH] && !divide_q && !low_q[WIDTH-1]) || (late_q[L_DIVIDE_FIX] && !acc_q[WIDTH-1]);
+
+    b_invert = pick_q.invert
+             | (late_q[L_CHANNEL_AMOUNT] && bus_negative)
+             | (late_q[L_STREAM_FOLD] && !bus_negative)
+             | table_subtract
+             | (late_q[L_ARITH] && arith_divide);
+    carry_in = pick_q.carry
+             | (late_q[L_CONV_QUOTIENT] && !bus_zero)
+             | (late_q[L_CHANNEL_AMOUNT] && bus_negative)
+             | (late_q[L_STREAM_AMOUNT] && !stream_q && amount_q[0])
+             | (late_q[L_STREAM_FOLD] && !bus_negative)
+             | table_subtract
+             | (late_q[L_ARITH] && arith_divide);
+    shift_in = late_q[L_ARITH] && divide_q && low_q[WIDTH-1];
   end
 
   // ---------------------------------------------------------------------------
   // The adder
   // ---------------------------------------------------------------------------
 
-  logic             first_step;
+  logic [7:0]       constant;
   logic [WIDTH-1:0] a_value;
   logic [WIDTH-1:0] b_value;
-  logic [WIDTH-1:0] sum;
   logic             sum_negative;
-  logic             sum_zero;
-  logic             sum_positive;
 
   always_comb begin
-    first_step = (state_q == ARITH) && first_q;
-    case (a_select)
-      A_ACC:    a_value = acc_q;
-      A_DOUBLE: a_value = {(first_step ? '0 : acc_q[WIDTH-2:0]), shift_in};
-      A_WEIGHT: a_value = WIDTH'(weight_q);
-      default:  a_value = '0;
-    endcase
-    if (locate_in) begin
-      a_value = WIDTH'(locate_raw[14:5]);
-    end
+    constant = pick_q.constant | ({8{late_q[L_ARITH] || late_q[L_DIVIDE_FIX]}} & operand_constant_q);
+    a_value = ({WIDTH{a_acc}} & acc_q)
+            | ({WIDTH{a_double}} & {acc_q[WIDTH-2:0], 1'b0})
+            | ({WIDTH{a_weight}} & WIDTH'(weight_q))
+            | ({WIDTH{pick_q.a_locate}} & WIDTH'(locate_word_q))
+            | ({WIDTH{pick_q.a_spare}} & WIDTH'(spare_q))
+            | ({WIDTH{pick_q.a_pl}} & WIDTH'(cfg_pl))
+            | ({WIDTH{pick_q.a_offset}} & WIDTH'(offset))
+            | ({WIDTH{a_state_a}} & WIDTH'($signed(boundary_state_a)))
+            | ({WIDTH{a_state_b}} & WIDTH'($signed(boundary_state_b)))
+            | WIDTH'(shift_in);
+    b_value = ({WIDTH{b_pick[B_ACC]}} & acc_q)
+            | ({WIDTH{b_pick[B_LOW]}} & WIDTH'(low_q[23:0]))
+            | ({WIDTH{b_pick[B_WEIGHT]}} & WIDTH'(weight_q))
+            | ({WIDTH{b_pick[B_TEMP]}} & WIDTH'(temp_q))
+            | ({WIDTH{b_pick[B_TEMP_WIDE]}} & WIDTH'({temp_q, 8'd0}))
+            | ({WIDTH{b_pick[B_TOTAL]}} & WIDTH'(total))
+            | ({WIDTH{b_pick[B_TOTAL_PREV]}} & WIDTH'(total_before))
+            | ({WIDTH{b_pick[B_BITS]}} & WIDTH'(bits))
+            | ({WIDTH{b_pick[B_RM]}} & WIDTH'(rm))
+            | ({WIDTH{b_pick[B_BASE]}} & WIDTH'(base))
+            | ({WIDTH{b_pick[B_DATA]}} & WIDTH'(data_bits))
+            | ({WIDTH{b_pick[B_ROWS]}} & WIDTH'(frame_rows))
+            | ({WIDTH{b_pick[B_AMOUNT]}} & WIDTH'(amount_q))
+            | ({WIDTH{b_pick[B_HALF]}} & WIDTH'(amount_q[15:1]))
+            | ({WIDTH{b_pick[B_THIRD]}} & WIDTH'(third_q))
+            | ({WIDTH{b_pick[B_MINUS]}} & WIDTH'(minus_q))
+            | ({WIDTH{b_pick[B_PLUS]}} & WIDTH'(plus_q))
+            | ({WIDTH{b_pick[B_START_A]}} & WIDTH'(start_a_q))
+            | ({WIDTH{b_pick[B_START_B]}} & WIDTH'(start_b_q))
+            | ({WIDTH{b_pick[B_CONSTANT]}} & WIDTH'(constant))
+            | ({WIDTH{b_pick[B_GCD]}} & WIDTH'(gcd_step_q));
 
-    case (b_select)
-      B_ACC:        b_value = acc_q;
-      B_LOW:        b_value = WIDTH'(low_q[23:0]);
-      B_WEIGHT:     b_value = WIDTH'(weight_q);
-      B_TEMP:       b_value = WIDTH'(temp_q);
-      B_TEMP_WIDE:  b_value = WIDTH'({temp_q, 8'd0});
-      B_SPARE:      b_value = WIDTH'(spare_q);
-      B_TOTAL:      b_value = WIDTH'(total);
-      B_TOTAL_PREV: b_value = WIDTH'(total_before);
-      B_BITS:       b_value = WIDTH'(bits);
-      B_RM:         b_value = WIDTH'(rm);
-      B_BASE:       b_value = WIDTH'(base);
-      B_PL:         b_value = WIDTH'(cfg_pl);
-      B_DATA:       b_value = WIDTH'(data_bits);
-      B_ROWS:       b_value = WIDTH'(frame_rows);
-      B_AMOUNT:     b_value = WIDTH'(amount_q);
-      B_HALF:       b_value = WIDTH'(amount_q[15:1]);
-      B_THIRD:      b_value = WIDTH'(third_q);
-      B_MINUS:      b_value = WIDTH'(minus_q);
-      B_PLUS:       b_value = WIDTH'(plus_q);
-      B_START_A:    b_value = WIDTH'(start_a_q);
-      B_START_B:    b_value = WIDTH'(start_b_q);
-      B_OFFSET:     b_value = WIDTH'(offset);
-      B_STATE_A:    b_value = WIDTH'($signed(boundary_state_a));
-      B_STATE_B:    b_value = WIDTH'($signed(boundary_state_b));
-      B_CONSTANT:   b_value = WIDTH'(constant);
-      B_GCD:        b_value = WIDTH'(gcd_step);
-      default:      b_value = '0;
-    endcase
-
+    b_value = b_value & {WIDTH{!operand_skip}};
     sum = a_value + (b_invert ? ~b_value : b_value) + WIDTH'(carry_in);
     sum_negative = sum[WIDTH-1];
-    sum_zero = (sum == '0);
-    sum_positive = !sum_negative && !sum_zero;
   end
 
 
@@ -1090,7 +1111,6 @@ module tcmux_param_unit #(
   // engine that formed it, so that neither the adder nor its flags drive their 1,300 loads and enables
   // in the same cycle.
   state_t                 store_q;
-  logic [WIDTH-1:0]       bus_q;
   logic [1:0]             store_channel_q;
   logic [3:0]             store_slot_q;
   logic [ENGINE_BITS-1:0] store_engine_q;
@@ -1113,18 +1133,25 @@ module tcmux_param_unit #(
       store_channel_q <= channel_q;
       store_slot_q <= slot_q;
       store_engine_q <= engine_q;
-      store_stream_b_q <= (state_q == STATE_STORE) ? stream_q : (walk_stream == 2'd2);
+      store_stream_b_q <= (state_q == STATE_STORE) ? stream_q : (walk_stream_q == 2'd2);
     end
   end
 
-  logic        bus_negative;
-  logic        bus_zero;
-  logic        bus_positive;
+
+  // Keep the zero flag of the sum in registers of their own, away from bus_q's loads, and in four parts
+  // to shorten the path behind the adder
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_zero_q <= '0;
+    end else begin
+      bus_zero_q <= {sum[37:29] == '0, sum[28:19] == '0, sum[18:10] == '0, sum[9:0] == '0};
+    end
+  end
   logic [16:0] table_value;
 
   always_comb begin
     bus_negative = bus_q[WIDTH-1];
-    bus_zero = (bus_q == '0);
+    bus_zero = &bus_zero_q;
     bus_positive = !bus_negative && !bus_zero;
 
     // Saturate the compared threshold slots and wrap the subtracted ones
@@ -1401,12 +1428,12 @@ module tcmux_param_unit #(
         REPEAT_INPUT: begin
           seg_prime[store_boundary] <= 1'b1;
         end
-        WALK_COUNT: begin
-          seg_phase[store_engine_q] <= add_mod3(seg_phase[store_engine_q], stream_step(tti[0]));
+        WALK_END: begin
+          seg_phase[store_engine_q] <= walk_phase_q;
         end
         ROW_START_WORD: begin
           seg_start_word[store_engine_q] <= bus_q[9:0];
-          seg_start_offset[store_engine_q] <= locate_raw[4:0];
+          seg_start_offset[store_engine_q] <= locate_offset;
         end
 
         default: begin
@@ -1429,11 +1456,437 @@ module tcmux_param_unit #(
     count_q <= steps;
     first_q <= 1'b1;
     divide_q <= divide;
-    operand_q <= source;
+    operand_q <= B_COUNT'(1) << source;
     operand_constant_q <= source_constant;
     return_q <= next;
-    state_q <= ARITH;
   endtask
+
+  // Next state
+  // No transition reads the adder's sum, so that the next state's operands can be decoded and
+  // registered in the same cycle. A step that branches on a result tests the registered copy in bus_q
+  // one cycle later.
+  task automatic go(input state_t next);
+    state_d = next;
+  endtask
+
+  assign pick_d = operands_of(state_d);
+
+  always_comb begin
+    if (build_abort) begin
+      go(IDLE);
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (build_start) begin
+            go(CLEAR);
+          end else begin
+            go(IDLE);
+          end
+        end
+        CLEAR:             go(RM_FIRST);
+        RM_FIRST:          go(SETTLE);
+        RM_COMPARE:        go(RM_TAKE);
+        RM_TAKE: begin
+          if (channel_q == 2'd3) begin
+            go(BASE_LAUNCH);
+          end else begin
+            go(SETTLE);
+          end
+        end
+        BASE_STORE:        go(SETTLE);
+        WEIGHT_NEXT: begin
+          if (channel_active) begin
+            go(ARITH);
+          end else begin
+            go(EMPTY);
+          end
+        end
+        WEIGHT_ADD: begin
+          if (channel_q == 2'd3) begin
+            go(EMPTY);
+          end else begin
+            go(SETTLE);
+          end
+        end
+        EMPTY:             go(SCAN_START);
+        SCAN_START:        go(SCAN_COMPARE);
+        SCAN_COMPARE:      go(SCAN_TEST);
+        SCAN_TEST: begin
+          if (!bus_negative || (code_q == lowest_code)) begin
+            go(SCAN_STORE);
+          end else begin
+            go(SCAN_DOUBLE);
+          end
+        end
+        SCAN_DOUBLE:       go(SCAN_COMPARE);
+        SCAN_STORE: begin
+          if (!fits_q && dual_allowed) begin
+            go(LIMIT_LAUNCH);
+          end else begin
+            go(FORMAT_SET);
+          end
+        end
+        LIMIT_COMPARE:     go(LIMIT_TEST);
+        LIMIT_TEST:        go(FORMAT_SET);
+        FORMAT_SET: begin
+          if (frame_empty) begin
+            go(FINAL);
+          end else begin
+            go(AMOUNT_START);
+          end
+        end
+        AMOUNT_START:      go(SETTLE);
+        AMOUNT_NEXT: begin
+          if (channel_active) begin
+            go(ARITH);
+          end else begin
+            if (channel_q == 2'd3) begin
+              go(OFFSET_START);
+            end else begin
+              go(SETTLE);
+            end
+          end
+        end
+        AMOUNT_ADD:        go(AMOUNT_SCALE);
+        AMOUNT_STORE: begin
+          if (channel_q == 2'd3) begin
+            go(OFFSET_START);
+          end else begin
+            go(SETTLE);
+          end
+        end
+        OFFSET_START: begin
+          if (NUM_ENGINES == 1) begin
+            go(SETTLE);
+          end else begin
+            go(OFFSET_NEXT);
+          end
+        end
+        OFFSET_COLUMN:     go(OFFSET_QUOTIENT);
+        OFFSET_QUOTIENT:   go(OFFSET_DPDCH);
+        OFFSET_DPDCH:      go(OFFSET_STORE);
+        OFFSET_STORE: begin
+          if (engine_q == ENGINE_BITS'(NUM_ENGINES - 1)) begin
+            go(CHANNEL_TOTAL);
+          end else begin
+            go(OFFSET_NEXT);
+          end
+        end
+        CHANNEL_TOTAL:     go(CHANNEL_OUTPUTS);
+        CHANNEL_OUTPUTS:   go(CHANNEL_REPEAT);
+        CHANNEL_REPEAT:    go(CHANNEL_DELTA);
+        CHANNEL_DELTA:     go(CHANNEL_AMOUNT);
+        CHANNEL_AMOUNT:    go(CHANNEL_POSITIONS);
+        CHANNEL_POSITIONS: go(CHANNEL_TRIPLETS);
+        CHANNEL_TRIPLETS:  go(CHANNEL_LAST);
+        CHANNEL_LAST:      go(CHANNEL_WORD);
+        CHANNEL_WORD: begin
+          if (first_now_q) begin
+            go(CHANNEL_FIRST);
+          end else begin
+            go(CHANNEL_KIND);
+          end
+        end
+        CHANNEL_FIRST:     go(CHANNEL_KIND);
+        CHANNEL_KIND: begin
+          if (zero_q) begin
+            go(ZERO_START);
+          end else begin
+            if (turbo_q) begin
+              go(TURBO_BITS);
+            end else begin
+              go(CONV_AMOUNT);
+            end
+          end
+        end
+        ZERO_START:        go(ZERO_BITS);
+        ZERO_BITS:         go(ZERO_PLUS);
+        ZERO_PLUS:         go(TABLE);
+        CONV_AMOUNT:       go(CONV_MINUS);
+        CONV_MINUS: begin
+          if (negative_q) begin
+            go(CONV_BITS);
+          end else begin
+            go(CONV_RATIO);
+          end
+        end
+        CONV_BITS:         go(CONV_PLUS);
+        CONV_PLUS:         go(CONV_RATIO);
+        CONV_RATIO: begin
+          if (tti == 2'd0) begin
+            go(EINI_REMAINDER);
+          end else begin
+            if (negative_q) begin
+              go(CONV_SMALL);
+            end else begin
+              go(ARITH);
+            end
+          end
+        end
+        CONV_REMAINDER:    go(CONV_SMALL);
+        CONV_SMALL:        go(CONV_TEST);
+        CONV_TEST: begin
+          if (!flag_q && !bus_positive) begin
+            go(CONV_STEP);
+          end else begin
+            go(CONV_COMPLEMENT);
+          end
+        end
+        CONV_COMPLEMENT:   go(CONV_DIVISOR);
+        CONV_DIVISOR:      go(CONV_STEP);
+        CONV_QUOTIENT:     go(STEP_DOUBLE);
+        STEP_DOUBLE: begin
+          if (count_q == 6'd1) begin
+            go(STEP_GCD);
+          end else begin
+            go(STEP_DOUBLE);
+          end
+        end
+        STEP_GCD:          go(SHIFT_START);
+        SHIFT_START:       go(SHIFT_WALK);
+        SHIFT_WALK: begin
+          if (!shift_match_q) begin
+            go(SHIFT_WALK);
+          end else begin
+            if (turbo_q && small_q) begin
+              go(EINI_LAUNCH);
+            end else begin
+              go(ARITH);
+            end
+          end
+        end
+        EINI_REMAINDER: begin
+          if (!turbo_q) begin
+            go(CONV_START);
+          end else begin
+            if (stream_q) begin
+              go(STREAM_ZERO);
+            end else begin
+              go(STREAM_HALF);
+            end
+          end
+        end
+        CONV_START:        go(TABLE);
+        TURBO_THIRD:       go(TURBO_PLUS);
+        TURBO_PLUS:        go(TURBO_TRIPLETS);
+        TURBO_TRIPLETS:    go(STREAM_AMOUNT);
+        STREAM_AMOUNT:     go(STREAM_TEST);
+        STREAM_TEST: begin
+          if (bus_zero) begin
+            go(STREAM_OPEN);
+          end else begin
+            if (stream_q) begin
+              go(STREAM_RATIO);
+            end else begin
+              go(STREAM_MINUS);
+            end
+          end
+        end
+        STREAM_MINUS:      go(STREAM_RATIO);
+        STREAM_QUOTIENT:   go(STREAM_SMALL);
+        STREAM_SMALL:      go(STREAM_SMALL_TEST);
+        STREAM_SMALL_TEST: begin
+          if (bus_negative) begin
+            go(STREAM_UNIT);
+          end else begin
+            go(STEP_DOUBLE);
+          end
+        end
+        STREAM_UNIT:       go(SHIFT_START);
+        STREAM_HALF:       go(STREAM_FOLD);
+        STREAM_FOLD:       go(STREAM_ZERO);
+        STREAM_ZERO:       go(STREAM_START);
+        STREAM_START: begin
+          if (stream_q) begin
+            go(TABLE);
+          end else begin
+            go(STREAM_AMOUNT);
+          end
+        end
+        STREAM_OPEN:       go(TABLE);
+        TABLE: begin
+          if (slot_q == (turbo_q ? 4'd9 : 4'd13)) begin
+            go(ENTRY_FIRST);
+          end else begin
+            go(TABLE);
+          end
+        end
+        ENTRY_FIRST:       go(ENTRY_MINUS);
+        ENTRY_MINUS:       go(ENTRY_PLUS);
+        ENTRY_PLUS: begin
+          if (turbo_q) begin
+            go(ENTRY_B_FIRST);
+          end else begin
+            if (slot_q[1:0] == 2'd2) begin
+              go(ENTRY_END);
+            end else begin
+              go(ENTRY_MINUS);
+            end
+          end
+        end
+        ENTRY_B_FIRST:     go(ENTRY_B_MINUS);
+        ENTRY_B_MINUS:     go(ENTRY_B_PLUS);
+        ENTRY_B_PLUS:      go(ENTRY_END);
+        ENTRY_END:         go(SEGMENT_CHECK);
+        SEGMENT_CHECK: begin
+          if (int'(engine_q) < NUM_ENGINES) begin
+            go(SEGMENT_COMPARE);
+          end else begin
+            go(CHANNEL_NEXT);
+          end
+        end
+        SEGMENT_COMPARE:   go(SEGMENT_TEST);
+        SEGMENT_TEST: begin
+          if (bus_negative) begin
+            go(SEGMENT_OFFSET);
+          end else begin
+            go(CHANNEL_NEXT);
+          end
+        end
+        SEGMENT_OFFSET:    go(OFFSET_TEST);
+        OFFSET_TEST: begin
+          if (turbo_q) begin
+            if (temp_q[23:1] == 23'd0) begin
+              go(TURBO_ZERO);
+            end else begin
+              go(TURBO_X);
+            end
+          end else if (bus_zero) begin
+            go(SEGMENT_PLAIN);
+          end else begin
+            if (puncture_q) begin
+              go(PUNCTURE_PLUS);
+            end else begin
+              go(REPEAT_LAUNCH);
+            end
+          end
+        end
+        SEGMENT_PLAIN:     go(SEGMENT_PLAIN_A);
+        SEGMENT_PLAIN_A:   go(SEGMENT_PLAIN_B);
+        SEGMENT_PLAIN_B:   go(ROW_LOAD);
+        NUMERATOR_PLUS:    go(NUMERATOR_START);
+        STATE_MINUS:       go(STATE_PLUS);
+        STATE_PLUS:        go(STATE_STORE);
+        STATE_STORE: begin
+          if (turbo_q) begin
+            go(TURBO_PRODUCED);
+          end else begin
+            if (puncture_q) begin
+              go(SEGMENT_PLAIN_B);
+            end else begin
+              go(REPEAT_POSITION);
+            end
+          end
+        end
+        REPEAT_POSITION:   go(REPEAT_INPUT);
+        REPEAT_INPUT:      go(SEGMENT_PLAIN_B);
+        PUNCTURE_PLUS:     go(PUNCTURE_SCALE);
+        PUNCTURE_SCALE:    go(PUNCTURE_LAUNCH);
+        PUNCTURE_START:    go(PUNCTURE_MINUS);
+        PUNCTURE_POSITION: go(STATE_MINUS);
+        TURBO_X:           go(TURBO_X3);
+        TURBO_X3:          go(TURBO_KEPT);
+        TURBO_KEPT:        go(TURBO_SCALE);
+        TURBO_SCALE:       go(TURBO_U);
+        TURBO_U:           go(TURBO_U2);
+        TURBO_U2:          go(TURBO_U3);
+        TURBO_BASE:        go(BASE_TEST);
+        BASE_TEST: begin
+          if (bus_zero) begin
+            go(TURBO_ZERO);
+          end else begin
+            go(TURBO_POSITION);
+          end
+        end
+        TURBO_POSITION:    go(TURBO_STEP);
+        TURBO_PRODUCED: begin
+          if (stream_q) begin
+            go(WALK_GAP);
+          end else begin
+            go(TURBO_B_LOAD);
+          end
+        end
+        TURBO_ZERO:        go(TURBO_ZERO_A);
+        TURBO_ZERO_A:      go(TURBO_ZERO_B);
+        TURBO_ZERO_B:      go(WALK_GAP);
+        WALK_GAP:          go(WALK_GAP_STORE);
+        WALK_GAP_STORE:    go(WALK_X);
+        WALK_X:            go(WALK_X3);
+        WALK_X3:           go(WALK_START);
+        WALK_START:        go(WALK_TEST);
+        WALK_TEST: begin
+          if (gap_zero || low_at_end) begin
+            go(WALK_END);
+          end else begin
+            go(WALK_STREAM);
+          end
+        end
+        WALK_STREAM: begin
+          if (walk_stream_q == 2'd0) begin
+            go(WALK_COUNT);
+          end else begin
+            go(WALK_MINUS);
+          end
+        end
+        WALK_MINUS:        go(WALK_PLUS);
+        WALK_PLUS:         go(WALK_COUNT);
+        WALK_COUNT: begin
+          if (flag_q) begin
+            go(WALK_TEST);
+          end else begin
+            go(WALK_KEPT);
+          end
+        end
+        WALK_KEPT:         go(WALK_TEST);
+        WALK_END:          go(ROW_LOAD);
+        ROW_LOAD:          go(ROW_LAST);
+        ROW_LAST:          go(ROW_END_WORD);
+        ROW_END_WORD:      go(ROW_START);
+        ROW_START:         go(ROW_PRIME);
+        ROW_PRIME:         go(ROW_START_WORD);
+        ROW_START_WORD:    go(SETTLE);
+        CHANNEL_NEXT: begin
+          if (channel_q == 2'd3) begin
+            go(FINAL);
+          end else begin
+            go(SETTLE);
+          end
+        end
+        FINAL:             go(READY);
+        READY: begin
+          if (build_done) begin
+            go(IDLE);
+          end else begin
+            go(READY);
+          end
+        end
+        SETTLE:            go(resume_q);
+        ARITH: begin
+          if (count_q != 6'd1) begin
+            go(ARITH);
+          end else begin
+            if (divide_q) begin
+              go(DIVIDE_FIX);
+            end else begin
+              go(return_q);
+            end
+          end
+        end
+        DIVIDE_FIX:        go(return_q);
+
+        // Steps that start a multiply or divide
+        BASE_LAUNCH, LIMIT_LAUNCH, AMOUNT_SCALE, AMOUNT_DIVIDE, OFFSET_NEXT, OFFSET_ROW, CONV_STEP,
+        EINI_LAUNCH, TURBO_BITS, STREAM_RATIO, REPEAT_LAUNCH, NUMERATOR_START, PUNCTURE_LAUNCH,
+        PUNCTURE_MINUS, TURBO_U3, TURBO_ESTIMATE, TURBO_STEP, TURBO_B_LOAD: begin
+          go(ARITH);
+        end
+
+        default: begin
+          go(IDLE);
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1445,7 +1898,7 @@ module tcmux_param_unit #(
       count_q <= 6'd0;
       first_q <= 1'b0;
       divide_q <= 1'b0;
-      operand_q <= B_ZERO;
+      operand_q <= '0;
       operand_constant_q <= 8'd0;
       weight_q <= 24'd0;
       temp_q <= 24'd0;
@@ -1466,47 +1919,45 @@ module tcmux_param_unit #(
       fits_q <= 1'b0;
       negative_q <= 1'b0;
       zero_q <= 1'b0;
+      puncture_q <= 1'b0;
       turbo_q <= 1'b0;
       small_q <= 1'b0;
       prime_q <= 1'b0;
       systematic_q <= 1'b0;
+      walk_phase_q <= 2'd0;
+      walk_stream_q <= 2'd0;
       frame_sf <= 3'd6;
       frame_dual <= 1'b0;
       frame_rows <= 9'd5;
     end else if (build_abort) begin
       state_q <= IDLE;
+      count_q <= 6'd0;
+      operand_q <= '0;
     end else begin
+      state_q <= state_d;
       case (state_q)
 
         IDLE: begin
           if (build_start) begin
             channel_q <= 2'd0;
-            state_q <= CLEAR;
           end
         end
 
         // Smallest RM of the active channels, channel 0 always counted
         CLEAR: begin
           weight_q <= sum[23:0];
-          state_q <= RM_FIRST;
         end
         RM_FIRST: begin
           acc_q <= sum;
           channel_q <= 2'd1;
           resume_q <= RM_COMPARE;
-          state_q <= SETTLE;
-        end
-        RM_COMPARE: begin
-          flag_q <= channel_active && sum_positive;
-          state_q <= RM_TAKE;
         end
         RM_TAKE: begin
-          if (flag_q) begin
+          if (channel_active && bus_positive) begin
             acc_q <= sum;
           end
           channel_q <= channel_q + 2'd1;
           resume_q <= RM_COMPARE;
-          state_q <= (channel_q == 2'd3) ? BASE_LAUNCH : SETTLE;
         end
 
         // SF 256 size 150 x RM_min
@@ -1517,65 +1968,52 @@ module tcmux_param_unit #(
           temp_q <= sum[23:0];
           channel_q <= 2'd0;
           resume_q <= WEIGHT_NEXT;
-          state_q <= SETTLE;
         end
 
         // W = sum of N x RM over the active channels
         WEIGHT_NEXT: begin
           if (channel_active) begin
             launch(WEIGHT_ADD, B_RM, 8'd0, 1'b0, 1'b0, 6'd21);
-          end else begin
-            state_q <= EMPTY;
           end
         end
         WEIGHT_ADD: begin
           weight_q <= sum[23:0];
           channel_q <= channel_q + 2'd1;
           resume_q <= WEIGHT_NEXT;
-          state_q <= (channel_q == 2'd3) ? EMPTY : SETTLE;
         end
         EMPTY: begin
           code_q <= 3'd6;
-          state_q <= SCAN_START;
         end
 
         // Scan SET0 from SF 256 down, doubling the single-DPDCH size
         SCAN_START: begin
           acc_q <= sum;
-          state_q <= SCAN_COMPARE;
         end
         SCAN_COMPARE: begin
-          fits_q <= !sum_negative;
           flag_q <= 1'b1;
-          if (!sum_negative || (code_q == lowest_code)) begin
-            state_q <= SCAN_STORE;
-          end else begin
-            state_q <= SCAN_DOUBLE;
-          end
+        end
+        SCAN_TEST: begin
+          fits_q <= !bus_negative;
         end
         SCAN_DOUBLE: begin
           acc_q <= sum;
           code_q <= code_q - 3'd1;
-          state_q <= SCAN_COMPARE;
         end
         SCAN_STORE: begin
           temp_q <= sum[23:0];
-          state_q <= (!fits_q && dual_allowed) ? LIMIT_LAUNCH : FORMAT_SET;
         end
 
         // PL x W against 256 times the chosen size
         LIMIT_LAUNCH: begin
           launch(LIMIT_COMPARE, B_WEIGHT, 8'd0, 1'b0, 1'b0, 6'd21);
         end
-        LIMIT_COMPARE: begin
-          flag_q <= sum_negative || sum_zero;
-          state_q <= FORMAT_SET;
+        LIMIT_TEST: begin
+          flag_q <= !bus_positive;
         end
         FORMAT_SET: begin
           frame_sf <= code_q;
           frame_rows <= 9'd5 << (3'd6 - code_q);
           frame_dual <= !fits_q && !flag_q && dual_allowed;
-          state_q <= frame_empty ? FINAL : AMOUNT_START;
         end
 
         // Z_i = floor(running sum x N_data / W)
@@ -1583,7 +2021,6 @@ module tcmux_param_unit #(
           temp_q <= sum[23:0];
           channel_q <= 2'd0;
           resume_q <= AMOUNT_NEXT;
-          state_q <= SETTLE;
         end
         AMOUNT_NEXT: begin
           if (channel_active) begin
@@ -1593,12 +2030,10 @@ module tcmux_param_unit #(
             total_q[channel_q] <= low_q[14:0];
             channel_q <= channel_q + 2'd1;
             resume_q <= AMOUNT_NEXT;
-            state_q <= (channel_q == 2'd3) ? OFFSET_START : SETTLE;
           end
         end
         AMOUNT_ADD: begin
           temp_q <= sum[23:0];
-          state_q <= AMOUNT_SCALE;
         end
         AMOUNT_SCALE: begin
           launch(AMOUNT_DIVIDE, B_TEMP, 8'd0, 1'b0, 1'b0, 6'd21);
@@ -1610,7 +2045,6 @@ module tcmux_param_unit #(
           total_q[channel_q] <= low_q[14:0];
           channel_q <= channel_q + 2'd1;
           resume_q <= AMOUNT_NEXT;
-          state_q <= (channel_q == 2'd3) ? OFFSET_START : SETTLE;
         end
 
         // Engine e starts at output bit floor(e x N_data / NUM_ENGINES)
@@ -1619,7 +2053,6 @@ module tcmux_param_unit #(
           engine_q <= ENGINE_BITS'(1);
           channel_q <= 2'd0;
           resume_q <= CHANNEL_TOTAL;
-          state_q <= (NUM_ENGINES == 1) ? SETTLE : OFFSET_NEXT;
         end
         OFFSET_NEXT: begin
           weight_q <= sum[23:0];
@@ -1628,20 +2061,11 @@ module tcmux_param_unit #(
         OFFSET_ROW: begin
           launch(OFFSET_COLUMN, B_CONSTANT, 8'd30, 1'b1, 1'b0, 6'd21);
         end
-        OFFSET_COLUMN: begin
-          state_q <= OFFSET_QUOTIENT;
-        end
         OFFSET_QUOTIENT: begin
           acc_q <= sum;
-          state_q <= OFFSET_DPDCH;
-        end
-        OFFSET_DPDCH: begin
-          flag_q <= !sum_negative;
-          state_q <= OFFSET_STORE;
         end
         OFFSET_STORE: begin
           engine_q <= engine_q + 1'b1;
-          state_q <= (engine_q == ENGINE_BITS'(NUM_ENGINES - 1)) ? CHANNEL_TOTAL : OFFSET_NEXT;
           if (engine_q == ENGINE_BITS'(NUM_ENGINES - 1)) begin
             engine_q <= ENGINE_BITS'(1);
           end
@@ -1650,44 +2074,29 @@ module tcmux_param_unit #(
         // Output bits, dN and positions of the channel
         CHANNEL_TOTAL: begin
           acc_q <= sum;
-          state_q <= CHANNEL_OUTPUTS;
         end
         CHANNEL_OUTPUTS: begin
           acc_q <= sum;
           temp_q <= sum[23:0];
-          state_q <= CHANNEL_REPEAT;
         end
         CHANNEL_REPEAT: begin
           plus_q <= sum[17:0];
-          state_q <= CHANNEL_DELTA;
         end
         CHANNEL_DELTA: begin
           acc_q <= sum;
-          negative_q <= sum_negative;
-          zero_q <= sum_zero;
-          turbo_q <= coded_turbo && sum_negative;
-          state_q <= CHANNEL_AMOUNT;
         end
         CHANNEL_AMOUNT: begin
+          negative_q <= bus_negative;
+          zero_q <= bus_zero;
+          puncture_q <= !bus_positive;
+          turbo_q <= coded_turbo && bus_negative;
           amount_q <= sum[15:0];
-          state_q <= CHANNEL_POSITIONS;
-        end
-        CHANNEL_POSITIONS: begin
-          state_q <= CHANNEL_TRIPLETS;
         end
         CHANNEL_TRIPLETS: begin
           acc_q <= sum;
-          state_q <= CHANNEL_LAST;
         end
         CHANNEL_LAST: begin
           acc_q <= sum;
-          state_q <= CHANNEL_WORD;
-        end
-        CHANNEL_WORD: begin
-          state_q <= first_now_q ? CHANNEL_FIRST : CHANNEL_KIND;
-        end
-        CHANNEL_FIRST: begin
-          state_q <= CHANNEL_KIND;
         end
         CHANNEL_KIND: begin
           start_b_q <= 19'(sum);
@@ -1695,77 +2104,60 @@ module tcmux_param_unit #(
           stream_q <= 1'b0;
           if (zero_q) begin
             minus_q <= sum[17:0];
-            state_q <= ZERO_START;
-          end else if (turbo_q) begin
-            state_q <= TURBO_BITS;
-          end else begin
-            state_q <= CONV_AMOUNT;
           end
         end
 
         // dN = 0: E_m = 0, E_p = 2N, s = 1
         ZERO_START: begin
           start_a_q <= 19'(sum);
-          state_q <= ZERO_BITS;
         end
         ZERO_BITS: begin
           acc_q <= sum;
-          state_q <= ZERO_PLUS;
         end
         ZERO_PLUS: begin
           plus_q <= sum[17:0];
           slot_q <= 4'd0;
-          state_q <= TABLE;
         end
 
         // Convolutional pattern: E_m = 2 abs(dN), E_p = 2N or 2(N + dN)
         CONV_AMOUNT: begin
           acc_q <= sum;
-          state_q <= CONV_MINUS;
         end
         CONV_MINUS: begin
           minus_q <= sum[17:0];
-          state_q <= negative_q ? CONV_BITS : CONV_RATIO;
         end
         CONV_BITS: begin
           acc_q <= sum;
-          state_q <= CONV_PLUS;
         end
         CONV_PLUS: begin
           plus_q <= sum[17:0];
-          state_q <= CONV_RATIO;
         end
         CONV_RATIO: begin
           if (tti == 2'd0) begin
             // F = 1 has S = 0, so e_ini = 1
             acc_q <= sum;
-            state_q <= EINI_REMAINDER;
           end else if (negative_q) begin
             // R = dN mod N is the output count when dN < 0
             acc_q <= sum;
             weight_q <= sum[23:0];
-            flag_q <= sum_zero;
-            state_q <= CONV_SMALL;
           end else begin
             launch(CONV_REMAINDER, B_BITS, 8'd0, 1'b1, 1'b0, 6'd21);
           end
         end
         CONV_REMAINDER: begin
           weight_q <= sum[23:0];
-          flag_q <= sum_zero;
-          state_q <= CONV_SMALL;
         end
         CONV_SMALL: begin
-          small_q <= !flag_q && !sum_positive;
-          state_q <= (!flag_q && !sum_positive) ? CONV_STEP : CONV_COMPLEMENT;
+          flag_q <= bus_zero;
+        end
+        CONV_TEST: begin
+          small_q <= !flag_q && !bus_positive;
         end
         CONV_COMPLEMENT: begin
           acc_q <= sum;
-          state_q <= CONV_DIVISOR;
         end
         CONV_DIVISOR: begin
           weight_q <= sum[23:0];
-          state_q <= CONV_STEP;
         end
         CONV_STEP: begin
           launch(CONV_QUOTIENT, B_WEIGHT, 8'd0, 1'b1, 1'b0, 6'd21);
@@ -1773,33 +2165,25 @@ module tcmux_param_unit #(
         CONV_QUOTIENT: begin
           acc_q <= sum;
           count_q <= 6'd3;
-          state_q <= STEP_DOUBLE;
         end
 
         // M = 8 abs(q) +- gcd term, the step of x Q / 8 in magnitude
         STEP_DOUBLE: begin
           acc_q <= sum;
           count_q <= count_q - 6'd1;
-          state_q <= (count_q == 6'd1) ? STEP_GCD : STEP_DOUBLE;
         end
         STEP_GCD: begin
           temp_q <= sum[23:0];
-          state_q <= SHIFT_START;
         end
         SHIFT_START: begin
           acc_q <= sum;
-          state_q <= SHIFT_WALK;
         end
 
         // Walk x over the frames until the entry of the frame's own column
         SHIFT_WALK: begin
           acc_q <= sum;
-          if (shift_match) begin
-            if (turbo_q && small_q) begin
-              state_q <= EINI_LAUNCH;
-            end else begin
-              launch(EINI_LAUNCH, turbo_q ? B_WEIGHT : B_AMOUNT, 8'd0, 1'b0, 1'b0, 6'd18 - 6'(tti));
-            end
+          if (shift_match_q && !(turbo_q && small_q)) begin
+            launch(EINI_LAUNCH, turbo_q ? B_WEIGHT : B_AMOUNT, 8'd0, 1'b0, 1'b0, 6'd18 - 6'(tti));
           end
         end
 
@@ -1809,18 +2193,10 @@ module tcmux_param_unit #(
         end
         EINI_REMAINDER: begin
           acc_q <= sum;
-          if (!turbo_q) begin
-            state_q <= CONV_START;
-          end else if (stream_q) begin
-            state_q <= STREAM_ZERO;
-          end else begin
-            state_q <= STREAM_HALF;
-          end
         end
         CONV_START: begin
           start_a_q <= 19'(sum);
           slot_q <= 4'd0;
-          state_q <= TABLE;
         end
 
         // Punctured turbo: X, 2X, 3X, then each parity stream
@@ -1830,79 +2206,52 @@ module tcmux_param_unit #(
         TURBO_THIRD: begin
           acc_q <= sum;
           third_q <= sum[14:0];
-          state_q <= TURBO_PLUS;
         end
         TURBO_PLUS: begin
           plus_q <= sum[17:0];
-          state_q <= TURBO_TRIPLETS;
-        end
-        TURBO_TRIPLETS: begin
-          state_q <= STREAM_AMOUNT;
         end
         STREAM_AMOUNT: begin
           acc_q <= sum;
           weight_q <= sum[23:0];
-          if (sum_zero) begin
-            state_q <= STREAM_OPEN;
-          end else if (!stream_q) begin
-            state_q <= STREAM_MINUS;
-          end else begin
-            state_q <= STREAM_RATIO;
-          end
         end
         STREAM_MINUS: begin
           minus_q <= sum[17:0];
-          state_q <= STREAM_RATIO;
         end
         STREAM_RATIO: begin
           launch(STREAM_QUOTIENT, B_WEIGHT, 8'd0, 1'b1, 1'b0, 6'd21);
         end
         STREAM_QUOTIENT: begin
           acc_q <= sum;
-          state_q <= STREAM_SMALL;
         end
-        STREAM_SMALL: begin
-          small_q <= sum_negative;
-          if (sum_negative) begin
-            state_q <= STREAM_UNIT;
-          end else begin
+        STREAM_SMALL_TEST: begin
+          small_q <= bus_negative;
+          if (!bus_negative) begin
             count_q <= 6'd3;
-            state_q <= STEP_DOUBLE;
           end
         end
         STREAM_UNIT: begin
           temp_q <= sum[23:0];
-          state_q <= SHIFT_START;
         end
 
         // Parity 1: e_ini = (2r + X) mod 2X, or 2X for 0
-        STREAM_HALF: begin
-          flag_q <= sum_negative;
-          state_q <= STREAM_FOLD;
-        end
         STREAM_FOLD: begin
           acc_q <= sum;
-          state_q <= STREAM_ZERO;
         end
         STREAM_ZERO: begin
           acc_q <= sum;
-          state_q <= STREAM_START;
         end
         STREAM_START: begin
           if (stream_q) begin
             start_b_q <= 19'(sum);
             slot_q <= 4'd0;
-            state_q <= TABLE;
           end else begin
             start_a_q <= 19'(sum);
             stream_q <= 1'b1;
-            state_q <= STREAM_AMOUNT;
           end
         end
         STREAM_OPEN: begin
           start_b_q <= 19'(sum);
           slot_q <= 4'd0;
-          state_q <= TABLE;
         end
 
         // Thresholds k E_m - w E_p, row by row
@@ -1915,7 +2264,6 @@ module tcmux_param_unit #(
           slot_q <= slot_q + 4'd1;
           if (slot_q == (turbo_q ? 4'd9 : 4'd13)) begin
             slot_q <= 4'd0;
-            state_q <= ENTRY_FIRST;
           end
         end
 
@@ -1923,34 +2271,21 @@ module tcmux_param_unit #(
         ENTRY_FIRST: begin
           acc_q <= sum;
           slot_q <= 4'd0;
-          state_q <= ENTRY_MINUS;
         end
         ENTRY_MINUS: begin
           acc_q <= sum;
-          state_q <= ENTRY_PLUS;
         end
         ENTRY_PLUS: begin
           acc_q <= sum;
-          if (turbo_q) begin
-            state_q <= ENTRY_B_FIRST;
-          end else begin
+          if (!turbo_q) begin
             slot_q <= slot_q + 4'd1;
-            state_q <= (slot_q[1:0] == 2'd2) ? ENTRY_END : ENTRY_MINUS;
           end
         end
         ENTRY_B_FIRST: begin
           acc_q <= sum;
-          state_q <= ENTRY_B_MINUS;
         end
         ENTRY_B_MINUS: begin
           acc_q <= sum;
-          state_q <= ENTRY_B_PLUS;
-        end
-        ENTRY_B_PLUS: begin
-          state_q <= ENTRY_END;
-        end
-        ENTRY_END: begin
-          state_q <= SEGMENT_CHECK;
         end
 
         // Boundaries that fall in this channel
@@ -1958,34 +2293,15 @@ module tcmux_param_unit #(
           acc_q <= sum;
           prime_q <= 1'b0;
           stream_q <= 1'b0;
-          state_q <= (int'(engine_q) < NUM_ENGINES) ? SEGMENT_COMPARE : CHANNEL_NEXT;
-        end
-        SEGMENT_COMPARE: begin
-          state_q <= sum_negative ? SEGMENT_OFFSET : CHANNEL_NEXT;
         end
         SEGMENT_OFFSET: begin
           acc_q <= sum;
           temp_q <= sum[23:0];
-          if (turbo_q) begin
-            state_q <= (sum[23:1] == 23'd0) ? TURBO_ZERO : TURBO_X;
-          end else if (sum_zero) begin
-            state_q <= SEGMENT_PLAIN;
-          end else if (puncture) begin
-            state_q <= PUNCTURE_PLUS;
-          end else begin
-            state_q <= REPEAT_LAUNCH;
-          end
+          walk_phase_q <= phase;
         end
         SEGMENT_PLAIN: begin
           acc_q <= sum;
           spare_q <= sum[15:0];
-          state_q <= SEGMENT_PLAIN_A;
-        end
-        SEGMENT_PLAIN_A: begin
-          state_q <= SEGMENT_PLAIN_B;
-        end
-        SEGMENT_PLAIN_B: begin
-          state_q <= ROW_LOAD;
         end
 
         // Repetition: d = floor(((u - 1) E_m - s + E_p) / E_p) events before position u
@@ -1994,7 +2310,6 @@ module tcmux_param_unit #(
         end
         NUMERATOR_PLUS: begin
           acc_q <= sum;
-          state_q <= NUMERATOR_START;
         end
         NUMERATOR_START: begin
           launch(STATE_MINUS, stream_q ? B_THIRD : B_PLUS, 8'd0, 1'b1, 1'b1, 6'd38);
@@ -2003,79 +2318,56 @@ module tcmux_param_unit #(
         // State E - r - E_m, formed as -(r + E_m - E)
         STATE_MINUS: begin
           acc_q <= sum;
-          state_q <= STATE_PLUS;
         end
         STATE_PLUS: begin
           acc_q <= sum;
-          state_q <= STATE_STORE;
-        end
-        STATE_STORE: begin
-          if (turbo_q) begin
-            state_q <= TURBO_PRODUCED;
-          end else if (puncture) begin
-            state_q <= SEGMENT_PLAIN_B;
-          end else begin
-            state_q <= REPEAT_POSITION;
-          end
         end
         REPEAT_POSITION: begin
           acc_q <= sum;
-          state_q <= REPEAT_INPUT;
         end
         REPEAT_INPUT: begin
           spare_q <= sum[15:0];
           prime_q <= 1'b1;
-          state_q <= SEGMENT_PLAIN_B;
         end
 
         // Puncturing: position floor((u E_p - s - E_m) / (E_p - E_m)) + 1
         PUNCTURE_PLUS: begin
           acc_q <= sum;
-          state_q <= PUNCTURE_SCALE;
         end
         PUNCTURE_SCALE: begin
           weight_q <= sum[23:0];
-          state_q <= PUNCTURE_LAUNCH;
         end
         PUNCTURE_LAUNCH: begin
           launch(PUNCTURE_START, B_PLUS, 8'd0, 1'b0, 1'b0, 6'd21);
         end
         PUNCTURE_START: begin
           acc_q <= sum;
-          state_q <= PUNCTURE_MINUS;
         end
         PUNCTURE_MINUS: begin
           launch(PUNCTURE_POSITION, B_WEIGHT, 8'd0, 1'b1, 1'b1, 6'd38);
         end
         PUNCTURE_POSITION: begin
           spare_q <= sum[15:0];
-          state_q <= STATE_MINUS;
         end
 
         // Punctured turbo: j_0 = floor(3 (u - 2) X / (3 (3X - abs(dN)))), then each stream
         TURBO_X: begin
           acc_q <= sum;
-          state_q <= TURBO_X3;
         end
         TURBO_X3: begin
           acc_q <= sum;
-          state_q <= TURBO_KEPT;
         end
         TURBO_KEPT: begin
           acc_q <= sum;
-          state_q <= TURBO_SCALE;
         end
         TURBO_SCALE: begin
           weight_q <= sum[23:0];
-          state_q <= TURBO_U;
         end
         TURBO_U: begin
           acc_q <= sum;
-          state_q <= TURBO_U2;
         end
         TURBO_U2: begin
           acc_q <= sum;
-          state_q <= TURBO_U3;
         end
         TURBO_U3: begin
           launch(TURBO_ESTIMATE, B_THIRD, 8'd0, 1'b0, 1'b0, 6'd21);
@@ -2085,15 +2377,9 @@ module tcmux_param_unit #(
         end
         TURBO_BASE: begin
           acc_q <= sum;
-          if (sum_zero) begin
-            state_q <= TURBO_ZERO;
-          end else begin
-            state_q <= TURBO_POSITION;
-          end
         end
         TURBO_POSITION: begin
           weight_q <= sum[23:0];
-          state_q <= TURBO_STEP;
         end
         TURBO_STEP: begin
           acc_q <= sum;
@@ -2102,12 +2388,7 @@ module tcmux_param_unit #(
         end
         TURBO_PRODUCED: begin
           weight_q <= sum[23:0];
-          if (stream_q) begin
-            state_q <= WALK_GAP;
-          end else begin
-            stream_q <= 1'b1;
-            state_q <= TURBO_B_LOAD;
-          end
+          stream_q <= 1'b1;
         end
         TURBO_B_LOAD: begin
           launch(NUMERATOR_PLUS, B_HALF, 8'd0, 1'b0, 1'b0, 6'd21);
@@ -2116,110 +2397,70 @@ module tcmux_param_unit #(
         // Walk from the start of the channel
         TURBO_ZERO: begin
           weight_q <= sum[23:0];
-          state_q <= TURBO_ZERO_A;
-        end
-        TURBO_ZERO_A: begin
-          state_q <= TURBO_ZERO_B;
-        end
-        TURBO_ZERO_B: begin
-          state_q <= WALK_GAP;
         end
 
         // One position per step until u bits are kept
         WALK_GAP: begin
           acc_q <= sum;
-          state_q <= WALK_GAP_STORE;
         end
         WALK_GAP_STORE: begin
           weight_q <= sum[23:0];
-          state_q <= WALK_X;
         end
         WALK_X: begin
           acc_q <= sum;
-          state_q <= WALK_X3;
         end
         WALK_X3: begin
           spare_q <= sum[15:0];
-          state_q <= WALK_START;
         end
         WALK_START: begin
           low_q <= sum;
           systematic_q <= 1'b0;
-          state_q <= WALK_TEST;
         end
         WALK_TEST: begin
           // Positions only rise from below 3X, so the last 0 to 2 begin where the position meets 3X
           systematic_q <= systematic_q || (low_q[15:0] == spare_q);
-          state_q <= (gap_zero || low_at_end) ? WALK_END : WALK_STREAM;
+          walk_stream_q <= (systematic_q || (low_q[15:0] == spare_q)) ? 2'd0 : walk_phase_q;
         end
         WALK_STREAM: begin
           acc_q <= sum;
-          flag_q <= !sum_positive && (walk_stream != 2'd0);
-          state_q <= (walk_stream == 2'd0) ? WALK_COUNT : WALK_MINUS;
+          flag_q <= 1'b0;
         end
         WALK_MINUS: begin
           acc_q <= sum;
-          state_q <= WALK_PLUS;
-        end
-        WALK_PLUS: begin
-          state_q <= WALK_COUNT;
+          flag_q <= !bus_positive;
         end
         WALK_COUNT: begin
           low_q <= sum;
-          state_q <= flag_q ? WALK_TEST : WALK_KEPT;
+          walk_phase_q <= add_mod3(walk_phase_q, stream_step(tti[0]));
         end
         WALK_KEPT: begin
           weight_q <= sum[23:0];
-          state_q <= WALK_TEST;
         end
         WALK_END: begin
           spare_q <= sum[15:0];
-          state_q <= ROW_LOAD;
         end
 
         // First-interleaver words around the boundary
         ROW_LOAD: begin
           acc_q <= sum;
-          state_q <= ROW_LAST;
         end
         ROW_LAST: begin
           acc_q <= sum;
-          state_q <= ROW_END_WORD;
-        end
-        ROW_END_WORD: begin
-          state_q <= ROW_START;
         end
         ROW_START: begin
           acc_q <= sum;
-          state_q <= ROW_PRIME;
         end
         ROW_PRIME: begin
           acc_q <= sum;
-          state_q <= ROW_START_WORD;
         end
         ROW_START_WORD: begin
           engine_q <= engine_q + 1'b1;
-          state_q <= SEGMENT_CHECK;
+          resume_q <= SEGMENT_CHECK;
         end
 
         CHANNEL_NEXT: begin
           channel_q <= channel_q + 2'd1;
           resume_q <= CHANNEL_TOTAL;
-          state_q <= (channel_q == 2'd3) ? FINAL : SETTLE;
-        end
-
-        // Hand over to the engines
-        FINAL: begin
-          state_q <= READY;
-        end
-        READY: begin
-          if (build_done) begin
-            state_q <= IDLE;
-          end
-        end
-
-        SETTLE: begin
-          state_q <= resume_q;
         end
 
         // Multiply and divide steps
@@ -2228,17 +2469,16 @@ module tcmux_param_unit #(
           low_q <= {low_q[WIDTH-2:0], divide_q && !sum_negative};
           first_q <= 1'b0;
           count_q <= count_q - 6'd1;
-          if (count_q == 6'd1) begin
-            state_q <= divide_q ? DIVIDE_FIX : return_q;
+          if ((count_q == 6'd1) && !divide_q) begin
+            operand_q <= '0;
           end
         end
         DIVIDE_FIX: begin
           acc_q <= sum;
-          state_q <= return_q;
+          operand_q <= '0;
         end
 
         default: begin
-          state_q <= IDLE;
         end
       endcase
     end
