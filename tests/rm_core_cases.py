@@ -126,6 +126,57 @@ ABORT = {
     "seed": 19,
 }
 
+# CTRL.CHANNELS lowered from 4 to 3 between builds, with the fourth channel's registers and N left stale.
+# Every build must write all four channels' positions, or the fourth keeps those of the build before.
+CHANNELS_DOWN_CHANNELS = [
+    channel(10, 16, "conv13", 150, 0),
+    channel(20, 12, "conv12", 120, 250),
+    channel(40, 24, "turbo", 200, 500),
+    channel(10, 8, "none", 180, 800),
+]
+
+CHANNELS_DOWN = [
+    {
+        "description": "Four channels, the fourth with bits in every frame.",
+        "ctrl": {"min_sf": 3, "dual": False, "pl": 120},
+        "channels": CHANNELS_DOWN_CHANNELS,
+        "tfc": [
+            [[1, 300], [1, 200], [1, 400], [2, 150]],
+            [[2, 120], [1, 300], [1, 250], [1, 310]],
+        ],
+        "frames": frames(0, 4, [0, 1, 0, 1]),
+        "seed": 37,
+    },
+    {
+        "description": "The same first three channels with CTRL.CHANNELS at 3, and a build cut in its parameter "
+                       "phase before the first whole one.",
+        "ctrl": {"min_sf": 3, "dual": False, "pl": 120},
+        "channels": CHANNELS_DOWN_CHANNELS[:3],
+        "tfc": [
+            [[1, 300], [1, 200], [1, 400]],
+            [[2, 120], [1, 300], [1, 250]],
+        ],
+        "frames": [
+            {"cfn": 4, "tfci": 0, "abort": ["params", 300], "retry": True},
+            {"cfn": 5, "tfci": 1},
+            {"cfn": 6, "tfci": 0},
+            {"cfn": 7, "tfci": 1},
+        ],
+        "seed": 41,
+    },
+]
+
+
+def has_channels_down(case_specs, frames_by_segment):
+    """A segment with fewer channels follows one whose last channel had bits in its last frame."""
+    for (spec, segment), (later, _) in zip(zip(case_specs, frames_by_segment),
+                                           zip(case_specs[1:], frames_by_segment[1:])):
+        count = len(spec["channels"])
+        if len(later["channels"]) < count and segment[-1].frame_bits[count - 1] > 0:
+            return True
+    return False
+
+
 # One-bit 80 ms channel and a 10 ms channel of 1 to 3 bits between two long ones. The sizes of the long
 # channels walk the boundaries through every position of a four-bit group.
 SHORT = {
@@ -336,6 +387,7 @@ CASES = {
     "punct_turbo": (PUNCT_TURBO, has_punctured_turbo),
     "empty": ([EMPTY], lambda specs, seg: has_empty_frame(seg)),
     "abort": ([ABORT], lambda specs, seg: True),
+    "channels_down": (CHANNELS_DOWN, has_channels_down),
     "short": ([SHORT], lambda specs, seg: has_short_channel(seg)),
     "long_build": ([LONG_BUILD], lambda specs, seg: has_punctured_turbo(specs, seg)),
     "worst": (WORST, lambda specs, seg: has_worst_frame(seg) and has_short_channel(seg)),
