@@ -371,6 +371,12 @@ unit-test:
 unit-test-selftest:
 	$(PYTHON) tests/rm_core_regress.py --self-test --jobs 4
 
+# Print the build and strobe cycles of the testbench's short-period runs (narrow, tti) from a probe bound
+# into the block
+.PHONY: frame-timing
+frame-timing:
+	$(PYTHON) tests/frame_timing.py
+
 # Hold the placed design's constraints to the limits in every mode and corner
 signoff-early: $(FLOW_DIR)/global_place.odb
 	$(SIGNOFF) run signoff/roller_tcmux.toml --early $(FLOW_DIR)/global_place.odb --out build/signoff/early
