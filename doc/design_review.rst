@@ -747,6 +747,11 @@ build lengths rest on its own step table.
      - State the turbo e_ini with its compare and its zero case. Keep the released rules: at u = 0 a
        segment starts at position 0 with the initial states and no prime, and a punctured turbo channel
        walks from position 0 when u < 2 and from 3 j_0 with the initial states when j_0 = 0.
+       Done: the design note (Rate-matching core, sections Sequence and Segment starts) gives the turbo e_ini
+       with its compare and zero case and the offsets u = 0, u < 2 and j_0 = 0, which the RTL keeps in its
+       test states. ``tests/param_design_check.py`` fails with ``--break turbo-eini-wrap`` at N 900, dN -100,
+       F 8, frame 1 and with ``--break literal-offsets`` at N 39, dN -9, F 2, u 0, and passes without them,
+       and the unit regression matches the model on every row at one to four engines.
      - ``tests/param_design_check.py``. ``--break turbo-eini-wrap`` fails at N 900, dN -100, F 8,
        frame 1, and ``--break literal-offsets`` at N 39, dN -9, F 2, u 0
    * - 48
@@ -764,6 +769,12 @@ build lengths rest on its own step table.
      - low
      - Correct the figures, and give the worst case from the last coded word to a complete frame in the
        interface once the RTL has measured it.
+       Done: the design note (Rate-matching core, section Build length) gives the previous unit's 1,585,
+       1,870, 2,158 and 2,440 cycles beside this RTL's 1,456, 1,752, 2,063 and 2,340, and the drains of 2,409
+       and 3,406 cycles with ``build_done`` after 2,414 and 3,411, all from the unit regression. The interface
+       page (Frame timing) gives at most 5,429 cycles (47.2 us at 115 MHz) from the last coded word to a
+       complete frame at two engines, from the step table's longest build and the 9 cycles to ``build_start``
+       and 21 to the first word pair that ``make frame-timing`` measures.
      - the unit regression (longest builds and punctured drain at one to four engines), and
        ``tcmux_frame_seq.sv`` as read
    * - 49
@@ -780,6 +791,10 @@ build lengths rest on its own step table.
        intends (F = 1 without a table walk, dN = 0 without e_ini, a repeated or punctured boundary
        without the turbo walk), and show that narrow's stay below 1,440 cycles. Run ``narrow`` and
        ``tti`` on the new RTL with the build and strobe cycles printed.
+       Done: the design note (Rate-matching core, sections Sequence and Build length) lists the short forms
+       and bounds run ``narrow``'s builds at 959 cycles at two engines. ``make frame-timing`` runs ``narrow``
+       (40 builds, parameter phases of 777 to 899 cycles, each frame done 555 to 2,004 cycles before its
+       strobe) and ``tti`` (8 builds, 1,129 to 1,315 cycles, 1,995 to 5,223) on this RTL.
      - the 12 bench entries on the released RTL with the probe (outside the repository). The new RTL
        does not exist yet
    * - 50
@@ -800,6 +815,10 @@ build lengths rest on its own step table.
        needs four to eight gates in place of about 100. Balance them with ``u_cg_param``'s group in the
        clock tree. Leave the engines' selection as it is unless the unit's synthesis comes out above
        50,000 cells.
+       Done: no clock gate was added. One decoded word write for each output array and the registered operand
+       selection bring the unit to 9,646 cells and the block to 49,439 at two engines in the flow's synthesis
+       (design note Rate-matching core, section Size). The unit stays about 650 cells above 9,000, and the
+       engines' selection is unchanged.
      - the synthesis of release 1.1 and of the small modules with ``flow/synth.tcl`` (outside the
        repository), and the first synthesis of the new unit (not yet run)
    * - 51
@@ -810,6 +829,9 @@ build lengths rest on its own step table.
        the table's 39,630 and 71,670.
      - low
      - Take the engines' and multiplexer's counts from the synthesis at each engine count.
+       Done: the specification's cell table takes the engines and multiplexer from the synthesis at each
+       engine count (12,447, 24,160, 35,355 and 46,857 cells) and the block from the same runs (36,972,
+       49,439, 61,026 and 73,116).
      - the synthesis of release 1.1 at one, two and four engines (outside the repository)
    * - 52
      - No path of the new unit was timed, and its rule that each result goes from the adder into its
@@ -830,6 +852,13 @@ build lengths rest on its own step table.
        build. Keep the 89 bits of ``ch_input_bits``, ``ch_column``, ``ch_bank``, ``ch_phase`` and
        ``frame_buffer`` as registers loaded on ``build_start`` (about 100 cells behind a local gate), or
        time them in the unit's first synthesis.
+       Done: ``pick_q`` holds each state's operand selection one-hot, decoded from the next state a cycle
+       ahead, the output words load from ``bus_q`` a cycle after the sum with the saturation from that
+       register, no transition reads the sum, and ``ch_bank``, ``ch_column`` and ``ch_phase`` are registers
+       loaded on ``build_start``. ``ch_input_bits`` and ``frame_buffer`` stay logic with 1.87 ns and 4.62 ns
+       of slack at 8.333 ns. At placement on release 1.2's outline (runs place-p2a and place-p2j) the unit
+       goes from -1.105 ns and about 50 failing endpoints at 8.333 ns to +0.075 ns and none, and fails nothing
+       at 8.695 ns.
      - the timing of the model (outside the repository), and the first synthesis and placed run of the
        new unit (not yet run)
    * - 53
@@ -849,6 +878,12 @@ build lengths rest on its own step table.
        one edge, that each multiply, divide and walk loads ``acc_q``, ``low_q`` and its count on its
        first step, and that every build writes the positions, flags, thresholds and entry states of all
        four channels, with zero positions for a channel without bits.
+       Done: ``build_abort`` now also clears the step count and the operand of a multiply or divide, the
+       design note (Rate-matching core, section Outputs) states what an abort leaves, and every build works
+       all four channels. The unit regression's abort case and its new case ``channels_down``, which lowers
+       CTRL.CHANNELS from 4 to 3 between builds and cuts the first build after it, pass at one to four
+       engines. A unit that left the fourth channel's positions stale also passes ``channels_down``, because
+       no engine's range reaches past the last channel with positions.
      - the unit regression's abort case on the new RTL, and a case that lowers CTRL.CHANNELS between
        builds (not yet written)
    * - 54
@@ -861,6 +896,7 @@ build lengths rest on its own step table.
        models the gate, can.
      - none, checked
      - None needed. Derive ``busy`` from ``state_q`` alone.
+       Done: ``busy`` stays ``state_q != IDLE``, and ``make check-gates`` passes on this RTL.
      - ``tcmux_frame_seq.sv`` and ``scripts/gate_check_sim.py`` as read. ``make check-gates`` on the new
        RTL (not yet run)
    * - 55
@@ -872,4 +908,7 @@ build lengths rest on its own step table.
      - low
      - Correct the interface table, and rewrite the section Size and timing when the new unit is
        synthesized.
+       Done: the core's interface table gives ``build_done`` three cycles after the last row write (two
+       for W = 0), and the design note's sections Datapath, Size and Size and timing are written again for
+       this RTL.
      - text only

@@ -285,9 +285,14 @@ also sets ``STATUS.FRAME_MISSED``. Earlier and later are judged modulo 256 over 
 
 A frame is complete once the rate-matching core has written its last row to the second interleaver and
 the output unit has read its first word pair ahead. Its build starts when its message is written and a
-second-interleaver buffer is free, and takes the parameter unit's computation, the drain (at most 2,500
-cycles for the largest frame) and that first read. For a 300-bit frame the testbench measures 527
-cycles from the last coded word to the earliest strobe that sends the frame (run ``strobe_edge``).
+second-interleaver buffer is free, and takes the parameter unit's computation, the drain and that first
+read. At two engines, with no build running and a buffer free, the build starts 8 or 9 cycles after the
+last coded word, the parameter unit takes at most 1,988 cycles, ``build_done`` follows at most 3,411
+cycles later (a punctured frame of 19,200 bits), and the first word pair is read 21 cycles after that.
+So a frame is complete at most 5,429 cycles (47.2 us at 115 MHz) after its last coded word, and you
+schedule the MAC's message and the encoder's blocks so that the last coded word arrives at least that
+long before the strobe of the frame's CFN. For a 300-bit frame the testbench measures 532 cycles from
+the last coded word to the earliest strobe that sends the frame (run ``strobe_edge``).
 
 A strobe that comes while a frame is still being sent cuts that frame. ``spr_valid`` falls, the rest of
 the old frame is dropped without ``spr_last``, ``STATUS.FRAME_CUT`` is set, and the new frame starts as

@@ -513,14 +513,14 @@ within 2,500 cycles: each engine produces four output bits a cycle, so two engin
 channels. One that would reach a third, behind a channel with one to three positions in the frame, ends
 after that channel, which costs at most one cycle for each such channel.
 
-Before the drain, the parameter unit computes the frame's parameters in at most about 1,570 cycles at
-one engine, 1,940 at two, 2,310 at three and 2,680 at four. The longest build is that of four punctured
+Before the drain, the parameter unit computes the frame's parameters in at most 1,563 cycles at one
+engine, 1,988 at two, 2,406 at three and 2,824 at four. The longest build is that of four punctured
 turbo channels of 80 ms with every engine boundary in a turbo channel (design note Rate-matching core,
-section Parameter unit). On random frames of that kind the RTL took at most 1,491, 1,778, 2,072 and
-2,354 cycles. The frame sequence bounds it: the next message is accepted only once the build
-has ended, and a frame must be built, drained and its first word pair read before the strobe of its
-CFN, so one frame's message, coded blocks, build, drain and preload share the frame period of 1,150,000
-cycles at 115 MHz. The longest build takes 0.23% of it.
+section Parameter unit). The unit regression's longest builds take 1,456, 1,752, 2,063 and 2,340
+cycles. The frame sequence bounds it: the next message is accepted only once the build has ended, and
+a frame must be built, drained and its first word pair read before the strobe of its CFN, so one
+frame's message, coded blocks, build, drain and preload share the frame period of 1,150,000 cycles at
+115 MHz. The longest build takes 0.17% of it.
 
 Clocks, resets and modes
 ------------------------
@@ -1158,19 +1158,26 @@ flow's synthesis given in the design note. The other units are those of release 
      - 60,990
      - 71,670
    * - Parameter unit, first synthesis of its RTL
-     - 10,030
-     - 10,611
-     - 10,998
-     - 11,453
+     - 8,953
+     - 9,646
+     - 9,930
+     - 10,423
+   * - Engines and multiplexer, first synthesis
+     - 12,447
+     - 24,160
+     - 35,355
+     - 46,857
    * - Block, first synthesis
-     - 37,898
-     - 49,857
-     - 61,595
-     - 73,294
+     - 36,972
+     - 49,439
+     - 61,026
+     - 73,116
 
 At one, three and four engines each engine is taken at 10,170 cells and the multiplexer at 3,000 in the
-estimate. The synthesis is counted as the cell count record counts, with the fanout buffers of the
-mapper left out. At two engines the block comes to 49,857 cells, within the target of 50,000.
+estimate. The synthesis is run at each engine count with ``SYNTH_PARAMS=NUM_ENGINES=N`` and counted as
+the cell count record counts, with the fanout buffers of the mapper left out. It gives each engine
+9,900 to 11,000 cells and the multiplexer 1,876 cells at one engine, 3,162 at two, 4,486 at three and
+5,826 at four. At two engines the block comes to 49,439 cells, within the target of 50,000.
 
 The core holds the standard cells and the macros at 54% utilization. At RTL freeze, placement of the
 frozen RTL (run place-7) gave 972,616 um2 of standard cells, repair buffers included, beside 669,574 um2
@@ -1178,9 +1185,9 @@ of macros, so the core needs 1.642 mm2 / 0.54 = 3.041 mm2. At 1.4:1 in whole sit
 (3.78 um), the core is 2,063.52 by 1,474.20 um, inside a die of 2,083.68 by 1,496.88 um. The trial runs
 up to place-7 used a core of 2,054.40 by 1,466.64 um.
 
-Release 1.2's parameter unit of one adder takes the block to 49,857 cells. The outline is derived again
-from the same utilization and shape, with the global placement's area as the measure, because that is
-where ``make check-floorplan`` judges it. On release 1.1's outline the new RTL (run cts11) placed
+The first RTL of release 1.2's parameter unit of one adder took the block to 49,857 cells. The outline
+is derived again from the same utilization and shape, with the global placement's area as the measure,
+because that is where ``make check-floorplan`` judges it. On release 1.1's outline the new RTL (run cts11) placed
 1,549,140 um2 of cells and macros at global placement, 50.9% of the core, where route-12 placed
 1,643,687 um2, 54.0%. The core must therefore hold 1,549,140 um2 / 0.54 = 2.869 mm2. At 1.4:1 that is
 2,004.1 by 1,431.5 um, and in whole sites and rows the core is 2,004.00 by 1,432.62 um (4,175 sites by

@@ -99,3 +99,13 @@ eco12-r2,round 2 of 4ea61f2 on eco12-r1,2063.52x1474.20,ECO round: hold cells on
 cts10,e807ac5 (RTL 5b8c4d8),2063.52x1474.20,clock tree from the placement of a rebuild of 4ea61f2 (route-12),8.695,0.126,0.0,0.040,,,,,,"balance target after the shared delay: 2.857 ns for 3.046 ns, 65 delay cells for 91, groups within 0.115 ns; idle power 11.6%; SRAM leads 7 of 7 (0.977 to 1.188 ns)"
 cts11,87a1ad3 (RTL of the parameter unit of one adder),2063.52x1474.20,synthesis to clock tree on release 1.1's outline,8.695,-1.190,-20.31,0.038,,,,,,"trial of the new parameter unit: block 49,857 cells; 48 failing endpoints at 8.695 ns and 315 at 8.333 ns (-1.541 ns), all in u_rm.u_param, on the state decode, operand selection and adder into low_q; the first try stopped at a free tap 0.220 ns past the target, which led to the end buffer upsizing"
 place-fp1,d83c38a with the outline of 2004.00x1432.62 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement on the derived outline,8.695,-0.754,,,,,,,54.0,"global placement at 54% (check-floorplan 0 failures); at 8.333 ns setup -1.105 ns over 213 endpoints, in u_rm.u_param and the engines' bit_q (-0.50 ns); encoder corridor 303 um"
+place-p2a,7c0f4c8 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement,8.695,-0.754,-7.82,,,,909842,60631,55.0,"place-fp1 again: at 8.333 ns -1.105 ns over 213 endpoints, 47 of them in u_rm.u_param, from state_q through the state decode, operand selection and adder into low_q, acc_q and state_q; block 49,857 cells"
+place-p2b,working tree after cd81d88 (operands decoded a cycle ahead),2004.00x1432.62,synthesis to placement,8.695,-1.049,-16.70,,,,,,,"worse: 190 unit endpoints fail at 8.333 ns (-1.400 ns), from third_q through the late entry-step conditions and from the adder's zero flag into small_q and flag_q; block 49,405 cells"
+place-p2c,working tree after cd81d88 (one register per late step),2004.00x1432.62,synthesis to placement,8.695,-0.104,-0.11,,,,,,,"flags taken from the registered sum a cycle later: 9 unit endpoints fail at 8.333 ns (-0.291 ns), from low_q's top bit through the operand gating of every select line; block 49,656 cells"
+place-p2d,working tree after cd81d88 (operand cleared after the selection),2004.00x1432.62,synthesis to placement,8.695,0.008,0.00,,,,,,,"zero flag in four registered parts: 5 unit endpoints fail at 8.333 ns (-0.336 ns), from engine_q and tti through the walk and shift table conditions; block 49,696 cells"
+place-p2e,working tree after cd81d88 (walk stream and shift match registered),2004.00x1432.62,synthesis to placement,8.695,-0.032,-0.05,,,,,,,"8 unit endpoints fail at 8.333 ns (-0.371 ns), from engine_q through the boundary selection; block 49,292 cells"
+place-p2f,working tree after cd81d88 (boundary values registered after SETTLE),2004.00x1432.62,synthesis to placement,8.695,-0.114,-0.12,,,,,,,"no unit endpoint fails at 8.333 ns (+0.054 ns, zero_q through the puncture flag); the block's misses are the input unit and engines; block 49,513 cells"
+place-p2g,working tree after cd81d88 (puncture flag registered),2004.00x1432.62,synthesis to placement,8.695,-0.043,-0.16,,,,,,,"7 unit endpoints fail at 8.333 ns (-0.303 ns), from tti through the address shift and gcd term; block 49,592 cells"
+place-p2h,working tree after cd81d88 (stable flags in the ahead decode),2004.00x1432.62,synthesis to placement,8.695,0.110,0.00,,,,,,,"22 unit endpoints fail at 8.333 ns (-0.240 ns), from the registered select lines through a buffered AND-OR chain of 26 sources; block 49,321 cells"
+place-p2i,working tree after cd81d88 (sources used alone on operand A),2004.00x1432.62,synthesis to placement,8.695,-0.034,-0.03,,,,,,,"no unit endpoint fails at 8.333 ns (+0.075 ns); block 49,439 cells"
+place-p2j,1a8f767,2004.00x1432.62,synthesis to placement,8.695,-0.034,-0.03,,,,913518,59485,55.1,"the committed RTL gives place-p2i's netlist and figures; at 8.333 ns -0.385 ns over 52 endpoints (engines 22, input unit 30), none in u_rm.u_param (worst +0.075 ns); the one miss at 8.695 ns is the engine's extract_left_q; check-floorplan passes at 55.1%"

@@ -9,8 +9,8 @@ engines and the multiplexer run on the clock of gate ``u_cg_engines``. The param
 one adder, which also carries out its multiplies and divides.
 
 A build runs in two phases. The parameter unit first computes the frame's format, each channel's
-rate-matching constants and the point where each engine starts, which takes up to about 2,700
-cycles. It then raises ``params_ready``, and every engine reads its own contiguous part of the
+rate-matching constants and the point where each engine starts, which takes up to about 2,000 cycles
+at two engines. It then raises ``params_ready``, and every engine reads its own contiguous part of the
 multiplexed frame from the first interleaver, decides four bit positions per cycle and hands its
 output bits to the multiplexer, which writes 30-bit rows with the bit mask. The function is that of the Function
 section of the specification, and the reference model gives the same bits.
@@ -45,7 +45,7 @@ Interface
    * - ``build_done``
      - out
      - 1
-     - One cycle, the cycle after the last row write
+     - One cycle, three cycles after the last row write (two for a frame without channel bits)
    * - ``frame_sf``, ``frame_dual``
      - out
      - 3, 1
@@ -95,10 +95,11 @@ Parameter unit
 --------------
 
 The parameter unit computes every value below on one adder of 38 bits. Its multiplies and divides
-are sequences of shift-and-add steps on the same adder, so the unit holds no other adder, and every
-result goes from the adder straight into the register that keeps it, in the cycle in which it is
-formed. A sequencer steps through the frame, the channels and the engine boundaries, and decodes
-the adder's operands and the registers to load from its registered state.
+are sequences of shift-and-add steps on the same adder, so the unit holds no other adder. A sequencer
+steps through the frame, the channels and the engine boundaries. The adder's operands are decoded
+from the next state a cycle ahead and registered, each result goes from the adder into the working
+register that keeps it in the cycle in which it is formed, and the output registers are loaded a
+cycle later from a registered copy of the sum.
 
 Datapath
 ~~~~~~~~
@@ -147,31 +148,68 @@ index), so no arithmetic stands in front of an operand.
      - 59
      - The channel's N, RM, BASE, TTI, column, stream phase, Z_i and Z_(i-1), taken every cycle from
        the channel that ``channel_q`` selects
-   * - ``bus_q`` and its copies of state, channel, slot and engine
-     - 49
-     - The last sum and what formed it, from which the output registers are loaded
+   * - ``offset``, ``boundary_state_a``, ``boundary_state_b``
+     - 50
+     - The boundary's output offset t_e and its two states, taken every cycle from the boundary that
+       ``engine_q`` selects
+   * - ``pick_q``
+     - 52
+     - Operand selection of the state, decoded in the cycle before it: one select line for each source
+       of A and B, inversion, carry in, a constant, and one bit for each of the 18 late steps
+   * - ``operand_q``
+     - 21
+     - Source of a multiply or divide, one select line for each source of B, cleared when the multiply
+       or divide ends
+   * - ``bus_q``, ``bus_zero_q`` and the copies of state, channel, slot and engine
+     - 59
+     - The last sum, its zero flag in four parts, and what formed it
+   * - ``locate_word_q``, ``shift_match_q``, ``gcd_step_q``
+     - 15
+     - Values that the next step reads through logic from ``acc_q``, taken from the sum that loads it
    * - ``state_q``, counters, flags
-     - about 40
-     - Sequencer state, step count of a multiply or divide, channel, engine, slot, code, and the
-       sign and zero flags of the last result
+     - about 80
+     - Sequencer state, step count of a multiply or divide, channel, engine, slot, code, the channel's
+       flags, and the phase and stream of the walked position
 
-A state that changes ``channel_q`` is followed by one cycle in state ``SETTLE``, so the channel's
-values stand in registers before any operand uses them and no selection by ``channel_q`` lies in
-front of the adder. This costs one cycle for each change of channel, about 16 in a build.
+Operand A is ``acc_q``, ``acc_q`` shifted left by one with the top bit of ``low_q`` shifted in,
+``weight_q``, the word part of a bit's address, ``spare_q``, ``CTRL.PL``, the boundary's offset and
+states, or zero. The last four are only ever added to zero, so they sit on A and leave operand B its 21
+sources: ``acc_q``, ``low_q``, ``weight_q``, ``temp_q`` (also shifted left by 8), Z_i and Z_(i-1), the
+channel's N, RM and BASE, ``amount_q`` (also halved), ``third_q``, ``minus_q``, ``plus_q``, both initial
+states, N_data, R2, the gcd term of the shift table, and a constant (2, 3, 7 or 8, or the constant of a
+multiply or divide: 3, 30, 150 or ``NUM_ENGINES``). Each source is gated by its own select line and the
+gated values are ORed, so no decode stands between a select register and its source.
+
+The select lines, the inversion, the carry and the constant are decoded from the next state and
+registered in ``pick_q``. The decode also reads the flags that no transition changes on its way into
+the state that reads them: the channel's turbo, puncture and sign flags, ``small_q``, ``stream_q``,
+``prime_q``, ``walk_stream_q``, the stepped flags of the entry states and the channel's registers.
+The 18 late steps depend on a flag or on data written on the edge into them. Each has its own bit
+in ``pick_q``, and its choice is added in the adder's own cycle from registers: the sign and zero
+flags of the last sum, ``shift_match_q``, ``slot_q``, ``event_q``, ``flag_q``, ``walk_stream_q``,
+``puncture_q``, and for the multiply and divide steps the top bits of ``low_q`` and ``acc_q``. A
+multiply that skips its operand, and the add-back of a divide, clear the selected value after the
+AND-OR, so that ``low_q`` and ``acc_q`` drive one gate for each bit and no select line.
+
+No transition reads the sum of its own cycle. A step that branches on a result (the SF scan, the
+dual-DPDCH limit, the ratio of a convolutional pattern, a turbo stream's amount and size, the
+segment compare, the offset u and j_0) is followed by a test state, which reads the sign of
+``bus_q`` and ``bus_zero_q``. Each such branch costs one cycle. Flags that a step derives from its
+result (the channel's sign and zero, the smaller RM, R = 0, the walked position's event) are loaded
+from the registered flags one cycle later in the same way.
+
+A state that changes ``channel_q`` or ``engine_q`` is followed by one cycle in state ``SETTLE``, so
+the channel's values and the boundary's offset and states stand in registers before any operand uses
+them. This costs one cycle for each change of channel and for each boundary, about 16 in a build
+at two engines.
+The unit reads a boundary's states back two or more cycles after it stores them, so the registered
+copy is always current.
 
 Every output register is loaded a cycle after its value is formed, from ``bus_q``, a copy of the
 sum taken every cycle, under the state, channel, slot and engine that formed it, also copied. The
 adder and its flags therefore drive only the working registers, and no enable of the 1,300 output
-bits. The unit reads back only the boundary's offset, states and phase, two or more cycles after
-they are stored.
-
-Operand A is ``acc_q``, ``acc_q`` shifted left by one with the top bit of ``low_q`` shifted in,
-``weight_q`` or zero. Operand B is one of about 26 sources: ``acc_q``, ``low_q``, ``weight_q``,
-``temp_q`` (also shifted left by 8), ``spare_q``, Z_i and Z_(i-1), the channel's N, RM and BASE,
-``CTRL.PL``, the word part of a bit's address, ``amount_q`` (also halved), ``third_q``,
-``minus_q``, ``plus_q``, both initial states, the boundary's offset, entry states and phase,
-N_data, R2, the gcd term of the shift table, and a few constants (1, 3, 7, 8, 30, 150,
-``NUM_ENGINES``).
+bits. Each output array that several steps write (entry states, positions, segment starts and
+states, end words) is loaded through one decoded word write, so each bit has one hold multiplexer.
 
 A multiply puts the multiplier in bits 37:17 of ``low_q`` and runs 21 steps of
 ``acc = 2 acc + (top bit of low_q ? B : 0)``, most significant bit first. A divide is non-restoring: each
@@ -179,19 +217,13 @@ step shifts the next dividend bit into the partial remainder, adds or subtracts 
 sign of the last step, and shifts the quotient bit into ``low_q``. A long divide takes 38 steps on a
 dividend of up to 38 bits, a short one 21 steps on a dividend of up to 21 bits placed like a
 multiplier, and one more cycle adds the divisor back to a negative remainder. So a multiply takes 22
-cycles, a short divide 23 and a long one 40.
-
-The serial multiplier and the serial divider of the previous unit are not used. They hold 176
-flip-flops and two adders of their own (560 and 610 cells in the synthesis of the previous unit), and
-each needs its operand selections. On the unit's adder the same steps need only ``low_q`` and a step
-counter.
+cycles, a short divide 23 and a long one 40, the launching state included.
 
 Sequence
 ~~~~~~~~
 
-The steps below run once per build. The cycle counts bound the longest build from above: four
-punctured turbo channels of 80 ms, each with both parity streams punctured at q > 2, and every engine
-boundary in a turbo channel with a walk of 24 positions.
+The steps below run once per build. The cycle counts hold every state of a step, the launching
+states of its multiplies and divides, the test states and the settle cycles.
 
 .. list-table::
    :header-rows: 1
@@ -200,44 +232,61 @@ boundary in a turbo channel with a walk of 24 positions.
      - Work
      - Cycles
    * - Format
-     - W = sum of RM x N over the active channels (one multiply each), RM_min, SET0 scanned from SF 256
-       down by doubling the SF 256 size, then PL x W against 256 times the chosen size
-     - 164
+     - RM_min over the active channels, W = sum of RM x N over them (one multiply each), SET0 scanned
+       from SF 256 down by doubling the SF 256 size, then PL x W against 256 times the chosen size
+     - at most 178
    * - Amounts
      - For each active channel, N x RM added to the running sum, the sum times N_data, divided by W
-       (long divide) into Z_i. An inactive channel keeps the last quotient.
-     - 85 each
+       (long divide) into Z_i. An inactive channel keeps the last quotient in 2 cycles.
+     - 87 each
    * - Offsets
      - For each engine e from 1, t_e = e x N_data / ``NUM_ENGINES``, then t_e / 30 into the boundary's
        row, column and DPDCH
      - 50 each
-   * - Channel
-     - Output bits, dN, positions and the region's last word, then the pattern constants: R and q for
-       the shift table, the table walked until it reaches the frame's column, S x abs(dN) and e_ini,
-       once for a convolutional channel and once for each parity stream of a punctured turbo one
-     - 249 each
+   * - Channel fields
+     - Output bits, dN, positions, triplets and the region's last word
+     - 11
+   * - Pattern, dN = 0
+     - E_m = 0, E_p = 2N, s = 1
+     - 3
+   * - Pattern, F = 1
+     - E_m and E_p, e_ini = 1 with no table walk
+     - at most 7
+   * - Pattern, convolutional with F > 1
+     - R and q for the shift table, the table walked until it reaches the frame's column (at most F
+       steps), S x abs(dN) and e_ini
+     - at most 124
+   * - Pattern, punctured turbo
+     - X, 2X and 3X, then the same steps and the e_ini rule for each parity stream
+     - at most 227
    * - Table and entry
      - The 14 threshold slots (10 for a punctured turbo channel) and the four entry states with the
        events and streams of the first three positions
-     - 17 each
+     - 22 (17)
+   * - Segment check
+     - For each channel, the test whether the next boundary falls in it, the channel step and SETTLE
+     - 5 (3 at one engine)
    * - Segment start
-     - For each boundary that falls in the channel, its first position, input bit, states and phase
-       by the closed form of the segment starts, the turbo walk, and its first-interleaver addresses
-     - 320 each
+     - For each boundary, its first position, input bit, states and phase, its first-interleaver
+       addresses and SETTLE: 15 cycles at u = 0, 81 for repetition, 82 for puncturing, and 224 plus
+       6 for each walked position in a punctured turbo channel
+     - at most 368
    * - Final
      - ``params_ready``
-     - 1
+     - 2
 
 Every channel is worked through in order, so its pattern constants are still in ``minus_q``,
 ``plus_q``, ``start_a_q`` and ``start_b_q`` when the boundaries that fall in it are worked out. The unit
-therefore never reads its own output registers back. A frame with W = 0 goes from the format step to
-the final step, which clears the positions and boundaries as before.
+therefore never reads its own output registers back, except the boundary's offset and states. A frame
+with W = 0 goes from the format step to the final step, which clears the positions and boundaries.
 
 Some steps reach the same values by a shorter road than the previous unit, and each gives exactly the
 same result:
 
-- e_ini is taken from P mod N (P mod X for a turbo stream) with P = S x abs(dN): for a convolutional
-  channel e_ini = 2 (P mod N) + 1, which is (2P + 1) mod 2N, and the turbo streams follow the same way.
+- e_ini is taken from r = P mod N (P mod X for a turbo stream) with P = S x abs(dN). For a
+  convolutional channel e_ini = 2r + 1, which is (2P + 1) mod 2N. For parity 1 of a punctured turbo
+  channel e_ini = 2r + X when 2r < X, 2r - X when 2r > X and 2X when 2r = X, and for parity 2
+  e_ini = r, or X when r = 0.
 - The shift table walk stops at the entry of the frame's own column, because every entry is set once.
 - A numerator of the segment starts that can be negative is raised by its divisor E_p. The quotient
   is then the event count itself and the remainder is the remainder taken toward minus infinity, so
@@ -267,86 +316,75 @@ for threshold slots 0 to 8. At two engines they hold 1,659 bits:
    * - Boundaries (111 for each engine less 14)
      - 208
 
-``ch_input_bits``, ``ch_column``, ``ch_bank``, ``ch_phase`` and ``frame_buffer`` are no longer
-registers. They follow from ``build_cfn``, ``build_buffer``, the configuration and ``tf_frame_bits``
-through a few gates, and all of these are held from ``build_start`` until ``build_done``: the frame
-sequencer changes ``build_cfn`` and ``build_buffer`` only on a build start, the configuration is
-static during a build, and the input unit takes no header while a build runs.
+``ch_bank``, ``ch_column`` and ``ch_phase`` are registers that load on the build start from
+``build_cfn`` and the configuration. As logic they were the end of a path from the frame sequencer's
+``build_cfn_q`` into the engines' column selection, which missed 8.333 ns by 0.16 ns at placement.
+``ch_input_bits`` and ``frame_buffer`` follow from ``tf_frame_bits``, ``ch_bank``, ``CTRL.CHANNELS`` and
+``build_buffer`` through a few gates, with 1.87 ns and 4.62 ns of slack at 8.333 ns at placement. All of
+their inputs are held from ``build_start`` until ``build_done``: the frame sequencer changes
+``build_cfn`` and ``build_buffer`` only on a build start, the configuration is static during a build,
+and the input unit takes no header while a build runs.
+
+``build_abort`` returns the sequencer, the step count, the operand of a multiply or divide and
+``params_ready`` to idle on one edge, and no output register is written while it is high. A multiply,
+divide or walk that it cuts leaves ``acc_q``, ``low_q`` and its count part way, which does no harm,
+because each multiply, divide and walk loads ``acc_q``, ``low_q`` and its count on its first step. Every
+build works all four channels in order, so it writes the positions, flags, thresholds and entry states
+of all four. A channel beyond ``CTRL.CHANNELS`` has no bits and gets zero positions.
 
 Build length
 ~~~~~~~~~~~~
 
-The longest build, derived from the step table, takes at most about 1,570 cycles at one engine,
-1,940 at two, 2,310 at three and 2,680 at four. The RTL was run beside the previous unit on 3,000
-random frames of four punctured turbo channels of 80 ms at each engine count, and the longest build
-took 1,491, 1,778, 2,072 and 2,354 cycles (the previous unit 1,639, 1,928, 2,215 and 2,505 on the
-same frames). Over 12,000 random frames of every kind at each engine count, the two units gave
-the same value on every output that the engines read. That side-by-side run is not in the
-repository. The unit regression (``make unit-test``) measures 1,436, 1,726, 2,033 and 2,306 cycles in
-its longest frames, where the previous unit took 1,585, 1,870, 2,158 and 2,440. What bounds it is the frame
-sequence: a message is accepted only after the build before it has ended, and a frame must be built,
-drained and its first word pair read before the strobe of its CFN. One message, its coded blocks,
-the build, the drain (at most 2,500 cycles) and the preload therefore share one frame period of
-1,150,000 cycles at 115 MHz. The longest build takes 0.23% of it. The testbench compresses the frame
-period to 1,500 to 20,000 cycles, and the builds of its cases are far shorter than the longest one.
+The step table bounds the longest build, four punctured turbo channels of 80 ms with both parity
+streams at q > 2 and every boundary in a turbo channel with a walk of 24 positions, at 1,563 cycles at
+one engine, 1,988 at two, 2,406 at three and 2,824 at four. The unit regression (``make unit-test``)
+measures 1,456, 1,752, 2,063 and 2,340 cycles in its longest frames, where the previous unit took
+1,585, 1,870, 2,158 and 2,440 and the first RTL of this unit 1,436, 1,726, 2,033 and 2,306. The test
+states and the settle cycles of the boundaries make the difference to the first RTL.
+
+A frame of ordinary channels takes the short forms of the step table: 7 cycles for the pattern of a
+channel with F = 1, 3 for a channel with dN = 0, and 81 or 82 for a repeated or punctured boundary,
+which needs no turbo walk. Run ``narrow`` of the testbench has three channels with F = 1, one with
+F = 8 and no turbo channel, so at two engines its builds take at most 178 + 349 + 51 + 4 x 11 +
+3 x 7 + 124 + 4 x 22 + 4 x 5 + 82 + 2 = 959 cycles, below the 1,440 cycles that the design review
+takes as the limit for that run. ``make frame-timing`` runs ``narrow`` and ``tti`` with a probe bound into the
+block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frame period
+     - Builds
+     - Parameters
+     - ``build_start`` to ``build_done``
+     - ``build_done`` to the frame's strobe
+   * - ``narrow``
+     - 1,500
+     - 40
+     - 777 to 899
+     - 811 to 932
+     - 555 to 2,004
+   * - ``tti``
+     - 4,000
+     - 8
+     - 1,129 to 1,315
+     - 1,292 to 1,559
+     - 1,995 to 5,223
+
+What bounds the build is the frame sequence: a message is accepted only after the build before it has
+ended, and a frame must be built, drained and its first word pair read before the strobe of its CFN.
+At two engines a repeated frame of 19,200 bits drains in 2,409 cycles and raises ``build_done``
+2,414 cycles after ``params_ready``, and a punctured one of 24,123 input bits drains in 3,406 cycles
+and raises ``build_done`` after 3,411. The interface page (Frame timing) takes the worst case from the
+last coded word to a complete frame from these figures. One frame period is 1,150,000 cycles at
+115 MHz, and the longest build takes 0.17% of it.
 
 Size
 ~~~~
 
-The estimate rests on per-bit figures measured with the flow's own synthesis script
-(``flow/synth.tcl``, the slow library, the flow's ABC script and dont-use list) on small modules
-synthesized on their own:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Element
-     - Measured
-     - Cells
-   * - Flip-flop with enable, loaded from a shared bus
-     - 256 bits with one enable: 256 flip-flops and 769 gates; 64 words of 17 bits on one bus: 3,168 gates
-     - 4.0 a bit
-   * - Adder with inverted operand and carry in
-     - 24 bits: 198 gates; 36 bits: 305 gates
-     - 8.5 a bit
-   * - Operand selection from registers
-     - 24 bits from 8, 16 and 32 sources: 360, 864 and 1,512 gates
-     - 2.0 for each source bit
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part at two engines
-     - Count
-     - Cells
-   * - Output registers
-     - 1,659 bits
-     - 6,640
-   * - Working registers (``low_q`` with its three loads)
-     - 342 bits
-     - 1,440
-   * - Adder
-     - 38 bits
-     - 320
-   * - Operand A and B selection, the channel's configuration and Z_i
-     - about 470 source bits and four 4-to-1 selections
-     - 1,770
-   * - Saturation, word address, shift table column, streams, flags
-     -
-     - 480
-   * - Sequencer
-     - about 70 states
-     - 700
-   * - Total
-     -
-     - 11,350
-
-Each further engine adds 111 output bits and one more boundary source, about 510 cells, so the unit is
-about 10,840 cells at one engine, 11,860 at three and 12,370 at four. The output registers alone take
-6,640 of the 11,350 cells, which is why the unit stays above the 9,000 cells once aimed at: each of their
-1,659 bits needs its own hold path.
-
-The first synthesis of the RTL, counted as the cell count record counts, gives:
+The first synthesis of this RTL, counted as the cell count record counts (the flow's synthesis report
+by unit, with the mapper's fanout buffers left out), gives:
 
 .. list-table::
    :header-rows: 1
@@ -357,27 +395,60 @@ The first synthesis of the RTL, counted as the cell count record counts, gives:
      - 3
      - 4
    * - Parameter unit, flip-flops
-     - 2,093
-     - 2,207
-     - 2,318
-     - 2,432
+     - 2,211
+     - 2,376
+     - 2,487
+     - 2,601
    * - Parameter unit, cells
-     - 10,030
-     - 10,611
-     - 10,998
-     - 11,453
+     - 8,953
+     - 9,646
+     - 9,930
+     - 10,423
+   * - Engines and multiplexer, cells
+     - 12,447
+     - 24,160
+     - 35,355
+     - 46,857
    * - Block, cells
-     - 37,898
-     - 49,857
-     - 61,595
-     - 73,294
+     - 36,972
+     - 49,439
+     - 61,026
+     - 73,116
 
-The first RTL, which stored results from the adder in the same cycle and selected the channel's
-values by ``channel_q`` in front of it, gave 11,676 cells for the unit and 50,402 for the block at two
-engines. Its path from ``channel_q`` through the adder into the enables of the output registers took
-14.7 ns in the timing described under Size and timing, against 10.2 ns for the previous unit. The
-settle cycle and the registered result bus cut the unit's worst path to 9.2 ns and its size by 1,065
-cells, because the mapper no longer builds fast logic for that path.
+At two engines the unit's cells fall into the groups below, each with the logic that feeds its
+registers. About 370 cells that feed several groups are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flip-flops
+     - Logic
+   * - Thresholds
+     - 952
+     - about 1,650
+   * - Entry states, events and streams
+     - 308
+     - about 710
+   * - Other output registers, and the bank, column and phase
+     - 471
+     - about 1,260
+   * - ``acc_q``, ``low_q`` and ``bus_q``, with the adder and the operand selection
+     - 118
+     - about 1,300
+   * - Sequencer, operand decode and multiply and divide control
+     - 124
+     - about 1,180
+   * - Other working registers
+     - 313
+     - about 890
+
+The output registers take about 5,350 of the 9,646 cells: every one of their 1,731 bits needs a
+flip-flop and a hold multiplexer of about two logic cells, because each word is written in one cycle
+and held for the rest of the build. Writing each output array through one decoded word write took
+the entry states from 4.7 to 2.3 logic cells a bit. A local clock gate for each output word would
+remove most of the hold multiplexers, but the block meets its target of 50,000 cells at two engines
+without one, so the unit has none. It stays about 650 cells above the 9,000 once aimed at.
 
 One error-state form
 ~~~~~~~~~~~~~~~~~~~~
@@ -504,6 +575,11 @@ The state at the start follows from the remainder r of the same division, with n
 multiply: s = E_p - E_m - r for repetition and s = (E_p - E_m) - r - E_m for puncturing, where
 r is taken toward minus infinity. Engine e ends where engine e + 1 starts.
 
+Three offsets take no division. At u = 0 the boundary falls at the start of the channel, and the
+segment starts at position 0 with the initial states and without reading a bit ahead, in every mode.
+A punctured turbo channel walks from position 0 with the initial states when u < 2, where u - 2 would
+be negative, and when j_0 = 0.
+
 The unit also hands each engine the first-interleaver addresses it needs, so that the engines do
 no address arithmetic: the last word of each channel's region, and for each boundary the word and
 bit offset of the first bit read after it and the word of the last bit read before it. Bit k of a
@@ -629,30 +705,32 @@ should expect placement to take 2.2 to 3.5 ns from each of them.
 In a placed run of the whole block at two engines, timed at 8.333 ns after repair at 8.695 ns,
 the engine loop has 0.34 ns of slack, ``threshold_q`` 0.82 ns and ``rd_req`` 2.47 ns.
 
-The parameter unit of one adder was timed on the flow's flat synthesis netlist of the whole block at
-two engines: the mapper's buffers removed as the floorplan stage removes them, ``repair_design`` with
-a fanout limit of 16 and no wires, no gate sizing, the slow corner at 8.333 ns with a 5% derate and
-the functional constraints. Gates are left at the mapper's sizes, so these delays are longer than
-after placement and repair, and they serve to compare units timed the same way.
+The parameter unit is timed with the whole block at two engines after placement on release 1.2's
+outline (``make place``, repaired at 8.695 ns, with the placement's parasitics, the slow corner, 5% OCV
+and the functional constraints), at both periods.
 
 .. list-table::
    :header-rows: 1
 
-   * - Netlist
-     - Worst endpoint of the parameter unit
-     - Arrival
-   * - Release 1.1, previous unit
-     - ``walk_a_q``
-     - 10.22 ns
-   * - First RTL of one adder
-     - ``seg_channel[0]``, through the adder's zero flag
-     - 14.66 ns
-   * - RTL of one adder with settle cycle and result bus
-     - ``count_q``, from ``turbo_q`` through the adder
-     - 9.21 ns
-   * - Same netlist, multiplexer
-     - ``il2_wr_mask``
-     - 9.21 ns
+   * - RTL
+     - Worst path of the parameter unit
+     - Slack at 8.695 ns
+     - Slack at 8.333 ns
+     - Failing endpoints of the unit at 8.333 ns
+   * - Operand selection decoded in the adder's cycle
+     - ``state_q`` through the state decode, the operand selection and the adder into ``low_q``
+     - -0.754 ns
+     - -1.105 ns
+     - about 50
+   * - Operand selection decoded a cycle ahead
+     - ``slot_q`` through a threshold row's late choice and the adder into ``low_q``
+     - +0.426 ns
+     - +0.075 ns
+     - none
+
+In the second RTL the registered select lines reach the adder's top bits with +0.214 ns at 8.333 ns,
+and the next-state decode reaches ``pick_q`` with +0.652 ns. From one synthesis of the unit to the
+next, placement moves these paths by about 0.3 ns, so they are the ones to watch at 8.333 ns.
 
 Most of the parameter unit's flip-flops hold the channel table that the engines load from, which
 is 14 thresholds and 4 entry states of 17 bits for each of the four channels.
