@@ -496,7 +496,7 @@ The rate-matching core (``tcmux_rm_core``) has a regression of its own, so that 
 can be checked at every engine count without the rest of the block. The testbench
 ``tcmux_rm_core_tb`` (``tests/rm_core_tb.sv``) holds the core alone, and ``make unit-test`` builds it
 with Verilator at ``NUM_ENGINES`` = 1, 2, 3 and 4 and runs every case at each. CI runs it. The four
-builds take about 17 s side by side and the 44 runs 0.1 to 0.6 s each, so the target takes about 25 s
+builds take about 17 s side by side and the 48 runs 0.1 to 0.6 s each, so the target takes about 25 s
 with four jobs. Icarus Verilog 13 rejects a variable index followed by a second select in
 ``tcmux_rm_engine.sv`` (``ch_entry_state[after_next[1:0]][0]``) and then crashes, so the regression uses
 Verilator, as the sign-off's bench does. You run the regression, its self-test, or the generator of its
@@ -563,6 +563,11 @@ says of it.
      - ``build_abort`` for 6 cycles at 3, 151 and 701 cycles after ``build_start`` and at 1 and 120
        cycles after ``params_ready`` (after up to 51 row writes). Two aborted frames are built again
        into the other buffer, and the others are followed by the next frame.
+   * - ``channels_down``
+     - 9
+     - Four channels, the fourth with bits in every frame, then CTRL.CHANNELS at 3 with the fourth
+       channel's registers and N stale. The first build after the change is cut in its parameter phase
+       and built again.
    * - ``short``
      - 8
      - A one-bit 80 ms channel and a 10 ms channel of one to three bits between two long channels,
@@ -647,7 +652,8 @@ The drains agree with the figures of the cell count record (4,807, 2,409, 1,612 
 within one cycle. The longest builds are 298 to 349 cycles above those of the earlier unit testbench
 (1,287, 1,572, 1,806 and 2,091 cycles). The other cases stay below those figures, so the difference
 comes from the frames of four turbo channels. A new parameter unit should be compared with the table
-above.
+above. The parameter unit of one adder, with its operands decoded a cycle ahead, takes 1,456, 1,752,
+2,063 and 2,340 cycles in its longest builds, with the same drains.
 
 ``make unit-test-selftest`` shows that bad inputs fail the check. It builds the core at two engines
 unchanged and with three copies of the parameter unit, each renamed behind a wrapper of the same ports
@@ -669,11 +675,11 @@ that changes one output, and takes about 25 s. It fails when any of these is not
    * - A time limit of 0.01 s on ``worst``
      - The run is reported as over its time
    * - Threshold T[1][0] of channel 1 one higher
-     - 7 of 11 cases, first ``punct_turbo`` build 9, row 8
+     - 7 of 12 cases, first ``punct_turbo`` build 9, row 8
    * - Threshold T[2][1] of channel 0 one lower
-     - 3 of 11 cases, first ``punct_turbo`` build 0, row 7
+     - 3 of 12 cases, first ``punct_turbo`` build 0, row 7
    * - Entry state 1 of channel 2 one lower
-     - 5 of 11 cases, first ``four_tti`` build 2, row 11
+     - 6 of 12 cases, first ``four_tti`` build 2, row 11
 
 An entry state one higher passed every case. Outside a punctured turbo channel every state is odd and
 every threshold even, because e_ini is odd and E_m and E_p are even, so a state one higher takes the
@@ -681,15 +687,21 @@ same decisions. The self-test therefore lowers the state.
 
 The regression does not cover the following:
 
-- ``build_done`` timing as the design note states it. The note gives the cycle after the last row
-  write, the multiplexer raises it three cycles after (two for W = 0), and the check allows one to
-  three.
+- ``build_done`` timing exactly as the design note states it. The multiplexer raises it three cycles
+  after the last row write (two for W = 0), and the check allows one to three.
 - A build that starts while ``engines_busy`` is still high after ``build_done``, a reset in mid-build,
   and ``build_abort`` in the cycle of ``build_start`` or longer than 6 cycles.
 - Random frames on two DPDCHs, which only ``worst`` has.
 - Errors that the reference model shares with the specification, since the expected rows come from the
   model.
 - The worst build of the current unit. ``long_build`` is the longest found, not a proven bound.
+
+``make frame-timing`` measures the build inside the block. It builds the sign-off bench with a probe
+bound into ``roller_tcmux`` (``tests/frame_timing_probe.sv``), runs ``narrow`` and ``tti``, and prints
+for each run the range of the cycles from the last coded word to ``build_start``, of the parameter
+phase, from ``build_start`` to ``build_done``, from ``build_done`` to the first word pair and from
+``build_done`` to the frame's strobe. It fails when a run does not pass or prints no probe lines, and it
+sets no limit of its own, since the bench already fails a frame that misses its strobe.
 
 Figures
 -------
