@@ -59,12 +59,13 @@ figures and the comparison with release 1.1 are in [Releases](runs/releases.rst)
 ## Open items and weaknesses
 
 - Release 1.2 (area recovery in the rate-matching core's parameter unit, and a smaller outline) is in
-  work, and this head is not a release. Its parameter unit of one adder passes the testbench (16 of 16)
-  and the core's unit regression at one to four engines, and brings the block from 57,317 to 49,857
-  cells after synthesis, but on release 1.1's outline it misses setup inside the unit by 1.19 ns at
-  8.695 ns after the tree (run cts11), so `make signoff` on this head fails. Its sign-off mutant score
-  over all modules is 26 of 30, against 28 of 30 in release 1.1. Review rows 46 to 55 of the design
-  review list what the unit still needs. The new outline has not been derived yet.
+  work, and this head is not a release. Its parameter unit of one adder, with its operands decoded a
+  cycle ahead, passes the testbench (16 of 16) and the core's unit regression at one to four engines
+  (48 runs), and brings the block from 57,317 to 49,439 cells after synthesis. On the new outline it
+  fails no endpoint at placement at 8.695 ns or 8.333 ns (worst +0.075 ns at 8.333 ns, run place-p2j),
+  but the engines and the input unit still fail 52 endpoints at 8.333 ns there, and the clock tree,
+  routing and sign-off have not been run on it. Its sign-off mutant score over all modules is 29 of 30
+  and 20 of 20 in control logic, with 98.1% of lines and 97.4% of branches covered.
 - `make signoff` peaked at 45 GB used of 47 GB (3.2 GB free) in route-12, with two sign-offs and a set
   of own checks side by side. The memory margin is thin.
 - An encoder that holds `enc_tx_ready` low after a core reset keeps `u_cg_input`'s 895 registers
