@@ -110,3 +110,13 @@ place-fp5,955ce45 (RTL of the parameter unit of one adder),2004.00x1432.62,synth
 grt-fp5,955ce45 (RTL of the parameter unit of one adder),2004.00x1432.62,clock tree and global routing from place-fp5,8.695,-1.448,-47.225,0.138,0,,,,,"tree: target 2.781 ns, -0.757 ns over 26 endpoints all in u_rm.u_param, hold +0.042 ns, SRAM leads 1.059 to 1.213 ns; global routing: overflow 0, 5134442 um, 123 of 124 failing endpoints in u_rm.u_param; at 8.333 ns -1.799 ns over 390, 120 outside the parameter unit"
 place-fp6,955ce45 with the MAC pins 110 um lower,2004.00x1432.62,synthesis to placement,8.695,-0.909,-10.165,,,,916907,61182,55.3,"trial, not kept: MAC registers again 110 to 180 um south of the pins, HPWL 3390735 um (+5%); at 8.333 ns 192 endpoints, 67 outside u_rm.u_param"
 mem-j4,939cdc4 on the routed database of route-13 (fill from the detailed route),2004.00x1432.62,whole sign-off on 4 cores (signoff run -j 4),8.695,-0.845,,0.129,,0,,,,"memory trial for make signoff: 95 min (DRC last, at 5716 s), machine at most 18.8 GB used with other jobs beside it, one sign-off at most about 16 GB; SIGNOFF FAIL on slack, electrical (6 pins over the slew limit with no ECO stage) and record, the other 27 checks pass"
+place-p2a,7c0f4c8 (RTL of the parameter unit of one adder),2004.00x1432.62,synthesis to placement,8.695,-0.754,-7.82,,,,909842,60631,55.0,"place-fp1 again: at 8.333 ns -1.105 ns over 213 endpoints, 47 of them in u_rm.u_param, from state_q through the state decode, operand selection and adder into low_q, acc_q and state_q; block 49,857 cells"
+place-p2b,working tree after cd81d88 (operands decoded a cycle ahead),2004.00x1432.62,synthesis to placement,8.695,-1.049,-16.70,,,,,,,"worse: 190 unit endpoints fail at 8.333 ns (-1.400 ns), from third_q through the late entry-step conditions and from the adder's zero flag into small_q and flag_q; block 49,405 cells"
+place-p2c,working tree after cd81d88 (one register per late step),2004.00x1432.62,synthesis to placement,8.695,-0.104,-0.11,,,,,,,"flags taken from the registered sum a cycle later: 9 unit endpoints fail at 8.333 ns (-0.291 ns), from low_q's top bit through the operand gating of every select line; block 49,656 cells"
+place-p2d,working tree after cd81d88 (operand cleared after the selection),2004.00x1432.62,synthesis to placement,8.695,0.008,0.00,,,,,,,"zero flag in four registered parts: 5 unit endpoints fail at 8.333 ns (-0.336 ns), from engine_q and tti through the walk and shift table conditions; block 49,696 cells"
+place-p2e,working tree after cd81d88 (walk stream and shift match registered),2004.00x1432.62,synthesis to placement,8.695,-0.032,-0.05,,,,,,,"8 unit endpoints fail at 8.333 ns (-0.371 ns), from engine_q through the boundary selection; block 49,292 cells"
+place-p2f,working tree after cd81d88 (boundary values registered after SETTLE),2004.00x1432.62,synthesis to placement,8.695,-0.114,-0.12,,,,,,,"no unit endpoint fails at 8.333 ns (+0.054 ns, zero_q through the puncture flag); the block's misses are the input unit and engines; block 49,513 cells"
+place-p2g,working tree after cd81d88 (puncture flag registered),2004.00x1432.62,synthesis to placement,8.695,-0.043,-0.16,,,,,,,"7 unit endpoints fail at 8.333 ns (-0.303 ns), from tti through the address shift and gcd term; block 49,592 cells"
+place-p2h,working tree after cd81d88 (stable flags in the ahead decode),2004.00x1432.62,synthesis to placement,8.695,0.110,0.00,,,,,,,"22 unit endpoints fail at 8.333 ns (-0.240 ns), from the registered select lines through a buffered AND-OR chain of 26 sources; block 49,321 cells"
+place-p2i,working tree after cd81d88 (sources used alone on operand A),2004.00x1432.62,synthesis to placement,8.695,-0.034,-0.03,,,,,,,"no unit endpoint fails at 8.333 ns (+0.075 ns); block 49,439 cells"
+place-p2j,1a8f767,2004.00x1432.62,synthesis to placement,8.695,-0.034,-0.03,,,,913518,59485,55.1,"the committed RTL gives place-p2i's netlist and figures; at 8.333 ns -0.385 ns over 52 endpoints (engines 22, input unit 30), none in u_rm.u_param (worst +0.075 ns); the one miss at 8.695 ns is the engine's extract_left_q; check-floorplan passes at 55.1%"
