@@ -528,7 +528,7 @@ The rate-matching core (``tcmux_rm_core``) has a regression of its own, so that 
 can be checked at every engine count without the rest of the block. The testbench
 ``tcmux_rm_core_tb`` (``tests/rm_core_tb.sv``) holds the core alone, and ``make unit-test`` builds it
 with Verilator at ``NUM_ENGINES`` = 1, 2, 3 and 4 and runs every case at each. CI runs it. The four
-builds take about 17 s side by side and the 48 runs 0.1 to 0.9 s each, so the target takes about 28 s
+builds take about 17 s side by side and the 52 runs 0.1 to 0.9 s each, so the target takes about 28 s
 with four jobs. Icarus Verilog 13 rejects a variable index followed by a second select in
 ``tcmux_rm_engine.sv`` (``ch_entry_state[after_next[1:0]][0]``) and then crashes, so the regression uses
 Verilator, as the sign-off's bench does. You run the regression, its self-test, or the generator of its
@@ -713,11 +713,11 @@ that changes one output, and takes about 25 s. It fails when any of these is not
    * - A time limit of 0.01 s on ``worst``
      - The run is reported as over its time
    * - Threshold T[1][0] of channel 1 one higher
-     - 8 of 12 cases, first ``punct_turbo`` build 9, row 8
+     - 8 of 13 cases, first ``punct_turbo`` build 9, row 8
    * - Threshold T[2][1] of channel 0 one lower
-     - 3 of 12 cases, first ``punct_turbo`` build 0, row 7
+     - 3 of 13 cases, first ``punct_turbo`` build 0, row 7
    * - Entry state 1 of channel 2 one lower
-     - 6 of 12 cases, first ``four_tti`` build 2, row 11
+     - 7 of 13 cases, first ``four_tti`` build 2, row 11
 
 An entry state one higher passed every case. Outside a punctured turbo channel every state is odd and
 every threshold even, because e_ini is odd and E_m and E_p are even, so a state one higher takes the

@@ -127,3 +127,56 @@ The sign-off's size check takes that figure as planned, allows 1.5 times it, and
 tie cells and the 7 macros as well. It passed on route-4::
 
     cells: 57068 cells (at most 93000), buffers and ties aside; 62000 planned
+
+Release 1.2
+-----------
+
+Release 1.2 replaces the parameter unit with a unit of one adder whose operands are decoded a cycle
+ahead (design note Rate-matching core, section Parameter unit). The flow's synthesis of commit 595a3c0,
+counted the same way at two engines, gives 49,439 cells against release 1.1's 57,317, within the target
+of 50,000. The parameter unit accounts for almost all of the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Logic
+     - Cells
+     - Release 1.1
+   * - Parameter unit (``u_rm.u_param``)
+     - 2,376
+     - 7,270
+     - 9,646
+     - 18,356
+   * - Engine 0 (``u_rm.g_engine[0]``)
+     - 600
+     - 10,360
+     - 10,960
+     - 10,483
+   * - Engine 1 (``u_rm.g_engine[1]``)
+     - 600
+     - 9,438
+     - 10,038
+     - 9,863
+   * - Multiplexer (``u_rm.u_mux``)
+     - 409
+     - 2,753
+     - 3,162
+     - 2,995
+   * - Other units, clock gates and port logic
+     - 3,238
+     - 12,369
+     - 15,633
+     - 15,620
+   * - Block
+     - 7,223
+     - 42,190
+     - 49,439
+     - 57,317
+
+The cells include the 19 clock gates and 7 macros, and the input unit is 7,539 of the other units' cells. The synthesis at one, three and
+four engines gives 36,972, 61,026 and 73,116 cells, with the parameter unit at 8,953, 9,930 and 10,423
+(specification, Floorplan). The unit stays about 650 cells above the aim of about 9,000, because each of
+its roughly 1,800 output bits keeps its own hold multiplexer. The ABC buffers, 54,614 of them, are left
+out as before.
