@@ -822,7 +822,13 @@ The proof of ``drain_cycles`` takes about 13 s of the 25 s of processor time tha
 when the machine is otherwise idle, so under load it stays undecided and counts as a survivor. No test
 can catch these four, since no output changes.
 
-The last two survivors sit beside the turbo start logic, which no entry reached before ``turbo_starts``.
+The second pass of the parameter unit, with its operands decoded a cycle ahead, changes the draw in that
+unit again. On the head that holds it and ``turbo_starts`` (commit 595a3c0, run alone with four cores),
+the check catches 29 of 30 over all modules and 20 of 20 in control logic. The one survivor is
+``engines_busy`` stuck at 1, and the same run with coverage gives 98.4% of the lines and 97.8% of the
+branches. The two survivors of the parameter unit in the table above belong to the earlier draw.
+
+The last two survivors of that draw sit beside the turbo start logic, which no entry reached before ``turbo_starts``.
 Each change below was made to a copy of ``tcmux_param_unit.sv`` outside the repository, and all twelve
 entries were run on it. The first two are the survivors as drawn. The core's unit regression fails on
 the third, fourth and fifth only in its case ``turbo_starts``, at two and four engines, and passes the
