@@ -873,3 +873,164 @@ build lengths rest on its own step table.
      - Correct the interface table, and rewrite the section Size and timing when the new unit is
        synthesized.
      - text only
+
+Review of the release 1.2 floorplan
+-----------------------------------
+
+Commits 7c0f4c8, 3a3a719, 955ce45 and b69d4a3 give release 1.2 a smaller outline and derive its macro
+and pin places from the data flow. This changes the plan's floorplan, so it was reviewed in the same way
+as the changes above, against the plan's section Floorplan, rows 9 and 10 above and the specification's
+sections Floorplan and Clock tree. ``flow/macros.py``, ``flow/pins.py``, ``flow/data_flow.py``,
+``flow/power_sources.py``, the floorplan settings of ``flow/config.mk``, ``scripts/check_floorplan.py``,
+the integration notes, the floorplan record and the runs table were read. Merge 362955c was built in a
+build folder of its own with ``make place`` and then ``make grt`` at 4 threads, and ``make data-flow``
+was run on its global placement. Placement and global routing gave exactly the figures of place-fp5 and
+grt-fp5 (setup -1.122 ns over 248 endpoints at 8.333 ns after placement, 5,134,442 um of routes without
+overflow), and the tree's target was the same 2.781 ns. ``scripts/check_floorplan.py`` was run on the
+placed database. Small scripts outside the repository counted the nets that span a macro or cross a
+channel mouth, measured each SRAM read-data pin against its capture register, timed each macro's read
+and input paths and the watched groups, and routed the tree database once more with no extra iterations
+to see where the first pass overflows. ``flow/macros.py`` and ``flow/pins.py`` were run at other
+corridor widths, and ``flow/power_sources.py`` wrote the feed points again into a scratch file. No
+database was routed in detail or extracted, and neither the sign-off nor the IR drop analysis was run,
+so every slack below is the flow's estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56
+     - The TFC table lies across its own data flow. Its pins face north (MX), and its obstructions
+       cover Metal1 to Metal4 with no full-height gap on Metal2 or Metal4, so no net can cross it. Its
+       capture bank and the configuration's write registers lie above it, while the BIST registers at
+       their pins, the input unit's entry register and part of the ring node lie below it. 216 nets of
+       the global route have pins on both sides and a span inside the table's 784 um. They include
+       ``macro_bist_din``, ``macro_bist_bm`` and ``macro_bist_addr`` into the table's wrapper, the
+       read data ``macro_rdata[384]`` to ``[447]`` out to ``u_input.entry_q`` and
+       ``u_bist.bist_dout_q``, and the ring's ``reg_wdata`` up to the configuration. Their route
+       guides are 2.35 times their HPWL, against 1.48 for the other 4,723 nets of 150 to 800 um. The
+       router's first pass puts 5,176 of its overflow on 1,049 gcells over the table, 972 of them
+       vertical with no capacity, and six extra iterations clear it. Placement
+       and repair time these nets by HPWL. The specification keeps the place because the registers
+       lie on both sides of the table with their centroid 23 um from its pin centre, which is the case
+       in which a macro with pins on one edge costs most.
+     - medium
+     - Face the table's pins toward the side that holds most of its logic, or move it out of the band
+       between the BIST registers and its wrapper, and show the choice with a placed and globally
+       routed run that counts the nets round its ends.
+     - the global route of 362955c (same as grt-fp5), with the first-pass congestion report
+   * - 57
+     - The engine error-state loop, one of the paths that the plan watches, fails at the base period.
+       It has +0.182 ns at 8.695 ns after the tree and -0.180 ns after global routing (-0.531 ns at
+       8.333 ns). The setup repair of the global routing stage puts 22 ``sg13g2_buf_1``
+       (``rebuffer30673`` to ``rebuffer30694``, all within 30 um of each other) in series into
+       ``u_rm.g_engine[0].u_engine``'s path from ``phase_q[0]`` to ``state_a_q[4]``, and they take
+       2.76 ns of it. The specification gives the figure without a cause. The floorplan tables count
+       the endpoints outside the parameter unit and the SRAM read slack, but not the loop or the gate
+       enables, so no run of the floorplan shows this.
+     - serious
+     - Find why the stage's repair builds a delay chain on the loop and stop it, then give the three
+       watched groups for every floorplan run. The loop must keep positive slack at 8.695 ns after
+       global routing before the outline is judged.
+     - the flow's timing report after global routing (``engine error-state loop``), grt-fp5 and its
+       rebuild
+   * - 58
+     - The plan asks for each macro's read data to drive one register bank placed against its pins,
+       but the flow does not place the banks and no check measures them. The capture registers of
+       ``u_il1.u_ram3`` lie a median 693 um from their read-data pins, with wire buffers on 19 of the
+       32 pins, and those of ``u_il1.u_ram0`` 325 um. The worst read path at 8.333 ns
+       (``A_DOUT[23]`` of ``u_il1.u_ram3``) passes three ``sg13g2_buf_4`` that take 0.68 ns. The
+       specification credits the move of the strip with 0.14 to 0.15 ns of SRAM read slack, but the
+       bank follows the placer's pull and not the macro. The read paths pass, with 1.197 ns after
+       global routing at 8.333 ns in propagated clocks.
+     - low
+     - Place each capture bank against its macro's pins before global placement and fix it, and have
+       ``make data-flow`` or the floorplan check report the distance from each read-data pin to its
+       register.
+     - the placed and globally routed databases of 362955c (not a check of the project)
+   * - 59
+     - The specification takes the outline from the global placement's area, "because that is where
+       ``make check-floorplan`` judges it". That target, and the own check of ``make signoff``, judge
+       the detailed placement, where this outline holds 54.9% (906,198 um2 of cells and 669,574 um2
+       of macros on 2,870,970 um2). Only the CI flow judges the global placement (54.0%). Release 1.1
+       took its outline from the placed area. The arithmetic is otherwise right (1,549,140 um2 / 0.54
+       = 2.869 mm2, 4,175 sites by 379 rows, 1.399:1, a die of 2,945,760 um2 under the limit of
+       3,120,000 um2). The check passes within its 3 points. The tree stage reports 57% and global
+       routing 58.0%, where the check is not applied.
+     - low
+     - Say which database the outline is sized on. Sized on the placed area at 54%, the core would be
+       2,021.28 by 1,443.96 um (4,211 sites by 382 rows, 1.400:1) in a die of 2,994,058 um2.
+     - ``scripts/check_floorplan.py`` on the placed database of 362955c, the flow's area reports
+   * - 60
+     - ``flow/macros.py`` checks the encoder corridor against 94 pins at 0.96 um, 90.24 um, but
+       ``flow/pins.py`` starts the north span a quarter halo (5.04 um) from the core edge and needs
+       95.28 um. With ``FLOOR_ENC_CORRIDOR`` at 92.16 or 95.04 um the macro step passes and the pin
+       step stops with "94 pins do not fit on the north edge at 0.96 um", so the macro step does not
+       do what the specification says it does. At 150.72 um the pins stand at 1.44 um, as stated.
+     - low
+     - Check the corridor less the pin span's clearance in ``flow/macros.py``.
+     - ``flow/macros.py`` and ``flow/pins.py`` run at 150.72, 95.52, 95.04 and 92.16 um
+   * - 61
+     - The corridor's width is derived from the 13,766 um2 of cells that place-fp1 put in a corridor
+       of 302.9 um, at the block's mean density of 42.9%. Those cells are what the placer chose to put
+       there, not a need. At 150.72 um the corridor holds 10,426 um2, 32.5% of its box. What the
+       corridor must hold is the 94 pins (95.28 um, row 60) and the 119 nets that leave its south
+       mouth, which its 314 Metal2 and 314 Metal4 tracks (before derating) carry easily. The width of
+       150.72 um is therefore a choice.
+     - low
+     - State the width as a choice that the SRAM read slack of place-fp2 supports, with the pins and
+       the mouth as its lower bound.
+     - ``make data-flow`` on 362955c
+   * - 62
+     - Release 1.2 changes the outline and every pin against release 1.1, whose floorplan and pin order
+       are part of its hand-off. The west pins move by 21.0 um, the east pins by 59.5 um, the north pins
+       by 65 to 237 um and the south pins by up to 859 um (``rst_n``). The integration notes still give
+       release 1.1's die of 2,083.68 by 1,496.88 um and core of 2,063.52 by 1,474.20 um.
+     - medium
+     - Give release 1.2's die, core and pin order in the integration notes, and say that the outline
+       and the pins change from release 1.1, so that the chip takes them again.
+     - text only, checked against ``flow/pin_order.txt`` of 4ea61f2 and of 362955c
+   * - 63
+     - The geometry was worked through and holds. The strip is 1,680.96 um from x = 180.96 um, the
+       corridor 150.72 um (314 sites) and 152.16 um of rows are left at the strip's east end, where no
+       net has a pin in the 132 um beyond the halo. The second-interleaver macros leave
+       201.78 um between them and 161.46 um of rows between the halos. Every halo is 20.16 um with a
+       blockage. The pins keep their edges, layers and the order of ``flow/pin_order.txt``, at
+       3.36 um (west and east), 1.44 um (north) and 3.84 um (south), and ``clk`` is at x = 1,105.44 um.
+       All seven macros are in R0 or MX on the grid.
+     - none, checked
+     - None needed.
+     - ``scripts/check_floorplan.py`` (0 failures) and the macro and pin logs of 362955c
+   * - 64
+     - The channels carry their nets. 365 nets cross the second-interleaver channel's west mouth,
+       against about 380 Metal3 and 400 Metal5 tracks after derating and straps, and the router's
+       first pass overflows only 17 gcells there. That pass also routes 1,315 gcells straight over the
+       upper second-interleaver macro (overflow 1,828), because nets between the channel and the logic
+       north of the stack can only leave by the west mouth. Global routing ends without overflow, with
+       Metal2 at 52.4%.
+     - none, checked
+     - None needed.
+     - the global route of 362955c and its first-pass congestion report
+   * - 65
+     - The tree reaches the macros. The first-interleaver gates need 5 to 7 trunk buffers and the
+       macros' chains 2 to 4 buffers, and the tree's target is 2.781 ns, set by the parameter unit and
+       the input unit, 0.024 ns apart. The leads are 1.10 to 1.20 ns, inside the windows. At 8.333 ns
+       after global routing every macro input keeps at least 1.381 ns (``A_MEN`` of
+       ``u_il2.u_ram0``), and hold is +0.138 ns at the fast corner.
+     - none, checked
+     - None needed. The lead windows still rest on route-4 and were not derived again here.
+     - the tree stage and global route of 362955c
+   * - 66
+     - The feed points hold. ``flow/power_sources.py`` on the new grid gives the committed 264 points
+       per rail. The VDD rows of the chip's straps run at y = 45 to 1,305 um, so the strip's upper
+       137 um is fed from below, where release 1.1 had a VDD row at 1,485 um. Release 1.1 dropped
+       0.017% on VDD against the limit of 3%, so this is unlikely to approach the limit, but no IR drop
+       was run on this outline.
+     - none, checked
+     - None needed. Run the IR drop on the first routed database of release 1.2.
+     - ``flow/power_sources.py`` into a scratch file, compared with the committed file
