@@ -120,3 +120,7 @@ place-p2g,working tree after cd81d88 (puncture flag registered),2004.00x1432.62,
 place-p2h,working tree after cd81d88 (stable flags in the ahead decode),2004.00x1432.62,synthesis to placement,8.695,0.110,0.00,,,,,,,"22 unit endpoints fail at 8.333 ns (-0.240 ns), from the registered select lines through a buffered AND-OR chain of 26 sources; block 49,321 cells"
 place-p2i,working tree after cd81d88 (sources used alone on operand A),2004.00x1432.62,synthesis to placement,8.695,-0.034,-0.03,,,,,,,"no unit endpoint fails at 8.333 ns (+0.075 ns); block 49,439 cells"
 place-p2j,1a8f767,2004.00x1432.62,synthesis to placement,8.695,-0.034,-0.03,,,,913518,59485,55.1,"the committed RTL gives place-p2i's netlist and figures; at 8.333 ns -0.385 ns over 52 endpoints (engines 22, input unit 30), none in u_rm.u_param (worst +0.075 ns); the one miss at 8.695 ns is the engine's extract_left_q; check-floorplan passes at 55.1%"
+grt-14,595a3c0 (parameter unit with its operands decoded a cycle ahead; floorplan from the data flow),2004.00x1432.62,synthesis to global route,8.695,-0.489,-11.33,0.144,0,,,,,"no overflow (Metal2 at 51%, 4,995,986 um); misses on spr_ready into u_output.spr_dpdch2_q and on u_config.frames_q, each behind a hold delay cell of the tree or global routing stage; at 8.333 ns -0.799 ns over 145 endpoints"
+route-14,595a3c0 (as grt-14),2004.00x1432.62,detailed route and the flow's post-route ECO from grt-14,8.695,0.181,0.0,0.102,0,0,1001779,64163,58.2,"the post-route ECO changed 14 cells and 29 nets; at 8.333 ns -0.170 ns (TNS -0.877 ns) over 15 endpoints, 7 in the engines, 5 in the parameter unit, 3 on u_config.frames_q, before the ECO rounds; 49,439 cells after synthesis"
+eco14-r1,round 1 of 595a3c0 on route-14,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.049,0.0,0.101,0,0,,,,"15 weak drivers resized, then the resizer's sizing; 39 cells and 98 nets changed; 8.333 ns closed on the flow's extraction from -0.170 ns (15 endpoints); not signed off"
+eco14-r2,round 2 of 595a3c0 on eco14-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.048,0.0,0.102,0,0,,,,"no lighter hold cell needed, 1 cell changed; allowance 57 cells added, resized or moved over both rounds (0.089% of 64,163); not signed off"

@@ -60,14 +60,25 @@ figures and the comparison with release 1.1 are in [Releases](runs/releases.rst)
 
 - Release 1.2 (area recovery in the rate-matching core's parameter unit, and a smaller outline) is in
   work, and this head is not a release. Its parameter unit of one adder, with its operands decoded a
-  cycle ahead, passes the testbench (16 of 16) and the core's unit regression at one to four engines
-  (48 runs), and brings the block from 57,317 to 49,439 cells after synthesis. On the new outline it
-  fails no endpoint at placement at 8.695 ns or 8.333 ns (worst +0.075 ns at 8.333 ns, run place-p2j),
-  but the engines and the input unit still fail 52 endpoints at 8.333 ns there, and the clock tree,
-  routing and sign-off have not been run on it. Its sign-off mutant score over all modules is 29 of 30
-  and 20 of 20 in control logic, with 98.1% of lines and 97.4% of branches covered.
+  cycle ahead, brings the block from 57,317 to 49,439 cells after synthesis (runs/cell_count.rst). It
+  passes the testbench (16 of 16), the core's unit regression at one to four engines (52 runs) and
+  `make check-gates`, and the sign-off's mutants catch 29 of 30 (20 of 20 in control logic) with 98.4% of
+  lines and 97.8% of branches covered. The outline shrinks to a die of 2,945,760 um2 (5.6% less), with
+  the macros and pins placed from the data flow (`make data-flow`) and reviewed in rows 56 to 66 of the
+  design review, which leave the TFC table's place, an engine loop buffered at global routing, and the
+  integration notes open. Run route-14 (flow of 595a3c0) routes it clean with +0.181 ns at 8.695 ns and
+  hold +0.102 ns, and its ECO rounds close 8.333 ns at +0.048 ns with 57 cells, all on the flow's
+  extraction; idle power is 12.3%, paced 12.7% (runs/release_1_2_first_pass.rst). No sign-off has run
+  on release 1.2, its SRAM lead windows and Clock tree figures are still release 1.1's, and `make
+  signoff` on this head has not been run.
+- The parameter unit is 9,646 cells, about 650 above the aim of about 9,000, because each output bit
+  keeps its own hold multiplexer. The unit regression's case `channels_down` catches no fault, because
+  no engine reads past the last channel with positions (design review, row 53).
 - `make signoff` peaked at 45 GB used of 47 GB (3.2 GB free) in route-12, with two sign-offs and a set
-  of own checks side by side. The memory margin is thin.
+  of own checks side by side. Each whole sign-off now runs on 4 cores and waits for 26 GB free, so that
+  at most two run side by side. One sign-off on 4 cores (run mem-j4) took 95 minutes and at most about
+  16 GB. The peak of a whole `make signoff` with this gate has not been measured, and the run takes
+  longer than route-12's 3 h 36 min, because the third sign-off waits for the first to end.
 - An encoder that holds `enc_tx_ready` low after a core reset keeps `u_cg_input`'s 895 registers
   clocked, at 73.5% of busy power while it lasts (design review, finding 21). `make check-paced-power`
   prints this figure without a limit, because it is a transient after a reset and not the quiet time
@@ -81,7 +92,9 @@ figures and the comparison with release 1.1 are in [Releases](runs/releases.rst)
   check. It found 16 registers under two of them that keep a stale value while the gate is shut and are loaded
   again at the next build (Verification, section Gate check).
 - The ECO rounds leave the resizer's buffering and buffer removal out (RSZ-0074 and a crash on routed
-  databases), so they only resize, swap pins and move cells.
+  databases), so they only resize, swap pins and move cells. The flow's own post-route ECO stage meets
+  the same RSZ-0074 where the routed base misses by over 1 ns (route-13, the first parameter unit of one
+  adder), also with buffering and cloning left out, so that run has no ECO stage.
 - `make worst-paths` reads 0.1 to 0.2 ns more pessimistic than the sign-off.
 - The Liberty views take every corner from one nominal extraction, not the sign-off's corner extractions
   (integration notes, What the views leave out).
@@ -104,14 +117,15 @@ figures and the comparison with release 1.1 are in [Releases](runs/releases.rst)
 | `make eco-gds eco-views` | The ECO rounds `eco/round<n>.tcl` on the base's routed database, the revision's GDS and its views in `build/eco/views/` |
 | `make signoff` | Empties the build's flow, ECO, check and sign-off folders, builds both revisions, and runs a whole sign-off with `--record` and the own checks on the base and on every round, and the ECO allowance. Logs are in `build/signoff/` |
 | `make check-scan`, `check-four-state`, `check-idle-power`, `check-paced-power`, `check-strobe`, `clock-report` | The own checks on `CHECK_DB` (the base's final database by default) |
+| `make frame-timing` | Runs `narrow` and `tti` of the testbench with a probe bound into the block, and prints each frame's cycles from the last coded word to the build, of the parameter phase and to the strobe |
 | `make data-flow` | The registers at each macro's and port group's pins and one stage beyond, by unit, with centroids and HPWL, on the global placement, in `build/flow/reports/data_flow.txt` |
 | `make check-floorplan`, `make check-eco-allowance` | The placed base against the floorplan targets, and the rounds against the ECO allowance |
 | `make worst-paths` | The ten worst setup paths at both periods on the sign-off's slow extraction |
 | `make unit-test`, `make unit-test-selftest` | The rate-matching core alone at one to four engines against the model's second-interleaver rows, with its build and drain cycles, and its self-test on perturbed parameter units and bad case files |
 | `make vectors`, `make bench` | The testbench vectors from `tests/cases/`, and the testbench on the RTL through the sign-off command |
 
-CI calls `.ci/run`, which installs what it uses and runs `make ci`. It took 9 min 8 s on the tree of
-d97de7f. Each flow stage reruns only when the content of its inputs changes.
+CI calls `.ci/run`, which installs what it uses and runs `make ci`. It took 12 min 16 s with an empty
+HOME on the tree of 7c0f4c8. Each flow stage reruns only when the content of its inputs changes.
 
 To rebuild release 1.1, check out 4ea61f2 into a folder of its own, make `build` an empty folder (or a
 link to one on a disk with room), set `PDK_ROOT`, and run `make signoff`. It runs at 8 threads
