@@ -54,7 +54,7 @@ On route-14's final database, ``make check-idle-power`` gives 12.3% (release 1.1
 failure (9 scan chains, 7,223 scan flip-flops), and ``make clock-report`` all 7 SRAM clock leads in their
 windows (1.036 to 1.397 ns). The register leaves of ``clk`` arrive at 2.673 to 3.390 ns (mean 2.918 ns).
 ``make check-eco-allowance`` passes on both rounds. The SRAM lead windows are still the ones derived
-from release 1.1's slacks, and were not derived again for this layout.
+from route-4's slacks, and were not derived again for this layout.
 
 What was not run
 ----------------
