@@ -456,5 +456,26 @@ clock-report: $(CHECK_DB)
 	SELF_TEST=0 CHECK_DB=$(CHECK_DB) REPORT=$(CHECK_DIR)/clock_report.txt \
 	    $(OPENROAD) -no_init -no_splash -threads 3 -exit -log $(CHECK_DIR)/clock_report.log scripts/clock_report.tcl
 
+# Derive the SRAM clock lead windows from the last ECO round at 8.333 ns, timed on the sign-off's
+# extraction of the slow and fast corner, one OpenROAD session a corner, and write them for clock-report
+# LEAD_SPEF_DIR is a sign-off run's parasitics folder for that database (signoff run --only parasitics).
+LEAD_DB       ?= $(ECO_DIR)/round$(ECO_LAST).odb
+LEAD_SPEF_DIR ?= build/signoff/eco/parasitics
+LEAD_RUN      ?= the database $(LEAD_DB)
+LEAD_DIR      ?= build/checks_lead
+.PHONY: lead-windows
+lead-windows:
+	@mkdir -p $(LEAD_DIR)
+	for corner in slow fast; do \
+	    case $$corner in slow) spef=slow_1p08V_125C ;; fast) spef=fast_1p32V_m40C ;; esac; \
+	    CHECK_DB=$(LEAD_DB) CORNER=$$corner SPEF=$(LEAD_SPEF_DIR)/$$spef.spef SDC=constraints/eco_func.sdc \
+	        OUT=$(LEAD_DIR)/lead_slacks_$$corner.txt \
+	        $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(LEAD_DIR)/lead_slacks_$$corner.log \
+	        scripts/lead_slacks.tcl || exit 1; \
+	done
+	$(PYTHON) scripts/lead_windows.py $(LEAD_DIR)/lead_slacks_slow.txt $(LEAD_DIR)/lead_slacks_fast.txt \
+	    scripts/sram_lead_windows.tcl "$(LEAD_RUN)" > $(LEAD_DIR)/lead_windows.txt
+	cat $(LEAD_DIR)/lead_windows.txt
+
 # ECO revision and hand-off constraints
 include eco/eco.mk

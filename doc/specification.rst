@@ -941,8 +941,12 @@ each macro's window is::
     Lmin = L + max(0.10 - S_read,  0.05 - H_input,slow,  (0.05 - H_input,fast) / r)
     Lmax = L + min(S_input - 0.10,  H_read,slow - 0.05,  (H_read,fast - 0.05) / r)
 
-The figures below come from run route-4 (RTL of feb7ecf), timed on the sign-off's extraction of each
-corner. Lmin is rounded up and Lmax down to 10 ps.
+The figures below come from run route-14 (the flow of 595a3c0), on the database of its last ECO round
+at 8.333 ns, timed on the sign-off's extraction of the slow and the fast corner (``signoff run --only
+parasitics``), one corner loaded at a time. ``make lead-windows`` measures them (scripts/lead_slacks.tcl,
+one OpenROAD session a corner), derives the windows (scripts/lead_windows.py) and writes them to
+scripts/sram_lead_windows.tcl, which ``make clock-report`` reads. Lmin is rounded up and Lmax down to
+10 ps. Release 1.1's windows came the same way, by hand, from run route-4 (RTL of feb7ecf).
 
 .. list-table::
    :header-rows: 1
@@ -955,72 +959,77 @@ corner. Lmin is rounded up and Lmax down to 10 ps.
      - Lmax (ns)
      - Bound at Lmax
    * - ``u_il1.u_ram0.u_macro``
-     - 0.872
-     - 0.416
-     - 0.78
-     - fast hold, ``A_BIST_ADDR[4]``
-     - 4.36
+     - 1.288
+     - 0.422
+     - 1.05
+     - fast hold, ``A_DIN[4]``
+     - 3.81
      - setup, ``A_MEN``
    * - ``u_il1.u_ram1.u_macro``
-     - 0.705
-     - 0.411
-     - 0.59
-     - fast hold, ``A_ADDR[3]``
+     - 1.049
+     - 0.387
+     - 0.87
+     - fast hold, ``A_DIN[22]``
      - 3.61
      - setup, ``A_MEN``
    * - ``u_il1.u_ram2.u_macro``
-     - 0.679
-     - 0.414
-     - 0.38
-     - fast hold, ``A_ADDR[6]``
-     - 3.44
+     - 1.129
+     - 0.411
+     - 0.92
+     - fast hold, ``A_BIST_ADDR[6]``
+     - 3.23
      - setup, ``A_WEN``
    * - ``u_il1.u_ram3.u_macro``
-     - 0.755
-     - 0.419
-     - 0.66
-     - fast hold, ``A_BIST_BM[31]``
-     - 4.05
+     - 1.221
+     - 0.411
+     - 1.01
+     - fast hold, ``A_BIST_BM[27]``
+     - 3.52
      - setup, ``A_MEN``
    * - ``u_il2.u_ram0.u_macro``
-     - 0.830
+     - 1.241
      - 0.415
-     - 0.76
-     - fast hold, ``A_BIST_DIN[12]``
-     - 2.44
+     - 1.10
+     - fast hold, ``A_BIST_DIN[63]``
+     - 2.11
      - setup, ``A_MEN``
    * - ``u_il2.u_ram1.u_macro``
-     - 0.843
-     - 0.411
-     - 0.74
-     - fast hold, ``A_BIST_ADDR[4]``
-     - 2.91
+     - 1.142
+     - 0.416
+     - 0.90
+     - fast hold, ``A_BIST_ADDR[0]``
+     - 2.20
      - setup, ``A_MEN``
    * - ``u_tfc.u_ram.u_macro``
-     - 0.895
-     - 0.405
-     - 0.81
-     - fast hold, ``A_BIST_BM[21]``
-     - 2.45
+     - 1.428
+     - 0.409
+     - 1.27
+     - fast hold, ``A_DIN[1]``
+     - 2.95
      - setup, ``A_MEN``
 
 Every window is bounded below by an input's hold at the fast corner and above by an input's setup at the
-slow corner. The read path binds neither end, because its setup slack at 8.333 ns is at least 1.05 ns
-and its hold slack at least 1.41 ns. The window common to all seven macros is 0.81 to 2.44 ns. The
-plan's 0.5 to 1 ns does not fit it, because below 0.81 ns the TFC table's ``A_BIST_BM[21]`` keeps less
-than 0.05 ns of hold at the fast corner.
+slow corner. The read path binds neither end: its setup slack at 8.333 ns is at least 1.09 ns
+(``u_il1.u_ram3``) and its hold slack at least 3.35 ns at the slow corner and 1.15 ns at the fast one.
+The window common to all seven macros is 1.27 to 2.11 ns, narrower than route-4's 0.81 to 2.44 ns: on
+the smaller outline the TFC table's ``A_DIN[1]`` keeps 0.115 ns of hold at the fast corner, and
+``u_il2.u_ram0``'s ``A_MEN`` 0.977 ns of setup at the slow corner. Each window is taken at its macro's
+own lead, so it holds only while the slacks around that lead hold; the plan's 0.5 to 1 ns fits none of
+them.
 
 Each macro hangs on a chain of ``sg13g2_buf_8`` buffers of its own, one every 800 um, from its gate's
 output, so that the chain starts ahead of the gate's balancing delay and takes none of its load. Once
 the groups are balanced, delay cells are added behind the chain's first buffer until the macro leads
-the register leaves of its gate by the target of 1.2 ns (``CTS_MACRO_LEADS`` in the flow settings),
-which keeps 0.39 ns above the common window's lower end. The tree stage of route-11 gave leads of 1.19
-to 1.27 ns. Routing has raised earlier leads by 0.03 to 0.15 ns over their tree-stage figures.
+the register leaves of its gate by the target of 1.2 ns (``CTS_MACRO_LEADS`` in the flow settings).
+Routing raises the leads: route-14's tree stage aimed at 1.2 ns, and its routed database gives 1.036 to
+1.397 ns in ``make clock-report`` (1.049 to 1.428 ns on the sign-off's extraction). The TFC table's
+window starts at 1.27 ns, above the target, so its lead holds its window only through the rise that
+routing gives it; a new tree must be judged against these windows after routing, not at the tree.
 
 A routed database must give each macro a lead within its own window in the table above. You can check
 this with ``make clock-report CHECK_DB=...``, which measures each lead at the slow corner, prints pass
-or fail for each macro and fails if any lead is outside. The windows rest on route-4's slacks, so they
-must be derived again after a change that moves those slacks. The lead is frozen with the tree at
+or fail for each macro and fails if any lead is outside. The windows rest on route-14's slacks, so they
+must be derived again (``make lead-windows``) after a change that moves those slacks. The lead is frozen with the tree at
 netlist freeze, because the ECO revision cannot change the tree.
 
 Floorplan

@@ -18,6 +18,7 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 set ::clock_tree_built 1
 source constraints/func.sdc
 source flow/macro_clocks.tcl
+source scripts/clock_trace.tcl
 
 # Refuse a database without a tree
 # Before the tree, each clock port drives its registers itself, and the estimated arrivals mean nothing.
@@ -58,18 +59,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 puts "clock_report: parasitics $parasitics"
-
-proc arrival {pin} {
-    set value [get_property $pin arrival_max_rise]
-    if {![string is double -strict $value] || abs($value) > 1e6} {
-        error "clock_report: no clock arrival at [get_full_name $pin]"
-    }
-    return $value
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 proc is_macro {cell} {
     return [string match RM_IHPSG13_* [get_property $cell ref_name]]
@@ -166,40 +155,9 @@ if {!$found} {
 puts $out ""
 
 # Lead windows in ns against the register leaves of each macro's own gate at the slow corner
-# The figures are those of the specification, section Timing budgets, SRAM clock lead. They rest on the
-# macros' input and read slacks of one run, so they must be derived again when those slacks move.
-set lead_windows {
-    u_il1.u_ram0.u_macro {0.78 4.36}
-    u_il1.u_ram1.u_macro {0.59 3.61}
-    u_il1.u_ram2.u_macro {0.38 3.44}
-    u_il1.u_ram3.u_macro {0.66 4.05}
-    u_il2.u_ram0.u_macro {0.76 2.44}
-    u_il2.u_ram1.u_macro {0.74 2.91}
-    u_tfc.u_ram.u_macro  {0.81 2.45}
-}
-
-# Follow a macro's clock back through buffers to the net of the gate that drives it
-proc gate_net {iterm} {
-    set net [$iterm getNet]
-    while {![llength [$net getBTerms]]} {
-        set driver {}
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver [$pin getInst]
-            }
-        }
-        if {$driver eq ""} {
-            error "clock_report: clock net [$net getName] has no driver"
-        }
-        set master [[$driver getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && \
-            ![string match sg13g2_inv_* $master]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return $net
-}
+# They rest on the macros' input and read slacks of one run (make lead-windows), so they must be derived
+# again when those slacks move.
+source scripts/sram_lead_windows.tcl
 
 # Measure each macro's lead against the register leaves of its own gate
 set macros [lsort [lmap cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {get_full_name $cell}]]

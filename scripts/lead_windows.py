@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""SRAM clock lead windows from the lead and slacks of one routed database at the slow and fast corner.
+
+Reads the line files that scripts/lead_slacks.tcl writes for each corner and derives each macro's
+window as the specification gives it (Timing budgets, SRAM clock lead), with L the slow corner's lead,
+r the fast corner's lead over the slow one's, S and H the worst setup and hold slacks, 0.10 ns kept on
+setup and 0.05 ns on hold:
+
+    Lmin = L + max(0.10 - S_read,  0.05 - H_input,slow,  (0.05 - H_input,fast) / r)
+    Lmax = L + min(S_input - 0.10,  H_read,slow - 0.05,  (H_read,fast - 0.05) / r)
+
+Lmin is rounded up and Lmax down to 10 ps. Writes the windows as a Tcl dict for scripts/clock_report.tcl
+and prints a table of the derivation. Any line that does not parse or a missing macro stops it with an
+error; a lead outside its own window is printed.
+
+    lead_windows.py SLOW_LINES FAST_LINES OUT_TCL RUN_NAME
+"""
+
+import math
+import sys
+
+SETUP_KEEP = 0.10
+HOLD_KEEP = 0.05
+FIELDS = ["lead", "read_setup", "read_setup_pin", "read_hold", "read_hold_pin",
+          "input_setup", "input_setup_pin", "input_hold", "input_hold_pin"]
+
+
+def read_lines(path, corner):
+    rows = {}
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if line.startswith("# lead_slacks "):
+                header = line.split()
+                if header[2] != corner:
+                    sys.exit(f"lead_windows: {path} is the {header[2]} corner, not {corner}")
+                continue
+            if not line or line.startswith("#"):
+                continue
+            parts = line.split()
+            if len(parts) != 1 + len(FIELDS):
+                sys.exit(f"lead_windows: {path}:{number}: {len(parts)} fields, {1 + len(FIELDS)} expected")
+            row = dict(zip(FIELDS, parts[1:]))
+            try:
+                for key in ("lead", "read_setup", "read_hold", "input_setup", "input_hold"):
+                    row[key] = float(row[key])
+            except ValueError:
+                sys.exit(f"lead_windows: {path}:{number}: a figure does not parse: {line}")
+            rows[parts[0]] = row
+    if header is None:
+        sys.exit(f"lead_windows: {path} has no lead_slacks header")
+    if len(rows) != 7:
+        sys.exit(f"lead_windows: {path} holds {len(rows)} macros, 7 expected")
+    return rows, " ".join(header[3:])
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    slow, slow_source = read_lines(sys.argv[1], "slow")
+    fast, fast_source = read_lines(sys.argv[2], "fast")
+    if sorted(slow) != sorted(fast):
+        sys.exit("lead_windows: the corners name different macros")
+    run = sys.argv[4]
+
+    windows = {}
+    print(f"SRAM clock lead windows from {run}")
+    print(f"slow: {slow_source}")
+    print(f"fast: {fast_source}")
+    print(f"{'macro':<22} {'L ns':>6} {'r':>6} {'Lmin ns':>8}  {'bound at Lmin':<34} {'Lmax ns':>8}  bound at Lmax")
+    for macro in sorted(slow):
+        s, f = slow[macro], fast[macro]
+        lead = s["lead"]
+        if lead <= 0 or f["lead"] <= 0:
+            sys.exit(f"lead_windows: {macro} has a lead of {lead:.3f} ns slow and {f['lead']:.3f} ns fast")
+        ratio = f["lead"] / lead
+        lower = [(SETUP_KEEP - s["read_setup"], f"read setup, {s['read_setup_pin']}"),
+                 (HOLD_KEEP - s["input_hold"], f"slow hold, {s['input_hold_pin']}"),
+                 ((HOLD_KEEP - f["input_hold"]) / ratio, f"fast hold, {f['input_hold_pin']}")]
+        upper = [(s["input_setup"] - SETUP_KEEP, f"setup, {s['input_setup_pin']}"),
+                 (s["read_hold"] - HOLD_KEEP, f"slow read hold, {s['read_hold_pin']}"),
+                 ((f["read_hold"] - HOLD_KEEP) / ratio, f"fast read hold, {f['read_hold_pin']}")]
+        low_shift, low_bound = max(lower)
+        high_shift, high_bound = min(upper)
+        low = math.ceil(round((lead + low_shift) * 100, 6)) / 100
+        high = math.floor(round((lead + high_shift) * 100, 6)) / 100
+        if not low <= lead <= high:
+            print(f"lead_windows: {macro}'s lead of {lead:.3f} ns lies outside its window {low:.2f} to {high:.2f} ns")
+        windows[macro] = (low, high)
+        print(f"{macro:<22} {lead:6.3f} {ratio:6.3f} {low:8.2f}  {low_bound:<34} {high:8.2f}  {high_bound}")
+        print(f"{'':<22} read setup {s['read_setup']:+.3f}, read hold {s['read_hold']:+.3f} slow "
+              f"{f['read_hold']:+.3f} fast, input setup {s['input_setup']:+.3f}, input hold "
+              f"{s['input_hold']:+.3f} slow {f['input_hold']:+.3f} fast")
+    common = (max(low for low, _ in windows.values()), min(high for _, high in windows.values()))
+    print(f"common window {common[0]:.2f} to {common[1]:.2f} ns")
+
+    with open(sys.argv[3], "w") as out:
+        out.write("# SRAM clock lead windows in ns, against the register leaves of each macro's own gate at the slow corner\n")
+        out.write(f"# Generated by scripts/lead_windows.py (make lead-windows) from {run}; do not edit by hand.\n")
+        out.write("# The derivation is in the specification, Timing budgets, SRAM clock lead.\n")
+        out.write("set lead_windows {\n")
+        for macro in sorted(windows):
+            out.write(f"    {macro:<20} {{{windows[macro][0]:.2f} {windows[macro][1]:.2f}}}\n")
+        out.write("}\n")
+
+
+if __name__ == "__main__":
+    main()
