@@ -783,9 +783,10 @@ behind the gates, where it stops with them. The parts are:
      - among the sinks
      - in free regions only, sized down
 
-The free sinks are the 89 registers of ``clk`` that stay ungated, the five local gates and
+The free sinks are the registers of ``clk`` that stay ungated, the five local gates and
 ``u_cg_output``. They are gathered into regions of at most 700 um half-perimeter, nearest sinks first,
-which gives eight regions and 13 branch buffers on the RTL of this revision. ``u_cg_output`` stands beside
+which gives 95 free sinks in seven regions and 11 branch buffers on release 1.2's RTL (route-14; release
+1.1 had 89 registers in eight regions with 13 buffers). ``u_cg_output`` stands beside
 its unit as a local gate does, and not in the gate block, because a spreader transfer reaches its enable
 in the same cycle from the east edge. Beside its unit that path keeps 1.6 ns at 8.333 ns after the tree,
 where at the root it kept 0.75 ns.
@@ -820,7 +821,9 @@ tap net can take three times its planned delay, and no later pass can take delay
 groups are timed once more, and the stage stops if one is more than 0.15 ns from the target. A unit gate's
 delay stands behind the gate, so it is off while the unit is idle. A free region's delay is always
 clocked, but a delay cell toggling every cycle takes about 4 uW, against about 10 uW for an
-``sg13g2_buf_8`` of the tree. In the tree stage of route-11 (run cts9), with a target of 3.046 ns:
+``sg13g2_buf_8`` of the tree. In the tree stage of route-14 (release 1.2's flow of 595a3c0), the free regions share 0.900 ns at the
+root, the target is 2.897 ns after that delay (2.995 ns at the first timing, 0.098 ns more), and three
+passes add 41, 24 and 4 delay cells:
 
 .. list-table::
    :header-rows: 1
@@ -832,70 +835,65 @@ clocked, but a delay cell toggling every cycle takes about 4 uW, against about 1
      - After balancing (ns from the target)
    * - ``u_cg_input``
      - 893
-     - 1,617 um, 6 buffers
-     - 2.857
-     - -0.058
+     - 1,547 um, 6 buffers
+     - 2.831
+     - -0.066
    * - ``u_cg_il1``
      - 120
-     - 2,054 um, 8 buffers
-     - 2.706
-     - -0.009
+     - 1,913 um, 7 buffers
+     - 2.579
+     - -0.070
    * - ``u_cg_param``
-     - 2,697
-     - 780 um, 3 buffers
+     - 2,376
+     - 789 um, 3 buffers
      - 2.784
-     - -0.068
+     - -0.017
    * - ``u_cg_engines``
-     - 1,603
-     - 820 um, 3 buffers
-     - 2.760
-     - +0.035
+     - 1,609
+     - 798 um, 3 buffers
+     - 2.747
+     - +0.063
    * - ``u_cg_config``
      - 329
-     - 1,158 um, 4 buffers
-     - 2.301
-     - +0.050
+     - 1,042 um, 4 buffers
+     - 2.155
+     - -0.068
    * - ``u_cg_tfc``
      - 206
      - 791 um, 3 buffers
-     - 2.023
+     - 2.002
      - +0.001
    * - ``u_cg_bist``
      - 218
-     - 365 um, 1 buffer
-     - 1.839
-     - +0.135
+     - 386 um, 1 buffer
+     - 1.842
+     - +0.110
    * - ``u_il1.u_cg_ram0`` to ``ram3``
      - 109 each
-     - 1,259 to 1,729 um, 5 or 6 buffers
-     - 1.989 to 2.392
-     - -0.053 to +0.053
+     - 1,306 to 1,832 um, 5 to 7 buffers
+     - 1.979 to 2.511
+     - -0.012 to +0.052
    * - ``u_il2.u_cg_ram0``, ``ram1``
      - 205 each
-     - 681 and 914 um, 2 and 3 buffers
-     - 1.828 and 2.072
-     - +0.052 and -0.005
-   * - Free regions near the root and at the ring node (frame sequencer, BIST entry, enables)
-     - 4 to 39 sinks
+     - 656 and 890 um, 2 and 3 buffers
+     - 1.755 and 2.039
+     - -0.073 and -0.008
+   * - Free regions without local gates (frame sequencer, BIST entry, enables)
+     - 4 to 14 leaves
      - none or one branch buffer
-     - 2.100 to 2.154, after the shared 0.81 ns
-     - -0.071 to -0.005
-   * - Free regions at the MAC port and the encoder return port, with their local gates
-     - 81 and 86 leaves
+     - 2.022 to 2.227, after the shared 0.900 ns
+     - -0.073 to +0.045
+   * - Free regions with local gates (MAC port, encoder return port, ``u_cg_output``, ``u_frame_seq.u_cg_cfn``)
+     - 78 to 243 leaves
      - one or two branch buffers
-     - 2.646 and 2.773
-     - +0.048 and +0.025
-   * - Free regions of ``u_cg_output`` and ``u_frame_seq.u_cg_cfn``
-     - 235 and 48 leaves
-     - one or two branch buffers
-     - 2.425 and 2.758
-     - +0.135 and -0.015
+     - 2.666 to 2.897
+     - 0.000 to +0.077
 
-In route-11 the target was still taken at the first timing, so every group carried about 0.19 ns more
-delay than it needed. The same placement with the target taken after the shared delay (run cts10) gives a
-target of 2.857 ns for 3.046 ns, 65 delay cells for 91, every group within 0.115 ns of the target, and
-idle power of 11.6% at the tree. The unit gates' clock pins arrive at about 0.4 ns, where on route-9 the latency balancer's
-delay ahead of them made them arrive at 0.69 to 2.19 ns.
+Every group ends within 0.110 ns of the target (``u_cg_bist``). Route-11's tree (run cts9) still took the
+target at the first timing, 3.046 ns, so each of its groups carried about 0.19 ns more delay than it
+needed; the same placement with the target after the shared delay (run cts10) gave 2.857 ns, 65 delay
+cells for 91 and idle power of 11.6% at the tree. The unit gates' clock pins arrive at about 0.4 ns,
+where on route-9 the latency balancer's delay ahead of them made them arrive at 0.69 to 2.19 ns.
 
 A gate whose clock pin arrives earlier loses that time from its enable's setup. Each unit gate's enable
 register stands beside its gate on the ungated branch, so its clock arrives with the other free sinks',
