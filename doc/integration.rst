@@ -68,7 +68,9 @@ in ``build/eco/views/``, with the same file names. The ECO revision's routed dat
 Floorplan and pins
 ------------------
 
-The die is 2,083.68 by 1,496.88 um and the core 2,063.52 by 1,474.20 um. Its seven SRAM macros are
+The die is 2,024.16 by 1,455.30 um and the core 2,004.00 by 1,432.62 um (release 1.1: die 2,083.68 by
+1,496.88 um). The pins move with the outline, and five groups also move beside their registers (the
+specification, Floorplan), so ``flow/pin_order.txt`` of release 1.1 does not apply. Its seven SRAM macros are
 placed as the specification gives them, in R0 or MX. Signal pins sit on Metal2 on the north and south
 edges and on Metal3 on the east and west edges, at a pitch of at least 0.96 um.
 
@@ -183,33 +185,33 @@ change in the ECO revision.
      - Lead on its gate's leaves
      - Window
    * - ``u_il1.u_ram0``
-     - 1.693 ns
-     - 1.290 ns
-     - 0.78 to 4.36 ns
+     - 1.701 ns
+     - 1.270 ns
+     - 1.05 to 3.81 ns
    * - ``u_il1.u_ram1``
-     - 1.922 ns
-     - 1.260 ns
-     - 0.59 to 3.61 ns
+     - 2.015 ns
+     - 1.036 ns
+     - 0.87 to 3.61 ns
    * - ``u_il1.u_ram2``
-     - 1.891 ns
-     - 1.215 ns
-     - 0.38 to 3.44 ns
+     - 1.810 ns
+     - 1.114 ns
+     - 0.92 to 3.23 ns
    * - ``u_il1.u_ram3``
-     - 1.931 ns
-     - 1.150 ns
-     - 0.66 to 4.05 ns
+     - 1.718 ns
+     - 1.203 ns
+     - 1.01 to 3.52 ns
    * - ``u_il2.u_ram0``
-     - 1.901 ns
-     - 1.220 ns
-     - 0.76 to 2.44 ns
+     - 1.628 ns
+     - 1.224 ns
+     - 1.10 to 2.11 ns
    * - ``u_il2.u_ram1``
-     - 1.890 ns
-     - 1.171 ns
-     - 0.74 to 2.91 ns
+     - 1.780 ns
+     - 1.121 ns
+     - 0.90 to 2.20 ns
    * - ``u_tfc.u_ram``
-     - 1.912 ns
-     - 1.536 ns
-     - 0.81 to 2.45 ns
+     - 1.715 ns
+     - 1.397 ns
+     - 1.27 to 2.95 ns
 
 These leads come from ``make clock-report`` on the rebuild's final database, and all seven are within
 their windows. Route-12's own clock report gave the same range, 1.150 to 1.536 ns, on the base, on
@@ -321,13 +323,13 @@ Supply
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, with each SRAM's ``VDDARRAY!`` joined to
 ``VDD``. Its grid has Metal1 rails, horizontal Metal5 straps of 2 um at a pitch of 37.8 um, and
 vertical TopMetal1 straps of 4 um. Each net has a TopMetal1 strap every 60.48 um over the full core
-height, ``VSS`` from x = 25.20 um to 2,021.04 um and ``VDD`` from x = 55.44 um to 2,051.28 um, 34 of
+height, ``VSS`` from x = 25.20 um to 1,960.56 um and ``VDD`` from x = 55.44 um to 1,990.80 um, 33 of
 each. The block's supply pins in the LEF are these straps.
 
 The chip feeds the block from its own TopMetal2 straps, which must run east to west across the block
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
-die's south edge and every 180 um above that, which feeds each net at 272 crossings
+die's south edge and every 180 um above that, which feeds each net at 264 crossings
 (``signoff/roller_tcmux.power.toml``). On that feed route-12's sign-off found a drop of 0.022% on
 ``VSS`` and 0.017% on ``VDD`` against the limit of 3% per rail, at 10.26 mW on the testbench's
 workload, and 0.023% on the ECO revision at 10.70 mW. Fewer or farther straps raise the drop, so keep
@@ -337,8 +339,8 @@ Scan and test mode
 ------------------
 
 The block has full scan with ``sg13g2_sdfrbp`` flip-flops in nine chains, stitched by location after
-placement. Chains 0 to 7 are in the ``clk`` domain with 928 or 929 flip-flops each, and chain 8 is in
-the ``ring_clk`` domain with 110. The RTL leaves ``scan_in`` unread and drives ``scan_out`` low, so
+placement. Chains 0 to 7 are in the ``clk`` domain with 889 or 890 flip-flops each, and chain 8 is in
+the ``ring_clk`` domain with 110 (7,223 in all). The RTL leaves ``scan_in`` unread and drives ``scan_out`` low, so
 only the netlist view has the chains. The flow writes each chain's order to
 ``build/flow/reports/scan_chains.txt``.
 

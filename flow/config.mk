@@ -194,6 +194,11 @@ ECO_CAP_MARGIN   := 15
 # 1,790 macro signal pins there (flow/eco_route.tcl).
 ECO_MACRO_PIN_MARGIN := 0.10
 ECO_MACRO_PIN_BUFFER := sg13g2_buf_4
+# Standard-cell nets whose routed transition comes within ECO_SLOW_NET_MARGIN of the cells' limit of
+# 2.5074 ns at the slow corner get a stronger driver or a buffer at it (flow/eco_route.tcl). Route-14's
+# base had two such pins on one net, which the sign-off's electrical check failed at 3.039 ns.
+ECO_SLOW_NET_MARGIN := 0.10
+ECO_SLOW_NET_BUFFER := sg13g2_buf_4
 
 # Fill, without decap cells
 # Fill takes the ECO's database. On route-5 the ECO (eco-7) cleared the one setup miss that the detailed

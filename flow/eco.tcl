@@ -43,6 +43,9 @@ if {$::env(ECO_REPAIR_DESIGN)} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
+# Nets that routing took far round, near the cells' slew limit
+eco_repair_slow_nets $::env(ECO_SLOW_NET_MARGIN) $::env(ECO_SLOW_NET_BUFFER)
+
 # Repair setup, then hold with the scan controls free
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]

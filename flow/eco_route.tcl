@@ -265,6 +265,91 @@ proc eco_repair_macro_pins {margin buffer} {
     puts "flow: macro pins within [expr {round($margin * 100)}]% of their limits: $resized drivers resized, $buffered outputs buffered, $left left"
 }
 
+# Standard-cell nets near the slew limit after routing
+# Routing can take a short net a long way round: on route-14 an sg13g2_o21ai_1 of the BIST read-data
+# multiplexer drives a pin 125 um south of it across the TFC macro, and the routed wire of 0.20 pF gives
+# 3.04 ns of transition at the slow corner, where the cells allow 2.5074 ns. Placement, tree and global
+# routing repairs saw the straight estimate. The flow's extraction read it as the sign-off did (3.039 ns),
+# so each net with a pin within the margin of the smallest standard-cell limit of the slow Liberty gets
+# its driver one size up, or where none is larger, a buffer at the driver's output that drives the wire.
+proc eco_cell_slew_limit {} {
+    set file [open $::env(CELL_LIB_SLOW)]
+    set text [read $file]
+    close $file
+    set slews [regexp -all -inline {max_transition\s*:\s*"?\s*([0-9.]+)} $text]
+    if {![llength $slews]} {
+        error "eco: no transition limit in $::env(CELL_LIB_SLOW)"
+    }
+    return [lindex [lsort -real [dict values $slews]] 0]
+}
+proc eco_net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+proc eco_repair_slow_nets {margin buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [eco_cell_slew_limit]
+    set bound [expr {(1.0 - $margin) * $limit}]
+    set resized 0
+    set buffered 0
+    set left 0
+    set slow {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        set worst [eco_net_worst_slew $net]
+        if {$worst > $bound} {
+            lappend slow [list $net $driver $worst]
+        }
+    }
+    foreach item $slow {
+        lassign $item net driver worst
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set next [eco_stronger_master $master]
+        if {$next ne ""} {
+            puts [format "flow: net %-30s slew %.3f ns of %.4f, %s %s -> %s" [$net getName] $worst $limit \
+                [$inst getName] $master $next]
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
+            incr resized
+            continue
+        }
+        if {[$net isDoNotTouch] || [$inst isDoNotTouch]} {
+            puts [format "flow: net %-30s slew %.3f ns of %.4f, %s %s is dont_touch" [$net getName] $worst $limit \
+                [$inst getName] $master]
+            incr left
+            continue
+        }
+        set box [$driver getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set pin "[$inst getName]/[[$driver getMTerm] getName]"
+        puts [format "flow: net %-30s slew %.3f ns of %.4f, %s %s has no larger size, %s at its output" \
+            [$net getName] $worst $limit [$inst getName] $master $buffer]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer] 0] -net [get_nets -of_objects [get_pins $pin]] \
+            -location [list $x $y] -buffer_name eco_slew_buf -net_name eco_slew_net
+        incr buffered
+    }
+    puts "flow: [llength $slow] nets with a pin over [expr {round((1.0 - $margin) * 100)}]% of the cells' slew limit of $limit ns: $resized drivers resized, $buffered buffered, $left left"
+}
+
 # Legalize, drop the changed nets' wires and the misread ones, and route them again
 # The dropped nets keep their global routes, so the detailed router routes only them.
 proc eco_unwired_nets {} {
