@@ -962,6 +962,12 @@ so every slack below is the flow's estimate.
      - Face the table's pins toward the side that holds most of its logic, or move it out of the band
        between the BIST registers and its wrapper, and show the choice with a placed and globally
        routed run that counts the nets round its ends.
+       Open: the table keeps its place in release 1.2. One of these nets failed the sign-off: on
+       route-14 a BIST read-data net from north of the table to a gate 125 um south of it was routed
+       round the table's end with 0.201 pF and 3.04 ns of transition at the slow corner, over the
+       cells' 2.5074 ns (electrical check, run pre14). The flow's post-route ECO stage now buffers
+       every net above 90% of that limit (run ecofix: four nets), which mends the symptom and not the
+       place.
      - the global route of 362955c (same as grt-fp5), with the first-pass congestion report
    * - 57
      - The engine error-state loop, one of the paths that the plan watches, fails at the base period.
@@ -1033,6 +1039,9 @@ so every slack below is the flow's estimate.
      - medium
      - Give release 1.2's die, core and pin order in the integration notes, and say that the outline
        and the pins change from release 1.1, so that the chip takes them again.
+       Done: the integration notes give the die of 2,024.16 by 1,455.30 um, the core of 2,004.00 by
+       1,432.62 um, release 1.2's supply straps and scan chains, and say that release 1.1's pin order
+       does not apply.
      - text only, checked against ``flow/pin_order.txt`` of 4ea61f2 and of 362955c
    * - 63
      - The geometry was worked through and holds. The strip is 1,680.96 um from x = 180.96 um, the

@@ -124,3 +124,6 @@ grt-14,595a3c0 (parameter unit with its operands decoded a cycle ahead; floorpla
 route-14,595a3c0 (as grt-14),2004.00x1432.62,detailed route and the flow's post-route ECO from grt-14,8.695,0.181,0.0,0.102,0,0,1001779,64163,58.2,"the post-route ECO changed 14 cells and 29 nets; at 8.333 ns -0.170 ns (TNS -0.877 ns) over 15 endpoints, 7 in the engines, 5 in the parameter unit, 3 on u_config.frames_q, before the ECO rounds; 49,439 cells after synthesis"
 eco14-r1,round 1 of 595a3c0 on route-14,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.049,0.0,0.101,0,0,,,,"15 weak drivers resized, then the resizer's sizing; 39 cells and 98 nets changed; 8.333 ns closed on the flow's extraction from -0.170 ns (15 endpoints); not signed off"
 eco14-r2,round 2 of 595a3c0 on eco14-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.048,0.0,0.102,0,0,,,,"no lighter hold cell needed, 1 cell changed; allowance 57 cells added, resized or moved over both rounds (0.089% of 64,163); not signed off"
+lead14,fd5c852 on the databases of route-14,2004.00x1432.62,"sign-off parasitics and slack on ECO round 2 (signoff run --only parasitics,slack -j 4), then make lead-windows",8.333,0.273,0.0,0.129,,,,,,"sign-off's extraction; SRAM lead windows derived again: common window 1.27 to 2.11 ns (route-4: 0.81 to 2.44), every lower bound a fast-corner input hold, every upper bound A_MEN setup (A_WEN on u_il1.u_ram2); make clock-report on route-14's base 7 of 7 leads inside"
+pre14,fd5c852 on the databases of route-14,2004.00x1432.62,"sign-off groups parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions on the base and on ECO round 2 (-j 3)",8.695,0.449,0.0,0.129,,,,,,"sign-off's extraction; revision +0.273 ns at 8.333 ns, hold +0.129 ns; port register skew 0.354 ns slow, 0.233 typical, 0.156 fast; typical clock slew 109.28 ps; electrical FAIL on both: _121662_/Y and _121666_/A at 3.03 and 3.04 ns against 2.507 ns, one BIST net routed round the TFC macro (0.201 pF)"
+ecofix,70db208 (flow ECO stage with the slow-net repair) from the routed database of route-14,2004.00x1432.62,post-route ECO stage alone,8.695,0.183,0.0,0.076,,,,,,"flow's extraction; 4 nets above 90% of the 2.5074 ns slew limit buffered with sg13g2_buf_4 (3.042 to 2.361 ns), 17 cells and 36 nets changed; no slew or capacitance violator left; the BIST net's wire 0.092 pF behind its buffer; 16 min 37 s at 8 threads"
