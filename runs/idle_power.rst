@@ -914,3 +914,33 @@ on ECO round 1 and on the ECO revision, each with its self-test, and every one p
 The stalled encoder after a core reset reads 73.5%, printed without a limit, and stays open (design
 review, finding 21). The figures equal route-11's. The idle power row left ``signoff/pending`` after
 this run.
+
+Release 1.2 candidate (route-15)
+--------------------------------
+
+Route-15 is one ``make signoff`` from a clean checkout of 70db208, which carries the parameter unit of
+one adder, the smaller outline and the clock balance target taken after the shared delay. It ran ``make
+check-idle-power`` and ``make check-paced-power`` on the base, on ECO round 1 and on the ECO revision,
+each with its self-test, and every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Base
+     - Round 1
+     - Revision
+   * - Idle window
+     - 15%
+     - 12.3%
+     - 12.3%
+     - 12.3%
+   * - Paced spreader at SF 4
+     - 15%
+     - 12.7%
+     - 12.7%
+     - 12.7%
+
+The stalled encoder after a core reset reads 77.0% (release 1.1: 73.5%), printed without a limit, and
+stays open (design review, finding 21). Route-14's base gave the same 12.3% and 12.7%.
