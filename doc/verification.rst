@@ -792,6 +792,10 @@ The parameter unit of one adder changes the draw in that unit. Run alone with fo
 check catches 26 of 30 over all modules and 20 of 20 in control logic, with the same four survivors
 before and after the ``turbo_starts`` entry was added. None of them reaches a port, for the reasons in
 the table.
+In route-15's sign-offs of the base and of ECO round 1 (release 1.2 candidate, 70db208, four cores
+beside other sign-offs) the check caught 29 of 30 and 20 of 20 in control logic, with 98.4% of lines and
+97.8% of branches covered; the one survivor is ``engines_busy`` stuck at 1, as on 595a3c0. The
+gate-level check passed 24 of 24 on the synthesized and the final netlist of both.
 
 .. list-table::
    :header-rows: 1
@@ -938,10 +942,13 @@ Clock report
 the clock tree. It loads the slow corner alone, reads ``constraints/func.sdc`` with propagated clocks
 and takes the late clock arrival at each pin. For each clock it gives the insertion delay of the
 register leaves (minimum, mean and maximum), the spread of the registers that start or end a port
-path, and, for each SRAM clock pin, its arrival and its lead on the mean leaf against the planned 0.5
-to 1 ns. It judges no limit, because port skew is the sign-off's. It fails when the clock ports still
-drive their registers themselves (no tree), or when a clock, a register leaf, a port register or an
-SRAM clock pin can't be found.
+path, and, for each SRAM macro, its lead on the mean arrival at the register leaves of its own gate.
+It judges each lead against that macro's window in ``scripts/sram_lead_windows.tcl``, which ``make
+lead-windows`` writes from one run's slacks (specification, SRAM clock lead; route-14's since release
+1.2), and fails if any lead lies outside. Its self-test moves the first macro's window above its lead
+and must see that macro fail. It judges no port skew, because that is the sign-off's. It also fails when
+the clock ports still drive their registers themselves (no tree), or when a clock, a register leaf, a
+port register or an SRAM clock pin can't be found.
 
 Not covered
 -----------

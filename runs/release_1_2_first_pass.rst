@@ -110,7 +110,8 @@ their own windows (1.036 to 1.397 ns).
 What was not run
 ----------------
 
-No whole ``signoff run`` judged route-14 or its rounds; the groups above are all that ran before its
-ECO stage changed. The own checks ``check-scan`` and
-``check-four-state`` were not run on it, and none of the own checks was run on the rounds' databases.
-The GDS, the views and the integration notes of release 1.2 were not written.
+No whole ``signoff run`` judged route-14 or its rounds; the groups above are all that ran before the
+ECO stage changed. A whole sign-off on route-14's GDS was started and stopped, so that it would not run
+beside route-15. The own checks ``check-scan`` and ``check-four-state`` were not run on route-14, and
+none of the own checks was run on its rounds' databases. Route-15 (runs document Releases, section
+Release 1.2) holds the same detailed route, and its DRC found one Metal2 notch in it.

@@ -128,3 +128,6 @@ lead14,fd5c852 on the databases of route-14,2004.00x1432.62,"sign-off parasitics
 pre14,fd5c852 on the databases of route-14,2004.00x1432.62,"sign-off groups parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions on the base and on ECO round 2 (-j 3)",8.695,0.449,0.0,0.129,,,,,,"sign-off's extraction; revision +0.273 ns at 8.333 ns, hold +0.129 ns; port register skew 0.354 ns slow, 0.233 typical, 0.156 fast; typical clock slew 109.28 ps; electrical FAIL on both: _121662_/Y and _121666_/A at 3.03 and 3.04 ns against 2.507 ns, one BIST net routed round the TFC macro (0.201 pF)"
 ecofix,70db208 (flow ECO stage with the slow-net repair) from the routed database of route-14,2004.00x1432.62,post-route ECO stage alone,8.695,0.183,0.0,0.076,,,,,,"flow's extraction; 4 nets above 90% of the 2.5074 ns slew limit buffered with sg13g2_buf_4 (3.042 to 2.361 ns), 17 cells and 36 nets changed; no slew or capacitance violator left; the BIST net's wire 0.092 pF behind its buffer; 16 min 37 s at 8 threads"
 route-15,70db208 (RTL 595a3c0),2004.00x1432.62,make signoff from a clean checkout (release 1.2 candidate),8.695,0.183,0.0,0.076,0,0,1001830,64166,58.2,"flow's extraction, router's DRC; same global route as grt-14 and same ECO stage as ecofix; sign-off: setup +0.452 ns, hold +0.110 ns fast, port skew 0.352 ns, clock slew 111.96 ps, IR 0.033%, 9.81 mW; SIGNOFF FAIL on DRC alone: one M2.b notch inside net _052791_ at (1489.92, 993.47), a 5 nm step between two of its Metal2 shapes, also in route-14's wire (DRC 6955 s); idle power 12.3%, paced 12.7%, leads 7 of 7"
+eco15-r1,round 1 of 70db208 on route-15,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.088,0.0,0.077,0,0,,,58.2,"flow's extraction; before it -0.179 ns over 19 endpoints; 13 weak drivers resized, then the resizer; 37 cells and 94 nets changed; sign-off as roller_tcmux_eco_round1: SIGNOFF FAIL on DRC alone (the base's M2.b marker), 29 checks pass, setup +0.313 ns, hold +0.110 ns, IR 0.035%, 10.22 mW, DRC 6960 s; idle power 12.3%, paced 12.7%"
+eco15-r2,round 2 of 70db208 on eco15-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.143,0.0,0.077,0,0,,,58.2,"no lighter hold cell, 1 cell resized; allowance 53 cells added, resized or moved over both rounds (0.083% of 64,166); sign-off as roller_tcmux_eco: see runs/releases.rst, section Release 1.2; idle power 12.3%, paced 12.7%, leads 7 of 7"
+drcfix,70db208 on the ECO database of route-15 (a script outside the flow),2004.00x1432.62,"the wire of net _052791_ dropped, then the ECO stage's legalization, incremental global route and detailed route",8.695,,,,,0,,,,"test of the DRC marker's cause: the net is routed again on x = 1489.92 and 1489.44 um with no 5 nm step; the antenna repair after it added one diode; router's DRC 0; the kit's deck and the sign-off were not run on it"

@@ -1,24 +1,24 @@
 name,figure,value
-roller_tcmux,bench_busy_end_ns,496520
+roller_tcmux,bench_busy_end_ns,494624
 roller_tcmux,bench_busy_start_ns,357080
 roller_tcmux,bench_drain_cycles,2408
 roller_tcmux,bench_idle_end_ns,530982
-roller_tcmux,bench_idle_start_ns,499128
+roller_tcmux,bench_idle_start_ns,497233
 roller_tcmux,bench_punct_drain_cycles,3013
 roller_tcmux,bench_strobe_to_spr_cycles,4
-roller_tcmux,cell_area_um2,1.08998e+06
-roller_tcmux,core_area_um2,3.04204e+06
-roller_tcmux,die_area_um2,3.11902e+06
-roller_tcmux,excepted_endpoints,16162
+roller_tcmux,cell_area_um2,1.00183e+06
+roller_tcmux,core_area_um2,2.87097e+06
+roller_tcmux,die_area_um2,2.94576e+06
+roller_tcmux,excepted_endpoints,15534
 roller_tcmux,exceptions,16
-roller_tcmux,hold_slack_ns,0.09215
+roller_tcmux,hold_slack_ns,0.109885
 roller_tcmux,max_delays_ns,8.695
 roller_tcmux,period_ns,8.695
-roller_tcmux,power_mw,10.259
-roller_tcmux,setup_slack_ns,0.181422
-roller_tcmux,synth_cells,120125
-roller_tcmux,timed_endpoints,46760
-roller_tcmux,wire_length_um,4.47337e+06
+roller_tcmux,power_mw,9.80799
+roller_tcmux,setup_slack_ns,0.451984
+roller_tcmux,synth_cells,104046
+roller_tcmux,timed_endpoints,44869
+roller_tcmux,wire_length_um,3.94165e+06
 roller_tcmux_eco,bench_busy_end_ns,476034
 roller_tcmux_eco,bench_busy_start_ns,342398
 roller_tcmux_eco,bench_drain_cycles,2408
@@ -39,23 +39,23 @@ roller_tcmux_eco,setup_slack_ns,0.33589
 roller_tcmux_eco,synth_cells,120125
 roller_tcmux_eco,timed_endpoints,46760
 roller_tcmux_eco,wire_length_um,4.47344e+06
-roller_tcmux_eco_round1,bench_busy_end_ns,476034
+roller_tcmux_eco_round1,bench_busy_end_ns,474217
 roller_tcmux_eco_round1,bench_busy_start_ns,342398
 roller_tcmux_eco_round1,bench_drain_cycles,2408
 roller_tcmux_eco_round1,bench_idle_end_ns,509062
-roller_tcmux_eco_round1,bench_idle_start_ns,478534
+roller_tcmux_eco_round1,bench_idle_start_ns,476717
 roller_tcmux_eco_round1,bench_punct_drain_cycles,3013
 roller_tcmux_eco_round1,bench_strobe_to_spr_cycles,4
-roller_tcmux_eco_round1,cell_area_um2,1.09016e+06
-roller_tcmux_eco_round1,core_area_um2,3.04204e+06
-roller_tcmux_eco_round1,die_area_um2,3.11902e+06
-roller_tcmux_eco_round1,excepted_endpoints,16162
+roller_tcmux_eco_round1,cell_area_um2,1.00202e+06
+roller_tcmux_eco_round1,core_area_um2,2.87097e+06
+roller_tcmux_eco_round1,die_area_um2,2.94576e+06
+roller_tcmux_eco_round1,excepted_endpoints,15534
 roller_tcmux_eco_round1,exceptions,16
-roller_tcmux_eco_round1,hold_slack_ns,0.092239
+roller_tcmux_eco_round1,hold_slack_ns,0.110271
 roller_tcmux_eco_round1,max_delays_ns,8.333
 roller_tcmux_eco_round1,period_ns,8.333
-roller_tcmux_eco_round1,power_mw,10.6964
-roller_tcmux_eco_round1,setup_slack_ns,0.335889
-roller_tcmux_eco_round1,synth_cells,120125
-roller_tcmux_eco_round1,timed_endpoints,46760
-roller_tcmux_eco_round1,wire_length_um,4.47342e+06
+roller_tcmux_eco_round1,power_mw,10.2242
+roller_tcmux_eco_round1,setup_slack_ns,0.312967
+roller_tcmux_eco_round1,synth_cells,104046
+roller_tcmux_eco_round1,timed_endpoints,44869
+roller_tcmux_eco_round1,wire_length_um,3.9416e+06
