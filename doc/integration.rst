@@ -7,21 +7,21 @@ on the same floorplan, pins, macros, power grid and clock tree. The base revisio
 resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
 it and time it, and what each view leaves out.
 
-The figures on this page are those of release 1.1, commit 4ea61f2, which is signed off. Its closing
-run, route-12, is one ``make signoff`` from a clean checkout with an empty build folder at 8 threads. It
-built the base revision and the ECO revision's two rounds on the base's routed database, and gave the
-base, round 1 and the revision SIGNOFF PASS, with every own check of the project passing on all three
-(the runs documents Closure of the 115 MHz base and ECO rounds of the 120 MHz revision). Sign-off
-figures are route-12's. The clock arrivals, clock leads, port budgets and view figures were read from a
-rebuild of 4ea61f2's flow at the same thread count (``make route THREADS=8`` in a build folder of its
-own, then ``make gds views`` and ``make clock-report`` at 4 threads on its final database). The flow is
-deterministic, and the rebuild gave route-12's cell count, slack and SRAM clock leads exactly, so its
-figures are route-12's. The table under Figures of the closing run lists both revisions.
+The figures on this page are those of release 1.2's candidate, commit 70db208, which is not signed
+off: its closing run, route-15, is one ``make signoff`` from a clean checkout with an empty build
+folder at 8 threads, and the sign-off's DRC finds one Metal2 notch in a routed net of the base
+(the runs document Releases, section Release 1.2). Every other check of the base passes, and every own
+check of the project passes on the base, on ECO round 1 and on the ECO revision. The figures below are
+route-15's: the views, the clock arrivals and leads, and the sign-off's timing, skew and power. A
+DRC-clean layout of release 1.2 will change routed wires, and the figures that follow from them may
+move slightly; take this page's views as a preview until then.
 
-Release 1.0 (commit c118467) has the same floorplan, pins, budgets and supply. Its clock tree differs:
-release 1.1 hangs the unit gates on the root and balances the latency behind each gate, which takes the
-mean insertion delay at the slow corner from about 3.5 ns to about 3.0 ns. If you timed the block with
-release 1.0's views, time it again with these.
+Release 1.2 changes the outline, every pin position, the supply straps, the scan chains and the clock
+tree against release 1.1 (commit 4ea61f2, signed off by run route-12). The block is 5.6% smaller, its
+mean insertion delay at the slow corner is 0.17 ns shorter, and its port budgets, modes, supply and
+test interface are unchanged. If you placed or timed the block with release 1.1's views, place and time
+it again with these. Release 1.0 (commit c118467) has release 1.1's floorplan and pins with a slower
+clock tree.
 
 Views
 -----
@@ -131,9 +131,7 @@ pin, and the ungated registers hang on a branch of their own (the specification,
 gives the mean clock arrival at the block's registers, which the port budgets count from, as the
 hand-off SDC gives it with the nominal extraction. The typical corner is not in that file, so the table
 also gives the shortest and longest clock path that each Liberty model carries. Balance the chip's
-registers that talk to the block against these figures. The ECO revision keeps the tree. Its sign-off
-gives the same port register skew as the base and a typical clock slew of 88.85 ps against 88.78 ps,
-and its arrivals were not read separately.
+registers that talk to the block against these figures. The ECO revision keeps the tree. Round 1's sign-off gives the base's port register skew (0.352 ns slow) and typical clock slew (111.96 ps), and the revision's arrivals were not read separately.
 
 .. list-table::
    :header-rows: 1
@@ -145,32 +143,31 @@ and its arrivals were not read separately.
      - Fast (1.32 V, -40 C)
    * - ``clk``
      - mean arrival at the registers
-     - 2.923 ns
+     - 2.754 ns
      - not given
-     - 1.248 ns
+     - 1.181 ns
    * - ``clk``
      - shortest to longest path in the Liberty model
-     - 1.537 to 3.401 ns
-     - 0.992 to 2.196 ns
-     - 0.678 to 1.514 ns
+     - 1.495 to 3.204 ns
+     - 0.958 to 2.083 ns
+     - 0.658 to 1.449 ns
    * - ``ring_clk``
      - mean arrival at the registers
-     - 0.430 ns
+     - 0.565 ns
      - not given
-     - 0.181 ns
+     - 0.244 ns
    * - ``ring_clk``
      - shortest to longest path in the Liberty model
-     - 0.370 to 0.410 ns
-     - 0.237 to 0.266 ns
-     - 0.163 to 0.184 ns
+     - 0.453 to 0.693 ns
+     - 0.290 to 0.461 ns
+     - 0.201 to 0.332 ns
 
-At the slow corner the ``clk`` register leaves spread from 2.874 to 3.564 ns around a mean of
-3.097 ns (the project's clock report, with nominal extraction and the 5% late derate). The flow's own
-report after fill, on the
-extraction scaled as the sign-off's corners are, gives a mean of 3.168 ns late at the slow corner and
-1.165 ns early at the fast corner. The sign-off's port skew check holds the registers on port paths to
-0.5 ns of the mean. On route-12 the farthest is 0.294 ns from it at the slow corner (0.200 ns typical,
-0.142 ns fast), and no scan chain ends under an SRAM gate.
+At the slow corner the ``clk`` register leaves spread from 2.673 to 3.387 ns around a mean of
+2.918 ns (the project's clock report, with nominal extraction and the 5% late derate). The sign-off's
+mean arrival on its own extraction is 2.818 ns at the slow corner, 1.758 ns typical and 1.177 ns fast.
+The sign-off's port skew check holds the registers on port paths to 0.5 ns of the mean. On route-15 the
+farthest is 0.352 ns from it at the slow corner (0.231 ns typical, 0.155 ns fast), and no scan chain
+ends under an SRAM gate.
 
 The SRAM macros are clocked ahead of the register leaves of their own clock gate, so that their read
 paths gain time. Each macro has a window for its lead, set by its inputs' hold at the fast corner and
@@ -213,9 +210,9 @@ change in the ECO revision.
      - 1.397 ns
      - 1.27 to 2.95 ns
 
-These leads come from ``make clock-report`` on the rebuild's final database, and all seven are within
-their windows. Route-12's own clock report gave the same range, 1.150 to 1.536 ns, on the base, on
-round 1 and on the ECO revision. The chip sees the leads only through the block's port timing.
+These leads come from ``make clock-report`` on route-15's final database, and all seven are within
+their windows, which were derived from route-14's slacks (``make lead-windows``). Route-15's clock
+report gave 1.036 to 1.398 ns on the base, on round 1 and on the ECO revision. The chip sees the leads only through the block's port timing.
 
 Resets
 ------
@@ -293,7 +290,7 @@ from the mean clock arrival at the block's registers. Minimum delays are 0 ns, i
      - 3.478 ns (20 ns)
      - 3.333 ns (20 ns)
 
-In scan shift every port has 40% of the 40 ns period (16 ns). The base's hand-off SDC from the rebuild
+In scan shift every port has 40% of the 40 ns period (16 ns). The base's hand-off SDC from route-15
 carries these delays in both modes. The specification's budget table gives 2.9 ns for the encoder
 streams at 8.333 ns. The ECO revision's constraints use 2.917 ns, the 35% that the block's timing
 limits require, so the chip's side of those paths may take up to 2.917 ns.
@@ -330,9 +327,9 @@ The chip feeds the block from its own TopMetal2 straps, which must run east to w
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
 die's south edge and every 180 um above that, which feeds each net at 264 crossings
-(``signoff/roller_tcmux.power.toml``). On that feed route-12's sign-off found a drop of 0.022% on
-``VSS`` and 0.017% on ``VDD`` against the limit of 3% per rail, at 10.26 mW on the testbench's
-workload, and 0.023% on the ECO revision at 10.70 mW. Fewer or farther straps raise the drop, so keep
+(``signoff/roller_tcmux.power.toml``). On that feed route-15's sign-off found a drop of 0.027% on
+``VSS`` and 0.033% on ``VDD`` against the limit of 3% per rail, at 9.81 mW on the testbench's
+workload, and 0.035% on ECO round 1 at 10.22 mW. Fewer or farther straps raise the drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
 
 Scan and test mode
@@ -441,9 +438,8 @@ What the views leave out
      - Each corner comes from the one nominal extraction, not the sign-off's maximum and minimum RC,
        and the fast corner takes the SRAMs' -55 C view. Each corner's model is written in an OpenROAD
        session that loads that corner's Liberty alone, so the fast model carries the fast corner's
-       clock-to-output: in the rebuild of release 1.1's base the rising-edge output arcs span 1.02 to
-       5.86 ns in the slow model, 0.64 to 3.75 ns in the typical one and 0.43 to 2.52 ns in the fast
-       one. The models are written from the functional constraints without input drivers. There is
+       clock-to-output: in release 1.2's base the rising-edge output arcs span 1.16 to 5.76 ns
+       in the slow model, 0.73 to 3.69 ns in the typical one and 0.50 to 2.48 ns in the fast one. The models are written from the functional constraints without input drivers. There is
        no power or noise data.
    * - Netlist
      - No filler cells and no supply pins. Antenna diodes are included.
@@ -463,29 +459,29 @@ Figures of the closing run
      - Base revision
      - ECO revision
    * - Run and commit
-     - route-12, ``make signoff`` from a clean checkout of 4ea61f2 (RTL 5b8c4d8)
-     - rounds 1 and 2 on route-12, in the same ``make signoff``
+     - route-15, ``make signoff`` from a clean checkout of 70db208 (RTL 595a3c0)
+     - rounds 1 and 2 on route-15, in the same ``make signoff``
    * - Sign-off verdict
-     - SIGNOFF PASS, 29 checks pass (with ``--release``, 30)
-     - SIGNOFF PASS, 30 checks pass (with ``--release``, 31)
+     - SIGNOFF FAIL: DRC, one M2.b marker; 28 checks pass
+     - round 1: SIGNOFF FAIL, DRC alone (the same marker), 29 checks pass; revision: stopped in DRC before its verdict; 28 checks had passed and DRC had written the same M2.b marker
    * - Mean ``clk`` arrival at slow and fast, hand-off SDC
-     - 2.923, 1.248 ns (rebuild)
+     - 2.754, 1.181 ns
      - not read
    * - SRAM clock leads
-     - 1.150 to 1.536 ns, 7 of 7 in their windows (above)
-     - 1.150 to 1.536 ns, 7 of 7
+     - 1.036 to 1.398 ns, 7 of 7 in their windows (above)
+     - 1.036 to 1.398 ns, 7 of 7
    * - Port register skew
-     - 0.294 ns slow, 0.200 ns typical, 0.142 ns fast (limit 0.5 ns)
-     - 0.294 ns slow
+     - 0.352 ns slow, 0.231 ns typical, 0.155 ns fast (limit 0.5 ns)
+     - 0.352 ns slow (round 1)
    * - Worst setup and hold slack at sign-off
-     - +0.181 ns at 8.695 ns; hold +0.360 slow, +0.190 typical, +0.092 fast
-     - +0.336 ns at 8.333 ns; hold +0.092 fast
+     - +0.452 ns at 8.695 ns; hold +0.334 slow, +0.200 typical, +0.110 fast
+     - +0.313 ns at 8.333 ns; hold +0.110 fast (round 1)
    * - Static IR drop and workload power
-     - 0.022% (``VSS``), 0.017% (``VDD``), 10.26 mW
-     - 0.023%, 10.70 mW
+     - 0.027% (``VSS``), 0.033% (``VDD``), 9.81 mW
+     - 0.035%, 10.22 mW (round 1)
    * - Idle power, own check (limit 15%)
-     - 12.5%
-     - 12.5%
+     - 12.3%
+     - 12.3%
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
-     - 54 of 72,676 (0.074%)
+     - 53 of 64,166 (0.083%)

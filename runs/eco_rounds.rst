@@ -644,3 +644,67 @@ SRAM clock leads in their windows (1.150 to 1.536 ns). The stalled encoder after
 SIGNOFF PASS with 31 checks. Its DRC notes that the kit's extra rules are not run on a release of over
 10,000 cells. Round 1 was not run with ``--release``, and ``make signoff`` does not run ``make
 worst-paths``.
+
+The revision on route-15 (release 1.2 candidate)
+------------------------------------------------
+
+Route-15 is one ``make signoff`` from a clean checkout of 70db208 with an empty build folder, at 8
+threads on 15 cores. The rounds are the same scripts as release 1.1's, run on route-15's routed base.
+
+.. list-table:: Rounds on route-15 at 8.333 ns, the flow's extraction
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS before (ns)
+     - Setup WNS / TNS after (ns)
+     - Failing endpoints before / after
+     - Hold WNS after, slow / fast (ns)
+     - Cells, nets changed
+   * - 1, weak drivers
+     - -0.179 / -1.024
+     - +0.088 / 0.000
+     - 19 / 0
+     - 0.303 / 0.077
+     - 37, 94
+   * - 2, hold cells on setup paths
+     - +0.088 / 0.000
+     - +0.143 / 0.000
+     - 0 / 0
+     - 0.303 / 0.077
+     - 1, 5
+
+Round 1 resized 13 weak drivers on long wires (``sg13g2_buf_1`` and ``_2`` to ``_4``, and X1 gates to
+X2), which left 4 failing endpoints, and the resizer's setup repair the rest. Round 2 found no hold cell
+to lighten, and the resizer resized one cell. ``make check-eco-allowance`` summed the rounds: 0 cells
+added, 38 resized and 15 moved, 53 of the base's 64,166 instances (0.083%, limit 5%), with the frozen
+check passing on each round. The base's final report gives -0.168 ns at 8.333 ns (TNS -0.845 ns, 15
+endpoints); the round's own timing, after it reads the base again, -0.179 ns over 19.
+
+The same run gave each round a whole sign-off with ``--record``:
+
+.. list-table:: Sign-off of the rounds on route-15
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 (``roller_tcmux_eco_round1``)
+     - Round 2, the revision (``roller_tcmux_eco``)
+   * - Verdict
+     - SIGNOFF FAIL: DRC alone, one M2.b marker; 29 checks pass
+     - stopped in DRC before its verdict; 28 checks had passed and DRC had written the same M2.b marker
+   * - Setup at 8.333 ns, slow (flow's extraction)
+     - +0.313 ns (+0.088 ns)
+     - not written (+0.143 ns)
+   * - Hold, slow / typical / fast
+     - +0.333 / +0.200 / +0.110 ns
+     - not written
+   * - IR drop, power on the workload
+     - 0.035%, 10.22 mW
+     - pass; figures not written
+   * - Frozen items against the base
+     - pass
+     - pass
+
+The marker is the base's: the rounds did not touch net ``_052791_``. The own checks passed on both
+rounds: idle power 12.3%, paced spreader 12.7% (stalled encoder 77.0%, no limit), scan 9 of 9 chains,
+four-state, strobe 4 cycles, and all seven SRAM clock leads in their windows (1.036 to 1.398 ns).
+``signoff run --release`` was not run.

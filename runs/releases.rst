@@ -12,6 +12,11 @@ no tag for either release, so each is named by its commit.
      - Commit
      - Closing run
      - Verdict
+   * - 1.2 (candidate)
+     - 70db208 (RTL 595a3c0)
+     - route-15
+     - not signed off: the base's DRC finds one Metal2 notch (M2.b); every other check of the base and
+       every own check passes
    * - 1.1
      - 4ea61f2 (RTL 5b8c4d8)
      - route-12
@@ -21,8 +26,130 @@ no tag for either release, so each is named by its commit.
      - route-9
      - not signed off: SIGNOFF PASS on both revisions, but idle power fails (19.4% against 15%)
 
-``runs/signoff.csv`` holds route-12's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
-``roller_tcmux_eco``. Release 1.0's figures stand on this page and in the records of its runs.
+``runs/signoff.csv`` holds route-15's figures under ``roller_tcmux`` and ``roller_tcmux_eco_round1``,
+written by its sign-offs with ``--record`` although they failed on DRC, and still route-12's (release
+1.1) under ``roller_tcmux_eco``, because the revision's sign-off on route-15 wrote none. Route-12's
+figures of all three are in the file at 3c3612d and on this page. Release 1.0's figures stand on this page
+and in the records of its runs.
+
+Release 1.2 (candidate, route-15)
+---------------------------------
+
+Route-15 is one ``make signoff`` from a clean checkout of 70db208 with an empty build folder, at
+8 threads on 15 cores, started at 03:59 UTC. 70db208 carries the parameter unit of one adder (RTL of
+595a3c0), the outline of 2,004.00 by 1,432.62 um with the macros and pins placed from the data flow,
+the clock balance target taken after the ungated branch's shared delay, the SRAM lead windows derived
+from route-14 (run lead14) and the post-route ECO stage's slow-net repair (run ecofix). The flow is
+deterministic: route-15 gives grt-14's global-route slack, and its ECO stage ecofix's changes (four
+nets buffered, 17 cells and 36 nets). A first start of the same run on fd5c852 was stopped in
+detailed routing once run pre14 had found the electrical failure that 70db208 mends.
+
+The base's sign-off with ``--record`` gave SIGNOFF FAIL: 28 checks pass, and DRC fails with one marker.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6955 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1489.92, 993.47) in roller_tcmux
+   SIGNOFF FAIL roller_tcmux (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+The marker's edge pair is (1490.02, 993.445) and (1489.815, 993.49), 0.2099 um apart, both edges of net
+``_052791_`` (``_139132_/Y`` to ``_139170_/A`` and ``_141327_/A2``). The detailed router ends its Metal2
+patch under a Via2 at x = 1489.920 um and starts the segment above it at x = 1489.915 um, so the two
+shapes of the same net step by 5 nm and leave a notch. The router's own check and the flow's DRC report
+are empty, and route-14's final DEF holds the same wire, so route-14 would have failed the same way. Of
+64,000 routed nets, 1,603 carry a segment under 50 nm, and this is the only one that the deck flags.
+
+.. list-table:: Route-15's base against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.2 candidate, route-15
+     - Release 1.1, route-12
+   * - Setup at 8.695 ns, slow (flow's extraction)
+     - no negative slack
+     - +0.452 ns (+0.183 ns)
+     - +0.181 ns (+0.056 ns)
+   * - Hold, slow / typical / fast
+     - no negative slack
+     - +0.334 / +0.200 / +0.110 ns
+     - +0.360 / +0.190 / +0.092 ns
+   * - Port register skew, slow / typical / fast
+     - 0.5 ns
+     - 0.352 / 0.231 / 0.155 ns
+     - 0.294 / 0.200 / 0.142 ns
+   * - Clock slew, typical
+     - 150 ps
+     - 111.96 ps
+     - 88.78 ps
+   * - Mean ``clk`` arrival at the registers, slow, hand-off SDC (nominal extraction)
+     - none
+     - 2.754 ns
+     - 2.923 ns
+   * - IR drop, VSS / VDD
+     - 3%
+     - 0.027% / 0.033%
+     - 0.022% / 0.017%
+   * - Power on the workload
+     - none
+     - 9.81 mW
+     - 10.26 mW
+   * - DRC, LVS
+     - clean
+     - 1 marker in 6,955 s (density not checked), 12 of 12
+     - no marker in 4,815 s, 12 of 12
+   * - Cells after synthesis (the sign-off's count), after routing with fill aside
+     - 1.5 times the plan
+     - 104,046; 64,166
+     - 120,125; 72,676
+   * - Cell area, utilization
+     - none
+     - 1,001,830 um2, 58.2%
+     - 1,089,981 um2, 57.8%
+   * - Die area
+     - 3,120,000 um2
+     - 2,945,760 um2
+     - 3,119,019 um2
+   * - Coverage, lines / branches
+     - 90%
+     - 98.4% / 97.8%
+     - 97.9% / 96.5%
+   * - Mutants, all / control logic
+     - 85% / 70%
+     - 96.7% / 100%
+     - 93.3% / 95%
+
+The typical clock slew rose from 88.78 ps to 111.96 ps, at ``u_ring.response_data_q[14]`` on both
+route-14 (109.28 ps) and route-15. The flow's global-route estimate for that pin on route-14 was 0.111 ns
+and its worst clock pin 0.114 ns, so the flow reads the sign-off's figure within a few picoseconds, and
+the 38 ps left to the limit is more than that difference. The mean insertion delay fell by 0.17 ns, close
+to the 0.19 ns that the clock balance target after the shared delay was to take off.
+
+Own checks on the base: floorplan (no failure), scan 9 of 9 chains, four-state, strobe 4 cycles, idle
+power 12.3%, paced spreader 12.7% (stalled encoder after a reset 77.0%, no limit), and the clock report
+with all seven SRAM leads in their windows (1.036 to 1.398 ns), each with its self-test.
+
+The ECO rounds ran on the base's routed database (runs document ECO rounds of the 120 MHz revision,
+section The revision on route-15). Round 1's sign-off with ``--record`` (``roller_tcmux_eco_round1``)
+gave SIGNOFF FAIL on the same DRC marker alone: 29 checks pass, setup +0.313 ns at 8.333 ns, hold +0.110
+ns at the fast corner, port register skew 0.352 ns, typical clock slew 111.96 ps, IR drop 0.035% and
+10.22 mW on the workload. The revision's sign-off (``roller_tcmux_eco``) was stopped at 08:47 UTC, 4 h
+48 min into the run, before its DRC had ended: 28 checks had passed (slack, clocks, electrical, LVS, IR,
+power, gate-level, RTL, mutants and the rest), and its DRC's back-end deck had written the same M2.b
+marker, so its verdict would be SIGNOFF FAIL as well. It wrote no figures to ``runs/signoff.csv``. Every
+own check passed on round 1 and on the revision, and the ECO allowance passed with 53 cells (0.083%).
+
+Memory peaked at 33.1 GB used of 47 GB (the run's own sampling of ``/proc/meminfo`` every 15 s), with
+at most three sign-offs on 4 cores each side by side for part of the time: the revision's gate found
+27 GB free 64 minutes after it began to wait, while the base's and round 1's DRC were still running.
+
+``signoff run --release`` was not run on release 1.2, since nothing of it is signed off.
+
+The first start of ``make signoff`` on fd5c852 (03:21 UTC) was stopped in detailed routing, after the
+sign-off groups on route-14 had shown that its electrical check would fail; route-15 started on 70db208
+at 03:59 UTC. A test outside the flow on route-15's ECO database (run drcfix) dropped the wire of
+``_052791_`` and let the ECO stage's detailed route take it again: the new wire runs on x = 1489.92 and
+1489.44 um with no step, and the antenna repair after it added one diode. The deck was not run on it.
 
 Release 1.1
 -----------

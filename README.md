@@ -6,95 +6,92 @@ and then interleaves, rate-matches and multiplexes up to four transport channels
 following 3GPP TS 25.212, sections 4.2.1 to 4.2.11. It is one flat block, `roller_tcmux`, in IHP SG13G2
 with seven SRAM macros, built for 115 MHz in the base revision and taken to 120 MHz by timing ECO.
 
-![Routed layout of roller_tcmux](doc/images/route11.png)
+![Routed layout of roller_tcmux](doc/images/route15.png)
 
-The picture is the routed base revision of run route-11 (standard cells in blue and grey, macros in dark
-blue, TopMetal1 straps in gold, pins in red), drawn by `flow/layout_image.py` from the flow's final
-outline report. Route-12, which built release 1.1, runs the same flow on the same RTL and gives the same
-layout. The ECO revision differs from it only in the cells that its rounds resized or moved.
+The picture is the routed base revision of run route-15, the release 1.2 candidate (standard cells in
+blue and grey, macros in dark blue, TopMetal1 straps in gold, pins in red), drawn by
+`flow/layout_image.py` from the flow's final outline report. The ECO revision differs from it only in
+the cells that its rounds resized or moved.
 
-## Release 1.1 against the targets
+## Release 1.2 against the targets
 
-Release 1.1 is commit 4ea61f2, built and judged by run route-12. The limits are the specification's.
+**Release 1.2 is not signed off.** Its figures below come from run route-15, one `make signoff` from a
+clean checkout of 70db208 with an empty build folder; the commits after 70db208 change only documents
+and records. The limits are the specification's. Release 1.1 (4ea61f2, run route-12), which is signed
+off, stands beside it; its own table is in [Releases](runs/releases.rst).
 
-| Target | Limit | Base, 8.695 ns | ECO revision, 8.333 ns |
-| --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (`--release`: 30) | PASS, 30 checks (`--release`: 31) |
-| Setup | no negative slack | +0.181 ns | +0.336 ns |
-| Hold, slow / typical / fast | no negative slack | +0.360 / +0.190 / +0.092 ns | fast +0.092 ns |
-| Port register skew, slow / typical / fast | 0.5 ns | 0.294 / 0.200 / 0.142 ns | 0.294 ns slow |
-| Clock slew, typical | 150 ps | 88.78 ps | 88.85 ps |
-| SRAM clock leads | each in its window | 7 of 7 (1.150 to 1.536 ns) | 7 of 7, the same |
-| Static IR drop | 3% per rail | 0.022% VSS, 0.017% VDD | 0.023% |
-| Power on the workload | none | 10.26 mW | 10.70 mW |
-| Idle power, between frames | 15% of full load | 12.5% | 12.5% |
-| Idle power, spreader paced at SF 4 | 15% of full load | 12.8% | 12.8% |
-| ECO cells added, resized or moved | 5% of the base's | not applicable | 54 of 72,676 (0.074%) |
-| DRC, LVS | clean | no marker (4,815 s), 12 of 12 | no marker (4,756 s), pass |
-| Worst-case frame drain | 2,500 cycles | 2,408 cycles | 2,408 cycles |
-| First spreader word after the strobe | 6 cycles | 4 cycles | 4 cycles |
-| Scan chains, control outputs after reset | all shift, none unknown | 9 of 9, none | 9 of 9, none |
-| Coverage and mutants | the sign-off's bars | lines 97.9%, branches 96.5%; mutants 93.3%, 95% in control logic | pass |
-| Die area | 3,120,000 um2 | 3,119,019 um2 | the same |
+| Target | Limit | 1.2 base, 8.695 ns | 1.2 ECO round 1 and revision, 8.333 ns | 1.1 base | 1.1 ECO revision |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | FAIL: DRC, 1 marker (M2.b); 28 checks pass | round 1: FAIL, DRC alone (the same marker), 29 pass; revision: stopped in DRC, 28 passed, the same marker written | PASS, 29 checks (`--release`: 30) | PASS, 30 checks (`--release`: 31) |
+| Cells after routing, fill aside | none | 64,166 | 64,166 | 72,676 | 72,676 |
+| Die area | 3,120,000 um2 | 2,945,760 um2 | the same | 3,119,019 um2 | the same |
+| Utilization, cells and macros over the core | none | 58.2% | 58.2% | 57.8% | 57.8% |
+| Setup | no negative slack | +0.452 ns | round 1 +0.313 ns (revision, flow: +0.143 ns) | +0.181 ns | +0.336 ns |
+| Hold, slow / typical / fast | no negative slack | +0.334 / +0.200 / +0.110 ns | round 1 +0.333 / +0.200 / +0.110 ns | +0.360 / +0.190 / +0.092 ns | fast +0.092 ns |
+| Port register skew, slow / typical / fast | 0.5 ns | 0.352 / 0.231 / 0.155 ns | round 1 0.352 ns slow | 0.294 / 0.200 / 0.142 ns | 0.294 ns slow |
+| Clock slew, typical | 150 ps | 111.96 ps | round 1 111.96 ps | 88.78 ps | 88.85 ps |
+| SRAM clock leads | each in its window | 7 of 7 (1.036 to 1.398 ns) | 7 of 7, the same | 7 of 7 (1.150 to 1.536 ns) | 7 of 7, the same |
+| Static IR drop | 3% per rail | 0.027% VSS, 0.033% VDD | round 1 0.028% VSS, 0.035% VDD | 0.022% VSS, 0.017% VDD | 0.023% |
+| Power on the workload | none | 9.81 mW | round 1 10.22 mW | 10.26 mW | 10.70 mW |
+| Idle power, between frames | 15% of full load | 12.3% | 12.3% | 12.5% | 12.5% |
+| Idle power, spreader paced at SF 4 | 15% of full load | 12.7% | 12.7% | 12.8% | 12.8% |
+| ECO cells added, resized or moved | 5% of the base's | not applicable | 53 of 64,166 (0.083%) | not applicable | 54 of 72,676 (0.074%) |
+| DRC, LVS | clean | 1 marker (M2.b, 6,955 s), 12 of 12 | round 1: 1 marker (6,960 s), LVS 12 of 12; revision: the same marker, LVS pass | no marker (4,815 s), 12 of 12 | no marker (4,756 s), pass |
+| Worst-case frame drain | 2,500 cycles | 2,408 cycles | 2,408 cycles | 2,408 cycles | 2,408 cycles |
+| First spreader word after the strobe | 6 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
+| Scan chains, control outputs after reset | all shift, none unknown | 9 of 9, none | 9 of 9, none | 9 of 9, none | 9 of 9, none |
+| Coverage and mutants | the sign-off's bars | lines 98.4%, branches 97.8%; mutants 96.7%, 100% in control logic | round 1 pass (mutants 29 of 30) | lines 97.9%, branches 96.5%; mutants 93.3%, 95% in control logic | pass |
 
 ## Status
 
-**Release 1.1 (commit 4ea61f2) is signed off.** The repository holds no tag for it. Run route-12 is one
-`make signoff` from a clean checkout of 4ea61f2 with an empty build folder, at 8 threads on 15 cores.
-It took 3 h 35 min 55 s and ended with exit 0. It gave SIGNOFF PASS with `--record` on the base, on
-ECO round 1 (`roller_tcmux_eco_round1`, 30 checks) and on the ECO revision, and every own check passed
-on all three databases. `signoff run --release` then passed on the base and on the ECO revision of the
-same build, with `signoff/pending` empty. Route-12's figures equal route-11's, from the same flow. The
-commits after 4ea61f2 bring the records to route-12, add the rate-matching core's unit regression,
-extend `make check-gates` and change the clock balance of the flow, toward release 1.2.
+Release 1.1 (commit 4ea61f2, run route-12) stays the block's signed-off release; the repository
+holds no tag for it. Its figures and the comparison with release 1.0 are in [Releases](runs/releases.rst).
 
-The ECO revision is two rounds on the base's routed database. On the flow's extraction they take
-8.333 ns from -0.306 ns (46 failing endpoints) to +0.158 ns, round 1 with 36 cells and round 2 with no
-change. The sign-off's DRC notes that density was not checked. Density and fill are the chip's, not a
-block requirement.
-
-Release 1.0 (commit c118467, run route-9) is not signed off, because idle power failed (19.4%). Its
-figures and the comparison with release 1.1 are in [Releases](runs/releases.rst).
+Release 1.2 brings the block from 57,317 to 49,439 cells after synthesis with a parameter unit of one
+adder (runs/cell_count.rst) and shrinks the die by 5.6%. Route-15 is one `make signoff` from a clean
+checkout of 70db208 with an empty build folder, at 8 threads on 15 cores. On the base it gives SIGNOFF
+FAIL with `--record`: 28 checks pass, and the kit's DRC deck finds one Metal2 notch (rule M2.b) inside
+net `_052791_` at (1489.92, 993.47) um, where the detailed router joined two segments of the same net 5
+nm apart. The flow's own router check reads no violation there, and route-14 holds the same wire. ECO
+round 1 (`roller_tcmux_eco_round1`) fails on the same marker alone, with 29 checks passing and +0.313 ns
+at 8.333 ns. The revision's sign-off (`roller_tcmux_eco`) was stopped before its DRC had ended, 4 h 48
+min into the run: 28 checks had passed, and its DRC had already written the same marker. Every own check
+passes on the base, on ECO round 1 and on the revision: idle power 12.3%, paced spreader 12.7%, scan 9
+of 9 chains, four-state, strobe 4 cycles, SRAM leads 7 of 7 in the windows derived from route-14 (`make
+lead-windows`), and the ECO allowance (53 cells, 0.083%). Memory peaked at 33.1 GB used of 47 GB up to
+that stop. `signoff run --release` has not been run on release 1.2, because nothing of it is signed off
+yet. The run records are in [Releases](runs/releases.rst), section Release 1.2.
 
 ## Open items and weaknesses
 
-- Release 1.2 (area recovery in the rate-matching core's parameter unit, and a smaller outline) is in
-  work, and this head is not a release. Its parameter unit of one adder, with its operands decoded a
-  cycle ahead, brings the block from 57,317 to 49,439 cells after synthesis (runs/cell_count.rst). It
-  passes the testbench (16 of 16), the core's unit regression at one to four engines (52 runs) and
-  `make check-gates`, and the sign-off's mutants catch 29 of 30 (20 of 20 in control logic) with 98.4% of
-  lines and 97.8% of branches covered. The outline shrinks to a die of 2,945,760 um2 (5.6% less), with
-  the macros and pins placed from the data flow (`make data-flow`) and reviewed in rows 56 to 66 of the
-  design review, which leave the TFC table's place, an engine loop buffered at global routing, and the
-  integration notes open. Run route-14 (flow of 595a3c0) routes it clean with +0.181 ns at 8.695 ns and
-  hold +0.102 ns, and its ECO rounds close 8.333 ns at +0.048 ns with 57 cells, all on the flow's
-  extraction; idle power is 12.3%, paced 12.7% (runs/release_1_2_first_pass.rst). No sign-off has run
-  on release 1.2, its SRAM lead windows and Clock tree figures are still release 1.1's, and `make
-  signoff` on this head has not been run.
+- Release 1.2's DRC marker: one M2.b notch in a net that the detailed router leaves with a 5 nm step
+  between two of its own Metal2 segments (route-15, base; the rounds keep the wire). 1,603 nets carry
+  segments under 50 nm, and only this one forms a notch that the deck flags. Dropping that one wire and
+  letting the ECO stage's detailed route take it again (run drcfix, outside the flow, on route-15's ECO
+  database) routed it on grid with no step and one antenna diode; the deck was not run on that result.
+  The flow's fix is not written yet, and `make signoff` must then run again.
+- The TFC table lies across its own data flow (design review, row 56). A BIST read-data net routed
+  round its end failed the sign-off's slew limit on route-14 (3.04 ns for 2.5074 ns); the flow's
+  post-route ECO stage now buffers every net above 90% of that limit (four nets on route-15), which
+  mends the symptom and leaves the place as it is.
+- Global routing's setup repair strings 22 buffers into an engine loop (design review, row 57); the
+  loop closes after detailed routing, and the chain is left in.
+- The placer leaves the core's east middle, between the first-interleaver strip and the
+  second-interleaver macros, almost free of cells (layout picture), so the outline is larger than the
+  logic needs there (design review, row 59).
 - The parameter unit is 9,646 cells, about 650 above the aim of about 9,000, because each output bit
   keeps its own hold multiplexer. The unit regression's case `channels_down` catches no fault, because
-  no engine reads past the last channel with positions (design review, row 53).
-- `make signoff` peaked at 45 GB used of 47 GB (3.2 GB free) in route-12, with two sign-offs and a set
-  of own checks side by side. Each whole sign-off now runs on 4 cores and waits for 26 GB free, so that
-  at most two run side by side. One sign-off on 4 cores (run mem-j4) took 95 minutes and at most about
-  16 GB. The peak of a whole `make signoff` with this gate has not been measured, and the run takes
-  longer than route-12's 3 h 36 min, because the third sign-off waits for the first to end.
-- An encoder that holds `enc_tx_ready` low after a core reset keeps `u_cg_input`'s 895 registers
-  clocked, at 73.5% of busy power while it lasts (design review, finding 21). `make check-paced-power`
+  no engine reads past the last channel with positions (design review, row 53). The sign-off's mutants
+  leave `engines_busy` stuck at 1, which no port shows.
+- An encoder that holds `enc_tx_ready` low after a core reset keeps `u_cg_input`'s registers clocked, at
+  77.0% of busy power on route-15 while it lasts (design review, finding 21). `make check-paced-power`
   prints this figure without a limit, because it is a transient after a reset and not the quiet time
   between frames. It is not fixed.
-- Release 1.1's clock balance takes its target from the unit gates' first timing, before the ungated
-  branch moves behind its shared delay, so every group carries about 0.19 ns more delay than it needs
-  (specification, Clock tree). The flow now takes the target after the shared delay (run cts10 on the
-  same placement: 2.857 ns for 3.046 ns), for release 1.2.
-- After release 1.1, `make check-gates` also judges the four gates that wake a cycle after their
-  request (`u_cg_config`, `u_cg_input`, `u_cg_param`, `u_cg_engines`) with a probe copy and a wake
-  check. It found 16 registers under two of them that keep a stale value while the gate is shut and are loaded
-  again at the next build (Verification, section Gate check).
 - The ECO rounds leave the resizer's buffering and buffer removal out (RSZ-0074 and a crash on routed
   databases), so they only resize, swap pins and move cells. The flow's own post-route ECO stage meets
-  the same RSZ-0074 where the routed base misses by over 1 ns (route-13, the first parameter unit of one
-  adder), also with buffering and cloning left out, so that run has no ECO stage.
+  the same RSZ-0074 where the routed base misses by over 1 ns (route-13), so that case has no ECO stage.
+- `make clock-report` gives a port register spread of 1.095 ns, because it counts `u_cg_output`'s gate
+  pin; the sign-off's port register skew, which leaves clock gates out, is 0.352 ns.
 - `make worst-paths` reads 0.1 to 0.2 ns more pessimistic than the sign-off.
 - The Liberty views take every corner from one nominal extraction, not the sign-off's corner extractions
   (integration notes, What the views leave out).
@@ -117,6 +114,7 @@ figures and the comparison with release 1.1 are in [Releases](runs/releases.rst)
 | `make eco-gds eco-views` | The ECO rounds `eco/round<n>.tcl` on the base's routed database, the revision's GDS and its views in `build/eco/views/` |
 | `make signoff` | Empties the build's flow, ECO, check and sign-off folders, builds both revisions, and runs a whole sign-off with `--record` and the own checks on the base and on every round, and the ECO allowance. Logs are in `build/signoff/` |
 | `make check-scan`, `check-four-state`, `check-idle-power`, `check-paced-power`, `check-strobe`, `clock-report` | The own checks on `CHECK_DB` (the base's final database by default) |
+| `make lead-windows` | The SRAM clock lead windows from the last ECO round and a sign-off run's slow and fast extraction (`LEAD_SPEF_DIR`), written to `scripts/sram_lead_windows.tcl` for `clock-report` |
 | `make frame-timing` | Runs `narrow` and `tti` of the testbench with a probe bound into the block, and prints each frame's cycles from the last coded word to the build, of the parameter phase and to the strobe |
 | `make data-flow` | The registers at each macro's and port group's pins and one stage beyond, by unit, with centroids and HPWL, on the global placement, in `build/flow/reports/data_flow.txt` |
 | `make check-floorplan`, `make check-eco-allowance` | The placed base against the floorplan targets, and the rounds against the ECO allowance |
@@ -127,11 +125,12 @@ figures and the comparison with release 1.1 are in [Releases](runs/releases.rst)
 CI calls `.ci/run`, which installs what it uses and runs `make ci`. It took 12 min 16 s with an empty
 HOME on the tree of 7c0f4c8. Each flow stage reruns only when the content of its inputs changes.
 
-To rebuild release 1.1, check out 4ea61f2 into a folder of its own, make `build` an empty folder (or a
+To rebuild a release, check out its commit into a folder of its own, make `build` an empty folder (or a
 link to one on a disk with room), set `PDK_ROOT`, and run `make signoff`. It runs at 8 threads
-(`THREADS` in `flow/config.mk`). Route-12 took 3 h 36 min this way and peaked at 45 GB of memory.
-Its `signoff run --release` ran with the empty `signoff/pending` of 3c3612d, because 4ea61f2 still lists
-idle power there.
+(`THREADS` in `flow/config.mk`). Route-12 rebuilt release 1.1 this way from 4ea61f2 in 3 h 36 min,
+peaking at 45 GB of memory, and its `signoff run --release` ran with the empty `signoff/pending` of
+3c3612d, because 4ea61f2 still lists idle power there. Route-15 ran 70db208, the candidate for release
+1.2, and was stopped after 4 h 48 min in the revision's DRC (see Releases).
 
 The specification, interface, integration notes and verification are in `doc/`, and the run
 records in `runs/`.
