@@ -59,7 +59,7 @@ derived from route-4's slacks; the windows derived from route-14 (below) hold th
 Sign-off groups on route-14
 ---------------------------
 
-After the session that built route-14, parts of the sign-off ran on its databases at 3 or 4 cores
+After route-14 was built, parts of the sign-off ran on its databases at 3 or 4 cores
 (runs lead14 and pre14 in ``runs/runs.csv``), with ``--only`` and an output folder of their own:
 
 .. code-block:: text
