@@ -25,7 +25,7 @@ DESIGN_DEFINES  := $(call design_field,defines)
 
 KIT_VARS := TECH_LEF CELL_LEF CELL_LIB_SLOW CELL_LIB_FAST MACROS MACRO_LEFS MACRO_LIB_SLOW MACRO_LIB_FAST RCX_RULES THREADS \
             WIRE_CAP_SLOW WIRE_CAP_FAST_SCALE
-export FLOW_DIR DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES DESIGN_DEFINES PERIOD ECO_PERIOD $(KIT_VARS)
+export KLAYOUT FLOW_DIR DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES DESIGN_DEFINES PERIOD ECO_PERIOD $(KIT_VARS)
 export $(filter SYNTH_% FLOOR_% CHIP_% PINS_% PDN_% ROUTE_% PLACE_% CTS_% GRT_% DRT_% ECO_% FILL_% GDS_% VIEW_%,$(.VARIABLES))
 export TMPDIR := /tmp
 
@@ -175,7 +175,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash | $(FLOW_DIR)/grt.odb
 	$(OR_TCL) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
 
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.hash FORCE
-	$(call update_hash,$(FLOW_DIR)/route.hash flow/load.tcl flow/eco.tcl flow/eco_route.tcl flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc,$(call stage_settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_PIN_% ECO_SLOW_NET_% PLACE_MAX_WIRE_LENGTH GRT_% DRT_%))
+	$(call update_hash,$(FLOW_DIR)/route.hash flow/load.tcl flow/eco.tcl flow/eco_route.tcl flow/wire_steps.py flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc,$(call stage_settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_PIN_% ECO_SLOW_NET_% ECO_STEP_% PLACE_MAX_WIRE_LENGTH GRT_% DRT_%))
 
 # The ECO reads the route report's SPEF, so that no extraction runs in its own session
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash | $(FLOW_DIR)/route.odb

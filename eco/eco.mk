@@ -26,7 +26,7 @@ eco_previous = $(if $(filter 1,$(1)),$(FLOW_DIR),$(ECO_DIR)/round$(shell expr $(
 
 define eco_round_rules
 $(ECO_DIR)/round$(1)/fill.hash: $(2)/final_report.hash FORCE
-	$$(call update_hash,$(2)/final_report.hash eco/round$(1).tcl eco/run_round.tcl flow/eco_route.tcl flow/path_groups.tcl flow/load.tcl constraints/eco_func.sdc,$$(call stage_settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MACRO_PIN_% GRT_ADJUST_% GRT_ANTENNA_% DRT_% FILL_% CTS_DONT_USE))
+	$$(call update_hash,$(2)/final_report.hash eco/round$(1).tcl eco/run_round.tcl flow/eco_route.tcl flow/wire_steps.py flow/path_groups.tcl flow/load.tcl constraints/eco_func.sdc,$$(call stage_settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MACRO_PIN_% ECO_STEP_% GRT_ADJUST_% GRT_ANTENNA_% DRT_% FILL_% CTS_DONT_USE))
 
 $(ECO_DIR)/round$(1)/final.odb: $(ECO_DIR)/round$(1)/fill.hash | $(2)/final.odb $(2)/reports/final.done
 	@echo "eco: round $(1) on $(2)/final.odb"

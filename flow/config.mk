@@ -199,6 +199,12 @@ ECO_MACRO_PIN_BUFFER := sg13g2_buf_4
 # base had two such pins on one net, which the sign-off's electrical check failed at 3.039 ns.
 ECO_SLOW_NET_MARGIN := 0.10
 ECO_SLOW_NET_BUFFER := sg13g2_buf_4
+# Wires whose own shapes leave a step shorter than ECO_STEP_MAX um facing another of their edges closer
+# than the layer's spacing are routed again, before the ECO's detailed route and then up to
+# ECO_STEP_ROUNDS times after it (flow/wire_steps.py). Route-15's sign-off failed DRC on one such step:
+# a 5 nm one in net _052791_, a notch of 0.2099 um to the kit's rule M2.b.
+ECO_STEP_MAX    := 0.010
+ECO_STEP_ROUNDS := 2
 
 # Fill, without decap cells
 # Fill takes the ECO's database. On route-5 the ECO (eco-7) cleared the one setup miss that the detailed

@@ -350,7 +350,82 @@ proc eco_repair_slow_nets {margin buffer} {
     puts "flow: [llength $slow] nets with a pin over [expr {round((1.0 - $margin) * 100)}]% of the cells' slew limit of $limit ns: $resized drivers resized, $buffered buffered, $left left"
 }
 
-# Legalize, drop the changed nets' wires and the misread ones, and route them again
+# Wires whose own shapes leave a short step facing another of their edges (flow/wire_steps.py)
+# The detailed router's check passes them and the kit's deck reads a notch. The shapes are each signal
+# net's wire rectangles and its vias' metal boxes on the routing layers above Metal1; Metal1 is left
+# out, since its pin shapes belong to the cells and not to the wire.
+proc eco_write_wire_shapes {file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set layers {}
+    set out [open $file w]
+    puts $out "dbu [$block getDbUnitsPerMicron]"
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1} {
+            lappend layers [$layer getName]
+            puts $out "spacing [$layer getName] [$layer getSpacing]"
+        }
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+            continue
+        }
+        puts $out "net [$net getName]"
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        error "eco: net [$net getName] holds a block via, which the step search does not read"
+                    }
+                    lassign [$shape getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        set layer [[$box getTechLayer] getName]
+                        if {$layer in $layers} {
+                            puts $out "$layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]"
+                        }
+                    }
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                    if {$layer in $layers} {
+                        puts $out "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+                    }
+                }
+            }
+        }
+    }
+    close $out
+}
+proc eco_wire_step_nets {report} {
+    eco_write_wire_shapes ${report}.shapes
+    puts [exec $::env(KLAYOUT) -b -r flow/wire_steps.py -rd shapes=${report}.shapes -rd report=$report \
+        -rd max_step=[expr {round($::env(ECO_STEP_MAX) * [[ord::get_db_block] getDbUnitsPerMicron])}]]
+    file delete ${report}.shapes
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[string match "#*" $line] || $line eq ""} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            error "eco: line not understood in $report: $line"
+        }
+        puts "flow: wire step in net [lindex $line 0] on [lindex $line 1] at ([lindex $line 2], [lindex $line 3]), [lindex $line 4] um from another of its edges"
+        if {[lindex $line 0] ni $nets} {
+            lappend nets [lindex $line 0]
+        }
+    }
+    close $file
+    return $nets
+}
+
+# Legalize, drop the changed nets' wires, the misread ones and those with a step, and route them again
 # The dropped nets keep their global routes, so the detailed router routes only them.
 proc eco_unwired_nets {} {
     set count 0
@@ -386,6 +461,16 @@ proc eco_finish {prefix} {
     }
     puts "flow: $misread more wires dropped that the router would misread (DRT-1010)"
 
+    set stepped 0
+    foreach name [eco_wire_step_nets ${prefix}_steps_before.txt] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr stepped
+        }
+    }
+    puts "flow: $stepped more wires dropped with a step that faces another of their edges"
+
     global_route -end_incremental -allow_congestion -congestion_report_file ${prefix}_congestion.rpt
 
     # Route, then repair the antennas that the routes left
@@ -399,6 +484,30 @@ proc eco_finish {prefix} {
         repair_antennas $::env(GRT_ANTENNA_DIODE)
         global_connect
         detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
+    }
+
+    # Route again the nets that the routes left with a step, up to ECO_STEP_ROUNDS times
+    set round 0
+    while {[llength [set stepped [eco_wire_step_nets ${prefix}_steps.txt]]] && $round < $::env(ECO_STEP_ROUNDS)} {
+        incr round
+        puts "flow: ECO step repair round $round, [llength $stepped] nets"
+        global_route -start_incremental
+        foreach name $stepped {
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+        global_route -end_incremental -allow_congestion -congestion_report_file ${prefix}_congestion.rpt
+        detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
+        set antenna_round 0
+        while {[check_antennas] && $antenna_round < $::env(DRT_ANTENNA_ROUNDS)} {
+            incr antenna_round
+            puts "flow: ECO antenna repair round $antenna_round after step repair round $round"
+            repair_antennas $::env(GRT_ANTENNA_DIODE)
+            global_connect
+            detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
+        }
+    }
+    if {[llength $stepped]} {
+        puts "flow: warning: [llength $stepped] nets keep a wire step after $round rounds, see ${prefix}_steps.txt"
     }
     check_antennas -report_file ${prefix}_antennas.txt
 }
