@@ -19,26 +19,26 @@ roller_tcmux,setup_slack_ns,0.451984
 roller_tcmux,synth_cells,104046
 roller_tcmux,timed_endpoints,44869
 roller_tcmux,wire_length_um,3.94165e+06
-roller_tcmux_eco,bench_busy_end_ns,476034
+roller_tcmux_eco,bench_busy_end_ns,474217
 roller_tcmux_eco,bench_busy_start_ns,342398
 roller_tcmux_eco,bench_drain_cycles,2408
 roller_tcmux_eco,bench_idle_end_ns,509062
-roller_tcmux_eco,bench_idle_start_ns,478534
+roller_tcmux_eco,bench_idle_start_ns,476717
 roller_tcmux_eco,bench_punct_drain_cycles,3013
 roller_tcmux_eco,bench_strobe_to_spr_cycles,4
-roller_tcmux_eco,cell_area_um2,1.09016e+06
-roller_tcmux_eco,core_area_um2,3.04204e+06
-roller_tcmux_eco,die_area_um2,3.11902e+06
-roller_tcmux_eco,excepted_endpoints,16162
+roller_tcmux_eco,cell_area_um2,1.00202e+06
+roller_tcmux_eco,core_area_um2,2.87097e+06
+roller_tcmux_eco,die_area_um2,2.94576e+06
+roller_tcmux_eco,excepted_endpoints,15534
 roller_tcmux_eco,exceptions,16
-roller_tcmux_eco,hold_slack_ns,0.092253
+roller_tcmux_eco,hold_slack_ns,0.110104
 roller_tcmux_eco,max_delays_ns,8.333
 roller_tcmux_eco,period_ns,8.333
-roller_tcmux_eco,power_mw,10.6963
-roller_tcmux_eco,setup_slack_ns,0.33589
-roller_tcmux_eco,synth_cells,120125
-roller_tcmux_eco,timed_endpoints,46760
-roller_tcmux_eco,wire_length_um,4.47344e+06
+roller_tcmux_eco,power_mw,10.2242
+roller_tcmux_eco,setup_slack_ns,0.340259
+roller_tcmux_eco,synth_cells,104046
+roller_tcmux_eco,timed_endpoints,44869
+roller_tcmux_eco,wire_length_um,3.9416e+06
 roller_tcmux_eco_round1,bench_busy_end_ns,474217
 roller_tcmux_eco_round1,bench_busy_start_ns,342398
 roller_tcmux_eco_round1,bench_drain_cycles,2408
