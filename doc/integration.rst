@@ -7,14 +7,13 @@ on the same floorplan, pins, macros, power grid and clock tree. The base revisio
 resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
 it and time it, and what each view leaves out.
 
-The figures on this page are those of release 1.2's candidate, commit 70db208, which is not signed
-off: its closing run, route-15, is one ``make signoff`` from a clean checkout with an empty build
-folder at 8 threads, and the sign-off's DRC finds one Metal2 notch in a routed net of the base
-(the runs document Releases, section Release 1.2). Every other check of the base passes, and every own
-check of the project passes on the base, on ECO round 1 and on the ECO revision. The figures below are
-route-15's: the views, the clock arrivals and leads, and the sign-off's timing, skew and power. A
-DRC-clean layout of release 1.2 will change routed wires, and the figures that follow from them may
-move slightly; take this page's views as a preview until then.
+The figures on this page are those of release 1.2, commit 72ac804, signed off by its closing run
+route-16: one ``make signoff`` from a clean checkout with an empty build folder at 8 threads, which gives
+SIGNOFF PASS on the base, on ECO round 1 and on the ECO revision, with every own check of the project
+passing (the runs document Releases, section Release 1.2). The hand-off Liberty, SDC, LEF and netlist
+views of route-16 are byte for byte those of route-15, the first candidate of release 1.2, whose DRC
+found one Metal2 notch; route-16 routes that net and one more again, so only its SPEF and GDS differ.
+Where a figure below names route-15, route-16 gives the same.
 
 Release 1.2 changes the outline, every pin position, the supply straps, the scan chains and the clock
 tree against release 1.1 (commit 4ea61f2, signed off by run route-12). The block is 5.6% smaller, its
@@ -459,11 +458,11 @@ Figures of the closing run
      - Base revision
      - ECO revision
    * - Run and commit
-     - route-15, ``make signoff`` from a clean checkout of 70db208 (RTL 595a3c0)
-     - rounds 1 and 2 on route-15, in the same ``make signoff``
+     - route-16, ``make signoff`` from a clean checkout of 72ac804 (RTL 595a3c0)
+     - rounds 1 and 2 on route-16, in the same ``make signoff``
    * - Sign-off verdict
-     - SIGNOFF FAIL: DRC, one M2.b marker; 28 checks pass
-     - round 1: SIGNOFF FAIL, DRC alone (the same marker), 29 checks pass; revision: stopped in DRC before its verdict; 28 checks had passed and DRC had written the same M2.b marker
+     - SIGNOFF PASS, 29 checks; ``--release`` PASS, 30
+     - round 1: SIGNOFF PASS, 30 checks; revision: SIGNOFF PASS, 30 checks; ``--release`` PASS, 31
    * - Mean ``clk`` arrival at slow and fast, hand-off SDC
      - 2.754, 1.181 ns
      - not read
@@ -472,16 +471,17 @@ Figures of the closing run
      - 1.036 to 1.398 ns, 7 of 7
    * - Port register skew
      - 0.352 ns slow, 0.231 ns typical, 0.155 ns fast (limit 0.5 ns)
-     - 0.352 ns slow (round 1)
+     - 0.351 ns slow, 0.231 ns typical, 0.155 ns fast
    * - Worst setup and hold slack at sign-off
      - +0.452 ns at 8.695 ns; hold +0.334 slow, +0.200 typical, +0.110 fast
-     - +0.313 ns at 8.333 ns; hold +0.110 fast (round 1)
+     - +0.340 ns at 8.333 ns; hold +0.333 slow, +0.200 typical, +0.110 fast
    * - Static IR drop and workload power
      - 0.027% (``VSS``), 0.033% (``VDD``), 9.81 mW
-     - 0.035%, 10.22 mW (round 1)
+     - 0.028% (``VSS``), 0.035% (``VDD``), 10.22 mW
    * - Idle power, own check (limit 15%)
      - 12.3%
      - 12.3%
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
-     - 53 of 64,166 (0.083%)
+     - 53 of 64,166 (0.083%) by ``make check-eco-allowance``, which leaves out one antenna diode that
+       round 1 added (54 with it, 0.084%)

@@ -708,3 +708,48 @@ The marker is the base's: the rounds did not touch net ``_052791_``. The own che
 rounds: idle power 12.3%, paced spreader 12.7% (stalled encoder 77.0%, no limit), scan 9 of 9 chains,
 four-state, strobe 4 cycles, and all seven SRAM clock leads in their windows (1.036 to 1.398 ns).
 ``signoff run --release`` was not run.
+
+The revision on route-16 (release 1.2)
+--------------------------------------
+
+Route-16 is one ``make signoff`` from a clean checkout of 72ac804 with an empty build folder, at 8
+threads on 15 cores: route-15's commit with the ECO stage's wire-step repair (runs document Releases,
+section Release 1.2). The rounds ran the same scripts on route-16's routed base and gave route-15's
+figures at 8.333 ns on the flow's extraction: round 1 changed 37 cells and 94 nets (-0.179 ns over 19
+endpoints to +0.088 ns), round 2 one cell and 5 nets (+0.143 ns), hold +0.077 ns at the fast corner.
+Each round's wire-step search found no step before its detailed route and none after it. ``make
+check-eco-allowance`` summed 53 cells added, resized or moved (0.083% of 64,166), with the frozen check
+passing on each round.
+
+.. list-table:: Sign-off of the rounds on route-16
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 (``roller_tcmux_eco_round1``)
+     - Round 2, the revision (``roller_tcmux_eco``)
+   * - Verdict
+     - SIGNOFF PASS, 30 checks
+     - PASS, 30 checks; ``--release`` PASS, 31
+   * - Setup at 8.333 ns, slow (flow's extraction)
+     - +0.313 ns (+0.088 ns)
+     - +0.340 ns (+0.143 ns)
+   * - Hold, slow / typical / fast
+     - +0.333 / +0.200 / +0.110 ns
+     - +0.333 / +0.200 / +0.110 ns
+   * - Port register skew, slow; clock slew, typical
+     - 0.352 ns; 111.96 ps
+     - 0.351 ns; 111.96 ps
+   * - IR drop VSS / VDD, power on the workload
+     - 0.028% / 0.035%, 10.22 mW
+     - 0.028% / 0.035%, 10.22 mW
+   * - DRC, LVS
+     - no marker in 5,273 s, pass
+     - no marker in 5,712 s, 12 of 12
+   * - Frozen items against the base
+     - pass
+     - pass
+
+The own checks passed on both rounds: idle power 12.3%, paced spreader 12.7% (stalled encoder 77.0%,
+no limit), scan 9 of 9 chains, four-state, strobe 4 cycles, and all seven SRAM clock leads in their
+windows (1.036 to 1.398 ns). ``signoff run --release`` on the revision of the same build, with ``signoff/pending`` empty and route-16's
+rows recorded, gave SIGNOFF PASS with 31 checks; round 1 was not run with ``--release``.

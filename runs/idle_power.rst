@@ -944,3 +944,13 @@ each with its self-test, and every one passed.
 
 The stalled encoder after a core reset reads 77.0% (release 1.1: 73.5%), printed without a limit, and
 stays open (design review, finding 21). Route-14's base gave the same 12.3% and 12.7%.
+
+Release 1.2 (route-16)
+----------------------
+
+Route-16 is one ``make signoff`` from a clean checkout of 72ac804, route-15's commit with the ECO
+stage's wire-step repair, which routes two nets again. It ran ``make check-idle-power`` and ``make
+check-paced-power`` on the base, on ECO round 1 and on the ECO revision, each with its self-test, and
+every one passed with route-15's figures: 12.3% in the idle window and 12.7% with the spreader paced at
+SF 4 (limit 15%) on all three databases. The stalled encoder after a core reset reads 77.0%, printed
+without a limit, and stays open (design review, finding 21).

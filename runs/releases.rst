@@ -12,11 +12,16 @@ no tag for either release, so each is named by its commit.
      - Commit
      - Closing run
      - Verdict
-   * - 1.2 (candidate)
+   * - 1.2
+     - 72ac804 (RTL 595a3c0)
+     - route-16
+     - signed off: SIGNOFF PASS on the base, on round 1 and on the ECO revision, every own check
+       passes; ``signoff run --release`` PASS on the base and on the revision
+   * - 1.2, first candidate
      - 70db208 (RTL 595a3c0)
      - route-15
-     - not signed off: the base's DRC finds one Metal2 notch (M2.b); every other check of the base and
-       every own check passes
+     - not signed off: the base's DRC finds one Metal2 notch (M2.b), mended in 72ac804; every other
+       check of the base and every own check passes
    * - 1.1
      - 4ea61f2 (RTL 5b8c4d8)
      - route-12
@@ -26,14 +31,188 @@ no tag for either release, so each is named by its commit.
      - route-9
      - not signed off: SIGNOFF PASS on both revisions, but idle power fails (19.4% against 15%)
 
-``runs/signoff.csv`` holds route-15's figures under ``roller_tcmux`` and ``roller_tcmux_eco_round1``,
-written by its sign-offs with ``--record`` although they failed on DRC, and still route-12's (release
-1.1) under ``roller_tcmux_eco``, because the revision's sign-off on route-15 wrote none. Route-12's
-figures of all three are in the file at 3c3612d and on this page. Release 1.0's figures stand on this page
-and in the records of its runs.
+``runs/signoff.csv`` holds route-16's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
+``roller_tcmux_eco``, written by its sign-offs with ``--record``. Route-12's figures (release 1.1) are in
+the file at 3c3612d and on this page. Release 1.0's figures stand on this page and in the records of its
+runs.
 
-Release 1.2 (candidate, route-15)
----------------------------------
+Release 1.2 (route-16)
+----------------------
+
+Route-16 is one ``make signoff`` from a clean checkout of 72ac804 with an empty build folder, at
+8 threads on 15 cores, started at 09:11 UTC. 72ac804 is route-15's commit 70db208 with the ECO stage's
+wire-step repair (below) and the records of route-15. The flow built the base to GDS and views by
+10:20 UTC (1 h 9 min), the two ECO rounds by 10:48, and then ran the three sign-offs with ``--record``
+and the own checks. ``make signoff`` ended at 13:04 UTC with exit 0, after 3 h 53 min 18 s.
+
+**The Metal2 notch of route-15.** Route-15's only failure was one marker of the kit's rule M2.b in net
+``_052791_``: its Via2 enclosure on Metal2 stands 5 nm wider than its Via1 enclosure and its own
+off-track wire, and the step's edge faces the lower edge of a wrong-way Metal2 jog of the same net
+0.045 um higher, 0.2099 um away corner to corner. The detailed router reads no violation there. The
+post-route ECO stage now writes each signal net's wire and via shapes above Metal1, merges them per
+net and layer in KLayout, and lists every step shorter than 10 nm whose outer side faces another edge
+of the same shape closer than the layer's spacing in the technology LEF (``flow/wire_steps.py``,
+``ECO_STEP_MAX``). It drops those wires with the ECO's changed nets before its detailed route, and
+searches again after it, routing what is left up to twice more (``ECO_STEP_ROUNDS``). On route-15's
+route, final and round databases the search finds the same two nets, ``_052791_`` (0.2099 and
+0.2016 um) and ``_006147_`` (0.2002 um, which the deck did not flag); on the ECO stage's own route it
+finds none in 63,999 nets. Run stepfix tried it on a copy of route-15's routed database, and route-16
+did the same from scratch: two wires dropped beside the ECO's 31, no step after the route, the
+router's DRC and antennas clean, and the same timing as route-15. The search is a repair of the
+router's output and not a check of the rules; the kit's deck at sign-off judges the layout.
+
+The base's sign-off with ``--record`` gave SIGNOFF PASS with 29 checks, DRC clean in 5,381 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5381 s
+           note: density was not checked
+   SIGNOFF PASS roller_tcmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other figure of the base equals route-15's, because the two rerouted nets are all that differs
+between them: setup +0.452 ns at 8.695 ns, hold +0.334 / +0.200 / +0.110 ns, port register skew
+0.352 / 0.231 / 0.155 ns, typical clock slew 111.96 ps, IR drop 0.027% on VSS and 0.033% on VDD,
+9.81 mW on the workload, LVS 12 of 12, gate level 24 of 24, coverage 98.4% of lines and 97.8% of
+branches, mutants 96.7% (29 of 30, ``engines_busy`` stuck at 1 survives) and 100% in the control
+logic. The base's hand-off Liberty, SDC, LEF and netlist views are byte for byte route-15's; its SPEF
+and GDS differ in the two nets.
+
+Own checks on the base, on round 1 and on the revision: floorplan (no failure), scan 9 of 9 chains,
+four-state, strobe 4 cycles, drain 2,408 cycles, idle power 12.3%, paced spreader 12.7%, and the clock
+report with all seven SRAM leads in their windows (1.036 to 1.398 ns), each with its self-test. The
+ECO allowance passed with 53 cells added, resized or moved over both rounds (0.083% of 64,166).
+
+Round 1 (``roller_tcmux_eco_round1``) gave SIGNOFF PASS with 30 checks: setup +0.313 ns at 8.333 ns,
+hold +0.333 / +0.200 / +0.110 ns, port register skew 0.352 ns, clock slew 111.96 ps, IR drop 0.028% /
+0.035%, 10.22 mW, DRC clean in 5,273 s. The revision, round 2 (``roller_tcmux_eco``), gave SIGNOFF PASS with 30
+checks: setup +0.340 ns at 8.333 ns (+0.143 ns on the flow's extraction), hold +0.333 / +0.200 /
++0.110 ns, port register skew 0.351 / 0.231 / 0.155 ns, clock slew 111.96 ps, IR drop 0.028% /
+0.035%, 10.22 mW, LVS 12 of 12, DRC clean in 5,712 s, frozen items unchanged against the base, and
+route-15's coverage and mutant figures. Its rows replace route-12's under ``roller_tcmux_eco`` in
+``runs/signoff.csv``. The sign-off counts 64,167 cells on both rounds, one more than the base: round
+1's antenna repair added the diode ``ANTENNA_157``. The sign-off's frozen check, from which ``make
+check-eco-allowance`` takes its counts, reports it as no cell added, so the allowance's 53 cells leave
+it out; with it the rounds changed 54 cells (0.084%).
+
+Memory peaked at 37.6 GB used of 47 GB at 11:44 UTC (the run's own sampling of ``/proc/meminfo`` every
+15 s), with the three sign-offs on 4 cores each side by side; the limit for the run was 40 GB. The
+revision's sign-off waited 37 minutes at the memory gate for 26 GB free.
+
+``signoff run --release`` then ran on the same build, in clean checkouts whose ``runs/signoff.csv``
+holds route-16's rows, with ``signoff/pending`` empty. The base (72ac804, 12:12 to 12:45 UTC, beside
+the revision's sign-off) gave SIGNOFF PASS with 30 checks, its record within 2% of the recorded rows.
+The ECO revision (b39d32d, which adds its rows, started at 13:05 UTC) gave SIGNOFF PASS with 31 checks (13:05 to 14:22 UTC). The
+releases' DRC notes that the kit's extra rules are not run on a release of over 10,000 cells; the
+``--record`` sign-offs above ran them. Round 1 was not run with ``--release``.
+
+.. list-table:: Release 1.2 (route-16) against release 1.1 (route-12)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.2, base
+     - Release 1.2, ECO revision
+     - Release 1.1, base
+     - Release 1.1, ECO revision
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 29 checks ; ``--release`` PASS, 30
+     - PASS, 30 checks; ``--release`` PASS, 31
+     - PASS, 29 checks; ``--release`` PASS, 30
+     - PASS, 30 checks; ``--release`` PASS, 31
+   * - Cells after routing, fill aside
+     - none
+     - 64,166
+     - 64,167
+     - 72,676
+     - 72,676
+   * - Cells after synthesis (the sign-off's count)
+     - 1.5 times the plan
+     - 104,046
+     - the same netlist
+     - 120,125
+     - the same netlist
+   * - Die area
+     - 3,120,000 um2
+     - 2,945,760 um2
+     - the same
+     - 3,119,019 um2
+     - the same
+   * - Utilization, cells and macros over the core
+     - none
+     - 58.2%
+     - 58.2%
+     - 57.8%
+     - 57.8%
+   * - Setup (8.695 ns base, 8.333 ns revision)
+     - no negative slack
+     - +0.452 ns
+     - +0.340 ns
+     - +0.181 ns
+     - +0.336 ns
+   * - Hold, slow / typical / fast
+     - no negative slack
+     - +0.334 / +0.200 / +0.110 ns
+     - +0.333 / +0.200 / +0.110 ns
+     - +0.360 / +0.190 / +0.092 ns
+     - fast +0.092 ns
+   * - Port register skew, slow / typical / fast
+     - 0.5 ns
+     - 0.352 / 0.231 / 0.155 ns
+     - 0.351 / 0.231 / 0.155 ns
+     - 0.294 / 0.200 / 0.142 ns
+     - 0.294 ns slow
+   * - Clock slew, typical
+     - 150 ps
+     - 111.96 ps
+     - 111.96 ps
+     - 88.78 ps
+     - 88.85 ps
+   * - IR drop, VSS / VDD
+     - 3%
+     - 0.027% / 0.033%
+     - 0.028% / 0.035%
+     - 0.022% / 0.017%
+     - 0.023%
+   * - Power on the workload
+     - none
+     - 9.81 mW
+     - 10.22 mW
+     - 10.26 mW
+     - 10.70 mW
+   * - Idle power, between frames / spreader paced at SF 4
+     - 15%
+     - 12.3% / 12.7%
+     - 12.3% / 12.7%
+     - 12.5% / 12.8%
+     - 12.5% / 12.8%
+   * - ECO cells added, resized or moved
+     - 5% of the base's
+     - not applicable
+     - 53 of 64,166 (0.083%)
+     - not applicable
+     - 54 of 72,676 (0.074%)
+   * - DRC, LVS
+     - clean
+     - no marker in 5,381 s (density not checked), 12 of 12
+     - no marker in 5,712 s, 12 of 12
+     - no marker in 4,815 s, 12 of 12
+     - no marker in 4,756 s, pass
+   * - Coverage, lines / branches; mutants, all / control logic
+     - 90%; 85% / 70%
+     - 98.4% / 97.8%; 96.7% / 100%
+     - 98.4% / 97.8%; 96.7% / 100%
+     - 97.9% / 96.5%; 93.3% / 95%
+     - pass
+   * - ``make signoff`` from a clean checkout
+     - none
+     - 3 h 53 min, exit 0, 37.6 GB peak
+     - the same run
+     - 3 h 36 min, exit 0, 45 GB peak
+     - the same run
+
+Release 1.2, first candidate (route-15)
+---------------------------------------
 
 Route-15 is one ``make signoff`` from a clean checkout of 70db208 with an empty build folder, at
 8 threads on 15 cores, started at 03:59 UTC. 70db208 carries the parameter unit of one adder (RTL of

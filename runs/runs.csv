@@ -131,3 +131,7 @@ route-15,70db208 (RTL 595a3c0),2004.00x1432.62,make signoff from a clean checkou
 eco15-r1,round 1 of 70db208 on route-15,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.088,0.0,0.077,0,0,,,58.2,"flow's extraction; before it -0.179 ns over 19 endpoints; 13 weak drivers resized, then the resizer; 37 cells and 94 nets changed; sign-off as roller_tcmux_eco_round1: SIGNOFF FAIL on DRC alone (the base's M2.b marker), 29 checks pass, setup +0.313 ns, hold +0.110 ns, IR 0.035%, 10.22 mW, DRC 6960 s; idle power 12.3%, paced 12.7%"
 eco15-r2,round 2 of 70db208 on eco15-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.143,0.0,0.077,0,0,,,58.2,"no lighter hold cell, 1 cell resized; allowance 53 cells added, resized or moved over both rounds (0.083% of 64,166); sign-off as roller_tcmux_eco: see runs/releases.rst, section Release 1.2; idle power 12.3%, paced 12.7%, leads 7 of 7"
 drcfix,70db208 on the ECO database of route-15 (a script outside the flow),2004.00x1432.62,"the wire of net _052791_ dropped, then the ECO stage's legalization, incremental global route and detailed route",8.695,,,,,0,,,,"test of the DRC marker's cause: the net is routed again on x = 1489.92 and 1489.44 um with no 5 nm step; the antenna repair after it added one diode; router's DRC 0; the kit's deck and the sign-off were not run on it"
+stepfix,72ac804 on route-15's routed database (make eco on a copy),2004.00x1432.62,ECO stage with the wire-step repair,8.695,0.183,0.0,0.076,0,0,,,,"test of the ECO stage's step repair (flow/wire_steps.py): on route-15's route and final databases and on both its rounds the search finds the same two nets, _052791_ (the sign-off's M2.b marker, steps 0.2099 and 0.2016 um from a jog's edge) and _006147_ (0.2002 um); their wires are dropped with the ECO's 31 changed nets and routed again; after the route the search finds 0 steps in 63999 nets, router's DRC 0, antennas 0; _052791_ now runs on x = 1489.92 and 1489.44 um; timing equals route-15's; the kit's deck was not run on it"
+route-16,72ac804 (RTL 595a3c0),2004.00x1432.62,make signoff from a clean checkout (release 1.2),8.695,0.183,0.0,0.076,0,0,1001830,64166,58.2,"flow's extraction; 3 h 53 min 18 s at 8 threads, exit 0, memory peak 37.6 GB; ECO stage's step search dropped _052791_ and _006147_ and found no step after its route; sign-off: SIGNOFF PASS (29 checks; --release 30 on 72ac804), setup +0.452 ns, hold +0.110 ns fast, port skew 0.352 ns, clock slew 111.96 ps, IR 0.033%, 9.81 mW, DRC 5381 s; hand-off Liberty, SDC, LEF and netlist equal route-15's; idle power 12.3%, paced 12.7%, leads 7 of 7"
+eco16-r1,round 1 of 72ac804 on route-16,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.088,0.0,0.077,0,0,,,58.2,"as eco15-r1: 37 cells and 94 nets changed, one antenna diode added; no wire step; sign-off as roller_tcmux_eco_round1: SIGNOFF PASS (30 checks), setup +0.313 ns, hold +0.110 ns, DRC 5273 s; idle power 12.3%, paced 12.7%"
+eco16-r2,round 2 of 72ac804 on eco16-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.143,0.0,0.077,0,0,,,58.2,"as eco15-r2: 1 cell resized; allowance 53 cells (0.083%, the diode of round 1 left out); sign-off as roller_tcmux_eco: SIGNOFF PASS (30 checks; --release 31 on b39d32d), setup +0.340 ns, hold +0.110 ns, port skew 0.351 ns, IR 0.035%, 10.22 mW, DRC 5712 s; idle power 12.3%, paced 12.7%, leads 7 of 7"

@@ -6,74 +6,71 @@ and then interleaves, rate-matches and multiplexes up to four transport channels
 following 3GPP TS 25.212, sections 4.2.1 to 4.2.11. It is one flat block, `roller_tcmux`, in IHP SG13G2
 with seven SRAM macros, built for 115 MHz in the base revision and taken to 120 MHz by timing ECO.
 
-![Routed layout of roller_tcmux](doc/images/route15.png)
+![Routed layout of roller_tcmux](doc/images/route16.png)
 
-The picture is the routed base revision of run route-15, the release 1.2 candidate (standard cells in
-blue and grey, macros in dark blue, TopMetal1 straps in gold, pins in red), drawn by
-`flow/layout_image.py` from the flow's final outline report. The ECO revision differs from it only in
-the cells that its rounds resized or moved.
+The picture is the routed base revision of run route-16, release 1.2 (standard cells in blue and grey,
+macros in dark blue, TopMetal1 straps in gold, pins in red), drawn by `flow/layout_image.py` from the
+flow's final outline report. The ECO revision differs from it only in the cells that its rounds resized
+or moved.
 
 ## Release 1.2 against the targets
 
-**Release 1.2 is not signed off.** Its figures below come from run route-15, one `make signoff` from a
-clean checkout of 70db208 with an empty build folder; the commits after 70db208 change only documents
-and records. The limits are the specification's. Release 1.1 (4ea61f2, run route-12), which is signed
-off, stands beside it; its own table is in [Releases](runs/releases.rst).
+**Release 1.2 is signed off.** Its figures come from run route-16, one `make signoff` from a clean checkout of
+72ac804 with an empty build folder; the commits after 72ac804 change only documents and records. The
+limits are the specification's. Release 1.1 (4ea61f2, run route-12) stands beside it; its own table
+and release 1.0's are in [Releases](runs/releases.rst).
 
-| Target | Limit | 1.2 base, 8.695 ns | 1.2 ECO round 1 and revision, 8.333 ns | 1.1 base | 1.1 ECO revision |
+| Target | Limit | 1.2 base, 8.695 ns | 1.2 ECO revision, 8.333 ns | 1.1 base | 1.1 ECO revision |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | FAIL: DRC, 1 marker (M2.b); 28 checks pass | round 1: FAIL, DRC alone (the same marker), 29 pass; revision: stopped in DRC, 28 passed, the same marker written | PASS, 29 checks (`--release`: 30) | PASS, 30 checks (`--release`: 31) |
-| Cells after routing, fill aside | none | 64,166 | 64,166 | 72,676 | 72,676 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (`--release`: 30) | PASS, 30 checks (`--release`: PASS, 31) | PASS, 29 checks (`--release`: 30) | PASS, 30 checks (`--release`: 31) |
+| Cells after routing, fill aside | none | 64,166 | 64,167 | 72,676 | 72,676 |
 | Die area | 3,120,000 um2 | 2,945,760 um2 | the same | 3,119,019 um2 | the same |
 | Utilization, cells and macros over the core | none | 58.2% | 58.2% | 57.8% | 57.8% |
-| Setup | no negative slack | +0.452 ns | round 1 +0.313 ns (revision, flow: +0.143 ns) | +0.181 ns | +0.336 ns |
-| Hold, slow / typical / fast | no negative slack | +0.334 / +0.200 / +0.110 ns | round 1 +0.333 / +0.200 / +0.110 ns | +0.360 / +0.190 / +0.092 ns | fast +0.092 ns |
-| Port register skew, slow / typical / fast | 0.5 ns | 0.352 / 0.231 / 0.155 ns | round 1 0.352 ns slow | 0.294 / 0.200 / 0.142 ns | 0.294 ns slow |
-| Clock slew, typical | 150 ps | 111.96 ps | round 1 111.96 ps | 88.78 ps | 88.85 ps |
+| Setup | no negative slack | +0.452 ns | +0.340 ns (round 1 +0.313 ns) | +0.181 ns | +0.336 ns |
+| Hold, slow / typical / fast | no negative slack | +0.334 / +0.200 / +0.110 ns | +0.333 / +0.200 / +0.110 ns | +0.360 / +0.190 / +0.092 ns | fast +0.092 ns |
+| Port register skew, slow / typical / fast | 0.5 ns | 0.352 / 0.231 / 0.155 ns | 0.351 / 0.231 / 0.155 ns | 0.294 / 0.200 / 0.142 ns | 0.294 ns slow |
+| Clock slew, typical | 150 ps | 111.96 ps | 111.96 ps | 88.78 ps | 88.85 ps |
 | SRAM clock leads | each in its window | 7 of 7 (1.036 to 1.398 ns) | 7 of 7, the same | 7 of 7 (1.150 to 1.536 ns) | 7 of 7, the same |
-| Static IR drop | 3% per rail | 0.027% VSS, 0.033% VDD | round 1 0.028% VSS, 0.035% VDD | 0.022% VSS, 0.017% VDD | 0.023% |
-| Power on the workload | none | 9.81 mW | round 1 10.22 mW | 10.26 mW | 10.70 mW |
+| Static IR drop | 3% per rail | 0.027% VSS, 0.033% VDD | 0.028% VSS, 0.035% VDD | 0.022% VSS, 0.017% VDD | 0.023% |
+| Power on the workload | none | 9.81 mW | 10.22 mW | 10.26 mW | 10.70 mW |
 | Idle power, between frames | 15% of full load | 12.3% | 12.3% | 12.5% | 12.5% |
 | Idle power, spreader paced at SF 4 | 15% of full load | 12.7% | 12.7% | 12.8% | 12.8% |
 | ECO cells added, resized or moved | 5% of the base's | not applicable | 53 of 64,166 (0.083%) | not applicable | 54 of 72,676 (0.074%) |
-| DRC, LVS | clean | 1 marker (M2.b, 6,955 s), 12 of 12 | round 1: 1 marker (6,960 s), LVS 12 of 12; revision: the same marker, LVS pass | no marker (4,815 s), 12 of 12 | no marker (4,756 s), pass |
+| DRC, LVS | clean | no marker (5,381 s), 12 of 12 | no marker (5,712 s), 12 of 12 | no marker (4,815 s), 12 of 12 | no marker (4,756 s), pass |
 | Worst-case frame drain | 2,500 cycles | 2,408 cycles | 2,408 cycles | 2,408 cycles | 2,408 cycles |
 | First spreader word after the strobe | 6 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
 | Scan chains, control outputs after reset | all shift, none unknown | 9 of 9, none | 9 of 9, none | 9 of 9, none | 9 of 9, none |
-| Coverage and mutants | the sign-off's bars | lines 98.4%, branches 97.8%; mutants 96.7%, 100% in control logic | round 1 pass (mutants 29 of 30) | lines 97.9%, branches 96.5%; mutants 93.3%, 95% in control logic | pass |
+| Coverage and mutants | the sign-off's bars | lines 98.4%, branches 97.8%; mutants 96.7%, 100% in control logic | lines 98.4%, branches 97.8%; mutants 96.7%, 100% in control logic | lines 97.9%, branches 96.5%; mutants 93.3%, 95% in control logic | pass |
 
 ## Status
 
-Release 1.1 (commit 4ea61f2, run route-12) stays the block's signed-off release; the repository
-holds no tag for it. Its figures and the comparison with release 1.0 are in [Releases](runs/releases.rst).
-
-Release 1.2 brings the block from 57,317 to 49,439 cells after synthesis with a parameter unit of one
-adder (runs/cell_count.rst) and shrinks the die by 5.6%. Route-15 is one `make signoff` from a clean
-checkout of 70db208 with an empty build folder, at 8 threads on 15 cores. On the base it gives SIGNOFF
-FAIL with `--record`: 28 checks pass, and the kit's DRC deck finds one Metal2 notch (rule M2.b) inside
-net `_052791_` at (1489.92, 993.47) um, where the detailed router joined two segments of the same net 5
-nm apart. The flow's own router check reads no violation there, and route-14 holds the same wire. ECO
-round 1 (`roller_tcmux_eco_round1`) fails on the same marker alone, with 29 checks passing and +0.313 ns
-at 8.333 ns. The revision's sign-off (`roller_tcmux_eco`) was stopped before its DRC had ended, 4 h 48
-min into the run: 28 checks had passed, and its DRC had already written the same marker. Every own check
-passes on the base, on ECO round 1 and on the revision: idle power 12.3%, paced spreader 12.7%, scan 9
-of 9 chains, four-state, strobe 4 cycles, SRAM leads 7 of 7 in the windows derived from route-14 (`make
-lead-windows`), and the ECO allowance (53 cells, 0.083%). Memory peaked at 33.1 GB used of 47 GB up to
-that stop. `signoff run --release` has not been run on release 1.2, because nothing of it is signed off
-yet. The run records are in [Releases](runs/releases.rst), section Release 1.2.
+Release 1.2 is commit 72ac804 (RTL 595a3c0), closed by run route-16; the repository holds no tag for
+it. It brings the block from 57,317 to 49,439 cells after synthesis with a parameter unit of one adder
+(runs/cell_count.rst) and shrinks the die by 5.6% against release 1.1. Route-16 is one `make signoff`
+from a clean checkout of 72ac804 with an empty build folder, at 8 threads on 15 cores: 3 h 53 min, exit
+0, memory peaking at 37.6 GB of 47 GB. It gives SIGNOFF PASS with `--record` on the base (29 checks),
+on ECO round 1 (30) and on the ECO revision (30), and every own check passes on all three databases:
+idle power 12.3%, paced spreader 12.7%, scan 9 of 9 chains, four-state, strobe 4 cycles, drain 2,408
+cycles, SRAM leads 7 of 7 in the windows derived from route-14 (`make lead-windows`), and the ECO
+allowance (53 cells, 0.083%). `signoff run --release` gives SIGNOFF PASS on the base (30 checks) and
+SIGNOFF PASS (31 checks) on the ECO revision, with `signoff/pending` empty. Route-15, the first candidate of
+70db208, failed DRC on one Metal2 notch that the detailed router left in a net; 72ac804's ECO stage
+routes such nets again. Release 1.1 (commit 4ea61f2, run route-12) is the previous signed-off release.
+The run records are in [Releases](runs/releases.rst), section Release 1.2.
 
 ## Open items and weaknesses
 
-- Release 1.2's DRC marker: one M2.b notch in a net that the detailed router leaves with a 5 nm step
-  between two of its own Metal2 segments (route-15, base; the rounds keep the wire). 1,603 nets carry
-  segments under 50 nm, and only this one forms a notch that the deck flags. Dropping that one wire and
-  letting the ECO stage's detailed route take it again (run drcfix, outside the flow, on route-15's ECO
-  database) routed it on grid with no step and one antenna diode; the deck was not run on that result.
-  The flow's fix is not written yet, and `make signoff` must then run again.
+- The ECO allowance takes its counts from the sign-off's frozen check, which reports the antenna diode
+  that round 1's antenna repair added (`ANTENNA_157`) as no cell added; the rounds changed 54 cells
+  (0.084%), not 53.
 - The TFC table lies across its own data flow (design review, row 56). A BIST read-data net routed
   round its end failed the sign-off's slew limit on route-14 (3.04 ns for 2.5074 ns); the flow's
-  post-route ECO stage now buffers every net above 90% of that limit (four nets on route-15), which
-  mends the symptom and leaves the place as it is.
+  post-route ECO stage now buffers every net above 90% of that limit (four nets on route-15 and
+  route-16), which mends the symptom and leaves the place as it is.
+- The detailed router can leave a 5 nm step between a net's own Metal2 shapes that the kit's deck reads
+  as a notch (rule M2.b) and its own check does not (route-15). The ECO stage searches for such steps
+  and routes those nets again (`flow/wire_steps.py`; two nets on route-16). The search is the flow's
+  own reading of the shapes, not the deck's rule, and it found one more net than the deck flagged.
 - Global routing's setup repair strings 22 buffers into an engine loop (design review, row 57); the
   loop closes after detailed routing, and the chain is left in.
 - The placer leaves the core's east middle, between the first-interleaver strip and the
@@ -84,12 +81,15 @@ yet. The run records are in [Releases](runs/releases.rst), section Release 1.2.
   no engine reads past the last channel with positions (design review, row 53). The sign-off's mutants
   leave `engines_busy` stuck at 1, which no port shows.
 - An encoder that holds `enc_tx_ready` low after a core reset keeps `u_cg_input`'s registers clocked, at
-  77.0% of busy power on route-15 while it lasts (design review, finding 21). `make check-paced-power`
+  77.0% of busy power on route-16 while it lasts (design review, finding 21). `make check-paced-power`
   prints this figure without a limit, because it is a transient after a reset and not the quiet time
   between frames. It is not fixed.
 - The ECO rounds leave the resizer's buffering and buffer removal out (RSZ-0074 and a crash on routed
   databases), so they only resize, swap pins and move cells. The flow's own post-route ECO stage meets
   the same RSZ-0074 where the routed base misses by over 1 ns (route-13), so that case has no ECO stage.
+- `make signoff`'s memory gate waits for 26 GB free before each sign-off; on route-16 the revision's
+  sign-off waited 37 minutes for it (route-15: 64), although three sign-offs side by side peaked at
+  37.6 GB.
 - `make clock-report` gives a port register spread of 1.095 ns, because it counts `u_cg_output`'s gate
   pin; the sign-off's port register skew, which leaves clock gates out, is 0.352 ns.
 - `make worst-paths` reads 0.1 to 0.2 ns more pessimistic than the sign-off.
@@ -129,8 +129,8 @@ To rebuild a release, check out its commit into a folder of its own, make `build
 link to one on a disk with room), set `PDK_ROOT`, and run `make signoff`. It runs at 8 threads
 (`THREADS` in `flow/config.mk`). Route-12 rebuilt release 1.1 this way from 4ea61f2 in 3 h 36 min,
 peaking at 45 GB of memory, and its `signoff run --release` ran with the empty `signoff/pending` of
-3c3612d, because 4ea61f2 still lists idle power there. Route-15 ran 70db208, the candidate for release
-1.2, and was stopped after 4 h 48 min in the revision's DRC (see Releases).
+3c3612d, because 4ea61f2 still lists idle power there. Route-16 rebuilt release 1.2 from 72ac804 in
+3 h 53 min, peaking at 37.6 GB, and its `signoff run --release` runs read the records of b39d32d.
 
 The specification, interface, integration notes and verification are in `doc/`, and the run
 records in `runs/`.
