@@ -12,6 +12,7 @@
     "rtl/tcmux_mux.sv",
     "rtl/tcmux_output_unit.sv",
     "rtl/tcmux_param_unit.sv",
+    "rtl/tcmux_reset_hold.sv",
     "rtl/tcmux_reset_sync.sv",
     "rtl/tcmux_ring_node.sv",
     "rtl/tcmux_rm_core.sv",

@@ -62,6 +62,7 @@ module roller_tcmux #(
 
   // Resets
   logic rst_sync_n;
+  logic rst_hold_n;
   logic ring_rst_sync_n;
   logic core_reset_ring_n;
   logic ring_reset_core_n;
@@ -154,7 +155,7 @@ module roller_tcmux #(
   logic        build_buffer;
   logic        build_active;
   logic        build_done;
-  logic        build_idle;
+  logic        stop_allowed;
   logic [2:0]  frame_sf;
   logic        frame_dual;
   logic [15:0] drain_cycles;
@@ -216,6 +217,7 @@ module roller_tcmux #(
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .rst_sync_n        (rst_sync_n),
+    .rst_hold_n        (rst_hold_n),
     .ring_rst_sync_n   (ring_rst_sync_n),
     .core_reset_ring_n (core_reset_ring_n),
     .ring_reset_core_n (ring_reset_core_n),
@@ -223,7 +225,8 @@ module roller_tcmux #(
     .frm_cfn           (frm_cfn),
     .cfg_enable        (cfg_enable),
     .cfg_stopping      (cfg_stopping),
-    .build_idle        (build_idle),
+    .header_ready      (mac_tready),
+    .stop_allowed      (stop_allowed),
     .bist_active       (func_block),
     .msg_allowed       (msg_allowed),
     .msg_accepted      (msg_accepted),
@@ -356,6 +359,7 @@ module roller_tcmux #(
   tcmux_config u_config (
     .clk              (config_clk),
     .rst_n            (rst_sync_n),
+    .rst_hold_n       (rst_hold_n),
     .reg_request      (reg_request),
     .reg_read         (reg_read),
     .reg_addr         (reg_addr),
@@ -376,7 +380,7 @@ module roller_tcmux #(
     .event_sent       (event_sent),
     .event_built      (event_built),
     .drain_cycles     (drain_cycles),
-    .build_idle       (build_idle),
+    .stop_allowed     (stop_allowed),
     .cfg_enable       (cfg_enable),
     .cfg_stopping     (cfg_stopping),
     .cfg_channels     (cfg_channels),
@@ -394,6 +398,7 @@ module roller_tcmux #(
     .clk             (tfc_clk),
     .clock_en        (tfc_clock_en),
     .rst_n           (rst_sync_n),
+    .rst_hold_n      (rst_hold_n),
     .scan_mode       (scan_mode),
     .func_block      (func_block),
     .busy            (tfc_busy),
@@ -421,6 +426,7 @@ module roller_tcmux #(
     .unit_clk          (input_clk),
     .unit_clock_en     (input_clock_en),
     .rst_n             (rst_sync_n),
+    .rst_hold_n        (rst_hold_n),
     .scan_en           (scan_en),
     .mac_tdata         (mac_tdata),
     .mac_tvalid        (mac_tvalid),
@@ -622,6 +628,7 @@ module roller_tcmux #(
     .clk             (clk),
     .bist_clk        (bist_clk),
     .rst_n           (rst_sync_n),
+    .rst_hold_n      (rst_hold_n),
     .bist_en         (bist_en),
     .bist_sel        (bist_sel),
     .bist_addr       (bist_addr),

@@ -3,6 +3,7 @@ module tcmux_bist_if (
   input  logic             clk,
   input  logic             bist_clk,
   input  logic             rst_n,
+  input  logic             rst_hold_n,
 
   input  logic             bist_en,
   input  logic [2:0]       bist_sel,
@@ -59,13 +60,20 @@ module tcmux_bist_if (
       mode_second_q <= 1'b0;
       mode_third_q  <= 1'b0;
       mode_after_q  <= 1'b0;
-      func_block_q  <= 1'b0;
     end else begin
       bist_en_q     <= bist_en;
       mode_second_q <= bist_en_q;
       mode_third_q  <= mode_second_q;
       mode_after_q  <= mode_third_q;
-      func_block_q  <= bist_en || bist_en_q || mode_second_q || mode_third_q || mode_after_q;
+    end
+  end
+
+  // The block reaches the TFC macro's enables, so the core reset clears it only through the hold, on a clock edge
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
+      func_block_q <= 1'b0;
+    end else begin
+      func_block_q <= bist_en || bist_en_q || mode_second_q || mode_third_q || mode_after_q;
     end
   end
 

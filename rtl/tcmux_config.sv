@@ -2,6 +2,7 @@
 module tcmux_config (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_hold_n,
 
   input  logic             reg_request,
   input  logic             reg_read,
@@ -25,7 +26,7 @@ module tcmux_config (
   input  logic             event_sent,
   input  logic             event_built,
   input  logic [15:0]      drain_cycles,
-  input  logic             build_idle,
+  input  logic             stop_allowed,
 
   output logic             cfg_enable,
   output logic             cfg_stopping,
@@ -167,37 +168,41 @@ module tcmux_config (
       reg_done_q    <= 1'b0;
       reg_status_q  <= STATUS_DONE;
       reg_rdata_q   <= '0;
-      tfc_request_q <= 1'b0;
-      tfc_write_q   <= 1'b0;
     end else begin
       reg_done_q <= 1'b0;
       if (tfc_request_q) begin
         if (tfc_done) begin
-          tfc_request_q <= 1'b0;
           reg_done_q    <= 1'b1;
           reg_status_q  <= STATUS_DONE;
           reg_rdata_q   <= tfc_write_q ? reg_wdata : tfc_rdata[31:0];
         end
-      end else if (access) begin
-        if (tfc_start) begin
-          tfc_request_q <= 1'b1;
-          tfc_write_q   <= !reg_read;
-        end else begin
-          reg_done_q   <= 1'b1;
-          reg_status_q <= access_status;
-          reg_rdata_q  <= read_value;
-        end
+      end else if (access && !tfc_start) begin
+        reg_done_q   <= 1'b1;
+        reg_status_q <= access_status;
+        reg_rdata_q  <= read_value;
       end
     end
   end
 
   // Hold the table access registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tfc_index_q <= '0;
-      tfc_low_q   <= '0;
-      tfc_high_q  <= '0;
+  // They reach the TFC macro's enables, address and data, so the core reset clears them only through the hold,
+  // on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
+      tfc_request_q <= 1'b0;
+      tfc_write_q   <= 1'b0;
+      tfc_index_q   <= '0;
+      tfc_low_q     <= '0;
+      tfc_high_q    <= '0;
     end else begin
+      if (tfc_request_q) begin
+        if (tfc_done) begin
+          tfc_request_q <= 1'b0;
+        end
+      end else if (access && tfc_start) begin
+        tfc_request_q <= 1'b1;
+        tfc_write_q   <= !reg_read;
+      end
       if (access && index_write) begin
         tfc_index_q <= reg_wdata[5:0];
       end
@@ -214,7 +219,8 @@ module tcmux_config (
   end
 
   // Write CTRL and the channels
-  // A write that clears ENABLE while frames run waits here until the frame being built is complete.
+  // A write that clears ENABLE while frames run waits here until the frame being built is complete and no
+  // header can be transferred.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_q         <= '0;
@@ -228,7 +234,7 @@ module tcmux_config (
       if (access && ctrl_stop) begin
         ctrl_pending_q <= reg_wdata[15:0];
         stopping_q     <= 1'b1;
-      end else if (stopping_q && build_idle) begin
+      end else if (stopping_q && stop_allowed) begin
         ctrl_q     <= ctrl_pending_q;
         stopping_q <= 1'b0;
       end

@@ -7,6 +7,7 @@ module tcmux_frame_seq (
   input  logic        scan_mode,
   input  logic        scan_en,
   output logic        rst_sync_n,
+  output logic        rst_hold_n,
   output logic        ring_rst_sync_n,
   output logic        core_reset_ring_n,
   output logic        ring_reset_core_n,
@@ -16,7 +17,8 @@ module tcmux_frame_seq (
 
   input  logic        cfg_enable,
   input  logic        cfg_stopping,
-  output logic        build_idle,
+  input  logic        header_ready,
+  output logic        stop_allowed,
   input  logic        bist_active,
 
   output logic        msg_allowed,
@@ -74,7 +76,9 @@ module tcmux_frame_seq (
     BUFFER_BUILD,
     BUFFER_LOAD,
     BUFFER_READY,
-    BUFFER_SEND
+    BUFFER_SEND,
+    BUFFER_STOP,
+    BUFFER_STOP_LAST
   } buffer_state_t;
 
   logic                     frm_strobe_q;
@@ -127,6 +131,8 @@ module tcmux_frame_seq (
   logic                     found;
   logic                     missed_d;
   logic                     cut_d;
+  logic                     build_idle;
+  logic                     stop_d;
   logic                     sent_d;
   logic                     preload_d;
   logic                     send_d;
@@ -139,6 +145,13 @@ module tcmux_frame_seq (
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_sync_n)
+  );
+
+  // Clear the TFC table's access registers only on clock edges
+  tcmux_reset_hold u_core_hold (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .hold_n     (rst_hold_n)
   );
 
   tcmux_reset_sync u_ring_reset (
@@ -201,6 +214,7 @@ module tcmux_frame_seq (
     found         = 1'b0;
     missed_d      = 1'b0;
     cut_d         = 1'b0;
+    stop_d        = 1'b0;
     sent_d        = 1'b0;
     preload_d     = 1'b0;
     send_d        = 1'b0;
@@ -252,18 +266,44 @@ module tcmux_frame_seq (
           end
         end
         // Send
-        default: begin
+        BUFFER_SEND: begin
           if (frame_sent[b]) begin
             state_d[b] = BUFFER_FREE;
             sent_d     = 1'b1;
-          end else if (frm_strobe_q || bist_active) begin
+          end else if (bist_active) begin
             state_d[b] = BUFFER_FREE;
             cut_d      = 1'b1;
+            stop_d     = 1'b1;
+          end else if (frm_strobe_q) begin
+            state_d[b] = BUFFER_STOP;
+            stop_d     = 1'b1;
+          end
+        end
+        // Cut, unless the output unit reports the last pair taken on the cut command's edge or the one before
+        // The pair at the port can still be taken on those two edges, so the frame counts as sent then.
+        BUFFER_STOP: begin
+          if (frame_sent[b]) begin
+            state_d[b] = BUFFER_FREE;
+            sent_d     = 1'b1;
+          end else if (bist_active) begin
+            state_d[b] = BUFFER_FREE;
+            cut_d      = 1'b1;
+          end else begin
+            state_d[b] = BUFFER_STOP_LAST;
+          end
+        end
+        default: begin
+          state_d[b] = BUFFER_FREE;
+          if (frame_sent[b]) begin
+            sent_d = 1'b1;
+          end else begin
+            cut_d  = 1'b1;
           end
         end
       endcase
     end
-    if (frm_strobe_q && !found) begin
+    // While ENABLE is low, a strobe that finds no frame leaves STATUS unchanged
+    if (frm_strobe_q && !found && cfg_enable) begin
       missed_d = 1'b1;
     end
   end
@@ -332,6 +372,11 @@ module tcmux_frame_seq (
   assign build_idle  = !msg_open_q && !msg_accepted && !build_active_q;
   assign msg_allowed = build_idle && cfg_enable && !cfg_stopping && !bist_active;
 
+  // Let a clearing CTRL write take effect only while mac_tready is low as well
+  // mac_tready is loaded from msg_allowed a cycle ahead, so a header can still be transferred on the edge that
+  // follows the clear, and msg_accepted shows it only after that edge.
+  assign stop_allowed = build_idle && !header_ready;
+
   // Drive the build
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
@@ -368,7 +413,7 @@ module tcmux_frame_seq (
       end
       send_start_q  <= send_d;
       send_buffer_q <= send_buffer_d;
-      send_cut_q    <= cut_d;
+      send_cut_q    <= stop_d;
     end
   end
 
@@ -400,16 +445,22 @@ module tcmux_frame_seq (
       engines_clock_en_q <= 1'b0;
       output_clock_en_q  <= 1'b0;
       bist_clock_en_q    <= 1'b0;
-      config_clock_en_q  <= 1'b0;
-      tfc_clock_en_q     <= 1'b0;
     end else begin
       writer_clock_en_q  <= writer_busy;
       param_clock_en_q   <= start_now || param_busy;
       engines_clock_en_q <= start_now || engines_busy;
-      output_clock_en_q  <= output_busy || preload_d || send_d || cut_d || preload_start_q || send_start_q;
+      output_clock_en_q  <= output_busy || preload_d || send_d || stop_d || preload_start_q || send_start_q;
       bist_clock_en_q    <= bist_active;
-      config_clock_en_q  <= reg_request || config_busy || events_d;
-      tfc_clock_en_q     <= header_request || tfc_request || tfc_busy || bist_active;
+    end
+  end
+
+  // Open the TFC table's gate throughout the hold
+  // The enable also feeds the table's grants, so the hold sets it on a clock edge rather than the core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
+      tfc_clock_en_q <= 1'b1;
+    end else begin
+      tfc_clock_en_q <= header_request || tfc_request || tfc_busy || bist_active;
     end
   end
 
@@ -432,12 +483,14 @@ module tcmux_frame_seq (
   assign event_sent       = event_sent_q;
   assign event_built      = event_built_q;
 
-  // Keep the input unit's enable out of reset
+  // Keep the input unit's and configuration unit's enables out of reset
   // The input unit is busy throughout its reset, because its marker block is still to send, so the enable
   // is high on the first edge after the release, where the encoder queue loads the marker. A reset value
-  // of 1 would put an inverter between the register and its gate.
+  // of 1 would put an inverter between the register and its gate. Both enables stay high while the hold
+  // clears the TFC table's access registers in these units.
   always_ff @(posedge clk) begin
-    input_clock_en_q <= input_busy;
+    input_clock_en_q  <= input_busy || !rst_hold_n;
+    config_clock_en_q <= reg_request || config_busy || events_d || !rst_hold_n;
   end
 
   assign input_clock_en   = input_clock_en_q;

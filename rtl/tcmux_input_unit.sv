@@ -5,6 +5,7 @@ module tcmux_input_unit (
   input  logic                   unit_clk,
   input  logic                   unit_clock_en,
   input  logic                   rst_n,
+  input  logic                   rst_hold_n,
   input  logic                   scan_en,
 
   input  logic [31:0]            mac_tdata,
@@ -446,12 +447,25 @@ module tcmux_input_unit (
   assign packer_setup = state_q == CHANNEL && !channel_q[2] && channel_blocks_q[channel] != 6'd0
                         && !packer_active_q && !chunk_valid_q && !chunk_spare_valid_q;
 
+  // Request the header's TFC entry
+  // The request and index reach the TFC macro's enables and address, so the core reset clears them only
+  // through the hold, on a clock edge.
+  always_ff @(posedge unit_clk) begin
+    if (!rst_hold_n) begin
+      tfc_request_q <= 1'b0;
+      tfci_q        <= '0;
+    end else if (state_q == IDLE && head_valid_q) begin
+      tfc_request_q <= 1'b1;
+      tfci_q        <= head_data_q[5:0];
+    end else if (state_q == TFC_READ && tfc_done) begin
+      tfc_request_q <= 1'b0;
+    end
+  end
+
   // Sequence the header, the formats and the stream
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q           <= IDLE;
-      tfc_request_q     <= 1'b0;
-      tfci_q            <= '0;
       cfn_q             <= '0;
       header_last_q     <= 1'b0;
       entry_q           <= '0;
@@ -487,10 +501,8 @@ module tcmux_input_unit (
         // Take the header and read its TFC entry
         IDLE: begin
           if (head_valid_q) begin
-            tfci_q        <= head_data_q[5:0];
             cfn_q         <= head_data_q[15:8];
             header_last_q <= head_last_q;
-            tfc_request_q <= 1'b1;
             state_q       <= TFC_READ;
           end
         end
@@ -498,7 +510,6 @@ module tcmux_input_unit (
         TFC_READ: begin
           if (tfc_done) begin
             entry_q       <= tfc_rdata;
-            tfc_request_q <= 1'b0;
             channel_q     <= '0;
             words_q       <= '0;
             state_q       <= FORMAT;

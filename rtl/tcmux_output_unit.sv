@@ -326,9 +326,11 @@ module tcmux_output_unit (
     end else begin
       frame_sent_q <= '0;
 
+      // A last pair that the spreader takes on the cut command's own edge completes the frame
       if (send_cut && cur_active_q) begin
-        cur_active_q         <= 1'b0;
-        live_q[cur_buffer_q] <= 1'b0;
+        cur_active_q               <= 1'b0;
+        live_q[cur_buffer_q]       <= 1'b0;
+        frame_sent_q[cur_buffer_q] <= last_transfer;
       end else if (take) begin
         take_toggle_q[cur_buffer_q] <= !take_toggle_q[cur_buffer_q];
       end else if (last_transfer) begin

@@ -3,6 +3,7 @@
 module tcmux_sram_64x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_hold_n,
   input  logic        scan_mode,
   input  logic        func_block,
   input  logic        read_en,
@@ -32,8 +33,9 @@ module tcmux_sram_64x64 (
   logic        bist_allowed;
 
   // BIST control registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // They drive the macro's BIST pins, so the core reset clears them only through the hold, on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
       bist_en_q   <= 1'b0;
       bist_men_q  <= 1'b0;
       bist_wen_q  <= 1'b0;

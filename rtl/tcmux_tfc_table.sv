@@ -4,6 +4,7 @@ module tcmux_tfc_table (
   input  logic        clk,
   input  logic        clock_en,
   input  logic        rst_n,
+  input  logic        rst_hold_n,
   input  logic        scan_mode,
   input  logic        func_block,
   output logic        busy,
@@ -44,6 +45,7 @@ module tcmux_tfc_table (
   tcmux_sram_64x64 u_ram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .rst_hold_n (rst_hold_n),
     .scan_mode  (scan_mode),
     .func_block (func_block),
     .read_en    (hdr_grant || (cfg_grant && !cfg_write)),
@@ -61,8 +63,9 @@ module tcmux_tfc_table (
   );
 
   // Track accesses to their done cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These registers feed the grants, so the core reset clears them only through the hold, on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
       hdr_stage_q <= 1'b0;
       hdr_done_q  <= 1'b0;
       cfg_stage_q <= 1'b0;

@@ -87,16 +87,17 @@ SELF_TESTS = (
         "name": "late_input",
         "title": "u_cg_input enable a cycle late (input_busy through one more register)",
         "file": "rtl/tcmux_frame_seq.sv",
-        "pattern": re.compile(r"^(\s*)always_ff @\(posedge clk\) begin\n(\s*)input_clock_en_q <= input_busy;$", re.M),
+        "pattern": re.compile(r"^(\s*)always_ff @\(posedge clk\) begin\n(\s*)input_clock_en_q(\s*)<= input_busy( \|\| !rst_hold_n;)$",
+                              re.M),
         "replacement": r"\1logic input_busy_q;\n\n\1always_ff @(posedge clk) begin\n\2input_busy_q <= input_busy;\n"
-                       r"\2input_clock_en_q <= input_busy_q;",
+                       r"\2input_clock_en_q\3<= input_busy_q\4",
         "caught_by": ("comparison or wake check", LATE_FAILURE),
     },
     {
         "name": "no_event_wake",
         "title": "u_cg_config without its status event term (events_d)",
         "file": "rtl/tcmux_frame_seq.sv",
-        "pattern": re.compile(r"^(\s*config_clock_en_q\s*<= reg_request \|\| config_busy) \|\| events_d(;.*)$", re.M),
+        "pattern": re.compile(r"^(\s*config_clock_en_q\s*<= reg_request \|\| config_busy) \|\| events_d( \|\| !rst_hold_n;.*)$", re.M),
         "caught_by": ("comparison or wake check", LATE_FAILURE),
     },
     {
