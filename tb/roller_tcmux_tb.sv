@@ -589,13 +589,16 @@ module roller_tcmux_tb;
       if (drain[15:0] == 16'h0 || drain[15:0] == 16'hFFFF) begin
         fail($sformatf("DRAIN reads %0d after strobe %0d", drain[15:0], k));
       end
-      if (k < frames - 2 && int'(drain[15:0]) > drain_max) begin
+      if (int'(drain[15:0]) > drain_max) begin
         drain_max = int'(drain[15:0]);
       end
       if (k == frames - 1) begin
         wait_cycles(200);
         finish_frames(40000);
         u_ring.read(REG_DRAIN, drain);
+        if (int'(drain[15:0]) > drain_max) begin
+          drain_max = int'(drain[15:0]);
+        end
         $display("FIGURE drain_cycles %0d", drain_max);
         $display("FIGURE punct_drain_cycles %0d", drain[15:0]);
         $display("FIGURE strobe_to_spr_cycles %0d", u_spreader.latency_max);
