@@ -385,11 +385,17 @@ unit-test-selftest:
 frame-timing:
 	$(PYTHON) tests/frame_timing.py
 
+# Run the checks of the deferred CTRL disable, the TFC macro inputs under core reset, the strobe while
+# disabled and the cut of a frame whose last pair was taken, at two and four engines
+.PHONY: check-defects
+check-defects:
+	$(PYTHON) tests/defect_checks.py
+
 # Hold the placed design's constraints to the limits in every mode and corner
 signoff-early: $(FLOW_DIR)/global_place.odb
 	$(SIGNOFF) run signoff/roller_tcmux.toml --early $(FLOW_DIR)/global_place.odb --out build/signoff/early
 
-ci: model-test unit-test signoff-function check-gates ci-flow signoff-early
+ci: model-test unit-test signoff-function check-gates check-defects ci-flow signoff-early
 
 # ---------------------------------------------------------------------------
 # Gate-level simulation checks
