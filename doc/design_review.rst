@@ -770,11 +770,11 @@ build lengths rest on its own step table.
      - Correct the figures, and give the worst case from the last coded word to a complete frame in the
        interface once the RTL has measured it.
        Done: the design note (Rate-matching core, section Build length) gives the previous unit's 1,585,
-       1,870, 2,158 and 2,440 cycles beside this RTL's 1,456, 1,752, 2,063 and 2,340, and the drains of 2,409
-       and 3,406 cycles with ``build_done`` after 2,414 and 3,411, all from the unit regression. The interface
-       page (Frame timing) gives at most 5,429 cycles (47.2 us at 115 MHz) from the last coded word to a
-       complete frame at two engines, from the step table's longest build and the 9 cycles to ``build_start``
-       and 21 to the first word pair that ``make frame-timing`` measures.
+       1,870, 2,158 and 2,440 cycles beside this RTL's 1,456, 1,752, 2,063 and 2,340 from the unit
+       regression, and its section Throughput gives the drain bound at one to four engines. The interface
+       page (Frame timing) gives the longest time from the last coded word to a complete frame at one to
+       four engines (11,896 cycles at two), from the step table's longest build, that drain bound, and the
+       8 to 10 cycles to ``build_start`` and 21 to the first word pair.
      - the unit regression (longest builds and punctured drain at one to four engines), and
        ``tcmux_frame_seq.sv`` as read
    * - 49

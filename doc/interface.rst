@@ -286,17 +286,43 @@ also sets ``STATUS.FRAME_MISSED``. Earlier and later are judged modulo 256 over 
 A frame is complete once the rate-matching core has written its last row to the second interleaver and
 the output unit has read its first word pair ahead. Its build starts when its message is written and a
 second-interleaver buffer is free, and takes the parameter unit's computation, the drain and that first
-read. At two engines, with no build running and a buffer free, the build starts 8 or 9 cycles after the
-last coded word, the parameter unit takes at most 1,988 cycles, ``build_done`` follows at most 3,411
-cycles later (a punctured frame of 19,200 bits), and the first word pair is read 21 cycles after that.
-So a frame is complete at most 5,429 cycles (47.2 us at 115 MHz) after its last coded word, and you
-schedule the MAC's message and the encoder's blocks so that the last coded word arrives at least that
-long before the strobe of the frame's CFN. For a 300-bit frame the testbench measures 532 cycles from
-the last coded word to the earliest strobe that sends the frame (run ``strobe_edge``).
+read. With no build running and a buffer free, the build starts 8 to 10 cycles after the last coded
+word. ``build_done`` follows ``params_ready`` by the drain and 5 cycles, and the first word pair is read
+21 cycles after ``build_done``. The longest build and the drain bound are given in the design note
+Rate-matching core (sections Build length and Throughput). The drain bound comes from a punctured
+frame in which one engine takes the whole input of a channel. A frame is therefore complete at most
+this long after its last coded word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENGINES``
+     - Cycles
+     - At 115 MHz
+   * - 1
+     - 13,871
+     - 120.6 us
+   * - 2
+     - 11,896
+     - 103.4 us
+   * - 3
+     - 11,514
+     - 100.1 us
+   * - 4
+     - 11,532
+     - 100.3 us
+
+You schedule the MAC's message and the encoder's blocks so that the last coded word arrives at least
+that long before the strobe of the frame's CFN. The frame that sets the drain bound is complete 10,504
+cycles after its last coded word at two engines and 9,570 at four, with builds of 605 and 867 cycles.
+For a 300-bit frame the testbench measures 532 cycles from the last coded word to the earliest strobe
+that sends the frame (run ``strobe_edge``).
 
 A strobe that comes while a frame is still being sent cuts that frame. ``spr_valid`` falls, the rest of
 the old frame is dropped without ``spr_last``, ``STATUS.FRAME_CUT`` is set, and the new frame starts as
-above.
+above. ``spr_valid`` falls three cycles after the strobe, so a pair that waits at the port can still be
+taken in the two cycles after the strobe. If that pair carries ``spr_last``, the frame counts as sent
+and sets no FRAME_CUT.
 
 Register ring
 -------------
@@ -343,15 +369,19 @@ A packet is six bytes on six consecutive ``ring_clk`` cycles with the valid high
 The node address of Roller-TCMUX is 1. Every other packet, and every response, passes from
 ``ring_in_*`` to ``ring_out_*`` unchanged one ``ring_clk`` cycle later. A request to node 1 is taken off
 the ring, and its response (the same header with bit 2 set and the status, the same address, and the
-read data or the write data) is sent when the access is done. The ring master must keep at most one
-request in flight on the whole ring, so a response never meets a passing packet.
+read data or the write data) is sent when the access is done. A read response carries defined data only
+with status 0. At either core clock, the first response byte is on ``ring_out_*`` 6 or 7 ``ring_clk``
+cycles after the last request byte was on ``ring_in_*``, and 3 cycles after while the core is in reset.
+The ring master must keep at most one request in flight on the whole ring, so a response never meets a
+passing packet.
 
 A request crosses into the core domain by a request toggle and comes back by an acknowledge toggle,
 each through a two-flop synchronizer. While the core is in reset, a request is answered with status 1
 and has no effect. A request that is in flight when a core reset starts is also answered with status 1,
 although a TFC table write may already have been made. A request that arrives while the node still
-serves the one before is dropped without an answer, and so is a packet that starts before the release
-of a ring reset has taken effect (the node waits for an idle ring cycle after its reset).
+serves the one before is dropped without an answer. After a ring reset, the node forwards and parses
+nothing until it samples ``ring_in_valid`` low on a rising edge of ``ring_clk``, the third after
+``ring_rst_n`` goes high or a later one, so a packet that starts before then is dropped.
 
 Resets
 ------
@@ -436,10 +466,10 @@ Settings written while ENABLE is low apply from the first header after ENABLE is
 ``reconfig`` clears ENABLE in the middle of an 80 ms TTI, sets the channel to 10 ms and checks the eight
 frames that follow against the model.
 
-A write to TFC_HIGH writes TFC_HIGH and the held TFC_LOW to entry TFC_INDEX. A read of TFC_LOW reads
-entry TFC_INDEX from the table, returns its low half and loads its high half into TFC_HIGH. When a ring
-access and the read of a header meet on the table in the same cycle, the header is served first, so it
-reads the entry as it was before the write.
+A write to TFC_HIGH writes TFC_HIGH and the last value written to TFC_LOW to entry TFC_INDEX. A read of
+TFC_LOW reads entry TFC_INDEX from the table, returns its low half and loads its high half into
+TFC_HIGH. When a ring access and the read of a header meet on the table in the same cycle, the header
+is served first, so it reads the entry as it was before the write.
 
 The TFC table entry for TFCI j holds a 16-bit field for each channel c in bits 16c + 15 to 16c: bits 15:12
 the number of transport blocks (0 to 15) and bits 11:0 their size in bits (0 to 4095). A channel takes
@@ -469,7 +499,8 @@ BIST port
    * - ``bist_addr``
      - in
      - 9
-     - Word address (bits 5:0 for the TFC table)
+     - Word address (bits 5:0 for the TFC table). Word j of the TFC table is entry j, with TFC_HIGH
+       in bits 63:32.
    * - ``bist_din``
      - in
      - 64

@@ -507,11 +507,15 @@ The units follow the data from the MAC to the spreader. Each has its own design 
      - ``u_frame_seq``, ``u_il2``, ``u_output``, ``u_ring``, ``u_config``, ``u_bist``
      - Control and back end
 
-``NUM_ENGINES`` is 2. It is the smallest engine count that drains the worst-case frame of 19,200 bits
-within 2,500 cycles: each engine produces four output bits a cycle, so two engines need
-19,200 / 8 = 2,400 cycles, and the pipeline adds about 9. A four-bit group never holds more than two
-channels. One that would reach a third, behind a channel with one to three positions in the frame, ends
-after that channel, which costs at most one cycle for each such channel.
+``NUM_ENGINES`` is 2. An engine decides four positions a cycle, which are output bits when it repeats
+and input bits when it punctures. A repeated frame of 19,200 bits therefore drains in 19,200 / 8 =
+2,400 cycles at two engines, plus about 9 for the pipeline, and two is the smallest engine count that
+meets the drain limit of 2,500 cycles for repeated frames. A punctured frame can miss it, because the
+engines share a frame by output bit and one engine can take the whole input of a punctured channel.
+The worst frame drains in 9,865 cycles at two engines and 8,670 at four (design note Rate-matching
+core, section Throughput). A four-bit group never holds more than two channels. One that would reach
+a third, behind a channel with one to three positions in the frame, ends after that channel, which
+costs at most one cycle for each such channel.
 
 Before the drain, the parameter unit computes the frame's parameters in at most 1,563 cycles at one
 engine, 1,988 at two, 2,406 at three and 2,824 at four. The longest build is that of four punctured
@@ -568,9 +572,10 @@ or an event can reach it while its unit's gate is closed, or when it is itself a
      - Flip-flops
      - Reason
    * - ``u_frame_seq``
-     - both core-domain reset synchronizers, ``frm_strobe_q``, ``frm_cfn_q``, the buffer states, the
-       message, build, preload and send commands, the status events, and the eight unit gate enables
-     - 46
+     - both core-domain reset synchronizers, the reset hold, ``frm_strobe_q``, ``frm_cfn_q``, the buffer
+       states, the message, build, preload and send commands, the status events, and the eight unit gate
+       enables
+     - 48
      - The strobe and the MAC header arrive while every unit gate is closed, and the enables open them
    * - ``u_input``
      - ``ready_q``, ``head_valid_q``, ``spare_valid_q``, ``header_phase_q``, ``accepted_q``
@@ -1035,12 +1040,12 @@ Floorplan
 
 The block is planned at 57,344 cells, the count after synthesis of the RTL of feb7ecf (run route-4),
 which is the frozen RTL with its local clock gates. This count replaces the first estimate of about
-31,000 cells. Two rate-matching engines are the fewest that meet the drain limit of 2,500 cycles,
-because one engine takes 4,807 cycles for the worst-case frame. Logic cells are counted in the unit
-whose registers they feed. The fanout buffers that ABC inserts are left out, as the flow removes them
-before the floorplan. The RTL of f9d029d, which leaves fewer registers on the ungated clock, synthesizes
-to 57,431 cells (run route-6), 87 more; the flow's synthesis report gives that run's units. The table
-gives the count of feb7ecf.
+31,000 cells. Two rate-matching engines are the fewest that meet the drain limit of 2,500 cycles for
+repeated frames, because one engine takes 4,807 cycles for a repeated 19,200-bit frame. Logic cells
+are counted in the unit whose registers they feed. The fanout buffers that ABC inserts are left out,
+as the flow removes them before the floorplan. The RTL of f9d029d, which leaves fewer registers on the
+ungated clock, synthesizes to 57,431 cells (run route-6), 87 more; the flow's synthesis report gives
+that run's units. The table gives the count of feb7ecf.
 
 .. list-table::
    :header-rows: 1

@@ -107,10 +107,12 @@ simulation, each from power-up with its own watchdog.
      - Frames
      - What it covers
    * - ``workload``
-     - 5
-     - Four worst-case frames (19,200 bits on two DPDCHs at SF 4, by repetition) and one punctured
-       frame of the same size, with every ready high, idle gaps between frames and clocks running.
-       DRAIN is read after each strobe. Prints the figures below.
+     - 6
+     - Four frames of 19,200 bits on two DPDCHs at SF 4, repeated from one uncoded channel, one frame
+       of the same size punctured from 21,336 bits, and last the frame that gives one engine the most
+       input positions at two engines (design note Rate-matching core, section Throughput), with every
+       ready high, idle gaps between frames and clocks running. DRAIN is read after each strobe. Prints
+       the figures below.
    * - ``sf``
      - 6
      - SF 256, 128, 64 and 4 on one DPDCH, SF 4 on two DPDCHs, and a frame with no bits.
@@ -521,6 +523,58 @@ Weaknesses
   are found from the structure, so a rewritten unit is judged without a change to the script, but a new
   late-waking gate must be added to that list.
 
+Defect checks
+-------------
+
+``make check-defects`` (``tests/defect_checks.py``, about 35 s) runs four checks at two and four engines,
+each written for a defect of release 1.2 (RTL 595a3c0) and shown to fail on that RTL. Three run in
+``tcmux_defect_tb`` (``tests/defect_tb.sv``), a Verilator testbench of the block that reuses the ring
+master and the encoder of ``tb/`` and has its own MAC driver, which offers a header in an exact cycle,
+and its own spreader recorder, which logs every pair without stopping the run. The fourth is a check of
+the structure in Yosys (``tests/tfc_reset_cone.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Passes when
+     - On 595a3c0
+   * - ``disable_header``
+     - A clearing CTRL write on an idle block, with the next header offered from 4 cycles before to 4
+       cycles after the configuration unit's access (case ``defect_disable``, two code blocks of K = 316)
+     - Every trial either takes the whole message, builds it, sends it against the model and counts it
+       in FRAMES, or refuses the header and takes it once ENABLE is set again
+     - Fails with the header offered in the cycle after the access: 1 of 21 words taken, then ENABLE 0
+       and ``mac_tready`` low
+   * - TFC reset cone
+     - The RTL as Yosys reads it, flattened
+     - No register whose output reaches a pin of the TFC macro other than its clocks through logic alone
+       has an asynchronous control from the core reset, and the search finds the macro, its pins and at
+       least one register
+     - Fails: 20 of 20 registers in the cone are cleared asynchronously
+   * - ``strobe_disabled``
+     - Strobes with no frame and ENABLE low, after a core reset and after a clearing write with STATUS
+       cleared
+     - STATUS reads 0 and ``spr_valid`` stays low
+     - Fails: STATUS reads 0x1
+   * - ``cut_last``
+     - A strobe swept around the last pair of a 10-pair frame at SF 256 (case ``defect_cut``), with
+       ``spr_ready`` always high, two cycles in three and one in four
+     - FRAMES and ``STATUS.FRAME_CUT`` agree with whether the pair with ``spr_last`` was taken, and the
+       new frame's first pair comes in cycle 4 of its strobe
+     - Fails in 6 of 39 trials: last pair taken, frame counted as cut
+
+The item fails when the testbench cannot be built or run, times out, or prints no verdict, and the cone
+check fails when Yosys fails or the search finds nothing. Their weaknesses:
+
+- ``disable_header`` uses an idle block with one message. A clearing write during a build or a send, and
+  a second clearing write that replaces a pending one, are not covered. The offsets before the access are
+  placed from the latency of earlier trials and printed as measured.
+- The cone check reads the RTL, not the synthesized netlist, and does not look at the ring reset.
+- ``cut_last`` holds the last pair back for at most three cycles, so a long backlog behind a slow
+  spreader is not covered.
+
 Rate-matching core
 ------------------
 
@@ -752,9 +806,9 @@ The ``workload`` run prints these lines:
    * - Figure
      - Meaning
    * - ``drain_cycles``
-     - DRAIN of a worst-case frame, the largest value read for the repeated frames
+     - The largest DRAIN read in the run
    * - ``punct_drain_cycles``
-     - DRAIN of the punctured frame of 20,988 input bits
+     - DRAIN read after the last frame is sent, that of the last frame
    * - ``strobe_to_spr_cycles``
      - Largest delay from ``frm_strobe`` to the first ``spr_valid`` in the run
    * - ``busy_start_ns``, ``busy_end_ns``
@@ -767,9 +821,12 @@ traffic of the message after it. By the last transfer both second-interleaver bu
 that wait for their strobes, so no unit can start before the third strobe and the idle window holds
 only idle clocks. The run fails if that window is shorter than 1,000 cycles.
 
-DRAIN holds the figure of the last frame built, which after strobe *k* is frame *k* or *k* + 1. The
-worst-case figure is therefore taken from the reads after the first three strobes, and the punctured
-figure from the read after the last strobe, when the punctured frame is the only one left.
+DRAIN holds the figure of the last frame built, which after strobe *k* is frame *k* or *k* + 1. A long
+build can end after the read of one strobe while the next frame is built before the read of the next,
+and then no read sees it. The frame of most input positions, whose build takes about 10,500 cycles, is
+therefore the last frame of the case, and both figures are its DRAIN, 9,865 cycles at two engines. The
+repeated frames of 13,208 bits read 2,409 cycles, and the punctured frame of 21,336 bits reads 2,675
+after strobe 3.
 
 Error injection
 ---------------

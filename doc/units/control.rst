@@ -74,14 +74,23 @@ Each buffer has one of five states:
      - a strobe of its CFN (to Send), a later strobe (to Free, missed), BIST (to Free)
    * - Send
      - Being sent
-     - the last pair taken (to Free, counted in FRAMES), a strobe or BIST (to Free, cut)
+     - the last pair taken (to Free, counted in FRAMES), a strobe (to Stop), BIST (to Free, cut)
+   * - Stop
+     - Cut command sent, waiting two cycles for the output unit
+     - the last pair taken (to Free, counted in FRAMES), BIST or the second cycle (to Free, cut)
 
 A frame counts as complete only once its first word pair has been read, which takes about 20 cycles
 after ``build_done``. This is what lets every frame meet the 6-cycle start. A frame is late when the
 newest strobe CFN minus its own CFN, modulo 256, is below 128. A strobe in the same cycle as a
-completion counts as already seen, so that frame is discarded. A strobe that finds no Ready frame of
-its CFN sets FRAME_MISSED, and so does every discard. When a strobe comes in the cycle that the last
-pair of the old frame is taken, the frame is counted as sent and is not cut.
+completion counts as already seen, so that frame is discarded. While ENABLE is high, a strobe that finds
+no Ready frame of its CFN sets FRAME_MISSED. Every discard sets it too, whatever ENABLE is.
+
+A strobe that finds a frame in Send cuts it, but the pair at the port can still be taken on edges 2 and 3
+(counting cycle 0 as the strobe's cycle at the port), because ``spr_valid`` falls only on edge 3. The
+buffer therefore waits in Stop for the output unit, which reports a last pair taken on either edge with
+``frame_sent``. Such a frame is counted as sent and sets no FRAME_CUT, and so is a frame whose last pair
+is taken in the strobe's own cycle. Otherwise the buffer is freed as cut two cycles after entering Stop.
+The new frame uses the other buffer, so its start is unchanged.
 
 When ``bist_en`` rises, a build in progress is abandoned and sets FRAME_MISSED, a frame being sent is
 cut and sets FRAME_CUT, and Load and Ready frames are dropped without status. No build starts until
@@ -190,8 +199,7 @@ access.
    Those two registers run on the configuration gate's clock.
 #. The node sees the toggles equal again and sends the response.
 
-The first response byte follows the last request byte after 5 or 6 ``ring_clk`` cycles at 115 MHz,
-and after 2 cycles when the core is in reset.
+The interface (section Register ring) gives the response latency that this handshake sets.
 
 Resets
 ~~~~~~
@@ -219,8 +227,11 @@ these:
 
 - A write to a read-only register (ID, FRAMES, DRAIN) is answered with status 2 and changes nothing.
 - A CTRL write that clears ENABLE while it is set is answered with status 0 at once. The whole written
-  value is loaded into CTRL once no message is open and no build runs. Until then CTRL reads the old
-  value, ``msg_allowed`` stays low, and a later such write replaces the pending value.
+  value is loaded into CTRL once no message is open, no build runs and ``mac_tready`` is low. Until then
+  CTRL reads the old value, ``msg_allowed`` stays low, and a later such write replaces the pending value.
+  ``mac_tready`` is loaded from ``msg_allowed`` a cycle ahead, and ``msg_accepted`` follows a header
+  only after its transfer edge, so without the ``mac_tready`` term a header could be taken on the edge
+  where the value is loaded and be left open with ENABLE low.
 - FRAMES counts frames whose last word pair the spreader has taken. A cut frame is not counted.
 - DRAIN is loaded one cycle after every ``build_done``, late frames included.
 - An event in the same cycle as a write of 1 to its STATUS bit leaves the bit set.

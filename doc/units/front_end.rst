@@ -357,13 +357,26 @@ share of the period for the gate's setup.
 Resets
 ------
 
-A core reset clears every register of the front end. ``mac_tready`` and ``enc_rx_ready`` are low in
+A core reset clears the registers of the front end. ``mac_tready`` and ``enc_rx_ready`` are low in
 reset, ``enc_tx_valid`` drops, the input unit returns to the header phase, and the writer waits for a
 new ``header_toggle`` while it drops returned words. After the release the input unit sends the marker
 block, and the MAC port stays closed and the writer drops every word until the marker is back (see
 Writer). The TFC table and the first interleaver keep their
 contents. The transport formats are cleared, so the first message after a reset must start the TTI of
 every channel.
+
+The registers whose outputs reach the TFC macro's enables, address, data or BIST pins are not cleared by
+the core reset itself, which asserts in any phase of the clock and would let their bits fall inside the
+macro's setup and hold window, so that a write in flight could land on another entry. They are cleared
+synchronously by ``rst_hold_n`` instead, which ``tcmux_reset_hold`` in the frame sequencer derives from
+the synchronized core reset through two flops. These are the input unit's ``tfc_request_q`` and
+``tfci_q``, the table access registers of ``tcmux_config``, the table's stage and done registers, the
+wrapper's BIST registers, ``func_block_q`` of the BIST interface and the table's gate enable. The hold
+asserts two or three cycles after the core reset and releases two cycles after it. While it is low,
+``u_cg_input``, ``u_cg_config`` and ``u_cg_tfc`` are kept open so that the clear takes effect. A table
+access that is granted before the hold clears it completes normally, so a core reset can at most write
+the entry of a TFC_HIGH write already in flight, with its own data. ``make check-defects`` checks the
+structure (no register that the core reset clears drives a pin of the TFC macro).
 
 Tests
 -----

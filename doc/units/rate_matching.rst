@@ -374,11 +374,10 @@ block:
 
 What bounds the build is the frame sequence: a message is accepted only after the build before it has
 ended, and a frame must be built, drained and its first word pair read before the strobe of its CFN.
-At two engines a repeated frame of 19,200 bits drains in 2,409 cycles and raises ``build_done``
-2,414 cycles after ``params_ready``, and a punctured one of 24,123 input bits drains in 3,406 cycles
-and raises ``build_done`` after 3,411. The interface page (Frame timing) takes the worst case from the
-last coded word to a complete frame from these figures. One frame period is 1,150,000 cycles at
-115 MHz, and the longest build takes 0.17% of it.
+``build_done`` follows ``params_ready`` by the drain plus 5 cycles. The interface page (Frame timing)
+takes the worst case from the last coded word to a complete frame from the longest build above and the
+drain bound of section Throughput. One frame period is 1,150,000 cycles at 115 MHz, and the longest
+build takes 0.17% of it.
 
 Size
 ~~~~
@@ -637,12 +636,71 @@ kept or repeated bits from the bit queue and sends one beat of up to four bits t
 Throughput
 ~~~~~~~~~~
 
-An engine sends four output bits per cycle when repeating and takes four input bits per cycle when
-puncturing. A frame of 19,200 output bits on two engines therefore needs 2,400 cycles of groups.
-The first read, the read latency, the queues and the last row write add about ten cycles. A group
-that ends with a short channel holds fewer than four positions, so each such channel can cost one
-more cycle. With two channels of one to three positions between two long ones, a 19,200-bit frame
-drains in 2,409 cycles instead of 2,408 in the unit regression.
+An engine decides one group of four positions per cycle. The positions are output bits when it repeats
+and input bits when it punctures, so the drain follows from the positions of the busiest engine, not
+from the frame's output bits. A repeated frame of 19,200 bits gives each of two engines 9,600
+positions, or 2,400 cycles of groups. The first read, the read latency, the queues and the last row
+write add about ten cycles. A group that ends with a short channel holds fewer than four positions, so
+each such channel can cost one more cycle. With two channels of one to three positions between two
+long ones, a repeated 19,200-bit frame drains in 2,409 cycles instead of 2,408 in the unit regression.
+
+A punctured channel gives its engine all of its input bits, and because the engines share the frame by
+output bit, one engine can take the whole input of such a channel. The most positions fall to one
+engine when a channel of RM 256 in front is repeated past the engine boundary and a channel of RM 1
+behind it is punctured to a few output bits. While the back channel's Z_B output bits fit in the last
+engine's segment, that engine takes the front channel's output bits from its start and all N_B input
+bits of the back channel:
+
+::
+
+    positions = N_data / NUM_ENGINES - Z_B + N_B
+    Z_B       = floor(N_data x N_B / (256 x N_F + N_B))
+
+Both regions share the 1,024 words of a bank, so N_B is at most 32 x (1,024 - ceil(N_F / 32)). A
+larger N_F lowers Z_B, and a smaller one leaves room for a larger N_B. The largest value, with
+N_data = 19,200, comes at N_F = 1,440 (45 words) and N_B = 31,328 (979 words), where Z_B = 1,504. A
+single DPDCH gives fewer. The drain bound below adds 16 cycles to the groups for the read latency, the
+queues, the multiplexer, and the first reads and row writes of the lower engines, which win each
+arbitration. The 16 cycles are not counted from the RTL. They are the largest overhead that the runs
+below show (15 cycles) plus one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENGINES``
+     - Positions of the busiest engine
+     - Cycles of groups
+     - Drain bound
+     - Drain of the frame
+   * - 1
+     - 49,024
+     - 12,256
+     - 12,272
+     - 12,263
+   * - 2
+     - 39,424
+     - 9,856
+     - 9,872
+     - 9,865
+   * - 3
+     - 36,224
+     - 9,056
+     - 9,072
+     - 9,068
+   * - 4
+     - 34,624
+     - 8,656
+     - 8,672
+     - 8,669
+
+The last column comes from run ``workload`` of the testbench with ``+cases=DIR`` on a case that
+starts with this frame (CTRL MIN_SF 0, DUAL 1, PL 200, two uncoded 10 ms channels without CRC, channel
+0 at BASE 0 with one block of 1,440 bits and RM 256, channel 1 at BASE 45 with eight blocks of 3,916
+bits and RM 1), with the frame timing probe bound into the block and ``NUM_ENGINES`` changed in a copy
+of the top module. At two and four engines, frames with N_F of 38 to 52 words drain 8 to 15 cycles
+after their groups, the longest in 9,865 cycles at two engines and 8,670 at four. The testbench's own
+``workload`` case ends with the frame of most positions at two engines, a turbo channel of 1,440 coded
+bits in front of an uncoded channel of 31,328 bits, which drains in 9,865 cycles at two engines.
 
 Multiplexer
 -----------
