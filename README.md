@@ -13,6 +13,18 @@ macros in dark blue, TopMetal1 straps in gold, pins in red), drawn by `flow/layo
 flow's final outline report. The ECO revision differs from it only in the cells that its rounds resized
 or moved.
 
+## Release 1.3 in progress
+
+The RTL of 42cada9 mends four defects of release 1.2: a clearing CTRL write that met a header left the
+message open with ENABLE low, a core reset could write another TFC table entry, a strobe while ENABLE was
+low set FRAME_MISSED, and a last word pair taken after a cutting strobe was counted as cut. `make
+check-defects` shows each of them on the RTL of 595a3c0 and passes on 42cada9. The bench workload now
+ends with the frame that gives one engine the most input positions, which drains in 9,865 cycles at two
+engines against the goal of 2,500; the goal is listed in `signoff/pending`, so the sign-off reads OPEN
+for it, and release 1.3 cannot be signed off while it stands. Run route-17, one `make signoff` of
+1248b79, lays the block out again; until it ends, the figures below are release 1.2's, and its drain
+figure (2,408 cycles) was taken over repeated frames only.
+
 ## Release 1.2 against the targets
 
 **Release 1.2 is signed off.** Its figures come from run route-16, one `make signoff` from a clean checkout of
@@ -108,7 +120,7 @@ The run records are in [Releases](runs/releases.rst), section Release 1.2.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The CI command: model tests, the rate-matching core's unit regression, the sign-off's function checks, `make check-gates`, the flow through global placement with its constraint, supply and floorplan checks, and `signoff --early` on the placed database |
+| `make ci` | The CI command: model tests, the rate-matching core's unit regression, the sign-off's function checks, `make check-gates`, `make check-defects`, the flow through global placement with its constraint, supply and floorplan checks, and `signoff --early` on the placed database |
 | `make place`, `make cts`, `make grt` | The flow to detailed placement, the clock tree or global routing, with reports in `build/flow/reports/` |
 | `make route gds views` | Detailed routing, the post-route ECO stage, fill, GDS and the base's hand-off views in `build/flow/views/` |
 | `make eco-gds eco-views` | The ECO rounds `eco/round<n>.tcl` on the base's routed database, the revision's GDS and its views in `build/eco/views/` |
@@ -119,6 +131,7 @@ The run records are in [Releases](runs/releases.rst), section Release 1.2.
 | `make data-flow` | The registers at each macro's and port group's pins and one stage beyond, by unit, with centroids and HPWL, on the global placement, in `build/flow/reports/data_flow.txt` |
 | `make check-floorplan`, `make check-eco-allowance` | The placed base against the floorplan targets, and the rounds against the ECO allowance |
 | `make worst-paths` | The ten worst setup paths at both periods on the sign-off's slow extraction |
+| `make check-defects` | The checks of the four defects mended after release 1.2, at two and four engines (verification, section Defect checks) |
 | `make unit-test`, `make unit-test-selftest` | The rate-matching core alone at one to four engines against the model's second-interleaver rows, with its build and drain cycles, and its self-test on perturbed parameter units and bad case files |
 | `make vectors`, `make bench` | The testbench vectors from `tests/cases/`, and the testbench on the RTL through the sign-off command |
 
