@@ -270,11 +270,7 @@ module tcmux_frame_seq (
           if (frame_sent[b]) begin
             state_d[b] = BUFFER_FREE;
             sent_d     = 1'b1;
-          end else if (bist_active) begin
-            state_d[b] = BUFFER_FREE;
-            cut_d      = 1'b1;
-            stop_d     = 1'b1;
-          end else if (frm_strobe_q) begin
+          end else if (frm_strobe_q || bist_active) begin
             state_d[b] = BUFFER_STOP;
             stop_d     = 1'b1;
           end
@@ -285,9 +281,6 @@ module tcmux_frame_seq (
           if (frame_sent[b]) begin
             state_d[b] = BUFFER_FREE;
             sent_d     = 1'b1;
-          end else if (bist_active) begin
-            state_d[b] = BUFFER_FREE;
-            cut_d      = 1'b1;
           end else begin
             state_d[b] = BUFFER_STOP_LAST;
           end

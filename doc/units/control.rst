@@ -74,10 +74,10 @@ Each buffer has one of five states:
      - a strobe of its CFN (to Send), a later strobe (to Free, missed), BIST (to Free)
    * - Send
      - Being sent
-     - the last pair taken (to Free, counted in FRAMES), a strobe (to Stop), BIST (to Free, cut)
+     - the last pair taken (to Free, counted in FRAMES), a strobe or BIST (to Stop)
    * - Stop
      - Cut command sent, waiting two cycles for the output unit
-     - the last pair taken (to Free, counted in FRAMES), BIST or the second cycle (to Free, cut)
+     - the last pair taken (to Free, counted in FRAMES), the second cycle (to Free, cut)
 
 A frame counts as complete only once its first word pair has been read, which takes about 20 cycles
 after ``build_done``. This is what lets every frame meet the 6-cycle start. A frame is late when the
@@ -90,7 +90,8 @@ A strobe that finds a frame in Send cuts it, but the pair at the port can still 
 buffer therefore waits in Stop for the output unit, which reports a last pair taken on either edge with
 ``frame_sent``. Such a frame is counted as sent and sets no FRAME_CUT, and so is a frame whose last pair
 is taken in the strobe's own cycle. Otherwise the buffer is freed as cut two cycles after entering Stop.
-The new frame uses the other buffer, so its start is unchanged.
+The new frame uses the other buffer, so its start is unchanged. The start of BIST cuts a frame in Send
+the same way.
 
 When ``bist_en`` rises, a build in progress is abandoned and sets FRAME_MISSED, a frame being sent is
 cut and sets FRAME_CUT, and Load and Ready frames are dropped without status. No build starts until
