@@ -15,14 +15,14 @@ or moved.
 
 ## Release 1.3 in progress
 
-The RTL of 42cada9 mends four defects of release 1.2: a clearing CTRL write that met a header left the
+The RTL of e0a3bb4 mends four defects of release 1.2: a clearing CTRL write that met a header left the
 message open with ENABLE low, a core reset could write another TFC table entry, a strobe while ENABLE was
-low set FRAME_MISSED, and a last word pair taken after a cutting strobe was counted as cut. `make
-check-defects` shows each of them on the RTL of 595a3c0 and passes on 42cada9. The bench workload now
-ends with the frame that gives one engine the most input positions, which drains in 9,865 cycles at two
-engines against the goal of 2,500; the goal is listed in `signoff/pending`, so the sign-off reads OPEN
-for it, and release 1.3 cannot be signed off while it stands. Run route-17, one `make signoff` of
-1248b79, lays the block out again; until it ends, the figures below are release 1.2's, and its drain
+low set FRAME_MISSED, and a last word pair taken after a cutting strobe or the start of BIST was counted
+as cut. `make check-defects` shows each of them on the RTL of 595a3c0 and passes on e0a3bb4. The bench
+workload now ends with the frame that gives one engine the most input positions, which drains in 9,865
+cycles at two engines against the goal of 2,500; the goal is listed in `signoff/pending`, so the sign-off
+reads OPEN for it, and release 1.3 cannot be signed off while it stands. Run route-17, one `make signoff`
+of e0a3bb4, lays the block out again; until it ends, the figures below are release 1.2's, and its drain
 figure (2,408 cycles) was taken over repeated frames only.
 
 ## Release 1.2 against the targets
