@@ -526,11 +526,11 @@ Weaknesses
 Defect checks
 -------------
 
-``make check-defects`` (``tests/defect_checks.py``, about 35 s) runs four checks at two and four engines,
-each written for a defect of release 1.2 (RTL 595a3c0) and shown to fail on that RTL. Three run in
+``make check-defects`` (``tests/defect_checks.py``, about 40 s) runs five checks at two and four engines,
+each written for a defect of release 1.2 (RTL 595a3c0) and shown to fail on that RTL. Four run in
 ``tcmux_defect_tb`` (``tests/defect_tb.sv``), a Verilator testbench of the block that reuses the ring
 master and the encoder of ``tb/`` and has its own MAC driver, which offers a header in an exact cycle,
-and its own spreader recorder, which logs every pair without stopping the run. The fourth is a check of
+and its own spreader recorder, which logs every pair without stopping the run. The fifth is a check of
 the structure in Yosys (``tests/tfc_reset_cone.py``).
 
 .. list-table::
@@ -564,6 +564,19 @@ the structure in Yosys (``tests/tfc_reset_cone.py``).
      - FRAMES and ``STATUS.FRAME_CUT`` agree with whether the pair with ``spr_last`` was taken, and the
        new frame's first pair comes in cycle 4 of its strobe
      - Fails in 6 of 39 trials: last pair taken, frame counted as cut
+   * - ``cut_bist``
+     - ``bist_en`` raised at an offset swept around the last pair of the same frame, held high for five
+       edges and then lowered, with the same three ``spr_ready`` patterns. Every trial begins with a core
+       reset and a new build of the frame, because the memories are undefined after BIST.
+     - FRAMES and ``STATUS.FRAME_CUT`` agree with whether the pair with ``spr_last`` was taken, FRAME_MISSED
+       stays clear, no pair is valid once ``bist_en`` falls, and each pattern gives at least one last pair
+       taken after the rise and one cut frame
+     - Fails in 6 of 39 trials: last pair taken on the second or third edge after the rise, FRAMES
+       unchanged and STATUS 0x2
+
+Five edges is the shortest hold in which the BIST port can accept a request, because requests are
+ignored for four cycles after the rise. The RTL of 42cada9, which mended the strobe case only, passes
+``cut_last`` and fails ``cut_bist`` in the same 6 trials as 595a3c0.
 
 The item fails when the testbench cannot be built or run, times out, or prints no verdict, and the cone
 check fails when Yosys fails or the search finds nothing. Their weaknesses:
@@ -572,8 +585,10 @@ check fails when Yosys fails or the search finds nothing. Their weaknesses:
   a second clearing write that replaces a pending one, are not covered. The offsets before the access are
   placed from the latency of earlier trials and printed as measured.
 - The cone check reads the RTL, not the synthesized netlist, and does not look at the ring reset.
-- ``cut_last`` holds the last pair back for at most three cycles, so a long backlog behind a slow
-  spreader is not covered.
+- ``cut_last`` and ``cut_bist`` hold the last pair back for at most three cycles, so a long backlog
+  behind a slow spreader is not covered.
+- ``cut_bist`` enters BIST only while one frame is in Send, with no frame waiting or being built, and
+  makes no BIST access. A strobe cut that BIST meets while the buffer is in Stop is not covered.
 
 Rate-matching core
 ------------------

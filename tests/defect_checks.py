@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Checks of the deferred disable, TFC reset cone, idle strobe and cut frame
+# Checks of the deferred disable, TFC reset cone, idle strobe and cut frames
 
 import argparse
 import json
@@ -32,6 +32,7 @@ ITEMS = {
     2: ("core reset and the TFC macro inputs", None),
     3: ("strobe while ENABLE is low", "strobe_disabled"),
     4: ("last pair taken after a cutting strobe", "cut_last"),
+    5: ("last pair taken after BIST entry", "cut_bist"),
 }
 
 CHECK_LINE = re.compile(r"^CHECK (.+?): (PASS|FAIL)(.*)$")
@@ -118,7 +119,7 @@ def run_cone(root, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the four defect checks and print a verdict for each.")
+    parser = argparse.ArgumentParser(description="Run the defect checks and print a verdict for each.")
     parser.add_argument("--root", default=ROOT, help="folder holding the design.json and RTL to test")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "deftests"))
     parser.add_argument("--engines", type=int, nargs="+", default=[2, 4])

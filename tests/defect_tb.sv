@@ -10,6 +10,10 @@ module tcmux_defect_tb #(
   localparam int POLL_LIMIT = 200;
   localparam int FRAME_TIMEOUT = 8000;
   localparam int TRIAL_GAP = 5000;
+  localparam int BIST_HOLD = 5;
+  localparam int BIST_RECOVERY = 20;
+  localparam int BIST_LATE = 600;
+  localparam int PRELOAD_WAIT = 100;
   localparam logic [15:0] READY_ALWAYS = 16'hFFFF;
   localparam logic [15:0] READY_TWO_IN_THREE = 16'b1011_0110_1101_1011;
   localparam logic [15:0] READY_ONE_IN_FOUR = 16'b1000_1000_1000_1000;
@@ -45,6 +49,7 @@ module tcmux_defect_tb #(
   logic        spr_last;
   logic        frm_strobe = 1'b0;
   logic [7:0]  frm_cfn = '0;
+  logic        bist_en = 1'b0;
   logic [63:0] bist_dout;
   logic [7:0]  ring_in_data;
   logic        ring_in_valid;
@@ -83,7 +88,7 @@ module tcmux_defect_tb #(
     .spr_last       (spr_last),
     .frm_strobe     (frm_strobe),
     .frm_cfn        (frm_cfn),
-    .bist_en        (1'b0),
+    .bist_en        (bist_en),
     .bist_sel       (3'd0),
     .bist_addr      (9'd0),
     .bist_din       (64'd0),
@@ -808,6 +813,175 @@ module tcmux_defect_tb #(
     end
   endtask
 
+  // Build frame 0 after a core reset, strobe it and raise bist_en at a cycle offset from its last pair
+  // The offset counts the cycle in which bist_en is first high at the port as 0 and is where the last pair
+  // would first be on the port if nothing cut the frame. Every trial starts with a core reset, because the
+  // memories are undefined after BIST. bist_en is held for five edges, the shortest hold in which the port
+  // can accept a request, since requests are ignored for four cycles after the rise.
+  task automatic bist_trial(input int offset, input logic [15:0] pattern, input string pace,
+                            inout longint last_pair, inout int late_takes, inout int cuts);
+    longint strobe_cycle;
+    longint bist_cycle;
+    longint first_seen;
+    longint last_seen;
+    longint last_take;
+    int position;
+    int total;
+    bit calibration;
+    bit ready;
+    bit last_taken;
+    logic [31:0] data;
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
+    logic [31:0] status;
+    bit passed;
+    string name;
+    string problem;
+
+    calibration = last_pair < 0;
+    name = $sformatf("cut_bist %s offset %s", pace, calibration ? string'("calibration") : $sformatf("%0d", offset));
+    total = pairs_of(0);
+
+    // Build the frame
+    core_reset();
+    configure();
+    wait_mac_ready(ready);
+    if (!ready) begin
+      check(1'b0, name, "mac_tready never rose after enable");
+      return;
+    end
+    mac_limit = message_end(0);
+    data = '0;
+    for (int poll = 0; poll < POLL_LIMIT && data[15:0] == 0; poll++) begin
+      read_register(REG_DRAIN, data);
+    end
+    if (data[15:0] == 0) begin
+      check(1'b0, name, $sformatf("frame cfn %0d not built, DRAIN reads 0", cfn_of(0)));
+      return;
+    end
+    wait_cycles(PRELOAD_WAIT);
+    read_register(REG_FRAMES, frames_before);
+    u_ring.write(REG_STATUS, 32'h7);
+
+    // Strobe the frame and enter BIST
+    records.delete();
+    strobe_cycle = cycle + 4;
+    wait_cycle_start(strobe_cycle - 1);
+    pattern_origin = strobe_cycle;
+    ready_pattern = pattern;
+    strobe_at(strobe_cycle, cfn_of(0));
+    bist_cycle = calibration ? strobe_cycle + BIST_LATE : strobe_cycle + last_pair - offset;
+    wait_cycle_start(bist_cycle);
+    bist_en = 1'b1;
+    wait_cycle_start(bist_cycle + BIST_HOLD);
+    bist_en = 1'b0;
+    wait_cycles(BIST_RECOVERY);
+    ready_pattern = READY_ALWAYS;
+
+    // Follow the pairs through the frame
+    position = 0;
+    first_seen = -1;
+    last_seen = -1;
+    last_take = -1;
+    problem = "";
+    foreach (records[index]) begin
+      if (position >= total || records[index].word != expected_pair(0, position)) begin
+        problem = $sformatf(" pair %h in cycle %0d is not pair %0d of frame cfn %0d", records[index].word,
+                            records[index].cycle - bist_cycle, position, cfn_of(0));
+        break;
+      end
+      if (records[index].cycle >= bist_cycle + BIST_HOLD) begin
+        problem = $sformatf(" pair %0d still valid in cycle %0d of BIST", position, records[index].cycle - bist_cycle);
+        break;
+      end
+      if (first_seen < 0) begin
+        first_seen = records[index].cycle;
+      end
+      if (position == total - 1 && last_seen < 0) begin
+        last_seen = records[index].cycle;
+      end
+      if (position == total - 1 && records[index].taken) begin
+        last_take = records[index].cycle;
+      end
+      position = position + records[index].taken;
+    end
+    last_taken = position == total;
+
+    // Take the calibration from a frame sent whole
+    if (calibration) begin
+      if (!last_taken || last_seen < 0) begin
+        problem = {problem, " calibration frame not sent whole"};
+      end
+      last_pair = last_seen - strobe_cycle;
+      $display("[defects] %s: last pair of the frame first valid %0d cycles after its strobe", name, last_pair);
+    end else if (last_seen >= 0 && last_seen - strobe_cycle != last_pair) begin
+      $display("[defects] %s: note: last pair first valid %0d cycles after its strobe, calibration %0d", name,
+               last_seen - strobe_cycle, last_pair);
+    end
+
+    // Read the counter and status that BIST left
+    read_register(REG_FRAMES, frames_after);
+    read_register(REG_STATUS, status);
+    u_ring.write(REG_STATUS, 32'h7);
+
+    passed = problem == "";
+    if (first_seen != strobe_cycle + FIRST_PAIR_CYCLE) begin
+      passed = 1'b0;
+      problem = {problem, $sformatf(" frame started in cycle %0d of its strobe", first_seen < 0 ? -1 : first_seen - strobe_cycle)};
+    end
+    if (frames_after - frames_before != 32'(last_taken)) begin
+      passed = 1'b0;
+      problem = {problem, $sformatf(" FRAMES rose by %0d", frames_after - frames_before)};
+    end
+    if (status[1] != !last_taken || status[0] || status[2]) begin
+      passed = 1'b0;
+      problem = {problem, $sformatf(" STATUS 0x%0h", status[2:0])};
+    end
+    if (!calibration && last_take > bist_cycle) begin
+      late_takes = late_takes + 1;
+    end
+    if (!calibration && !last_taken) begin
+      cuts = cuts + 1;
+    end
+
+    // Report the trial
+    if (calibration) begin
+      check(passed, name, $sformatf("last pair %s %0d cycles after its strobe, BIST %0d cycles after it, FRAMES +%0d, STATUS 0x%0h%s",
+                                    last_taken ? string'("taken") : string'("not taken"), last_take - strobe_cycle, BIST_LATE,
+                                    frames_after - frames_before, status[2:0], passed ? string'("") : {":", problem}));
+      return;
+    end
+    check(passed, name, $sformatf("last pair %s%s, FRAMES +%0d, STATUS 0x%0h%s",
+                                  last_taken ? $sformatf("taken in cycle %0d", last_take - bist_cycle) : string'("not taken"),
+                                  last_seen < 0 ? string'("") : $sformatf(" (first valid in cycle %0d)", last_seen - bist_cycle),
+                                  frames_after - frames_before, status[2:0], passed ? string'("") : {":", problem}));
+  endtask
+
+  // Sweep one ready pattern and check that it reaches both outcomes
+  task automatic bist_sweep(input int first, input int last, input logic [15:0] pattern, input string pace);
+    longint last_pair;
+    int late_takes;
+    int cuts;
+
+    last_pair = -1;
+    late_takes = 0;
+    cuts = 0;
+    bist_trial(0, pattern, pace, last_pair, late_takes, cuts);
+    for (int offset = first; offset <= last; offset++) begin
+      bist_trial(offset, pattern, pace, last_pair, late_takes, cuts);
+    end
+    check(late_takes > 0 && cuts > 0, $sformatf("cut_bist %s coverage", pace),
+          $sformatf("%0d trials with the last pair taken after the rise, %0d with the frame cut", late_takes, cuts));
+  endtask
+
+  task automatic run_cut_bist();
+    open_case("tests/cases/defect_cut");
+    power_up();
+    bist_sweep(-2, 5, READY_ALWAYS, "ready");
+    bist_sweep(-4, 8, READY_TWO_IN_THREE, "ready 2 in 3");
+    bist_sweep(-6, 8, READY_ONE_IN_FOUR, "ready 1 in 4");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "";
@@ -817,6 +991,7 @@ module tcmux_defect_tb #(
       "disable_header": run_disable_header();
       "strobe_disabled": run_strobe_disabled();
       "cut_last": run_cut_last();
+      "cut_bist": run_cut_bist();
       default: fail($sformatf("unknown run '%s'", test));
     endcase
     if (checks == 0) begin
