@@ -944,8 +944,8 @@ each macro's window is::
     Lmin = L + max(0.10 - S_read,  0.05 - H_input,slow,  (0.05 - H_input,fast) / r)
     Lmax = L + min(S_input - 0.10,  H_read,slow - 0.05,  (H_read,fast - 0.05) / r)
 
-The figures below come from run route-14 (the flow of 595a3c0), on the database of its last ECO round
-at 8.333 ns, timed on the sign-off's extraction of the slow and the fast corner (``signoff run --only
+The figures below come from run route-17 (the flow of e0a3bb4), on the database of its last ECO round
+at 8.333 ns (run lead17), timed on the sign-off's extraction of the slow and the fast corner (``signoff run --only
 parasitics``), one corner loaded at a time. ``make lead-windows`` measures them (scripts/lead_slacks.tcl,
 one OpenROAD session a corner), derives the windows (scripts/lead_windows.py) and writes them to
 scripts/sram_lead_windows.tcl, which ``make clock-report`` reads. Lmin is rounded up and Lmax down to
@@ -962,76 +962,74 @@ scripts/sram_lead_windows.tcl, which ``make clock-report`` reads. Lmin is rounde
      - Lmax (ns)
      - Bound at Lmax
    * - ``u_il1.u_ram0.u_macro``
-     - 1.288
-     - 0.422
-     - 1.05
-     - fast hold, ``A_DIN[4]``
-     - 3.81
+     - 1.217
+     - 0.419
+     - 0.99
+     - fast hold, ``A_DIN[6]``
+     - 4.03
      - setup, ``A_MEN``
    * - ``u_il1.u_ram1.u_macro``
-     - 1.049
-     - 0.387
-     - 0.87
-     - fast hold, ``A_DIN[22]``
-     - 3.61
+     - 1.272
+     - 0.417
+     - 0.99
+     - fast hold, ``A_BIST_BM[2]``
+     - 3.45
      - setup, ``A_MEN``
    * - ``u_il1.u_ram2.u_macro``
-     - 1.129
-     - 0.411
-     - 0.92
-     - fast hold, ``A_BIST_ADDR[6]``
-     - 3.23
+     - 1.220
+     - 0.427
+     - 0.95
+     - fast hold, ``A_BIST_DIN[16]``
+     - 3.61
      - setup, ``A_WEN``
    * - ``u_il1.u_ram3.u_macro``
-     - 1.221
-     - 0.411
-     - 1.01
-     - fast hold, ``A_BIST_BM[27]``
-     - 3.52
-     - setup, ``A_MEN``
+     - 1.179
+     - 0.417
+     - 0.98
+     - fast hold, ``A_BIST_BM[25]``
+     - 3.14
+     - setup, ``A_WEN``
    * - ``u_il2.u_ram0.u_macro``
-     - 1.241
-     - 0.415
-     - 1.10
-     - fast hold, ``A_BIST_DIN[63]``
-     - 2.11
+     - 1.230
+     - 0.414
+     - 1.02
+     - fast hold, ``A_BIST_DIN[21]``
+     - 2.54
      - setup, ``A_MEN``
    * - ``u_il2.u_ram1.u_macro``
-     - 1.142
-     - 0.416
-     - 0.90
-     - fast hold, ``A_BIST_ADDR[0]``
-     - 2.20
+     - 1.202
+     - 0.422
+     - 1.06
+     - fast hold, ``A_BIST_DIN[45]``
+     - 2.43
      - setup, ``A_MEN``
    * - ``u_tfc.u_ram.u_macro``
-     - 1.428
-     - 0.409
-     - 1.27
-     - fast hold, ``A_DIN[1]``
-     - 2.95
+     - 1.210
+     - 0.406
+     - 1.06
+     - fast hold, ``A_DIN[42]``
+     - 2.58
      - setup, ``A_MEN``
 
 Every window is bounded below by an input's hold at the fast corner and above by an input's setup at the
-slow corner. The read path binds neither end: its setup slack at 8.333 ns is at least 1.09 ns
-(``u_il1.u_ram3``) and its hold slack at least 3.35 ns at the slow corner and 1.15 ns at the fast one.
-The window common to all seven macros is 1.27 to 2.11 ns, narrower than route-4's 0.81 to 2.44 ns: on
-the smaller outline the TFC table's ``A_DIN[1]`` keeps 0.115 ns of hold at the fast corner, and
-``u_il2.u_ram0``'s ``A_MEN`` 0.977 ns of setup at the slow corner. Each window is taken at its macro's
-own lead, so it holds only while the slacks around that lead hold; the plan's 0.5 to 1 ns fits none of
-them.
+slow corner. The read path binds neither end: its setup slack at 8.333 ns is at least 0.995 ns
+(``u_il1.u_ram3``) and its hold slack at least 3.57 ns at the slow corner and 1.23 ns at the fast one.
+The window common to all seven macros is 1.06 to 2.43 ns. Each window is taken at its macro's own lead,
+so it holds only while the slacks around that lead hold; the plan's 0.5 to 1 ns fits none of them.
+Route-14's windows, for the RTL of 595a3c0, started the TFC table's at 1.27 ns, from 0.115 ns of hold on
+its ``A_DIN[1]`` at the fast corner. Route-17 keeps 0.114 ns on ``A_DIN[42]`` at a lead of 1.210 ns, so
+its window starts at 1.06 ns.
 
 Each macro hangs on a chain of ``sg13g2_buf_8`` buffers of its own, one every 800 um, from its gate's
 output, so that the chain starts ahead of the gate's balancing delay and takes none of its load. Once
 the groups are balanced, delay cells are added behind the chain's first buffer until the macro leads
 the register leaves of its gate by the target of 1.2 ns (``CTS_MACRO_LEADS`` in the flow settings).
-Routing raises the leads: route-14's tree stage aimed at 1.2 ns, and its routed database gives 1.036 to
-1.397 ns in ``make clock-report`` (1.049 to 1.428 ns on the sign-off's extraction). The TFC table's
-window starts at 1.27 ns, above the target, so its lead holds its window only through the rise that
-routing gives it; a new tree must be judged against these windows after routing, not at the tree.
+Routing raises the leads. On route-17's routed base ``make clock-report`` gives 1.167 to 1.252 ns, and
+a new tree must be judged against the windows after routing, not at the tree.
 
 A routed database must give each macro a lead within its own window in the table above. You can check
 this with ``make clock-report CHECK_DB=...``, which measures each lead at the slow corner, prints pass
-or fail for each macro and fails if any lead is outside. The windows rest on route-14's slacks, so they
+or fail for each macro and fails if any lead is outside. The windows rest on route-17's slacks, so they
 must be derived again (``make lead-windows``) after a change that moves those slacks. The lead is frozen with the tree at
 netlist freeze, because the ECO revision cannot change the tree.
 
