@@ -828,7 +828,9 @@ delay stands behind the gate, so it is off while the unit is idle. A free region
 clocked, but a delay cell toggling every cycle takes about 4 uW, against about 10 uW for an
 ``sg13g2_buf_8`` of the tree. In the tree stage of route-14 (release 1.2's flow of 595a3c0), the free regions share 0.900 ns at the
 root, the target is 2.897 ns after that delay (2.995 ns at the first timing, 0.098 ns more), and three
-passes add 41, 24 and 4 delay cells:
+passes add 41, 24 and 4 delay cells. The table gives that stage. Route-17 (the flow of e0a3bb4) builds
+its tree the same way: the free regions share 0.699 ns at the root, the target is 2.784 ns after it, three
+passes add 31, 23 and 4 delay cells, and every group ends within 0.129 ns of the target.
 
 .. list-table::
    :header-rows: 1
