@@ -7,20 +7,17 @@ on the same floorplan, pins, macros, power grid and clock tree. The base revisio
 resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
 it and time it, and what each view leaves out.
 
-The figures on this page are those of release 1.2, commit 72ac804, signed off by its closing run
-route-16: one ``make signoff`` from a clean checkout with an empty build folder at 8 threads, which gives
-SIGNOFF PASS on the base, on ECO round 1 and on the ECO revision, with every own check of the project
-passing (the runs document Releases, section Release 1.2). The hand-off Liberty, SDC, LEF and netlist
-views of route-16 are byte for byte those of route-15, the first candidate of release 1.2, whose DRC
-found one Metal2 notch; route-16 routes that net and one more again, so only its SPEF and GDS differ.
-Where a figure below names route-15, route-16 gives the same.
+The figures on this page are those of the release 1.3 candidate, commit e0a3bb4, laid out by run
+route-17: one ``make signoff`` from a clean checkout with an empty build folder at 8 threads. Its
+sign-off gives SIGNOFF OPEN on the base, on ECO round 1 and on the ECO revision, with one goal open and
+every other check passing: the worst-case frame drains in 9,865 cycles at two engines against the goal
+of 2,500 (the interface, section Frame timing, gives the completion bound that follows from it). The
+runs document Releases, section Release 1.3 candidate, gives the run.
 
-Release 1.2 changes the outline, every pin position, the supply straps, the scan chains and the clock
-tree against release 1.1 (commit 4ea61f2, signed off by run route-12). The block is 5.6% smaller, its
-mean insertion delay at the slow corner is 0.17 ns shorter, and its port budgets, modes, supply and
-test interface are unchanged. If you placed or timed the block with release 1.1's views, place and time
-it again with these. Release 1.0 (commit c118467) has release 1.1's floorplan and pins with a slower
-clock tree.
+Release 1.3 keeps release 1.2's outline, pins, supply straps, scan ports and port budgets. Its RTL mends
+four defects, so the netlist, the placement, the clock tree and every timing view are new. If you timed
+the block with release 1.2's views, time it again with these. Release 1.2 is commit 72ac804 (run
+route-16), and release 1.1 commit 4ea61f2 (run route-12), with a larger outline.
 
 Views
 -----
@@ -130,7 +127,7 @@ pin, and the ungated registers hang on a branch of their own (the specification,
 gives the mean clock arrival at the block's registers, which the port budgets count from, as the
 hand-off SDC gives it with the nominal extraction. The typical corner is not in that file, so the table
 also gives the shortest and longest clock path that each Liberty model carries. Balance the chip's
-registers that talk to the block against these figures. The ECO revision keeps the tree. Round 1's sign-off gives the base's port register skew (0.352 ns slow) and typical clock slew (111.96 ps), and the revision's arrivals were not read separately.
+registers that talk to the block against these figures. The ECO revision keeps the tree. Round 1's sign-off gives the base's port register skew (0.174 ns slow) and typical clock slew (127.44 ps), and the revision's arrivals were not read separately.
 
 .. list-table::
    :header-rows: 1
@@ -142,31 +139,31 @@ registers that talk to the block against these figures. The ECO revision keeps t
      - Fast (1.32 V, -40 C)
    * - ``clk``
      - mean arrival at the registers
-     - 2.754 ns
+     - 2.665 ns
      - not given
-     - 1.181 ns
+     - 1.138 ns
    * - ``clk``
      - shortest to longest path in the Liberty model
-     - 1.495 to 3.204 ns
-     - 0.958 to 2.083 ns
-     - 0.658 to 1.449 ns
+     - 1.436 to 2.965 ns
+     - 0.936 to 1.911 ns
+     - 0.642 to 1.313 ns
    * - ``ring_clk``
      - mean arrival at the registers
-     - 0.565 ns
+     - 0.669 ns
      - not given
-     - 0.244 ns
+     - 0.292 ns
    * - ``ring_clk``
      - shortest to longest path in the Liberty model
-     - 0.453 to 0.693 ns
-     - 0.290 to 0.461 ns
-     - 0.201 to 0.332 ns
+     - 0.509 to 0.734 ns
+     - 0.328 to 0.492 ns
+     - 0.227 to 0.355 ns
 
-At the slow corner the ``clk`` register leaves spread from 2.673 to 3.387 ns around a mean of
-2.918 ns (the project's clock report, with nominal extraction and the 5% late derate). The sign-off's
-mean arrival on its own extraction is 2.818 ns at the slow corner, 1.758 ns typical and 1.177 ns fast.
-The sign-off's port skew check holds the registers on port paths to 0.5 ns of the mean. On route-15 the
-farthest is 0.352 ns from it at the slow corner (0.231 ns typical, 0.155 ns fast), and no scan chain
-ends under an SRAM gate.
+At the slow corner the ``clk`` port registers lie from 1.980 to 2.969 ns around a mean of 2.837 ns
+(the project's clock report, with nominal extraction and the 5% late derate, counting the output unit's
+gate pin). The sign-off's mean arrival at the port registers on its own extraction is 2.736 ns at the
+slow corner, 1.700 ns typical and 1.130 ns fast. The sign-off's port skew check holds the registers on
+port paths to 0.5 ns of the mean. On route-17 the farthest is 0.174 ns from it at the slow corner
+(0.112 ns typical, 0.083 ns fast), and no scan chain ends under an SRAM gate.
 
 The SRAM macros are clocked ahead of the register leaves of their own clock gate, so that their read
 paths gain time. Each macro has a window for its lead, set by its inputs' hold at the fast corner and
@@ -181,37 +178,38 @@ change in the ECO revision.
      - Lead on its gate's leaves
      - Window
    * - ``u_il1.u_ram0``
-     - 1.701 ns
-     - 1.270 ns
-     - 1.05 to 3.81 ns
+     - 1.599 ns
+     - 1.207 ns
+     - 0.99 to 4.03 ns
    * - ``u_il1.u_ram1``
-     - 2.015 ns
-     - 1.036 ns
-     - 0.87 to 3.61 ns
+     - 1.641 ns
+     - 1.252 ns
+     - 0.99 to 3.45 ns
    * - ``u_il1.u_ram2``
-     - 1.810 ns
-     - 1.114 ns
-     - 0.92 to 3.23 ns
+     - 1.700 ns
+     - 1.207 ns
+     - 0.95 to 3.61 ns
    * - ``u_il1.u_ram3``
-     - 1.718 ns
-     - 1.203 ns
-     - 1.01 to 3.52 ns
-   * - ``u_il2.u_ram0``
      - 1.628 ns
-     - 1.224 ns
-     - 1.10 to 2.11 ns
+     - 1.167 ns
+     - 0.98 to 3.14 ns
+   * - ``u_il2.u_ram0``
+     - 1.622 ns
+     - 1.206 ns
+     - 1.02 to 2.54 ns
    * - ``u_il2.u_ram1``
-     - 1.780 ns
-     - 1.121 ns
-     - 0.90 to 2.20 ns
+     - 1.625 ns
+     - 1.182 ns
+     - 1.06 to 2.43 ns
    * - ``u_tfc.u_ram``
-     - 1.715 ns
-     - 1.397 ns
-     - 1.27 to 2.95 ns
+     - 1.799 ns
+     - 1.189 ns
+     - 1.06 to 2.58 ns
 
-These leads come from ``make clock-report`` on route-15's final database, and all seven are within
-their windows, which were derived from route-14's slacks (``make lead-windows``). Route-15's clock
-report gave 1.036 to 1.398 ns on the base, on round 1 and on the ECO revision. The chip sees the leads only through the block's port timing.
+These leads come from ``make clock-report`` on route-17's base, and all seven are within their windows,
+which were derived from route-17's ECO revision and the sign-off's extraction (``make lead-windows``).
+Round 1 and the revision give the same leads within 1 ps. The chip sees the leads only through the
+block's port timing.
 
 Resets
 ------
@@ -230,7 +228,10 @@ bounded by one core period and carry no hold check.
      - Clears the datapath, the configuration registers and the status. Drops ``mac_tready``,
        ``enc_rx_ready``, ``enc_tx_valid`` and ``spr_valid``, so the encoder and the spreader see a
        block or frame end without its last word. The ring node answers requests to this block with
-       status 1 until the core is out of reset. The TFC table and the memories keep their contents.
+       status 1 until the core is out of reset. The TFC table and the memories keep their contents. The
+       registers at the TFC macro's pins are cleared two or three clock edges after ``rst_n`` falls,
+       so ``clk`` must run while ``rst_n`` is low for the table to be left untouched by the reset, and
+       a TFC_HIGH write already in flight may still be made.
        After the release the block sends one marker block to the encoder and stores nothing from
        ``enc_rx`` until the marker comes back.
    * - ``ring_rst_n`` alone
@@ -289,7 +290,7 @@ from the mean clock arrival at the block's registers. Minimum delays are 0 ns, i
      - 3.478 ns (20 ns)
      - 3.333 ns (20 ns)
 
-In scan shift every port has 40% of the 40 ns period (16 ns). The base's hand-off SDC from route-15
+In scan shift every port has 40% of the 40 ns period (16 ns). The base's hand-off SDC from route-17
 carries these delays in both modes. The specification's budget table gives 2.9 ns for the encoder
 streams at 8.333 ns. The ECO revision's constraints use 2.917 ns, the 35% that the block's timing
 limits require, so the chip's side of those paths may take up to 2.917 ns.
@@ -326,9 +327,9 @@ The chip feeds the block from its own TopMetal2 straps, which must run east to w
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
 die's south edge and every 180 um above that, which feeds each net at 264 crossings
-(``signoff/roller_tcmux.power.toml``). On that feed route-15's sign-off found a drop of 0.027% on
-``VSS`` and 0.033% on ``VDD`` against the limit of 3% per rail, at 9.81 mW on the testbench's
-workload, and 0.035% on ECO round 1 at 10.22 mW. Fewer or farther straps raise the drop, so keep
+(``signoff/roller_tcmux.power.toml``). On that feed route-17's sign-off found a drop of 0.029% on
+``VSS`` and 0.025% on ``VDD`` against the limit of 3% per rail, at 12.02 mW on the testbench's
+workload, and 0.030% on ECO round 1 at 12.53 mW. Fewer or farther straps raise the drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
 
 Scan and test mode
@@ -336,7 +337,7 @@ Scan and test mode
 
 The block has full scan with ``sg13g2_sdfrbp`` flip-flops in nine chains, stitched by location after
 placement. Chains 0 to 7 are in the ``clk`` domain with 889 or 890 flip-flops each, and chain 8 is in
-the ``ring_clk`` domain with 110 (7,223 in all). The RTL leaves ``scan_in`` unread and drives ``scan_out`` low, so
+the ``ring_clk`` domain with 110 (7,226 in all). The RTL leaves ``scan_in`` unread and drives ``scan_out`` low, so
 only the netlist view has the chains. The flow writes each chain's order to
 ``build/flow/reports/scan_chains.txt``.
 
@@ -437,8 +438,8 @@ What the views leave out
      - Each corner comes from the one nominal extraction, not the sign-off's maximum and minimum RC,
        and the fast corner takes the SRAMs' -55 C view. Each corner's model is written in an OpenROAD
        session that loads that corner's Liberty alone, so the fast model carries the fast corner's
-       clock-to-output: in release 1.2's base the rising-edge output arcs span 1.16 to 5.76 ns
-       in the slow model, 0.73 to 3.69 ns in the typical one and 0.50 to 2.48 ns in the fast one. The models are written from the functional constraints without input drivers. There is
+       clock-to-output: in route-17's base the rising-edge output arcs span 1.17 to 5.58 ns
+       in the slow model, 0.75 to 3.57 ns in the typical one and 0.51 to 2.38 ns in the fast one. The models are written from the functional constraints without input drivers. There is
        no power or noise data.
    * - Netlist
      - No filler cells and no supply pins. Antenna diodes are included.
