@@ -459,30 +459,29 @@ Figures of the closing run
      - Base revision
      - ECO revision
    * - Run and commit
-     - route-16, ``make signoff`` from a clean checkout of 72ac804 (RTL 595a3c0)
-     - rounds 1 and 2 on route-16, in the same ``make signoff``
+     - route-17, ``make signoff`` from a clean checkout of e0a3bb4
+     - rounds 1 and 2 on route-17, in the same ``make signoff``
    * - Sign-off verdict
-     - SIGNOFF PASS, 29 checks; ``--release`` PASS, 30
-     - round 1: SIGNOFF PASS, 30 checks; revision: SIGNOFF PASS, 30 checks; ``--release`` PASS, 31
+     - SIGNOFF OPEN, 28 checks pass, the drain goal open
+     - round 1: SIGNOFF OPEN, 29 pass; revision: SIGNOFF OPEN, 29 pass; the drain goal open on both
    * - Mean ``clk`` arrival at slow and fast, hand-off SDC
-     - 2.754, 1.181 ns
+     - 2.665, 1.138 ns
      - not read
    * - SRAM clock leads
-     - 1.036 to 1.398 ns, 7 of 7 in their windows (above)
-     - 1.036 to 1.398 ns, 7 of 7
+     - 1.167 to 1.252 ns, 7 of 7 in their windows (above)
+     - 1.167 to 1.252 ns, 7 of 7
    * - Port register skew
-     - 0.352 ns slow, 0.231 ns typical, 0.155 ns fast (limit 0.5 ns)
-     - 0.351 ns slow, 0.231 ns typical, 0.155 ns fast
+     - 0.174 ns slow, 0.112 ns typical, 0.083 ns fast (limit 0.5 ns)
+     - 0.173 ns slow, 0.112 ns typical, 0.083 ns fast
    * - Worst setup and hold slack at sign-off
-     - +0.452 ns at 8.695 ns; hold +0.334 slow, +0.200 typical, +0.110 fast
-     - +0.340 ns at 8.333 ns; hold +0.333 slow, +0.200 typical, +0.110 fast
+     - +0.543 ns at 8.695 ns; hold +0.331 slow, +0.203 typical, +0.100 fast
+     - +0.242 ns at 8.333 ns; hold +0.331 slow, +0.203 typical, +0.100 fast
    * - Static IR drop and workload power
-     - 0.027% (``VSS``), 0.033% (``VDD``), 9.81 mW
-     - 0.028% (``VSS``), 0.035% (``VDD``), 10.22 mW
+     - 0.029% (``VSS``), 0.025% (``VDD``), 12.02 mW
+     - 0.030% (``VSS``), 0.026% (``VDD``), 12.53 mW
    * - Idle power, own check (limit 15%)
-     - 12.3%
-     - 12.3%
+     - 13.2%
+     - 13.2%
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
-     - 53 of 64,166 (0.083%) by ``make check-eco-allowance``, which leaves out one antenna diode that
-       round 1 added (54 with it, 0.084%)
+     - 18 of 64,400 (0.028%) by ``make check-eco-allowance``

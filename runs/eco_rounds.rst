@@ -753,3 +753,42 @@ The own checks passed on both rounds: idle power 12.3%, paced spreader 12.7% (st
 no limit), scan 9 of 9 chains, four-state, strobe 4 cycles, and all seven SRAM clock leads in their
 windows (1.036 to 1.398 ns). ``signoff run --release`` on the revision of the same build, with ``signoff/pending`` empty and route-16's
 rows recorded, gave SIGNOFF PASS with 31 checks; round 1 was not run with ``--release``.
+
+The rounds on route-17 (release 1.3 candidate)
+----------------------------------------------
+
+Route-17 is one ``make signoff`` of e0a3bb4, whose RTL mends four defects of release 1.2, so its base
+is a new layout (runs document Releases, section Release 1.3 candidate). At 8.333 ns the base missed by
+0.026 ns over 2 endpoints on the flow's extraction. Round 1 resized 4 weak drivers (one stage of
+1.085 ns on a ``sg13g2_nor3_1``) and the resizer 7 more cells, 11 resized and 7 moved in all, to
++0.120 ns. After its detailed route the wire-step search found one 0.175 um step in a clock trunk net of
+``u_cg_input`` and routed that net again; none was left. Round 2 found no hold cell on a setup path and
+changed no cell (+0.125 ns). ``make check-eco-allowance`` summed 18 cells (0.028% of 64,400).
+
+.. list-table:: Sign-off of the rounds on route-17
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 (``roller_tcmux_eco_round1``)
+     - Round 2, the revision (``roller_tcmux_eco``)
+   * - Verdict
+     - SIGNOFF OPEN, 29 checks pass, drain goal open
+     - SIGNOFF OPEN with 29 checks passing and the drain goal open
+   * - Setup at 8.333 ns, slow (flow's extraction)
+     - +0.244 ns (+0.120 ns)
+     - +0.242 ns (+0.125 ns)
+   * - Hold, slow / typical / fast
+     - +0.331 / +0.203 / +0.100 ns
+     - +0.331 / +0.203 / +0.100 ns
+   * - IR drop VSS / VDD, power on the workload
+     - 0.030% / 0.026%, 12.53 mW
+     - 0.030% VSS, 0.026% VDD, 12.53 mW
+   * - DRC
+     - no marker in 4,360 s
+     - no marker (4,870 s), 12 of 12
+   * - Frozen items against the base
+     - pass
+     - pass
+
+The own checks passed on both rounds except ``make clock-report``, which failed on the TFC table's lead
+against route-14's windows and passes 7 of 7 with the windows derived from route-17 (run lead17).

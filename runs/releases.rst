@@ -12,6 +12,12 @@ no tag for either release, so each is named by its commit.
      - Commit
      - Closing run
      - Verdict
+   * - 1.3 candidate
+     - e0a3bb4 (RTL e0a3bb4)
+     - route-17
+     - not signed off: SIGNOFF OPEN on the base, on round 1 and on the ECO revision, with the drain goal
+       (9,865 cycles against 2,500) the only open item; every own check passes with the SRAM lead
+       windows derived again from route-17
    * - 1.2
      - 72ac804 (RTL 595a3c0)
      - route-16
@@ -31,10 +37,171 @@ no tag for either release, so each is named by its commit.
      - route-9
      - not signed off: SIGNOFF PASS on both revisions, but idle power fails (19.4% against 15%)
 
-``runs/signoff.csv`` holds route-16's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
-``roller_tcmux_eco``, written by its sign-offs with ``--record``. Route-12's figures (release 1.1) are in
-the file at 3c3612d and on this page. Release 1.0's figures stand on this page and in the records of its
+``runs/signoff.csv`` holds route-17's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
+``roller_tcmux_eco``, written by its sign-offs with ``--record``. Route-16's figures (release 1.2) are in
+the file at 5a8c99b, route-12's (release 1.1) at 3c3612d, and both on this page. Release 1.0's figures stand on this page and in the records of its
 runs.
+
+Release 1.3 candidate (route-17)
+--------------------------------
+
+Release 1.3 mends four defects of release 1.2's RTL (595a3c0), each with a check of its own in ``make
+check-defects`` that fails on 595a3c0 (verification, section Defect checks):
+
+- A clearing CTRL write took effect on the edge on which a header offered under ``mac_tready`` could be
+  transferred, which left the message open with ENABLE low. The pending value now waits for
+  ``mac_tready`` low as well (42cada9).
+- The registers at the TFC macro's enables, address, data and BIST pins were cleared asynchronously by
+  the core reset, inside the macro's window. A hold that follows the synchronized core reset through two
+  flops (``tcmux_reset_hold``) now clears them on clock edges, and the input, configuration and table
+  gates stay open while it does (42cada9).
+- A strobe that found no frame set FRAME_MISSED while ENABLE was low (42cada9).
+- A buffer that a strobe or the start of BIST cut was freed as cut while the output unit could still
+  hand over its last pair with ``spr_last``. The buffer now waits in a Stop state for the output unit's
+  answer (42cada9 for the strobe, e0a3bb4 for BIST).
+
+The bench workload also changed (854f3ea, 1248b79): the locked testbench takes the drain over every
+frame, and the workload ends with the frame that gives one engine the most input positions that the
+bank allows, 9,865 cycles at two engines against the goal of 2,500. ``signoff/pending`` lists that
+goal, so no sign-off of this release can read PASS.
+
+Route-17 is one ``make signoff`` from a clean checkout of e0a3bb4 with an empty build folder, at 8
+threads on 15 cores, started at 00:57 UTC. Three earlier starts of route-17 (on 42cada9, 854f3ea and
+1248b79, from 00:11 UTC) were stopped in synthesis, placement and detailed routing when the workload
+and the BIST cut changed, and left nothing that this record uses. The flow built the base to GDS and
+views by 01:55 UTC and the two ECO rounds by about 02:30, and then ran the three sign-offs with
+``--record`` and the own checks. ``make signoff`` ended at 04:24 UTC, after 3 h 27 min 39 s, with exit 2,
+because ``make clock-report`` failed on all three databases (below). Memory peaked at 32.4 GB used of
+47 GB (``free`` sampled every 60 s beside the run).
+
+The base's sign-off with ``--record`` gave SIGNOFF OPEN with 28 checks passing, DRC clean in 4,184 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4184 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_drain_cycles: 9865 (at most 2500) [open: 9,865 cycles at two engines against 2,500: ...]
+   SIGNOFF OPEN roller_tcmux (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Its other figures: setup +0.543 ns at 8.695 ns (+0.336 ns on the flow's extraction), hold +0.331 /
++0.203 / +0.100 ns, port register skew 0.174 / 0.112 / 0.083 ns, typical clock slew 127.44 ps, IR drop
+0.029% on VSS and 0.025% on VDD, 12.02 mW on the workload, LVS 12 of 12, gate level 24 of 24, coverage
+98.2% of lines and 97.7% of branches, mutants 93.3% (28 of 30, 2 proved equivalent) and 100% in the
+control logic. The two survivors change nothing at a port: ``engines_busy`` stuck at 1, as before, and
+the multiplexer's ``drain_cycles`` without a reset, which the configuration unit's DRAIN register, itself
+reset, reads only after a build has loaded it. The lines that the bench leaves uncovered include the
+Stop state's last-pair branches, which only ``make check-defects`` reaches.
+
+Round 1 (``roller_tcmux_eco_round1``) resized 4 weak drivers and the resizer 7 more cells (11 resized,
+7 moved, 33 nets), from -0.026 ns over 2 endpoints to +0.120 ns at 8.333 ns on the flow's extraction;
+the wire-step search found one 0.175 um step in a clock trunk net after its route and routed it again.
+Its sign-off gave SIGNOFF OPEN with 29 checks passing: setup +0.244 ns, hold +0.331 / +0.203 /
++0.100 ns, port register skew 0.174 ns, IR drop 0.030% / 0.026%, 12.53 mW, DRC clean in 4,360 s. Round
+2 found no hold cell on a setup path to lighten and changed no cell (+0.125 ns on the flow's extraction).
+The revision's sign-off (``roller_tcmux_eco``) gave SIGNOFF OPEN with 29 checks passing and the drain goal open: setup +0.242 ns at 8.333 ns, hold
++0.331 / +0.203 / +0.100 ns, port register skew 0.173 / 0.112 / 0.083 ns, clock slew 127.44 ps, IR drop 0.030% on VSS and 0.026% on VDD, 12.53 mW, DRC clean in 4,870 s, LVS 12 of 12, and the frozen
+items unchanged against the base. It waited 32
+minutes at the memory gate. ``make check-eco-allowance`` counted 18 cells added, resized or moved over
+both rounds (0.028% of 64,400), with the frozen check passing on each round.
+
+Own checks on the base, on round 1 and on the revision: floorplan (no failure), scan 9 of 9 chains,
+four-state, strobe 4 cycles, drain 9,865 cycles, idle power 13.2% and paced spreader 13.6% (stalled
+encoder 78.7%, no limit), each with its self-test. ``make clock-report`` failed on all three:
+
+.. code-block:: text
+
+   u_tfc.u_ram.u_macro    tfc_clk                 206      2.989      1.799    1.189   1.27 to 2.95  fail
+   6 of 7 SRAM clock leads are within their windows.
+   clock_report: FAIL, SRAM clock lead outside its window for u_tfc.u_ram.u_macro
+
+The window came from route-14's slacks, where the TFC table's ``A_DIN[1]`` kept 0.115 ns of fast-corner
+hold at a lead of 1.428 ns. Run lead17 derived the windows again (``make lead-windows``) from route-17's
+round 2 on the sign-off's slow and fast extraction (``signoff run --only parasitics``): the TFC
+table's window is now 1.06 to 2.58 ns, bounded by 0.114 ns of hold on ``A_DIN[42]`` at a lead of
+1.210 ns, and the common window 1.06 to 2.43 ns (1efff40). ``make clock-report`` with these windows,
+run from the main checkout on route-17's three databases, passes 7 of 7 on each (1.167 to 1.252 ns).
+The windows rest on the slacks of the layout that they then check.
+
+``signoff run --release`` was not run: it allows nothing open, and the drain goal is open.
+
+.. list-table:: Release 1.3 candidate (route-17) against release 1.2 (route-16)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.3 candidate, base
+     - 1.3 candidate, ECO revision
+     - 1.2, base
+     - 1.2, ECO revision
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - OPEN, 28 checks pass, drain goal open
+     - SIGNOFF OPEN with 29 checks passing and the drain goal open (round 1: OPEN, 29 pass)
+     - PASS, 29 checks; ``--release`` PASS, 30
+     - PASS, 30 checks; ``--release`` PASS, 31
+   * - Worst-case frame drain at two engines
+     - 2,500 cycles
+     - 9,865 cycles
+     - 9,865 cycles
+     - 2,408 cycles over repeated frames only
+     - the same
+   * - Cells after routing, fill aside; after synthesis
+     - none; 1.5 times the plan
+     - 64,400; 105,561
+     - 64,400; the same netlist
+     - 64,166; 104,046
+     - 64,167; the same netlist
+   * - Setup (8.695 ns base, 8.333 ns revision)
+     - no negative slack
+     - +0.543 ns
+     - +0.242 ns
+     - +0.452 ns
+     - +0.340 ns
+   * - Hold, slow / typical / fast
+     - no negative slack
+     - +0.331 / +0.203 / +0.100 ns
+     - +0.331 / +0.203 / +0.100 ns
+     - +0.334 / +0.200 / +0.110 ns
+     - +0.333 / +0.200 / +0.110 ns
+   * - Port register skew, slow / typical / fast; clock slew, typical
+     - 0.5 ns; 150 ps
+     - 0.174 / 0.112 / 0.083 ns; 127.44 ps
+     - 0.173 / 0.112 / 0.083 ns; 127.44 ps
+     - 0.352 / 0.231 / 0.155 ns; 111.96 ps
+     - 0.351 / 0.231 / 0.155 ns; 111.96 ps
+   * - IR drop, VSS / VDD; power on the workload
+     - 3%; none
+     - 0.029% / 0.025%; 12.02 mW
+     - 0.030% VSS, 0.026% VDD; 12.53 mW
+     - 0.027% / 0.033%; 9.81 mW
+     - 0.028% / 0.035%; 10.22 mW
+   * - Idle power, between frames / spreader paced at SF 4
+     - 15%
+     - 13.2% / 13.6%
+     - 13.2% / 13.6%
+     - 12.3% / 12.7%
+     - 12.3% / 12.7%
+   * - ECO cells added, resized or moved
+     - 5% of the base's
+     - not applicable
+     - 18 of 64,400 (0.028%)
+     - not applicable
+     - 53 of 64,166 (0.083%)
+   * - DRC, LVS
+     - clean
+     - no marker in 4,184 s, 12 of 12
+     - no marker (4,870 s), 12 of 12
+     - no marker in 5,381 s, 12 of 12
+     - no marker in 5,712 s, 12 of 12
+   * - Coverage, lines / branches; mutants, all / control logic
+     - 90%; 85% / 70%
+     - 98.2% / 97.7%; 93.3% / 100%
+     - the same
+     - 98.4% / 97.8%; 96.7% / 100%
+     - the same
+
+The power and idle figures moved with the workload, whose busy window now holds uncoded repeated frames
+and a different build; they are not a change of the layout's power.
 
 Release 1.2 (route-16)
 ----------------------

@@ -135,3 +135,7 @@ stepfix,72ac804 on route-15's routed database (make eco on a copy),2004.00x1432.
 route-16,72ac804 (RTL 595a3c0),2004.00x1432.62,make signoff from a clean checkout (release 1.2),8.695,0.183,0.0,0.076,0,0,1001830,64166,58.2,"flow's extraction; 3 h 53 min 18 s at 8 threads, exit 0, memory peak 37.6 GB; ECO stage's step search dropped _052791_ and _006147_ and found no step after its route; sign-off: SIGNOFF PASS (29 checks; --release 30 on 72ac804), setup +0.452 ns, hold +0.110 ns fast, port skew 0.352 ns, clock slew 111.96 ps, IR 0.033%, 9.81 mW, DRC 5381 s; hand-off Liberty, SDC, LEF and netlist equal route-15's; idle power 12.3%, paced 12.7%, leads 7 of 7"
 eco16-r1,round 1 of 72ac804 on route-16,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.088,0.0,0.077,0,0,,,58.2,"as eco15-r1: 37 cells and 94 nets changed, one antenna diode added; no wire step; sign-off as roller_tcmux_eco_round1: SIGNOFF PASS (30 checks), setup +0.313 ns, hold +0.110 ns, DRC 5273 s; idle power 12.3%, paced 12.7%"
 eco16-r2,round 2 of 72ac804 on eco16-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.143,0.0,0.077,0,0,,,58.2,"as eco15-r2: 1 cell resized; allowance 53 cells (0.083%, the diode of round 1 left out); sign-off as roller_tcmux_eco: SIGNOFF PASS (30 checks; --release 31 on b39d32d), setup +0.340 ns, hold +0.110 ns, port skew 0.351 ns, IR 0.035%, 10.22 mW, DRC 5712 s; idle power 12.3%, paced 12.7%, leads 7 of 7"
+route-17,e0a3bb4 (RTL e0a3bb4),2004.00x1432.62,make signoff from a clean checkout (release 1.3 candidate),8.695,0.336,0.0,0.066,0,0,1000204,64400,58.2,"flow's extraction; global route +0.17 ns, no overflow; 3 h 27 min 39 s at 8 threads, exit 2 (make clock-report failed on the TFC lead against route-14's windows), memory peak 32.4 GB; sign-off: SIGNOFF OPEN (28 pass, drain goal open at 9865 cycles), setup +0.543 ns, hold +0.100 ns fast, port skew 0.174 ns, clock slew 127.44 ps, IR 0.029%, 12.02 mW, DRC 4184 s; idle 13.2%, paced 13.6%; three earlier starts (42cada9, 854f3ea, 1248b79) stopped"
+eco17-r1,round 1 of e0a3bb4 on route-17,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.120,0.0,0.067,0,0,,,58.2,"from -0.026 ns over 2 endpoints; 4 weak drivers resized, 11 resized and 7 moved in all, 33 nets; one wire step in a clock trunk net of u_cg_input routed again; sign-off as roller_tcmux_eco_round1: SIGNOFF OPEN (29 pass, drain goal open), setup +0.244 ns, hold +0.100 ns, DRC 4360 s; idle 13.2%, paced 13.6%"
+eco17-r2,round 2 of e0a3bb4 on eco17-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.125,0.0,0.066,0,0,,,58.2,"no cell changed; allowance 18 cells (0.028%); sign-off as roller_tcmux_eco: SIGNOFF OPEN (29 pass, drain goal open), setup +0.242 ns, hold +0.100 ns, port skew 0.173 ns, IR 0.030%, 12.53 mW, DRC 4870 s, LVS 12 of 12, frozen pass"
+lead17,1efff40 on route-17's round 2,2004.00x1432.62,SRAM lead windows (make lead-windows) on the sign-off's extraction,8.333,,,,,,,,,"TFC table window 1.06 to 2.58 ns (0.114 ns fast hold on A_DIN[42] at a lead of 1.210 ns), common window 1.06 to 2.43 ns; make clock-report with these windows passes 7 of 7 on route-17's base, round 1 and revision (1.167 to 1.252 ns)"
