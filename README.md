@@ -146,8 +146,8 @@ records are in [Releases](runs/releases.rst), section Release 1.3 candidate.
 | `make unit-test`, `make unit-test-selftest` | The rate-matching core alone at one to four engines against the model's second-interleaver rows, with its build and drain cycles, and its self-test on perturbed parameter units and bad case files |
 | `make vectors`, `make bench` | The testbench vectors from `tests/cases/`, and the testbench on the RTL through the sign-off command |
 
-CI calls `.ci/run`, which installs what it uses and runs `make ci`. `make ci` took 11 min 58 s on the
-tree of 80f6df7, with the sign-off's function checks and the flow at 4 jobs beside a layout run. Each flow stage reruns only when the content of its inputs changes.
+CI calls `.ci/run`, which installs what it uses and runs `make ci`. It took 13 min 35 s with an empty
+HOME on the tree of 1edd001. Each flow stage reruns only when the content of its inputs changes.
 
 To rebuild a release, check out its commit into a folder of its own, make `build` an empty folder (or a
 link to one on a disk with room), set `PDK_ROOT`, and run `make signoff`. It runs at 8 threads
