@@ -346,6 +346,7 @@ module roller_tcmux #(
     .clk               (clk),
     .response_clk      (config_clk),
     .rst_n             (rst_sync_n),
+    .rst_hold_n        (rst_hold_n),
     .ring_reset_core_n (ring_reset_core_n),
     .reg_request       (reg_request),
     .reg_read          (reg_read),

@@ -68,10 +68,11 @@ module tcmux_bist_if (
     end
   end
 
-  // The block reaches the TFC macro's enables, so the core reset clears it only through the hold, on a clock edge
+  // The block reaches the TFC macro's enables, so the core reset acts on it only through the hold, on a clock
+  // edge. During the hold it follows the port, so that it is high from the release for as long as bist_en is.
   always_ff @(posedge clk) begin
     if (!rst_hold_n) begin
-      func_block_q <= 1'b0;
+      func_block_q <= bist_en;
     end else begin
       func_block_q <= bist_en || bist_en_q || mode_second_q || mode_third_q || mode_after_q;
     end

@@ -163,21 +163,28 @@ module tcmux_config (
   end
 
   // Answer the ring
+  // The done flag decides, with the ring's request, whether the table access registers start an access, so
+  // the core reset clears it only through the hold, on a clock edge. The answer's status and data reach
+  // no table pin and keep the asynchronous reset.
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
+      reg_done_q <= 1'b0;
+    end else begin
+      reg_done_q <= (tfc_request_q && tfc_done) || (!tfc_request_q && access && !tfc_start);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_done_q    <= 1'b0;
       reg_status_q  <= STATUS_DONE;
       reg_rdata_q   <= '0;
     end else begin
-      reg_done_q <= 1'b0;
       if (tfc_request_q) begin
         if (tfc_done) begin
-          reg_done_q    <= 1'b1;
           reg_status_q  <= STATUS_DONE;
           reg_rdata_q   <= tfc_write_q ? reg_wdata : tfc_rdata[31:0];
         end
       end else if (access && !tfc_start) begin
-        reg_done_q   <= 1'b1;
         reg_status_q <= access_status;
         reg_rdata_q  <= read_value;
       end

@@ -11,6 +11,7 @@ module tcmux_ring_node (
   input  logic        clk,
   input  logic        response_clk,
   input  logic        rst_n,
+  input  logic        rst_hold_n,
   input  logic        ring_reset_core_n,
   output logic        reg_request,
   output logic        reg_read,
@@ -53,6 +54,7 @@ module tcmux_ring_node (
   logic        core_ready_q;
 
   // Core domain
+  logic        req_meta_q;
   logic        req_toggle_core;
   logic        ack_toggle_q;
   logic [1:0]  load_count_q;
@@ -215,18 +217,19 @@ module tcmux_ring_node (
   );
 
   // Bring the request toggle into the core domain
-  tcmux_sync #(.WIDTH(1)) u_req_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .async_in (req_toggle_q),
-    .sync_out (req_toggle_core)
-  );
+  // The core side of the crossing decides whether the registers start an access, and so whether the TFC
+  // table starts a write. Its registers therefore take the core reset only through the hold, on a clock
+  // edge, and the two synchronizer flops keep no reset: the acknowledge is reloaded from them after a reset.
+  always_ff @(posedge clk) begin
+    req_meta_q      <= req_toggle_q;
+    req_toggle_core <= req_meta_q;
+  end
 
   // Reload the acknowledge after either reset
   // The acknowledge follows the synchronized request until three cycles after a reset ends, which covers
   // the refill of the request synchronizer.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
       load_count_q <= 2'd3;
     end else if (!ring_reset_core_n) begin
       load_count_q <= 2'd3;
@@ -237,8 +240,8 @@ module tcmux_ring_node (
 
   // Hand the request to the registers
   // An access still running when a reset ends must not flip the reloaded acknowledge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
       ack_toggle_q    <= 1'b0;
       reg_request_q   <= 1'b0;
       request_stale_q <= 1'b0;
