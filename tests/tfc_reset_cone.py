@@ -20,6 +20,20 @@ MACRO_TYPE = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 MACRO_PATH = "u_tfc.u_ram.u_macro"
 CLOCK_PINS = ("A_CLK", "A_BIST_CLK")
 CORE_RESET_PORT = "rst_n"
+
+# Registers that start or shape a table write, and the register levels behind them that must not see the
+# core reset assert asynchronously. The hold clears these registers on the second or third edge after the
+# reset asserts, so a value taken up to three levels back on the reset's edge could still reach the macro.
+WRITE_REGISTERS = ("u_config.tfc_request_q", "u_config.tfc_write_q", "u_config.tfc_index_q",
+                   "u_config.tfc_low_q", "u_config.tfc_high_q")
+WRITE_LEVELS = 3
+CLOCK_PIN = "CLK"
+
+# Sources left out of the walk
+# The hold's own flops sample the core reset by design. The table's read data enters tfc_high_q only when a
+# read ends, and a write start loads tfc_high_q from the ring's data on its own edge, so it never reaches a write.
+HOLD_PREFIX = "u_frame_seq.u_core_hold."
+READ_DATA_REGISTER = "u_tfc.u_ram.rdata_q"
 YOSYS_TIMEOUT_S = 600
 
 # Asynchronous controls of the Yosys register cells, by cell type
@@ -30,6 +44,7 @@ ASYNC_PINS = {
 }
 STATE_TYPES = set(ASYNC_PINS) | {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$dlatch", "$ff"}
 MEMORY_PREFIX = "$mem"
+DRIVER_PREFIX = "$driver$"
 
 
 def say(message):
@@ -55,7 +70,9 @@ def run_yosys(root, folder):
     commands = [f"read_liberty -lib {CELL_LIBERTY}"]
     commands += [f"read_liberty -lib {path}" for path in srams]
     commands.append(f"read_slang --top {design['top']} --ignore-assertions " + " ".join(files))
-    commands += [f"hierarchy -check -top {design['top']}", "proc", "flatten", f"write_json {netlist}"]
+    # Drop the muxes that proc leaves for signals a branch does not assign, so the cones follow the logic
+    commands += [f"hierarchy -check -top {design['top']}", "proc", "flatten", "opt_expr", "opt_muxtree", "opt_clean",
+                 f"write_json {netlist}"]
     script = os.path.join(folder, "cone.ys")
     with open(script, "w") as handle:
         handle.write("\n".join(commands) + "\n")
@@ -134,6 +151,8 @@ class Netlist:
         return ports, registers, other
 
     def register_name(self, name):
+        if name.startswith(DRIVER_PREFIX):
+            return name[len(DRIVER_PREFIX):]
         cell = self.cells[name]
         bits = cell["connections"].get("Q", [])
         names = sorted({self.name_of.get(bit, "?").split("[")[0] for bit in bits if isinstance(bit, int)})
@@ -141,7 +160,8 @@ class Netlist:
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Find registers that reach the TFC macro's inputs and are cleared "
+    parser = argparse.ArgumentParser(description="Find registers that reach the TFC macro's inputs, or lie within "
+                                                 "three levels of the table write registers, and are cleared "
                                                  "asynchronously by the core reset.")
     parser.add_argument("--root", default=ROOT, help="folder holding design.json and the RTL it lists")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "deftests", "tfc_cone"))
@@ -151,7 +171,7 @@ def main():
         say("FAIL: yosys is not on PATH")
         return 1
     started = time.time()
-    say(f"reading {os.path.join(args.root, 'design.json')} with read_slang, proc and flatten")
+    say(f"reading {os.path.join(args.root, 'design.json')} with read_slang, proc, flatten and opt_muxtree")
     try:
         netlist = Netlist(run_yosys(args.root, args.work))
     except (RuntimeError, OSError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
@@ -204,6 +224,45 @@ def main():
         core_reset_registers[name] = result
         return result
 
+    # Judge the registers behind the write registers' data and enable inputs, level by level
+    by_name = {}
+    for name, cell in netlist.cells.items():
+        if cell["type"] in STATE_TYPES:
+            by_name.setdefault(netlist.register_name(name), []).append(name)
+    level = set()
+    for register in WRITE_REGISTERS:
+        if register not in by_name:
+            say(f"FAIL: write register {register} not found in the netlist")
+            return 1
+        level.update(by_name[register])
+    say(f"walking {WRITE_LEVELS} register levels behind {len(WRITE_REGISTERS)} write registers "
+        f"({len(level)} cells)")
+    seen = set(level)
+    write_offenders = []
+    for depth in range(1, WRITE_LEVELS + 1):
+        sources = set()
+        for name in level:
+            cell = netlist.cells[name]
+            skip = {CLOCK_PIN} | set(ASYNC_PINS.get(cell["type"], ()))
+            bits = [bit for pin, pin_bits in netlist.inputs_of(name).items() if pin not in skip for bit in pin_bits]
+            _, registers, _ = netlist.cone(bits)
+            sources.update(registers)
+        level = sources - seen
+        seen |= level
+        left_out = {name for name in level if netlist.register_name(name).startswith(HOLD_PREFIX)
+                    or netlist.register_name(name) == READ_DATA_REGISTER}
+        for name in sorted(left_out):
+            say(f"  level {depth}: {netlist.register_name(name)} left out of the walk")
+        level -= left_out
+        cleared = sorted(netlist.register_name(name) for name in level if from_core_reset(name))
+        say(f"  level {depth}: {len(level)} new register cells, {len(cleared)} cleared asynchronously by the "
+            f"core reset")
+        for register in cleared:
+            write_offenders.append((depth, register))
+            say(f"    core reset clears {register} asynchronously, {depth} level(s) behind a write register")
+        if not level:
+            break
+
     offenders = []
     asynchronous = 0
     for name, pins_reached in reached.items():
@@ -213,15 +272,24 @@ def main():
             offenders.append((netlist.register_name(name), netlist.cells[name]["type"], sorted(pins_reached)))
     say(f"{asynchronous} of them have an asynchronous reset or set")
 
+    failed = False
     if offenders:
         for register, kind, pins_reached in sorted(offenders):
             say(f"  core reset clears {register} ({kind}) asynchronously, reaching {' '.join(pins_reached)}")
         say(f"FAIL: {len(offenders)} registers in the cone of the TFC macro's inputs are cleared asynchronously "
             f"by the core reset")
-        return 1
-    say(f"PASS: none of the {len(reached)} registers behind the TFC macro's inputs is cleared asynchronously by "
-        f"the core reset")
-    return 0
+        failed = True
+    else:
+        say(f"PASS: none of the {len(reached)} registers behind the TFC macro's inputs is cleared asynchronously "
+            f"by the core reset")
+    if write_offenders:
+        say(f"FAIL: {len(write_offenders)} registers within {WRITE_LEVELS} levels of the table write registers "
+            f"are cleared asynchronously by the core reset")
+        failed = True
+    else:
+        say(f"PASS: no register within {WRITE_LEVELS} levels of the table write registers is cleared "
+            f"asynchronously by the core reset")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
