@@ -386,7 +386,8 @@ frame-timing:
 	$(PYTHON) tests/frame_timing.py
 
 # Run the checks of the deferred CTRL disable, the TFC macro inputs under core reset, the strobe while
-# disabled and the cut of a frame whose last pair was taken, at two and four engines
+# disabled, the cut of a frame whose last pair was taken and a core reset released in BIST, at two and
+# four engines
 .PHONY: check-defects
 check-defects:
 	$(PYTHON) tests/defect_checks.py

@@ -526,11 +526,12 @@ Weaknesses
 Defect checks
 -------------
 
-``make check-defects`` (``tests/defect_checks.py``, about 40 s) runs five checks at two and four engines,
-each written for a defect of release 1.2 (RTL 595a3c0) and shown to fail on that RTL. Four run in
+``make check-defects`` (``tests/defect_checks.py``, about 45 s) runs six checks at two and four engines,
+each written for a defect and shown to fail on the RTL that had it (595a3c0 of release 1.2, or e0a3bb4
+of the release 1.3 candidate). Five run in
 ``tcmux_defect_tb`` (``tests/defect_tb.sv``), a Verilator testbench of the block that reuses the ring
 master and the encoder of ``tb/`` and has its own MAC driver, which offers a header in an exact cycle,
-and its own spreader recorder, which logs every pair without stopping the run. The fifth is a check of
+and its own spreader recorder, which logs every pair without stopping the run. The sixth is a check of
 the structure in Yosys (``tests/tfc_reset_cone.py``).
 
 .. list-table::
@@ -548,11 +549,15 @@ the structure in Yosys (``tests/tfc_reset_cone.py``).
      - Fails with the header offered in the cycle after the access: 1 of 21 words taken, then ENABLE 0
        and ``mac_tready`` low
    * - TFC reset cone
-     - The RTL as Yosys reads it, flattened
+     - The RTL as Yosys reads it, flattened, with the muxes of unassigned signals removed
      - No register whose output reaches a pin of the TFC macro other than its clocks through logic alone
-       has an asynchronous control from the core reset, and the search finds the macro, its pins and at
-       least one register
-     - Fails: 20 of 20 registers in the cone are cleared asynchronously
+       has an asynchronous control from the core reset, and none lies within three register levels of
+       the data and enable inputs of the table write registers (``tfc_request_q``, ``tfc_write_q``,
+       ``tfc_index_q``, ``tfc_low_q`` and ``tfc_high_q`` of ``tcmux_config``). The search must find the
+       macro, its pins, each write register and at least one register.
+     - Fails: 20 of 20 registers in the cone and 14 within three levels are cleared asynchronously. On
+       e0a3bb4 the second part fails with 7 (``reg_done_q``, ``reg_request_q`` and the core half of the
+       ring crossing behind them).
    * - ``strobe_disabled``
      - Strobes with no frame and ENABLE low, after a core reset and after a clearing write with STATUS
        cleared
@@ -573,6 +578,15 @@ the structure in Yosys (``tests/tfc_reset_cone.py``).
        taken after the rise and one cut frame
      - Fails in 6 of 39 trials: last pair taken on the second or third edge after the rise, FRAMES
        unchanged and STATUS 0x2
+   * - ``reset_bist``
+     - ``bist_en`` raised with no frame, then a core reset of 3, 7 or 12 edges released 1.0, 4.3 or
+       7.7 ns after an edge with ``bist_en`` still high. The encoder returns the marker two cycles after
+       it takes it. Each trial ends with ``bist_en`` low and a second core reset.
+     - ``enc_rx_ready`` is low and no ``enc_rx`` word is taken on every edge from the reset until 40
+       edges after the release. After the second reset the marker goes out, its return is taken and
+       ``enc_rx_ready`` rises. Every trial sends the marker during BIST and has its return offered.
+     - Fails in 9 of 9 trials: ``enc_rx_ready`` high on the fourth edge after the release. On e0a3bb4
+       it is high on edges 4 to 6 and the marker's return is taken on edge 6.
 
 Five edges is the shortest hold in which the BIST port can accept a request, because requests are
 ignored for four cycles after the rise. The RTL of 42cada9, which mended the strobe case only, passes
@@ -584,11 +598,18 @@ check fails when Yosys fails or the search finds nothing. Their weaknesses:
 - ``disable_header`` uses an idle block with one message. A clearing write during a build or a send, and
   a second clearing write that replaces a pending one, are not covered. The offsets before the access are
   placed from the latency of earlier trials and printed as measured.
-- The cone check reads the RTL, not the synthesized netlist, and does not look at the ring reset.
+- The cone check reads the RTL, not the synthesized netlist, and does not look at the ring reset. Its
+  walk behind the write registers stops after three levels, the most that the hold's timing allows a
+  value taken on the reset's edge to travel, and it leaves out the hold's flops and the table's read data
+  register by name. The bound and the two exclusions are argued from the structure, and no simulation
+  asserts a reset inside the macro's window.
 - ``cut_last`` and ``cut_bist`` hold the last pair back for at most three cycles, so a long backlog
   behind a slow spreader is not covered.
 - ``cut_bist`` enters BIST only while one frame is in Send, with no frame waiting or being built, and
   makes no BIST access. A strobe cut that BIST meets while the buffer is in Stop is not covered.
+- ``reset_bist`` watches the encoder ports only while ``bist_en`` is high. The two cycles after
+  ``bist_en`` falls are exercised only by the normal start after the second reset, and the wrappers'
+  functional block is not observed directly.
 
 Rate-matching core
 ------------------

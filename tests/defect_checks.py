@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Checks of the deferred disable, TFC reset cone, idle strobe and cut frames
+# Checks of the deferred disable, TFC reset cone, idle strobe, cut frames and reset in BIST
 
 import argparse
 import json
@@ -33,6 +33,7 @@ ITEMS = {
     3: ("strobe while ENABLE is low", "strobe_disabled"),
     4: ("last pair taken after a cutting strobe", "cut_last"),
     5: ("last pair taken after BIST entry", "cut_bist"),
+    6: ("core reset released while bist_en is high", "reset_bist"),
 }
 
 CHECK_LINE = re.compile(r"^CHECK (.+?): (PASS|FAIL)(.*)$")

@@ -14,6 +14,10 @@ module tcmux_defect_tb #(
   localparam int BIST_RECOVERY = 20;
   localparam int BIST_LATE = 600;
   localparam int PRELOAD_WAIT = 100;
+  localparam int BIST_LEAD = 10;
+  localparam int WATCH_EDGES = 40;
+  localparam logic [15:0] MARKER_USER = 16'h80FF;
+  localparam logic [7:0] MARKER_BACK_USER = 8'hFF;
   localparam logic [15:0] READY_ALWAYS = 16'hFFFF;
   localparam logic [15:0] READY_TWO_IN_THREE = 16'b1011_0110_1101_1011;
   localparam logic [15:0] READY_ONE_IN_FOUR = 16'b1000_1000_1000_1000;
@@ -162,6 +166,22 @@ module tcmux_defect_tb #(
   longint launch_cycle = -1;
   int launch_words = 0;
 
+  // Encoder port watch, edges after the release counted from 1
+  bit port_watch = 1'b0;
+  bit own_ready_check = 1'b0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  int bist_edges = 0;
+  int ready_edges = 0;
+  int first_ready = -1;
+  int last_ready = -1;
+  int offered_edges = 0;
+  int first_offered = -1;
+  int taken_words = 0;
+  int first_taken = -1;
+  int marker_taken = -1;
+  int marker_sent = -1;
+
   // Spreader records, one for each cycle with spr_valid high
   typedef struct {
     longint cycle;
@@ -200,8 +220,51 @@ module tcmux_defect_tb #(
     end
   end
 
+  // Leave enc_rx_ready to the reset_bist run while it checks the port itself, so that a failure names every
+  // edge in a check line instead of stopping the run at the first one.
   always @(negedge clk) begin
-    u_encoder.rx_allowed = release_age >= 3;
+    u_encoder.rx_allowed = release_age >= 3 || own_ready_check;
+  end
+
+  // Count what the encoder ports do on each watched edge
+  always @(posedge clk) begin
+    int number;
+
+    if (port_watch) begin
+      if (rst_n) begin
+        release_edges = release_edges + 1;
+      end else begin
+        reset_edges = reset_edges + 1;
+      end
+      number = rst_n ? release_edges : 0;
+      bist_edges = bist_edges + int'(bist_en);
+      if (enc_rx_ready !== 1'b0) begin
+        ready_edges = ready_edges + 1;
+        if (first_ready < 0) begin
+          first_ready = number;
+        end
+        last_ready = number;
+      end
+      if (enc_rx_valid && rst_n) begin
+        offered_edges = offered_edges + 1;
+        if (first_offered < 0) begin
+          first_offered = number;
+        end
+      end
+      if (enc_rx_valid && enc_rx_ready) begin
+        taken_words = taken_words + 1;
+        if (first_taken < 0) begin
+          first_taken = number;
+        end
+        if (enc_rx_user == MARKER_BACK_USER && enc_rx_last && marker_taken < 0) begin
+          marker_taken = number;
+        end
+      end
+      if (enc_tx_valid && enc_tx_ready && enc_tx_last && enc_tx_user == MARKER_USER && enc_tx_data == '0
+          && marker_sent < 0) begin
+        marker_sent = number;
+      end
+    end
   end
 
   // Drive the MAC words up to the limit, holding each until it is taken
@@ -982,6 +1045,146 @@ module tcmux_defect_tb #(
     bist_sweep(-6, 8, READY_ONE_IN_FOUR, "ready 1 in 4");
   endtask
 
+  // Clear the port watch and start it
+  task automatic open_watch();
+    reset_edges = 0;
+    release_edges = 0;
+    bist_edges = 0;
+    ready_edges = 0;
+    first_ready = -1;
+    last_ready = -1;
+    offered_edges = 0;
+    first_offered = -1;
+    taken_words = 0;
+    first_taken = -1;
+    marker_taken = -1;
+    marker_sent = -1;
+    port_watch = 1'b1;
+  endtask
+
+  // Stop the port watch a given number of edges after the release
+  task automatic close_watch(input int edges);
+    do begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end while (release_edges < edges);
+    port_watch = 1'b0;
+  endtask
+
+  function automatic string edge_name(input int number);
+    return number == 0 ? string'("in reset") : $sformatf("%0d", number);
+  endfunction
+
+  function automatic string plural(input int count, input string noun);
+    return count == 1 ? noun : {noun, "s"};
+  endfunction
+
+  // Hold the core reset over a number of edges, watching the encoder ports from its start, and release it
+  // at a phase after the last edge
+  task automatic hold_reset(input int length, input realtime phase);
+    @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b0;
+    u_encoder.cut();
+    open_watch();
+    repeat (length) @(posedge clk);
+    #(phase);
+    rst_n = 1'b1;
+  endtask
+
+  // Release a core reset while bist_en is high, then reset again after BIST
+  // The marker goes out in BIST and the encoder returns it within two cycles, which puts a word on enc_rx
+  // while enc_rx_ready must still be low. The reset after BIST shows that the port does take a marker back.
+  task automatic bist_reset_trial(input int length, input realtime phase, inout int exercised, inout int checked);
+    string name;
+    string problem;
+    bit passed;
+
+    name = $sformatf("reset_bist hold %0d release %0.3f ns", length, phase);
+
+    // Raise bist_en with no frame in the block
+    wait_cycle_start(cycle + 1);
+    bist_en = 1'b1;
+    wait_cycles(BIST_LEAD);
+
+    // Reset the core in BIST and watch the encoder ports
+    own_ready_check = 1'b1;
+    hold_reset(length, phase);
+    close_watch(WATCH_EDGES);
+    own_ready_check = 1'b0;
+    problem = "";
+    if (ready_edges != 0) begin
+      problem = $sformatf(" enc_rx_ready high on %0d %s (%s to %s after the release)", ready_edges,
+                          plural(ready_edges, "edge"), edge_name(first_ready), edge_name(last_ready));
+    end
+    if (taken_words != 0) begin
+      problem = {problem, problem == "" ? "" : ",",
+                 $sformatf(" %0d enc_rx %s taken from edge %s%s", taken_words, plural(taken_words, "word"),
+                           edge_name(first_taken), marker_taken < 0 ? string'("")
+                             : $sformatf(", the marker's return on edge %0d", marker_taken))};
+    end
+    if (bist_edges != reset_edges + release_edges) begin
+      problem = {problem, problem == "" ? "" : ",",
+                 $sformatf(" bist_en low on %0d watched edges", reset_edges + release_edges - bist_edges)};
+    end
+    passed = problem == "";
+    check(passed, name, $sformatf("%0d edges with bist_en high (%0d in reset), marker sent on edge %s, return offered on %0d %s from edge %s%s",
+                                  bist_edges, reset_edges, marker_sent < 0 ? string'("none") : edge_name(marker_sent),
+                                  offered_edges, plural(offered_edges, "edge"),
+                                  first_offered < 0 ? string'("none") : edge_name(first_offered),
+                                  passed ? string'(", enc_rx_ready low and nothing taken") : {":", problem}));
+    if (marker_sent > 0 && first_offered > marker_sent) begin
+      exercised = exercised + 1;
+    end
+    checked = checked + bist_edges;
+
+    // Leave BIST and reset the core, as the memories are undefined
+    bist_en = 1'b0;
+    wait_cycles(BIST_RECOVERY);
+    hold_reset(4, DRIVE_DELAY);
+    close_watch(WATCH_EDGES);
+    passed = marker_sent > 0 && marker_taken > marker_sent && ready_edges > 0 && u_encoder.settled();
+    check(passed, {name, ", reset after BIST"},
+          $sformatf("marker sent on edge %s, its return taken on edge %s, enc_rx_ready high from edge %s, encoder %s",
+                    marker_sent < 0 ? string'("none") : edge_name(marker_sent),
+                    marker_taken < 0 ? string'("none") : edge_name(marker_taken),
+                    first_ready < 0 ? string'("none") : edge_name(first_ready),
+                    u_encoder.settled() ? string'("settled") : string'("still waits for the marker")));
+  endtask
+
+  task automatic run_reset_bist();
+    int lengths [3] = '{3, 7, 12};
+    realtime phases [3];
+    int exercised;
+    int checked;
+    int trials;
+
+    power_up();
+    phases = '{DRIVE_DELAY, period_ns / 2.0, period_ns - DRIVE_DELAY};
+
+    // Let the marker of the power-up reset come back before BIST
+    for (int count = 0; count < POLL_LIMIT && !u_encoder.settled(); count++) begin
+      @(posedge clk);
+    end
+    if (!u_encoder.settled()) begin
+      check(1'b0, "reset_bist power-up", $sformatf("marker of the power-up reset not back after %0d cycles", POLL_LIMIT));
+      return;
+    end
+
+    exercised = 0;
+    checked = 0;
+    trials = 0;
+    foreach (lengths[length]) begin
+      foreach (phases[phase]) begin
+        bist_reset_trial(lengths[length], phases[phase], exercised, checked);
+        trials = trials + 1;
+      end
+    end
+    check(exercised == trials, "reset_bist coverage",
+          $sformatf("marker sent on enc_tx in BIST and its return offered in %0d of %0d trials, %0d edges checked with bist_en high",
+                    exercised, trials, checked));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "";
@@ -992,6 +1195,7 @@ module tcmux_defect_tb #(
       "strobe_disabled": run_strobe_disabled();
       "cut_last": run_cut_last();
       "cut_bist": run_cut_bist();
+      "reset_bist": run_reset_bist();
       default: fail($sformatf("unknown run '%s'", test));
     endcase
     if (checks == 0) begin

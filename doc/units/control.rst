@@ -205,10 +205,12 @@ The interface (section Register ring) gives the response latency that this hands
 Resets
 ~~~~~~
 
-Both resets pass through ``tcmux_reset_sync`` into both domains. While either reset is active in the
-core domain, and for three cycles after it ends, ``ack_toggle_q`` follows the synchronized request
-toggle. Three cycles cover the refill of the request synchronizer, whose flops are cleared by a core
-reset. An access that is still running when this window starts finishes, but its completion does not
+Both resets pass through ``tcmux_reset_sync`` into both domains. The core reset reaches the core half
+only through the reset hold (see the front-end note, section Resets), because the core half decides
+whether the TFC table starts an access. While the ring reset is active in the core domain or the hold is
+low, and for three cycles after, ``ack_toggle_q`` follows the synchronized request toggle. Three cycles
+cover the two synchronizer stages, whose flops have no reset, after a ring reset has cleared the request
+toggle. An access that is still running when this window starts finishes, but its completion does not
 flip the acknowledge, so no request is replayed or lost.
 
 The node samples the core reset (already synchronized into the ring domain) in one more register. A
@@ -216,8 +218,9 @@ request that is waiting to start, or whose acknowledge has not come, is answered
 as the core is seen in reset. A core reset seen while the first response byte is formed also turns the
 status into 1, because the read data may have been cleared under the capture. The node checks the
 core reset before the toggles, and sees the core in reset from the first ring edge after the reset
-asserts until three ring edges after ``rst_n`` rises. By then the core has reloaded its
-acknowledge, so the node never takes a reloaded acknowledge for a finished access. A ring reset
+asserts until three ring edges after ``rst_n`` rises, which is at least 100 ns. The core half ends its
+reload seven ``clk`` edges after ``rst_n`` rises (61 ns at 8.695 ns), so the node never takes a reloaded
+acknowledge for a finished access. A ring reset
 drops the request in flight without an answer.
 
 Registers

@@ -373,10 +373,21 @@ the synchronized core reset through two flops. These are the input unit's ``tfc_
 ``tfci_q``, the table access registers of ``tcmux_config``, the table's stage and done registers, the
 wrapper's BIST registers, ``func_block_q`` of the BIST interface and the table's gate enable. The hold
 asserts two or three cycles after the core reset and releases two cycles after it. While it is low,
-``u_cg_input``, ``u_cg_config`` and ``u_cg_tfc`` are kept open so that the clear takes effect. A table
-access that is granted before the hold clears it completes normally, so a core reset can at most write
-the entry of a TFC_HIGH write already in flight, with its own data. ``make check-defects`` checks the
-structure (no register that the core reset clears drives a pin of the TFC macro).
+``u_cg_input``, ``u_cg_config`` and ``u_cg_tfc`` are kept open so that the clear takes effect, and
+``func_block_q`` loads ``bist_en``, so that functional accesses and ``enc_rx_ready`` stay blocked from the
+release for as long as ``bist_en`` is high.
+
+The registers that decide whether the table access registers start an access are cleared through the
+hold as well: the core side of the ring crossing (``load_count_q``, ``ack_toggle_q``, ``reg_request_q``
+and ``request_stale_q``, behind a request synchronizer without reset) and ``reg_done_q`` of
+``tcmux_config``. No register within three levels of the table access registers' data and enable inputs
+changes when the core reset asserts. A value taken on that edge needs more than three edges to reach the
+table, and the hold has cleared the access registers by then. Until the hold, the access path therefore
+runs on as in normal operation, so a core reset can at most complete a TFC_HIGH write whose request had
+reached the node, with its own index and data. ``make check-defects`` checks the structure. No register
+that the core reset clears asynchronously may drive a pin of the TFC macro or lie within those three
+levels. The hold's own flops and the table's read data register are left out of the walk, because the
+read data enter ``tfc_high_q`` only when a read ends and a write start reloads it from the ring.
 
 Tests
 -----

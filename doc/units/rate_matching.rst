@@ -698,7 +698,9 @@ starts with this frame (CTRL MIN_SF 0, DUAL 1, PL 200, two uncoded 10 ms channel
 0 at BASE 0 with one block of 1,440 bits and RM 256, channel 1 at BASE 45 with eight blocks of 3,916
 bits and RM 1), with the frame timing probe bound into the block and ``NUM_ENGINES`` changed in a copy
 of the top module. At two and four engines, frames with N_F of 38 to 52 words drain 8 to 15 cycles
-after their groups, the longest in 9,865 cycles at two engines and 8,670 at four. The testbench's own
+after their groups, the longest in 9,865 cycles at two engines and 8,670 at four (N_F of 44 and 48
+words, whose busiest engine has one position or one group fewer than the frame in the table but a
+longer overhead). The testbench's own
 ``workload`` case ends with the frame of most positions at two engines, a turbo channel of 1,440 coded
 bits in front of an uncoded channel of 31,328 bits, which drains in 9,865 cycles at two engines.
 
