@@ -44,6 +44,22 @@ def gate_of(net):
     return None
 
 
+def first_stage(inst):
+    """Whether a flop is a synchronizer's first stage: named so, or loading straight from another clock's flop."""
+    if FIRST_STAGE.search(inst.getName()):
+        return True
+    data = inst.findITerm("D")
+    net = data.getNet() if data else None
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    if len(drivers) != 1 or drivers[0].getInst().findITerm("CLK") is None:
+        return False
+    clock = inst.findITerm("CLK").getNet()
+    source_clock = drivers[0].getInst().findITerm("CLK").getNet()
+    if clock is None or source_clock is None:
+        return False
+    return source_port(clock, through_gates=True) != source_port(source_clock, through_gates=True)
+
+
 def under_sram_gate(inst):
     """Whether a flop is clocked through the gate of an SRAM macro.
 
@@ -125,7 +141,7 @@ def main(in_path, out_path, report_path):
             # mean register arrival, over the port register skew of 0.5 ns.
             def fit_to_end(inst):
                 net = inst.findITerm("Q").getNet()
-                return (not FIRST_STAGE.search(inst.getName()) and not (net and list(net.getBTerms()))
+                return (not first_stage(inst) and not (net and list(net.getBTerms()))
                         and not under_sram_gate(inst))
             if not fit_to_end(order[-1]):
                 last = next(index for index in range(len(order) - 1, -1, -1) if fit_to_end(order[index]))
