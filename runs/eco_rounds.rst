@@ -754,8 +754,8 @@ no limit), scan 9 of 9 chains, four-state, strobe 4 cycles, and all seven SRAM c
 windows (1.036 to 1.398 ns). ``signoff run --release`` on the revision of the same build, with ``signoff/pending`` empty and route-16's
 rows recorded, gave SIGNOFF PASS with 31 checks; round 1 was not run with ``--release``.
 
-The rounds on route-17 (release 1.3 candidate)
-----------------------------------------------
+The rounds on route-17 (release 1.3, first candidate)
+-----------------------------------------------------
 
 Route-17 is one ``make signoff`` of e0a3bb4, whose RTL mends four defects of release 1.2, so its base
 is a new layout (runs document Releases, section Release 1.3 candidate). At 8.333 ns the base missed by
@@ -792,3 +792,43 @@ changed no cell (+0.125 ns). ``make check-eco-allowance`` summed 18 cells (0.028
 
 The own checks passed on both rounds except ``make clock-report``, which failed on the TFC table's lead
 against route-14's windows and passes 7 of 7 with the windows derived from route-17 (run lead17).
+
+The rounds on route-18 (release 1.3, second candidate)
+------------------------------------------------------
+
+Route-18 is one ``make signoff`` of 391d7d5, whose RTL mends two defects of the reset hold, so its base
+is a new layout (runs document Releases, section Release 1.3, second candidate). The same two round
+scripts ran on it unchanged. At 8.333 ns the base missed by 0.072 ns over 2 endpoints in the engine
+loop on the flow's extraction. Round 1 resized 2 weak drivers and the resizer more cells, 13 cells and
+38 nets changed in all, to +0.048 ns on the placement estimate and +0.011 ns after its detailed route.
+Round 2 changed 2 cells and 8 nets (+0.083 ns). ``make check-eco-allowance`` summed 18 cells (0.028% of
+64,158).
+
+.. list-table:: Sign-off of the rounds on route-18
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 (``roller_tcmux_eco_round1``)
+     - Round 2, the revision (``roller_tcmux_eco``)
+   * - Verdict
+     - SIGNOFF FAIL on ``crossings``, 28 checks pass, drain goal open
+     - SIGNOFF FAIL on ``crossings``, 28 checks pass, drain goal open
+   * - Setup at 8.333 ns, slow (flow's extraction)
+     - +0.225 ns (+0.011 ns)
+     - +0.203 ns (+0.083 ns)
+   * - Hold, slow / typical / fast
+     - +0.301 / +0.186 / +0.113 ns
+     - +0.300 / +0.186 / +0.113 ns
+   * - IR drop VSS / VDD, power on the workload
+     - 0.034% / 0.026%, 12.46 mW
+     - 0.034% / 0.026%, 12.46 mW
+   * - DRC, LVS
+     - no marker in 3,908 s, 12 of 12
+     - no marker in 3,670 s, 12 of 12
+   * - Frozen items against the base
+     - pass
+     - pass
+
+``crossings`` fails on the scan chain of the base, which the rounds do not touch (scan chain 0 ends on
+a synchronizer's first stage). The own checks passed on both rounds, with ``make clock-report`` 7 of 7
+within the windows of run lead17.

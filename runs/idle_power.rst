@@ -955,8 +955,8 @@ every one passed with route-15's figures: 12.3% in the idle window and 12.7% wit
 SF 4 (limit 15%) on all three databases. The stalled encoder after a core reset reads 77.0%, printed
 without a limit, and stays open (design review, finding 21).
 
-Release 1.3 candidate (route-17)
---------------------------------
+Release 1.3, first candidate (route-17)
+---------------------------------------
 
 Route-17 is one ``make signoff`` of e0a3bb4, a new layout of the mended RTL, with a new bench workload:
 its repeated frames now come from one uncoded channel, and its busy window (strobe 1 to the last
@@ -973,3 +973,20 @@ self-test. The stalled encoder after a core reset reads 78.7%, printed without a
 
 Route-16's 12.3% was measured on the old workload, so the two ratios differ in their busy windows as
 well as in their layouts; no run measured the old workload on route-17.
+
+Release 1.3, second candidate (route-18)
+----------------------------------------
+
+Route-18 is one ``make signoff`` of 391d7d5 on the same workload. ``make check-idle-power`` reads 12.7%
+and ``make check-paced-power`` 13.1% (limit 15%) on the base, on round 1 and on the revision, each with
+its self-test. The stalled encoder after a core reset reads 78.8%, printed without a limit.
+
+.. code-block:: text
+
+   window         ns  sequential W  combinational W    clock W    macro W    cells W
+   busy       142892    5.0300e-03       7.5600e-04 4.1300e-03 2.2000e-03 9.9000e-03
+   idle        28401    4.6000e-04       3.2800e-05 7.6900e-04 1.0800e-05 1.2592e-03
+   idle standard-cell power is 12.7% of busy (limit 15%), corner slow_1p08V_125C
+
+Against route-17 the idle window's clock power fell from 0.816 to 0.769 mW with the new clock tree;
+the busy window is the same to three figures.

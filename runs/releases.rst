@@ -12,7 +12,13 @@ no tag for either release, so each is named by its commit.
      - Commit
      - Closing run
      - Verdict
-   * - 1.3 candidate
+   * - 1.3, second candidate
+     - 391d7d5 (RTL 391d7d5)
+     - route-18
+     - not signed off: SIGNOFF FAIL on the base, on round 1 and on the ECO revision, because scan chain 0
+       ends on a synchronizer's first stage (``crossings``), mended in the flow at 2707bfc; the drain goal
+       (9,865 cycles against 2,500) is open; every own check passes
+   * - 1.3, first candidate
      - e0a3bb4 (RTL e0a3bb4)
      - route-17
      - not signed off: SIGNOFF OPEN on the base, on round 1 and on the ECO revision, with the drain goal
@@ -37,13 +43,134 @@ no tag for either release, so each is named by its commit.
      - route-9
      - not signed off: SIGNOFF PASS on both revisions, but idle power fails (19.4% against 15%)
 
-``runs/signoff.csv`` holds route-17's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
-``roller_tcmux_eco``, written by its sign-offs with ``--record``. Route-16's figures (release 1.2) are in
-the file at 5a8c99b, route-12's (release 1.1) at 3c3612d, and both on this page. Release 1.0's figures stand on this page and in the records of its
-runs.
+``runs/signoff.csv`` holds route-18's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
+``roller_tcmux_eco``, written by its sign-offs with ``--record``. Route-17's figures are in the file at
+b5082fb, route-16's (release 1.2) at 5a8c99b, route-12's (release 1.1) at 3c3612d, and all of them on
+this page. Release 1.0's figures stand on this page and in the records of its runs.
 
-Release 1.3 candidate (route-17)
---------------------------------
+Release 1.3, second candidate (route-18)
+----------------------------------------
+
+The second candidate mends two defects of the first one's RTL (e0a3bb4) at the reset hold, each with a
+check in ``make check-defects`` that fails on e0a3bb4 (verification, section Defect checks):
+
+- ``func_block_q`` was cleared to 0 for the whole hold, so after a core reset released with ``bist_en``
+  high, ``enc_rx_ready`` was high for three cycles and the marker's return was taken during BIST. It now
+  loads ``bist_en`` during the hold (check ``reset_bist``).
+- The table access registers had left the asynchronous reset, but the registers that decide whether they
+  start an access had not (``reg_request_q`` of the ring node and ``reg_done_q`` of the configuration
+  unit, and the core half of the ring crossing behind them). A core reset on the edge that starts a read
+  of the TFC table could turn it into a write of another entry. The core half and ``reg_done_q`` are now
+  cleared through the hold, and the request synchronizer has no reset (TFC reset cone check, extended to
+  three register levels behind the table write registers).
+
+Route-18 is one ``make signoff`` from a clean checkout of 391d7d5 with an empty build folder, at 8
+threads on 15 cores, started at 05:44 UTC. The base had its GDS at 06:57 and the two ECO rounds theirs by
+07:23. The base's sign-off ended at 08:08 and the revision's at 08:28. Round 1's sign-off waited 45
+minutes at the memory gate and ended at 09:10, when ``make signoff`` stopped after 3 h 25 min 35 s with
+exit 2 from the failed sign-offs. Memory peaked at 31.3 GB used of 47 GB (``free`` sampled every 60 s).
+
+The base's sign-off with ``--record`` gave SIGNOFF FAIL with 27 checks passing:
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed, 305 s
+           fail synchroniser/u_ring.req_toggle_q: u_ring.req_toggle_q to u_ring.req_meta_q: stage 1 of 2
+           (u_ring.req_meta_q) must feed one flip-flop of its own clock and nothing else, and feeds
+           scan_out[0], u_ring.req_toggle_core
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL roller_tcmux (not signed off): 27 passed; failed: crossings; open: goals
+
+391d7d5 wrote the request synchronizer's two flops in the ring node itself, without ``tcmux_sync``, so
+that they keep no reset. The scan stitcher found a synchronizer's first stage only by the name
+``meta_q``, did not see ``req_meta_q`` as one, and ended chain 0 on it. 2707bfc makes the stitcher also
+take a flop whose D comes straight from a flop of another clock root as a first stage. On route-18's
+unstitched global placement only chain 0 changes, which then ends on ``u_config.tfc_low_q[7]``. Route-18's
+three databases carry the old chain, so every sign-off of route-18 fails ``crossings``.
+
+Every other check passed on the base: setup +0.518 ns at 8.695 ns (+0.290 ns on the flow's extraction),
+hold +0.301 / +0.186 / +0.114 ns, port register skew 0.281 / 0.181 / 0.129 ns, typical clock slew
+127.96 ps, IR drop 0.033% on VSS and 0.025% on VDD, 11.95 mW on the workload, DRC clean in 3,977 s, LVS
+12 of 12, gate level 24 of 24, coverage 98.2% of lines and 97.7% of branches, mutants 96.7% and 100% in
+the control logic. The one mutant survivor is ``engines_busy`` stuck at 1, as before.
+
+Round 1 resized 2 weak drivers and the resizer more cells (13 cells and 38 nets changed in all), from
+-0.072 ns over 2 endpoints in the engine loop to +0.011 ns at 8.333 ns on the flow's extraction. Its
+sign-off (``roller_tcmux_eco_round1``) gave SIGNOFF FAIL on ``crossings`` alone, with 28 checks passing:
+setup +0.225 ns, hold +0.301 / +0.186 / +0.113 ns, port register skew 0.281 ns, IR drop 0.034% /
+0.026%, 12.46 mW, DRC clean in 3,908 s, LVS 12 of 12.
+Round 2 changed 2 cells and 8 nets (+0.083 ns on the flow's extraction). The revision's sign-off
+(``roller_tcmux_eco``) gave SIGNOFF FAIL on ``crossings`` alone, with 28 checks passing and the drain goal
+open: setup +0.203 ns at 8.333 ns, hold +0.300 / +0.186 / +0.113 ns, port register skew 0.281 / 0.181 /
+0.129 ns, clock slew 120.48 ps, IR drop 0.034% / 0.026%, 12.46 mW, DRC clean in 3,670 s, LVS 12 of 12,
+frozen items unchanged. ``make check-eco-allowance`` counted 18 cells added, resized or moved over both
+rounds (0.028% of 64,158).
+
+Own checks on the base, on round 1 and on the revision all passed: floorplan, scan 9 of 9 chains,
+four-state, strobe 4 cycles, drain 9,865 cycles, idle power 12.7%, paced spreader 13.1% (stalled encoder
+78.8%, no limit), and ``make clock-report`` 7 of 7 leads (1.149 to 1.291 ns) within the windows of run
+lead17, which came from route-17. ``signoff run --release`` was not run.
+
+.. list-table:: Release 1.3, second candidate (route-18) against the first (route-17)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - route-18 base
+     - route-18 ECO revision
+     - route-17 base
+     - route-17 ECO revision
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - FAIL on ``crossings``, 27 pass, drain goal open
+     - FAIL on ``crossings``, 28 pass, drain goal open
+     - OPEN, 28 pass, drain goal open
+     - OPEN, 29 pass, drain goal open
+   * - Setup (8.695 ns base, 8.333 ns revision)
+     - no negative slack
+     - +0.518 ns
+     - +0.203 ns
+     - +0.543 ns
+     - +0.242 ns
+   * - Hold, slow / typical / fast
+     - no negative slack
+     - +0.301 / +0.186 / +0.114 ns
+     - +0.300 / +0.186 / +0.113 ns
+     - +0.331 / +0.203 / +0.100 ns
+     - +0.331 / +0.203 / +0.100 ns
+   * - Port register skew, slow; clock slew, typical
+     - 0.5 ns; 150 ps
+     - 0.281 ns; 127.96 ps
+     - 0.281 ns; 120.48 ps
+     - 0.174 ns; 127.44 ps
+     - 0.173 ns; 127.44 ps
+   * - Cells after routing, fill aside; after synthesis
+     - none; 1.5 times the plan
+     - 64,158; 104,787
+     - 64,159; the same netlist
+     - 64,400; 105,561
+     - 64,400; the same netlist
+   * - IR drop, VSS / VDD; power on the workload
+     - 3%; none
+     - 0.033% / 0.025%; 11.95 mW
+     - 0.034% / 0.026%; 12.46 mW
+     - 0.029% / 0.025%; 12.02 mW
+     - 0.030% / 0.026%; 12.53 mW
+   * - Idle power, between frames / paced at SF 4
+     - 15%
+     - 12.7% / 13.1%
+     - 12.7% / 13.1%
+     - 13.2% / 13.6%
+     - 13.2% / 13.6%
+   * - DRC, LVS
+     - clean
+     - no marker in 3,977 s, 12 of 12
+     - no marker in 3,670 s, 12 of 12
+     - no marker in 4,184 s, 12 of 12
+     - no marker in 4,870 s, 12 of 12
+
+Release 1.3, first candidate (route-17)
+---------------------------------------
 
 Release 1.3 mends four defects of release 1.2's RTL (595a3c0), each with a check of its own in ``make
 check-defects`` that fails on 595a3c0 (verification, section Defect checks):
@@ -124,7 +251,7 @@ The windows rest on the slacks of the layout that they then check.
 
 ``signoff run --release`` was not run: it allows nothing open, and the drain goal is open.
 
-.. list-table:: Release 1.3 candidate (route-17) against release 1.2 (route-16)
+.. list-table:: Release 1.3, first candidate (route-17) against release 1.2 (route-16)
    :header-rows: 1
 
    * - Figure

@@ -139,3 +139,6 @@ route-17,e0a3bb4 (RTL e0a3bb4),2004.00x1432.62,make signoff from a clean checkou
 eco17-r1,round 1 of e0a3bb4 on route-17,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.120,0.0,0.067,0,0,,,58.2,"from -0.026 ns over 2 endpoints; 4 weak drivers resized, 11 resized and 7 moved in all, 33 nets; one wire step in a clock trunk net of u_cg_input routed again; sign-off as roller_tcmux_eco_round1: SIGNOFF OPEN (29 pass, drain goal open), setup +0.244 ns, hold +0.100 ns, DRC 4360 s; idle 13.2%, paced 13.6%"
 eco17-r2,round 2 of e0a3bb4 on eco17-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.125,0.0,0.066,0,0,,,58.2,"no cell changed; allowance 18 cells (0.028%); sign-off as roller_tcmux_eco: SIGNOFF OPEN (29 pass, drain goal open), setup +0.242 ns, hold +0.100 ns, port skew 0.173 ns, IR 0.030%, 12.53 mW, DRC 4870 s, LVS 12 of 12, frozen pass"
 lead17,1efff40 on route-17's round 2,2004.00x1432.62,SRAM lead windows (make lead-windows) on the sign-off's extraction,8.333,,,,,,,,,"TFC table window 1.06 to 2.58 ns (0.114 ns fast hold on A_DIN[42] at a lead of 1.210 ns), common window 1.06 to 2.43 ns; make clock-report with these windows passes 7 of 7 on route-17's base, round 1 and revision (1.167 to 1.252 ns)"
+route-18,391d7d5 (RTL 391d7d5),2004.00x1432.62,make signoff from a clean checkout (release 1.3 second candidate),8.695,0.290,0.0,0.089,0,0,1000981,64158,58.2,"flow's extraction; 3 h 25 min 35 s at 8 threads, exit 2 (sign-offs failed), memory peak 31.3 GB; sign-off: SIGNOFF FAIL on crossings alone (27 pass, drain goal open at 9865 cycles): scan chain 0 ends on u_ring.req_meta_q, a synchronizer's first stage that the stitcher did not recognize (mended at 2707bfc); setup +0.518 ns, hold +0.114 ns fast, port skew 0.281 ns, clock slew 127.96 ps, IR 0.033%, 11.95 mW, DRC 3977 s; idle 12.7%, paced 13.1%; leads 7 of 7 in the windows of lead17 (1.150 to 1.291 ns)"
+eco18-r1,round 1 of 391d7d5 on route-18,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.011,0.0,0.089,0,0,,,58.2,"from -0.072 ns over 2 endpoints in the engine loop; 2 weak drivers resized, 13 cells and 38 nets changed in all; sign-off as roller_tcmux_eco_round1: SIGNOFF FAIL on crossings alone (28 pass, drain goal open), setup +0.225 ns, hold +0.113 ns, DRC 3908 s; idle 12.7%, paced 13.1%"
+eco18-r2,round 2 of 391d7d5 on eco18-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.083,0.0,0.089,0,0,,,58.2,"2 cells and 8 nets changed; allowance 18 cells (0.028%); sign-off as roller_tcmux_eco: SIGNOFF FAIL on crossings alone (28 pass, drain goal open), setup +0.203 ns, hold +0.113 ns, port skew 0.281 ns, IR 0.034%, 12.46 mW, DRC 3670 s, LVS 12 of 12, frozen pass"
