@@ -43,14 +43,16 @@ if {$::env(ECO_REPAIR_DESIGN)} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
-# Nets that routing took far round, near the cells' slew limit
-eco_repair_slow_nets $::env(ECO_SLOW_NET_MARGIN) $::env(ECO_SLOW_NET_BUFFER)
-
 # Repair setup, then hold with the scan controls free
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Nets that routing took far round, near the cells' slew limit
+# This runs after the timing repairs: a buffer that insert_buffer placed ahead of them left the
+# incremental global router without a segment at its pin, and repair_timing stopped on GRT-0703 (route-19).
+eco_repair_slow_nets $::env(ECO_SLOW_NET_MARGIN) $::env(ECO_SLOW_NET_BUFFER)
 
 # Macro pins within a margin of their transition and capacitance limits
 eco_repair_macro_pins $::env(ECO_MACRO_PIN_MARGIN) $::env(ECO_MACRO_PIN_BUFFER)
