@@ -111,6 +111,24 @@ four-state, strobe 4 cycles, drain 9,865 cycles, idle power 12.7%, paced spreade
 78.8%, no limit), and ``make clock-report`` 7 of 7 leads (1.149 to 1.291 ns) within the windows of run
 lead17, which came from route-17. ``signoff run --release`` was not run.
 
+Route-19 is ``make route gds`` from a clean checkout of 2707bfc at 8 threads, started at 08:48 UTC beside
+route-18's last sign-off. It stopped after 45 min 34 s in the post-route ECO stage:
+
+.. code-block:: text
+
+   flow: net _018173_        slew 2.331 ns of 2.5074, _101038_ sg13g2_a22oi_1 has no larger size, sg13g2_buf_4 at its output
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 50 GRT-0703
+
+The stage buffers a net near the cells' slew limit with ``insert_buffer`` before its setup repair, and
+``repair_timing`` then stopped in the incremental global route. On route-18 the same repair ran (from
+-0.13 ns at 8.695 ns) with no net to buffer. The ECO stage now buffers those nets after its setup and hold repairs. Run on route-19's routed
+database as ``make build/flow/eco.odb`` in the same build folder (run eco-fix19), it repaired setup,
+buffered the net, resized 10 drivers and buffered 2 macro outputs, and finished its incremental detailed
+route with no violation and no wire step left, in 12 min 50 s. Fill, GDS, the rounds and every sign-off
+of route-19 were not run.
+
 .. list-table:: Release 1.3, second candidate (route-18) against the first (route-17)
    :header-rows: 1
 

@@ -142,3 +142,5 @@ lead17,1efff40 on route-17's round 2,2004.00x1432.62,SRAM lead windows (make lea
 route-18,391d7d5 (RTL 391d7d5),2004.00x1432.62,make signoff from a clean checkout (release 1.3 second candidate),8.695,0.290,0.0,0.089,0,0,1000981,64158,58.2,"flow's extraction; 3 h 25 min 35 s at 8 threads, exit 2 (sign-offs failed), memory peak 31.3 GB; sign-off: SIGNOFF FAIL on crossings alone (27 pass, drain goal open at 9865 cycles): scan chain 0 ends on u_ring.req_meta_q, a synchronizer's first stage that the stitcher did not recognize (mended at 2707bfc); setup +0.518 ns, hold +0.114 ns fast, port skew 0.281 ns, clock slew 127.96 ps, IR 0.033%, 11.95 mW, DRC 3977 s; idle 12.7%, paced 13.1%; leads 7 of 7 in the windows of lead17 (1.150 to 1.291 ns)"
 eco18-r1,round 1 of 391d7d5 on route-18,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.011,0.0,0.089,0,0,,,58.2,"from -0.072 ns over 2 endpoints in the engine loop; 2 weak drivers resized, 13 cells and 38 nets changed in all; sign-off as roller_tcmux_eco_round1: SIGNOFF FAIL on crossings alone (28 pass, drain goal open), setup +0.225 ns, hold +0.113 ns, DRC 3908 s; idle 12.7%, paced 13.1%"
 eco18-r2,round 2 of 391d7d5 on eco18-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.083,0.0,0.089,0,0,,,58.2,"2 cells and 8 nets changed; allowance 18 cells (0.028%); sign-off as roller_tcmux_eco: SIGNOFF FAIL on crossings alone (28 pass, drain goal open), setup +0.203 ns, hold +0.113 ns, port skew 0.281 ns, IR 0.034%, 12.46 mW, DRC 3670 s, LVS 12 of 12, frozen pass"
+route-19,2707bfc (RTL 391d7d5),2004.00x1432.62,make route gds from a clean checkout (scan stitcher mended),8.695,-0.171,-0.24,0.09,,,,,,"stopped after 45 min 34 s in the post-route ECO stage: one net near the slew limit buffered by insert_buffer, then repair_timing on 2 setup endpoints (-0.171 ns at 8.695 ns, u_config.frames_q[31]) stopped on GRT-0703; figures are the routed database before the ECO on the flow's extraction; no sign-off"
+eco-fix19,post-route ECO stage reordered on route-19's routed database,2004.00x1432.62,make build/flow/eco.odb in route-19's build folder,8.695,,,,,0,,,58.2,"setup and hold repair first, then the slow net buffered (sg13g2_buf_4 on _018173_), 10 macro-pin drivers resized and 2 outputs buffered; incremental detailed route 0 violations, 0 wire steps left; 12 min 50 s; no report stage, fill, GDS, rounds or sign-off run"
