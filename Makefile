@@ -387,7 +387,7 @@ frame-timing:
 
 # Run the checks of the deferred CTRL disable, the TFC macro inputs under core reset, the strobe while
 # disabled, the cut of a frame whose last pair was taken and a core reset released in BIST, at two and
-# four engines
+# four engines, and the check that every first synchronizer stage lies in a synchronizer wrapper
 .PHONY: check-defects
 check-defects:
 	$(PYTHON) tests/defect_checks.py

@@ -526,13 +526,13 @@ Weaknesses
 Defect checks
 -------------
 
-``make check-defects`` (``tests/defect_checks.py``, about 45 s) runs six checks at two and four engines,
-each written for a defect and shown to fail on the RTL that had it (595a3c0 of release 1.2, or e0a3bb4
-of the release 1.3 candidate). Five run in
+``make check-defects`` (``tests/defect_checks.py``, about 45 s) runs seven checks, the simulated ones at two
+and four engines, each written for a defect and shown to fail on the RTL that had it (595a3c0 of release
+1.2, e0a3bb4 of the first release 1.3 candidate, or 391d7d5 of the second). Five run in
 ``tcmux_defect_tb`` (``tests/defect_tb.sv``), a Verilator testbench of the block that reuses the ring
 master and the encoder of ``tb/`` and has its own MAC driver, which offers a header in an exact cycle,
-and its own spreader recorder, which logs every pair without stopping the run. The sixth is a check of
-the structure in Yosys (``tests/tfc_reset_cone.py``).
+and its own spreader recorder, which logs every pair without stopping the run. The other two are checks
+of the structure in Yosys (``tests/tfc_reset_cone.py`` and ``tests/sync_wrappers.py``).
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +587,16 @@ the structure in Yosys (``tests/tfc_reset_cone.py``).
        ``enc_rx_ready`` rises. Every trial sends the marker during BIST and has its return offered.
      - Fails in 9 of 9 trials: ``enc_rx_ready`` high on the fourth edge after the release. On e0a3bb4
        it is high on edges 4 to 6 and the marker's return is taken on edge 6.
+   * - Synchronizer wrappers
+     - The RTL as Yosys reads it with ``proc`` and ``flatten`` only, so that a register with an enable
+       keeps the mux in front of its D input. Each register's clock is traced back through the clock
+       gates to a clock port.
+     - Every register whose D input is driven by a register of another clock, through port buffers only,
+       comes from the source file of a synchronizer wrapper (``tcmux_sync`` or ``tcmux_reset_sync``). The
+       search must find two clock domains and at least one such register, and every register must trace
+       to one clock port.
+     - Passes on 595a3c0 and e0a3bb4, where both toggles went through ``tcmux_sync``. Fails on 391d7d5:
+       ``u_ring.req_meta_q`` loads from ``u_ring.req_toggle_q`` in ``tcmux_ring_node`` itself.
 
 Five edges is the shortest hold in which the BIST port can accept a request, because requests are
 ignored for four cycles after the rise. The RTL of 42cada9, which mended the strobe case only, passes
@@ -607,6 +617,9 @@ check fails when Yosys fails or the search finds nothing. Their weaknesses:
   behind a slow spreader is not covered.
 - ``cut_bist`` enters BIST only while one frame is in Send, with no frame waiting or being built, and
   makes no BIST access. A strobe cut that BIST meets while the buffer is in Stop is not covered.
+- The wrapper check places a register in its module by the source file that Yosys records for it, which
+  holds one module. It finds only plain loads: a first stage behind logic, or one with an enable, is
+  not seen, and nor is a crossing into a macro's pins.
 - ``reset_bist`` watches the encoder ports only while ``bist_en`` is high. The two cycles after
   ``bist_en`` falls are exercised only by the normal start after the second reset, and the wrappers'
   functional block is not observed directly.

@@ -54,7 +54,6 @@ module tcmux_ring_node (
   logic        core_ready_q;
 
   // Core domain
-  logic        req_meta_q;
   logic        req_toggle_core;
   logic        ack_toggle_q;
   logic [1:0]  load_count_q;
@@ -220,10 +219,12 @@ module tcmux_ring_node (
   // The core side of the crossing decides whether the registers start an access, and so whether the TFC
   // table starts a write. Its registers therefore take the core reset only through the hold, on a clock
   // edge, and the two synchronizer flops keep no reset: the acknowledge is reloaded from them after a reset.
-  always_ff @(posedge clk) begin
-    req_meta_q      <= req_toggle_q;
-    req_toggle_core <= req_meta_q;
-  end
+  tcmux_sync #(.WIDTH(1), .RESET(1'b0)) u_req_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (req_toggle_q),
+    .sync_out (req_toggle_core)
+  );
 
   // Reload the acknowledge after either reset
   // The acknowledge follows the synchronized request until three cycles after a reset ends, which covers

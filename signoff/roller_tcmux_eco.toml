@@ -86,7 +86,7 @@ reason = "the chains are stitched by location after placement, and the RTL leave
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.req_toggle_q", "u_ring.ack_toggle_q"]
-reason = "request and acknowledge toggles, each through a two-flop tcmux_sync"
+reason = "request toggle through the two-flop tcmux_sync u_req_sync, built without reset, and acknowledge toggle through the two-flop tcmux_sync u_ack_sync, reset by the ring reset"
 
 [[crossing]]
 scheme = "qualified"

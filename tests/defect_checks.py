@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Checks of the deferred disable, TFC reset cone, idle strobe, cut frames and reset in BIST
+# Checks of the deferred disable, TFC reset cone, idle strobe, cut frames, reset in BIST and synchronizer wrappers
 
 import argparse
 import json
@@ -21,6 +21,7 @@ BENCH = os.path.join(ROOT, "tests", "defect_tb.sv")
 BENCH_TOP = "tcmux_defect_tb"
 AGENTS = ("tb/tcmux_tb_pkg.sv", "tb/tcmux_tb_ring.sv", "tb/tcmux_tb_encoder.sv")
 CONE = os.path.join(ROOT, "tests", "tfc_reset_cone.py")
+WRAPPERS = os.path.join(ROOT, "tests", "sync_wrappers.py")
 PERIOD_NS = 8.695
 BUILD_TIMEOUT_S = 900
 RUN_TIMEOUT_S = 300
@@ -34,7 +35,10 @@ ITEMS = {
     4: ("last pair taken after a cutting strobe", "cut_last"),
     5: ("last pair taken after BIST entry", "cut_bist"),
     6: ("core reset released while bist_en is high", "reset_bist"),
+    7: ("crossing registers inside synchronizer wrappers", None),
 }
+# Structural items: the script and its work folder's name
+STRUCTURAL = {2: (CONE, "tfc_cone"), 7: (WRAPPERS, "sync_wrappers")}
 
 CHECK_LINE = re.compile(r"^CHECK (.+?): (PASS|FAIL)(.*)$")
 BENCH_LINE = re.compile(r"^BENCH (PASS|FAIL)")
@@ -101,14 +105,14 @@ def run_bench(executable, run, folder):
     return passed, checks, problems, time.time() - started
 
 
-def run_cone(root, folder):
-    """Run the structural check of the TFC macro inputs and return its verdict and last lines."""
-    log_path = os.path.join(folder, "tfc_cone.log")
+def run_cone(root, folder, script, name):
+    """Run one structural check and return its verdict and lines."""
+    log_path = os.path.join(folder, f"{name}.log")
     os.makedirs(folder, exist_ok=True)
     started = time.time()
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run([sys.executable, CONE, "--root", root, "--work", os.path.join(folder, "tfc_cone")],
+            result = subprocess.run([sys.executable, script, "--root", root, "--work", os.path.join(folder, name)],
                                     cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=CONE_TIMEOUT_S)
     except subprocess.TimeoutExpired:
         return False, [f"ran over {CONE_TIMEOUT_S} s, see {log_path}"], time.time() - started
@@ -138,22 +142,24 @@ def main():
     verdicts = {item: True for item in args.items}
     notes = {item: [] for item in args.items}
 
-    # Run the structural check beside the builds
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        cone = pool.submit(run_cone, root, work) if 2 in args.items else None
+    # Run the structural checks beside the builds
+    with ThreadPoolExecutor(max_workers=3) as pool:
+        structural = {item: pool.submit(run_cone, root, work, *STRUCTURAL[item])
+                      for item in args.items if item in STRUCTURAL}
         runs = [ITEMS[item][1] for item in args.items if ITEMS[item][1]]
         executables = {}
         if runs:
             for engines in args.engines:
                 executable, error = build(root, engines, os.path.join(work, f"engines{engines}"))
                 executables[engines] = (executable, error)
-        if cone:
-            passed, lines, seconds = cone.result()
-            say(f"item 2: structural check took {seconds:.0f} s")
+        for item, future in sorted(structural.items()):
+            passed, lines, seconds = future.result()
+            say(f"item {item}: structural check took {seconds:.0f} s")
             for line in lines:
-                if "core reset clears" in line or ": PASS" in line or ": FAIL" in line or "register cells" in line:
+                if ("core reset clears" in line or " loads from " in line or ": PASS" in line or ": FAIL" in line
+                        or "register cells" in line):
                     print(f"    {line}")
-            verdicts[2] = passed
+            verdicts[item] = passed
 
     # Run the bench once for each item and engine count
     for item in args.items:

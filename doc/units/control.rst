@@ -207,10 +207,11 @@ Resets
 
 Both resets pass through ``tcmux_reset_sync`` into both domains. The core reset reaches the core half
 only through the reset hold (see the front-end note, section Resets), because the core half decides
-whether the TFC table starts an access. While the ring reset is active in the core domain or the hold is
-low, and for three cycles after, ``ack_toggle_q`` follows the synchronized request toggle. Three cycles
-cover the two synchronizer stages, whose flops have no reset, after a ring reset has cleared the request
-toggle. An access that is still running when this window starts finishes, but its completion does not
+whether the TFC table starts an access. While the hold is low, ``ack_toggle_q`` is 0. It follows the
+synchronized request toggle while ``load_count_q`` is not 0: while the ring reset is active in the core
+domain, and for three cycles after that reset ends or after the hold rises. Three cycles cover the two
+stages of the request synchronizer (``u_req_sync``, a ``tcmux_sync`` built without reset), after a ring
+reset has cleared the request toggle. An access that is still running when this window starts finishes, but its completion does not
 flip the acknowledge, so no request is replayed or lost.
 
 The node samples the core reset (already synchronized into the ring domain) in one more register. A

@@ -35,7 +35,8 @@ memory, clock gate and synchronizer in the block.
    * - ``tcmux_clock_gate``, ``tcmux_sync``, ``tcmux_reset_sync``
      - 
      - 
-     - ``sg13g2_slgcp_1`` as ``u_cell``, two-flop synchronizer, reset synchronizer
+     - ``sg13g2_slgcp_1`` as ``u_cell``, two-flop synchronizer (without reset when its parameter ``RESET``
+       is 0), reset synchronizer
 
 A message moves through the front end in these steps:
 
@@ -379,7 +380,8 @@ release for as long as ``bist_en`` is high.
 
 The registers that decide whether the table access registers start an access are cleared through the
 hold as well: the core side of the ring crossing (``load_count_q``, ``ack_toggle_q``, ``reg_request_q``
-and ``request_stale_q``, behind a request synchronizer without reset) and ``reg_done_q`` of
+and ``request_stale_q``, behind the request synchronizer ``u_req_sync``, a ``tcmux_sync`` without
+reset) and ``reg_done_q`` of
 ``tcmux_config``. No register within three levels of the table access registers' data and enable inputs
 changes when the core reset asserts. A value taken on that edge needs more than three edges to reach the
 table, and the hold has cleared the access registers by then. Until the hold, the access path therefore
