@@ -409,16 +409,21 @@ proc eco_wire_step_nets {report} {
     file delete ${report}.shapes
     set nets {}
     set file [open $report]
+    # The fields are split by pattern, not read as a Tcl list, which would drop the backslashes of an
+    # escaped bus bit in a net name (store_channel_q\[0\] on route-20)
     foreach line [split [read $file] \n] {
         if {[string match "#*" $line] || $line eq ""} {
             continue
         }
-        if {[llength $line] != 5} {
+        if {![regexp {^(\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x y distance]} {
             error "eco: line not understood in $report: $line"
         }
-        puts "flow: wire step in net [lindex $line 0] on [lindex $line 1] at ([lindex $line 2], [lindex $line 3]), [lindex $line 4] um from another of its edges"
-        if {[lindex $line 0] ni $nets} {
-            lappend nets [lindex $line 0]
+        if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+            error "eco: net $name of $report is not in the database"
+        }
+        puts "flow: wire step in net $name on $layer at ($x, $y), $distance um from another of its edges"
+        if {$name ni $nets} {
+            lappend nets $name
         }
     }
     close $file
