@@ -196,9 +196,13 @@ ECO_MACRO_PIN_MARGIN := 0.10
 ECO_MACRO_PIN_BUFFER := sg13g2_buf_4
 # Standard-cell nets whose routed transition comes within ECO_SLOW_NET_MARGIN of the cells' limit of
 # 2.5074 ns at the slow corner get a stronger driver or a buffer at it (flow/eco_route.tcl). Route-14's
-# base had two such pins on one net, which the sign-off's electrical check failed at 3.039 ns.
+# base had two such pins on one net, which the sign-off's electrical check failed at 3.039 ns. The same
+# margin holds a standard-cell net's load below the driver's capacitance limit; the load is read on nets
+# whose pins span more than ECO_SLOW_NET_SPAN um or that have more than 16 pins. Route-21's base had two
+# flop outputs over 0.3 pF, which the electrical check failed at 352.6 and 306.9 fF.
 ECO_SLOW_NET_MARGIN := 0.10
 ECO_SLOW_NET_BUFFER := sg13g2_buf_4
+ECO_SLOW_NET_SPAN   := 200
 # Wires whose own shapes leave a step shorter than ECO_STEP_MAX um facing another of their edges closer
 # than the layer's spacing are routed again, before the ECO's detailed route and then up to
 # ECO_STEP_ROUNDS times after it (flow/wire_steps.py). Route-15's sign-off failed DRC on one such step:

@@ -292,14 +292,51 @@ proc eco_net_worst_slew {net} {
     }
     return $worst
 }
+# The capacitance limit of each standard cell's outputs in the slow Liberty: the smallest that the cell
+# gives, or the library's default where it gives none
+proc eco_cell_cap_limits {} {
+    set file [open $::env(CELL_LIB_SLOW)]
+    set text [read $file]
+    close $file
+    if {![regexp {default_max_capacitance\s*:\s*"?\s*([0-9.]+)} $text -> default]} {
+        error "eco: no default capacitance limit in $::env(CELL_LIB_SLOW)"
+    }
+    set limits [dict create]
+    set cell ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
+            set cell $name
+            dict set limits $cell $default
+            set own 0
+        } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*"?\s*([0-9.]+)} $line -> cap]} {
+            if {!$own || $cap < [dict get $limits $cell]} {
+                dict set limits $cell $cap
+            }
+            set own 1
+        }
+    }
+    if {![dict size $limits]} {
+        error "eco: no cell read from $::env(CELL_LIB_SLOW)"
+    }
+    return $limits
+}
+
+# Nets near the slew limit, or whose load comes near the driver's capacitance limit
+# Capacitance is read only on nets whose pins span more than ECO_SLOW_NET_SPAN um or that have more than
+# 16 pins: a shorter net with fewer pins stays far below the smallest limit of 0.3 pF. On route-21 the
+# routed wires of u_bist.bm_q[20] and din_q[53], which run to the macros, gave 0.35 and 0.31 pF at the slow
+# corner against 0.3, and the sign-off's electrical check failed them.
 proc eco_repair_slow_nets {margin buffer} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set limit [eco_cell_slew_limit]
+    set cap_limits [eco_cell_cap_limits]
     set bound [expr {(1.0 - $margin) * $limit}]
+    set span [expr {$::env(ECO_SLOW_NET_SPAN) * $dbu}]
     set resized 0
     set buffered 0
     set left 0
+    set read 0
     set slow {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
@@ -315,25 +352,38 @@ proc eco_repair_slow_nets {margin buffer} {
             continue
         }
         set worst [eco_net_worst_slew $net]
+        set master [[$driver getInst] getMaster]
         if {$worst > $bound} {
-            lappend slow [list $net $driver $worst]
+            lappend slow [list $net $driver [format "slew %.3f ns of %.4f" $worst $limit]]
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[llength [$net getITerms]] <= 16 && [$box dx] + [$box dy] <= $span} {
+            continue
+        }
+        if {![dict exists $cap_limits [$master getName]]} {
+            error "eco: no capacitance limit for [$master getName]"
+        }
+        incr read
+        set cap_limit [dict get $cap_limits [$master getName]]
+        set cap [eco_net_capacitance $net]
+        if {$cap > (1.0 - $margin) * $cap_limit} {
+            lappend slow [list $net $driver [format "load %.4f pF of %.3f" $cap $cap_limit]]
         }
     }
     foreach item $slow {
-        lassign $item net driver worst
+        lassign $item net driver figure
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         set next [eco_stronger_master $master]
         if {$next ne ""} {
-            puts [format "flow: net %-30s slew %.3f ns of %.4f, %s %s -> %s" [$net getName] $worst $limit \
-                [$inst getName] $master $next]
+            puts [format "flow: net %-30s %s, %s %s -> %s" [$net getName] $figure [$inst getName] $master $next]
             replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
             incr resized
             continue
         }
         if {[$net isDoNotTouch] || [$inst isDoNotTouch]} {
-            puts [format "flow: net %-30s slew %.3f ns of %.4f, %s %s is dont_touch" [$net getName] $worst $limit \
-                [$inst getName] $master]
+            puts [format "flow: net %-30s %s, %s %s is dont_touch" [$net getName] $figure [$inst getName] $master]
             incr left
             continue
         }
@@ -341,13 +391,13 @@ proc eco_repair_slow_nets {margin buffer} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set pin "[$inst getName]/[[$driver getMTerm] getName]"
-        puts [format "flow: net %-30s slew %.3f ns of %.4f, %s %s has no larger size, %s at its output" \
-            [$net getName] $worst $limit [$inst getName] $master $buffer]
+        puts [format "flow: net %-30s %s, %s %s has no larger size, %s at its output" \
+            [$net getName] $figure [$inst getName] $master $buffer]
         insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer] 0] -net [get_nets -of_objects [get_pins $pin]] \
             -location [list $x $y] -buffer_name eco_slew_buf -net_name eco_slew_net
         incr buffered
     }
-    puts "flow: [llength $slow] nets with a pin over [expr {round((1.0 - $margin) * 100)}]% of the cells' slew limit of $limit ns: $resized drivers resized, $buffered buffered, $left left"
+    puts "flow: [llength $slow] nets with a pin over [expr {round((1.0 - $margin) * 100)}]% of the cells' slew limit of $limit ns or a load over that share of the driver's capacitance limit ($read loads read): $resized drivers resized, $buffered buffered, $left left"
 }
 
 # Wires whose own shapes leave a short step facing another of their edges (flow/wire_steps.py)
