@@ -793,6 +793,46 @@ changed no cell (+0.125 ns). ``make check-eco-allowance`` summed 18 cells (0.028
 The own checks passed on both rounds except ``make clock-report``, which failed on the TFC table's lead
 against route-14's windows and passes 7 of 7 with the windows derived from route-17 (run lead17).
 
+The rounds on route-21 (release 1.3, third candidate)
+-----------------------------------------------------
+
+Route-21 is one ``make signoff`` of a144a9f, whose RTL (95508cf) puts the ring node's request
+synchronizer behind ``tcmux_sync``, so its base is a new layout (runs document Releases, section Release
+1.3, third candidate). The same two round scripts ran on it unchanged. At 8.333 ns the base missed by
+0.150 ns over 5 endpoints on the flow's extraction (engine loop -0.150 ns over 3, parameter unit -0.147
+ns, a clock-gate enable -0.097 ns). Round 1 resized 11 weak drivers and the resizer more cells, 25 cells
+and 65 nets changed in all, to +0.089 ns after its detailed route. Round 2 changed no cell and 8 nets
+(+0.127 ns). ``make check-eco-allowance`` summed 34 cells (0.053% of 64,119).
+
+.. list-table:: Sign-off of the rounds on route-21
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 (``roller_tcmux_eco_round1``)
+     - Round 2, the revision (``roller_tcmux_eco``)
+   * - Verdict
+     - SIGNOFF FAIL on ``electrical``, 28 checks pass, drain goal open
+     - SIGNOFF FAIL on ``electrical``, 28 checks pass, drain goal open
+   * - Setup at 8.333 ns, slow (flow's extraction)
+     - +0.288 ns (+0.089 ns)
+     - +0.297 ns (+0.127 ns)
+   * - Hold, slow / typical / fast
+     - +0.305 / +0.212 / +0.127 ns
+     - +0.304 / +0.212 / +0.127 ns
+   * - IR drop VSS / VDD, power on the workload
+     - 0.037% / 0.033%, 12.44 mW
+     - 0.037% / 0.033%, 12.44 mW
+   * - DRC, LVS
+     - no marker in 4,936 s, 12 of 12
+     - no marker in 3,947 s, 12 of 12
+   * - Frozen items against the base
+     - pass
+     - pass
+
+``electrical`` fails on two BIST flop outputs of the base over the 0.3 pF load limit, which the rounds do
+not touch; the ECO stage's mend (ddcf0df) is in the base's flow, not in the rounds. The own checks
+passed on both rounds, with ``make clock-report`` 7 of 7 within the windows of run lead17.
+
 The rounds on route-18 (release 1.3, second candidate)
 ------------------------------------------------------
 

@@ -974,6 +974,23 @@ self-test. The stalled encoder after a core reset reads 78.7%, printed without a
 Route-16's 12.3% was measured on the old workload, so the two ratios differ in their busy windows as
 well as in their layouts; no run measured the old workload on route-17.
 
+Release 1.3, third candidate (route-21)
+---------------------------------------
+
+Route-21 is one ``make signoff`` of a144a9f (RTL 95508cf) on the same workload. ``make
+check-idle-power`` reads 12.6% and ``make check-paced-power`` 12.9% (limit 15%) on the base, on round 1
+and on the revision, each with its self-test. The stalled encoder after a core reset reads 78.2%, printed
+without a limit.
+
+.. code-block:: text
+
+   window         ns  sequential W  combinational W    clock W    macro W    cells W
+   busy       142892    5.0300e-03       7.4900e-04 4.1100e-03 2.2000e-03 9.9000e-03
+   idle        28401    4.6000e-04       3.2100e-05 7.5600e-04 1.0800e-05 1.2492e-03
+   idle standard-cell power is 12.6% of busy (limit 15%), corner slow_1p08V_125C
+
+Against route-18 the idle window's clock power fell from 0.769 to 0.756 mW with the new clock tree.
+
 Release 1.3, second candidate (route-18)
 ----------------------------------------
 

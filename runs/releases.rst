@@ -12,6 +12,12 @@ no tag for either release, so each is named by its commit.
      - Commit
      - Closing run
      - Verdict
+   * - 1.3, third candidate
+     - a144a9f (RTL 95508cf)
+     - route-21
+     - not signed off: SIGNOFF FAIL on the base, on round 1 and on the ECO revision, because two BIST flop
+       outputs load their routed wires beyond the cells' 0.3 pF limit (``electrical``), mended in the flow
+       at ddcf0df; the drain goal (9,865 cycles against 2,500) is open; every own check passes
    * - 1.3, second candidate
      - 391d7d5 (RTL 391d7d5)
      - route-18
@@ -43,10 +49,80 @@ no tag for either release, so each is named by its commit.
      - route-9
      - not signed off: SIGNOFF PASS on both revisions, but idle power fails (19.4% against 15%)
 
-``runs/signoff.csv`` holds route-18's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
-``roller_tcmux_eco``, written by its sign-offs with ``--record``. Route-17's figures are in the file at
-b5082fb, route-16's (release 1.2) at 5a8c99b, route-12's (release 1.1) at 3c3612d, and all of them on
+``runs/signoff.csv`` holds route-21's figures under ``roller_tcmux``, ``roller_tcmux_eco_round1`` and
+``roller_tcmux_eco``, written by its sign-offs with ``--record``. Route-18's figures are in the file at
+d09813f, route-17's at b5082fb, route-16's (release 1.2) at 5a8c99b, route-12's (release 1.1) at 3c3612d, and all of them on
 this page. Release 1.0's figures stand on this page and in the records of its runs.
+
+Release 1.3, third candidate (route-21)
+---------------------------------------
+
+The third candidate's RTL (95508cf) puts the ring node's request synchronizer back behind the
+synchronizer wrapper: ``u_req_sync`` is a ``tcmux_sync`` whose parameter ``RESET`` is 0, so that its two
+flops keep no reset, as the reset hold of the second candidate needs. Its first stage is
+``u_ring.u_req_sync.meta_q``. Item 7 of ``make check-defects`` (``tests/sync_wrappers.py``) fails where a
+register that loads straight from another clock's register lies outside a synchronizer wrapper; it
+fails on 391d7d5 (``u_ring.req_meta_q``) and passes on 95508cf, e0a3bb4 and 595a3c0. The flow at that
+commit holds the scan stitcher's mend (2707bfc) and the reordered post-route ECO stage (269d350).
+
+Route-20, one ``make signoff`` from a clean checkout of 95508cf at 8 threads from 14:51 UTC, stopped
+after 50 min 36 s in the post-route ECO stage with ``invalid command name "NULL"``. The wire-step
+search had named the net ``u_rm.u_param.store_channel_q\[0\]``, and reading the report's lines as Tcl
+lists dropped the backslashes, so the database found no such net. a144a9f reads the report by pattern.
+
+Route-21 is one ``make signoff`` from a clean checkout of a144a9f, at 8 threads on 15 cores, started at
+16:07 UTC (``make signoff`` empties the build folder first). The base had its GDS at 17:08 and the two
+rounds theirs by 17:29. The base's sign-off ended at 18:23, round 1's at 18:56 and the revision's at
+19:22, after it waited 41 minutes at the memory gate. ``make signoff`` stopped after 3 h 15 min 0 s with exit
+2 from the failed sign-offs. Memory peaked at 36.6 GB used of 47 GB (``free`` sampled every 60 s), at 18:23 with the eco-fix21 stage
+running beside it.
+
+The base's sign-off with ``--record`` gave SIGNOFF FAIL with 27 checks passing:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 295 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_bist.bm_q[20]$_DFF_PN0_/Q 352.6 fF
+           (at most 300), u_bist.din_q[53]$_DFF_PN0_/Q 306.9 fF (at most 300)
+           fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_bist.bm_q[20]$_DFF_PN0_/Q 317.1 fF
+           (at most 300)
+           (the same two in mode shift)
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL roller_tcmux (not signed off): 27 passed; failed: electrical; open: goals
+
+The two flops drive BIST mask and data bits to the macros over long routed wires. The flow's routed
+database showed both before its ECO stage (0.35 and 0.31 pF), but that stage repaired only transition.
+ddcf0df makes it also read the load of every standard-cell net that spans more than 200 um or has
+more than 16 pins, and give a driver whose load passes 90% of its smallest Liberty limit a size up or a
+buffer (``ECO_SLOW_NET_SPAN``). Run on route-21's routed database at 4 threads (run eco-fix21), the
+stage read 3,543 loads, resized four flops to ``sg13g2_sdfrbpq_2`` (``bm_q[20]`` 0.3535 pF,
+``din_q[53]`` 0.3079, ``u_tfc.u_ram.rdata_q[53]`` 0.2857 and ``sel_pipe3_q[1]`` 0.2735), treated the
+three slow nets as before, and ended after 20 min 46 s with no router or antenna violation and no wire
+step. On its filled database ``signoff run --only electrical,slack`` passed 19 of 19 and 39 of 39 (setup
++0.233 ns at 8.695 ns on the path from ``u_bist.func_block_q`` to ``config_clock_en_q``, +0.387 ns on
+route-21's base; hold +0.126 ns). No round, GDS or whole sign-off of it ran, and no layout of ddcf0df
+has a sign-off.
+
+Every other check passed on the base, ``crossings`` among them: setup +0.387 ns at 8.695 ns (+0.212 ns
+on the flow's extraction), hold +0.300 / +0.211 / +0.127 ns, port register skew 0.338 / 0.183 / 0.098
+ns, typical clock slew 124.80 ps, IR drop 0.036% on VSS and 0.032% on VDD, 11.93 mW on the workload, DRC
+clean in 4,208 s, LVS 12 of 12, gate level 24 of 24, coverage 98.2% of lines and 97.7% of branches,
+mutants 93.3% (28 of 30) and 100% in the control logic. The two survivors are ``engines_busy`` stuck at
+1, as before, and ``drain_cycles`` never reset in the multiplexer, whose equivalence proof did not
+finish in its time beside the other checks (verification, section Mutants, gives both).
+
+Round 1 resized 11 weak drivers and the resizer more cells (25 cells and 65 nets changed in all), from
+-0.150 ns over 5 endpoints (engine loop, parameter unit and a clock-gate enable) to +0.089 ns at 8.333
+ns on the flow's extraction. Its sign-off (``roller_tcmux_eco_round1``) gave SIGNOFF FAIL on
+``electrical`` alone, with 28 checks passing: setup +0.288 ns, hold +0.305 / +0.212 / +0.127 ns, port
+register skew 0.337 ns, IR drop 0.037% / 0.033%, 12.44 mW, DRC clean in 4,936 s, LVS 12 of 12. Round 2
+changed no cell and 8 nets (+0.127 ns on the flow's extraction). The revision's sign-off (``roller_tcmux_eco``) gave SIGNOFF FAIL on ``electrical`` alone, with 28 checks passing and the drain goal open: setup +0.297 ns at 8.333 ns, hold +0.304 / +0.212 / +0.127 ns, port register skew 0.336 / 0.182 / 0.099 ns, clock slew 124.81 ps, IR drop 0.037% / 0.033%, 12.44 mW, DRC clean in 3,947 s, LVS 12 of 12, frozen items unchanged. ``make check-eco-allowance``
+counted 34 cells added, resized or moved over both rounds (0.053% of 64,119).
+
+Own checks on the base, on round 1 and on the revision all passed: floorplan, scan 9 of 9 chains,
+four-state, strobe 4 cycles, drain 9,865 cycles, idle power 12.6%, paced spreader 12.9% (stalled encoder
+78.2%, no limit), and ``make clock-report`` 7 of 7 leads (1.108 to 1.335 ns) within the windows of run
+lead17, which came from route-17. ``signoff run --release`` was not run.
 
 Release 1.3, second candidate (route-18)
 ----------------------------------------

@@ -144,3 +144,8 @@ eco18-r1,round 1 of 391d7d5 on route-18,2004.00x1432.62,ECO round: weak drivers 
 eco18-r2,round 2 of 391d7d5 on eco18-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.083,0.0,0.089,0,0,,,58.2,"2 cells and 8 nets changed; allowance 18 cells (0.028%); sign-off as roller_tcmux_eco: SIGNOFF FAIL on crossings alone (28 pass, drain goal open), setup +0.203 ns, hold +0.113 ns, port skew 0.281 ns, IR 0.034%, 12.46 mW, DRC 3670 s, LVS 12 of 12, frozen pass"
 route-19,2707bfc (RTL 391d7d5),2004.00x1432.62,make route gds from a clean checkout (scan stitcher mended),8.695,-0.171,-0.24,0.09,,,,,,"stopped after 45 min 34 s in the post-route ECO stage: one net near the slew limit buffered by insert_buffer, then repair_timing on 2 setup endpoints (-0.171 ns at 8.695 ns, u_config.frames_q[31]) stopped on GRT-0703; figures are the routed database before the ECO on the flow's extraction; no sign-off"
 eco-fix19,post-route ECO stage reordered on route-19's routed database,2004.00x1432.62,make build/flow/eco.odb in route-19's build folder,8.695,,,,,0,,,58.2,"setup and hold repair first, then the slow net buffered (sg13g2_buf_4 on _018173_), 10 macro-pin drivers resized and 2 outputs buffered; incremental detailed route 0 violations, 0 wire steps left; 12 min 50 s; no report stage, fill, GDS, rounds or sign-off run"
+route-20,95508cf (RTL 95508cf),2004.00x1432.62,make signoff from a clean checkout (request synchronizer behind tcmux_sync),8.695,0.21,0.0,0.10,0,,,,,"stopped after 50 min 36 s in the post-route ECO stage: the wire-step report named u_rm.u_param.store_channel_q\[0\], and reading its lines as Tcl lists dropped the backslashes, so findNet gave NULL (invalid command name NULL); figures are the routed database before the ECO; mended at a144a9f"
+route-21,a144a9f (RTL 95508cf),2004.00x1432.62,make signoff from a clean checkout (release 1.3 third candidate),8.695,0.212,0.0,0.102,0,0,996572,64119,58.0,"flow's extraction; 3 h 15 min 0 s at 8 threads, exit 2 (sign-offs failed), memory peak 36.6 GB; sign-off: SIGNOFF FAIL on electrical alone (27 pass, drain goal open at 9865 cycles): u_bist.bm_q[20]/Q 352.6 fF and u_bist.din_q[53]/Q 306.9 fF against 300 (mended at ddcf0df); crossings pass; setup +0.387 ns, hold +0.127 ns fast, port skew 0.338 ns, clock slew 124.80 ps, IR 0.036%, 11.93 mW, DRC 4208 s, mutants 93.3%; idle 12.6%, paced 12.9%; leads 7 of 7 in the windows of lead17 (1.108 to 1.335 ns)"
+eco21-r1,round 1 of a144a9f on route-21,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.089,0.0,0.101,0,0,,,58.0,"from -0.150 ns over 5 endpoints (engine loop, parameter unit, a clock-gate enable); 11 weak drivers resized, 25 cells and 65 nets changed in all; sign-off as roller_tcmux_eco_round1: SIGNOFF FAIL on electrical alone (28 pass, drain goal open), setup +0.288 ns, hold +0.127 ns, DRC 4936 s; idle 12.6%, paced 12.9%"
+eco21-r2,round 2 of a144a9f on eco21-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.127,0.0,0.101,0,0,,,58.0,"0 cells and 8 nets changed; allowance 34 cells (0.053%); sign-off as roller_tcmux_eco: SIGNOFF FAIL on electrical alone (28 pass, drain goal open), setup +0.297 ns, hold +0.127 ns, port skew 0.336 ns, IR 0.037%, 12.44 mW, DRC 3947 s, LVS 12 of 12, frozen pass"
+eco-fix21,post-route ECO stage of ddcf0df on route-21's routed database,2004.00x1432.62,flow/eco.tcl and flow/fill.tcl in a folder of their own at 4 threads,8.695,0.233,0.0,0.126,,0,,,58.0,"sign-off's extraction (signoff run --only electrical,slack on the filled database): electrical 19 of 19, slack 39 of 39; 3543 loads read, four flops to sg13g2_sdfrbpq_2 (bm_q[20] 0.3535 pF, din_q[53] 0.3079, u_tfc.u_ram.rdata_q[53] 0.2857, sel_pipe3_q[1] 0.2735), three slow nets as before; detailed route 0 violations, 0 wire steps, no antenna violation; 20 min 46 s; no round, GDS or whole sign-off"
