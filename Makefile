@@ -484,5 +484,16 @@ lead-windows:
 	    scripts/sram_lead_windows.tcl "$(LEAD_RUN)" > $(LEAD_DIR)/lead_windows.txt
 	cat $(LEAD_DIR)/lead_windows.txt
 
+# Print the figures that the integration notes quote, for one revision of a run
+# The defaults are the base of a make signoff; for the ECO revision give FIGURES_VIEWS=$(ECO_DIR)/views,
+# FIGURES_CLOCKS=build/checks_eco/clock_report.txt and FIGURES_REPORT=build/signoff/eco/report.json.
+FIGURES_VIEWS  ?= $(FLOW_DIR)/views
+FIGURES_CLOCKS ?= build/checks/clock_report.txt
+FIGURES_REPORT ?= build/signoff/full/report.json
+.PHONY: integration-figures
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py --views $(FIGURES_VIEWS) --clock-report $(FIGURES_CLOCKS) \
+	    --report $(FIGURES_REPORT) --chains $(FLOW_DIR)/reports/scan_chains.txt
+
 # ECO revision and hand-off constraints
 include eco/eco.mk
