@@ -790,8 +790,7 @@ behind the gates, where it stops with them. The parts are:
 
 The free sinks are the registers of ``clk`` that stay ungated, the five local gates and
 ``u_cg_output``. They are gathered into regions of at most 700 um half-perimeter, nearest sinks first,
-which gives 95 free sinks in seven regions and 11 branch buffers on release 1.2's RTL (route-14; release
-1.1 had 89 registers in eight regions with 13 buffers). ``u_cg_output`` stands beside
+which gives 98 free sinks in seven regions and 11 branch buffers on the RTL of 95508cf (route-22). ``u_cg_output`` stands beside
 its unit as a local gate does, and not in the gate block, because a spreader transfer reaches its enable
 in the same cycle from the east edge. Beside its unit that path keeps 1.6 ns at 8.333 ns after the tree,
 where at the root it kept 0.75 ns.
@@ -826,11 +825,9 @@ tap net can take three times its planned delay, and no later pass can take delay
 groups are timed once more, and the stage stops if one is more than 0.15 ns from the target. A unit gate's
 delay stands behind the gate, so it is off while the unit is idle. A free region's delay is always
 clocked, but a delay cell toggling every cycle takes about 4 uW, against about 10 uW for an
-``sg13g2_buf_8`` of the tree. In the tree stage of route-14 (release 1.2's flow of 595a3c0), the free regions share 0.900 ns at the
-root, the target is 2.897 ns after that delay (2.995 ns at the first timing, 0.098 ns more), and three
-passes add 41, 24 and 4 delay cells. The table gives that stage. Route-17 (the flow of e0a3bb4) builds
-its tree the same way: the free regions share 0.699 ns at the root, the target is 2.784 ns after it, three
-passes add 31, 23 and 4 delay cells, and every group ends within 0.129 ns of the target.
+``sg13g2_buf_8`` of the tree. In the tree stage of route-22 (the flow of adc0f42, RTL of 95508cf), the
+free regions share 0.855 ns at the root, the target is 2.873 ns after that delay (2.956 ns at the first
+timing, 0.083 ns more), and three passes add 39, 27 and 1 delay cells. The table gives that stage.
 
 .. list-table::
    :header-rows: 1
@@ -842,62 +839,62 @@ passes add 31, 23 and 4 delay cells, and every group ends within 0.129 ns of the
      - After balancing (ns from the target)
    * - ``u_cg_input``
      - 893
-     - 1,547 um, 6 buffers
-     - 2.831
-     - -0.066
+     - 1,506 um, 6 buffers
+     - 2.799
+     - -0.074
    * - ``u_cg_il1``
      - 120
-     - 1,913 um, 7 buffers
-     - 2.579
-     - -0.070
+     - 1,862 um, 7 buffers
+     - 2.570
+     - -0.047
    * - ``u_cg_param``
      - 2,376
-     - 789 um, 3 buffers
-     - 2.784
-     - -0.017
+     - 798 um, 3 buffers
+     - 2.802
+     - -0.071
    * - ``u_cg_engines``
      - 1,609
-     - 798 um, 3 buffers
-     - 2.747
-     - +0.063
+     - 765 um, 3 buffers
+     - 2.734
+     - -0.060
    * - ``u_cg_config``
      - 329
-     - 1,042 um, 4 buffers
-     - 2.155
-     - -0.068
+     - 994 um, 3 buffers
+     - 2.012
+     - -0.032
    * - ``u_cg_tfc``
      - 206
-     - 791 um, 3 buffers
-     - 2.002
-     - +0.001
+     - 801 um, 3 buffers
+     - 1.979
+     - +0.000
    * - ``u_cg_bist``
      - 218
-     - 386 um, 1 buffer
-     - 1.842
-     - +0.110
+     - 383 um, 1 buffer
+     - 1.867
+     - -0.059
    * - ``u_il1.u_cg_ram0`` to ``ram3``
      - 109 each
-     - 1,306 to 1,832 um, 5 to 7 buffers
-     - 1.979 to 2.511
-     - -0.012 to +0.052
+     - 1,301 to 1,878 um, 5 to 7 buffers
+     - 1.975 to 2.368
+     - -0.026 to -0.001
    * - ``u_il2.u_cg_ram0``, ``ram1``
      - 205 each
-     - 656 and 890 um, 2 and 3 buffers
-     - 1.755 and 2.039
-     - -0.073 and -0.008
-   * - Free regions without local gates (frame sequencer, BIST entry, enables)
-     - 4 to 14 leaves
-     - none or one branch buffer
-     - 2.022 to 2.227, after the shared 0.900 ns
-     - -0.073 to +0.045
+     - 663 and 890 um, 2 and 3 buffers
+     - 1.790 and 2.026
+     - +0.050 and -0.003
+   * - Free regions without local gates
+     - 12 to 22 leaves
+     - 2 or 3 of the free branch's 11 buffers
+     - 2.061 to 2.219, after the shared 0.855 ns
+     - -0.011 to +0.055
    * - Free regions with local gates (MAC port, encoder return port, ``u_cg_output``, ``u_frame_seq.u_cg_cfn``)
-     - 78 to 243 leaves
-     - one or two branch buffers
-     - 2.666 to 2.897
-     - 0.000 to +0.077
+     - 60 to 244 leaves
+     - 2 or 3 of the free branch's 11 buffers
+     - 2.636 to 2.873
+     - -0.006 to +0.077
 
-Every group ends within 0.110 ns of the target (``u_cg_bist``). Route-11's tree (run cts9) still took the
-target at the first timing, 3.046 ns, so each of its groups carried about 0.19 ns more delay than it
+Every group ends within 0.077 ns of the target (the free region of 81 leaves). Route-11's tree (run
+cts9) still took the target at the first timing, 3.046 ns, so each of its groups carried about 0.19 ns more delay than it
 needed; the same placement with the target after the shared delay (run cts10) gave 2.857 ns, 65 delay
 cells for 91 and idle power of 11.6% at the tree. The unit gates' clock pins arrive at about 0.4 ns,
 where on route-9 the latency balancer's delay ahead of them made them arrive at 0.69 to 2.19 ns.
@@ -946,11 +943,12 @@ each macro's window is::
     Lmin = L + max(0.10 - S_read,  0.05 - H_input,slow,  (0.05 - H_input,fast) / r)
     Lmax = L + min(S_input - 0.10,  H_read,slow - 0.05,  (H_read,fast - 0.05) / r)
 
-The figures below come from run route-17 (the flow of e0a3bb4), on the database of its last ECO round
-at 8.333 ns (run lead17), timed on the sign-off's extraction of the slow and the fast corner (``signoff run --only
-parasitics``), one corner loaded at a time. ``make lead-windows`` measures them (scripts/lead_slacks.tcl,
-one OpenROAD session a corner), derives the windows (scripts/lead_windows.py) and writes them to
-scripts/sram_lead_windows.tcl, which ``make clock-report`` reads. Lmin is rounded up and Lmax down to
+The figures below come from run route-22 (the flow of adc0f42, RTL of 95508cf), on the database of its
+last ECO round at 8.333 ns (run lead22), timed on the sign-off's extraction of the slow and the fast
+corner (the revision's sign-off in the same ``make signoff``), one corner loaded at a time. ``make
+lead-windows`` measures them (scripts/lead_slacks.tcl, one OpenROAD session a corner), derives the
+windows (scripts/lead_windows.py) and writes them to scripts/sram_lead_windows.tcl, which ``make
+clock-report`` reads. Lmin is rounded up and Lmax down to
 10 ps. Release 1.1's windows came the same way, by hand, from run route-4 (RTL of feb7ecf).
 
 .. list-table::
@@ -964,76 +962,75 @@ scripts/sram_lead_windows.tcl, which ``make clock-report`` reads. Lmin is rounde
      - Lmax (ns)
      - Bound at Lmax
    * - ``u_il1.u_ram0.u_macro``
-     - 1.217
-     - 0.419
-     - 0.99
-     - fast hold, ``A_DIN[6]``
-     - 4.03
+     - 1.220
+     - 0.414
+     - 1.00
+     - fast hold, ``A_BIST_BM[26]``
+     - 3.67
      - setup, ``A_MEN``
    * - ``u_il1.u_ram1.u_macro``
-     - 1.272
-     - 0.417
-     - 0.99
-     - fast hold, ``A_BIST_BM[2]``
-     - 3.45
+     - 1.228
+     - 0.410
+     - 1.02
+     - fast hold, ``A_BIST_DIN[31]``
+     - 3.30
      - setup, ``A_MEN``
    * - ``u_il1.u_ram2.u_macro``
-     - 1.220
+     - 1.192
      - 0.427
-     - 0.95
-     - fast hold, ``A_BIST_DIN[16]``
-     - 3.61
+     - 0.97
+     - fast hold, ``A_BIST_DIN[13]``
+     - 3.32
      - setup, ``A_WEN``
    * - ``u_il1.u_ram3.u_macro``
-     - 1.179
-     - 0.417
-     - 0.98
-     - fast hold, ``A_BIST_BM[25]``
-     - 3.14
+     - 1.251
+     - 0.414
+     - 1.00
+     - fast hold, ``A_BIST_BM[22]``
+     - 3.57
      - setup, ``A_WEN``
    * - ``u_il2.u_ram0.u_macro``
-     - 1.230
-     - 0.414
-     - 1.02
-     - fast hold, ``A_BIST_DIN[21]``
-     - 2.54
+     - 1.301
+     - 0.419
+     - 1.10
+     - fast hold, ``A_BIST_DIN[47]``
+     - 2.32
      - setup, ``A_MEN``
    * - ``u_il2.u_ram1.u_macro``
-     - 1.202
-     - 0.422
-     - 1.06
-     - fast hold, ``A_BIST_DIN[45]``
-     - 2.43
+     - 1.128
+     - 0.418
+     - 0.97
+     - fast hold, ``A_BM[7]``
+     - 2.08
      - setup, ``A_MEN``
    * - ``u_tfc.u_ram.u_macro``
-     - 1.210
-     - 0.406
-     - 1.06
-     - fast hold, ``A_DIN[42]``
-     - 2.58
+     - 1.363
+     - 0.415
+     - 1.15
+     - fast hold, ``A_BIST_BM[7]``
+     - 1.49
      - setup, ``A_MEN``
 
 Every window is bounded below by an input's hold at the fast corner and above by an input's setup at the
-slow corner. The read path binds neither end: its setup slack at 8.333 ns is at least 0.995 ns
-(``u_il1.u_ram3``) and its hold slack at least 3.57 ns at the slow corner and 1.23 ns at the fast one.
-The window common to all seven macros is 1.06 to 2.43 ns. Each window is taken at its macro's own lead,
-so it holds only while the slacks around that lead hold; the plan's 0.5 to 1 ns fits none of them.
-Route-14's windows, for the RTL of 595a3c0, started the TFC table's at 1.27 ns, from 0.115 ns of hold on
-its ``A_DIN[1]`` at the fast corner. Route-17 keeps 0.114 ns on ``A_DIN[42]`` at a lead of 1.210 ns, so
-its window starts at 1.06 ns.
+slow corner. The read path binds neither end: its setup slack at 8.333 ns is at least 1.065 ns
+(``u_il1.u_ram3``) and its hold slack at least 3.358 ns at the slow corner and 1.153 ns at the fast one
+(``u_tfc.u_ram``). The window common to all seven macros is 1.15 to 1.49 ns, and the TFC table's own
+window is the narrowest: its ``A_MEN`` keeps 0.231 ns of setup at 8.333 ns, so its lead may grow by only
+0.13 ns. Each window is taken at its macro's own lead, so it holds only while the slacks around that
+lead hold; the plan's 0.5 to 1 ns fits none of them.
 
 Each macro hangs on a chain of ``sg13g2_buf_8`` buffers of its own, one every 800 um, from its gate's
 output, so that the chain starts ahead of the gate's balancing delay and takes none of its load. Once
 the groups are balanced, delay cells are added behind the chain's first buffer until the macro leads
 the register leaves of its gate by the target of 1.2 ns (``CTS_MACRO_LEADS`` in the flow settings).
-Routing raises the leads. On route-17's routed base ``make clock-report`` gives 1.167 to 1.252 ns, and
+Routing raises the leads. On route-22's routed base ``make clock-report`` gives 1.108 to 1.336 ns, and
 a new tree must be judged against the windows after routing, not at the tree.
 
 A routed database must give each macro a lead within its own window in the table above. You can check
 this with ``make clock-report CHECK_DB=...``, which measures each lead at the slow corner, prints pass
-or fail for each macro and fails if any lead is outside. The windows rest on route-17's slacks, so they
-must be derived again (``make lead-windows``) after a change that moves those slacks. The lead is frozen with the tree at
-netlist freeze, because the ECO revision cannot change the tree.
+or fail for each macro and fails if any lead is outside. The windows rest on route-22's slacks, so they
+must be derived again (``make lead-windows``) after a change that moves those slacks. The lead is frozen
+with the tree at netlist freeze, because the ECO revision cannot change the tree.
 
 Floorplan
 ---------
