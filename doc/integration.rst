@@ -7,15 +7,16 @@ on the same floorplan, pins, macros, power grid and clock tree. The base revisio
 resized, added or moved standard cells. This page tells you how to place the block in the chip, feed
 it and time it, and what each view leaves out.
 
-The figures on this page are those of the release 1.3 candidate, commit e0a3bb4, laid out by run
-route-17: one ``make signoff`` from a clean checkout with an empty build folder at 8 threads. Its
+The figures on this page are those of release 1.3, commit adc0f42 (RTL of 95508cf), laid out by run
+route-22: one ``make signoff`` from a clean checkout with an empty build folder at 8 threads. Its
 sign-off gives SIGNOFF OPEN on the base, on ECO round 1 and on the ECO revision, with one goal open and
 every other check passing: the worst-case frame drains in 9,865 cycles at two engines against the goal
 of 2,500 (the interface, section Frame timing, gives the completion bound that follows from it). The
-runs document Releases, section Release 1.3 candidate, gives the run.
+runs document Releases, section Release 1.3 (route-22), gives the run. ``make integration-figures``
+prints the clock, lead, skew, drop and power figures below from a build folder.
 
 Release 1.3 keeps release 1.2's outline, pins, supply straps, scan ports and port budgets. Its RTL mends
-four defects, so the netlist, the placement, the clock tree and every timing view are new. If you timed
+six defects of release 1.2, so the netlist, the placement, the clock tree and every timing view are new. If you timed
 the block with release 1.2's views, time it again with these. Release 1.2 is commit 72ac804 (run
 route-16), and release 1.1 commit 4ea61f2 (run route-12), with a larger outline.
 
@@ -127,7 +128,9 @@ pin, and the ungated registers hang on a branch of their own (the specification,
 gives the mean clock arrival at the block's registers, which the port budgets count from, as the
 hand-off SDC gives it with the nominal extraction. The typical corner is not in that file, so the table
 also gives the shortest and longest clock path that each Liberty model carries. Balance the chip's
-registers that talk to the block against these figures. The ECO revision keeps the tree. Round 1's sign-off gives the base's port register skew (0.174 ns slow) and typical clock slew (127.44 ps), and the revision's arrivals were not read separately.
+registers that talk to the block against these figures. The ECO revision keeps the tree, and its own
+arrivals were not read into this table (its sign-off's port register skew and clock slew are under
+Figures of the closing run).
 
 .. list-table::
    :header-rows: 1
@@ -139,31 +142,31 @@ registers that talk to the block against these figures. The ECO revision keeps t
      - Fast (1.32 V, -40 C)
    * - ``clk``
      - mean arrival at the registers
-     - 2.665 ns
+     - 2.678 ns
      - not given
-     - 1.138 ns
+     - 1.149 ns
    * - ``clk``
      - shortest to longest path in the Liberty model
-     - 1.436 to 2.965 ns
-     - 0.936 to 1.911 ns
-     - 0.642 to 1.313 ns
+     - 1.488 to 3.203 ns
+     - 0.951 to 2.043 ns
+     - 0.648 to 1.389 ns
    * - ``ring_clk``
      - mean arrival at the registers
-     - 0.669 ns
+     - 0.589 ns
      - not given
-     - 0.292 ns
+     - 0.255 ns
    * - ``ring_clk``
      - shortest to longest path in the Liberty model
-     - 0.509 to 0.734 ns
-     - 0.328 to 0.492 ns
-     - 0.227 to 0.355 ns
+     - 0.460 to 0.786 ns
+     - 0.295 to 0.514 ns
+     - 0.206 to 0.371 ns
 
-At the slow corner the ``clk`` port registers lie from 1.980 to 2.969 ns around a mean of 2.837 ns
+At the slow corner the ``clk`` port registers lie from 2.070 to 3.157 ns around a mean of 2.862 ns
 (the project's clock report, with nominal extraction and the 5% late derate, counting the output unit's
-gate pin). The sign-off's mean arrival at the port registers on its own extraction is 2.736 ns at the
-slow corner, 1.700 ns typical and 1.130 ns fast. The sign-off's port skew check holds the registers on
-port paths to 0.5 ns of the mean. On route-17 the farthest is 0.174 ns from it at the slow corner
-(0.112 ns typical, 0.083 ns fast), and no scan chain ends under an SRAM gate.
+gate pin). The sign-off's mean arrival at the port registers on its own extraction is 2.748 ns at the
+slow corner, 1.711 ns typical and 1.142 ns fast. The
+sign-off's port skew check holds the registers on port paths to 0.5 ns of the mean. On route-22 the
+farthest is 0.351 ns from it at the slow corner (0.190 ns typical, 0.099 ns fast), and no scan chain ends under an SRAM gate.
 
 The SRAM macros are clocked ahead of the register leaves of their own clock gate, so that their read
 paths gain time. Each macro has a window for its lead, set by its inputs' hold at the fast corner and
@@ -178,37 +181,37 @@ change in the ECO revision.
      - Lead on its gate's leaves
      - Window
    * - ``u_il1.u_ram0``
-     - 1.599 ns
-     - 1.207 ns
-     - 0.99 to 4.03 ns
+     - 1.661 ns
+     - 1.209 ns
+     - 1.00 to 3.67 ns
    * - ``u_il1.u_ram1``
-     - 1.641 ns
-     - 1.252 ns
-     - 0.99 to 3.45 ns
+     - 1.718 ns
+     - 1.219 ns
+     - 1.02 to 3.30 ns
    * - ``u_il1.u_ram2``
      - 1.700 ns
-     - 1.207 ns
-     - 0.95 to 3.61 ns
+     - 1.187 ns
+     - 0.97 to 3.32 ns
    * - ``u_il1.u_ram3``
-     - 1.628 ns
-     - 1.167 ns
-     - 0.98 to 3.14 ns
+     - 1.640 ns
+     - 1.240 ns
+     - 1.00 to 3.57 ns
    * - ``u_il2.u_ram0``
-     - 1.622 ns
-     - 1.206 ns
-     - 1.02 to 2.54 ns
+     - 1.626 ns
+     - 1.280 ns
+     - 1.10 to 2.32 ns
    * - ``u_il2.u_ram1``
-     - 1.625 ns
-     - 1.182 ns
-     - 1.06 to 2.43 ns
+     - 1.808 ns
+     - 1.108 ns
+     - 0.97 to 2.08 ns
    * - ``u_tfc.u_ram``
-     - 1.799 ns
-     - 1.189 ns
-     - 1.06 to 2.58 ns
+     - 1.688 ns
+     - 1.336 ns
+     - 1.15 to 1.49 ns
 
-These leads come from ``make clock-report`` on route-17's base, and all seven are within their windows,
-which were derived from route-17's ECO revision and the sign-off's extraction (``make lead-windows``).
-Round 1 and the revision give the same leads within 1 ps. The chip sees the leads only through the
+These leads come from ``make clock-report`` on route-22's base, and all seven are within their windows,
+which were derived from route-22's ECO revision and the sign-off's extraction (``make lead-windows``,
+run lead22). Round 1 and the revision give the same leads within 1 ps. The chip sees the leads only through the
 block's port timing.
 
 Resets
@@ -290,7 +293,7 @@ from the mean clock arrival at the block's registers. Minimum delays are 0 ns, i
      - 3.478 ns (20 ns)
      - 3.333 ns (20 ns)
 
-In scan shift every port has 40% of the 40 ns period (16 ns). The base's hand-off SDC from route-17
+In scan shift every port has 40% of the 40 ns period (16 ns). The base's hand-off SDC from route-22
 carries these delays in both modes. The specification's budget table gives 2.9 ns for the encoder
 streams at 8.333 ns. The ECO revision's constraints use 2.917 ns, the 35% that the block's timing
 limits require, so the chip's side of those paths may take up to 2.917 ns.
@@ -327,9 +330,10 @@ The chip feeds the block from its own TopMetal2 straps, which must run east to w
 and land on the TopMetal1 straps with TopVia2 at their crossings. The static IR drop was analysed
 with the chip's straps taken every 180 um, ``VDD`` at y = 45 um and ``VSS`` at y = 135 um above the
 die's south edge and every 180 um above that, which feeds each net at 264 crossings
-(``signoff/roller_tcmux.power.toml``). On that feed route-17's sign-off found a drop of 0.029% on
-``VSS`` and 0.025% on ``VDD`` against the limit of 3% per rail, at 12.02 mW on the testbench's
-workload, and 0.030% on ECO round 1 at 12.53 mW. Fewer or farther straps raise the drop, so keep
+(``signoff/roller_tcmux.power.toml``). On that feed route-22's sign-off found a drop of 0.036% on
+``VSS`` and 0.032% on ``VDD`` against the limit of 3% per rail, at 11.93 mW on the testbench's
+workload, and 0.037% and 0.033% on the ECO revision at 12.44 mW. Fewer or farther straps raise the
+drop, so keep
 the chip's straps at this pitch or closer, or ask for the analysis again with your own feed points.
 
 Scan and test mode
@@ -438,9 +442,10 @@ What the views leave out
      - Each corner comes from the one nominal extraction, not the sign-off's maximum and minimum RC,
        and the fast corner takes the SRAMs' -55 C view. Each corner's model is written in an OpenROAD
        session that loads that corner's Liberty alone, so the fast model carries the fast corner's
-       clock-to-output: in route-17's base the rising-edge output arcs span 1.17 to 5.58 ns
-       in the slow model, 0.75 to 3.57 ns in the typical one and 0.51 to 2.38 ns in the fast one. The models are written from the functional constraints without input drivers. There is
-       no power or noise data.
+       clock-to-output: in route-22's base the rising-edge output arcs span 1.07 to 5.71 ns
+       in the slow model, 0.68 to 3.67 ns in the typical one and 0.46 to 2.47 ns in the fast one. The
+       models are written from the functional constraints without input drivers. There is no power or
+       noise data.
    * - Netlist
      - No filler cells and no supply pins. Antenna diodes are included.
    * - SPEF
@@ -459,29 +464,29 @@ Figures of the closing run
      - Base revision
      - ECO revision
    * - Run and commit
-     - route-17, ``make signoff`` from a clean checkout of e0a3bb4
-     - rounds 1 and 2 on route-17, in the same ``make signoff``
+     - route-22, ``make signoff`` from a clean checkout of adc0f42
+     - rounds 1 and 2 on route-22, in the same ``make signoff``
    * - Sign-off verdict
      - SIGNOFF OPEN, 28 checks pass, the drain goal open
      - round 1: SIGNOFF OPEN, 29 pass; revision: SIGNOFF OPEN, 29 pass; the drain goal open on both
    * - Mean ``clk`` arrival at slow and fast, hand-off SDC
-     - 2.665, 1.138 ns
-     - not read
+     - 2.678, 1.149 ns
+     - 2.678, 1.149 ns
    * - SRAM clock leads
-     - 1.167 to 1.252 ns, 7 of 7 in their windows (above)
-     - 1.167 to 1.252 ns, 7 of 7
+     - 1.108 to 1.336 ns, 7 of 7 in their windows (above)
+     - 1.108 to 1.336 ns, 7 of 7
    * - Port register skew
-     - 0.174 ns slow, 0.112 ns typical, 0.083 ns fast (limit 0.5 ns)
-     - 0.173 ns slow, 0.112 ns typical, 0.083 ns fast
+     - 0.351 ns slow, 0.190 ns typical, 0.099 ns fast (limit 0.5 ns)
+     - 0.350 ns slow, 0.189 ns typical, 0.099 ns fast
    * - Worst setup and hold slack at sign-off
-     - +0.543 ns at 8.695 ns; hold +0.331 slow, +0.203 typical, +0.100 fast
-     - +0.242 ns at 8.333 ns; hold +0.331 slow, +0.203 typical, +0.100 fast
+     - +0.233 ns at 8.695 ns; hold +0.280 slow, +0.200 typical, +0.126 fast
+     - +0.282 ns at 8.333 ns; hold +0.284 slow, +0.202 typical, +0.125 fast
    * - Static IR drop and workload power
-     - 0.029% (``VSS``), 0.025% (``VDD``), 12.02 mW
-     - 0.030% (``VSS``), 0.026% (``VDD``), 12.53 mW
+     - 0.036% (``VSS``), 0.032% (``VDD``), 11.93 mW
+     - 0.037% (``VSS``), 0.033% (``VDD``), 12.44 mW
    * - Idle power, own check (limit 15%)
-     - 13.2%
-     - 13.2%
+     - 12.6%
+     - 12.6%
    * - Instances added, resized or moved, against 5% of the base's cells
      - not applicable
-     - 18 of 64,400 (0.028%) by ``make check-eco-allowance``
+     - 36 of 64,124 (0.056%) by ``make check-eco-allowance``

@@ -793,6 +793,61 @@ changed no cell (+0.125 ns). ``make check-eco-allowance`` summed 18 cells (0.028
 The own checks passed on both rounds except ``make clock-report``, which failed on the TFC table's lead
 against route-14's windows and passes 7 of 7 with the windows derived from route-17 (run lead17).
 
+The rounds on route-22 (release 1.3)
+------------------------------------
+
+Route-22 is one ``make signoff`` of adc0f42 (runs document Releases, section Release 1.3). Its RTL is
+route-21's, and its post-route ECO stage gave four flops at long BIST and TFC wires a larger size, so
+the base is a new layout. The same two round scripts ran on it unchanged. Figures are the flow's
+extraction at the slow corner at 8.333 ns, and instance counts are those of ``make
+check-eco-allowance``, which reads each round's ``frozen`` check.
+
+.. list-table:: ECO rounds on route-22, before and after
+   :header-rows: 1
+
+   * - Figure
+     - Base, before round 1
+     - After round 1
+     - After round 2, the revision
+   * - Setup WNS (flow's extraction)
+     - -0.252 ns
+     - +0.079 ns
+     - +0.077 ns
+   * - Setup TNS, failing endpoints
+     - -0.656 ns, 5 (clock-gate enable -0.252 ns, engine loop -0.150 ns over 3, parameter unit -0.147 ns)
+     - 0.000 ns, 0
+     - 0.000 ns, 0
+   * - Hold WNS, slow / fast
+     - +0.231 / +0.101 ns
+     - +0.236 / +0.101 ns
+     - +0.234 / +0.100 ns
+   * - Instances touched in the round
+     - none
+     - 34: 25 resized (11 weak drivers by the round, the rest by the resizer) and 9 moved, none added;
+       25 cells and 65 nets rerouted
+     - 2 resized by the resizer, none added or moved (no hold cell lightened); 2 cells and 12 nets rerouted
+   * - Instances touched since the base
+     - none
+     - 34 of 64,124
+     - 36 of 64,124 (0.056%, allowance 5%)
+   * - Sign-off setup at 8.333 ns (sign-off's extraction)
+     - not signed off at 8.333 ns
+     - +0.282 ns
+     - +0.282 ns
+   * - Sign-off hold, slow / typical / fast
+     - not signed off at 8.333 ns
+     - +0.285 / +0.203 / +0.125 ns
+     - +0.284 / +0.202 / +0.125 ns
+   * - Sign-off verdict
+     - base at 8.695 ns: SIGNOFF OPEN, 28 checks pass, drain goal open
+     - SIGNOFF OPEN (``roller_tcmux_eco_round1``), 29 checks pass, drain goal open
+     - SIGNOFF OPEN (``roller_tcmux_eco``), 29 checks pass, drain goal open
+
+The revision's sign-off also gave port register skew 0.350 / 0.189 / 0.099 ns, clock slew 123.83 ps,
+IR drop 0.037% / 0.033%, 12.44 mW on the workload, DRC clean in 5,810 s, LVS 12 of 12 and the frozen
+items unchanged. Round 1's sign-off gave port register skew 0.350 / 0.189 ns (slow / typical), clock slew 123.83 ps, IR drop 0.037% / 0.033%, 12.44 mW, DRC clean in 5,703 s, LVS 12 of 12 and the frozen items unchanged. The own checks passed on both rounds, with ``make clock-report`` 7 of 7 within
+the windows of run lead17 in the run and 7 of 7 within those of run lead22 afterwards.
+
 The rounds on route-21 (release 1.3, third candidate)
 -----------------------------------------------------
 

@@ -974,6 +974,24 @@ self-test. The stalled encoder after a core reset reads 78.7%, printed without a
 Route-16's 12.3% was measured on the old workload, so the two ratios differ in their busy windows as
 well as in their layouts; no run measured the old workload on route-17.
 
+Release 1.3 (route-22)
+----------------------
+
+Route-22 is one ``make signoff`` of adc0f42 (RTL 95508cf, the same as route-21's) on the same workload.
+``make check-idle-power`` reads 12.6% and ``make check-paced-power`` 13.0% (limit 15%) on the base, on
+round 1 and on the revision, each with its self-test. The stalled encoder after a core reset reads
+78.3%, printed without a limit.
+
+.. code-block:: text
+
+   window         ns  sequential W  combinational W    clock W    macro W    cells W
+   busy       142892    5.0300e-03       7.4900e-04 4.1100e-03 2.2000e-03 9.9000e-03
+   idle        28401    4.6000e-04       3.2100e-05 7.5700e-04 1.0800e-05 1.2492e-03
+   idle standard-cell power is 12.6% of busy (limit 15%), corner slow_1p08V_125C
+
+The post-route ECO stage's four larger BIST and TFC flops leave the idle window as it was on route-21
+to three figures (clock power 0.757 mW against 0.756 mW).
+
 Release 1.3, third candidate (route-21)
 ---------------------------------------
 

@@ -149,3 +149,7 @@ route-21,a144a9f (RTL 95508cf),2004.00x1432.62,make signoff from a clean checkou
 eco21-r1,round 1 of a144a9f on route-21,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.089,0.0,0.101,0,0,,,58.0,"from -0.150 ns over 5 endpoints (engine loop, parameter unit, a clock-gate enable); 11 weak drivers resized, 25 cells and 65 nets changed in all; sign-off as roller_tcmux_eco_round1: SIGNOFF FAIL on electrical alone (28 pass, drain goal open), setup +0.288 ns, hold +0.127 ns, DRC 4936 s; idle 12.6%, paced 12.9%"
 eco21-r2,round 2 of a144a9f on eco21-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.127,0.0,0.101,0,0,,,58.0,"0 cells and 8 nets changed; allowance 34 cells (0.053%); sign-off as roller_tcmux_eco: SIGNOFF FAIL on electrical alone (28 pass, drain goal open), setup +0.297 ns, hold +0.127 ns, port skew 0.336 ns, IR 0.037%, 12.44 mW, DRC 3947 s, LVS 12 of 12, frozen pass"
 eco-fix21,post-route ECO stage of ddcf0df on route-21's routed database,2004.00x1432.62,flow/eco.tcl and flow/fill.tcl in a folder of their own at 4 threads,8.695,0.233,0.0,0.126,,0,,,58.0,"sign-off's extraction (signoff run --only electrical,slack on the filled database): electrical 19 of 19, slack 39 of 39; 3543 loads read, four flops to sg13g2_sdfrbpq_2 (bm_q[20] 0.3535 pF, din_q[53] 0.3079, u_tfc.u_ram.rdata_q[53] 0.2857, sel_pipe3_q[1] 0.2735), three slow nets as before; detailed route 0 violations, 0 wire steps, no antenna violation; 20 min 46 s; no round, GDS or whole sign-off"
+route-22,adc0f42 (RTL 95508cf),2004.00x1432.62,make signoff from a clean checkout (release 1.3),8.695,0.110,0.0,0.101,0,0,996606,64124,58.0,"flow's extraction; 3 h 44 min 38 s at 8 threads, exit 0, memory peak 35.6 GB; post-route ECO stage: 3543 loads read, four flops to sg13g2_sdfrbpq_2, 51 nets routed again, 0 router or antenna violations; sign-off: SIGNOFF OPEN (28 pass, drain goal open at 9865 cycles), setup +0.233 ns, hold +0.126 ns fast, port skew 0.351 ns, clock slew 123.82 ps, IR 0.036%, 11.93 mW, no pin over its load limit, DRC 5694 s, LVS 12 of 12, mutants 93.3%; idle 12.6%, paced 13.0%; leads 7 of 7 in the windows of lead17 (1.108 to 1.336 ns)"
+eco22-r1,round 1 of adc0f42 on route-22,2004.00x1432.62,ECO round: weak drivers on long wires,8.333,0.079,0.0,0.101,0,0,,,58.0,"from -0.252 ns and -0.656 ns TNS over 5 endpoints (a clock-gate enable, engine loop, parameter unit); 11 weak drivers resized, 25 resized and 9 moved in all, 25 cells and 65 nets changed; sign-off as roller_tcmux_eco_round1: SIGNOFF OPEN (29 pass, drain goal open), setup +0.282 ns, hold +0.125 ns, port skew 0.350 ns, IR 0.037%, 12.44 mW, DRC 5703 s, LVS 12 of 12, frozen pass; idle 12.6%, paced 13.0%"
+eco22-r2,round 2 of adc0f42 on eco22-r1,2004.00x1432.62,ECO round: hold cells on setup paths,8.333,0.077,0.0,0.100,0,0,,,58.0,"no hold cell lightened, 2 cells resized by the resizer, 12 nets changed; allowance 36 cells (0.056%); sign-off as roller_tcmux_eco: SIGNOFF OPEN (29 pass, drain goal open), setup +0.282 ns, hold +0.125 ns, port skew 0.350 ns, IR 0.037%, 12.44 mW, DRC 5810 s, LVS 12 of 12, frozen pass"
+lead22,make lead-windows on eco22-r2,2004.00x1432.62,SRAM lead windows from the revision's sign-off extraction (slow and fast),8.333,,,,,,,,,"windows 1.00-3.67 / 1.02-3.30 / 0.97-3.32 / 1.00-3.57 (u_il1 ram0-3), 1.10-2.32 / 0.97-2.08 (u_il2 ram0-1), 1.15-1.49 (TFC, A_MEN setup +0.231 ns); common 1.15-1.49 ns; make clock-report then passed 7 of 7 on route-22's base, round 1 and revision"
