@@ -53,8 +53,8 @@ the run; in the run, against route-17's, which they also meet).
 ## Status
 
 Release 1.3 is the RTL of 95508cf with the flow of ddcf0df, laid out by run route-22. Against release
-1.2 its RTL mends six defects, each with a check in `make check-defects` that fails on the RTL that had
-it (verification, section Defect checks):
+1.2 its RTL changes the following, each with a check in `make check-defects` that fails on the RTL that
+had the defect (verification, section Defect checks):
 
 - a clearing CTRL write that met a header no longer leaves the message open with ENABLE low;
 - a core reset no longer writes a TFC table entry other than that of a TFC_HIGH write in flight: the
@@ -162,8 +162,8 @@ or metal change of an older layout is left in the tree unused.
 | `make unit-test`, `make unit-test-selftest` | The rate-matching core alone at one to four engines against the model's second-interleaver rows, with its build and drain cycles, and its self-test on perturbed parameter units and bad case files |
 | `make vectors`, `make bench` | The testbench vectors from `tests/cases/`, and the testbench on the RTL through the sign-off command |
 
-CI calls `.ci/run`, which installs what it uses and runs `make ci`. It took 11 min 17 s with an empty
-HOME on the tree of 95508cf. Each flow stage reruns only when the content of its inputs changes.
+CI calls `.ci/run`, which installs what it uses and runs `make ci`. It took 19 min 36 s with an empty
+HOME on the tree of f186e01. Each flow stage reruns only when the content of its inputs changes.
 
 To rebuild a release, check out its commit into a folder of its own, make `build` an empty folder (or a
 link to one on a disk with room), set `PDK_ROOT`, and run `make signoff`. It runs at 8 threads
